@@ -1,0 +1,186 @@
+==========================
+Ghaghara-CLU design review
+==========================
+
+The plan was reviewed against the requirements before design work, by readers
+who had no part in it and who worked concrete cases through it. Findings R1 to
+R11 were fixed in the plan. R12 to R16 came from a second reading of the plan,
+in which nothing was run, and their status is that of the design as specified.
+R17 to R19 come from the reference model's figures. Test cases named below are
+the case files in ``tests/cases`` and their tiles, numbered from 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or status
+     - covered by
+   * - R1
+     - Table entries at or above the tile's point count are never rewritten.
+       A 4,096-point tile sets parent[2000] = 1999, and a later short tile
+       that asks for label 2000 gets 1999. After reset or scan a short tile can
+       read a parent loop, and ID fill never ends.
+     - serious
+     - The sequencer writes every table word in every tile, in PAIRS for the
+       words that ingest did not write. SRAM enables are held low while
+       ``scan_en`` is high.
+     - ``carry`` tiles 0 and 1 (labels 1999 and 2000 united, then a 3-point
+       tile whose component asks the table for 2000), and a short first tile after
+       reset from a random start
+   * - R2
+     - The count carry into the single-port count/base macro needs a read and
+       a write. Points cycling over cells 0 to 3 bring a carry every cycle,
+       and the high count bits keep the last tile's value.
+     - serious
+     - No read-modify-write of count/base in ingest. Lists end in a mark, and
+       the count saturates at three and moves with the head.
+     - ``carry`` tile 2 (points cycling over four cells of every stripe),
+       tiles 3 and 4 (200 points in one cell, then one point in it)
+   * - R3
+     - Links two cells apart were sent to the top as label pairs. A legal
+       lattice tile (192 single-point cells a stripe, 674 boundary pairs, 2
+       sweeps) sent 1,480 pairs and took about 7,950 cycles.
+     - serious
+     - Links only between touching cells, followed by the sweep inside a
+       stripe. Only seam label pairs, with repeats removed, reach the table,
+       and stripes of opposite parity use opposite macros.
+     - ``lattice`` tiles 0 to 2 (lattice, zigzag seams, zigzag with 2,047
+       pairs and eight sweeps), cycles reported against 7,500
+   * - R4
+     - A stripe whose root gate is off neither resets nor clears. Stale
+       occupancy of an idle stripe joins far-apart points of its neighbour,
+       or a seam read to it never returns.
+     - serious
+     - Gates forced open during either reset. Every stripe clears occupancy,
+       edge state and valids at each tile's end, and an inactive stripe gets
+       no seam request and reads as empty.
+     - reset with all gates closed, and ``carry`` tiles 5 and 6 (points on
+       stripe 1's edges, then stripe 1 empty between active stripes)
+   * - R5
+     - The ``lite_clk`` divider has no workable reset. Reset by ``rst_n``, the
+       lite flops never see their reset when both resets fall together.
+     - serious
+     - ``rst_n`` resets the divider and holds the lite domain in reset until
+       two lite cycles after it ends. A core reset stops ``lite_clk``.
+     - each reset alone and both together, mid-traffic and in each cycle of a
+       lite transfer, and the four-state simulation script
+   * - R6
+     - A list step of two or three cycles halves the lanes. Two 45-point
+       cells (2,025 pairs) take 2,025 cycles with two lanes, and a 1,000-point
+       cell makes ID fill 2,000 cycles.
+     - serious
+     - A list step is a one-cycle loop timed at the slow corner, and lanes
+       buffer four inner points.
+     - placed timing of the loop at the slow corner, and ``dense`` tiles 0 and 1
+       (2,025 pairs, 2,065 cycles of pair test estimated)
+   * - R7
+     - The power targets were undefined. Back-to-back quarter-load tiles run
+       the busy stripe 2.2 times faster than at full load.
+     - serious
+     - All three loads at one tile period, quarter load as a 1,024-point tile
+       in one stripe, at the typical corner. SLVT only where the slow corner
+       needs it.
+     - power scripts on the routed netlist at idle, quarter and full load
+   * - R8
+     - A one-cycle lite strobe is seen on two core edges, and a one-cycle core
+       pulse can fall between lite edges.
+     - minor
+     - ``lite_phase`` from the divider. The core acts on lite strobes only in
+       that cycle and holds its events until a lite edge samples them.
+     - register strobes in each phase of the divider
+   * - R9
+     - A CELL_SHIFT or THRESH_SQ write during a tile mixes two grids, and a
+       16-bit ``x - ORIGIN_X`` wraps.
+     - minor
+     - Configuration shadowed at a tile's first beat, 17-bit differences.
+     - ``overflow`` tiles 4 and 5 (configuration written after beat 40 of the
+       tile before), tiles 1 and 2 (extreme coordinates and origins, a
+       distance above 2^32), tile 0 (4,200 points, stripe 2 over 1,024, 30
+       unbinned)
+   * - R10
+     - Seam reads share single-port memories and the label read port with
+       local users, with no arbiter.
+     - minor
+     - Every such port has a one-cycle arbiter with the seam as a requester.
+     - ``dense`` tile 2 (cross-seam pairs during local walks)
+   * - R11
+     - The budget's ingest row did not equal 1,024, and SRAM timing rests on a
+       typical-only model.
+     - minor
+     - Budget rows derived in the specification. SRAM slacks marked as
+       estimates with margin.
+     - *Ghaghara-CLU specification*, Cycle budget, and the run records
+   * - R12
+     - Walking a neighbour's list across a seam at about five cycles a point.
+       A 1-point cell (15,20) in stripe 0 against a 1,000-point cell (16,20)
+       in stripe 1, none in range, takes about 5,000 cycles.
+     - serious
+     - Adopted. The east stripe streams its list with its own walker at one
+       point a cycle under credits. The model counts 1,000 pairs, a pair test
+       of 1,040 cycles and a tile of 3,560 cycles.
+     - ``review`` tile 0
+   * - R13
+     - ID fill cannot finish in 512 cycles when one cell holds most of a
+       stripe's points (900 points in one cell).
+     - serious
+     - Open. Two walkers take whole cells, so the 900-point cell still costs
+       at least 900 cycles. The model predicts 1,026 cycles of ID fill (64 for
+       the row pass, 962 for the walkers) and 2,638 for that tile. In a full
+       tile such a cell puts about 450 cycles on the budget's ID fill row
+       (1,026 against 576).
+     - ``review`` tile 1, cycles reported
+   * - R14
+     - The seam flag can need almost twice as many sweeps as the labels. In an
+       inverted V with its top at (8,0), a left arm to (0,8) and a right arm to
+       (15,7), which has the only seam link, labels settle in 9 sweeps and
+       flags reach every cell in 16.
+     - serious
+     - Adopted. Sweeps end on label changes, and ID fill takes the flag from
+       each component's first cell, which is complete when the labels settle.
+     - ``review`` tiles 2 and 3 (the V as stated, and the V in stripe 1 with
+       its root in stripe 0, where a missing flag changes the IDs), and the
+       model's self-test and its second ID path
+   * - R15
+     - Stopping ``lite_clk`` during ``rst_n`` leaves old AXI4-Lite handshakes
+       active at the first lite edge afterwards.
+     - serious
+     - Adopted. The lite ready and valid outputs are forced low from the
+       first cycle of ``rst_n`` low until the lite registers have been reset.
+     - ``rst_n`` in each cycle of a lite transfer, and an access in the first
+       cycle after each reset
+   * - R16
+     - Scan capture (``test_mode`` = 1, ``scan_en`` = 0) is never timed,
+       although the lite registers then run on a different clock path.
+     - serious
+     - Adopted. Capture is a mode of the specification with its own
+       constraints, ``clk`` at 10 ns and the divider bypassed.
+     - timing of the capture mode, not yet run
+   * - R17
+     - The first budget's ID fill row held only the walkers. The row pass (64
+       cycles) and one root query at a time (about 8 cycles each) bring a
+       full tile to 7,412 + 1.5 Q + 8 R cycles, which leaves room for about
+       58 seam pairs rather than 100.
+     - minor
+     - Budget derived again in the specification.
+     - ``workload`` tiles, ``FIGURE tile_cycles``
+   * - R18
+     - A zigzag of single-cell components along every seam gives 381 seam
+       pairs and 128 flagged components in each middle stripe. With 2,047
+       pairs and eight sweeps the model estimates 9,010 cycles, of which 1,024
+       are root queries.
+     - serious
+     - Open. Listed as an expected miss.
+     - ``lattice`` tile 2, cycles reported
+   * - R19
+     - Lists run in scan order, so the first hit of two linked cells often
+       comes late. Of 25 lidar-like scenes drawn by the case generator
+       (objects a free cell apart, at most 40 points each), 4 kept every
+       stripe at or under 2,048 boundary pairs. The median largest stripe had
+       2,273. With up to 120 points an object the largest stripe had 3,000 to
+       7,000.
+     - serious
+     - Open. The workload keeps the four scenes that meet the conditions.
+     - ``workload`` tiles and the case generator's draw count

@@ -1,0 +1,660 @@
+==========================
+Ghaghara-CLU specification
+==========================
+
+Ghaghara-CLU is the Euclidean point clusterer of a robotics lidar SoC. It takes
+tiles of up to 4,096 lidar points on a 64-bit AXI4-Stream, bins them into a
+64 x 64 grid of coarse cells, joins points into components and returns one
+16-bit component ID per point on a second 64-bit AXI4-Stream. It is built in
+ASAP7 for 800 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+The block is one top level, ``clu_top``, with four copies of a hardened
+partition, ``clu_stripe``. Each stripe owns 16 grid columns (stripe 0 is the
+westmost) and holds up to 1,024 points. The top bins and dispatches the points,
+merges components across the three stripe seams in an equivalence table, and
+packs the results. Registers sit on a 32-bit AXI4-Lite port. The ports and
+registers are specified in *Ghaghara-CLU interface*, and the reference model
+in ``model/clu_model.py`` implements the function and the figures defined here.
+
+Function
+========
+
+Points and binning
+------------------
+
+A point is four signed 16-bit values: x, y, z and intensity. Intensity is
+carried on the input beat but never used or stored. With the tile's
+configuration (CELL_SHIFT, ORIGIN_X, ORIGIN_Y, THRESH_SQ) a point falls in the
+cell
+
+   col = (x - ORIGIN_X) >>> CELL_SHIFT, row = (y - ORIGIN_Y) >>> CELL_SHIFT
+
+where both differences are formed as 17-bit signed values, so no coordinate and
+origin pair can wrap. The point is binned when both differences are zero or
+positive and col and row are below 64. Otherwise it is unbinned. The global
+index of a cell is g = row * 64 + col. Its stripe is col[5:4], and its local
+index inside the stripe is {row, col[3:0]}.
+
+Tile and stripe caps
+--------------------
+
+A tile is framed by ``s_axis_tlast`` and every beat of it is one point.
+Points are numbered in arrival order from 0. They are handled as follows, in
+this order of precedence:
+
+#. A point numbered 4,096 or above is dropped, whether or not it would bin.
+#. An unbinned point is counted as unbinned.
+#. A binned point whose stripe already holds 1,024 points of this tile is
+   dropped.
+#. Every other point is stored in its stripe.
+
+Dropped and unbinned points get the ID 0xFFFF, take part in no link, and are
+counted in the DROPPED and UNBINNED registers. Tiles of more than 65,535 beats
+are outside this specification.
+
+Clustering rule
+---------------
+
+Two stored points belong to one component when a chain of links joins them.
+There are two kinds of link:
+
+* All points of one cell are linked.
+* Two occupied cells that touch (8-neighbourhood, across stripe seams too) are
+  linked when at least one pair of points, one from each cell, has
+  dx^2 + dy^2 + dz^2 <= THRESH_SQ. Each difference is a 17-bit signed value,
+  the sum is a 36-bit unsigned value, and THRESH_SQ is a 32-bit unsigned value.
+  These point pairs are the boundary pairs, and the test of a cell pair ends
+  at its first hit.
+
+The host must set the cell side (2^CELL_SHIFT) at least equal to the clustering
+distance (the square root of THRESH_SQ). Every pair within the distance then
+lies in one cell or in touching cells, and the only approximation is that the
+points of one cell are always joined. The rule defines the IDs for any THRESH_SQ. With a
+larger distance, pairs in cells that do not touch are never linked.
+
+The ID of a component is the global index of its lowest-indexed cell, zero
+extended to 16 bits. IDs therefore do not depend on where the stripe seams lie.
+
+Results
+-------
+
+IDs return in arrival order, four to a beat, with the ID of the earliest point
+in bits 15:0. A tile of B beats gives ceil(B / 4) result beats. The unused
+lanes of the last beat hold 0xFFFF, and that beat carries ``m_axis_tlast``.
+
+Configuration
+-------------
+
+CELL_SHIFT, ORIGIN_X, ORIGIN_Y and THRESH_SQ are copied into core shadow
+registers in the cycle that accepts a tile's first beat. A register write that
+arrives later takes effect from the next tile.
+
+Tile phases
+===========
+
+The top sequencer drives one phase code to all stripes. A stripe is active in a
+tile when it stores at least one point. An inactive stripe skips every phase
+after INGEST, its root clock gate stays closed, its neighbours send it no seam
+request, and its edge state reads as empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 50 28
+
+   * - code
+     - phase
+     - work
+     - ends when
+   * - 0
+     - IDLE
+     - nothing
+     - a tile's first beat is accepted
+   * - 1
+     - INGEST
+     - binning, dispatch at one point a cycle, point store, list insertion,
+       occupancy, arrival tags to the equivalence table
+     - tlast is accepted and the dispatch pipeline is empty
+   * - 2
+     - PAIRS
+     - lanes test boundary pairs and record link masks, heads move to the
+       count/base macro, the top writes every table word that ingest did not
+       write
+     - every active stripe is done and the table is initialised
+   * - 3
+     - SWEEP
+     - label sweeps until a sweep changes no label
+     - every active stripe is done
+   * - 4
+     - MERGE
+     - the west stripe of each seam sends seam label pairs, the table unites
+       them
+     - every active stripe is done and the table's pair queues are empty
+   * - 5
+     - IDFILL
+     - root queries for flagged components, ID written into every point word
+     - every active stripe is done
+   * - 6
+     - EGRESS
+     - IDs return in arrival order
+     - the last result beat is accepted
+   * - 7
+     - CLEAR
+     - stripes clear occupancy, edge state and port valids
+     - every active stripe is done
+
+Points within a stripe go into slots in their order of arrival at the stripe
+(slot = arrival count, bank = slot mod 4). Each cell keeps a list of its points,
+newest first. The lanes test the cell pairs of a stripe in row order. For an
+occupied cell c the pairs are E, SW, S and SE inside the stripe, and for a cell
+in local column 15 with an active east neighbour also E', SE' and NE' across
+the seam. The west stripe of a seam owns every test across it.
+
+In a cell pair the inner list is the one with the lower saturating count
+(1, 2, or 3 for three or more), and cell c on a tie. The inner list is taken in
+chunks of up to four points, and the outer list is walked once for each chunk.
+Pairs are counted outer point by outer point, and within one outer point in
+inner list order. The count stops at the first hit. This count is the number of
+boundary pairs that the reference model reports. A lane may issue a few more
+pairs before its abort takes effect, and those are not counted.
+
+Each sweep takes every label from the previous sweep only (strict Jacobi
+order), over the in-stripe links, so a label moves by one cell per sweep. The
+first sweep starts from each cell's own index. Links across seams are not
+followed. The sweep count includes the last sweep, which changes nothing. A
+seam flag starts on every edge cell with a seam link and spreads with the label
+over the same links. ID fill reads the flag at each component's first cell
+(the cell whose label is its own index). When the labels have settled, the
+first cell has heard from every cell of its component, so its flag is complete
+even where flags elsewhere are not.
+
+The merge scans rows 0 to 63 of each seam and, within a row, the E', SE' and
+NE' links in that order. It sends the pair (own label, neighbour's label) and
+drops a pair equal to one of the last four that it sent. The table unites each
+pair by lower index.
+
+Cycle budget
+============
+
+A tile takes at most 7,500 cycles without bank conflicts when its labels settle
+within eight sweeps and no stripe has more than 2,048 boundary pairs. The
+estimate below is derived phase by phase for LANES lanes a stripe, with these
+tile figures:
+
+* B, the number of beats in the tile, and n = min(B, 4,096).
+* M, the longest lane schedule in a stripe. Each cell pair is one job on one
+  lane at one pair a cycle, and jobs in row order go to the first free lane.
+* S, the largest sweep count of any stripe.
+* Q, the number of seam label pairs sent over all seams.
+* R, the largest number of root queries of any stripe.
+* W, the longest walker schedule in a stripe. Each walker writes one ID a
+  cycle, and the next occupied cell in row order goes to the first free
+  walker, so W is at least the largest cell's point count and at least half
+  the stripe's points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - phase
+     - estimate (cycles)
+     - full tile, 2 lanes
+     - reason for the constant
+   * - ingest
+     - B
+     - 4,096
+     - one beat a cycle
+   * - pair test
+     - max(M + 40, ceil((512 - ceil(n / 8)) / 2))
+     - 1,064
+     - lane pipeline and first list reads, table words two a cycle
+   * - sweeps
+     - 64 S + 6
+     - 518 (S = 8)
+     - one row a cycle, last write-back
+   * - seam merge
+     - 64 + ceil(1.5 Q)
+     - 64 + 1.5 Q
+     - row scan, two root walks per union
+   * - ID fill
+     - 64 + 8 R + W
+     - 576 + 8 R (W = 512)
+     - row pass, root query round trip
+   * - egress
+     - ceil(B / 4) + 10
+     - 1,034
+     - four IDs a beat, tag read and queues
+   * - hand-offs
+     - 60
+     - 60
+     - seven phase changes
+   * - total
+     -
+     - 7,412 + 1.5 Q + 8 R
+     -
+
+A phase that no active stripe needs (pair test, sweeps and ID fill with no
+active stripe, merge with no seam that has both sides active) adds nothing
+beyond its table work. The pair-test row includes the table initialisation,
+which dominates a short tile (256 cycles for a tile of up to 8 points).
+
+The full-tile column assumes 2,048 boundary pairs spread evenly over both lanes
+of a stripe, eight sweeps and 1,024 points evenly spread over cells. Under
+those conditions the tile meets 7,500 cycles while 1.5 Q + 8 R stays at or
+under 88, for example 30 seam pairs and 5 root queries a stripe. ID fill's row
+pass and its root queries account for the difference from the first budget,
+whose ID fill row held only the walkers. The estimate leaves out bank
+conflicts, any start-up time of a lane job, and stream backpressure. The
+testbench measures the real figure (TILE_CYCLES, and ``FIGURE tile_cycles`` for
+the workload).
+
+Estimates from the reference model for tiles of the test set (LANES = 2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 10 10 16
+
+   * - tile
+     - points
+     - pairs (largest stripe)
+     - sweeps
+     - seam pairs
+     - estimated cycles
+   * - workload, four lidar-like tiles
+     - 4,096
+     - 1,866 to 2,046
+     - 6
+     - 3 to 12
+     - 7,288 to 7,319
+   * - lattice (192 single-point cells a stripe)
+     - 768
+     - 674
+     - 2
+     - 0
+     - 1,765
+   * - zigzag components along every seam
+     - 384
+     - 316
+     - 1
+     - 381
+     - 2,640
+   * - zigzag with 2,047 pairs and eight sweeps
+     - 4,096
+     - 2,047
+     - 8
+     - 381
+     - 9,010
+   * - 1-point cell against a 1,000-point cell across a seam
+     - 1,001
+     - 1,000
+     - 1
+     - 0
+     - 3,560
+   * - 900 points in one cell
+     - 1,024
+     - 0
+     - 1
+     - 0
+     - 2,638
+
+The zigzag tile with 2,047 pairs and eight sweeps misses the budget. Its 381
+seam pairs cost 636 merge cycles, and its 128 single-cell flagged components in
+each middle stripe cost 1,024 cycles of root queries. The bench reports its
+figure, and the miss is listed. The 900-point cell costs 1,026 cycles of ID fill
+(64 for the row pass and 962 for the walkers), because a cell's list is walked
+by one walker.
+
+Structure
+=========
+
+.. list-table:: Stripe units
+   :header-rows: 1
+   :widths: 24 76
+
+   * - unit
+     - function
+   * - ``stripe_ctrl``
+     - phase tracking, done, unit starts, clock-gate enables, end-of-tile clear
+   * - ``stripe_ingest``
+     - slot allocation, head read-modify-write on the label rows with
+       forwarding, point write with its ``next`` field, occupancy set
+   * - ``stripe_occupancy``
+     - 1,024 occupancy flops, row read ports, column-0 edge state
+   * - ``stripe_pairs``
+     - cell pair enumeration in row order, lane dispatch, link masks, head copy
+       to count/base, seam link flops
+   * - ``stripe_lane`` (LANES)
+     - one cell pair job: four-point inner buffer, outer walk, squared distance
+       pipeline, first-hit abort
+   * - ``stripe_walker``
+     - one-cycle list step on the point banks, for the lanes and the seam
+       server
+   * - ``stripe_bank_xbar``
+     - four bank arbiters that grant in one cycle, crossbar to the requesters
+   * - ``stripe_seam``
+     - serves the west neighbour's list streams and label reads, issues this
+       stripe's east requests
+   * - ``stripe_sweep``
+     - 16-cell row datapath, gated nine-way minimum, flag OR, change detect
+   * - ``stripe_merge``
+     - seam label pairs, repeat filter, pair queue credits
+   * - ``stripe_idfill``
+     - root-area pass and ID write-back with two list walkers
+   * - ``stripe_egress``
+     - reads four slots a cycle into the ID credit stream
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 24 76
+
+   * - unit
+     - function
+   * - ``clu_ingress``
+     - AXI4-Stream slave, tile framing, configuration shadow, binning, caps,
+       dispatch, arrival tags, unbinned and dropped counts
+   * - ``clu_eqtab``
+     - equivalence table in two 256x128 macros, table initialisation, union by
+       lower index, root queries, tag reads
+   * - ``clu_egress``
+     - reads tags in arrival order, per-stripe ID queues of 32 entries, packs
+       beats, AXI4-Stream master
+   * - ``clu_regs``
+     - AXI4-Lite slave and registers on ``lite_clk``
+   * - ``clu_clocks``
+     - divide-by-2 for ``lite_clk``, test bypass, root clock gates,
+       ``lite_phase``
+   * - ``clu_seq``
+     - phases, active stripes, gate enables, status, tile cycle count, ``irq``
+
+The number of lanes a stripe, LANES, is the sizing parameter (1 to 4, 2
+planned). It is fixed after the first synthesis to come nearest 24,000 cells a
+stripe, and the pair-test row of the budget scales with it.
+
+Memories
+========
+
+Every memory sits behind a wrapper (``sram_256x64``, ``sram_256x128``,
+``rf_64x64``) that holds its enables low while ``scan_en`` is high. Read data is
+valid in the cycle after the access. Every single-port macro and the label read
+port have a one-cycle arbiter in which the seam is a requester.
+
+.. list-table:: Stripe memories by phase
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - memory
+     - INGEST and PAIRS
+     - SWEEP and MERGE
+     - IDFILL and EGRESS
+   * - point banks, four fakeram_256x64
+     - slot s at bank s mod 4, address s / 4: {next or end mark, z, y, x}
+     - unchanged
+     - {ID, z, y, x} once the walker has passed, and egress reads four slots a
+       cycle
+   * - label rows, three fakeregfile_64x64 (one 192-bit row per grid row)
+     - {count, head} of each cell, 12 bits
+     - {flag, label} of each cell, 12 bits
+     - labels and flags read by ID fill
+   * - count/base, one fakeram_256x128
+     - words 0 to 127 take the heads and counts in PAIRS, words 128 to 191 the
+       link masks
+     - heads, link masks read by the sweeps
+     - words 128 to 255 hold the root of each flagged label, heads read by the
+       walkers
+   * - equivalence table, two fakeram_256x128 in the top
+     - arrival tag of point i written by ingest, every other word set to self
+       parent in PAIRS
+     - parents, united in MERGE
+     - root queries in IDFILL, tags read by egress
+
+Table entry i holds the parent of label i and the arrival tag of point i.
+Stripes 0 and 2 keep their labels in one macro and stripes 1 and 3 in the
+other, so every seam union reads both macros in one cycle. Because the
+sequencer writes every table word in every tile, no entry survives from an
+earlier tile, after reset, or after scan.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 16 16 16
+
+   * - clock
+     - source
+     - func
+     - capture
+     - shift
+   * - ``clk``
+     - input port
+     - 1.25 ns
+     - 10 ns
+     - 10 ns
+   * - ``lite_clk``
+     - divide-by-2 register on ``clk``, bypassed to ``clk`` when
+       ``test_mode`` is 1
+     - 2.5 ns
+     - bypassed
+     - bypassed
+   * - ``lite_clk_fwd``
+     - ``lite_clk`` on the output port ``lite_clk``
+     - 2.5 ns
+     - not defined
+     - not defined
+
+Setup uncertainty is 38 ps and hold uncertainty 8 ps on every clock in every
+mode. The AXI4-Lite ports are timed against ``lite_clk_fwd`` at its pin. Core
+and lite logic are related by the divider, so no synchronizer sits between them
+and every path between them is timed. The divider flop ``div_q`` toggles every
+core cycle, and a lite rising edge happens at the core edge where ``div_q`` goes
+from 0 to 1. ``lite_phase`` (the inverse of ``div_q``) marks the core cycle that
+ends with a lite edge. The core acts on a lite strobe only in that cycle, and
+it holds a one-cycle event of its own (DONE) until a lite edge has sampled it.
+
+Resets
+======
+
+Both resets are synchronous and active low, because ASAP7 scan flops have no
+asynchronous reset. Every root and group clock gate is forced open while either
+reset is low, so every flop sees its reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - reset
+     - minimum length
+     - what it resets
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - the core domain of the top and all four stripes, the divider (so
+       ``lite_clk`` stops), and through the lite reset also the register
+       interface and registers
+   * - ``s_axil_aresetn``
+     - 4 ``lite_clk`` cycles
+     - the register interface and the registers (CTRL, STATUS.DONE and the
+       configuration) only
+
+The core reset passes two synchronizing flops in the top and one port register
+and one internal stage in each stripe, and the forced gate enable is itself a
+register. The deepest stripe flop therefore holds its reset five cycles after
+``rst_n`` is first sampled low. The AXI4-Lite handshake outputs are forced low
+from the first cycle of ``rst_n`` low, and the lite domain is held in reset
+while ``rst_n`` is low and for two lite cycles after. The 16-cycle minimum
+covers the five-cycle pipeline three times over. The lite reset needs one lite cycle to reach the register flops and
+one to apply, so 4 lite cycles leave a margin of two.
+
+A core reset alone (``rst_n`` low, ``s_axil_aresetn`` high) ends any tile in
+flight. ``s_axis_tready`` and ``m_axis_tvalid`` are low during it, results of
+the abandoned tile are never sent, and the counters (DROPPED, UNBINNED,
+TILE_CYCLES, TILE_COUNT, SWEEPS) clear. Because the lite domain is held in reset
+too, the registers also return to their reset values, and an AXI4-Lite transfer
+in flight is lost. ``s_axis_tready`` rises no later than 8 ``clk`` cycles after
+``rst_n`` is sampled high. The lite handshake outputs rise no later than 6 lite
+cycles after ``rst_n`` is sampled high.
+
+A register reset alone (``s_axil_aresetn`` low, ``rst_n`` high) returns CTRL,
+STATUS.DONE and the configuration registers to their reset values and drives
+the AXI4-Lite handshake outputs low. A tile in flight finishes on its shadow
+configuration and its results are sent. A tile that ends while the lite domain
+is in reset does not set DONE, but TILE_COUNT still counts it. The lite handshake
+outputs rise no later than 3 lite cycles after ``s_axil_aresetn`` is sampled
+high.
+
+No port accepts a transfer while the logic behind it is in reset. At the end of
+every tile each stripe clears its occupancy, edge state and port valids before
+its gate closes.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - behaviour
+   * - func
+     - 0
+     - 0
+     - normal operation, ``clk`` at 800 MHz, ``lite_clk`` from the divider
+   * - shift
+     - 1
+     - 1
+     - scan chains shift at 100 MHz on ``clk``, the divider is bypassed, clock
+       gates are held open through their test enable, SRAM enables are low
+   * - capture
+     - 1
+     - 0
+     - scan flops take their functional inputs for one or more ``clk`` cycles
+       at 10 ns, the lite registers still run on ``clk`` through the bypass
+       mux
+
+The capture mode has its own constraints. In capture the lite registers and the
+core share one clock without the divider, so the paths between them have a
+different clock path from func and are timed again. SRAM enables follow the
+functional logic in capture, and a macro can be written from a scanned-in
+state. This is harmless, because the sequencer rewrites every table word in
+each tile and ingest rewrites every point and head it later reads.
+
+Every register is a scan flop. The stripe has eight chains and the top sixteen
+top-level chains that include the stripes' chains, stitched by location.
+
+Floorplan and clocking
+======================
+
+Stripe outline
+--------------
+
+The stripe core area is set by its cell area, taps and macros at 54%
+utilization (fill excluded):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - item
+     - area (um2)
+     - basis
+   * - standard cells
+     - 3,120
+     - 24,000 planned cells at about 0.13 um2 each
+   * - taps
+     - 70
+     - one tap (0.029 um2) every 25 um in each row
+   * - macros
+     - 4,916
+     - four 256x64 (16.72 x 42 um), one 256x128 (16.72 x 84 um), three 64x64
+       (8.36 x 28 um)
+   * - total
+     - 8,106
+     -
+   * - core at 54%
+     - 15,011
+     -
+
+The average cell area comes from a mix of one flop (DFFHQNx1, 0.29 um2) in
+five cells and logic cells of five to six sites (about 0.09 um2). At 1.5:1 the
+core is 150.0 x 99.9 um (370 rows of 0.27 um), at 54.1% utilization. The outline
+is fixed at RTL freeze from the measured cell area by the same table.
+
+The macros stand in 84 um stacks along the north edge, which leaves a logic
+band of about 14 um along the south edge for the spine ports, ingest and egress.
+From west to east they are: the three label macros (pins east), sweep and
+occupancy logic, banks 0 and 1 (pins east), lanes and crossbar, banks 2 and 3
+(pins west), pair scheduler and ID fill, and the count/base macro. The four
+stacks are 58.5 um wide together, and the logic columns between them take the
+rest of the width. Seam logic sits at each side edge, with the ``east_`` and
+``west_`` ports on those edges and the ``spn_`` ports on the south edge.
+
+The stripe routes M2 to M6. M6 is horizontal on a 64 nm pitch, so 99.9 um holds
+1,560 tracks. A third of them (520 tracks, 33.3 um) is left to the top in three
+horizontal bands of 11.1 um, centred at one sixth, one half and five sixths of
+the stripe height. The stripe puts no M6 signal or strap in these bands. Its
+power pins are on M6.
+
+Top die
+-------
+
+The top die is about 640 x 150 um. The four stripes sit in a row along the
+north edge with 10 um channels (4 x 150 + 3 x 10 = 630 um, plus 5 um at each
+side). The spine takes the south 40 um. Each stripe's spine logic sits under its
+south pins. The two table macros lie at the spine centre, rotated to 84 x 16.72
+um to fit its height, with ingress and egress beside them. Both streams enter
+and leave on the north edge, the point stream over stripe 1 and the result
+stream over stripe 2. They cross the stripes on M7 and jog in the reserved M6
+bands. The top routes M2 to M7, and M8 and M9 carry only power.
+
+Clock distribution
+------------------
+
+``clk`` enters at the south edge and is balanced to the spine. One root gate
+for each stripe, at the spine under the stripe's ``clk`` pin, and one for each
+spine group (ingress, table, egress) are driven by enable registers one cycle
+ahead of need. Each stripe has its own tree from its south ``clk`` pin, and the
+skew at its port registers is held to the partition budget. The divider, the
+bypass mux and the forwarded ``lite_clk`` sit in ``clu_clocks`` next to the
+AXI4-Lite pins on the south edge. Every stripe port is registered next to its
+pin, and the stripe's port budgets take about 60% of the period outside the
+stripe.
+
+Power
+=====
+
+A root gate per stripe stops a stripe that has no work, and integrated clock
+gates inferred in synthesis cover at least 90% of flops. No SRAM is enabled in
+an idle cycle. SLVT is used only where the slow corner needs it and is held to
+35% of cells. LVT and RVT carry the rest, RVT where leakage matters.
+
+The three loads are measured at one tile period, the workload's tile time: full
+load is back-to-back 4,096-point tiles, quarter load is a 1,024-point tile in
+one stripe every period, and idle is the clock running with no tile. Idle
+standard-cell power must stay at or under 15% of full load and quarter load at
+or under 40%. All three come from testbench runs on the routed netlist at the
+typical corner (TT, 0.7 V, 25 C).
+
+The stripe grid uses M1 rails, M2, M5 and M6. The top adds M7, M8 and M9
+straps, and bumps on a 50 um pitch over the whole die feed each rail. Static IR
+drop is held to 0.7% in the stripe and 1.7% in the top at full load, which is
+3.0% together at 1.25 times full load. SRAM power for IR analysis is 4 mW per
+256x64, 3 mW per 64x64 and 6 mW per 256x128 at full enable, scaled by the
+workload's enable rate. Figures that rest on these values, and SRAM timing
+slacks, which rest on a typical-only model, are estimates.
+
+Verification
+============
+
+The reference model implements the function above and reports for each tile
+the boundary pairs, lane schedule, sweeps and flag sweeps of each stripe, the
+seam label pairs, root queries, walker time and the cycle estimate. It also
+forms every ID a second way, through the stripe labels, flags and table roots,
+and stops if the two disagree. ``python3 model/clu_model.py --self-test`` runs
+hand-worked cases. ``python3 model/gen_cases.py --out tests/cases`` writes the
+testbench cases, whose format is described with them.
+
+RTL freeze status
+=================
+
+The RTL is not frozen. The stripe outline above is the planning figure, and it
+joins the sign-off limits at RTL freeze from the measured cell area.
