@@ -1,0 +1,438 @@
+module stripe_idfill (
+  input  wire         clk,
+  input  wire         rst_n,
+
+  input  wire         start,
+  output reg          done,
+  input  wire [1:0]   stripe_id,
+
+  output wire [5:0]   occ_row,
+  input  wire [15:0]  occ_bits,
+  input  wire [127:0] occ_halves,
+
+  output wire         lab_req,
+  output wire [5:0]   lab_row,
+  input  wire         lab_gnt,
+  input  wire [191:0] lab_rdata,
+
+  output wire         cb_req,
+  output wire         cb_we,
+  output wire [7:0]   cb_addr,
+  output wire [127:0] cb_wdata,
+  input  wire         cb_gnt,
+  input  wire [127:0] cb_rdata,
+
+  output wire         rq_valid,
+  output wire [11:0]  rq_label,
+  input  wire         rs_valid,
+  input  wire [11:0]  rs_root,
+
+  output wire [7:0]   wr_req,
+  output wire [79:0]  wr_slot,
+  output wire [511:0] wr_data,
+
+  output wire [7:0]   rd_req,
+  output wire [79:0]  rd_slot,
+  input  wire [7:0]   rd_gnt,
+  input  wire [7:0]   rd_rvalid,
+  input  wire [511:0] rd_rdata
+);
+
+  localparam WALKERS = 8;
+
+  localparam [3:0] STATE_IDLE      = 4'd0;
+  localparam [3:0] STATE_SCAN      = 4'd1;
+  localparam [3:0] STATE_HEAD_HIGH = 4'd2;
+  localparam [3:0] STATE_WAIT      = 4'd3;
+  localparam [3:0] STATE_DECIDE    = 4'd4;
+  localparam [3:0] STATE_QUERY     = 4'd5;
+  localparam [3:0] STATE_ANSWER    = 4'd6;
+  localparam [3:0] STATE_ROOT_LOW  = 4'd7;
+  localparam [3:0] STATE_ROOT_HIGH = 4'd8;
+  localparam [3:0] STATE_LOOKUP    = 4'd9;
+  localparam [3:0] STATE_FETCH     = 4'd10;
+  localparam [3:0] STATE_EMIT      = 4'd11;
+  localparam [3:0] STATE_FINISH    = 4'd12;
+
+  reg [3:0]   state;
+  reg [5:0]   row;
+  reg [15:0]  row_occ;
+  reg [15:0]  todo;
+  reg [191:0] cell_id;
+  reg [159:0] cell_head;
+  reg [15:0]  cell_flag;
+  reg [15:0]  cell_self;
+
+  // lowest cell of a mask
+  function [4:0] lowest;
+    input [15:0] mask;
+    integer n;
+    begin
+      lowest = 5'd0;
+      for (n = 15; n >= 0; n = n - 1) begin
+        if (mask[n])
+          lowest = {1'b1, n[3:0]};
+      end
+    end
+  endfunction
+
+  wire [4:0]  first = lowest(todo);
+  wire [3:0]  first_cell = first[3:0];
+  wire [15:0] first_bit = {15'd0, first[4]} << first_cell;
+
+  wire [15:0] candidates = row_occ & cell_flag & cell_self;
+  wire [15:0] followers = row_occ & ~cell_self;
+  wire [11:0] first_id = cell_id[12*first_cell +: 12];
+  wire [9:0]  first_label = {first_id[11:6], first_id[3:0]};
+  wire        same_row = (first_label[9:4] == row);
+  wire [11:0] leader_id = cell_id[12*first_label[3:0] +: 12];
+
+  // last root word read
+  reg         cache_valid;
+  reg [6:0]   cache_address;
+  reg [127:0] cache_word;
+  wire        cache_hit = cache_valid & (cache_address == first_label[9:3]);
+
+  // root words written this tile
+  // Only a component's first cell is sure to end the sweeps with its seam
+  // flag, so every other cell looks up its label's root entry. A word left
+  // unwritten still holds link masks and means no root.
+  reg  [127:0] root_written;
+  wire         first_written = root_written[first_label[9:3]];
+  wire [12:0] cache_entry = cache_word[16*first_label[2:0] +: 13];
+
+  // memory requests
+  wire low_occupied = occ_halves[{row, 1'b0}];
+  wire high_occupied = occ_halves[{row, 1'b1}];
+  wire scan_read = (state == STATE_SCAN) & (low_occupied | high_occupied);
+  wire scan_high = ~low_occupied;
+  wire head_high_read = (state == STATE_HEAD_HIGH);
+  wire root_low_write = (state == STATE_ROOT_LOW) & (candidates[7:0] != 8'd0);
+  wire root_high_write = (state == STATE_ROOT_HIGH) & (candidates[15:8] != 8'd0);
+  wire root_read = (state == STATE_LOOKUP) & first[4] & ~same_row & first_written & ~cache_hit;
+
+  assign occ_row = row;
+  assign lab_req = scan_read;
+  assign lab_row = row;
+
+  assign cb_req = scan_read | head_high_read | root_low_write | root_high_write | root_read;
+  assign cb_we = root_low_write | root_high_write;
+
+  reg [7:0] cb_address;
+
+  always @(*) begin
+    if (scan_read)
+      cb_address = {1'b0, row, scan_high};
+    else if (head_high_read)
+      cb_address = {1'b0, row, 1'b1};
+    else if (root_low_write)
+      cb_address = {1'b1, row, 1'b0};
+    else if (root_high_write)
+      cb_address = {1'b1, row, 1'b1};
+    else
+      cb_address = {1'b1, first_label[9:3]};
+  end
+
+  assign cb_addr = cb_address;
+
+  // root words
+  // Every candidate of the row has its answer by now, so it marks the valid entries.
+  wire [127:0] root_low_word;
+  wire [127:0] root_high_word;
+
+  genvar k;
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : g_root_entry
+      assign root_low_word[16*k+15:16*k] = {3'd0, candidates[k], cell_id[12*k+11:12*k]};
+      assign root_high_word[16*k+15:16*k] = {3'd0, candidates[k+8], cell_id[12*(k+8)+11:12*(k+8)]};
+    end
+  endgenerate
+
+  assign cb_wdata = root_high_write ? root_high_word : root_low_word;
+
+  assign rq_valid = (state == STATE_QUERY) & first[4];
+  assign rq_label = first_id;
+
+  // read data return
+  reg lab_back;
+  reg head_low_back;
+  reg head_high_back;
+  reg root_back;
+
+  wire scan_fire = scan_read & lab_gnt & cb_gnt;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      lab_back <= 1'b0;
+      head_low_back <= 1'b0;
+      head_high_back <= 1'b0;
+      root_back <= 1'b0;
+    end else begin
+      lab_back <= scan_read & lab_gnt;
+      head_low_back <= scan_read & cb_gnt & ~scan_high;
+      head_high_back <= ((scan_read & scan_high) | head_high_read) & cb_gnt;
+      root_back <= root_read & cb_gnt;
+    end
+  end
+
+  // cell hand-off, two a cycle
+  wire [WALKERS-1:0] walker_idle;
+  wire [WALKERS-1:0] walker_free;
+
+  function [3:0] lowest_walker;
+    input [WALKERS-1:0] mask;
+    integer n;
+    begin
+      lowest_walker = 4'd0;
+      for (n = WALKERS - 1; n >= 0; n = n - 1) begin
+        if (mask[n])
+          lowest_walker = {1'b1, n[2:0]};
+      end
+    end
+  endfunction
+
+  wire [4:0]         second = lowest(todo & ~first_bit);
+  wire [15:0]        second_bit = {15'd0, second[4]} << second[3:0];
+  wire [3:0]         walker_a = lowest_walker(walker_free);
+  wire [WALKERS-1:0] walker_a_bit = {{(WALKERS-1){1'b0}}, walker_a[3]} << walker_a[2:0];
+  wire [3:0]         walker_b = lowest_walker(walker_free & ~walker_a_bit);
+  wire [WALKERS-1:0] walker_b_bit = {{(WALKERS-1){1'b0}}, walker_b[3]} << walker_b[2:0];
+  wire               take_a = walker_a[3] & first[4];
+  wire               take_b = walker_b[3] & second[4];
+  wire [WALKERS-1:0] take = (take_a ? walker_a_bit : {WALKERS{1'b0}}) | (take_b ? walker_b_bit : {WALKERS{1'b0}});
+  wire [15:0]        left = todo & ~(take_a ? first_bit : 16'd0) & ~(take_b ? second_bit : 16'd0);
+  wire [9:0]         first_head = cell_head[10*first_cell +: 10];
+  wire [9:0]         second_head = cell_head[10*second[3:0] +: 10];
+  wire [11:0]        second_id = cell_id[12*second[3:0] +: 12];
+
+  wire emit = (state == STATE_EMIT);
+  wire emit_last = emit & (left == 16'd0);
+
+  // row sequence
+  wire last_row = (row == 6'd63);
+  wire row_empty = (state == STATE_SCAN) & ~low_occupied & ~high_occupied;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+    end else if (start) begin
+      state <= STATE_SCAN;
+    end else begin
+      case (state)
+        STATE_SCAN:
+          if (scan_fire)
+            state <= (low_occupied && high_occupied) ? STATE_HEAD_HIGH : STATE_WAIT;
+          else if (row_empty && last_row)
+            state <= STATE_FINISH;
+        STATE_HEAD_HIGH:
+          if (cb_gnt)
+            state <= STATE_DECIDE;
+        STATE_WAIT:
+          state <= STATE_DECIDE;
+        STATE_DECIDE:
+          if (candidates != 16'd0)
+            state <= STATE_QUERY;
+          else if (followers != 16'd0)
+            state <= STATE_ROOT_LOW;
+          else
+            state <= STATE_EMIT;
+        STATE_QUERY:
+          state <= first[4] ? STATE_ANSWER : STATE_ROOT_LOW;
+        STATE_ANSWER:
+          if (rs_valid)
+            state <= STATE_QUERY;
+        STATE_ROOT_LOW:
+          if (!root_low_write || cb_gnt)
+            state <= STATE_ROOT_HIGH;
+        STATE_ROOT_HIGH:
+          if (!root_high_write || cb_gnt)
+            state <= STATE_LOOKUP;
+        STATE_LOOKUP:
+          if (!first[4])
+            state <= STATE_EMIT;
+          else if (root_read && cb_gnt)
+            state <= STATE_FETCH;
+        STATE_FETCH:
+          state <= STATE_LOOKUP;
+        STATE_EMIT:
+          if (emit_last)
+            state <= last_row ? STATE_FINISH : STATE_SCAN;
+        STATE_FINISH:
+          if (walker_idle == {WALKERS{1'b1}} && walker_free == {WALKERS{1'b1}})
+            state <= STATE_IDLE;
+        default:
+          state <= STATE_IDLE;
+      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start)
+      row <= 6'd0;
+    else if ((row_empty || emit_last) && !last_row)
+      row <= row + 6'd1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || start)
+      done <= 1'b0;
+    else if (state == STATE_FINISH && walker_idle == {WALKERS{1'b1}} && walker_free == {WALKERS{1'b1}})
+      done <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (scan_fire)
+      row_occ <= occ_bits;
+  end
+
+  // work mask of the current step
+  wire resolve = (state == STATE_LOOKUP) & first[4] & (same_row | ~first_written | cache_hit);
+  wire answer = (state == STATE_ANSWER) & rs_valid;
+
+  always @(posedge clk) begin
+    if (state == STATE_DECIDE)
+      todo <= (candidates != 16'd0) ? candidates : ((followers != 16'd0) ? followers : row_occ);
+    else if (state == STATE_QUERY && !first[4])
+      todo <= followers;
+    else if (state == STATE_LOOKUP && !first[4])
+      todo <= row_occ;
+    else if (answer || resolve)
+      todo <= todo & ~first_bit;
+    else if (emit)
+      todo <= left;
+  end
+
+  // row contents
+  // An id starts as the global label and becomes the root where the table has one.
+  integer n;
+
+  always @(posedge clk) begin
+    if (lab_back) begin
+      for (n = 0; n < 16; n = n + 1) begin
+        cell_id[12*n +: 12] <= {lab_rdata[12*n+9 -: 6], stripe_id, lab_rdata[12*n+3 -: 4]};
+        cell_flag[n] <= lab_rdata[12*n+10];
+        cell_self[n] <= (lab_rdata[12*n+9 -: 10] == {row, n[3:0]});
+      end
+    end else if (answer) begin
+      cell_id[12*first_cell +: 12] <= rs_root;
+    end else if (resolve && same_row) begin
+      cell_id[12*first_cell +: 12] <= leader_id;
+    end else if (resolve && first_written && cache_entry[12]) begin
+      cell_id[12*first_cell +: 12] <= cache_entry[11:0];
+    end
+  end
+
+  always @(posedge clk) begin
+    for (n = 0; n < 8; n = n + 1) begin
+      if (head_low_back)
+        cell_head[10*n +: 10] <= cb_rdata[16*n +: 10];
+      if (head_high_back)
+        cell_head[10*(n+8) +: 10] <= cb_rdata[16*n +: 10];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || start)
+      root_written <= 128'd0;
+    else if ((root_low_write || root_high_write) && cb_gnt)
+      root_written[{row, root_high_write}] <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || start)
+      cache_valid <= 1'b0;
+    else if (root_back)
+      cache_valid <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (root_back)
+      cache_word <= cb_rdata;
+  end
+
+  always @(posedge clk) begin
+    if (root_read && cb_gnt)
+      cache_address <= first_label[9:3];
+  end
+
+  // list walkers
+  // A walker writes a point back with its id while it reads the next one.
+  generate
+    for (k = 0; k < WALKERS; k = k + 1) begin : g_walker
+      reg        pending;
+      reg [9:0]  pending_slot;
+      reg [9:0]  flight_slot;
+      reg [11:0] walker_id;
+      reg        queued;
+      reg [9:0]  queued_head;
+      reg [11:0] queued_id;
+
+      wire        list_end = rd_rdata[64*k+63];
+      wire [9:0]  next_slot = rd_rdata[64*k+57:64*k+48];
+      wire [47:0] point = rd_rdata[64*k+47:64*k];
+      wire        follow = rd_rvalid[k] & ~list_end;
+      wire [9:0]  slot = follow ? next_slot : pending_slot;
+      wire [9:0]  given_head = walker_b_bit[k] ? second_head : first_head;
+      wire [11:0] given_id = walker_b_bit[k] ? second_id : first_id;
+      wire        given_valid = emit & take[k];
+      wire        given_now = given_valid & walker_idle[k];
+      wire        promote = queued & walker_idle[k];
+
+      // An idle walker starts a given cell at once, and a busy one keeps it for its next list.
+      assign walker_idle[k] = ~pending & ~rd_rvalid[k];
+      assign walker_free[k] = ~queued;
+      assign rd_req[k] = follow | pending;
+      assign rd_slot[10*k+9:10*k] = slot;
+
+      // Reads granted in one cycle hit different banks, so their write-backs never meet.
+      assign wr_req[k] = rd_rvalid[k];
+      assign wr_slot[10*k+9:10*k] = flight_slot;
+      assign wr_data[64*k+63:64*k] = {4'd0, walker_id, point};
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          pending <= 1'b0;
+        else
+          pending <= given_now | promote | (rd_req[k] & ~rd_gnt[k]);
+      end
+
+      always @(posedge clk) begin
+        if (given_now)
+          pending_slot <= given_head;
+        else if (promote)
+          pending_slot <= queued_head;
+        else if (rd_req[k] && !rd_gnt[k])
+          pending_slot <= slot;
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          queued <= 1'b0;
+        else if (given_valid && !given_now)
+          queued <= 1'b1;
+        else if (promote)
+          queued <= 1'b0;
+      end
+
+      always @(posedge clk) begin
+        if (given_valid && !given_now) begin
+          queued_head <= given_head;
+          queued_id <= given_id;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (rd_gnt[k])
+          flight_slot <= slot;
+      end
+
+      always @(posedge clk) begin
+        if (given_now)
+          walker_id <= given_id;
+        else if (promote)
+          walker_id <= queued_id;
+      end
+    end
+  endgenerate
+
+endmodule

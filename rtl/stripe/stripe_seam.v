@@ -1,0 +1,401 @@
+module stripe_seam #(
+  parameter LANES = 2
+) (
+  input  wire                 clk,
+  input  wire                 rst_n,
+  input  wire [2:0]           phase,
+  input  wire                 clear,
+  input  wire [1:0]           stripe_id,
+
+  input  wire                 west_rq_valid,
+  input  wire                 west_rq_kind,
+  input  wire [5:0]           west_rq_row,
+  input  wire [10:0]          west_rq_start,
+  input  wire [2:0]           west_rq_max,
+  output wire                 west_rs_valid,
+  output wire [47:0]          west_rs_data,
+  output wire                 west_rs_last,
+  output wire [10:0]          west_rs_next,
+  input  wire                 west_rs_credit,
+
+  output wire                 bank_req,
+  output wire [9:0]           bank_slot,
+  input  wire                 bank_gnt,
+  input  wire [63:0]          bank_rdata,
+  output wire                 lab_req,
+  output wire [5:0]           lab_row,
+  input  wire                 lab_gnt,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [191:0]         lab_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output wire                 east_rq_valid,
+  output wire                 east_rq_kind,
+  output wire [5:0]           east_rq_row,
+  output wire [10:0]          east_rq_start,
+  output wire [2:0]           east_rq_max,
+  input  wire                 east_rs_valid,
+  input  wire [47:0]          east_rs_data,
+  input  wire                 east_rs_last,
+  input  wire [10:0]          east_rs_next,
+  output wire                 east_rs_credit,
+
+  input  wire [LANES-1:0]     lane_req,
+  input  wire [6*LANES-1:0]   lane_row,
+  input  wire [11*LANES-1:0]  lane_start,
+  input  wire [3*LANES-1:0]   lane_max,
+  output wire [LANES-1:0]     lane_gnt,
+  output wire [LANES-1:0]     lane_valid,
+  output wire [47:0]          lane_data,
+  output wire                 lane_last,
+  output wire [10:0]          lane_next,
+  input  wire [LANES-1:0]     lane_ready,
+  input  wire [LANES-1:0]     lane_cancel,
+
+  input  wire                 merge_rq_valid,
+  input  wire [5:0]           merge_rq_row,
+  output wire                 merge_rq_ready,
+  output wire                 merge_rs_valid,
+  output wire [11:0]          merge_rs_label
+);
+
+  localparam [1:0] SERVE_IDLE = 2'd0;
+  localparam [1:0] SERVE_HEAD = 2'd1;
+  localparam [1:0] SERVE_WALK = 2'd2;
+
+  reg  [2:0]  phase_q;
+  wire        restart = clear | (phase != phase_q);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      phase_q <= 3'd0;
+    end else begin
+      phase_q <= phase;
+    end
+  end
+
+  // serving side: request queue
+  reg  [6:0]  queue [0:7];
+  reg  [2:0]  queue_head;
+  reg  [2:0]  queue_tail;
+  reg  [3:0]  queue_count;
+  reg  [10:0] list_start;
+  reg  [2:0]  list_max;
+
+  wire        queue_valid = (queue_count != 4'd0);
+  wire        queue_kind  = queue[queue_head][6];
+  wire [5:0]  queue_row   = queue[queue_head][5:0];
+  wire        queue_pop;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head  <= 3'd0;
+      queue_tail  <= 3'd0;
+      queue_count <= 4'd0;
+    end else if (restart) begin
+      queue_head  <= 3'd0;
+      queue_tail  <= 3'd0;
+      queue_count <= 4'd0;
+    end else begin
+      if (west_rq_valid) begin
+        queue_tail <= queue_tail + 3'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 3'd1;
+      end
+      if (west_rq_valid & ~queue_pop) begin
+        queue_count <= queue_count + 4'd1;
+      end else if (~west_rq_valid & queue_pop) begin
+        queue_count <= queue_count - 4'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (west_rq_valid) begin
+      queue[queue_tail] <= {west_rq_kind, west_rq_row};
+    end
+  end
+
+  // a list request is only sent while nothing else is outstanding
+  always @(posedge clk) begin
+    if (west_rq_valid & ~west_rq_kind) begin
+      list_start <= west_rq_start;
+      list_max   <= west_rq_max;
+    end
+  end
+
+  // serving side: credits
+  reg  [3:0]  credits;
+  reg         label_pending;
+  wire        walker_valid;
+  wire [47:0] walker_data;
+  wire        walker_last;
+  wire [10:0] walker_next;
+  wire        beat = walker_valid | label_pending;
+  wire        room = (credits > {3'd0, beat});
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 4'd8;
+    end else if (restart) begin
+      credits <= 4'd8;
+    end else if (beat & ~west_rs_credit) begin
+      credits <= credits - 4'd1;
+    end else if (~beat & west_rs_credit) begin
+      credits <= credits + 4'd1;
+    end
+  end
+
+  // serving side: sequence
+  reg  [1:0]  serve;
+  reg         head_pending;
+  reg  [9:0]  head_slot;
+  reg         walk_start;
+
+  wire label_ask = (serve == SERVE_IDLE) & queue_valid & queue_kind & room;
+  wire head_ask  = (serve == SERVE_IDLE) & queue_valid & ~queue_kind & list_start[10] & ~label_pending;
+  wire slot_go   = (serve == SERVE_IDLE) & queue_valid & ~queue_kind & ~list_start[10] & ~label_pending;
+
+  assign lab_req = label_ask | head_ask;
+  assign lab_row = queue_row;
+
+  assign queue_pop = (lab_req & lab_gnt) | slot_go;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      serve         <= SERVE_IDLE;
+      label_pending <= 1'b0;
+      head_pending  <= 1'b0;
+      walk_start    <= 1'b0;
+    end else if (restart) begin
+      serve         <= SERVE_IDLE;
+      label_pending <= 1'b0;
+      head_pending  <= 1'b0;
+      walk_start    <= 1'b0;
+    end else begin
+      label_pending <= label_ask & lab_gnt;
+      head_pending  <= head_ask & lab_gnt;
+      walk_start    <= slot_go | head_pending;
+      case (serve)
+        SERVE_IDLE: begin
+          if ((head_ask & lab_gnt) | slot_go) begin
+            serve <= SERVE_HEAD;
+          end
+        end
+        SERVE_HEAD: begin
+          if (walk_start) begin
+            serve <= SERVE_WALK;
+          end
+        end
+        SERVE_WALK: begin
+          if (walker_valid & walker_last) begin
+            serve <= SERVE_IDLE;
+          end
+        end
+        default: begin
+          serve <= SERVE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (head_pending) begin
+      head_slot <= lab_rdata[9:0];
+    end else if (slot_go) begin
+      head_slot <= list_start[9:0];
+    end
+  end
+
+  stripe_walker u_walker (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (walk_start),
+    .start_slot  (head_slot),
+    .start_max   (list_max),
+    .go          (room),
+    .stop        (restart),
+    .bank_req    (bank_req),
+    .bank_slot   (bank_slot),
+    .bank_gnt    (bank_gnt),
+    .bank_rdata  (bank_rdata),
+    .point_valid (walker_valid),
+    .point_data  (walker_data),
+    .point_last  (walker_last),
+    .point_next  (walker_next)
+  );
+
+  // serving side: response beats
+  wire [11:0] edge_label = {lab_rdata[9:4], stripe_id, lab_rdata[3:0]};
+
+  assign west_rs_valid = beat;
+  assign west_rs_data  = label_pending ? {36'd0, edge_label} : walker_data;
+  assign west_rs_last  = label_pending | walker_last;
+  assign west_rs_next  = label_pending ? 11'h400 : walker_next;
+
+  // requesting side: ownership
+  reg  [LANES-1:0] owner;
+  reg              draining;
+  reg  [3:0]       labels_open;
+  reg  [LANES-1:0] pointer;
+
+  wire list_open = |owner;
+  wire lanes_may = ~list_open & (labels_open == 4'd0);
+
+  reg  [LANES-1:0] pick;
+  integer i;
+  integer j;
+  always @(*) begin
+    pick = {LANES{1'b0}};
+    for (i = LANES - 1; i >= 0; i = i - 1) begin
+      for (j = 0; j < LANES; j = j + 1) begin
+        if (pointer[i] & lane_req[(i + j) % LANES] & (pick == {LANES{1'b0}})) begin
+          pick[(i + j) % LANES] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign lane_gnt       = lanes_may ? pick : {LANES{1'b0}};
+  assign merge_rq_ready = ~list_open & ~(|lane_req) & (labels_open != 4'd8);
+
+  wire lane_take  = |lane_gnt;
+  wire merge_take = merge_rq_valid & merge_rq_ready;
+
+  reg  [5:0]  row_sel;
+  reg  [10:0] start_sel;
+  reg  [2:0]  max_sel;
+  integer k;
+  always @(*) begin
+    row_sel   = merge_rq_row;
+    start_sel = 11'h400;
+    max_sel   = 3'd0;
+    for (k = 0; k < LANES; k = k + 1) begin
+      if (pick[k]) begin
+        row_sel   = lane_row[6*k +: 6];
+        start_sel = lane_start[11*k +: 11];
+        max_sel   = lane_max[3*k +: 3];
+      end
+    end
+  end
+
+  reg         rq_valid;
+  reg         rq_kind;
+  reg  [5:0]  rq_row;
+  reg  [10:0] rq_start;
+  reg  [2:0]  rq_max;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rq_valid <= 1'b0;
+    end else begin
+      rq_valid <= (lane_take | merge_take) & ~restart;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (lane_take | merge_take) begin
+      rq_kind  <= ~lane_take;
+      rq_row   <= row_sel;
+      rq_start <= start_sel;
+      rq_max   <= max_sel;
+    end
+  end
+
+  assign east_rq_valid = rq_valid;
+  assign east_rq_kind  = rq_kind;
+  assign east_rq_row   = rq_row;
+  assign east_rq_start = rq_start;
+  assign east_rq_max   = rq_max;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= {{(LANES-1){1'b0}}, 1'b1};
+    end else if (lane_take) begin
+      pointer <= (lane_gnt << 1) | (lane_gnt >> (LANES - 1));
+    end
+  end
+
+  // requesting side: receive buffer
+  reg  [59:0] buffer [0:7];
+  reg  [2:0]  buffer_head;
+  reg  [2:0]  buffer_tail;
+  reg  [3:0]  buffer_count;
+
+  wire        buffer_valid = (buffer_count != 4'd0);
+  wire [59:0] front        = buffer[buffer_head];
+  wire        front_last   = front[59];
+  wire        take_list    = buffer_valid & list_open & (draining | |(owner & lane_ready));
+  wire        take_label   = buffer_valid & ~list_open;
+  wire        take         = take_list | take_label;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_head  <= 3'd0;
+      buffer_tail  <= 3'd0;
+      buffer_count <= 4'd0;
+    end else if (restart) begin
+      buffer_head  <= 3'd0;
+      buffer_tail  <= 3'd0;
+      buffer_count <= 4'd0;
+    end else begin
+      if (east_rs_valid) begin
+        buffer_tail <= buffer_tail + 3'd1;
+      end
+      if (take) begin
+        buffer_head <= buffer_head + 3'd1;
+      end
+      if (east_rs_valid & ~take) begin
+        buffer_count <= buffer_count + 4'd1;
+      end else if (~east_rs_valid & take) begin
+        buffer_count <= buffer_count - 4'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (east_rs_valid) begin
+      buffer[buffer_tail] <= {east_rs_last, east_rs_next, east_rs_data};
+    end
+  end
+
+  assign east_rs_credit = take;
+
+  assign lane_valid = (buffer_valid & ~draining) ? owner : {LANES{1'b0}};
+  assign lane_data  = front[47:0];
+  assign lane_last  = front_last;
+  assign lane_next  = front[58:48];
+
+  assign merge_rs_valid = take_label;
+  assign merge_rs_label = front[11:0];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      owner       <= {LANES{1'b0}};
+      draining    <= 1'b0;
+      labels_open <= 4'd0;
+    end else if (restart) begin
+      owner       <= {LANES{1'b0}};
+      draining    <= 1'b0;
+      labels_open <= 4'd0;
+    end else begin
+      if (lane_take) begin
+        owner <= lane_gnt;
+      end else if (take_list & front_last) begin
+        owner <= {LANES{1'b0}};
+      end
+      if (take_list & front_last) begin
+        draining <= 1'b0;
+      end else if (|(owner & lane_cancel)) begin
+        draining <= 1'b1;
+      end
+      if (merge_take & ~take_label) begin
+        labels_open <= labels_open + 4'd1;
+      end else if (~merge_take & take_label) begin
+        labels_open <= labels_open - 4'd1;
+      end
+    end
+  end
+
+endmodule
