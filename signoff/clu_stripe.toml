@@ -1,0 +1,78 @@
+include = "signoff/clu_stripe.limits.toml"
+design = "designs/clu_stripe.json"
+
+[vars]
+build = "build/clu_stripe"
+
+[files]
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
+
+# modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/clu_stripe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clu_stripe_shift.sdc"]
+
+# port budgets
+# Every stripe port is registered next to its pin, so 60% of the period is
+# left outside for the neighbour's register and the top's wiring.
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# memories
+# The kit's fakeram model ORs a write into the old word, and its fakeregfile
+# model has other ports than the LEF, so both are replaced by our own.
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the eight chains stitched after global placement"
+
+# power
+# Power and IR come from the full-load tiles of the top's workload run, and the
+# SRAMs count at full enable, an upper bound until the workload's enable rates
+# scale the specification's figures.
+
+[power]
+workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
+macro_mw.fakeram_256x64 = 4.0
+macro_mw.fakeram_256x128 = 6.0
+macro_mw.fakeregfile_64x64 = 3.0

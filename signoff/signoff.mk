@@ -1,0 +1,19 @@
+# sign-off runs for CI, included by the root Makefile
+
+SIGNOFF       ?= signoff
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_OUT   ?= build/signoff
+STRIPE_PLACED ?= build/clu_stripe/3_place.def
+TOP_NETLIST   ?= build/clu_top/1_synth.v
+
+.PHONY: signoff-rtl signoff-early
+
+# lock, design and bench at both levels
+signoff-rtl:
+	$(SIGNOFF) run signoff/clu_stripe.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/clu_stripe.rtl
+	$(SIGNOFF) run signoff/clu_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/clu_top.rtl
+
+# constraints and taps before routing, on the placed stripe and the synthesized top
+signoff-early: place-stripe synth-top
+	$(SIGNOFF) run signoff/clu_stripe.toml --early $(STRIPE_PLACED) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/clu_stripe.early
+	$(SIGNOFF) run signoff/clu_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/clu_top.early
