@@ -1,0 +1,50 @@
+# scan shift and four-state checks in the simulator
+# included by the repository Makefile after tools/flow.mk and tools/equivalence.mk
+
+SIM_DIR      ?= $(BUILD)/equiv
+SIM_THREADS  ?= $(NUM_CORES)
+SIM_CELLS     = $(SIM_DIR)/cells.v
+SIM_MODELS    = $(sort $(wildcard rtl/models/*.v))
+KIT_CELL_MODELS = $(sort $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
+                  $(ASAP7_DIR)/verilog/stdcell/empty.v
+
+.PHONY: scan-sim-stripe xcheck
+
+# cell models for every threshold voltage of the kit
+$(SIM_CELLS): scripts/cell_models.tcl
+	mkdir -p $(@D)
+	tclsh scripts/cell_models.tcl $@ $(KIT_CELL_MODELS)
+
+# scan shift through every chain of the placed partition
+# the expected length of each chain comes from the netlist's own flop count,
+# shared out evenly over the chains as the stitch does
+SCAN_STRIPE_NETLIST ?= $(EQUIV_DIR)/clu_stripe/3_place.v
+SCAN_STRIPE_CHAINS  ?= 8
+SCAN_FLOP_CELLS      = ^ *(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+[[:space:]]
+scan-sim-stripe: $(SCAN_STRIPE_NETLIST) $(SIM_CELLS) tb/checks/scan_shift_tb.sv
+	rm -rf $(SIM_DIR)/scan_stripe
+	mkdir -p $(SIM_DIR)/scan_stripe
+	flops=$$(grep -cE '$(SCAN_FLOP_CELLS)' $(SCAN_STRIPE_NETLIST)); \
+	start=$$(date +%s); \
+	status=0; \
+	$(SIM_EXE) sim --threads $(SIM_THREADS) -nospecify --top scan_shift_tb \
+	  -DSCAN_DUT=clu_stripe -GCHAINS=$(SCAN_STRIPE_CHAINS) +scan_flops=$$flops \
+	  $(SIM_CELLS) $(SIM_MODELS) $(SCAN_STRIPE_NETLIST) tb/checks/scan_shift_tb.sv \
+	  > $(SIM_DIR)/scan_stripe/sim.log 2>&1 || status=$$?; \
+	grep -h "scan shift\|rror" $(SIM_DIR)/scan_stripe/sim.log; \
+	echo "scan shift: clu_stripe, simulator exit $$status, $$(($$(date +%s) - start)) s"; \
+	test $$status -eq 0 && grep -q "^scan shift: all $(SCAN_STRIPE_CHAINS) chains pass" $(SIM_DIR)/scan_stripe/sim.log
+
+# control outputs of the RTL top after reset from an unknown start
+XCHECK_RTL ?= $(TOP_RTL) $(STRIPE_RTL)
+xcheck: $(SIM_CELLS) tb/checks/xcheck_tb.sv
+	rm -rf $(SIM_DIR)/xcheck
+	mkdir -p $(SIM_DIR)/xcheck
+	start=$$(date +%s); \
+	status=0; \
+	$(SIM_EXE) sim --threads $(SIM_THREADS) -nospecify --top xcheck_tb \
+	  $(SIM_CELLS) $(SIM_MODELS) $(sort $(XCHECK_RTL)) tb/checks/xcheck_tb.sv \
+	  > $(SIM_DIR)/xcheck/sim.log 2>&1 || status=$$?; \
+	grep -h "xcheck\|rror" $(SIM_DIR)/xcheck/sim.log; \
+	echo "xcheck: clu_top, simulator exit $$status, $$(($$(date +%s) - start)) s"; \
+	test $$status -eq 0 && grep -q "^xcheck: passes" $(SIM_DIR)/xcheck/sim.log
