@@ -1,0 +1,140 @@
+CLU_ROOT  := $(CURDIR)
+BUILD     ?= build
+NUM_CORES ?= 4
+LANES     ?= 2
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/flow.mk
+
+SIGNATURE = $(CLU_ROOT)/scripts/signature.sh
+
+# flops without a scan twin and the flow's congestion list stay out of layout
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* ICGx*DC_*
+
+# sources
+COMMON_RTL  = $(sort $(wildcard rtl/common/*.v))
+STRIPE_RTL  = $(COMMON_RTL) $(sort $(wildcard rtl/stripe/*.v))
+TOP_RTL     = $(COMMON_RTL) $(sort $(wildcard rtl/top/*.v))
+STRIPE_SDC ?= constraints/clu_stripe_func.sdc
+TOP_SDC    ?= constraints/clu_top_func.sdc
+
+# the flow repairs hold on the shift paths too, so its functional SDC leaves scan_en free
+export CLU_SCAN_FREE = 1
+
+STRIPE_DIR = $(BUILD)/clu_stripe
+TOP_DIR    = $(BUILD)/clu_top
+FLOW_SCRIPTS = $(sort $(wildcard flow/scripts/stripe_*.tcl)) flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl
+
+.PHONY: all ci synth-stripe floorplan-stripe place-stripe views-stripe picture-stripe \
+        check-floorplan check-placed clean-stripe FORCE
+FORCE:
+
+all: place-stripe
+ci: place-stripe check-placed check-floorplan equiv-stripe scan-sim-stripe xcheck synth-top signoff-rtl signoff-early
+
+include signoff/signoff.mk
+
+orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+
+# stage signatures
+# each stamp holds the SHA-256 of the stage's inputs and settings and changes
+# only when they do, so stages rebuild on content, never on dates
+$(STRIPE_DIR)/synth.sig: FORCE
+	@$(SIGNATURE) $@ $(STRIPE_RTL) $(STRIPE_SDC) tools/synth.tcl tools/flow.mk -- \
+	  LANES=$(LANES) $(SYNTH_VT) $(SYNTH_EFFORT)
+$(STRIPE_DIR)/floorplan.sig: $(STRIPE_DIR)/1_synth.v FORCE
+	@$(SIGNATURE) $@ $(STRIPE_DIR)/1_synth.v $(STRIPE_SDC) flow/clu_stripe/config.mk \
+	  $(FLOW_SCRIPTS) tools/flow.mk -- $(DONT_USE_CELLS)
+$(STRIPE_DIR)/place.sig: $(STRIPE_DIR)/2_floorplan.odb FORCE
+	@$(SIGNATURE) $@ $(STRIPE_DIR)/2_floorplan.odb flow/clu_stripe/config.mk \
+	  $(FLOW_SCRIPTS) tools/flow.mk -- $(DONT_USE_CELLS)
+
+# partition synthesis
+synth-stripe: $(STRIPE_DIR)/1_synth.v
+$(STRIPE_DIR)/1_synth.v: $(STRIPE_DIR)/synth.sig
+	mkdir -p $(STRIPE_DIR)/synth
+	$(call synthesize,clu_stripe,$(STRIPE_DIR)/synth,$(STRIPE_SDC),$(STRIPE_RTL),LANES=$(LANES)) \
+	  > $(STRIPE_DIR)/synth/synth.log 2>&1 || (tail -20 $(STRIPE_DIR)/synth/synth.log; exit 1)
+	cp $(STRIPE_DIR)/synth/clu_stripe.v $@
+
+# partition floorplan: outline, pins, scan swap, macros, M6 bands, taps, grid
+floorplan-stripe: $(STRIPE_DIR)/2_floorplan.odb
+$(STRIPE_DIR)/2_floorplan.odb: $(STRIPE_DIR)/floorplan.sig $(STRIPE_DIR)/1_synth.v
+	rm -rf $(BUILD)/clu_stripe/orfs
+	mkdir -p $(call orfs_results,clu_stripe)
+	cp $(STRIPE_DIR)/1_synth.v $(call orfs_results,clu_stripe)/1_2_yosys.v
+	cp $(STRIPE_SDC) $(call orfs_results,clu_stripe)/1_2_yosys.sdc
+	$(call layout_flow,clu_stripe,$(STRIPE_DIR)/1_synth.v,$(STRIPE_SDC)) \
+	  do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	cp $(call orfs_results,clu_stripe)/2_floorplan.sdc $(STRIPE_DIR)/2_floorplan.sdc
+	ODB_FILE=$(call orfs_results,clu_stripe)/2_floorplan.odb DEF_FILE=$(STRIPE_DIR)/2_floorplan.def \
+	  $(call layout_script,$(FLOW_HOME)/scripts/write_def.tcl) > $(STRIPE_DIR)/2_floorplan_def.log
+	cp $(call orfs_results,clu_stripe)/2_floorplan.odb $@
+
+# partition placement: global placement, scan stitch, repair, legalization
+place-stripe: $(STRIPE_DIR)/3_place.odb
+$(STRIPE_DIR)/3_place.odb: $(STRIPE_DIR)/place.sig $(STRIPE_DIR)/2_floorplan.odb
+	mkdir -p $(call orfs_results,clu_stripe)
+	cp $(STRIPE_DIR)/2_floorplan.odb $(STRIPE_DIR)/2_floorplan.sdc $(call orfs_results,clu_stripe)/
+	$(call layout_flow,clu_stripe,$(STRIPE_DIR)/1_synth.v,$(STRIPE_SDC)) \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(call orfs_results,clu_stripe)/3_place.sdc $(STRIPE_DIR)/3_place.sdc
+	ODB_FILE=$(call orfs_results,clu_stripe)/3_place.odb DEF_FILE=$(STRIPE_DIR)/3_place.def \
+	  $(call layout_script,$(FLOW_HOME)/scripts/write_def.tcl) > $(STRIPE_DIR)/3_place_def.log
+	ODB_FILE=$(call orfs_results,clu_stripe)/3_place.odb SDC_FILE=$(STRIPE_DIR)/3_place.sdc \
+	  CLU_LIBS="$(foreach m,$(MACRO_VIEWS),$(ASAP7_DIR)/lib/NLDM/$(m).lib)" \
+	  $(call layout_script,scripts/report_placed.tcl) > $(STRIPE_DIR)/3_place_report.log
+	cp $(call orfs_results,clu_stripe)/3_place.odb $@
+
+# partition views for the top
+# one session a corner, so each model keeps its own corner's delays; the
+# constraints lose set_driving_cell, which the timing model would count into
+# every arc, and scan_en is held low as in functional sign-off
+VIEW_CORNERS = fast typical slow
+$(STRIPE_DIR)/views.sig: $(STRIPE_DIR)/3_place.odb FORCE
+	@$(SIGNATURE) $@ $(STRIPE_DIR)/3_place.odb $(STRIPE_SDC) scripts/write_views.tcl tools/flow.mk -- $(VIEW_CORNERS)
+views-stripe: $(STRIPE_DIR)/views/clu_stripe.lef
+$(STRIPE_DIR)/views/clu_stripe.lef: $(STRIPE_DIR)/views.sig $(STRIPE_DIR)/3_place.odb
+	mkdir -p $(STRIPE_DIR)/views
+	grep -v set_driving_cell $(STRIPE_SDC) > $(STRIPE_DIR)/views/clu_stripe_views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  env -u CLU_SCAN_FREE CLU_VIEW_CORNER=$$corner VIEW_DIR=$(STRIPE_DIR)/views \
+	    ODB_FILE=$(STRIPE_DIR)/3_place.odb SDC_FILE=$(STRIPE_DIR)/views/clu_stripe_views.sdc \
+	    CLU_LIBS="$(foreach m,$(MACRO_VIEWS),$(ASAP7_DIR)/lib/NLDM/$(m).lib)" \
+	    $(call layout_script,scripts/write_views.tcl) > $(STRIPE_DIR)/views/$$corner.log 2>&1 \
+	    || { tail -20 $(STRIPE_DIR)/views/$$corner.log; exit 1; }; \
+	done
+
+# floorplan and scan targets on the placed partition
+LAYOUT_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(wildcard $(ASAP7_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(foreach m,$(MACRO_VIEWS),$(ASAP7_DIR)/lef/$(m).lef)
+$(STRIPE_DIR)/3_place.def: $(STRIPE_DIR)/3_place.odb
+check-floorplan: $(STRIPE_DIR)/3_place.odb
+	CHECK_DEF=$(STRIPE_DIR)/3_place.def CHECK_CONFIG=flow/clu_stripe/config.mk LEF_FILES="$(LAYOUT_LEFS)" \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# constraints, macros and supplies of the placed partition
+SLOW_LIBS = $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*)
+check-placed: $(STRIPE_DIR)/3_place.odb
+	CHECK_DEF=$(STRIPE_DIR)/3_place.def CHECK_CONFIG=flow/clu_stripe/config.mk LEF_FILES="$(LAYOUT_LEFS)" \
+	  LIB_FILES="$(SLOW_LIBS) $(foreach m,$(MACRO_VIEWS),$(ASAP7_DIR)/lib/NLDM/$(m).lib)" \
+	  SDC_FILES="$(STRIPE_SDC) $(STRIPE_DIR)/3_place.sdc" \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_placed.tcl
+
+picture-stripe: $(STRIPE_DIR)/clu_stripe.png
+$(STRIPE_DIR)/clu_stripe.png: $(STRIPE_DIR)/3_place.odb
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(STRIPE_DIR)/3_place.def IMAGE_FILE=$@ \
+	  LEF_FILES="$(LAYOUT_LEFS)" \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl
+
+clean-stripe:
+	rm -rf $(STRIPE_DIR)
+
+# top level, equivalence and simulation checks
+include flow/clu_top/top.mk
+include tools/equivalence.mk
+include tools/simulation.mk

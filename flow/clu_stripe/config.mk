@@ -1,0 +1,68 @@
+export DESIGN_NAME     = clu_stripe
+export DESIGN_NICKNAME = clu_stripe
+export PLATFORM        = asap7
+
+FLOW_DIR  = $(CLU_ROOT)/flow
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+
+# netlist and constraints come from the repository build
+export VERILOG_FILES = $(CLU_NETLIST)
+export SDC_FILE      = $(CLU_SDC)
+
+# libraries
+export ASAP7_USE_VT ?= LVT RVT
+export CORNER        = WC
+export CORNERS       = slow fast
+MACRO_NAMES          = fakeram_256x64 fakeram_256x128 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(ASAP7_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(ASAP7_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+# the outline follows from the netlist at 54% utilization and 1.5:1,
+# unless CORE_WIDTH and CORE_HEIGHT fix it
+export CLU_UTILIZATION  = 0.54
+export CLU_ASPECT       = 1.5
+export CLU_CORE_MARGIN  = 1.08
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/stripe_outline.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/stripe_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+
+# macros
+export CLU_SEAM_BAND      = 16.0
+export CLU_LOGIC_COLUMNS  = 1.0 1.25 1.0
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/stripe_macros.tcl
+
+# routing layers
+# a third of the M6 tracks stays free for the top level
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+export CLU_M6_BAND_PERIOD    = 16.2
+export POST_MACRO_PLACE_TCL  = $(FLOW_DIR)/scripts/stripe_m6_bands.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/scripts/stripe_pdn.tcl
+
+# placement
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CLU_SCAN_CHAINS        = 8
+export CLU_PORT_BUFFER        = BUFx2_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# clock tree, routing and repair
+export HOLD_SLACK_MARGIN = 0.02
+export SKIP_REPORT_METRICS ?= 0
+
+# floorplan and scan targets held by scripts/check_floorplan.tcl
+export CLU_UTILIZATION_BAND = 0.04
+export CLU_MACRO_ORIENT     = g_label* MY g_bank?0?* MY g_bank?1?* MY g_bank?2?* R0 g_bank?3?* R0 u_count_base* R0
+export CLU_PIN_SIDES        = spn_* south clk south rst_n south scan_* south test_mode south east_* east west_* west
+export CLU_TOP_SIGNAL_LAYER = M6

@@ -1,0 +1,89 @@
+export DESIGN_NAME     = clu_top
+export DESIGN_NICKNAME = clu_top
+export PLATFORM        = asap7
+
+FLOW_DIR  = $(CLU_ROOT)/flow
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+STRIPE_VIEWS = $(abspath $(CLU_STRIPE_VIEWS))
+export CLU_FLOW_SCRIPTS = $(FLOW_DIR)/scripts
+
+export VERILOG_FILES = $(CLU_NETLIST)
+export SDC_FILE      = $(CLU_SDC)
+
+# libraries
+# the partitions enter through their abstract and one timing view a corner
+export ASAP7_USE_VT ?= LVT RVT
+export CORNER        = WC
+export CORNERS       = slow fast
+TABLE_LIB            = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeram_256x128.lef $(STRIPE_VIEWS)/clu_stripe.lef
+export ADDITIONAL_LIBS = $(TABLE_LIB) $(STRIPE_VIEWS)/clu_stripe_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TABLE_LIB) $(STRIPE_VIEWS)/clu_stripe_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TABLE_LIB) $(STRIPE_VIEWS)/clu_stripe_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+# four partitions in a row along the north edge and the spine band below
+# them. Partition and table origins sit on a common multiple of the M2 to M7
+# track pitches, so that partition pins lie on the top's tracks, and the
+# core's west edge is on that grid and the site grid.
+export CLU_TRACK_GRID     = 0.576
+export CLU_STRIPE_CHANNEL = 10.0
+
+# the spine band holds a turned table, its keep-outs and a wiring strip above
+# it. About 730 spine nets pass the die centre at placement, and the strip
+# gives them some 1,300 horizontal tracks on M2, M4 and M6 there.
+export CLU_SPINE_WIRING   = 12.0
+export CLU_CORE_MARGIN_X  = 1.728
+export CLU_CORE_MARGIN_Y  = 1.08
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/top_outline.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+
+# macros
+# the row halo is half a channel, so no row survives between two partitions
+export CLU_TABLE_GAP       = 4.0
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 5
+export MACRO_ROWS_HALO_Y   = 2
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_macros.tcl
+export CLU_REGION_DENSITY  = 0.45
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/top_regions.tcl
+
+# routing layers
+# M7 carries the stream buses over the partitions; M8 and M9 carry only power
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# power grid
+# an M7 strap every CLU_M7_PITCH, alternating VDD and VSS, and the stream
+# pins stay clear of them
+export CLU_M7_WIDTH  = 0.544
+export CLU_M7_PITCH  = 5.4
+export CLU_M7_OFFSET = 2.0
+export CLU_M9_PITCH  = 50.0
+export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
+
+# placement
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CLU_SCAN_CHAINS        = 16
+export CLU_STRIPE_SCAN_CHAINS = 8
+export CLU_PORT_BUFFER        = BUFx2_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/top_scan_stitch.tcl
+
+# clock tree, routing and repair
+export HOLD_SLACK_MARGIN = 0.02
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_layer_rc.tcl
+
+# floorplan and scan targets held by scripts/check_floorplan.tcl
+export CLU_UTILIZATION      = 0.80
+export CLU_UTILIZATION_BAND = 0.05
+export CLU_ASPECT           = 4.8
+export CLU_MACRO_ORIENT     = u_stripe* R0 *u_table* R270
+export CLU_PIN_SIDES        = s_axis_* north m_axis_* north s_axil_* south lite_clk south irq south clk south rst_n south scan_* south test_mode south
+export CLU_TOP_SIGNAL_LAYER = M7

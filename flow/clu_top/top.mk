@@ -1,0 +1,86 @@
+# top level: synthesis against the partition views, floorplan, placement
+# included by the repository Makefile after the partition rules, whose
+# variables (BUILD, STRIPE_DIR, TOP_RTL, TOP_SDC, DONT_USE_CELLS, SIGNATURE,
+# LAYOUT_LEFS, orfs_results) it uses
+
+TOP_DIR      ?= $(BUILD)/clu_top
+STRIPE_VIEWS ?= $(STRIPE_DIR)/views
+TOP_CONFIG    = flow/clu_top/config.mk
+TOP_SCRIPTS   = $(sort $(wildcard flow/scripts/top_*.tcl)) flow/scripts/scan_swap.tcl
+TOP_VIEWS     = $(STRIPE_VIEWS)/clu_stripe.lef $(STRIPE_VIEWS)/clu_stripe_slow.lib $(STRIPE_VIEWS)/clu_stripe_fast.lib
+TOP_LIBS      = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(STRIPE_VIEWS)/clu_stripe_slow.lib
+TOP_LEFS      = $(LAYOUT_LEFS) $(STRIPE_VIEWS)/clu_stripe.lef
+
+.PHONY: synth-top floorplan-top place-top picture-top check-floorplan-top check-placed-top clean-top
+
+# stage signatures
+$(TOP_DIR)/synth.sig: $(STRIPE_VIEWS)/clu_stripe.lef FORCE
+	@mkdir -p $(TOP_DIR)
+	@$(SIGNATURE) $@ $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS) tools/synth.tcl tools/flow.mk -- \
+	  $(SYNTH_VT) $(SYNTH_EFFORT) rst_n s_axil_aresetn
+$(TOP_DIR)/floorplan.sig: $(TOP_DIR)/1_synth.v FORCE
+	@$(SIGNATURE) $@ $(TOP_DIR)/1_synth.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_VIEWS) $(TOP_SCRIPTS) \
+	  tools/flow.mk -- $(DONT_USE_CELLS)
+$(TOP_DIR)/place.sig: $(TOP_DIR)/2_floorplan.odb FORCE
+	@$(SIGNATURE) $@ $(TOP_DIR)/2_floorplan.odb $(TOP_CONFIG) $(TOP_SCRIPTS) tools/flow.mk -- $(DONT_USE_CELLS)
+
+# synthesis
+# the partition is a hardened block: synthesis sees it through its slow
+# timing view and abstract and keeps it as an instance
+synth-top: $(TOP_DIR)/1_synth.v
+$(TOP_DIR)/1_synth.v: SYNTH_RESETS = rst_n s_axil_aresetn
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.sig
+	mkdir -p $(TOP_DIR)/synth
+	$(call synthesize,clu_top,$(TOP_DIR)/synth,$(TOP_SDC),$(TOP_RTL),,,$(STRIPE_VIEWS)/clu_stripe_slow.lib,$(STRIPE_VIEWS)/clu_stripe.lef) \
+	  > $(TOP_DIR)/synth/synth.log 2>&1 || (tail -20 $(TOP_DIR)/synth/synth.log; exit 1)
+	cp $(TOP_DIR)/synth/clu_top.v $@
+
+# floorplan: outline, pins, scan swap, macros, regions, taps, grid
+TOP_LAYOUT = $(call layout_flow,clu_top,$(TOP_DIR)/1_synth.v,$(TOP_SDC)) CLU_STRIPE_VIEWS=$(STRIPE_VIEWS)
+TOP_LOGS   = $(BUILD)/clu_top/orfs/logs/asap7/clu_top/base
+
+floorplan-top: $(TOP_DIR)/2_floorplan.odb
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.sig $(TOP_DIR)/1_synth.v
+	rm -rf $(TOP_DIR)/orfs
+	mkdir -p $(call orfs_results,clu_top)
+	cp $(TOP_DIR)/1_synth.v $(call orfs_results,clu_top)/1_2_yosys.v
+	cp $(TOP_SDC) $(call orfs_results,clu_top)/1_2_yosys.sdc
+	$(TOP_LAYOUT) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	cp $(call orfs_results,clu_top)/2_floorplan.sdc $(TOP_DIR)/2_floorplan.sdc
+	ODB_FILE=$(call orfs_results,clu_top)/2_floorplan.odb DEF_FILE=$(TOP_DIR)/2_floorplan.def \
+	  $(call layout_script,$(FLOW_HOME)/scripts/write_def.tcl) > $(TOP_DIR)/2_floorplan_def.log
+	grep -h "^top outline\|^top macros\|^top regions" $(TOP_LOGS)/2_*.log > $(TOP_DIR)/floorplan.txt
+	cp $(call orfs_results,clu_top)/2_floorplan.odb $@
+
+# placement: global placement, scan stitch, repair, legalization
+place-top: $(TOP_DIR)/3_place.odb
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.sig $(TOP_DIR)/2_floorplan.odb
+	mkdir -p $(call orfs_results,clu_top)
+	cp $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/2_floorplan.sdc $(call orfs_results,clu_top)/
+	$(TOP_LAYOUT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(call orfs_results,clu_top)/3_place.sdc $(TOP_DIR)/3_place.sdc
+	ODB_FILE=$(call orfs_results,clu_top)/3_place.odb DEF_FILE=$(TOP_DIR)/3_place.def \
+	  $(call layout_script,$(FLOW_HOME)/scripts/write_def.tcl) > $(TOP_DIR)/3_place_def.log
+	grep -h "^top scan" $(TOP_LOGS)/3_3_place_gp.log > $(TOP_DIR)/scan_chains.txt
+	ODB_FILE=$(call orfs_results,clu_top)/3_place.odb SDC_FILE=$(TOP_DIR)/3_place.sdc CLU_LIBS="$(TOP_LIBS)" \
+	  $(call layout_script,scripts/report_placed.tcl) > $(TOP_DIR)/3_place_report.log
+	cp $(call orfs_results,clu_top)/3_place.odb $@
+
+check-floorplan-top: $(TOP_DIR)/3_place.odb
+	CHECK_DEF=$(TOP_DIR)/3_place.def CHECK_CONFIG=$(TOP_CONFIG) LEF_FILES="$(TOP_LEFS)" \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-placed-top: $(TOP_DIR)/3_place.odb
+	CHECK_DEF=$(TOP_DIR)/3_place.def CHECK_CONFIG=$(TOP_CONFIG) LEF_FILES="$(TOP_LEFS)" \
+	  LIB_FILES="$(SLOW_LIBS) $(TOP_LIBS)" SDC_FILES="$(TOP_SDC) $(TOP_DIR)/3_place.sdc" \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_placed.tcl
+
+picture-top: $(TOP_DIR)/clu_top.png
+$(TOP_DIR)/clu_top.png: $(TOP_DIR)/3_place.odb flow/scripts/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_DIR)/3_place.def IMAGE_FILE=$@ LEF_FILES="$(TOP_LEFS)" \
+	  openroad -no_init -no_splash -exit flow/scripts/top_picture.tcl
+
+clean-top:
+	rm -rf $(TOP_DIR)

@@ -1,0 +1,76 @@
+# top geometry in database units, shared by the floorplan hooks
+# the partitions sit in a row on the north core edge, and the spine band
+# below them holds the two turned table macros side by side at its centre
+set db [ord::get_db]
+set stripe_master [$db findMaster clu_stripe]
+set table_master [$db findMaster fakeram_256x128]
+if {$stripe_master == "NULL" || $table_master == "NULL"} {
+  utl::error FLW 951 "top geometry: the clu_stripe abstract or the fakeram_256x128 view is not loaded"
+}
+set dbu [[ord::get_db_block] getDefUnits]
+foreach lib [$db getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site != "NULL"} { break }
+}
+set grid [expr {round($::env(CLU_TRACK_GRID) * $dbu)}]
+set row [$site getHeight]
+set ::top(dbu) $dbu
+set ::top(grid) $grid
+set ::top(row) $row
+set margin_x [expr {round($::env(CLU_CORE_MARGIN_X) * $dbu)}]
+set margin_y [expr {round($::env(CLU_CORE_MARGIN_Y) * $dbu)}]
+if {$margin_x % $grid != 0 || $margin_x % [$site getWidth] != 0} {
+  utl::error FLW 953 "top geometry: CLU_CORE_MARGIN_X is not a multiple of CLU_TRACK_GRID and of the site width"
+}
+
+# width
+# the channel is the one nearest the plan that keeps the partition pitch on
+# the track grid
+set stripe_width [$stripe_master getWidth]
+set stripe_height [$stripe_master getHeight]
+set planned [expr {round($::env(CLU_STRIPE_CHANNEL) * $dbu)}]
+set ::top(stripe_pitch) [expr {round(double($stripe_width + $planned) / $grid) * $grid}]
+set ::top(channel) [expr {$::top(stripe_pitch) - $stripe_width}]
+set ::top(core_width) [expr {3 * $::top(stripe_pitch) + $stripe_width}]
+
+# height
+# the band holds a turned table, the keep-out above it, the wiring that
+# passes the tables and the keep-out under the partitions, in whole rows that
+# also put the partitions on the track grid
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set ::top(halo_x) [expr {round($halo_x * $dbu)}]
+set ::top(halo_y) [expr {round($halo_y * $dbu)}]
+set spine [expr {[$table_master getWidth] + 2 * $::top(halo_y) + round($::env(CLU_SPINE_WIRING) * $dbu)}]
+set spine [expr {int(ceil(double($spine) / $row)) * $row}]
+while {($margin_y + $spine) % $grid != 0} {
+  incr spine $row
+}
+set ::top(spine) $spine
+set ::top(core) [list $margin_x $margin_y [expr {$margin_x + $::top(core_width)}] \
+  [expr {$margin_y + $spine + $stripe_height}]]
+set ::top(die) [list 0 0 [expr {2 * $margin_x + $::top(core_width)}] \
+  [expr {2 * $margin_y + $spine + $stripe_height}]]
+
+# partition boxes, stripe 0 westmost
+set ::top(stripes) {}
+for {set index 0} {$index < 4} {incr index} {
+  set x [expr {$margin_x + $index * $::top(stripe_pitch)}]
+  set y [expr {$margin_y + $spine}]
+  lappend ::top(stripes) [list $x $y [expr {$x + $stripe_width}] [expr {$y + $stripe_height}]]
+}
+
+# table boxes after turning, table 0 west of the core centre
+set gap [expr {round($::env(CLU_TABLE_GAP) * $dbu)}]
+set centre [expr {$margin_x + $::top(core_width) / 2}]
+set table_length [$table_master getHeight]
+set table_depth [$table_master getWidth]
+set west [expr {($centre - $gap / 2 - $table_length) / $grid * $grid}]
+set east [expr {$west + $table_length + $gap}]
+set ::top(centre) $centre
+set ::top(tables) [list \
+  [list $west $margin_y [expr {$west + $table_length}] [expr {$margin_y + $table_depth}]] \
+  [list $east $margin_y [expr {$east + $table_length}] [expr {$margin_y + $table_depth}]]]
+
+proc um {value} {
+  return [format %.3f [expr {double($value) / [[ord::get_db_block] getDefUnits]}]]
+}

@@ -1,0 +1,54 @@
+# supplies
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+
+# core grid
+# rails on M1 and M2 and straps on M5 and M6 in the spine band. M7 over the
+# whole die reaches the partitions' M6 pins, and M8 and M9 form the mesh
+# under the bumps. Each rail's M9 straps are 50 um apart, VDD centred at
+# x = 25 + 50 i um and VSS at x = 50 + 50 i um, below the bumps.
+define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
+add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+
+set m7_width $::env(CLU_M7_WIDTH)
+set m7_pitch $::env(CLU_M7_PITCH)
+add_pdn_stripe -grid {top} -layer {M7} -width $m7_width -spacing [expr {$m7_pitch - $m7_width}] \
+  -pitch [expr {2 * $m7_pitch}] -offset $::env(CLU_M7_OFFSET)
+add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {10.9} -pitch {25.0} -offset {5.0}
+
+# pdngen measures a strap's offset from the core edge to the strap's centre
+set m9_pitch $::env(CLU_M9_PITCH)
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing [expr {$m9_pitch / 2 - 1.6}] -pitch $m9_pitch \
+  -offset [expr {$m9_pitch / 2 - $core_x}] -starts_with POWER
+
+# the default via arrays above M6 stand too close for the cut spacing of V6
+# and break the stream-out of V8, hence the wider cut pitches. V7 takes the
+# pitch of V8.
+add_pdn_connect -grid {top} -layers {M1 M2}
+add_pdn_connect -grid {top} -layers {M2 M5}
+add_pdn_connect -grid {top} -layers {M5 M6}
+add_pdn_connect -grid {top} -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid {top} -layers {M7 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# partitions
+# their M6 supply pins join the M7 straps that cross them
+define_pdn_grid -name {partition} -voltage_domains {CORE} -macro -cells {clu_stripe} \
+  -orient {R0} -halo {0 0 0 0}
+add_pdn_connect -grid {partition} -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# table macros
+# turned to R270, their M4 supply rails run north-south beside the M5
+# straps, so they are joined straight to the M6 straps that cross them
+define_pdn_grid -name {table} -voltage_domains {CORE} -macro -cells {fakeram_256x128} \
+  -orient {R270} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid {table} -layers {M4 M6}
