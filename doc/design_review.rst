@@ -148,7 +148,8 @@ the case files in ``tests/cases`` and their tiles, numbered from 0.
        active at the first lite edge afterwards.
      - serious
      - Adopted. The lite ready and valid outputs are forced low from the
-       first cycle of ``rst_n`` low until the lite registers have been reset.
+       first edge that samples ``rst_n`` low until the lite registers have
+       been reset. That edge also stops ``lite_clk``.
      - ``rst_n`` in each cycle of a lite transfer, and an access in the first
        cycle after each reset
    * - R16

@@ -203,8 +203,9 @@ Point stream
 
 ``s_axis_tready`` is high in IDLE and INGEST once the core is out of reset. It
 falls in the cycle after the beat with ``s_axis_tlast`` is accepted and rises
-again in the cycle after the tile's last result beat is accepted, so tiles
-never overlap. Within a tile it stays high, and the source may leave gaps of
+again once every stripe has cleared its occupancy and edge state, no later than
+12 cycles after the tile's last result beat is accepted, so tiles never
+overlap. Within a tile it stays high, and the source may leave gaps of
 any length (``s_axis_tvalid`` low). A tile has at least one beat.
 
 Result stream

@@ -478,9 +478,12 @@ The core reset passes two synchronizing flops in the top and one port register
 and one internal stage in each stripe, and the forced gate enable is itself a
 register. The deepest stripe flop therefore holds its reset five cycles after
 ``rst_n`` is first sampled low. The AXI4-Lite handshake outputs are forced low
-from the first cycle of ``rst_n`` low, and the lite domain is held in reset
+from the first edge that samples ``rst_n`` low, and the lite domain is held in reset
 while ``rst_n`` is low and for two lite cycles after. The 16-cycle minimum
-covers the five-cycle pipeline three times over. The lite reset needs one lite cycle to reach the register flops and
+covers the five-cycle pipeline three times over. No lite edge can sample the
+handshake outputs in the cycle before that edge, because the same edge stops
+the divider. ``s_axis_tready`` and ``m_axis_tvalid`` are gated by ``rst_n``
+itself, so no beat moves at the edge that first samples ``rst_n`` low. The lite reset needs one lite cycle to reach the register flops and
 one to apply, so 4 lite cycles leave a margin of two.
 
 A core reset alone (``rst_n`` low, ``s_axil_aresetn`` high) ends any tile in
@@ -488,15 +491,16 @@ flight. ``s_axis_tready`` and ``m_axis_tvalid`` are low during it, results of
 the abandoned tile are never sent, and the counters (DROPPED, UNBINNED,
 TILE_CYCLES, TILE_COUNT, SWEEPS) clear. Because the lite domain is held in reset
 too, the registers also return to their reset values, and an AXI4-Lite transfer
-in flight is lost. ``s_axis_tready`` rises no later than 8 ``clk`` cycles after
-``rst_n`` is sampled high. The lite handshake outputs rise no later than 6 lite
+in flight is lost. ``s_axis_tready`` rises no later than 12 ``clk`` cycles after
+``rst_n`` is sampled high, once the reset has passed the two pipeline flops and
+the stripes' port registers. The lite handshake outputs rise no later than 6 lite
 cycles after ``rst_n`` is sampled high.
 
 A register reset alone (``s_axil_aresetn`` low, ``rst_n`` high) returns CTRL,
 STATUS.DONE and the configuration registers to their reset values and drives
 the AXI4-Lite handshake outputs low. A tile in flight finishes on its shadow
 configuration and its results are sent. A tile that ends while the lite domain
-is in reset does not set DONE, but TILE_COUNT still counts it. The lite handshake
+is in reset sets DONE when the lite reset is released, and TILE_COUNT counts it. The lite handshake
 outputs rise no later than 3 lite cycles after ``s_axil_aresetn`` is sampled
 high.
 
