@@ -91,4 +91,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $out_bterm connect $out_net
   lappend lengths [llength $order]
 }
+
+# the port buffers came after the grid
+global_connect
+
 utl::report "scan stitch: $chains chains of [join $lengths {, }] flops"
