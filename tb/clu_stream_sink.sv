@@ -1,0 +1,185 @@
+module clu_stream_sink (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [63:0] tdata,
+  input  logic        tvalid,
+  output logic        tready,
+  input  logic        tlast
+);
+
+  real period_ns = 1.25;
+  real drive_delay = 0.3125;
+
+  // expected IDs of the tiles in flight, in order
+  logic [15:0] expect_id [$];
+  int          expect_tile [$];
+  int          expect_points [$];
+  string       expect_name [$];
+
+  // backpressure
+  int ready_percent = 100;
+  int long_stall_permille = 0;
+  int long_stall_min = 200;
+  int long_stall_max = 2000;
+  int stall = 0;
+
+  // results
+  longint cycle = 0;
+  int     tiles_done = 0;
+  int     beats_total = 0;
+  int     errors = 0;
+  int     tile_errors [int];
+  longint end_cycle [int];
+  real    end_time [int];
+  int     end_ordinal [int];
+  int     done_tile [$];
+  int     beat_index = 0;
+  int     report_limit = 8;
+
+  logic [63:0] sampled_data = 64'd0;
+  logic        sampled_valid = 1'b0;
+  logic        sampled_last = 1'b0;
+  logic        sampled_rst_n = 1'b0;
+  logic [63:0] held_data = 64'd0;
+  logic        held_last = 1'b0;
+  bit          held = 1'b0;
+  bit          checking = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    drive_delay = period_ns / 4.0;
+  end
+
+  always @(negedge clk) begin
+    sampled_data = tdata;
+    sampled_valid = tvalid;
+    sampled_last = tlast;
+    sampled_rst_n = rst_n;
+  end
+
+  task automatic expect_tile_ids(input int tile, input string name, input int points);
+    expect_tile.push_back(tile);
+    expect_points.push_back(points);
+    expect_name.push_back(name);
+  endtask
+
+  task automatic expect_id_push(input logic [15:0] value);
+    expect_id.push_back(value);
+  endtask
+
+  task automatic flush();
+    expect_id.delete();
+    expect_tile.delete();
+    expect_points.delete();
+    expect_name.delete();
+    beat_index = 0;
+    held = 1'b0;
+  endtask
+
+  function automatic int outstanding();
+    return expect_tile.size();
+  endfunction
+
+  task automatic fail(input string text);
+    errors++;
+    $display("[%0t] ERROR result stream: %s", $time, text);
+  endtask
+
+  function automatic int random_stall();
+    if (long_stall_permille > 0 && ($urandom % 1000) < long_stall_permille)
+      return long_stall_min + ($urandom % (long_stall_max - long_stall_min + 1));
+    if (ready_percent < 100 && ($urandom % 100) >= ready_percent)
+      return 1 + ($urandom % 3);
+    return 0;
+  endfunction
+
+  task automatic take_beat();
+    int tile;
+    int points;
+    int beats;
+    logic [15:0] want;
+    logic [15:0] got;
+    bit bad;
+
+    beats_total++;
+    if (expect_tile.size() == 0) begin
+      fail($sformatf("beat %h with no tile in flight", sampled_data));
+      return;
+    end
+    tile = expect_tile[0];
+    points = expect_points[0];
+    beats = (points + 3) / 4;
+    bad = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      want = (beat_index * 4 + lane < points) ? expect_id[beat_index * 4 + lane] : 16'hFFFF;
+      got = sampled_data[16 * lane +: 16];
+      if (got !== want) begin
+        bad = 1'b1;
+        if (!tile_errors.exists(tile))
+          tile_errors[tile] = 0;
+        if (tile_errors[tile] < report_limit)
+          fail($sformatf("tile %0d (%s) point %0d: ID %h, expected %h", tile, expect_name[0],
+                         beat_index * 4 + lane, got, want));
+        tile_errors[tile]++;
+      end
+    end
+    if (sampled_last !== (beat_index == beats - 1)) begin
+      bad = 1'b1;
+      fail($sformatf("tile %0d (%s) beat %0d of %0d: tlast %b", tile, expect_name[0], beat_index, beats,
+                     sampled_last));
+    end
+    if (bad && !tile_errors.exists(tile))
+      tile_errors[tile] = 1;
+    beat_index++;
+    if (beat_index == beats || sampled_last === 1'b1) begin
+      end_cycle[tile] = cycle;
+      end_time[tile] = $realtime - drive_delay;
+      done_tile.push_back(tile);
+      for (int k = 0; k < points; k++)
+        void'(expect_id.pop_front());
+      void'(expect_tile.pop_front());
+      void'(expect_points.pop_front());
+      void'(expect_name.pop_front());
+      beat_index = 0;
+      tiles_done++;
+      end_ordinal[tile] = tiles_done;
+    end
+  endtask
+
+  initial begin
+    tready = 1'b0;
+    forever begin
+      @(posedge clk);
+      #(drive_delay);
+      cycle++;
+
+      // a stalled beat stays, unchanged
+      if (checking && held && sampled_rst_n) begin
+        if (sampled_valid !== 1'b1)
+          fail("tvalid dropped before the beat was taken");
+        else if (sampled_data !== held_data || sampled_last !== held_last)
+          fail("tdata or tlast changed while the beat waited");
+      end
+      held = 1'b0;
+
+      if (sampled_rst_n && sampled_valid === 1'b1) begin
+        if (tready)
+          take_beat();
+        else begin
+          held = 1'b1;
+          held_data = sampled_data;
+          held_last = sampled_last;
+        end
+      end
+
+      if (stall > 0) begin
+        stall--;
+        tready = 1'b0;
+      end else begin
+        stall = random_stall();
+        tready = (stall == 0);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,392 @@
+module clu_tb;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CTRL = 8'h04;
+  localparam logic [7:0] REG_STATUS = 8'h08;
+  localparam logic [7:0] REG_CELL_SHIFT = 8'h0C;
+  localparam logic [7:0] REG_ORIGIN_X = 8'h10;
+  localparam logic [7:0] REG_ORIGIN_Y = 8'h14;
+  localparam logic [7:0] REG_THRESH_SQ = 8'h18;
+  localparam logic [7:0] REG_DROPPED = 8'h1C;
+  localparam logic [7:0] REG_UNBINNED = 8'h20;
+  localparam logic [7:0] REG_TILE_CYCLES = 8'h24;
+  localparam logic [7:0] REG_TILE_COUNT = 8'h28;
+  localparam logic [7:0] REG_SWEEPS = 8'h2C;
+  localparam logic [31:0] ID_VALUE = 32'h434C5501;
+
+  localparam int BUDGET = 7500;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int LITE_RESET_CYCLES = 4;
+
+  // edges at which s_axis_tready may still be seen low: rst_n sampled high at edge r, tready risen by
+  // edge r + 12 and so seen high at r + 13; after a tile's last result beat at edge e, risen by e + 12
+  localparam int RECOVERY_CYCLES = 14;
+  localparam int CLEAR_CYCLES = 13;
+  localparam int DONE_POLLS = 64;
+
+  // clock and reset
+  real    period_ns = 1.25;
+  real    bench_delay = 0.125;
+  logic   clk = 1'b0;
+  logic   rst_n = 1'b0;
+  logic   s_axil_aresetn = 1'b0;
+  logic   test_mode = 1'b0;
+  logic   scan_en = 1'b0;
+  logic   [15:0] scan_in = 16'd0;
+  wire    [15:0] scan_out;
+
+  wire    [63:0] s_axis_tdata;
+  wire           s_axis_tvalid;
+  wire           s_axis_tready;
+  wire           s_axis_tlast;
+  wire    [63:0] m_axis_tdata;
+  wire           m_axis_tvalid;
+  wire           m_axis_tready;
+  wire           m_axis_tlast;
+  wire           lite_clk;
+  wire    [7:0]  s_axil_awaddr;
+  wire           s_axil_awvalid;
+  wire           s_axil_awready;
+  wire    [31:0] s_axil_wdata;
+  wire    [3:0]  s_axil_wstrb;
+  wire           s_axil_wvalid;
+  wire           s_axil_wready;
+  wire    [1:0]  s_axil_bresp;
+  wire           s_axil_bvalid;
+  wire           s_axil_bready;
+  wire    [7:0]  s_axil_araddr;
+  wire           s_axil_arvalid;
+  wire           s_axil_arready;
+  wire    [31:0] s_axil_rdata;
+  wire    [1:0]  s_axil_rresp;
+  wire           s_axil_rvalid;
+  wire           s_axil_rready;
+  wire           irq;
+
+  clu_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tlast(s_axis_tlast),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tlast(m_axis_tlast),
+    .lite_clk(lite_clk),
+    .s_axil_aresetn(s_axil_aresetn),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .irq(irq)
+  );
+
+  clu_stream_source u_source (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tdata(s_axis_tdata),
+    .tvalid(s_axis_tvalid),
+    .tready(s_axis_tready),
+    .tlast(s_axis_tlast)
+  );
+
+  clu_stream_sink u_sink (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tdata(m_axis_tdata),
+    .tvalid(m_axis_tvalid),
+    .tready(m_axis_tready),
+    .tlast(m_axis_tlast)
+  );
+
+  clu_lite_master u_lite (
+    .clk(clk),
+    .lite_clk(lite_clk),
+    .rst_n(rst_n),
+    .aresetn(s_axil_aresetn),
+    .awaddr(s_axil_awaddr),
+    .awvalid(s_axil_awvalid),
+    .awready(s_axil_awready),
+    .wdata(s_axil_wdata),
+    .wstrb(s_axil_wstrb),
+    .wvalid(s_axil_wvalid),
+    .wready(s_axil_wready),
+    .bresp(s_axil_bresp),
+    .bvalid(s_axil_bvalid),
+    .bready(s_axil_bready),
+    .araddr(s_axil_araddr),
+    .arvalid(s_axil_arvalid),
+    .arready(s_axil_arready),
+    .rdata(s_axil_rdata),
+    .rresp(s_axil_rresp),
+    .rvalid(s_axil_rvalid),
+    .rready(s_axil_rready)
+  );
+
+  clu_reference u_reference ();
+
+  clu_case_file u_cases ();
+
+  // run state
+  string  test_name = "";
+  int     seed = 1;
+  longint cycle = 0;
+  longint watchdog_cycles = 600000;
+  int     errors = 0;
+  int     printed = 0;
+  bit     checks_on = 1'b0;
+
+  // register contents as the bench last wrote them
+  logic [3:0]  config_shift = 4'd4;
+  logic [15:0] config_origin_x = 16'd0;
+  logic [15:0] config_origin_y = 16'd0;
+  logic [31:0] config_thresh = 32'd0;
+  bit          irq_enabled = 1'b0;
+  int          ctrl_writes_in_flight = 0;
+
+  // tiles
+  int     next_serial = 0;
+  int     last_serial = -1;
+  int     done_at_reset = 0;
+  string  tile_name [int];
+  int     tile_points [int];
+  int     tile_dropped [int];
+  int     tile_unbinned [int];
+  int     tile_sweeps [int];
+  int     tile_pairs [int];
+  int     tile_seam_pairs [int];
+  bit     tile_budget [int];
+  bit     tile_aborted [int];
+  int     tile_estimate [int];
+  int     tile_register_cycles [int];
+
+  // expectations from a case file, used instead of the bench reference when set
+  bit          case_expect = 1'b0;
+  logic [15:0] case_id [$];
+  int          case_dropped = 0;
+  int          case_unbinned = 0;
+  int          case_sweeps = 0;
+  int          case_estimate = 0;
+  bit          case_budget = 1'b0;
+
+  always #(period_ns / 2.0) clk = ~clk;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  task automatic fail(input string text);
+    errors++;
+    printed++;
+    $display("[%0t] ERROR %s", $time, text);
+  endtask
+
+  // a port rule seen broken in every cycle is printed three times and counted
+  int rule_count [string];
+
+  task automatic fail_rule(input string text);
+    if (!rule_count.exists(text))
+      rule_count[text] = 0;
+    rule_count[text]++;
+    errors++;
+    if (rule_count[text] <= 3) begin
+      printed++;
+      $display("[%0t] ERROR %s", $time, text);
+    end
+  endtask
+
+  task automatic note(input string text);
+    $display("[%0t] %s", $time, text);
+  endtask
+
+  task automatic figure(input string name, input longint value);
+    $display("FIGURE %s %0d", name, value);
+  endtask
+
+  task automatic finish_run();
+    int total;
+    foreach (rule_count[text])
+      if (rule_count[text] > 3)
+        $display("ERROR %s: %0d times in all", text, rule_count[text]);
+    foreach (u_lite.rule_count[text])
+      if (u_lite.rule_count[text] > 3)
+        $display("ERROR register port: %s: %0d times in all", text, u_lite.rule_count[text]);
+    total = errors + u_sink.errors + u_lite.errors;
+    $display("errors: bench %0d, result stream %0d, register port %0d", errors, u_sink.errors, u_lite.errors);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors", total);
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk) begin
+    if (cycle == watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+    if (printed + u_sink.errors + u_lite.errors > 40) begin
+      $display("too many errors, run stopped");
+      finish_run();
+    end
+  end
+
+  // sampled in the middle of the cycle, as the next rising edge will see them
+  logic sampled_rst_n = 1'b0;
+  logic sampled_tready = 1'b0;
+  logic sampled_tvalid = 1'b0;
+  logic sampled_tlast = 1'b0;
+  logic sampled_m_tvalid = 1'b0;
+  logic sampled_m_tready = 1'b0;
+  logic sampled_m_tlast = 1'b0;
+  logic sampled_irq = 1'b0;
+
+  always @(negedge clk) begin
+    sampled_rst_n = rst_n;
+    sampled_tready = s_axis_tready;
+    sampled_tvalid = s_axis_tvalid;
+    sampled_tlast = s_axis_tlast;
+    sampled_m_tvalid = m_axis_tvalid;
+    sampled_m_tready = m_axis_tready;
+    sampled_m_tlast = m_axis_tlast;
+    sampled_irq = irq;
+  end
+
+  // s_axis_tready: high while idle or in ingest, low from the beat after tlast to the last result beat
+  localparam int READY_OPEN = 0;
+  localparam int READY_SHUT = 1;
+  localparam int READY_RECOVER = 2;
+  localparam int READY_CLEAR = 3;
+  int ready_state = READY_RECOVER;
+  int ready_wait = 0;
+
+  always @(posedge clk) begin
+    if (checks_on) begin
+      if (sampled_rst_n !== 1'b1) begin
+        if (sampled_tready !== 1'b0)
+          fail_rule("s_axis_tready high while rst_n is low");
+        if (sampled_m_tvalid !== 1'b0)
+          fail_rule("m_axis_tvalid high while rst_n is low");
+        ready_state = READY_RECOVER;
+        ready_wait = 0;
+      end else begin
+        case (ready_state)
+          READY_OPEN:
+            if (sampled_tready !== 1'b1)
+              fail_rule("s_axis_tready low while idle or in ingest");
+          READY_SHUT:
+            if (sampled_tready !== 1'b0)
+              fail_rule("s_axis_tready high between tlast and the last result beat");
+          default: begin
+            ready_wait++;
+            if (sampled_tready === 1'b1) begin
+              if (ready_state == READY_RECOVER && ready_wait > RECOVERY_CYCLES)
+                fail_rule($sformatf("s_axis_tready seen low at %0d edges after rst_n was sampled high",
+                                    ready_wait - 1));
+              if (ready_state == READY_CLEAR && ready_wait > CLEAR_CYCLES)
+                fail_rule($sformatf("s_axis_tready seen low at %0d edges after the last result beat",
+                                    ready_wait - 1));
+              ready_state = READY_OPEN;
+            end else if (ready_wait > 100000) begin
+              fail_rule("s_axis_tready never rose");
+              ready_state = READY_OPEN;
+            end
+          end
+        endcase
+        if (sampled_tvalid === 1'b1 && sampled_tready === 1'b1 && sampled_tlast === 1'b1)
+          ready_state = READY_SHUT;
+        if (sampled_m_tvalid === 1'b1 && sampled_m_tready === 1'b1 && sampled_m_tlast === 1'b1) begin
+          if (ready_state != READY_SHUT)
+            fail_rule("last result beat while no tile was closed by tlast");
+          ready_state = READY_CLEAR;
+          ready_wait = 0;
+        end
+      end
+    end
+  end
+
+  // irq must stay low while IRQ_EN is known to be 0
+  always @(posedge clk) begin
+    if (checks_on && sampled_rst_n === 1'b1 && !irq_enabled && ctrl_writes_in_flight == 0 &&
+        sampled_irq !== 1'b0)
+      fail_rule("irq high while CTRL.IRQ_EN is 0");
+  end
+
+  // runs as class methods, which the simulator compiles once instead of inlining at every call
+  `include "clu_runs.svh"
+
+  clu_runs runs;
+
+  initial begin
+    runs = new();
+    void'($value$plusargs("period_ns=%f", period_ns));
+    bench_delay = period_ns / 8.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($urandom(seed));
+    note($sformatf("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns));
+
+    // power-up: both resets at their minimum length from an unknown start
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) runs.step();
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (LITE_RESET_CYCLES) @(posedge lite_clk);
+        #(bench_delay);
+        s_axil_aresetn = 1'b1;
+      end
+    join
+    note("power-up resets released");
+    checks_on = 1'b1;
+    u_sink.checking = 1'b1;
+    u_lite.checking = 1'b1;
+
+    case (test_name)
+      "workload": runs.test_workload();
+      "cases": runs.test_cases();
+      "random": runs.test_random();
+      "table": runs.test_table();
+      "seams": runs.test_seams();
+      "seam_budget": runs.test_seam_budget();
+      "gates": runs.test_gates();
+      "reset_core": runs.test_reset_core();
+      "reset_lite": runs.test_reset_lite();
+      "reset_both": runs.test_reset_both();
+      "streams": runs.test_streams();
+      "registers": runs.test_registers();
+      default: fail({"unknown test '", test_name, "'"});
+    endcase
+
+    runs.wait_cycles(20);
+    for (int serial = 0; serial < next_serial; serial++)
+      if (!runs.tile_finished(serial))
+        fail($sformatf("tile %0d (%s) never finished", serial, tile_name[serial]));
+    finish_run();
+  end
+
+endmodule
