@@ -1,11 +1,12 @@
 CLU_ROOT  := $(CURDIR)
 BUILD     ?= build
 NUM_CORES ?= 4
-LANES     ?= 2
+LANES     ?= 1
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/flow.mk
+include tools/backend.mk
 
 SIGNATURE = $(CLU_ROOT)/scripts/signature.sh
 
@@ -27,6 +28,7 @@ TOP_DIR    = $(BUILD)/clu_top
 FLOW_SCRIPTS = $(sort $(wildcard flow/scripts/stripe_*.tcl)) flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl
 
 .PHONY: all ci synth-stripe floorplan-stripe place-stripe views-stripe picture-stripe \
+        cts-stripe grt-stripe route-stripe gds-stripe signoff-backend-stripe \
         check-floorplan check-placed clean-stripe FORCE
 FORCE:
 
@@ -89,20 +91,91 @@ $(STRIPE_DIR)/3_place.odb: $(STRIPE_DIR)/place.sig $(STRIPE_DIR)/2_floorplan.odb
 	  $(call layout_script,scripts/report_placed.tcl) > $(STRIPE_DIR)/3_place_report.log
 	cp $(call orfs_results,clu_stripe)/3_place.odb $@
 
+# partition clock tree: memory clocks on the register tree, the SDC read
+# again against the built tree, setup and hold repair
+STRIPE_RESULTS = $(call orfs_results,clu_stripe)
+STRIPE_REPORTS = $(BUILD)/clu_stripe/orfs/reports/asap7/clu_stripe/base
+STRIPE_LOGS    = $(BUILD)/clu_stripe/orfs/logs/asap7/clu_stripe/base
+STRIPE_BACKEND = flow/clu_stripe/config.mk flow/clu_stripe/backend.mk tools/flow.mk tools/backend.mk
+STRIPE_CLOCK_REPORT = for corner in slow typical fast; do \
+	  env -u CLU_SCAN_FREE CLU_CORNER=$$corner ODB_FILE=$(1) SDC_FILE=$(STRIPE_SDC) SPEF_FILE=$(2) \
+	    CLU_LIBS="$(foreach m,$(MACRO_VIEWS),$(ASAP7_DIR)/lib/NLDM/$(m).lib)" \
+	    $(call layout_script,scripts/report_clocks.tcl) > $(3)_$$corner.log 2>&1 \
+	    || { tail -20 $(3)_$$corner.log; exit 1; }; \
+	done; grep -h "^figure" $(3)_*.log
+$(STRIPE_DIR)/cts.sig: $(STRIPE_DIR)/3_place.odb FORCE
+	@$(SIGNATURE) $@ $(STRIPE_DIR)/3_place.odb $(STRIPE_SDC) $(STRIPE_BACKEND) \
+	  flow/clu_stripe/clock_tree.tcl flow/clu_stripe/clock_repair.tcl -- $(DONT_USE_CELLS) $(STRIPE_CTS_ARGS)
+cts-stripe: $(STRIPE_DIR)/4_cts.odb
+$(STRIPE_DIR)/4_cts.odb: $(STRIPE_DIR)/cts.sig $(STRIPE_DIR)/3_place.odb
+	mkdir -p $(STRIPE_RESULTS)
+	cp $(STRIPE_DIR)/3_place.odb $(STRIPE_DIR)/3_place.sdc $(STRIPE_RESULTS)/
+	$(call layout_flow,clu_stripe,$(STRIPE_DIR)/1_synth.v,$(STRIPE_SDC)) CTS_ARGS="$(STRIPE_CTS_ARGS)" \
+	  do-4_1_cts do-4_cts
+	cp $(STRIPE_RESULTS)/4_cts.sdc $(STRIPE_DIR)/4_cts.sdc
+	$(call STRIPE_CLOCK_REPORT,$(STRIPE_RESULTS)/4_cts.odb,,$(STRIPE_DIR)/4_cts_clocks)
+	cp $(STRIPE_RESULTS)/4_cts.odb $@
+
+# partition global route, with repair on its parasitics
+# read the congestion report and the slack here before routing in detail
+$(STRIPE_DIR)/grt.sig: $(STRIPE_DIR)/4_cts.odb FORCE
+	@$(SIGNATURE) $@ $(STRIPE_DIR)/4_cts.odb $(STRIPE_BACKEND) -- $(DONT_USE_CELLS)
+grt-stripe: $(STRIPE_DIR)/5_1_grt.odb
+$(STRIPE_DIR)/5_1_grt.odb: $(STRIPE_DIR)/grt.sig $(STRIPE_DIR)/4_cts.odb
+	mkdir -p $(STRIPE_RESULTS)
+	cp $(STRIPE_DIR)/4_cts.odb $(STRIPE_DIR)/4_cts.sdc $(STRIPE_RESULTS)/
+	$(call layout_flow,clu_stripe,$(STRIPE_DIR)/1_synth.v,$(STRIPE_SDC)) do-5_1_grt
+	rm -f $(STRIPE_DIR)/5_1_grt_congestion.rpt
+	test ! -f $(STRIPE_REPORTS)/congestion.rpt || cp $(STRIPE_REPORTS)/congestion.rpt $(STRIPE_DIR)/5_1_grt_congestion.rpt
+	cp $(STRIPE_RESULTS)/5_1_grt.sdc $(STRIPE_RESULTS)/route.guide $(STRIPE_DIR)/
+	cp $(STRIPE_RESULTS)/5_1_grt.odb $@
+
+# partition detailed route, filler cells and final report
+# filler cells only, because decap added after routing can break spacing to
+# wires; the list goes on the command line, since the platform adds decap to it
+STRIPE_FILL_CELLS = $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+$(STRIPE_DIR)/route.sig: $(STRIPE_DIR)/5_1_grt.odb FORCE
+	@$(SIGNATURE) $@ $(STRIPE_DIR)/5_1_grt.odb flow/clu_stripe/final_report.tcl $(STRIPE_BACKEND) -- \
+	  $(DONT_USE_CELLS) $(STRIPE_FILL_CELLS)
+route-stripe: $(STRIPE_DIR)/6_final.odb
+$(STRIPE_DIR)/6_final.def: $(STRIPE_DIR)/6_final.odb
+$(STRIPE_DIR)/6_final.odb: $(STRIPE_DIR)/route.sig $(STRIPE_DIR)/5_1_grt.odb
+	mkdir -p $(STRIPE_RESULTS)
+	cp $(STRIPE_DIR)/5_1_grt.odb $(STRIPE_DIR)/5_1_grt.sdc $(STRIPE_DIR)/route.guide $(STRIPE_RESULTS)/
+	$(call layout_flow,clu_stripe,$(STRIPE_DIR)/1_synth.v,$(STRIPE_SDC)) FILL_CELLS="$(STRIPE_FILL_CELLS)" \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(foreach f,def v sdc spef,$(STRIPE_RESULTS)/6_final.$(f)) $(STRIPE_DIR)/
+	cp $(STRIPE_REPORTS)/5_route_drc.rpt $(STRIPE_DIR)/5_route_drc.rpt
+	$(call STRIPE_CLOCK_REPORT,$(STRIPE_RESULTS)/6_final.odb,$(STRIPE_DIR)/6_final.spef,$(STRIPE_DIR)/6_final_clocks)
+	cp $(STRIPE_RESULTS)/6_final.odb $@
+
+# partition GDS: the stock merge of the cell and memory layouts into the routed DEF
+gds-stripe: $(STRIPE_DIR)/6_final.gds
+$(STRIPE_DIR)/6_final.gds: $(STRIPE_DIR)/6_final.odb
+	$(call layout_flow,clu_stripe,$(STRIPE_DIR)/1_synth.v,$(STRIPE_SDC)) do-gds
+	cp $(STRIPE_RESULTS)/6_final.gds $@
+
+# timing, electrical, clock and routing checks of the routed partition
+signoff-backend-stripe: $(STRIPE_DIR)/6_final.def $(STRIPE_DIR)/6_final.gds
+	$(SIGNOFF) run signoff/clu_stripe.toml --only slack,electrical,clocks,routing -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/clu_stripe.backend
+
 # partition views for the top
 # one session a corner, so each model keeps its own corner's delays; the
 # constraints lose set_driving_cell, which the timing model would count into
 # every arc, and scan_en is held low as in functional sign-off
 VIEW_CORNERS = fast typical slow
-$(STRIPE_DIR)/views.sig: $(STRIPE_DIR)/3_place.odb FORCE
-	@$(SIGNATURE) $@ $(STRIPE_DIR)/3_place.odb $(STRIPE_SDC) scripts/write_views.tcl tools/flow.mk -- $(VIEW_CORNERS)
+$(STRIPE_DIR)/views.sig: $(STRIPE_DIR)/6_final.odb FORCE
+	@$(SIGNATURE) $@ $(STRIPE_DIR)/6_final.odb $(STRIPE_DIR)/6_final.spef $(STRIPE_SDC) scripts/write_views.tcl \
+	  tools/flow.mk -- $(VIEW_CORNERS)
 views-stripe: $(STRIPE_DIR)/views/clu_stripe.lef
-$(STRIPE_DIR)/views/clu_stripe.lef: $(STRIPE_DIR)/views.sig $(STRIPE_DIR)/3_place.odb
+$(STRIPE_DIR)/views/clu_stripe.lef: $(STRIPE_DIR)/views.sig $(STRIPE_DIR)/6_final.odb
 	mkdir -p $(STRIPE_DIR)/views
 	grep -v set_driving_cell $(STRIPE_SDC) > $(STRIPE_DIR)/views/clu_stripe_views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  env -u CLU_SCAN_FREE CLU_VIEW_CORNER=$$corner VIEW_DIR=$(STRIPE_DIR)/views \
-	    ODB_FILE=$(STRIPE_DIR)/3_place.odb SDC_FILE=$(STRIPE_DIR)/views/clu_stripe_views.sdc \
+	    ODB_FILE=$(STRIPE_DIR)/6_final.odb SPEF_FILE=$(STRIPE_DIR)/6_final.spef \
+	    SDC_FILE=$(STRIPE_DIR)/views/clu_stripe_views.sdc \
 	    CLU_LIBS="$(foreach m,$(MACRO_VIEWS),$(ASAP7_DIR)/lib/NLDM/$(m).lib)" \
 	    $(call layout_script,scripts/write_views.tcl) > $(STRIPE_DIR)/views/$$corner.log 2>&1 \
 	    || { tail -20 $(STRIPE_DIR)/views/$$corner.log; exit 1; }; \
@@ -126,8 +199,8 @@ check-placed: $(STRIPE_DIR)/3_place.odb
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_placed.tcl
 
 picture-stripe: $(STRIPE_DIR)/clu_stripe.png
-$(STRIPE_DIR)/clu_stripe.png: $(STRIPE_DIR)/3_place.odb
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(STRIPE_DIR)/3_place.def IMAGE_FILE=$@ \
+$(STRIPE_DIR)/clu_stripe.png: $(STRIPE_DIR)/6_final.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(STRIPE_DIR)/6_final.def IMAGE_FILE=$@ \
 	  LEF_FILES="$(LAYOUT_LEFS)" \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl
 

@@ -1,5 +1,5 @@
 module clu_stripe #(
-  parameter LANES = 2
+  parameter LANES = 1
 ) (
   input  wire         clk,
   input  wire         rst_n,
