@@ -1,0 +1,22 @@
+Runs
+====
+
+One row a run that decided something; the record beside it gives the cause
+and the fix. Slacks are at the slow corner (SS, 0.63 V, 100 C) with the
+functional constraints, setup uncertainty and 5% derates, and with ideal
+clocks before the clock tree. Area is the standard-cell area without fill,
+taps or macros.
+
+====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
+run   level       stage reached      WNS ps   TNS ps    hold ps   overflow  DRC    area um2     record
+====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
+r01   clu_stripe  synthesis          n/a      n/a       n/a       n/a       n/a    n/a          r01-first-synthesis
+r02   clu_stripe  placement          0        0         +17.9     n/a       n/a    5,923.1      r02-stripe-placement
+r03   clu_top     placement          -28.9    -105.5    +37.8     n/a       n/a    2,943.6      r03-top-placement
+r04   clu_top     RTL simulation     n/a      n/a       n/a       n/a       n/a    n/a          r04-tile-cycles
+r05   both        placement checks   n/a      n/a       n/a       n/a       n/a    n/a          r05-placed-checks
+====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
+
+Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.
+``signoff.csv`` holds the figures of the last whole sign-off run once there
+is one.
