@@ -120,7 +120,8 @@ the case files in ``tests/cases`` and their tiles, numbered from 0.
      - serious
      - Adopted. The east stripe streams its list with its own walker at one
        point a cycle under credits. The model counts 1,000 pairs, a pair test
-       of 1,040 cycles and a tile of 3,560 cycles.
+       of 1,040 cycles and a tile of 3,560 cycles; the RTL took 1,271 and
+       3,656.
      - ``review`` tile 0
    * - R13
      - ID fill cannot finish in 512 cycles when one cell holds most of a
@@ -130,7 +131,8 @@ the case files in ``tests/cases`` and their tiles, numbered from 0.
        at least 900 cycles. The model predicts 1,026 cycles of ID fill (64 for
        the row pass, 962 for the walkers) and 2,638 for that tile. In a full
        tile such a cell puts about 450 cycles on the budget's ID fill row
-       (1,026 against 576).
+       (1,026 against 576). The RTL's eight walkers still take one cell each,
+       and the tile's ID fill took 1,039 cycles.
      - ``review`` tile 1, cycles reported
    * - R14
      - The seam flag can need almost twice as many sweeps as the labels. In an
@@ -140,6 +142,9 @@ the case files in ``tests/cases`` and their tiles, numbered from 0.
      - serious
      - Adopted. Sweeps end on label changes, and ID fill takes the flag from
        each component's first cell, which is complete when the labels settle.
+       Every other cell looks up its label's root entry, and an entry that was
+       not written this tile means no root. Both tiles return the model's
+       IDs.
      - ``review`` tiles 2 and 3 (the V as stated, and the V in stripe 1 with
        its root in stripe 0, where a missing flag changes the IDs), and the
        model's self-test and its second ID path
@@ -185,3 +190,31 @@ the case files in ``tests/cases`` and their tiles, numbered from 0.
      - serious
      - Open. The workload keeps the four scenes that meet the conditions.
      - ``workload`` tiles and the case generator's draw count
+   * - R20
+     - The plan turns the two table macros to fit the spine band. The pins of
+       fakeram_256x128 are M4 shapes on its west edge inside an obstruction
+       of M1 to M4, so they can only be left along M4's own direction. Turned
+       by 90 degrees, none of the table pins has an access point, and global
+       routing of the top stops.
+     - serious
+     - Changed. Both tables stand upright at the west end of the die, beside
+       stripe 0, with their pins facing east and a routing gap east of each.
+       The die grows by about 9%, and the channels between stripes stay at
+       10 um.
+     - pin access of the tables in the top's global route
+   * - R21
+     - The sizing rule sets one lane (30,638 synthesized stripe cells against
+       32,543 with two), but the budget's 7,500 cycles were planned for two.
+       With one lane the workload tile takes 9,565 cycles.
+     - serious
+     - Open. Listed against the tile-time goal.
+     - ``workload`` tiles, ``FIGURE tile_cycles``
+   * - R22
+     - Two touching 45-point cells with no pair in range give 2,025 boundary
+       pairs in one cell pair. One lane walks a cell pair, so the pair test
+       takes at least 2,025 cycles whatever the lane count, and the full tile
+       took 8,147 cycles.
+     - serious
+     - Open. Splitting a cell pair's inner chunks over lanes would help only
+       with two lanes or more.
+     - ``dense`` tile 0 in a full tile (bench run ``seams``)
