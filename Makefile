@@ -33,7 +33,8 @@ FLOW_SCRIPTS = $(sort $(wildcard flow/scripts/stripe_*.tcl)) flow/scripts/scan_s
 FORCE:
 
 all: place-stripe
-ci: place-stripe check-placed check-floorplan equiv-stripe scan-sim-stripe xcheck synth-top signoff-rtl signoff-early
+ci: place-stripe check-placed check-floorplan equiv-stripe scan-sim-stripe xcheck signoff-rtl
+	$(MAKE) --no-print-directory VIEW_SOURCE=3_place synth-top signoff-early
 
 include signoff/signoff.mk
 
@@ -165,16 +166,21 @@ signoff-backend-stripe: $(STRIPE_DIR)/6_final.def $(STRIPE_DIR)/6_final.gds
 # constraints lose set_driving_cell, which the timing model would count into
 # every arc, and scan_en is held low as in functional sign-off
 VIEW_CORNERS = fast typical slow
-$(STRIPE_DIR)/views.sig: $(STRIPE_DIR)/6_final.odb FORCE
-	@$(SIGNATURE) $@ $(STRIPE_DIR)/6_final.odb $(STRIPE_DIR)/6_final.spef $(STRIPE_SDC) scripts/write_views.tcl \
-	  tools/flow.mk -- $(VIEW_CORNERS)
+# CI stops at placement, so it writes the views from the placed database with
+# placement parasitics (VIEW_SOURCE = 3_place); the hand-off takes them from
+# the routed one and its extracted parasitics
+VIEW_SOURCE ?= 6_final
+VIEW_SPEF    = $(if $(filter 6_final,$(VIEW_SOURCE)),$(STRIPE_DIR)/6_final.spef)
+$(STRIPE_DIR)/views.sig: $(STRIPE_DIR)/$(VIEW_SOURCE).odb FORCE
+	@$(SIGNATURE) $@ $(STRIPE_DIR)/$(VIEW_SOURCE).odb $(VIEW_SPEF) $(STRIPE_SDC) scripts/write_views.tcl \
+	  tools/flow.mk -- $(VIEW_CORNERS) $(VIEW_SOURCE)
 views-stripe: $(STRIPE_DIR)/views/clu_stripe.lef
-$(STRIPE_DIR)/views/clu_stripe.lef: $(STRIPE_DIR)/views.sig $(STRIPE_DIR)/6_final.odb
+$(STRIPE_DIR)/views/clu_stripe.lef: $(STRIPE_DIR)/views.sig $(STRIPE_DIR)/$(VIEW_SOURCE).odb
 	mkdir -p $(STRIPE_DIR)/views
 	grep -v set_driving_cell $(STRIPE_SDC) > $(STRIPE_DIR)/views/clu_stripe_views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  env -u CLU_SCAN_FREE CLU_VIEW_CORNER=$$corner VIEW_DIR=$(STRIPE_DIR)/views \
-	    ODB_FILE=$(STRIPE_DIR)/6_final.odb SPEF_FILE=$(STRIPE_DIR)/6_final.spef \
+	    ODB_FILE=$(STRIPE_DIR)/$(VIEW_SOURCE).odb SPEF_FILE="$(VIEW_SPEF)" \
 	    SDC_FILE=$(STRIPE_DIR)/views/clu_stripe_views.sdc \
 	    CLU_LIBS="$(foreach m,$(MACRO_VIEWS),$(ASAP7_DIR)/lib/NLDM/$(m).lib)" \
 	    $(call layout_script,scripts/write_views.tcl) > $(STRIPE_DIR)/views/$$corner.log 2>&1 \

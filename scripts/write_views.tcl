@@ -13,9 +13,14 @@ foreach lib $::env(CLU_LIBS) {
 }
 suppress_message ORD 2056
 read_db $::env(ODB_FILE)
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$::env(SPEF_FILE) != ""} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 set design [[ord::get_db_block] getName]
 write_timing_model $::env(VIEW_DIR)/${design}_$corner.lib

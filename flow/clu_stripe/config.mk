@@ -57,9 +57,11 @@ export CLU_SCAN_CHAINS        = 8
 export CLU_PORT_BUFFER        = BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
-# clock tree, routing and repair
-export HOLD_SLACK_MARGIN = 0.02
+# reports
 export SKIP_REPORT_METRICS ?= 0
+
+# clock tree, routing and finishing
+include $(FLOW_DIR)/clu_stripe/backend.mk
 
 # floorplan and scan targets held by scripts/check_floorplan.tcl
 export CLU_UTILIZATION_BAND = 0.04

@@ -55,6 +55,7 @@ set least_column [expr {round((14.0 + 2 * $halo_x) * $dbu)}]
 set site_width [[lindex [$block getRows] 0] getSpacing]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+set track_gap [expr {3 * [[[ord::get_db_tech] findLayer M4] getPitch]}]
 set x [expr {$core_x0 + $seam_band}]
 set index 0
 foreach stack $stacks {
@@ -62,11 +63,17 @@ foreach stack $stacks {
   set y $core_y1
   foreach inst $insts {
     set master [$inst getMaster]
-    set y [expr {$y - [$master getHeight]}]
+    set y [expr {$y - [$master getHeight] - $track_gap}]
     set x_snapped [expr {$core_x0 + (($x - $core_x0) / $site_width) * $site_width}]
-    $inst setOrient $orient
-    $inst setLocation $x_snapped $y
+
+    # place_macro moves the pins onto their layer's tracks, without which the
+    # router finds no access to them. It moves a macro by up to half an M4
+    # pitch, so three pitches above each one keep the 72 nm that M4 wants
+    # beside wide metal to the macro above
+    place_macro -macro_name [$inst getName] -orientation $orient \
+      -location [list [expr {double($x_snapped) / $dbu}] [expr {double($y) / $dbu}]]
     $inst setPlacementStatus FIRM
+    set y [[$inst getBBox] yMin]
   }
   incr x [[[lindex $insts 0] getMaster] getWidth]
   if {$index < [llength $weights]} {
