@@ -4,6 +4,7 @@
     "rtl/common/sram_256x64.v",
     "rtl/common/sram_256x128.v",
     "rtl/common/rf_64x64.v",
+    "rtl/common/clk_gate.v",
     "rtl/stripe/stripe_ctrl.v",
     "rtl/stripe/stripe_ingest.v",
     "rtl/stripe/stripe_occupancy.v",
@@ -19,8 +20,18 @@
     "rtl/stripe/clu_stripe.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "clu_tb",
     "instance": "dut.u_stripe0",
@@ -44,16 +55,44 @@
       "tb/clu_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=cases", "+test=random", "+test=table", "+test=seams", "+test=seam_budget",
-                 "+test=gates", "+test=reset_core", "+test=reset_lite", "+test=reset_both", "+test=streams",
-                 "+test=registers"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=cases",
+      "+test=random",
+      "+test=table",
+      "+test=seams",
+      "+test=seam_budget",
+      "+test=gates",
+      "+test=reset_core",
+      "+test=reset_lite",
+      "+test=reset_both",
+      "+test=streams",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/clu_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/clu_stripe/config.mk", "sdc": ["constraints/clu_stripe_func.sdc"]},
-  "goal": {"figure": "bench_tile_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/clu_stripe/config.mk",
+    "sdc": [
+      "constraints/clu_stripe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
