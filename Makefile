@@ -96,7 +96,6 @@ $(STRIPE_DIR)/3_place.odb: $(STRIPE_DIR)/place.sig $(STRIPE_DIR)/2_floorplan.odb
 # again against the built tree, setup and hold repair
 STRIPE_RESULTS = $(call orfs_results,clu_stripe)
 STRIPE_REPORTS = $(BUILD)/clu_stripe/orfs/reports/asap7/clu_stripe/base
-STRIPE_LOGS    = $(BUILD)/clu_stripe/orfs/logs/asap7/clu_stripe/base
 STRIPE_BACKEND = flow/clu_stripe/config.mk flow/clu_stripe/backend.mk tools/flow.mk tools/backend.mk
 STRIPE_CLOCK_REPORT = for corner in slow typical fast; do \
 	  env -u CLU_SCAN_FREE CLU_CORNER=$$corner ODB_FILE=$(1) SDC_FILE=$(STRIPE_SDC) SPEF_FILE=$(2) \

@@ -13,7 +13,9 @@ foreach lib $::env(CLU_LIBS) {
 }
 suppress_message ORD 2056
 read_db $::env(ODB_FILE)
-set ::clock_tree_built 1
+
+# a routed database comes with its extracted parasitics and a built tree
+set ::clock_tree_built [expr {$::env(SPEF_FILE) != ""}]
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {$::env(SPEF_FILE) != ""} {

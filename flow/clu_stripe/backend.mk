@@ -14,9 +14,10 @@ export CLU_CLOCK_CLUSTER_SPAN = 20
 export CLU_CLOCK_SLEW = 45
 
 # repair
-# the memory inputs need 50 ps of hold at every corner, and hold inside the
-# partition reads 4 to 6 ps worse in flat timing at the top, so hold is
-# repaired to 10 ps (the SDC is in ps)
+# hold is repaired to 15 ps (the SDC is in ps). Hold inside the partition
+# reads 4 to 6 ps worse in flat timing at the top, and sign-off picks its own
+# reference register for the port delays, which left the input ports 9 ps
+# below the flow's figure when the margin was 10
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
 
