@@ -1,6 +1,8 @@
 # sign-off runs for CI, included by the root Makefile
 
-SIGNOFF       ?= signoff
+# the flow's own variant of the constraints leaves scan_en free; sign-off
+# reads them as committed, with case analysis in every mode
+SIGNOFF       ?= env -u CLU_SCAN_FREE signoff
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_OUT   ?= build/signoff
 STRIPE_PLACED ?= build/clu_stripe/3_place.def
