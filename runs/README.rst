@@ -15,6 +15,7 @@ r02   clu_stripe  placement          0        0         +17.9     n/a       n/a 
 r03   clu_top     placement          -28.9    -105.5    +37.8     n/a       n/a    2,943.6      r03-top-placement
 r04   clu_top     RTL simulation     n/a      n/a       n/a       n/a       n/a    n/a          r04-tile-cycles
 r05   both        placement checks   n/a      n/a       n/a       n/a       n/a    n/a          r05-placed-checks
+r06   clu_stripe  route, GDS         +92.6    0         +12.6     0 real    0      6,520        r06-stripe-backend
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.

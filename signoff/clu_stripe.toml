@@ -56,6 +56,17 @@ model = ["rtl/models/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# structure
+# test_mode is one of the partition's test ports but nothing in the stripe
+# depends on it, since the stripe has no divided clock to bypass; the stripe
+# only serves its west neighbour's requests, which an inactive neighbour
+# never sends, so spn_west_active is not read either
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode", "spn_west_active"]
+reason = "test port with no test-only logic in the stripe, and a neighbour flag that serving needs no longer"
+
 # scan
 
 [[inserted]]
