@@ -482,13 +482,17 @@ from the first edge that samples ``rst_n`` low, and the lite domain is held in r
 while ``rst_n`` is low and for two lite cycles after. The 16-cycle minimum
 covers the five-cycle pipeline three times over. No lite edge can sample the
 handshake outputs in the cycle before that edge, because the same edge stops
-the divider. ``s_axis_tready`` and ``m_axis_tvalid`` are gated by ``rst_n``
-itself, so no beat moves at the edge that first samples ``rst_n`` low. The lite reset needs one lite cycle to reach the register flops and
+the divider. ``s_axis_tready`` and ``m_axis_tvalid`` fall at the edge that
+first samples ``rst_n`` low, two edges ahead of the core reset. A beat that
+moves at that edge belongs to the abandoned tile and is discarded. Gating the
+two outputs with the ``rst_n`` pin itself would leave a pin-to-pin path of
+112 ps between the two 550 ps port budgets, which the routed top missed by
+47 ps. The lite reset needs one lite cycle to reach the register flops and
 one to apply, so 4 lite cycles leave a margin of two.
 
 A core reset alone (``rst_n`` low, ``s_axil_aresetn`` high) ends any tile in
-flight. ``s_axis_tready`` and ``m_axis_tvalid`` are low during it, results of
-the abandoned tile are never sent, and the counters (DROPPED, UNBINNED,
+flight. ``s_axis_tready`` and ``m_axis_tvalid`` are low from its first
+edge on, no result of the abandoned tile is offered after that edge, and the counters (DROPPED, UNBINNED,
 TILE_CYCLES, TILE_COUNT, SWEEPS) clear. Because the lite domain is held in reset
 too, the registers also return to their reset values, and an AXI4-Lite transfer
 in flight is lost. ``s_axis_tready`` rises no later than 12 ``clk`` cycles after

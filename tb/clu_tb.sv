@@ -279,13 +279,15 @@ module clu_tb;
   localparam int READY_CLEAR = 3;
   int ready_state = READY_RECOVER;
   int ready_wait = 0;
+  logic rst_low_before = 1'b0;
 
   always @(posedge clk) begin
     if (checks_on) begin
       if (sampled_rst_n !== 1'b1) begin
-        if (sampled_tready !== 1'b0)
+        // both ports fall at the first edge that samples rst_n low
+        if (sampled_tready !== 1'b0 && rst_low_before)
           fail_rule("s_axis_tready high while rst_n is low");
-        if (sampled_m_tvalid !== 1'b0)
+        if (sampled_m_tvalid !== 1'b0 && rst_low_before)
           fail_rule("m_axis_tvalid high while rst_n is low");
         ready_state = READY_RECOVER;
         ready_wait = 0;
@@ -323,6 +325,7 @@ module clu_tb;
         end
       end
     end
+    rst_low_before = (sampled_rst_n !== 1'b1);
   end
 
   // irq must stay low while IRQ_EN is known to be 0

@@ -232,9 +232,9 @@ module clu_egress (
 
     wire out_free = ~out_valid | m_axis_tready;
 
-    // the result port is gated by rst_n itself and clears on the edge that first
-    // samples it low, two edges ahead of the core reset, so no beat of an
-    // abandoned tile is offered during a reset
+    // the result port clears on the edge that first samples rst_n low, two
+    // edges ahead of the core reset, so no beat of an abandoned tile is offered
+    // after that edge
     always @(posedge clk) begin
         if (!rst_n || !port_rst_n || phase_clear)
             out_valid <= 1'b0;
@@ -281,7 +281,7 @@ module clu_egress (
         end
     end
 
-    assign m_axis_tvalid = out_valid & port_rst_n;
+    assign m_axis_tvalid = out_valid;
     assign m_axis_tdata  = out_data;
     assign m_axis_tlast  = out_last;
     assign egress_done   = m_axis_tvalid & m_axis_tready & out_last;

@@ -39,13 +39,14 @@ module clu_ingress (
 );
 
     // stream port
-    // tready is gated by rst_n itself, so no beat is taken at the edge that first
-    // samples rst_n low, and its register drops at that edge, two edges ahead of
-    // the core reset.
+    // tready drops on the first edge that samples rst_n low, two edges ahead of
+    // the core reset. A beat taken at that edge belongs to the abandoned tile and
+    // is cleared by the core reset. Gating tready with the rst_n pin instead
+    // would leave a pin-to-pin path of 112 ps between the 550 ps budgets.
     reg  ready_q;
-    wire accept = s_axis_tvalid & ready_q & port_rst_n;
+    wire accept = s_axis_tvalid & ready_q;
 
-    assign s_axis_tready = ready_q & port_rst_n;
+    assign s_axis_tready = ready_q;
     assign tile_start    = accept & phase_idle;
 
     always @(posedge clk) begin
