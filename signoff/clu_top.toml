@@ -37,6 +37,17 @@ modes = ["capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# divider
+# The lite clock divider takes rst_n from its pin, so that lite_clk stops at
+# the first edge that samples rst_n low and no lite edge can complete a
+# handshake that the reset then loses. That makes it a port register, and its
+# clock is taken ahead of the core registers so that the divided clock reaches
+# the lite registers with the core clock's insertion delay.
+
+[[timing.offset]]
+name = ["u_clocks.div_q"]
+reason = "divider clocked ahead on purpose: the divided clock must reach the lite registers with the core clock's insertion delay, and the divider must take rst_n from its pin"
+
 # partition
 # The stripe is hardened once and placed four times; its views come from its
 # own flow run, one Liberty file a corner.
@@ -104,3 +115,31 @@ sources.VSS = [
     ["M9", 400.0, 125.0], ["M9", 450.0, 125.0], ["M9", 500.0, 125.0], ["M9", 550.0, 125.0], ["M9", 600.0, 125.0],
     ["M9", 650.0, 125.0], ["M9", 700.0, 125.0],
 ]
+
+# coverage
+# Each exclusion below is code that no input reaches in this configuration.
+
+[[coverage.exclude]]
+module = "stripe_bank_xbar"
+text = ["if ((j >= pointer) == (i >= pointer))", "if (beats[LANES*i+j])", "pointer <= (pointer == LAST_LANE[1:0]) ? 2'd0 : pointer + 2'd1;"]
+reason = "with LANES at 1 the single lane never meets another lane and the rotating pointer stays 0; remove when LANES rises above 1"
+
+[[coverage.exclude]]
+module = "stripe_idfill"
+text = ["if (cb_gnt)", "if (!root_low_write || cb_gnt)", "if (!root_high_write || cb_gnt)"]
+reason = "the count/base port is refused to ID fill only for the pair scheduler or the sweep, and both have finished before the top's sequencer enters IDFILL"
+
+[[coverage.exclude]]
+module = "stripe_lane"
+text = ["default: begin"]
+reason = "the job state holds one of its five codes from reset on, so the default arm is never taken"
+
+[[coverage.exclude]]
+module = "stripe_seam"
+text = ["default: begin"]
+reason = "the serving state holds one of its three codes from reset on, so the default arm is never taken"
+
+[[coverage.exclude]]
+module = "stripe_seam"
+text = ["end else if (slot_go) begin"]
+reason = "a resume request needs a remote inner list of more than four points, but a neighbour's list is inner only when its saturating count is 1 or 2 and lower than the own cell's, so its first stream always reaches the list end"
