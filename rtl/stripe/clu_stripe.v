@@ -527,6 +527,7 @@ module clu_stripe #(
     .LANES (LANES)
   ) u_pairs (
     .clk              (clk),
+    .scan_en          (scan_en),
     .rst_n            (reset_n),
     .start            (pairs_start),
     .clear            (clear),

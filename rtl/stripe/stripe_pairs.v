@@ -44,6 +44,10 @@ module stripe_pairs #(
   output wire [63:0]          east_link
 );
 
+  // rows of pair bits kept at once, so dispatch runs up to PAIR_ROWS - 2 rows ahead of the mask writes
+  localparam SLOT_BITS = (LANES > 1) ? 3 : 2;
+  localparam PAIR_ROWS = 1 << SLOT_BITS;
+
   localparam [1:0] DIR_E   = 2'd0;
   localparam [1:0] DIR_SW  = 2'd1;
   localparam [1:0] DIR_S   = 2'd2;
@@ -349,7 +353,7 @@ module stripe_pairs #(
   end
 
   // link recording: one bit per tested pair, kept by the row of its own cell
-  reg  [63:0]  pair_set [0:7];
+  reg  [63:0]  pair_set [0:PAIR_ROWS-1];
   reg  [63:0]  seam_e;
   reg  [63:0]  seam_s;
   reg  [63:0]  seam_n;
@@ -360,7 +364,7 @@ module stripe_pairs #(
   reg  [6:0]   link_index;
 
   always @(*) begin
-    for (k = 0; k < 8; k = k + 1) begin
+    for (k = 0; k < PAIR_ROWS; k = k + 1) begin
       pair_set[k] = 64'd0;
     end
     seam_e_set = 64'd0;
@@ -370,8 +374,8 @@ module stripe_pairs #(
       link_row   = context_row[{i[29:0], result_which[2*i +: 2]}];
       link_index = context_index[{i[29:0], result_which[2*i +: 2]}];
       if (result_seen[i] & result_linked[i]) begin
-        for (k = 0; k < 8; k = k + 1) begin
-          if (~link_index[6] & (link_row[2:0] == k[2:0])) begin
+        for (k = 0; k < PAIR_ROWS; k = k + 1) begin
+          if (~link_index[6] & (link_row[SLOT_BITS-1:0] == k[SLOT_BITS-1:0])) begin
             pair_set[k][link_index[5:0]] = 1'b1;
           end
         end
@@ -412,10 +416,10 @@ module stripe_pairs #(
   end
 
   // pair bits of the mask row and of the row above it
-  wire [511:0] pair_rows;
-  wire [2:0]   above_slot = mask_row[2:0] - 3'd1;
-  wire [63:0]  pairs_here  = pair_rows[64*mask_row[2:0] +: 64];
-  wire [63:0]  pairs_above = (mask_row[5:0] == 6'd0) ? 64'd0 : pair_rows[64*above_slot +: 64];
+  wire [64*PAIR_ROWS-1:0] pair_rows;
+  wire [SLOT_BITS-1:0]    above_slot  = mask_row[SLOT_BITS-1:0] - 1'b1;
+  wire [63:0]             pairs_here  = pair_rows[64*mask_row[SLOT_BITS-1:0] +: 64];
+  wire [63:0]             pairs_above = (mask_row[5:0] == 6'd0) ? 64'd0 : pair_rows[64*above_slot +: 64];
 
   reg [127:0] mask_word;
   always @(*) begin
@@ -447,7 +451,7 @@ module stripe_pairs #(
   // each pair row sets single bits from lane results, so it gets its own gate
   genvar m;
   generate
-    for (m = 0; m < 8; m = m + 1) begin : g_pair_row
+    for (m = 0; m < PAIR_ROWS; m = m + 1) begin : g_pair_row
       reg  [63:0] bits;
       wire        clearing = start | (mask_written & (above_slot == m));
       wire        touched  = |pair_set[m];
@@ -495,7 +499,7 @@ module stripe_pairs #(
 
   // row sequence
   assign advance = running & loaded & (pending == 67'd0) & ~dispatch & (heads_written == 2'b11) &
-                   (row < mask_row + 7'd6) & ~row[6];
+                   (row < mask_row + PAIR_ROWS - 2) & ~row[6];
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -128,6 +128,7 @@ module stripe_seam #(
   // serving side: credits
   reg  [3:0]  credits;
   reg         label_pending;
+  wire        walker_busy;
   wire        walker_valid;
   wire [47:0] walker_data;
   wire        walker_last;
@@ -155,7 +156,7 @@ module stripe_seam #(
 
   wire label_ask = (serve == SERVE_IDLE) & queue_valid & queue_kind & room;
   wire head_ask  = (serve == SERVE_IDLE) & queue_valid & ~queue_kind & list_start[10] & ~label_pending;
-  wire slot_go   = (serve == SERVE_IDLE) & queue_valid & ~queue_kind & ~list_start[10] & ~label_pending;
+  wire slot_go   = (serve == SERVE_IDLE) & queue_valid & ~queue_kind & ~list_start[10] & ~label_pending & ~walker_busy;
 
   assign lab_req = label_ask | head_ask;
   assign lab_row = queue_row;
@@ -216,6 +217,7 @@ module stripe_seam #(
     .start_max   (list_max),
     .go          (room),
     .stop        (restart),
+    .busy        (walker_busy),
     .bank_req    (bank_req),
     .bank_slot   (bank_slot),
     .bank_gnt    (bank_gnt),

@@ -7,6 +7,7 @@ module stripe_walker (
   input  wire [2:0]  start_max,
   input  wire        go,
   input  wire        stop,
+  output wire        busy,
 
   output wire        bank_req,
   output wire [9:0]  bank_slot,
@@ -38,6 +39,7 @@ module stripe_walker (
                      pending ? bank_rdata[57:48] : held_slot;
   assign bank_req  = go & ~stop & (start | (active & more));
 
+  assign busy        = active;
   assign point_valid = pending;
   assign point_data  = bank_rdata[47:0];
   assign point_last  = step_last;
