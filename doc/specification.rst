@@ -664,5 +664,8 @@ testbench cases, whose format is described with them.
 RTL freeze status
 =================
 
-The RTL is not frozen. The stripe outline above is the planning figure, and it
-joins the sign-off limits at RTL freeze from the measured cell area.
+The RTL was frozen at commit ``e1c601c``. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and the commit that
+makes it names that reason. The stripe outline above is the planning figure.
+The flow derives the outline from the synthesized netlist by the same table,
+and the outline of the frozen RTL is given in the run records.

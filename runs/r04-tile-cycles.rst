@@ -24,6 +24,16 @@ RTL A is the first integrated design and RTL B the one of the first RTL commit
 (b7c7487); the figure in brackets is ``LANES``. Between them the pair
 scheduler dispatched jobs without waiting for every lane at each row.
 
+With one lane, RTL B's pair phase took 3,377 to 3,469 cycles and the tile
+9,627 to 9,712. Commit e1c601c (RTL C) gives each lane two inner chunk
+buffers and two walkers, fetches the next job's first chunk while the
+current outer walk ends, and drops the remaining row barrier. The pair phase
+then takes 2,836 to 2,927 cycles with one lane (1,469 to 1,520 with two) and
+the tile 9,059 to 9,170 (7,658 to 7,763 with two). What is left at one lane
+is about 250 pairs issued after a hit and thrown away, about 340 cycles of
+waiting for the next inner chunk behind short outer lists, about 120 cycles
+of outer-walk restarts and about 100 idle cycles.
+
 The pair test is the miss. A cell-pair job costs its pairs plus a start-up of
 several cycles (inner fill and outer list restart), and the workload has
 several hundred jobs a stripe. With one lane every pair is tested in turn, so
