@@ -45,7 +45,7 @@ output_ns = [0.0, 4.0]
 # the lite registers with the core clock's insertion delay.
 
 [[timing.offset]]
-name = ["u_clocks.div_q"]
+name = ["u_clocks.div_q*"]
 reason = "divider clocked ahead on purpose: the divided clock must reach the lite registers with the core clock's insertion delay, and the divider must take rst_n from its pin"
 
 # partition

@@ -21,6 +21,7 @@ export ADDITIONAL_LIBS = $(TABLE_LIB) $(STRIPE_VIEWS)/clu_stripe_slow.lib
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TABLE_LIB) $(STRIPE_VIEWS)/clu_stripe_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TABLE_LIB) $(STRIPE_VIEWS)/clu_stripe_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS  = $(CLU_STRIPE_GDS)
 
 # floorplan
 # four partitions in a row along the north edge and the spine band below
@@ -38,10 +39,13 @@ export CLU_CORE_MARGIN_X  = 1.728
 export CLU_CORE_MARGIN_Y  = 1.08
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/top_outline.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/top_pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/top_scan_swap.tcl
 
 # macros
-# the row halo is half a channel, so no row survives between two partitions
+# the row halo is half a channel, so no row survives between two partitions.
+# CLU_TABLE_ORIENT R270 turns the tables into the band as planned; their pins
+# then have no access (DRT-0073), and R0 stands them upright
+export CLU_TABLE_ORIENT ?= R0
 export CLU_TABLE_GAP       = 4.0
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 5
@@ -74,8 +78,16 @@ export CLU_STRIPE_SCAN_CHAINS = 8
 export CLU_PORT_BUFFER        = BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/top_scan_stitch.tcl
 
-# clock tree, routing and repair
-export HOLD_SLACK_MARGIN = 0.02
+# clock tree
+# the project's own hooks around the tree builder; timing is repaired once
+# the tables are on the register tree and the constraints see the tree
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/top_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/top_cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# repair
+# margins are in the library's unit (ps)
+export HOLD_SLACK_MARGIN = 10
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_layer_rc.tcl
@@ -84,6 +96,6 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_layer_rc.tcl
 export CLU_UTILIZATION      = 0.80
 export CLU_UTILIZATION_BAND = 0.05
 export CLU_ASPECT           = 4.8
-export CLU_MACRO_ORIENT     = u_stripe* R0 *u_table* R270
+export CLU_MACRO_ORIENT     = u_stripe* R0 *u_table* R0
 export CLU_PIN_SIDES        = s_axis_* north m_axis_* north s_axil_* south lite_clk south irq south clk south rst_n south scan_* south test_mode south
 export CLU_TOP_SIGNAL_LAYER = M7

@@ -6,12 +6,13 @@
 TOP_DIR      ?= $(BUILD)/clu_top
 STRIPE_VIEWS ?= $(STRIPE_DIR)/views
 TOP_CONFIG    = flow/clu_top/config.mk
-TOP_SCRIPTS   = $(sort $(wildcard flow/scripts/top_*.tcl)) flow/scripts/scan_swap.tcl
+TOP_LATE      = $(wildcard flow/scripts/top_cts*.tcl flow/scripts/top_route*.tcl flow/scripts/top_clock_report.tcl)
+TOP_SCRIPTS   = $(filter-out $(TOP_LATE),$(sort $(wildcard flow/scripts/top_*.tcl))) flow/scripts/scan_swap.tcl
 TOP_VIEWS     = $(STRIPE_VIEWS)/clu_stripe.lef $(STRIPE_VIEWS)/clu_stripe_slow.lib $(STRIPE_VIEWS)/clu_stripe_fast.lib
 TOP_LIBS      = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(STRIPE_VIEWS)/clu_stripe_slow.lib
 TOP_LEFS      = $(LAYOUT_LEFS) $(STRIPE_VIEWS)/clu_stripe.lef
 
-.PHONY: synth-top floorplan-top place-top picture-top check-floorplan-top check-placed-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top picture-top check-floorplan-top check-placed-top clean-top
 
 # stage signatures
 $(TOP_DIR)/synth.sig: $(STRIPE_VIEWS)/clu_stripe.lef FORCE
@@ -20,9 +21,11 @@ $(TOP_DIR)/synth.sig: $(STRIPE_VIEWS)/clu_stripe.lef FORCE
 	  $(SYNTH_VT) $(SYNTH_EFFORT) rst_n s_axil_aresetn
 $(TOP_DIR)/floorplan.sig: $(TOP_DIR)/1_synth.v FORCE
 	@$(SIGNATURE) $@ $(TOP_DIR)/1_synth.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_VIEWS) $(TOP_SCRIPTS) \
-	  tools/flow.mk -- $(DONT_USE_CELLS)
+	  tools/flow.mk -- $(DONT_USE_CELLS) $(CLU_TABLE_ORIENT)
 $(TOP_DIR)/place.sig: $(TOP_DIR)/2_floorplan.odb FORCE
 	@$(SIGNATURE) $@ $(TOP_DIR)/2_floorplan.odb $(TOP_CONFIG) $(TOP_SCRIPTS) tools/flow.mk -- $(DONT_USE_CELLS)
+$(TOP_DIR)/cts.sig: $(TOP_DIR)/3_place.odb FORCE
+	@$(SIGNATURE) $@ $(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_CONFIG) $(TOP_LATE) tools/flow.mk -- $(DONT_USE_CELLS)
 
 # synthesis
 # the partition is a hardened block: synthesis sees it through its slow
@@ -38,6 +41,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.sig
 # floorplan: outline, pins, scan swap, macros, regions, taps, grid
 TOP_LAYOUT = $(call layout_flow,clu_top,$(TOP_DIR)/1_synth.v,$(TOP_SDC)) CLU_STRIPE_VIEWS=$(STRIPE_VIEWS)
 TOP_LOGS   = $(BUILD)/clu_top/orfs/logs/asap7/clu_top/base
+TOP_REPORTS = $(BUILD)/clu_top/orfs/reports/asap7/clu_top/base
 
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.sig $(TOP_DIR)/1_synth.v
@@ -68,6 +72,52 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.sig $(TOP_DIR)/2_floorplan.odb
 	  $(call layout_script,scripts/report_placed.tcl) > $(TOP_DIR)/3_place_report.log
 	cp $(call orfs_results,clu_top)/3_place.odb $@
 
+# clock tree: tables off the tree builder's macro tree, tree, tables onto
+# the register tree, constraints with the tree, setup and hold repair
+TOP_CLOCK_REPORT = CLU_LIBS="$(WC_LIBS) $(TOP_LIBS)" CLU_SDC=$(TOP_SDC) \
+  CLU_STRIPE_LIB=$(STRIPE_VIEWS)/clu_stripe_slow.lib $(call layout_script,flow/scripts/top_clock_report.tcl)
+WC_LIBS = $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*)
+
+cts-top: $(TOP_DIR)/4_cts.odb
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sig $(TOP_DIR)/3_place.odb
+	mkdir -p $(call orfs_results,clu_top)
+	cp $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.sdc $(call orfs_results,clu_top)/
+	$(TOP_LAYOUT) do-4_1_cts do-4_cts
+	cp $(call orfs_results,clu_top)/4_cts.sdc $(TOP_DIR)/4_cts.sdc
+	ODB_FILE=$(call orfs_results,clu_top)/4_cts.odb $(TOP_CLOCK_REPORT) > $(TOP_DIR)/4_cts_clocks.log
+	cp $(call orfs_results,clu_top)/4_cts.odb $@
+
+# global route: layer use and overflow in 5_1_grt.log, the congestion map
+# in congestion.rpt when some edge overflows
+$(TOP_DIR)/route.sig: $(TOP_DIR)/4_cts.odb FORCE
+	@$(SIGNATURE) $@ $(TOP_DIR)/4_cts.odb $(TOP_CONFIG) $(TOP_LATE) flow/scripts/top_layer_rc.tcl tools/flow.mk -- $(DONT_USE_CELLS)
+grt-top: $(TOP_DIR)/5_1_grt.odb
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/route.sig $(TOP_DIR)/4_cts.odb
+	mkdir -p $(call orfs_results,clu_top)
+	cp $(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.sdc $(call orfs_results,clu_top)/
+	$(TOP_LAYOUT) do-5_1_grt
+	cp $(TOP_LOGS)/5_1_grt.log $(call orfs_results,clu_top)/5_1_grt.sdc $(TOP_DIR)/
+	-cp $(TOP_REPORTS)/congestion*.rpt $(TOP_DIR)/
+	cp $(call orfs_results,clu_top)/5_1_grt.odb $@
+
+# detailed route, fill cells and the final report with extracted parasitics
+route-top: $(TOP_DIR)/6_final.def
+$(TOP_DIR)/6_final.def: $(TOP_DIR)/5_1_grt.odb
+	cp $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_1_grt.sdc $(call orfs_results,clu_top)/
+	cp $(TOP_DIR)/4_cts.sdc $(call orfs_results,clu_top)/
+	$(TOP_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(TOP_LOGS)/5_2_route.log $(TOP_LOGS)/6_report.log $(TOP_DIR)/
+	cp $(addprefix $(call orfs_results,clu_top)/6_final.,odb v sdc spef) $(TOP_DIR)/
+	ODB_FILE=$(TOP_DIR)/6_final.odb SPEF_FILE=$(TOP_DIR)/6_final.spef $(TOP_CLOCK_REPORT) > $(TOP_DIR)/6_final_clocks.log
+	cp $(call orfs_results,clu_top)/6_final.def $@
+
+# layout with the partition's own layout merged in
+gds-top: $(TOP_DIR)/6_final.gds
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(STRIPE_DIR)/6_final.gds
+	$(TOP_LAYOUT) CLU_STRIPE_GDS=$(abspath $(STRIPE_DIR)/6_final.gds) do-gds
+	cp $(call orfs_results,clu_top)/6_final.gds $@
+
 check-floorplan-top: $(TOP_DIR)/3_place.odb
 	CHECK_DEF=$(TOP_DIR)/3_place.def CHECK_CONFIG=$(TOP_CONFIG) LEF_FILES="$(TOP_LEFS)" \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -78,8 +128,8 @@ check-placed-top: $(TOP_DIR)/3_place.odb
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_placed.tcl
 
 picture-top: $(TOP_DIR)/clu_top.png
-$(TOP_DIR)/clu_top.png: $(TOP_DIR)/3_place.odb flow/scripts/top_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_DIR)/3_place.def IMAGE_FILE=$@ LEF_FILES="$(TOP_LEFS)" \
+$(TOP_DIR)/clu_top.png: $(TOP_DIR)/6_final.def flow/scripts/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_DIR)/6_final.def IMAGE_FILE=$@ LEF_FILES="$(TOP_LEFS)" \
 	  openroad -no_init -no_splash -exit flow/scripts/top_picture.tcl
 
 clean-top:

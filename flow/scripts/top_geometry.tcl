@@ -40,7 +40,27 @@ set ::top(core_width) [expr {3 * $::top(stripe_pitch) + $stripe_width}]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set ::top(halo_x) [expr {round($halo_x * $dbu)}]
 set ::top(halo_y) [expr {round($halo_y * $dbu)}]
-set spine [expr {[$table_master getWidth] + 2 * $::top(halo_y) + round($::env(CLU_SPINE_WIRING) * $dbu)}]
+# tables
+# CLU_TABLE_ORIENT R270 turns them to lie along the band. Anything else
+# stands them upright: table 0 as R0 with its pins west, table 1 as MY with
+# its pins east, on an M4 track grid origin, and the band takes their height
+# (M5 to M7 pass over them, so no wiring strip is added). The macros' pins
+# are M4 squares inside a whole-macro M4 obstruction, reached only along M4
+# from the side; turned, they face the spine across M4 and have no access.
+set ::top(table_orients) [list $::env(CLU_TABLE_ORIENT) $::env(CLU_TABLE_ORIENT)]
+set table_y $margin_y
+if {$::env(CLU_TABLE_ORIENT) == "R270"} {
+  set table_length [$table_master getHeight]
+  set table_depth [$table_master getWidth]
+  set spine [expr {$table_depth + 2 * $::top(halo_y) + round($::env(CLU_SPINE_WIRING) * $dbu)}]
+} else {
+  set ::top(table_orients) {R0 MY}
+  set table_length [$table_master getWidth]
+  set table_depth [$table_master getHeight]
+  set m4_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
+  set table_y [expr {int(ceil(double($margin_y) / $m4_pitch)) * $m4_pitch}]
+  set spine [expr {$table_y - $margin_y + $table_depth + 2 * $::top(halo_y)}]
+}
 set spine [expr {int(ceil(double($spine) / $row)) * $row}]
 while {($margin_y + $spine) % $grid != 0} {
   incr spine $row
@@ -59,17 +79,15 @@ for {set index 0} {$index < 4} {incr index} {
   lappend ::top(stripes) [list $x $y [expr {$x + $stripe_width}] [expr {$y + $stripe_height}]]
 }
 
-# table boxes after turning, table 0 west of the core centre
+# table boxes as placed, table 0 west of the core centre
 set gap [expr {round($::env(CLU_TABLE_GAP) * $dbu)}]
 set centre [expr {$margin_x + $::top(core_width) / 2}]
-set table_length [$table_master getHeight]
-set table_depth [$table_master getWidth]
 set west [expr {($centre - $gap / 2 - $table_length) / $grid * $grid}]
 set east [expr {$west + $table_length + $gap}]
 set ::top(centre) $centre
 set ::top(tables) [list \
-  [list $west $margin_y [expr {$west + $table_length}] [expr {$margin_y + $table_depth}]] \
-  [list $east $margin_y [expr {$east + $table_length}] [expr {$margin_y + $table_depth}]]]
+  [list $west $table_y [expr {$west + $table_length}] [expr {$table_y + $table_depth}]] \
+  [list $east $table_y [expr {$east + $table_length}] [expr {$table_y + $table_depth}]]]
 
 proc um {value} {
   return [format %.3f [expr {double($value) / [[ord::get_db_block] getDefUnits]}]]

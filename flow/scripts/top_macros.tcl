@@ -1,7 +1,6 @@
 # partitions and table macros
 # the partitions keep R0, since a mirrored copy would turn its east seam
-# pins to the west. The tables are turned to R270, which puts their pins
-# on the north side, facing the spine logic above them
+# pins to the west. The tables' orientation comes from top_geometry.tcl
 source $::env(CLU_FLOW_SCRIPTS)/top_geometry.tcl
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -33,8 +32,8 @@ proc place_macro {inst box orient} {
 foreach pair $stripes box $::top(stripes) {
   place_macro [lindex $pair 1] $box R0
 }
-foreach pair $tables box $::top(tables) {
-  place_macro [lindex $pair 1] $box R270
+foreach pair $tables box $::top(tables) orient $::top(table_orients) {
+  place_macro [lindex $pair 1] $box $orient
 }
 
 # keep-outs

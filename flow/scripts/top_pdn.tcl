@@ -17,7 +17,20 @@ define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
-add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+
+# the M6 straps stop under the partitions: higher up they would lie in the
+# partitions' open M6 bands, which are the top's wiring, and their vias to M7
+# came within 8 nm of the partition grid's (V6 cut spacing)
+set stripe_y {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == "clu_stripe"} {
+    lappend stripe_y [[$inst getBBox] yMin]
+  }
+}
+set band [expr {double([tcl::mathfunc::min {*}$stripe_y] - [[$block getCoreArea] yMin]) / $dbu}]
+set m6_straps [expr {int(($band - 0.513 - 0.384 - 0.288) / 5.4) + 1}]
+add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513} \
+  -number_of_straps $m6_straps
 
 set m7_width $::env(CLU_M7_WIDTH)
 set m7_pitch $::env(CLU_M7_PITCH)
@@ -48,7 +61,14 @@ add_pdn_connect -grid {partition} -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # table macros
 # turned to R270, their M4 supply rails run north-south beside the M5
-# straps, so they are joined straight to the M6 straps that cross them
-define_pdn_grid -name {table} -voltage_domains {CORE} -macro -cells {fakeram_256x128} \
-  -orient {R270} -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid {table} -layers {M4 M6}
+# straps, so they are joined straight to the M6 straps that cross them;
+# upright, the M5 straps cross the rails
+if {$::env(CLU_TABLE_ORIENT) == "R270"} {
+  define_pdn_grid -name {table} -voltage_domains {CORE} -macro -cells {fakeram_256x128} \
+    -orient {R270} -halo {2.0 2.0 2.0 2.0}
+  add_pdn_connect -grid {table} -layers {M4 M6}
+} else {
+  define_pdn_grid -name {table} -voltage_domains {CORE} -macro -cells {fakeram_256x128} \
+    -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+  add_pdn_connect -grid {table} -layers {M4 M5}
+}

@@ -1,4 +1,4 @@
-# placed top for the documents
+# routed top for the documents
 # the power straps and the partitions' obstructions would cover the spine
 # cells, so the metal and cut layers stay hidden
 foreach lef $::env(LEF_FILES) {
@@ -11,4 +11,4 @@ foreach layer [[ord::get_db_tech] getLayers] {
     lappend options -display_option [list "Layers/[$layer getName]" false]
   }
 }
-save_image -resolution 0.25 {*}$options $::env(IMAGE_FILE)
+save_image -resolution 0.6 {*}$options $::env(IMAGE_FILE)

@@ -80,10 +80,16 @@ proc place_spread {names low high layer edge} {
 }
 
 # streams
+# s_axis_tready and m_axis_tvalid are gated by rst_n, whose pin lies between
+# the tables, and have only 112 ps from pin to pin. Each goes to the inner end
+# of its partition, over the channel's edge, so that rst_n runs straight north
 lassign [lindex $::top(stripes) 1] x0 y0 x1 y1
-place_spread [pins_matching {s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tdata*}] $x0 [expr {($x0 + $x1) / 2}] M7 north
+place_spread [pins_matching {s_axis_tvalid s_axis_tlast s_axis_tdata*}] $x0 [expr {($x0 + $x1) / 2}] M7 north
+set reach [expr {round(4.0 * $::top(dbu))}]
+place_spread [pins_matching {s_axis_tready}] [expr {$x1 - $reach}] $x1 M7 north
 lassign [lindex $::top(stripes) 2] x0 y0 x1 y1
-place_spread [pins_matching {m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tdata*}] [expr {($x0 + $x1) / 2}] $x1 M7 north
+place_spread [pins_matching {m_axis_tready m_axis_tlast m_axis_tdata*}] [expr {($x0 + $x1) / 2}] $x1 M7 north
+place_spread [pins_matching {m_axis_tvalid}] $x0 [expr {$x0 + $reach}] M7 north
 
 # clock, reset and test between the tables
 lassign [lindex $::top(tables) 0] west_x0 - west_x1 -

@@ -130,6 +130,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   reconnect [$block findBTerm "scan_out\[$chain\]"] $out_net
   lappend lengths "$chain: [$stripe getName] [expr {$part * $joined}]-[expr {($part + 1) * $joined - 1}] + $length"
 }
+global_connect
+
 utl::report "top scan: $chains chains of stripe chains and top flops"
 foreach line $lengths {
   utl::report "top scan: chain $line"
