@@ -216,3 +216,13 @@ clean-stripe:
 include flow/clu_top/top.mk
 include tools/equivalence.mk
 include tools/simulation.mk
+
+# flat timing of the top with its four routed stripes, one corner a session
+.PHONY: flat-timing
+flat-timing:
+	status=0; for corner in slow fast; do \
+	  env -u CLU_SCAN_FREE CLU_CORNER=$$corner CLU_TOP_NETLIST=$(TOP_DIR)/6_final.v CLU_TOP_SPEF=$(TOP_DIR)/6_final.spef \
+	    CLU_STRIPE_NETLIST=$(STRIPE_DIR)/6_final.v CLU_STRIPE_SPEF=$(STRIPE_DIR)/6_final.spef \
+	    CLU_FLAT_REPORTS=$(BUILD)/flat_timing/$$corner \
+	    sta -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl || status=1; \
+	done; exit $$status

@@ -87,3 +87,31 @@ to_ns = "full_load_end_ns"
 macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeregfile_64x64 = 3.0
+
+# coverage
+# Each exclusion below is code that no input reaches in this configuration.
+
+[[coverage.exclude]]
+module = "stripe_bank_xbar"
+text = ["if ((j >= pointer) == (i >= pointer))", "if (beats[LANES*i+j])", "pointer <= (pointer == LAST_LANE[1:0]) ? 2'd0 : pointer + 2'd1;"]
+reason = "with LANES at 1 the single lane never meets another lane and the rotating pointer stays 0; remove when LANES rises above 1"
+
+[[coverage.exclude]]
+module = "stripe_idfill"
+text = ["if (cb_gnt)", "if (!root_low_write || cb_gnt)", "if (!root_high_write || cb_gnt)"]
+reason = "the count/base port is refused to ID fill only for the pair scheduler or the sweep, and both have finished before the top's sequencer enters IDFILL"
+
+[[coverage.exclude]]
+module = "stripe_lane"
+text = ["default: begin"]
+reason = "the job state holds one of its five codes from reset on, so the default arm is never taken"
+
+[[coverage.exclude]]
+module = "stripe_seam"
+text = ["default: begin"]
+reason = "the serving state holds one of its three codes from reset on, so the default arm is never taken"
+
+[[coverage.exclude]]
+module = "stripe_seam"
+text = ["end else if (slot_go) begin"]
+reason = "a resume request needs a remote inner list of more than four points, but a neighbour's list is inner only when its saturating count is 1 or 2 and lower than the own cell's, so its first stream always reaches the list end"

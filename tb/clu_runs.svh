@@ -1188,6 +1188,20 @@ class clu_runs;
     reg_expect(REG_ORIGIN_X, 32'hFFFFFFFF, 32'h7F01, "ORIGIN_X high byte");
     reg_write(REG_ORIGIN_Y, 32'hFFFFFFFF);
     reg_expect(REG_ORIGIN_Y, 32'hFFFFFFFF, 32'hFFFF, "ORIGIN_Y");
+
+    // each byte enable alone, and none
+    reg_write(REG_ORIGIN_X, 32'h0000A5C3, 4'b0001);
+    reg_expect(REG_ORIGIN_X, 32'hFFFFFFFF, 32'h7FC3, "ORIGIN_X low byte");
+    reg_write(REG_ORIGIN_X, 32'h00001111, 4'b0000);
+    reg_expect(REG_ORIGIN_X, 32'hFFFFFFFF, 32'h7FC3, "ORIGIN_X without byte enables");
+    reg_write(REG_ORIGIN_Y, 32'h00001234, 4'b0010);
+    reg_expect(REG_ORIGIN_Y, 32'hFFFFFFFF, 32'h12FF, "ORIGIN_Y high byte");
+    reg_write(REG_ORIGIN_Y, 32'h00005678, 4'b0001);
+    reg_expect(REG_ORIGIN_Y, 32'hFFFFFFFF, 32'h1278, "ORIGIN_Y low byte");
+    reg_write(REG_THRESH_SQ, 32'h99887766, 4'b1010);
+    reg_expect(REG_THRESH_SQ, 32'hFFFFFFFF, 32'h99BB77DD, "THRESH_SQ bytes 1 and 3");
+    reg_write(REG_THRESH_SQ, 32'h00440000, 4'b0100);
+    reg_expect(REG_THRESH_SQ, 32'hFFFFFFFF, 32'h994477DD, "THRESH_SQ byte 2");
     reg_write(REG_STATUS, 32'hFFFFFFFD);
     reg_expect(REG_STATUS, 32'hFFFFFFFF, 32'h0, "STATUS unused bits");
     reg_write(REG_CELL_SHIFT, 32'hFFFFFFFF);
