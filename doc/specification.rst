@@ -547,7 +547,12 @@ state. This is harmless, because the sequencer rewrites every table word in
 each tile and ingest rewrites every point and head it later reads.
 
 Every register is a scan flop. The stripe has eight chains and the top sixteen
-top-level chains that include the stripes' chains, stitched by location.
+top-level chains that include the stripes' chains, stitched by location. Top
+chain 4s+m runs from ``scan_in[4s+m]`` through chains 2m and 2m+1 of stripe s
+and then through one column of the top's own flops to ``scan_out[4s+m]``. No
+lockup latch is needed, because in shift mode every scan flop is clocked by the
+rising edge of ``clk``: ``test_mode`` moves the lite registers from the divided
+clock onto ``clk``, and ``scan_en`` holds every clock gate open.
 
 Floorplan and clocking
 ======================
