@@ -88,8 +88,11 @@ reason = "scan flops are swapped in after the floorplan and the sixteen chains, 
 # them. The table SRAMs count at full enable, an upper bound until the
 # workload's enable rates scale the specification's figure.
 
+# the bench's own workload run fails on its listed tile-time miss, which would
+# stop the activity run too, so power and drop take the same run with that one
+# check turned into a note (+activity); the miss is still judged by the bench
 [power]
-workload = "test=workload"
+workload = "test=workload +activity"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
 macro_mw.fakeram_256x128 = 6.0

@@ -302,8 +302,8 @@ class clu_runs;
       note($sformatf("tile %0d %s: outside the budget conditions, %0d cycles not held to %0d", serial,
                      tile_name[serial], measured, BUDGET));
     else if (measured > BUDGET)
-      fail($sformatf("MISS tile %0d %s took %0d cycles, budget %0d", serial, tile_name[serial], measured,
-                     BUDGET));
+      budget_miss($sformatf("MISS tile %0d %s took %0d cycles, budget %0d", serial, tile_name[serial], measured,
+                            BUDGET));
   endtask
 
   // status registers of a finished tile, read before the next tile ends
@@ -602,8 +602,8 @@ class clu_runs;
         if (tile_register_cycles.exists(serial) && tile_register_cycles[serial] > longest_register)
           longest_register = tile_register_cycles[serial];
         if (tile_cycles(serial) > BUDGET)
-          fail($sformatf("MISS workload tile %0d took %0d cycles, budget %0d", serial, tile_cycles(serial),
-                         BUDGET));
+          budget_miss($sformatf("MISS workload tile %0d took %0d cycles, budget %0d", serial, tile_cycles(serial),
+                                BUDGET));
       end
     end
     figure("tile_cycles", longest);

@@ -213,6 +213,17 @@ module clu_tb;
     end
   endtask
 
+  // +activity makes a tile-time miss a note, for runs that only give activity
+  // for power; the run without it keeps the miss as a failure
+  bit activity_only = 1'b0;
+
+  task automatic budget_miss(input string text);
+    if (activity_only)
+      note({"activity run, not held to the budget: ", text});
+    else
+      fail(text);
+  endtask
+
   task automatic note(input string text);
     $display("[%0t] %s", $time, text);
   endtask
@@ -347,6 +358,7 @@ module clu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    activity_only = $test$plusargs("activity");
     void'($urandom(seed));
     note($sformatf("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns));
 
