@@ -82,6 +82,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbInst_destroy $driver
     }
     odb::dbNet_destroy $old_net
+  } elseif {$old_net != "NULL" && [$old_net getName] == "scan_out\[$chain\]"} {
+    # synthesis can share the port's tie with constant register inputs; the
+    # net then stays, and it must not keep the port's name, or the written
+    # netlist joins those inputs to the chain's output
+    $old_net rename "scan_out_tie_$chain"
   }
   lassign [lindex $order end] x y
   set buffer [port_buffer $block $buffer_master "scan_out_buffer_$chain" $x $y]

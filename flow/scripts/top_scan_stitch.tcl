@@ -43,6 +43,10 @@ proc reconnect {term net} {
       }
     } elseif {[llength [$old getBTerms]] + [llength [$old getITerms]] == 0} {
       odb::dbNet_destroy $old
+    } elseif {[string match {scan_out\[*} [$old getName]]} {
+      # a tie shared with constant register inputs stays, under a name of its
+      # own, or the written netlist joins those inputs to the chain's output
+      $old rename "[string map {[ _ ] {}} [$old getName]]_tie"
     }
   }
   $term connect $net
