@@ -647,13 +647,19 @@ standard-cell power must stay at or under 15% of full load and quarter load at
 or under 40%. All three come from testbench runs on the routed netlist at the
 typical corner (TT, 0.7 V, 25 C).
 
-The stripe grid uses M1 rails, M2, M5 and M6. The top adds M7, M8 and M9
+The stripe grid uses M1 rails, M2, M5 and M6. Each macro also has M5 straps
+of its own, tied to its M4 supply rails and to the M6 straps, because the core
+straps cross a register file only once or twice. The top adds M7, M8 and M9
 straps, and bumps on a 50 um pitch over the whole die feed each rail. Static IR
 drop is held to 0.7% in the stripe and 1.7% in the top at full load, which is
 3.0% together at 1.25 times full load. SRAM power for IR analysis is 4 mW per
 256x64, 3 mW per 64x64 and 6 mW per 256x128 at full enable, scaled by the
-workload's enable rate. Figures that rest on these values, and SRAM timing
-slacks, which rest on a typical-only model, are estimates.
+workload's enable rate. In the full-load window of the RTL workload run, the
+busiest instance of each kind is enabled in 18.2% of cycles (label register
+files), 15.2% (banks) and 7.0% (count/base), so each instance adds 0.55, 0.61
+and 0.43 mW to its own Liberty power. The power and drop figures that rest on
+these values are estimates, and so are SRAM timing slacks, which rest on a
+typical-only model.
 
 Verification
 ============

@@ -25,7 +25,20 @@ add_pdn_connect -grid {stripe} -layers {M2 M5}
 add_pdn_connect -grid {stripe} -layers {M5 M6}
 
 # macros
-# the SRAM supply rails are on M4 and join the M5 straps that cross them
+# the macros' supply rails are M4 lines that run the whole macro width, so a
+# core strap every 5.4 um left up to 8 um of rail and one via row between the
+# load and the grid; each macro gets its own M5 straps, tied to M4 below and
+# to the M6 straps above
+# the label register files carry the most current per area, so their straps
+# are wider and closer
+define_pdn_grid -name {label} -voltage_domains {CORE} -macro -cells {fakeregfile_64x64} \
+  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid {label} -layer {M5} -width {0.216} -spacing {0.072} -pitch {1.62} -offset {0.3}
+add_pdn_connect -grid {label} -layers {M4 M5}
+add_pdn_connect -grid {label} -layers {M5 M6}
+
 define_pdn_grid -name {sram} -voltage_domains {CORE} -macro \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_stripe -grid {sram} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.16} -offset {0.3}
 add_pdn_connect -grid {sram} -layers {M4 M5}
+add_pdn_connect -grid {sram} -layers {M5 M6}
