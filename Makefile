@@ -216,6 +216,7 @@ clean-stripe:
 include flow/clu_top/top.mk
 include tools/equivalence.mk
 include tools/simulation.mk
+include tools/power.mk
 
 # flat timing of the top with its four routed stripes, one corner a session
 .PHONY: flat-timing
