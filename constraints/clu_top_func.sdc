@@ -87,6 +87,20 @@ set_input_delay {*}$lite -min 0 $lite_inputs
 set_output_delay {*}$lite -max 1100 $lite_outputs
 set_output_delay {*}$lite -min 0 $lite_outputs
 
+if {[info exists ::env(CLU_SCAN_FREE)]} {
+    # in shift and capture mode these inputs are timed against clk and the
+    # register interface is clocked from clk through the lite clock mux, some
+    # 100 ps after clk's mean. The flow times only this mode, so a clk-relative
+    # min delay lets its hold repair pad them for the test modes too.
+    set_input_delay {*}$core -min -120 -add_delay $lite_inputs
+
+    # the flow takes another reference register for clk's mean than sign-off,
+    # which put the point inputs 20 ps short of hold there, so the clk data
+    # inputs keep 30 ps more hold margin in the flow
+    set_input_delay {*}$core -min -30 [get_ports {rst_n scan_in* m_axis_tready}]
+    set_input_delay {*}$core -min -30 $point_inputs
+}
+
 # lite_port_en, which masks the handshake outputs and irq, changes only at a
 # clk edge that is also a rising lite edge, or while reset stops the divider,
 # so those outputs have a whole lite period from it

@@ -31,9 +31,11 @@ export ADDITIONAL_GDS  = $(CLU_STRIPE_GDS)
 export CLU_TRACK_GRID     = 0.576
 export CLU_STRIPE_CHANNEL = 10.0
 
-# the spine band holds a turned table, its keep-outs and a wiring strip above
-# it. About 730 spine nets pass the die centre at placement, and the strip
-# gives them some 1,300 horizontal tracks on M2, M4 and M6 there.
+# the spine band keeps the height planned for a turned table, its keep-outs
+# and a wiring strip above it. About 730 spine nets pass the die centre at
+# placement, and the band gives them some 1,300 horizontal tracks on M2, M4
+# and M6 there.
+export CLU_SPINE_BAND     = 33.0
 export CLU_SPINE_WIRING   = 12.0
 export CLU_CORE_MARGIN_X  = 1.728
 export CLU_CORE_MARGIN_Y  = 1.08
@@ -42,16 +44,29 @@ export FOOTPRINT_TCL      = $(FLOW_DIR)/scripts/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/top_scan_swap.tcl
 
 # macros
-# the row halo is half a channel, so no row survives between two partitions.
-# CLU_TABLE_ORIENT R270 turns the tables into the band as planned; their pins
-# then have no access (DRT-0073), and R0 stands them upright
-export CLU_TABLE_ORIENT ?= R0
+# the row halo is over half a channel and half a table's routing gap, so no
+# row survives between two partitions or beside a west table, where a row
+# would be too short for a tap and the gap carries the table's nets.
+# The tables' pins are M4 squares reached only along M4, so the tables stand
+# upright. CLU_TABLE_PLACE west puts them beside stripe 0 with their pins
+# facing east, each followed by a routing gap of CLU_TABLE_CHANNEL. With
+# spine they lie in the band at its centre, CLU_TABLE_GAP apart: turned
+# (CLU_TABLE_ORIENT R270, which leaves their pins without access, DRT-0073)
+# or upright (R0), which raises the band to their height.
+export CLU_TABLE_PLACE    ?= west
+export CLU_TABLE_CHANNEL   = 15.0
+export CLU_TABLE_ORIENT   ?= R0
 export CLU_TABLE_GAP       = 4.0
 export MACRO_PLACE_HALO    = 2 2
-export MACRO_ROWS_HALO_X   = 5
+export MACRO_ROWS_HALO_X   = 8
 export MACRO_ROWS_HALO_Y   = 2
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_macros.tcl
 export CLU_REGION_DENSITY  = 0.45
+
+# the eqtab's answers are decided beside the west tables and have a whole
+# cycle from their registers to the stripes' pins, so the placer puts those
+# registers on the way to stripe 3 rather than under it
+export CLU_UNFENCED_REGISTERS = u_eqtab.answer_*
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/top_regions.tcl
 
 # routing layers
@@ -84,6 +99,7 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/top_scan_stitch.tcl
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/top_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/top_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export CLU_PORT_REGISTER_SKEW = 25
 
 # repair
 # margins are in the library's unit (ps)
@@ -93,9 +109,11 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_layer_rc.tcl
 
 # floorplan and scan targets held by scripts/check_floorplan.tcl
-export CLU_UTILIZATION      = 0.80
+# the west table column adds some 9% to the core, which the utilization
+# target follows
+export CLU_UTILIZATION      = 0.74
 export CLU_UTILIZATION_BAND = 0.05
 export CLU_ASPECT           = 4.8
-export CLU_MACRO_ORIENT     = u_stripe* R0 *u_table* R0
+export CLU_MACRO_ORIENT     = u_stripe* R0 *u_table* MY
 export CLU_PIN_SIDES        = s_axis_* north m_axis_* north s_axil_* south lite_clk south irq south clk south rst_n south scan_* south test_mode south
 export CLU_TOP_SIGNAL_LAYER = M7

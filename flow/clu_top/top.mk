@@ -21,7 +21,7 @@ $(TOP_DIR)/synth.sig: $(STRIPE_VIEWS)/clu_stripe.lef FORCE
 	  $(SYNTH_VT) $(SYNTH_EFFORT) rst_n s_axil_aresetn
 $(TOP_DIR)/floorplan.sig: $(TOP_DIR)/1_synth.v FORCE
 	@$(SIGNATURE) $@ $(TOP_DIR)/1_synth.v $(TOP_SDC) $(TOP_CONFIG) $(TOP_VIEWS) $(TOP_SCRIPTS) \
-	  tools/flow.mk -- $(DONT_USE_CELLS) $(CLU_TABLE_ORIENT)
+	  tools/flow.mk -- $(DONT_USE_CELLS) $(CLU_TABLE_PLACE) $(CLU_TABLE_ORIENT)
 $(TOP_DIR)/place.sig: $(TOP_DIR)/2_floorplan.odb FORCE
 	@$(SIGNATURE) $@ $(TOP_DIR)/2_floorplan.odb $(TOP_CONFIG) $(TOP_SCRIPTS) tools/flow.mk -- $(DONT_USE_CELLS)
 $(TOP_DIR)/cts.sig: $(TOP_DIR)/3_place.odb FORCE

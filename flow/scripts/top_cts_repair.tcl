@@ -149,6 +149,62 @@ if {[llength $scan_loads] > 0} {
     -buffer_name divider_scan_buffer -net_name divider_scan_net
 }
 
+# port registers near the mean
+# the registers on the paths of clk's ports are timed against the mean
+# arrival, and a scan chain's tail among the eqtab's late leaves came 69 ps
+# after it at sign-off (limit 62.5). A port register more than
+# CLU_PORT_REGISTER_SKEW from the core registers' mean moves to the net of
+# its own tree that clocks it nearest the mean. Where a clock gate drives it
+# with no tree between, the gate's clock pin moves instead.
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return $net
+    }
+    set name [[[$driver getInst] getMaster] getName]
+    if {!([string match BUF* $name] || [string match *INV* $name])} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set core_mean [register_arrival clk]
+set clock_ports [get_ports {rst_n scan_in* scan_out* s_axis_t* m_axis_t*}]
+set port_registers {}
+foreach pin [concat [get_fanout -from $clock_ports -endpoints_only] [get_fanin -to $clock_ports -startpoints_only]] {
+  if {[catch {get_cells -of_objects $pin} cell] || $cell == ""} {
+    continue
+  }
+  if {[string match SDF* [get_property $cell ref_name]] && [get_full_name $cell] != [$divider getName]} {
+    lappend port_registers [get_full_name $cell]
+  }
+}
+set port_registers [lsort -unique $port_registers]
+set limit $::env(CLU_PORT_REGISTER_SKEW)
+set moved 0
+foreach name $port_registers {
+  set sta_pin [get_pins $name/CLK]
+  set arrival [get_property $sta_pin arrival_max_rise]
+  if {abs($arrival - $core_mean) <= $limit} {
+    continue
+  }
+  set pin [[$block findInst $name] findITerm CLK]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver != "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set pin [[$driver getInst] findITerm CLK]
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nets [nets_near [clock_nets_below [tree_root [$pin getNet]]] $pin_x $pin_y $reach]
+  set best [hang_on_best $pin $nets [list get_property $sta_pin arrival_max_rise] $core_mean]
+  utl::report [format "top clock tree: port register %s from %.1f ps to %.1f ps, %s on %s" $name $arrival \
+    [get_property $sta_pin arrival_max_rise] [[$pin getInst] getName] [$best getName]]
+  incr moved
+}
+utl::report [format "top clock tree: %d port registers, %d moved to within reach of the mean %.1f ps" \
+  [llength $port_registers] $moved $core_mean]
+
 # constraints with the tree
 set ::clock_tree_built 1
 source $::env(CLU_SDC)

@@ -1,6 +1,8 @@
 # top geometry in database units, shared by the floorplan hooks
-# the partitions sit in a row on the north core edge, and the spine band
-# below them holds the two turned table macros side by side at its centre
+# the partitions sit in a row on the north core edge with the spine band
+# below them. CLU_TABLE_PLACE west stands the two table macros upright at the
+# west end of the core, beside stripe 0; spine lays them in the band at its
+# centre, turned or upright as CLU_TABLE_ORIENT says
 set db [ord::get_db]
 set stripe_master [$db findMaster clu_stripe]
 set table_master [$db findMaster fakeram_256x128]
@@ -31,17 +33,30 @@ set stripe_height [$stripe_master getHeight]
 set planned [expr {round($::env(CLU_STRIPE_CHANNEL) * $dbu)}]
 set ::top(stripe_pitch) [expr {round(double($stripe_width + $planned) / $grid) * $grid}]
 set ::top(channel) [expr {$::top(stripe_pitch) - $stripe_width}]
-set ::top(core_width) [expr {3 * $::top(stripe_pitch) + $stripe_width}]
+set table_width [$table_master getWidth]
+set table_height [$table_master getHeight]
+set west_place [expr {$::env(CLU_TABLE_PLACE) == "west"}]
+
+# west column
+# each table is followed by a routing gap of CLU_TABLE_CHANNEL that its pins
+# face, and stripe 0 starts on the track grid after the second gap
+set ::top(west_column) 0
+if {$west_place} {
+  set table_channel [expr {round($::env(CLU_TABLE_CHANNEL) * $dbu)}]
+  set column [expr {2 * ($table_width + $table_channel)}]
+  set ::top(west_column) [expr {int(ceil(double($column) / $grid)) * $grid}]
+}
+set ::top(core_width) [expr {$::top(west_column) + 3 * $::top(stripe_pitch) + $stripe_width}]
 
 # height
-# the band holds a turned table, the keep-out above it, the wiring that
-# passes the tables and the keep-out under the partitions, in whole rows that
-# also put the partitions on the track grid
+# in whole rows that also put the partitions on the track grid. A band that
+# holds turned tables takes a table, the keep-out above it, the wiring that
+# passes the tables and the keep-out under the partitions
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set ::top(halo_x) [expr {round($halo_x * $dbu)}]
 set ::top(halo_y) [expr {round($halo_y * $dbu)}]
 # tables
-# CLU_TABLE_ORIENT R270 turns them to lie along the band. Anything else
+# in the band, CLU_TABLE_ORIENT R270 turns them to lie along the band. Anything else
 # stands them upright: table 0 as R0 with its pins west, table 1 as MY with
 # its pins east, on an M4 track grid origin, and the band takes their height
 # (M5 to M7 pass over them, so no wiring strip is added). The macros' pins
@@ -49,7 +64,14 @@ set ::top(halo_y) [expr {round($halo_y * $dbu)}]
 # from the side; turned, they face the spine across M4 and have no access.
 set ::top(table_orients) [list $::env(CLU_TABLE_ORIENT) $::env(CLU_TABLE_ORIENT)]
 set table_y $margin_y
-if {$::env(CLU_TABLE_ORIENT) == "R270"} {
+set m4_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
+if {$west_place} {
+  # upright and mirrored, so that both tables face their pins east to their
+  # gaps, on an M4 track grid origin. The band keeps its planned height.
+  set ::top(table_orients) {MY MY}
+  set table_y [expr {int(ceil(double($margin_y) / $m4_pitch)) * $m4_pitch}]
+  set spine [expr {round($::env(CLU_SPINE_BAND) * $dbu)}]
+} elseif {$::env(CLU_TABLE_ORIENT) == "R270"} {
   set table_length [$table_master getHeight]
   set table_depth [$table_master getWidth]
   set spine [expr {$table_depth + 2 * $::top(halo_y) + round($::env(CLU_SPINE_WIRING) * $dbu)}]
@@ -57,7 +79,6 @@ if {$::env(CLU_TABLE_ORIENT) == "R270"} {
   set ::top(table_orients) {R0 MY}
   set table_length [$table_master getWidth]
   set table_depth [$table_master getHeight]
-  set m4_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
   set table_y [expr {int(ceil(double($margin_y) / $m4_pitch)) * $m4_pitch}]
   set spine [expr {$table_y - $margin_y + $table_depth + 2 * $::top(halo_y)}]
 }
@@ -74,20 +95,33 @@ set ::top(die) [list 0 0 [expr {2 * $margin_x + $::top(core_width)}] \
 # partition boxes, stripe 0 westmost
 set ::top(stripes) {}
 for {set index 0} {$index < 4} {incr index} {
-  set x [expr {$margin_x + $index * $::top(stripe_pitch)}]
+  set x [expr {$margin_x + $::top(west_column) + $index * $::top(stripe_pitch)}]
   set y [expr {$margin_y + $spine}]
   lappend ::top(stripes) [list $x $y [expr {$x + $stripe_width}] [expr {$y + $stripe_height}]]
 }
 
-# table boxes as placed, table 0 west of the core centre
-set gap [expr {round($::env(CLU_TABLE_GAP) * $dbu)}]
+# table boxes as placed, table 0 westmost
 set centre [expr {$margin_x + $::top(core_width) / 2}]
-set west [expr {($centre - $gap / 2 - $table_length) / $grid * $grid}]
-set east [expr {$west + $table_length + $gap}]
 set ::top(centre) $centre
-set ::top(tables) [list \
-  [list $west $table_y [expr {$west + $table_length}] [expr {$table_y + $table_depth}]] \
-  [list $east $table_y [expr {$east + $table_length}] [expr {$table_y + $table_depth}]]]
+if {$west_place} {
+  set west $margin_x
+  set east [expr {$west + $table_width + $table_channel}]
+  set ::top(tables) [list \
+    [list $west $table_y [expr {$west + $table_width}] [expr {$table_y + $table_height}]] \
+    [list $east $table_y [expr {$east + $table_width}] [expr {$table_y + $table_height}]]]
+  set ::top(table_channels) [list \
+    [list [expr {$west + $table_width}] $margin_y $east [expr {$table_y + $table_height}]] \
+    [list [expr {$east + $table_width}] [expr {$margin_y + $spine}] [expr {$margin_x + $::top(west_column)}] \
+      [expr {$table_y + $table_height}]]]
+} else {
+  set gap [expr {round($::env(CLU_TABLE_GAP) * $dbu)}]
+  set west [expr {($centre - $gap / 2 - $table_length) / $grid * $grid}]
+  set east [expr {$west + $table_length + $gap}]
+  set ::top(tables) [list \
+    [list $west $table_y [expr {$west + $table_length}] [expr {$table_y + $table_depth}]] \
+    [list $east $table_y [expr {$east + $table_length}] [expr {$table_y + $table_depth}]]]
+  set ::top(table_channels) {}
+}
 
 proc um {value} {
   return [format %.3f [expr {double($value) / [[ord::get_db_block] getDefUnits]}]]

@@ -48,6 +48,27 @@ foreach pair [concat $stripes $tables] {
     [expr {min([$core yMax], [$box yMax] + $::top(halo_y))}]
 }
 
+foreach box $::top(table_channels) {
+  lassign $box x0 y0 x1 y1
+  utl::report "top macros: routing gap [um $x0] [um $y0] to [um $x1] [um $y1] um"
+}
+
+# no rows above the west tables
+# the M6 straps stop under the partitions, so rows there hung on M5 straps
+# some 60 um long (13.7% drop in the flow's own analysis); the spine band
+# under stripe 0 has room for the eqtab logic
+if {[llength $::top(table_channels)] > 0} {
+  set table_top [lindex $::top(tables) 0 3]
+  set removed 0
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] >= $table_top} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  utl::report "top macros: $removed rows above the tables removed"
+}
+
 foreach pair [concat $stripes $tables] {
   set inst [lindex $pair 1]
   set box [$inst getBBox]

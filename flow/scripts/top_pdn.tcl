@@ -63,7 +63,7 @@ add_pdn_connect -grid {partition} -layers {M6 M7} -cut_pitch {0.34 0.08}
 # turned to R270, their M4 supply rails run north-south beside the M5
 # straps, so they are joined straight to the M6 straps that cross them;
 # upright, the M5 straps cross the rails
-if {$::env(CLU_TABLE_ORIENT) == "R270"} {
+if {$::env(CLU_TABLE_PLACE) != "west" && $::env(CLU_TABLE_ORIENT) == "R270"} {
   define_pdn_grid -name {table} -voltage_domains {CORE} -macro -cells {fakeram_256x128} \
     -orient {R270} -halo {2.0 2.0 2.0 2.0}
   add_pdn_connect -grid {table} -layers {M4 M6}
@@ -71,4 +71,12 @@ if {$::env(CLU_TABLE_ORIENT) == "R270"} {
   define_pdn_grid -name {table} -voltage_domains {CORE} -macro -cells {fakeram_256x128} \
     -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
   add_pdn_connect -grid {table} -layers {M4 M5}
+}
+
+# west tables reach above the band's M6 straps, so M6 straps of their own
+# join the M5 straps over them to the M7 straps
+if {$::env(CLU_TABLE_PLACE) == "west"} {
+  add_pdn_stripe -grid {table} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+  add_pdn_connect -grid {table} -layers {M5 M6}
+  add_pdn_connect -grid {table} -layers {M6 M7} -cut_pitch {0.34 0.08}
 }

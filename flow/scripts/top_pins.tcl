@@ -1,9 +1,9 @@
 # top pins
 # the point stream enters on the north edge over the west half of stripe 1
 # and the result stream leaves over the east half of stripe 2, both on M7 so
-# that they cross the partitions. Clock, reset and test pins enter between
-# the two table macros, the register interface east of them, and each scan
-# chain's pair under the quarter of its partition.
+# that they cross the partitions. Clock, reset and test pins enter at the
+# core's centre, the register interface east of the table macros, and each
+# scan chain's pair under the quarter of its partition.
 source $::env(CLU_FLOW_SCRIPTS)/top_geometry.tcl
 set block [ord::get_db_block]
 
@@ -80,21 +80,18 @@ proc place_spread {names low high layer edge} {
 }
 
 # streams
-# s_axis_tready and m_axis_tvalid are gated by rst_n, whose pin lies between
-# the tables, and have only 112 ps from pin to pin. Each goes to the inner end
-# of its partition, over the channel's edge, so that rst_n runs straight north
 lassign [lindex $::top(stripes) 1] x0 y0 x1 y1
-place_spread [pins_matching {s_axis_tvalid s_axis_tlast s_axis_tdata*}] $x0 [expr {($x0 + $x1) / 2}] M7 north
-set reach [expr {round(4.0 * $::top(dbu))}]
-place_spread [pins_matching {s_axis_tready}] [expr {$x1 - $reach}] $x1 M7 north
+place_spread [pins_matching {s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tdata*}] $x0 [expr {($x0 + $x1) / 2}] M7 north
 lassign [lindex $::top(stripes) 2] x0 y0 x1 y1
-place_spread [pins_matching {m_axis_tready m_axis_tlast m_axis_tdata*}] [expr {($x0 + $x1) / 2}] $x1 M7 north
-place_spread [pins_matching {m_axis_tvalid}] $x0 [expr {$x0 + $reach}] M7 north
+place_spread [pins_matching {m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tdata*}] [expr {($x0 + $x1) / 2}] $x1 M7 north
 
-# clock, reset and test between the tables
+# clock, reset and test at the centre
 lassign [lindex $::top(tables) 0] west_x0 - west_x1 -
 lassign [lindex $::top(tables) 1] east_x0 - east_x1 -
-place_spread [pins_matching {clk rst_n scan_en test_mode}] $west_x1 $east_x0 M3 south
+set centre_span [expr {round(2.0 * $::top(dbu))}]
+set centre_low [expr {$::top(centre) - $centre_span}]
+set centre_high [expr {$::top(centre) + $centre_span}]
+place_spread [pins_matching {clk rst_n scan_en test_mode}] $centre_low $centre_high M3 south
 
 # register interface east of the tables
 set lite [pins_matching {lite_clk irq s_axil_aresetn s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*}]
@@ -106,7 +103,8 @@ place_spread $lite $lite_low $lite_high M3 south
 # scan pairs
 # chain 4 s + m runs through the quarter m of stripe s, and its pair sits under
 # that quarter of the free south edge below the stripe
-set blocked [list [list [expr {$west_x0 - $::top(halo_x)}] [expr {$lite_high + $::top(halo_x)}]]]
+set blocked [list [list [expr {$west_x0 - $::top(halo_x)}] [expr {$lite_high + $::top(halo_x)}]] \
+  [list [expr {$centre_low - $::top(halo_x)}] [expr {$centre_high + $::top(halo_x)}]]]
 set chains_per_stripe [expr {$::env(CLU_SCAN_CHAINS) / 4}]
 for {set index 0} {$index < 4} {incr index} {
   lassign [lindex $::top(stripes) $index] low - high -

@@ -94,9 +94,16 @@ for {set index 0} {$index < 4} {incr index} {
 for {set index 0} {$index < 4} {incr index} {
   set members($index) {}
 }
+set unfenced $::env(CLU_UNFENCED_REGISTERS)
 dict for {name indices} $owner {
   set indices [lsort -unique $indices]
-  if {[llength $indices] == 1} {
+  set free 0
+  foreach pattern $unfenced {
+    if {[string match $pattern $name]} {
+      set free 1
+    }
+  }
+  if {[llength $indices] == 1 && !$free} {
     lappend members($indices) [$block findInst $name]
   }
 }
