@@ -20,6 +20,8 @@ r07   clu_stripe  route, GDS         +77.4    0         +4.2      0 real    0   
 r08   clu_stripe  whole sign-off     +83.5    0         +6.6      0         0      6,178.4      r08-stripe-signoff
 r09   clu_stripe  power, drop        +79.7    0         +12.1     0 real    0      n/a          r09-stripe-ir-drop
 r10   clu_stripe  whole sign-off     +79.7    0         +12.1     0         0      6,167.9      r10-stripe-final-signoff
+r11   clu_top     route, GDS         +53.5    0         -4.4      0 real    0      n/a          r11-top-backend
+r12   both        load power         n/a      n/a       n/a       n/a       n/a    n/a          r12-load-power
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.
