@@ -78,9 +78,29 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_stripe*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the sixteen chains, which take in the stripes' own, stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the sixteen chains, which take in the stripes' own, stitched after global placement; the stripes' scan inputs are tied low until then"
+
+# structure
+# The register port answers OKAY to every transfer, the two low address bits
+# of a word-aligned register map are not decoded, and the point's intensity
+# field is carried on the stream but never used.
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every register transfer answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[48]", "s_axis_tdata[49]", "s_axis_tdata[50]", "s_axis_tdata[51]", "s_axis_tdata[52]", "s_axis_tdata[53]", "s_axis_tdata[54]", "s_axis_tdata[55]", "s_axis_tdata[56]", "s_axis_tdata[57]", "s_axis_tdata[58]", "s_axis_tdata[59]", "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
+reason = "the point's intensity (bits 63 to 48) is not used by the clustering rule and is not stored"
 
 # power
 # Power and IR come from the full-load tiles of the workload run. Each rail is
@@ -99,24 +119,24 @@ macro_mw.fakeram_256x128 = 6.0
 sources.VDD = [
     ["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 175.0, 25.0], ["M9", 225.0, 25.0],
     ["M9", 275.0, 25.0], ["M9", 325.0, 25.0], ["M9", 375.0, 25.0], ["M9", 425.0, 25.0], ["M9", 475.0, 25.0],
-    ["M9", 525.0, 25.0], ["M9", 575.0, 25.0], ["M9", 625.0, 25.0], ["M9", 675.0, 25.0], ["M9", 725.0, 25.0],
+    ["M9", 525.0, 25.0], ["M9", 575.0, 25.0], ["M9", 625.0, 25.0], ["M9", 675.0, 25.0], ["M9", 725.0, 25.0], ["M9", 775.0, 25.0],
     ["M9", 25.0, 75.0], ["M9", 75.0, 75.0], ["M9", 125.0, 75.0], ["M9", 175.0, 75.0], ["M9", 225.0, 75.0],
     ["M9", 275.0, 75.0], ["M9", 325.0, 75.0], ["M9", 375.0, 75.0], ["M9", 425.0, 75.0], ["M9", 475.0, 75.0],
-    ["M9", 525.0, 75.0], ["M9", 575.0, 75.0], ["M9", 625.0, 75.0], ["M9", 675.0, 75.0], ["M9", 725.0, 75.0],
+    ["M9", 525.0, 75.0], ["M9", 575.0, 75.0], ["M9", 625.0, 75.0], ["M9", 675.0, 75.0], ["M9", 725.0, 75.0], ["M9", 775.0, 75.0],
     ["M9", 25.0, 125.0], ["M9", 75.0, 125.0], ["M9", 125.0, 125.0], ["M9", 175.0, 125.0], ["M9", 225.0, 125.0],
     ["M9", 275.0, 125.0], ["M9", 325.0, 125.0], ["M9", 375.0, 125.0], ["M9", 425.0, 125.0], ["M9", 475.0, 125.0],
-    ["M9", 525.0, 125.0], ["M9", 575.0, 125.0], ["M9", 625.0, 125.0], ["M9", 675.0, 125.0], ["M9", 725.0, 125.0],
+    ["M9", 525.0, 125.0], ["M9", 575.0, 125.0], ["M9", 625.0, 125.0], ["M9", 675.0, 125.0], ["M9", 725.0, 125.0], ["M9", 775.0, 125.0],
 ]
 sources.VSS = [
     ["M9", 50.0, 25.0], ["M9", 100.0, 25.0], ["M9", 150.0, 25.0], ["M9", 200.0, 25.0], ["M9", 250.0, 25.0],
     ["M9", 300.0, 25.0], ["M9", 350.0, 25.0], ["M9", 400.0, 25.0], ["M9", 450.0, 25.0], ["M9", 500.0, 25.0],
-    ["M9", 550.0, 25.0], ["M9", 600.0, 25.0], ["M9", 650.0, 25.0], ["M9", 700.0, 25.0], ["M9", 50.0, 75.0],
+    ["M9", 550.0, 25.0], ["M9", 600.0, 25.0], ["M9", 650.0, 25.0], ["M9", 700.0, 25.0], ["M9", 750.0, 25.0], ["M9", 50.0, 75.0],
     ["M9", 100.0, 75.0], ["M9", 150.0, 75.0], ["M9", 200.0, 75.0], ["M9", 250.0, 75.0], ["M9", 300.0, 75.0],
     ["M9", 350.0, 75.0], ["M9", 400.0, 75.0], ["M9", 450.0, 75.0], ["M9", 500.0, 75.0], ["M9", 550.0, 75.0],
-    ["M9", 600.0, 75.0], ["M9", 650.0, 75.0], ["M9", 700.0, 75.0], ["M9", 50.0, 125.0], ["M9", 100.0, 125.0],
+    ["M9", 600.0, 75.0], ["M9", 650.0, 75.0], ["M9", 700.0, 75.0], ["M9", 750.0, 75.0], ["M9", 50.0, 125.0], ["M9", 100.0, 125.0],
     ["M9", 150.0, 125.0], ["M9", 200.0, 125.0], ["M9", 250.0, 125.0], ["M9", 300.0, 125.0], ["M9", 350.0, 125.0],
     ["M9", 400.0, 125.0], ["M9", 450.0, 125.0], ["M9", 500.0, 125.0], ["M9", 550.0, 125.0], ["M9", 600.0, 125.0],
-    ["M9", 650.0, 125.0], ["M9", 700.0, 125.0],
+    ["M9", 650.0, 125.0], ["M9", 700.0, 125.0], ["M9", 750.0, 125.0],
 ]
 
 # coverage

@@ -1,0 +1,44 @@
+Whole sign-off of the top
+=========================
+
+``signoff run signoff/clu_top.toml --record`` on the top built at 02:50 from
+commit 75ea091 (tables at the west end, the final stripe's views and GDS), on
+ten threads. These lines were read from the run while its DRC deck was still
+going::
+
+  PASS  lock, size, design, electrical, clocks, routing
+  (pending rows only) placement, grid, crossings, parasitics, corners,
+    exceptions, constrained, sdc, macros, power, lvs
+  OPEN  structure  constant_output: s_axil_bresp, s_axil_rresp;
+                   unread_input: s_axil_araddr[1:0], s_axil_awaddr[1:0],
+                   s_axis_tdata[63:48]
+  OPEN  slack      hold/shift/FF and hold/capture/FF -0.004432 ns,
+                   u_clocks.div_q to u_regs.rdata_q[8]/SI, 1 endpoint
+  OPEN  equiv      32 of 2146 macro inputs differ: u_stripe*/scan_in[*]
+  OPEN  rtl        the same 32 macro inputs
+  OPEN  ir         drop/VDD 8.8663 % (at most 1.7) at u_stripe3
+                   drop/VSS 6.2597 % (at most 1.7) at u_eqtab.u_table0.u_macro
+  OPEN  bench, gatesim, coverage, mutants (the tile-time runs, as at the stripe)
+
+Structure, equivalence and the RTL check open only on things that are
+right by design: every register transfer answers OKAY, the byte offset of a
+word-aligned map and the point's unused intensity are not read, and the
+stripes' scan inputs are tied low in the synthesized netlist until the chains
+are stitched. They are now listed with their reasons under ``[[allow]]`` and
+``[[inserted]]``, and have not been run again.
+
+The drop is the top's real open problem. Its feed points stopped at x = 725
+and 700 um while the die grew to 792.6 um when the tables moved west; they now
+cover the whole die. The worst VSS point sits on table 0 at the west edge,
+40 um from the nearest VSS bump of the old list, and the worst VDD point inside
+stripe 3. Neither the grid over stripe 3 nor the tables' connections (the flow
+warns of 109 M5 straps over table edges that get no M4 via) were examined.
+
+The hold miss is one scan hop out of the early-clocked lite divider, seen only
+in the test modes, which the flow does not repair. A scripted ECO stage that
+adds a delay cell on that pin was being written at the end of the session.
+
+Flat timing of this top with its four stripes (``make flat-timing``) passes:
+setup +45.0 ps and hold +10.2 ps at the slow corner, setup +318.5 ps and hold
++0.5 ps at the fast corner. ``make scan-sim-top`` passes all sixteen chains
+(36,719 flops).
