@@ -163,7 +163,8 @@ the case files in ``tests/cases`` and their tiles, numbered from 0.
      - serious
      - Adopted. Capture is a mode of the specification with its own
        constraints, ``clk`` at 10 ns and the divider bypassed.
-     - timing of the capture mode, not yet run
+     - timing of the capture mode at sign-off: the routed top meets setup
+       and misses hold by 4.4 ps on one scan hop, listed as open
    * - R17
      - The first budget's ID fill row held only the walkers. The row pass (64
        cycles) and one root query at a time (about 8 cycles each) bring a
