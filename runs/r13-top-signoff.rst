@@ -35,8 +35,15 @@ stripe 3. Neither the grid over stripe 3 nor the tables' connections (the flow
 warns of 109 M5 straps over table edges that get no M4 via) were examined.
 
 The hold miss is one scan hop out of the early-clocked lite divider, seen only
-in the test modes, which the flow does not repair. A scripted ECO stage that
-adds a delay cell on that pin was being written at the end of the session.
+in the test modes, which the flow does not repair. The scripted ECO stage
+``make eco-top`` takes the routed top, locks every placed cell, adds one
+HB4xp67 delay cell on the scan input of ``u_regs.rdata_q[8]``, reroutes the
+two touched nets incrementally (no router violation) and streams the merged
+GDS as ``7_eco.gds``. In the layout tool's own timing with the shift
+constraints at the fast corner the hop went from +1.4 ps to +43.7 ps (it
+already carried nine hold buffers; sign-off read -4.4 ps before), with setup
+on it at +9,666 ps in the test modes and +905 ps functional. Sign-off now
+reads the ECO's files, and has not been run on them.
 
 Flat timing of this top with its four stripes (``make flat-timing``) passes:
 setup +45.0 ps and hold +10.2 ps at the slow corner, setup +318.5 ps and hold

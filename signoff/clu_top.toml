@@ -8,8 +8,8 @@ stripe = "build/clu_stripe"
 
 [files]
 synth = "$build/1_synth.v"
-def = "$build/6_final.def"
-gds = "$build/6_final.gds"
+def = "$build/7_eco.def"
+gds = "$build/7_eco.gds"
 
 # modes
 

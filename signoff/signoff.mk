@@ -29,7 +29,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds-stripe views-stripe || status=1; \
 	$(SIGNOFF) run signoff/clu_stripe.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/clu_stripe || status=1; \
-	$(MAKE) --no-print-directory gds-top || status=1; \
+	$(MAKE) --no-print-directory gds-top eco-top || status=1; \
 	$(SIGNOFF) run signoff/clu_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/clu_top || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \

@@ -7,12 +7,12 @@ TOP_DIR      ?= $(BUILD)/clu_top
 STRIPE_VIEWS ?= $(STRIPE_DIR)/views
 TOP_CONFIG    = flow/clu_top/config.mk
 TOP_LATE      = $(wildcard flow/scripts/top_cts*.tcl flow/scripts/top_route*.tcl flow/scripts/top_clock_report.tcl)
-TOP_SCRIPTS   = $(filter-out $(TOP_LATE),$(sort $(wildcard flow/scripts/top_*.tcl))) flow/scripts/scan_swap.tcl
+TOP_SCRIPTS   = $(filter-out $(TOP_LATE) flow/scripts/top_eco.tcl,$(sort $(wildcard flow/scripts/top_*.tcl))) flow/scripts/scan_swap.tcl
 TOP_VIEWS     = $(STRIPE_VIEWS)/clu_stripe.lef $(STRIPE_VIEWS)/clu_stripe_slow.lib $(STRIPE_VIEWS)/clu_stripe_fast.lib
 TOP_LIBS      = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(STRIPE_VIEWS)/clu_stripe_slow.lib
 TOP_LEFS      = $(LAYOUT_LEFS) $(STRIPE_VIEWS)/clu_stripe.lef
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top picture-top check-floorplan-top check-placed-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top eco-top picture-top check-floorplan-top check-placed-top clean-top
 
 # stage signatures
 $(TOP_DIR)/synth.sig: $(STRIPE_VIEWS)/clu_stripe.lef FORCE
@@ -117,6 +117,26 @@ gds-top: $(TOP_DIR)/6_final.gds
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(STRIPE_DIR)/6_final.gds
 	$(TOP_LAYOUT) CLU_STRIPE_GDS=$(abspath $(STRIPE_DIR)/6_final.gds) do-gds
 	cp $(call orfs_results,clu_top)/6_final.gds $@
+
+# hold delay cells on the routed top for the test modes, whose scan hops the
+# flow's repair does not see. The ECO takes the routed top and the
+# partition's layout as they stand and never starts the flow again. Its
+# layout is streamed as a variant of the flow, so that the same merge with
+# the partition's layout applies.
+FF_LIBS     = $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_FF_nldm_2*.lib*)
+ECO_RESULTS = $(BUILD)/clu_top/orfs/results/asap7/clu_top/eco
+
+eco-top: $(TOP_DIR)/7_eco.gds
+$(TOP_DIR)/7_eco.def: $(TOP_DIR)/6_final.odb flow/scripts/top_eco.tcl
+	ODB_FILE=$(TOP_DIR)/6_final.odb SPEF_FILE=$(TOP_DIR)/6_final.spef ECO_DIR=$(TOP_DIR) \
+	  SDC_FILE=constraints/clu_top_shift.sdc RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  CLU_LIBS="$(FF_LIBS) $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(STRIPE_VIEWS)/clu_stripe_fast.lib" \
+	  $(call layout_script,flow/scripts/top_eco.tcl) > $(TOP_DIR)/7_eco.log 2>&1 || (tail -20 $(TOP_DIR)/7_eco.log; exit 1)
+$(TOP_DIR)/7_eco.gds: $(TOP_DIR)/7_eco.def
+	mkdir -p $(ECO_RESULTS) $(BUILD)/clu_top/orfs/logs/asap7/clu_top/eco
+	cp $(TOP_DIR)/7_eco.def $(ECO_RESULTS)/6_final.def
+	$(TOP_LAYOUT) FLOW_VARIANT=eco CLU_STRIPE_GDS=$(abspath $(STRIPE_DIR)/6_final.gds) do-gds
+	cp $(ECO_RESULTS)/6_final.gds $@
 
 check-floorplan-top: $(TOP_DIR)/3_place.odb
 	CHECK_DEF=$(TOP_DIR)/3_place.def CHECK_CONFIG=$(TOP_CONFIG) LEF_FILES="$(TOP_LEFS)" \
