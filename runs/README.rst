@@ -22,7 +22,7 @@ r09   clu_stripe  power, drop        +79.7    0         +12.1     0 real    0   
 r10   clu_stripe  whole sign-off     +79.7    0         +12.1     0         0      6,167.9      r10-stripe-final-signoff
 r11   clu_top     route, GDS         +53.5    0         -4.4      0 real    0      n/a          r11-top-backend
 r12   both        load power         n/a      n/a       n/a       n/a       n/a    n/a          r12-load-power
-r13   clu_top     whole sign-off     +53.5    0         -4.4      0         open   n/a          r13-top-signoff
+r13   clu_top     whole sign-off     +53.5    0         -4.4      0         719    4,180.0      r13-top-signoff
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.

@@ -3,8 +3,8 @@ Whole sign-off of the top
 
 ``signoff run signoff/clu_top.toml --record`` on the top built at 02:50 from
 commit 75ea091 (tables at the west end, the final stripe's views and GDS), on
-ten threads. These lines were read from the run while its DRC deck was still
-going::
+ten threads, 29 minutes, most of it in DRC. It ended SIGNOFF FAIL, on pending
+rows with nothing under them (removed since) and on these items::
 
   PASS  lock, size, design, electrical, clocks, routing
   (pending rows only) placement, grid, crossings, parasitics, corners,
@@ -19,8 +19,15 @@ going::
   OPEN  ir         drop/VDD 8.8663 % (at most 1.7) at u_stripe3
                    drop/VSS 6.2597 % (at most 1.7) at u_eqtab.u_table0.u_macro
   OPEN  bench, gatesim, coverage, mutants (the tile-time runs, as at the stripe)
+  OPEN  drc        rule/M4.W.3: 719 markers, first at (273.36, 146.69) in clu_top
+  OPEN  levels     build/signoff/clu_stripe/report.json says OPEN
+  OPEN  goals      no figure bench_tile_cycles from the failing workload run
+  figures: synth_cells=13346 die_area_um2=1.2069e+05 cell_area_um2=4180
+    power_mw=151.62 setup_slack_ns=0.053457 hold_slack_ns=-0.004432
 
-Structure, equivalence and the RTL check open only on things that are
+The M4 width markers lie over stripe 1 near its north edge, where the stream
+buses leave the top's north pins, and were not examined further. Structure,
+equivalence and the RTL check open only on things that are
 right by design: every register transfer answers OKAY, the byte offset of a
 word-aligned map and the point's unused intensity are not read, and the
 stripes' scan inputs are tied low in the synthesized netlist until the chains
