@@ -50,7 +50,10 @@ GDS as ``7_eco.gds``. In the layout tool's own timing with the shift
 constraints at the fast corner the hop went from +1.4 ps to +43.7 ps (it
 already carried nine hold buffers; sign-off read -4.4 ps before), with setup
 on it at +9,666 ps in the test modes and +905 ps functional. Sign-off now
-reads the ECO's files, and has not been run on them.
+reads the ECO's files. A run with ``--only slack,routing,drc`` on them passed
+slack (the hop at +37.2 ps in shift and capture at the fast corner, the worst
+test-mode hold +1.9 ps elsewhere, setup unchanged) and routing; its DRC had
+not finished when the session ended.
 
 Flat timing of this top with its four stripes (``make flat-timing``) passes:
 setup +45.0 ps and hold +10.2 ps at the slow corner, setup +318.5 ps and hold
