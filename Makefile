@@ -264,6 +264,12 @@ check-floorplan: $(STRIPE_DIR)/3_place.odb
 	CHECK_DEF=$(STRIPE_DIR)/3_place.def CHECK_CONFIG=flow/clu_stripe/config.mk LEF_FILES="$(LAYOUT_LEFS)" \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# the same on the routed partition, where utilization is judged too
+.PHONY: check-floorplan-routed
+check-floorplan-routed: $(STRIPE_DIR)/6_final.def
+	CHECK_DEF=$(STRIPE_DIR)/6_final.def CHECK_ROUTED=1 CHECK_CONFIG=flow/clu_stripe/config.mk LEF_FILES="$(LAYOUT_LEFS)" \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
 # constraints, macros and supplies of the placed partition
 SLOW_LIBS = $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*)
 check-placed: $(STRIPE_DIR)/3_place.odb

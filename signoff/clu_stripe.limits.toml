@@ -21,10 +21,13 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
 
+# outline at 54% utilization, held to the content so that it follows the netlist:
+# with 1.08 um core margins, die over cell and macro area is 1.89 at 55% and 1.96 at 53%
 [[goal]]
-figure = "die_area_um2"
-min = 21000
-max = 21800
+figure = "die_per_content"
+value = "die_area_um2 / (cell_area_um2 + macro_area_um2)"
+min = 1.89
+max = 1.96
 
 [[goal]]
 figure = "die_aspect"

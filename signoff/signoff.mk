@@ -32,7 +32,7 @@ signoff-early: place-stripe synth-top
 # end if any of them failed, so one run lists all the next work
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs
 SIGNOFF_FLAGS  ?=
-SIGNOFF_CHECKS ?= flat-timing scan-sim-stripe scan-sim-top xcheck power-loads top-ir static-drop \
+SIGNOFF_CHECKS ?= check-floorplan-routed flat-timing scan-sim-stripe scan-sim-top xcheck power-loads top-ir static-drop \
                   views-check
 .PHONY: signoff
 signoff:

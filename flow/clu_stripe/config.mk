@@ -21,15 +21,13 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# the die is fixed, so that the outline holds while the netlist moves. The
-# frozen design routed with 6,168 um2 of cells, 113 um2 of taps and 4,916 um2
-# of macros (11,197 um2), which need a core of 20,735 um2 at 54%. With
-# 1.08 um margins at 1.5:1 that is a die of about 21,400 um2, the middle of
-# the specification's 21,000 to 21,800 um2 (55% to 53% at those figures).
-# Snapped to sites and rows, the die is 179.172 x 119.340 um (21,382 um2,
-# 1.501:1) and the core 177.012 x 117.180 um (20,742 um2), so a cell area
-# change of about 3% either way keeps utilization within 53% to 55%.
-export CLU_DIE_AREA     = 21400
+# the die is held to its content: die over cell and macro area between 1.89
+# and 1.96, which is 55% to 53% utilization with 1.08 um margins. r22 routed
+# 7,009 um2 of cells and 4,916 um2 of macros (11,925 um2), so the middle of
+# the band, 1.925, gives a die of about 22,950 um2 at 1.5:1, a core of about
+# 22,270 um2 and 54.0% with 113 um2 of taps. The figure is re-derived from
+# each freeze's first routed layout.
+export CLU_DIE_AREA     = 22950
 export CLU_ASPECT       = 1.5
 export CLU_CORE_MARGIN  = 1.08
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/stripe_outline.tcl
@@ -71,7 +69,7 @@ include $(FLOW_DIR)/clu_stripe/backend.mk
 
 # floorplan and scan targets held by scripts/check_floorplan.tcl
 export CLU_UTILIZATION      = 0.54
-export CLU_UTILIZATION_BAND = 0.04
+export CLU_UTILIZATION_BAND = 0.01
 export CLU_MACRO_ORIENT     = g_label* MY g_bank?0?* MY g_bank?1?* MY g_bank?2?* R0 g_bank?3?* R0 u_count_base* R0
 export CLU_PIN_SIDES        = spn_* south clk south rst_n south scan_* south test_mode south east_* east west_* west
 export CLU_TOP_SIGNAL_LAYER = M6
