@@ -324,147 +324,247 @@ still in the pipeline.
 Cycle budget
 ============
 
-A tile that meets the budget's conditions finishes within
+A tile that meets the budget's conditions must finish within
 
    7,500 - 1,024 + ceil(2,048 / LANES) cycles,
 
-which is 8,524 cycles with the design's one lane. The conditions are that the
-labels settle within eight sweeps, that no stripe has more than 2,048 boundary
-pairs, and that no bank conflict occurs. The first figure of 7,500 cycles was
-planned for two lanes. Only the pair test moves with the lane count, because
-each lane tests one pair a cycle: 2,048 boundary pairs take 1,024 cycles on two
-lanes and 2,048 on one. The bound therefore replaces the two-lane pair test with
-that of LANES lanes. It is 7,500 cycles at two lanes, 7,159 at three and 6,988
-at four. Every testbench tile that meets the conditions is held to the bound of
-the lane count built.
+which is 8,524 cycles with the design's one lane, 7,500 at two, 7,159 at three
+and 6,988 at four. The first figure of 7,500 cycles was planned for two lanes,
+and only the pair test moves with the lane count. The time is TILE_CYCLES, from
+the first accepted beat to the last result beat. The conditions are:
 
-The estimate below is derived phase by phase for LANES lanes a stripe, with
-these tile figures:
+* The labels settle within eight sweeps. The sweep count includes the last
+  sweep, which changes nothing, so within the conditions labels move in at
+  most seven sweeps. A component whose labels need eight sweeps to spread
+  takes nine, and its tile lies outside the conditions.
+* No stripe has more than 2,048 boundary pairs, counted as in Tile phases.
+* No bank conflict occurs. A bank conflict is a cycle in which a point bank's
+  arbiter refuses a request of a lane or of the seam server because another
+  requester holds the bank. The bank accesses of ID fill and egress are
+  counted in their phases below.
 
-* B, the number of beats in the tile, and n = min(B, 4,096).
-* M, the longest lane schedule in a stripe. Each cell pair is one job on one
-  lane at one pair a cycle, and jobs in row order go to the first free lane.
-* S, the largest sweep count of any stripe.
-* Q, the number of seam label pairs sent over all seams.
-* R, the largest number of root queries of any stripe.
-* W, the longest walker schedule in a stripe. Each walker writes one ID a
-  cycle, and the next occupied cell in row order goes to the first free
-  walker, so W is at least the largest cell's point count and at least half
-  the stripe's points.
+The bound applies to a tile of at most 4,096 beats whose point stream offers
+a beat in each cycle up to ``s_axis_tlast`` and whose result stream is always
+ready. A cycle lost on either stream adds one cycle to the tile, and each four
+beats beyond 4,096 add five.
+
+The budget is a worst case over every tile within the conditions, not an
+estimate for typical tiles. A tile may hold many seam links, many flagged
+components and many short cell lists, and each of these is bounded by the
+conditions and the grid.
+
+.. list-table:: Figures that bound the budget
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - figure
+     - bound
+     - reason
+   * - B, beats in the tile
+     - 4,096
+     - tile cap
+   * - P, counted boundary pairs in a stripe
+     - 2,048
+     - condition
+   * - J, counted pairs of the largest cell-pair job
+     - 2,048
+     - at most P
+   * - cell-pair jobs in a stripe
+     - 2,048
+     - each job counts at least one pair
+   * - seam jobs of a west stripe
+     - 190
+     - 64 E', 63 SE' and 63 NE'
+   * - S, sweeps
+     - 8
+     - condition
+   * - Q, seam label pairs in the tile
+     - 576
+     - three seam links for each edge cell, 192 a seam (190, because
+       the corner cells have two)
+   * - R, flagged first cells in a stripe
+     - 128
+     - at most one for each edge cell with a seam link, 64 on each edge
+   * - K, points in one bank whose IDs wait for a root answer
+     - 256
+     - bank size
+   * - C, points in the largest cell
+     - 1,024
+     - stripe cap
+
+Worst case by phase
+-------------------
+
+Each row below counts the cycles that its phase adds to the tile. The phase
+changes that pass through the stripes are a separate row. The merge and
+ID fill start while the phase before them still runs, so their rows count only
+the cycles that remain after it ends.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 46 20 20
+   :widths: 18 26 12 44
 
    * - phase
-     - estimate (cycles)
-     - full tile, 1 lane
-     - reason for the constant
+     - worst case (cycles)
+     - LANES = 1
+     - basis
    * - ingest
-     - B
-     - 4,096
-     - one beat a cycle
+     - B + 4
+     - 4,100
+     - one beat a cycle, then the offset, cell and dispatch stages and the
+       done register
    * - pair test
-     - max(M + 40, ceil((512 - ceil(n / 8)) / 2))
+     - ceil((P - J) / LANES) + J + 40
      - 2,088
-     - lane pipeline and first list reads, table words two a cycle
+     - one counted pair a cycle on each lane, a job on one lane, and 40
+       cycles for the first label row, heads and points, the last pair's
+       four pipeline stages and the last mask word
    * - sweeps
      - 64 S + 6
-     - 518 (S = 8)
+     - 518
      - one row a cycle, last write-back
-   * - seam merge
-     - 64 + ceil(1.5 Q)
-     - 64 + 1.5 Q
-     - row scan, two root walks per union
-   * - ID fill
-     - 64 + 8 R + W
-     - 576 + 8 R (W = 512)
-     - row pass, root query round trip
+   * - seam merge after the sweeps
+     - max(Q - 128, 0)
+     - 448
+     - one union a cycle, from the labels of the second-last sweep on
+   * - root queries
+     - none of their own
+     - 0
+     - answered in step with the walkers
+   * - ID fill after the merge
+     - max(2 K, C) + 16
+     - 1,040
+     - a read and a write-back in its bank for each point that waits, one
+       walker for each list, the first answer and the last write-back
    * - egress
      - ceil(B / 4) + 10
      - 1,034
-     - four IDs a beat, tag read and queues
+     - four IDs a beat, slot reads, ID queues and packing
    * - hand-offs
-     - 60
-     - 60
-     - seven phase changes
+     - 37
+     - 37
+     - PAIRS, SWEEP, MERGE and IDFILL at 8 cycles each (the phase code and
+       the stripe's done each pass the port registers on both sides of the
+       stripe's edge), and 5 for the pair test's wait for the neighbours'
+       edge state
    * - total
      -
-     - 8,436 + 1.5 Q + 8 R
+     - 9,265
      -
 
-A phase that no active stripe needs (pair test, sweeps and ID fill with no
-active stripe, merge with no seam that has both sides active) adds nothing
-beyond its table work. The pair-test row includes the table initialisation,
-which dominates a short tile (256 cycles for a tile of up to 8 points).
+Ingest, the pair test, the sweeps, egress and the hand-offs take 7,777 cycles
+at one lane, which leaves 747 cycles of the bound for the merge and ID fill.
+The sweeps and the merge together are longest at eight sweeps, because with
+fewer sweeps the sweeps end earlier by more than the merge can add.
 
-The full-tile column assumes 2,048 boundary pairs on the one lane of a stripe,
-eight sweeps and 1,024 points evenly spread over cells. Under those conditions
-the tile meets 8,524 cycles while 1.5 Q + 8 R stays at or under 88, for example
-30 seam pairs and 5 root queries a stripe. With two lanes the pair-test row is
-1,064 cycles and the same 88 cycles remain under 7,500. ID fill's row pass and
-its root queries account for the difference from the first budget, whose ID
-fill row held only the walkers. The estimate leaves out bank conflicts, any
-start-up time of a lane job, and stream backpressure. The testbench measures
-the real figure (TILE_CYCLES, and ``FIGURE tile_cycles`` for the workload).
+Work hidden under other phases
+------------------------------
 
-Estimates from the reference model for tiles of the test set at LANES = 1, as
-``python3 model/gen_cases.py --out tests/cases`` lists them in
-``tests/cases/index.txt``:
+Several costs have no row in the table above, because the conditions do not
+bound them or they would not fit. Each is hidden by a unit that must achieve
+what the table states.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 12 10 10 16
+   :widths: 26 30 44
 
-   * - tile
-     - points
-     - pairs (largest stripe)
-     - sweeps
-     - seam pairs
-     - estimated cycles
-   * - workload, four lidar-like tiles
-     - 4,096
-     - 1,866 to 2,046
-     - 6
-     - 3 to 12
-     - 8,219 to 8,338
-   * - lattice (192 single-point cells a stripe)
-     - 768
-     - 674
-     - 2
-     - 0
-     - 2,102
-   * - zigzag components along every seam
-     - 384
-     - 316
-     - 1
-     - 381
-     - 2,764
-   * - zigzag with 2,047 pairs and eight sweeps
-     - 4,096
-     - 2,047
-     - 8
-     - 381
-     - 10,033
-   * - 1-point cell against a 1,000-point cell across a seam
-     - 1,001
-     - 1,000
-     - 1
-     - 0
-     - 3,560
-   * - 900 points in one cell
-     - 1,024
-     - 0
-     - 1
-     - 0
-     - 2,638
+   * - work
+     - worst case if exposed
+     - what the unit must achieve
+   * - start of a cell-pair job (heads, first inner chunk, first outer
+       point)
+     - several cycles for each of up to 2,048 jobs
+     - The lane tests one pair a cycle whatever the list lengths, including
+       the first pair of a one-pair job, so the next job's heads and points
+       are read ahead of its first pair.
+   * - a job across a seam
+     - about 10 cycles of round trip for each of 190 seam jobs (run r21)
+     - The neighbour's stream is opened ahead of its job, so the first pair
+       of a job across a seam also follows the pair before it in the next
+       cycle.
+   * - chunk changes and outer-walk restarts
+     - two cycles for each chunk
+     - The other job slot's pairs fill those cycles.
+   * - pairs tested after a job's first hit
+     - up to three for each of up to 2,048 jobs
+     - Those cycles go to another job's pairs. Only the pairs behind the last
+       hit of the phase are in the 40 cycles.
+   * - head copies (128 count/base writes), label-row reads (64) and link
+       mask writes (64)
+     - at least 128 cycles
+     - They run beside the lanes on ports that the lanes do not use, and
+       take fewer cycles than the pair-test row.
+   * - table initialisation
+     - ceil((512 - ceil(B / 8)) / 2) cycles, 256 at most
+     - It runs in the top during the pair test. A tile of 4,096 beats needs
+       none, and 256 cycles are fewer than the pair-test row at any lane
+       count.
+   * - seam unions
+     - 576 unions, more than one table cycle each
+     - The merge unites one pair a cycle or better, and takes each pair as
+       soon as the sweep writes its labels, so that the unions run under the
+       sweeps. A pair that a later sweep replaces need not be united.
+   * - root queries
+     - 128 a stripe and 384 a tile, each at least one table read and a round
+       trip
+     - The queries run in step with the walkers. Once the first answer has
+       arrived no walker waits for the table. 384 queries over the two table
+       macros need at least 192 cycles of reads, fewer than ID fill's row.
+   * - walks of cells that need no root answer
+     - part of ID fill's row
+     - They run under the merge, so that only the points that wait for an
+       answer count after it (K above).
 
-The zigzag tile with 2,047 pairs and eight sweeps misses the bound. Its 381
-seam pairs cost 636 merge cycles, and its 128 single-cell flagged components in
-each middle stripe cost 1,024 cycles of root queries. The bench reports its
-figure, and the miss is listed. The 900-point cell costs 1,026 cycles of ID fill
-(64 for the row pass and 962 for the walkers), because a cell's list is walked
-by one walker.
+The number of table reads in a union or a query grows with the depth of the
+table's trees, which the conditions do not bound. The merge and query
+figures are therefore requirements on the table, whatever the depth, and
+are not derived from a count of reads.
+
+What does not fit
+-----------------
+
+The per-phase worst cases add up to 9,265 cycles at one lane, 741 over the
+bound of 8,524. With no cell of more than 512 points they add up to 8,753
+cycles, 229 over. Two terms cause this at one lane, and a third at two lanes
+or more.
+
+The seam merge cannot finish under the sweeps in the worst case. A seam label
+pair is formed from settled labels. In a tile of eight sweeps whose edge
+labels come from cells seven links away, each pair can change in the
+second-last sweep. That sweep writes
+its first row 128 cycles before the sweeps end, so a merge at one union a
+cycle ends up to 576 - 128 = 448 cycles after them. That leaves 299 cycles
+for ID fill, enough when no bank holds more than 141 points that wait for a
+root answer, but not for a stripe whose 1,024 points all wait (528 cycles).
+To fit, the merge must end within 219 cycles of the sweeps, which means
+uniting 576 pairs in 347 cycles, about 1.7 pairs a cycle. Seam unions read
+both table macros and each macro has one port, so such a rate needs a table
+with more ports or banks. A merge that starts only after the last sweep ends
+up to 576 cycles after it.
+
+A large cell cannot be walked in the cycles that remain. A list is walked
+from its head at one point a cycle, so a cell of C points takes C + 16
+cycles of ID fill. With no seam pairs, a cell of up to 731 points fits in
+the 747 cycles. A cell of 900 points takes 916 cycles (169 over) and a cell
+of 1,024 points 1,040 (293 over), and more if its component waits for a root
+answer after the merge. Hiding it needs a list that can be entered at more
+than one point, recorded at ingest, or an ID path that does not walk the list
+after the merge. Neither is specified.
+
+At two lanes or more, a cell-pair job runs on one lane, and one job can hold
+all 2,048 pairs of a stripe (two touching cells of 45 points hold 2,025). Its
+pair test then takes 2,088 cycles at any lane count, against the
+ceil(2,048 / LANES) + 40 that the bound allows, unless a job's chunks are
+spread over the lanes. This does not arise with the one lane built.
+
+The worst cases need not occur together in one tile. For example, 576
+distinct seam label pairs need a separate small component at each edge cell,
+which limits the points that wait for the table. No joint bound is derived
+here, so the bound is not shown for every tile within the conditions.
+
+Every testbench tile that meets the conditions is held to the bound of the
+lane count built, and a tile that misses it is listed. The reference model's
+cycle figure for a tile is an estimate and is not the bound.
 
 Structure
 =========
