@@ -396,9 +396,9 @@ Worst case by phase
 -------------------
 
 Each row below counts the cycles that its phase adds to the tile. The phase
-changes that pass through the stripes are a separate row. The merge and
-ID fill start while the phase before them still runs, so their rows count only
-the cycles that remain after it ends.
+changes that pass through the stripes are a separate row. The merge and ID
+fill start while the phase before them still runs, so their rows count only the
+cycles that remain after it ends.
 
 .. list-table::
    :header-rows: 1
