@@ -272,8 +272,11 @@ measured with ``tb/checks/phase_lengths.sv`` on the RTL.
        tile that meets them can exceed the bound. The zigzag tile with 2,047
        pairs and eight sweeps is such a tile.
      - serious
-     - Open, listed. The tile takes 10,632 cycles against 8,524 (pair test
-       3,659, merge 787, ID fill tail 528).
+     - Withdrawn as a reading of the limit. The conditions do bound both
+       (three seam links for each edge cell, so Q is at most 570, and R is
+       at most 128 a stripe), and the bound holds for every tile within them.
+       The budget is now derived as a worst case (specification, Cycle
+       budget), and the tile stays a listed miss until the design meets it.
      - ``seam_budget`` tile 0
    * - F2
      - A lane gives well under one pair a cycle on jobs with short lists,
@@ -395,3 +398,136 @@ measured with ``tb/checks/phase_lengths.sv`` on the RTL.
      - note
      - F23 measured (1,032 cycles against 1,026). The others are not acted on.
      - none
+
+Review of the worst-case budget
+===============================
+
+The cycle budget was rewritten as a worst case over every tile within the
+conditions, and the pair test (start buffers for short jobs, several seam
+streams in flight) and the seam merge and ID fill (one-cycle table walks, label
+reuse, a faster catch-up) were specified anew. The changed specification and
+its interface were then read against the requirements by a reader who had no
+part in the change and was given only those documents. The reader worked
+concrete tiles by hand and with small models of the union unit and the lane.
+Findings W1 to W12 are that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix and status
+     - test
+   * - W1
+     - The budget says every tile within the conditions must finish within
+       8,524 cycles, while its own rows add to 9,265. A full tile with one
+       1,024-point cell in stripe 0, 2,048 pairs and eight sweeps in stripe
+       1 takes 8,817 cycles by the specification's rules (8,693 with a
+       900-point cell).
+     - serious
+     - Fix: store up to three entry slots of a long list at ingest (at
+       counts 257, 513 and 769) so that four walkers split it. Not built.
+       Open, listed.
+     - ``budget`` run, the largest-cell tile
+   * - W2
+     - The union walk as written cannot reach one union a cycle. On zigzag
+       seams an NE' pair walks three entries and an SE' pair waits for the
+       previous write, so 570 pairs take about 1,134 table cycles, and the
+       east label rows are read 190 times a seam.
+     - serious
+     - Fix: forward the word being written to a read of the same macro, keep
+       the roots of the last row's three pairs of each seam, and read each
+       east row once with three rows kept. Open.
+     - ``seam_budget``, merge length
+   * - W3
+     - The specification puts the merge in MERGE (phase table, pair
+       credits) but counts it from the second-last sweep (budget). Run under
+       the sweeps, pairs must be sent again whenever either label changes,
+       the east label reads would stall the east stripe's sweep, and a west
+       stripe that settles early would stop before the east labels are final.
+     - serious
+     - Fix: choose one reading. The design keeps the merge in MERGE, so the
+       budget must charge the full merge. Open.
+     - a tile whose west stripe settles in two sweeps and east in eight
+   * - W4
+     - The ID fill row max(2K, C) + 16 is not an upper bound. 448 deferred
+       cells behind a flagged first cell in every row take at least 824
+       cycles of ID fill (8,601 cycles for the tile), root queries need up
+       to 192 read cycles on one table macro, and walkers contend for banks.
+     - serious
+     - Fix: derive the row from defer checks, catch-up, query reads per
+       macro and bank accesses; give walkers a bank priority; keep a flop
+       vector of flagged first cells so that a check costs nothing. Open.
+     - ``budget`` run, the root-query tile
+   * - W5
+     - A lone job with a long inner list and a short outer list pays two
+       cycles at every chunk change (a 682 by 3 point job: 2,256 to 2,426
+       cycles against 2,086), and across a seam a stream round trip at each
+       chunk (about 3,790 cycles).
+     - serious
+     - Fix: keep an outer list of up to eight points in the slot, and start
+       the next chunk's outer walk or stream as soon as its inner points are
+       in. Open, not tested.
+     - none yet
+   * - W6
+     - Four start buffers and eight tags cannot hide a 10-cycle seam round
+       trip when every row ends with three seam jobs: 2,001 one-pair jobs
+       take 2,136 cycles against 2,041 in a model of the lane.
+     - serious
+     - Fix: state the round trip and the start latency, and size the start
+       buffers and tags to them (8 and 16 at 10 cycles). Open.
+     - ``budget`` run, the short-list tile
+   * - W7
+     - State kept from tile to tile (the merge's repeat filter, the last east
+       answer, the table's kept labels and roots, the query walkers' kept
+       roots, the row pass's root cache) can drop a pair or give a stale
+       root in a tile that repeats the last one.
+     - serious
+     - Fix: clear all of it at a tile's first beat. Status in the RTL:
+       see below.
+     - back-to-back identical tiles (the workload repeats none)
+   * - W8
+     - MERGE can end while the last union still walks, so a query can read
+       a table that is not final.
+     - serious
+     - Fix: a stripe is done only when its pair credits have returned and
+       the union unit is idle with its last write made. Covered in the RTL
+       by F3's tile; the rule is not yet written in the specification.
+     - ``findings`` tile 0
+   * - W9
+     - A hit while the slot fetches the waiting job's first chunk: "stops its
+       walker" and "the chunk is kept" disagree, and a cut chunk would lose
+       a point.
+     - serious
+     - Fix: stop the walker only while it walks the hit job's own lists.
+       Open, not tested directly.
+     - none yet
+   * - W10
+     - "No bank conflict" depends on the design's own schedule, so a design
+       that adds conflicts exempts tiles from the bound, and the bench cannot
+       know in advance which tiles are held.
+     - serious
+     - Fix: judge the condition on the reference model's schedule. The bench
+       holds every tile that the model marks as within the conditions.
+     - every run that holds tiles to BUDGET
+   * - W11
+     - Whether a query stays outstanding until its answer is taken is not
+       stated. If it ends at the answer, eight flagged first cells in two
+       rows can overflow the four-entry answer queue.
+     - serious
+     - Fix: a query stays outstanding until the row pass takes its answer.
+       Open in the text (F18 noted the same ambiguity).
+     - none yet
+   * - W12
+     - Smaller contradictions: Q is 570 (190 a seam), not 576; the Structure
+       section's requester count and the lane's start buffers disagree with
+       Pair test; the interface's outstanding list requests against a lane's
+       four streams at two lanes; the sweep count's reading of "settle within
+       eight sweeps"; the issue cycle of a hit job's stage 1; where "written
+       in this tile" is stored.
+     - minor
+     - Open; the text is corrected with the next change of each section.
+     - none
+
