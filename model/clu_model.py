@@ -58,6 +58,8 @@ class StripeFigures:
     root_queries: int = 0
     walker_cycles: int = 0
     largest_cell: int = 0
+    bank_shared_jobs: int = 0
+    bank_repeat_steps: int = 0
 
 
 @dataclass
@@ -72,6 +74,8 @@ class TileResult:
     phases: dict
     cycles: int
     conditions_met: bool
+    jobs: list
+    banks: dict
 
 
 def signed16(value):
@@ -165,6 +169,7 @@ def run_tile(points, config, lanes=DEFAULT_LANES):
     stored = [0] * STRIPES
     cell_slots = {}
     cell_coords = {}
+    cell_banks = {}
 
     # ingest
     for index, (x, y, z, _) in enumerate(points):
@@ -180,8 +185,9 @@ def run_tile(points, config, lanes=DEFAULT_LANES):
         if stored[stripe] >= STRIPE_CAP:
             dropped += 1
             continue
-        stored[stripe] += 1
         key = (col, row)
+        cell_banks.setdefault(key, []).append(stored[stripe] % 4)
+        stored[stripe] += 1
         cell_slots.setdefault(key, []).append(index)
         cell_coords.setdefault(key, []).append((signed16(x), signed16(y), signed16(z)))
 
@@ -190,6 +196,7 @@ def run_tile(points, config, lanes=DEFAULT_LANES):
     # lists run newest first, as the head moves to each new point
     lists = {key: np.array(coords[::-1], dtype=np.int64) for key, coords in cell_coords.items()}
     counts = {key: min(len(coords), 3) for key, coords in cell_coords.items()}
+    banks = {key: values[::-1] for key, values in cell_banks.items()}
 
     def occupied(col, row):
         return 0 <= row < GRID and 0 <= col < GRID and (col, row) in lists
@@ -200,6 +207,7 @@ def run_tile(points, config, lanes=DEFAULT_LANES):
     seam_links = [dict() for _ in range(STRIPES - 1)]
     all_links = []
     job_costs = [[] for _ in range(STRIPES)]
+    jobs = [[] for _ in range(STRIPES)]
     for stripe in range(STRIPES):
         if not active[stripe]:
             continue
@@ -226,10 +234,11 @@ def run_tile(points, config, lanes=DEFAULT_LANES):
                     if not occupied(*other):
                         continue
                     if counts[other] < counts[cell]:
-                        inner, outer = lists[other], lists[cell]
+                        inner_cell, outer_cell = other, cell
                     else:
-                        inner, outer = lists[cell], lists[other]
-                    pairs, linked = test_job(inner, outer, config.thresh_sq)
+                        inner_cell, outer_cell = cell, other
+                    pairs, linked = test_job(lists[inner_cell], lists[outer_cell], config.thresh_sq)
+                    jobs[stripe].append((inner_cell, outer_cell))
                     figures[stripe].jobs += 1
                     figures[stripe].pairs += pairs
                     job_costs[stripe].append(pairs)
@@ -243,6 +252,9 @@ def run_tile(points, config, lanes=DEFAULT_LANES):
                         local_links[stripe].setdefault(cell, []).append(other)
                         local_links[stripe].setdefault(other, []).append(cell)
         figures[stripe].lane_cycles = lane_makespan(job_costs[stripe], lanes)
+        shared, repeats = bank_figures(stripe, jobs[stripe], banks)
+        figures[stripe].bank_shared_jobs = shared
+        figures[stripe].bank_repeat_steps = repeats
 
     # component ID straight from the rule
     direct = UnionFind()
@@ -358,7 +370,24 @@ def run_tile(points, config, lanes=DEFAULT_LANES):
         phases=phases,
         cycles=cycles,
         conditions_met=conditions,
+        jobs=jobs,
+        banks=banks,
     )
+
+
+def bank_figures(stripe, jobs, banks):
+    # Reads that the lane makes at once when it tests one pair a cycle: the outer walk of one job beside
+    # the first inner chunk of the next, and a walker's read beside the write-back of the point before it.
+    # A list across the seam arrives as a stream and reads no bank of this stripe.
+    def local(cell, limit=None):
+        if cell[0] // STRIPE_COLS != stripe:
+            return set()
+        return set(banks[cell][:limit])
+
+    shared = sum(1 for (_, outer), (inner, _) in zip(jobs, jobs[1:]) if local(outer) & local(inner, CHUNK))
+    repeats = sum(1 for cell, values in banks.items() if cell[0] // STRIPE_COLS == stripe
+                  for first, second in zip(values, values[1:]) if first == second)
+    return shared, repeats
 
 
 def seam_flag(cell, stripe, seam_links):
@@ -483,6 +512,18 @@ def hand_cases():
     cases += [
         ("column ids", lambda: column.ids, [3] * 10),
         ("column sweeps", lambda: column.sweeps, 10),
+    ]
+
+    # banks of lists read at once
+    lone = [(200, 200, 0), (232, 300, 0), (136, 500, 0)]
+    spread = tile([(8, 8, 0), (24, 8, 0), (8, 24, 0)] + lone, Config(cell_shift=4, thresh_sq=100))
+    shared = tile([(8, 8, 0)] + lone + [(24, 8, 0), (8, 24, 0)], Config(cell_shift=4, thresh_sq=100))
+    repeat = tile([(40, 40, 0)] + lone + [(41, 41, 0)], Config(cell_shift=4, thresh_sq=100))
+    banks = lambda result: (result.stripes[0].bank_shared_jobs, result.stripes[0].bank_repeat_steps)
+    cases += [
+        ("bank spread", lambda: banks(spread), (0, 0)),
+        ("bank shared by next job", lambda: banks(shared), (1, 0)),
+        ("bank repeated in a list", lambda: banks(repeat), (0, 1)),
     ]
 
     # inverted V, seam link at the end of the right arm

@@ -533,6 +533,277 @@ def findings_tiles(rng):
     return tiles
 
 
+# cycle bound worst cases
+
+BOUND_CONFIG = Config(cell_shift=4, thresh_sq=100)
+BOUND_PAIRS = 2048
+
+
+def centre_point(col, row):
+    return (col * 16 + 8, row * 16 + 8, 0, 0)
+
+
+def stripe_of(cell):
+    return cell[0] // STRIPE_COLS
+
+
+def touching(cell, other):
+    return cell != other and abs(cell[0] - other[0]) <= 1 and abs(cell[1] - other[1]) <= 1
+
+
+def chain_cells(first_col, row):
+    # Eight cells in a row, each linked only to its row neighbours, so that the label needs eight sweeps.
+    # One-point cells sit between two-point cells, so every link is a job of one or two pairs.
+    offsets = ((14,), (0, 15), (8,), (0, 15), (8,), (0, 15), (8,), (0, 2))
+    return {(first_col + k, row): [((first_col + k) * 16 + dx, row * 16 + 8, 0, 0) for dx in xs]
+            for k, xs in enumerate(offsets)}
+
+
+def added_pairs(tile_cells, cell):
+    # pairs that one more point in a cell adds in its own stripe when none of its jobs links
+    return sum(len(other_points) for other, other_points in tile_cells.items()
+               if touching(cell, other) and stripe_of(other) == stripe_of(cell))
+
+
+def model_pairs(tile_cells):
+    points = [p for cell_points in tile_cells.values() for p in cell_points]
+    result = model.run_tile(points, BOUND_CONFIG)
+    return [s.pairs for s in result.stripes], result
+
+
+def grow_block(tile_cells, stripe, columns, target):
+    # Full rows of single-point cells, then every other cell of one more row, so that every cell has a
+    # job below it and no job's outer list is the next job's inner list. Two-point cells in that row and
+    # single cells under it make up the last few pairs.
+    base = stripe * STRIPE_COLS
+    columns = [base + c for c in columns]
+    pairs = model_pairs(tile_cells)[0][stripe]
+    row = 0
+    while True:
+        row_cells = [(c, row) for c in columns if (c, row) not in tile_cells]
+        step = 0
+        for cell in row_cells:
+            step += added_pairs(tile_cells, cell)
+            tile_cells[cell] = [centre_point(*cell)]
+        if pairs + step > target:
+            for cell in row_cells:
+                del tile_cells[cell]
+            break
+        pairs += step
+        row += 1
+    last = [(c, row) for c in columns[::2]]
+    if pairs + sum(added_pairs(tile_cells, cell) for cell in last) > target:
+        row -= 1
+        for c in columns:
+            del tile_cells[(c, row)]
+        pairs = model_pairs(tile_cells)[0][stripe]
+        last = [(c, row) for c in columns[::2]]
+    for cell in last:
+        pairs += added_pairs(tile_cells, cell)
+        tile_cells[cell] = [centre_point(*cell)]
+    for cell in sorted(last, key=lambda c: -added_pairs(tile_cells, c)):
+        step = added_pairs(tile_cells, cell)
+        if pairs + step <= target:
+            x, y = centre_point(*cell)[:2]
+            tile_cells[cell] = [(x - 3, y, 0, 0), (x + 3, y, 0, 0)]
+            pairs += step
+    tops = list(last)
+    while pairs < target:
+        grown = False
+        for k, cell in enumerate(tops):
+            below = (cell[0], cell[1] + 1)
+            step = added_pairs(tile_cells, below)
+            if pairs + step <= target and below[1] < GRID - 4:
+                tile_cells[below] = [centre_point(*below)]
+                tops[k] = below
+                pairs += step
+                grown = True
+        if not grown:
+            break
+    if pairs != target:
+        raise RuntimeError(f"stripe {stripe}: {pairs} pairs, not {target}")
+    return max(cell[1] for cell in tops) + 2
+
+
+def filler_cells(tile_cells, stripe, first_row, columns, rng):
+    # isolated cells, two apart, that take the rest of the stripe's points and touch nothing
+    left = STRIPE_CAP - stripe_points(tile_cells, stripe)
+    if left < 0:
+        raise RuntimeError(f"stripe {stripe}: {-left} points over the stripe cap")
+    if not left:
+        return
+    cells = [(stripe * STRIPE_COLS + c, r) for r in range(first_row, GRID - 2, 2) for c in columns]
+    cells = [cell for cell in cells if cell not in tile_cells and not any(touching(cell, o) for o in tile_cells)]
+    if not cells:
+        raise RuntimeError(f"stripe {stripe}: no room for filler")
+    share = [left // len(cells) + (k < left % len(cells)) for k in range(len(cells))]
+    for cell, count in zip(cells, share):
+        if count:
+            tile_cells[cell] = [cell_point(rng, cell[0], cell[1], 4, margin=3) for _ in range(count)]
+
+
+def stripe_points(tile_cells, stripe):
+    return sum(len(points) for cell, points in tile_cells.items() if stripe_of(cell) == stripe)
+
+
+def colour_graph(nodes, neighbours, colours=4):
+    # most constrained node first, with backtracking
+    bank = {}
+    sys.setrecursionlimit(max(sys.getrecursionlimit(), 4 * len(nodes) + 100))
+
+    def place():
+        if len(bank) == len(nodes):
+            return True
+        node = max((n for n in nodes if n not in bank),
+                   key=lambda n: (len({bank[o] for o in neighbours[n] if o in bank}), len(neighbours[n])))
+        taken = {bank[o] for o in neighbours[node] if o in bank}
+        for choice in range(colours):
+            if choice in taken:
+                continue
+            bank[node] = choice
+            if place():
+                return True
+            del bank[node]
+        return False
+
+    if not place():
+        raise RuntimeError("no bank colouring")
+
+    # even out the banks by moving nodes to the least used bank their neighbours allow
+    used = [sum(1 for n in nodes if bank[n] == c) for c in range(colours)]
+    for _ in range(8):
+        for node in nodes:
+            taken = {bank[o] for o in neighbours[node]}
+            target = min((c for c in range(colours) if c not in taken), key=lambda c: used[c])
+            if used[target] + 1 < used[bank[node]]:
+                used[bank[node]] -= 1
+                used[target] += 1
+                bank[node] = target
+    return bank
+
+
+def bank_order(tile_cells, jobs, stripe):
+    # Arrival order of one stripe's points such that lists that the lane reads at once lie in other banks.
+    # The cells that jobs read get banks by greedy colouring, each four slots hold one point of each bank,
+    # and the cells that no job reads fill the slots left over.
+    local = lambda cell: stripe_of(cell) == stripe
+    job_cells = {cell for job in jobs for cell in job if local(cell)}
+    apart = {cell: set() for cell in job_cells}
+    for (_, outer), (inner, _) in zip(jobs, jobs[1:]):
+        if local(outer) and local(inner) and outer != inner:
+            apart[outer].add(inner)
+            apart[inner].add(outer)
+    nodes = [(cell, k) for cell in sorted(job_cells, key=lambda c: (c[1], c[0])) for k in range(len(tile_cells[cell]))]
+    for cell in job_cells:
+        if len(tile_cells[cell]) > model.CHUNK:
+            raise RuntimeError(f"cell {cell} holds more points than a chunk and a job reads it")
+    neighbours = {node: set() for node in nodes}
+    for node in nodes:
+        for other in apart[node[0]] | {node[0]}:
+            neighbours[node] |= {(other, k) for k in range(len(tile_cells[other])) if (other, k) != node}
+    bank = colour_graph(nodes, neighbours)
+    used = [sum(1 for node in nodes if bank[node] == b) for b in range(4)]
+    colour = {cell: [bank[(cell, k)] for k in range(len(tile_cells[cell]))] for cell in job_cells}
+
+    # each bank's job points are spread evenly over its slots up to the longest queue, so that the slots
+    # left to other cells fall in every bank
+    total = stripe_points(tile_cells, stripe)
+    rounds = max(used)
+    slots = [None] * (4 * ((total + 3) // 4) + 4 * rounds)
+    queues = [[] for _ in range(4)]
+    for cell in sorted(job_cells, key=lambda c: (c[1], c[0])):
+        for point, bank_of_point in zip(tile_cells[cell], colour[cell]):
+            queues[bank_of_point].append(point)
+    for bank_index, queue in enumerate(queues):
+        for k, point in enumerate(queue):
+            slots[4 * ((k * rounds) // len(queue)) + bank_index] = point
+
+    # a started cell goes on while its bank changes, so consecutive points of its list differ
+    others = [list(points) for cell, points in sorted(tile_cells.items(), key=lambda item: (item[0][1], item[0][0]))
+              if local(cell) and cell not in job_cells]
+    last_bank = [None] * len(others)
+    for slot in range(total):
+        if slots[slot] is not None:
+            continue
+        bank = slot % 4
+        choice = None
+        for k, remaining in enumerate(others):
+            if remaining and last_bank[k] != bank:
+                if last_bank[k] is not None:
+                    choice = k
+                    break
+                if choice is None:
+                    choice = k
+        if choice is None:
+            raise RuntimeError(f"stripe {stripe}: no point for slot {slot}, job points by bank {used}")
+        slots[slot] = others[choice].pop(0)
+        last_bank[choice] = bank
+    if any(others) or any(point is None for point in slots[:total]) or any(slots[total:]):
+        raise RuntimeError(f"stripe {stripe}: points and slots do not match")
+    return slots[:total]
+
+
+def bound_tile(name, tile_cells):
+    _, result = model_pairs(tile_cells)
+    orders = [bank_order(tile_cells, result.jobs[s], s) for s in range(4)]
+    points = [orders[s][k] for k in range(STRIPE_CAP) for s in range(4) if k < len(orders[s])]
+    result = model.run_tile(points, BOUND_CONFIG)
+    stripes = result.stripes
+    if result.dropped or result.unbinned or any(s.bank_shared_jobs or s.bank_repeat_steps for s in stripes):
+        raise RuntimeError(f"{name}: dropped {result.dropped}, unbinned {result.unbinned}, banks shared "
+                           f"{[s.bank_shared_jobs for s in stripes]}, repeated {[s.bank_repeat_steps for s in stripes]}")
+    return Tile(name, points, BOUND_CONFIG, back_to_back=True)
+
+
+def short_list_stripe(tile_cells, stripe, chain_row, rng, columns=tuple(range(15)), target=BOUND_PAIRS):
+    # the chain stands apart from the block, where its two-point cells would need more than four banks
+    tile_cells.update(chain_cells(stripe * STRIPE_COLS + columns[0] + 2 + stripe % 2, chain_row))
+    first_row = grow_block(tile_cells, stripe, columns, target)
+    filler_cells(tile_cells, stripe, first_row, columns[1::2] if columns[0] else columns[::2], rng)
+
+
+def bound_tiles(rng):
+    tiles = []
+
+    # single-point cells, jobs of one or two pairs, no seam links
+    cells = {}
+    for stripe in range(4):
+        short_list_stripe(cells, stripe, GRID - 2 - 2 * (stripe % 2), rng)
+    tiles.append(bound_tile("short lists, 2,048 pairs in jobs of one or two in every stripe", cells))
+
+    # every edge cell of the middle stripes is a component of its own with a seam link
+    cells = {}
+    for seam in range(3):
+        west = seam * STRIPE_COLS + 15
+        for row in range(GRID):
+            cells[(west, row)] = [(west * 16 + 15, row * 16 + 8, 0, 0)]
+            cells[(west + 1, row)] = [((west + 1) * 16, row * 16 + 8, 0, 0)]
+    # the east edge of stripe 3 too, so that no job's outer list is the next job's inner list
+    for row in range(GRID):
+        cells[(GRID - 1, row)] = [((GRID - 1) * 16 + 15, row * 16 + 8, 0, 0)]
+    for stripe in range(4):
+        short_list_stripe(cells, stripe, GRID - 3 + stripe % 2, rng, columns=tuple(range(1, 15)))
+    tiles.append(bound_tile("root queries, 128 flagged single-cell components in each middle stripe", cells))
+
+    # the 900-point cell is the last of its stripe in row order
+    cells = {}
+    big = (2 * STRIPE_COLS + 8, GRID - 1)
+    cells[big] = [cell_point(rng, big[0], big[1], 4, z=int(rng.integers(-2, 3))) for _ in range(900)]
+    for stripe in range(4):
+        if stripe == 2:
+            cells.update(chain_cells(stripe * STRIPE_COLS + 4, 10))
+            for row in range(7):
+                for col in range(15):
+                    cells.setdefault((stripe * STRIPE_COLS + col, row), [centre_point(stripe * STRIPE_COLS + col, row)])
+            for col in range(0, 13, 2):
+                cells[(stripe * STRIPE_COLS + col, 7)] = [centre_point(stripe * STRIPE_COLS + col, 7)]
+            filler_cells(cells, stripe, 12, tuple(range(0, 15, 2)), rng)
+        else:
+            short_list_stripe(cells, stripe, GRID - 2 - 2 * (stripe % 2), rng)
+    tiles.append(bound_tile("largest cell, 900 points last in stripe 2's row order", cells))
+    return tiles
+
+
 # case files
 
 def case_words(tiles, lanes):
@@ -586,8 +857,9 @@ def describe(tile):
     result = tile.result
     stripes = result.stripes
     return (f"{len(tile.points):6d} {result.cycles:6d} {max(s.pairs for s in stripes):6d} "
-            f"{max(s.sweeps for s in stripes):3d} {result.seam_pairs:5d} {result.dropped:5d} {result.unbinned:5d} "
-            f"{'yes' if result.conditions_met else 'no':>4}  {tile.name}")
+            f"{max(s.sweeps for s in stripes):3d} {result.seam_pairs:5d} {max(s.root_queries for s in stripes):5d} "
+            f"{sum(s.bank_shared_jobs + s.bank_repeat_steps for s in stripes):5d} {result.dropped:5d} "
+            f"{result.unbinned:5d} {'yes' if result.conditions_met else 'no':>4}  {tile.name}")
 
 
 CASES = (
@@ -599,6 +871,7 @@ CASES = (
     ("overflow", "tile and stripe caps, unbinned and extreme points, config timing", overflow_tiles),
     ("review", "seam list stream, a 900-point cell and the inverted V", review_tiles),
     ("findings", "union and ID fill ordering, lane slots and streams, state between tiles", findings_tiles),
+    ("budget", "worst cases of the cycle bound: short lists, root queries and the largest cell", bound_tiles),
 )
 
 
@@ -656,8 +929,10 @@ def main():
 
     index = [f"# generated by model/gen_cases.py with the reference model model/clu_model.py (seed {args.seed}, "
              f"LANES {args.lanes}); do not edit",
-             "# case, tile: points, estimated cycles, largest stripe pairs, sweeps, seam pairs, dropped, unbinned, "
-             "conditions met, name"]
+             "# case, tile: points, estimated cycles, largest stripe pairs, sweeps, seam pairs, largest stripe root "
+             "queries, bank reads met, dropped, unbinned, conditions met, name",
+             "# conditions met counts pairs and sweeps; bank reads met counts the model's bank figures, which the "
+             "budget tiles hold at 0"]
     for number, (name, description, build) in enumerate(CASES):
         if args.only and name not in args.only:
             continue
