@@ -64,7 +64,7 @@
       "+test=random",
       "+test=table",
       "+test=seams",
-      "+test=seam_budget",
+      "+test=budget",
       "+test=gates",
       "+test=reset_core",
       "+test=reset_lite",

@@ -45,7 +45,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=cases", "+test=random", "+test=table", "+test=seams", "+test=seam_budget",
+    "plusargs": ["+test=workload", "+test=cases", "+test=random", "+test=table", "+test=seams", "+test=budget",
                  "+test=gates", "+test=reset_core", "+test=reset_lite", "+test=reset_both", "+test=streams",
                  "+test=registers"]
   },

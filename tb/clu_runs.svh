@@ -1003,6 +1003,34 @@ class clu_runs;
     play_file("lattice", 1'b1);
   endtask
 
+  // every worst case of the cycle bound: the seam tiles, then short lists, root queries and the largest cell
+  // The seam tiles run here too because the bench may have no more than twelve runs.
+  task test_budget();
+    bit ok;
+    int workload [$];
+    int others [$];
+    int first;
+    string figures [3] = '{"short_list_tile_cycles", "root_query_tile_cycles", "largest_cell_tile_cycles"};
+    test_seam_budget();
+    normal_streams();
+    load_cases("budget", ok);
+    if (!ok)
+      return;
+    if (u_cases.tiles != 3)
+      fail($sformatf("budget: the case file holds %0d tiles, not 3", u_cases.tiles));
+    first = next_serial;
+    play_cases(1'b0, workload, others);
+    for (int serial = first; serial < next_serial; serial++) begin
+      report_tile(serial, serial - first < 3 ? figures[serial - first] : "");
+      // ingest and the rest as the ports see them; the phases inside need the sequencer's phase
+      if (u_source.last_cycle.exists(serial) && u_sink.end_cycle.exists(serial))
+        note($sformatf("tile %0d: ingest %0d cycles from first to last point, %0d cycles from last point to last result",
+                       serial, u_source.last_cycle[serial] - u_source.first_cycle[serial] + 1,
+                       u_sink.end_cycle[serial] - u_source.last_cycle[serial]));
+      check_budget(serial);
+    end
+  endtask
+
   // R4: reset with every gate closed, and a stripe left empty after a tile on its edges
   task test_gates();
     int serial;

@@ -414,6 +414,7 @@ module clu_tb #(
       "table": runs.test_table();
       "seams": runs.test_seams();
       "seam_budget": runs.test_seam_budget();
+      "budget": runs.test_budget();
       "gates": runs.test_gates();
       "reset_core": runs.test_reset_core();
       "reset_lite": runs.test_reset_lite();
