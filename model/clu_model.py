@@ -376,9 +376,9 @@ def run_tile(points, config, lanes=DEFAULT_LANES):
 
 
 def bank_figures(stripe, jobs, banks):
-    # Reads that the lane makes at once when it tests one pair a cycle: the outer walk of one job beside
+    # reads that the lane makes at once when it tests one pair a cycle: the outer walk of one job beside
     # the first inner chunk of the next, and a walker's read beside the write-back of the point before it.
-    # A list across the seam arrives as a stream and reads no bank of this stripe.
+    # a list across the seam arrives as a stream and reads no bank of this stripe.
     def local(cell, limit=None):
         if cell[0] // STRIPE_COLS != stripe:
             return set()

@@ -552,8 +552,8 @@ def touching(cell, other):
 
 
 def chain_cells(first_col, row):
-    # Eight cells in a row, each linked only to its row neighbours, so that the label needs eight sweeps.
-    # One-point cells sit between two-point cells, so every link is a job of one or two pairs.
+    # eight cells in a row, each linked only to its row neighbours, so that the label needs eight sweeps.
+    # one-point cells sit between two-point cells, so every link is a job of one or two pairs.
     offsets = ((14,), (0, 15), (8,), (0, 15), (8,), (0, 15), (8,), (0, 2))
     return {(first_col + k, row): [((first_col + k) * 16 + dx, row * 16 + 8, 0, 0) for dx in xs]
             for k, xs in enumerate(offsets)}
@@ -572,7 +572,7 @@ def model_pairs(tile_cells):
 
 
 def grow_block(tile_cells, stripe, columns, target):
-    # Full rows of single-point cells, then every other cell of one more row, so that every cell has a
+    # full rows of single-point cells, then every other cell of one more row, so that every cell has a
     # job below it and no job's outer list is the next job's inner list. Two-point cells in that row and
     # single cells under it make up the last few pairs.
     base = stripe * STRIPE_COLS
@@ -683,8 +683,8 @@ def colour_graph(nodes, neighbours, colours=4):
 
 
 def bank_order(tile_cells, jobs, stripe):
-    # Arrival order of one stripe's points such that lists that the lane reads at once lie in other banks.
-    # The cells that jobs read get banks by greedy colouring, each four slots hold one point of each bank,
+    # arrival order of one stripe's points such that lists that the lane reads at once lie in other banks.
+    # the cells that jobs read get banks by greedy colouring, each four slots hold one point of each bank,
     # and the cells that no job reads fill the slots left over.
     local = lambda cell: stripe_of(cell) == stripe
     job_cells = {cell for job in jobs for cell in job if local(cell)}

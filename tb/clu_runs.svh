@@ -1004,7 +1004,7 @@ class clu_runs;
   endtask
 
   // every worst case of the cycle bound: the seam tiles, then short lists, root queries and the largest cell
-  // The seam tiles run here too because the bench may have no more than twelve runs.
+  // the seam tiles run here too because the bench may have no more than twelve runs.
   task test_budget();
     bit ok;
     int workload [$];
