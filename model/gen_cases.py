@@ -533,6 +533,122 @@ def findings_tiles(rng):
     return tiles
 
 
+# worst-case budget review findings
+
+def seam_pair_points(west, row, east_row=None):
+    # one point each side of the seam, linked E' (same row), SE' or NE' (east_row below or above)
+    east_row = row if east_row is None else east_row
+    y_west = row * 16 + {0: 8, 1: 15, -1: 0}[east_row - row]
+    y_east = east_row * 16 + {0: 8, 1: 0, -1: 15}[east_row - row]
+    return [(west * 16 + 15, y_west, 0, 0), ((west + 1) * 16, y_east, 0, 0)]
+
+
+def quiet_points(cells):
+    # one point a cell at its centre, linked to nothing with THRESH_SQ below 256
+    return [centre_point(col, row) for col, row in cells]
+
+
+def chunk_job_points(rng, col, row, inner_count, outer_count, hit):
+    # S job of cell (col, row) as inner list against (col, row + 1) as outer list, with its only
+    # in-range pair at list positions hit = (outer, inner), or none
+    inner = [(col * 16 + 4 + int(rng.integers(0, 8)), row * 16 + int(rng.integers(0, 3)), 0, 0) for _ in range(inner_count)]
+    outer = [(col * 16 + 4 + int(rng.integers(0, 8)), (row + 1) * 16 + 13 + int(rng.integers(0, 3)), 0, 0)
+             for _ in range(outer_count)]
+    if hit is not None:
+        outer_hit, inner_hit = hit
+        # lists run newest first, so list position k is the (count - 1 - k)th point sent
+        inner[inner_count - 1 - inner_hit] = (col * 16 + 8, row * 16 + 15, 0, 0)
+        outer[outer_count - 1 - outer_hit] = (col * 16 + 8, (row + 1) * 16, 0, 0)
+    return inner + outer
+
+
+def held(tile, check):
+    # stop when the model's figures are not those of the case the tile was built for
+    if not check(model.run_tile(tile.points, tile.config).stripes):
+        raise RuntimeError(f"{tile.name}: the model's figures do not give the case")
+    return tile
+
+
+def review2_tiles(rng):
+    tiles = []
+    config = Config(cell_shift=4, thresh_sq=64)
+    static = seam_pair_points(15, 1) + quiet_points([(3, 9), (40, 30), (60, 62)])
+
+    # W7: a static scene, the same tile twice
+    tiles.append(Tile("static scene, seam link (1, 15) to (1, 16), first of two", static, config, back_to_back=True))
+    tiles.append(Tile("static scene, seam link (1, 15) to (1, 16), second of two", static, config, back_to_back=True))
+
+    # W7: last seam 0 union (79, 16), then a first pair (79, 80)
+    points = seam_pair_points(15, 1, 0) + quiet_points([(3, 9), (40, 30)])
+    tiles.append(Tile("last seam 0 union (79, 16)", points, config, back_to_back=True))
+    tiles[-1] = held(tiles[-1], lambda stripes: stripes[0].seam_pairs == 1 and stripes[1].root_queries == 1)
+    tiles.append(Tile("first seam 0 pair (79, 80) after the union (79, 16)", static, config, back_to_back=True))
+
+    # W7: stripe 1's query walker finds root 79, and the next tile makes 79 a child of 16 on the walk from 144
+    tiles.append(Tile("query root 79 in stripe 1", static, config, back_to_back=True))
+    points = seam_pair_points(15, 1, 2) + seam_pair_points(15, 1, 0) + quiet_points([(40, 30)])
+    tiles.append(held(Tile("79 a child of 16, stripe 1 walks 144 to 79 to 16", points, config, back_to_back=True),
+                      lambda stripes: stripes[0].seam_pairs == 2 and stripes[1].root_queries == 2))
+
+    # W3: stripe 0 settles in two sweeps, stripe 1's chain along column 16 in eight
+    points = model.path_points([(16, row) for row in range(8)])
+    for row in range(8):
+        points += [(14 * 16 + 15, row * 16 + 8, 0, 0), (15 * 16, row * 16 + 8, 0, 0)]
+        points += seam_pair_points(15, row)
+    tiles.append(held(Tile("west stripe settles in two sweeps, east chain in eight", points, config, back_to_back=True),
+                      lambda stripes: stripes[0].sweeps == 2 and stripes[1].sweeps == 8 and stripes[0].seam_pairs == 8))
+
+    # W5: one 682 by 3 job with no hit, inside stripe 1 and across seam 0, alone in their stripes
+    for name, col in (("inside stripe 1", 20), ("across seam 0", 15)):
+        points = [(col * 16 + int(rng.integers(0, 4)), 20 * 16 + int(rng.integers(0, 16)), int(rng.integers(-2, 3)), 0)
+                  for _ in range(682)]
+        points += [((col + 1) * 16 + 12 + int(rng.integers(0, 4)), 20 * 16 + int(rng.integers(0, 16)), 0, 0)
+                   for _ in range(3)]
+        tiles.append(held(Tile(f"lone 682 by 3 job {name}, no hit", points, config, back_to_back=True),
+                          lambda stripes: sum(s.jobs for s in stripes) == 1 and max(s.pairs for s in stripes) == 2046))
+
+    # W9: a job on its last chunk with a late hit or none, beside a longer job, and a waiting job whose only
+    # close pair uses the fourth point of its first chunk
+    late_hits = ((3, 0), (3, 1), (3, 2), (3, 3), (2, 3), (2, 0), None)
+    points = []
+    variant = 0
+    for stripe in range(4):
+        for row in range(0, 39, 3):
+            for first in (0, 6):
+                col = stripe * STRIPE_COLS + first
+                long_outer = (8, 12, 16)[variant // len(late_hits) % 3]
+                points += chunk_job_points(rng, col, row, 4, long_outer, None)
+                points += chunk_job_points(rng, col + 2, row, 4, 4, late_hits[variant % len(late_hits)])
+                points += chunk_job_points(rng, col + 4, row, 4, 3, ((0, 3), (2, 3))[variant // 21 % 2])
+                variant += 1
+    tiles.append(held(Tile("hit while the waiting job's first chunk is fetched, its only pair on the fourth point",
+                           points, config, back_to_back=True),
+                      lambda stripes: all(s.jobs == 3 * variant // 4 and s.pairs <= BOUND_PAIRS for s in stripes)))
+
+    # W11: eight flagged first cells in rows 0 and 1 of stripe 1, and a long merge on seam 2
+    config = Config(cell_shift=4, thresh_sq=144)
+    points = []
+    for row in (0, 1):
+        points += seam_pair_points(15, row) + seam_pair_points(31, row)
+    # components from row 0 that reach an edge further down, none longer than seven cells in stripe 1
+    points += model.path_points([(18, 0), (18, 1), (18, 2), (17, 3), (16, 3), (15, 3)])
+    points += model.path_points([(20, 0), (20, 1), (20, 2), (19, 3), (18, 4), (17, 5), (16, 6), (15, 6)])
+    points += model.path_points([(29, 0), (29, 1), (29, 2), (30, 3), (31, 3), (32, 3)])
+    points += model.path_points([(27, 0), (27, 1), (27, 2), (28, 3), (29, 4), (30, 5), (31, 6), (32, 6)])
+    points += [p for p in zigzag_points() if p[0] >= 47 * 16]
+    tiles.append(held(Tile("eight flagged first cells in rows 0 and 1 of stripe 1, long merge on seam 2", points, config,
+                           back_to_back=True),
+                      lambda stripes: stripes[1].root_queries == 8 and max(s.sweeps for s in stripes) <= 8))
+
+    # W8: seam 2 a zigzag for rows 0 to 62, and (63, 47) joined only by NE' to (62, 48) as the last union
+    points = [p for p in zigzag_points(GRID - 1) if p[0] >= 47 * 16]
+    # z keeps (63, 47) apart from (62, 47) while it reaches the corner point of (62, 48)
+    points += [(47 * 16 + 15, 63 * 16, 12, 0), (48 * 16, 62 * 16 + 15, 12, 0)]
+    tiles.append(held(Tile("seam 2 zigzag to row 62, (63, 47) by NE' alone", points, config, back_to_back=True),
+                      lambda stripes: stripes[2].seam_pairs == 126 and stripes[2].root_queries == 64))
+    return tiles
+
+
 # cycle bound worst cases
 
 BOUND_CONFIG = Config(cell_shift=4, thresh_sq=100)
@@ -853,13 +969,22 @@ def write_case(directory, name, description, tiles, lanes):
     return words
 
 
+def broken(result):
+    reasons = []
+    if max(s.sweeps for s in result.stripes) > model.BUDGET_SWEEPS:
+        reasons.append(f"{max(s.sweeps for s in result.stripes)} sweeps")
+    if max(s.pairs for s in result.stripes) > model.BUDGET_PAIRS:
+        reasons.append(f"{max(s.pairs for s in result.stripes):,} pairs")
+    return f" (breaks {' and '.join(reasons)})" if reasons else ""
+
+
 def describe(tile):
     result = tile.result
     stripes = result.stripes
     return (f"{len(tile.points):6d} {result.cycles:6d} {max(s.pairs for s in stripes):6d} "
             f"{max(s.sweeps for s in stripes):3d} {result.seam_pairs:5d} {max(s.root_queries for s in stripes):5d} "
             f"{sum(s.bank_shared_jobs + s.bank_repeat_steps for s in stripes):5d} {result.dropped:5d} "
-            f"{result.unbinned:5d} {'yes' if result.conditions_met else 'no':>4}  {tile.name}")
+            f"{result.unbinned:5d} {'yes' if result.conditions_met else 'no':>4}  {tile.name}{broken(result)}")
 
 
 CASES = (
@@ -872,6 +997,8 @@ CASES = (
     ("review", "seam list stream, a 900-point cell and the inverted V", review_tiles),
     ("findings", "union and ID fill ordering, lane slots and streams, state between tiles", findings_tiles),
     ("budget", "worst cases of the cycle bound: short lists, root queries and the largest cell", bound_tiles),
+    ("review2", "state between tiles, sweeps and merge, lone long jobs, prefetch hits, queries and the last union",
+     review2_tiles),
 )
 
 

@@ -741,6 +741,7 @@ class clu_runs;
     play_file("random", 1'b0);
     play_file("review", 1'b0);
     play_file("findings", 1'b0);
+    play_file("review2", 1'b1);
   endtask
 
   task test_random();
