@@ -449,8 +449,10 @@ Findings W1 to W12 are that reading.
        stripe that settles early would stop before the east labels are final.
      - serious
      - Fix: choose one reading. The design keeps the merge in MERGE, so the
-       budget must charge the full merge. Open.
-     - a tile whose west stripe settles in two sweeps and east in eight
+       budget must charge the full merge. The text is open. The RTL gives
+       the model's IDs where the west stripe settles in two sweeps and the
+       east in eight.
+     - ``cases`` (``review2`` tile 6)
    * - W4
      - The ID fill row max(2K, C) + 16 is not an upper bound. 448 deferred
        cells behind a flagged first cell in every row take at least 824
@@ -469,8 +471,10 @@ Findings W1 to W12 are that reading.
      - serious
      - Fix: keep an outer list of up to eight points in the slot, and start
        the next chunk's outer walk or stream as soon as its inner points are
-       in. Open, not tested.
-     - none yet
+       in. Open, listed. Confirmed on the RTL: 2,480 pair-test cycles inside
+       a stripe and 4,019 across a seam against 2,086 (``review2`` tiles 7
+       and 8, which still meet the bound because they hold few points).
+     - ``cases`` (``review2`` tiles 7, 8)
    * - W6
      - Four start buffers and eight tags cannot hide a 10-cycle seam round
        trip when every row ends with three seam jobs: 2,001 one-pair jobs
@@ -485,25 +489,29 @@ Findings W1 to W12 are that reading.
        roots, the row pass's root cache) can drop a pair or give a stale
        root in a tile that repeats the last one.
      - serious
-     - Fix: clear all of it at a tile's first beat. Status in the RTL:
-       see below.
-     - back-to-back identical tiles (the workload repeats none)
+     - Fix: clear all of it at a tile's first beat. The RTL gives the model's
+       IDs on three back-to-back pairs built from the finding's cases; which
+       kept state it clears was not traced, and the row pass's root cache is
+       not aimed at by any tile.
+     - ``cases`` (``review2`` tiles 0 to 5)
    * - W8
      - MERGE can end while the last union still walks, so a query can read
        a table that is not final.
      - serious
      - Fix: a stripe is done only when its pair credits have returned and
        the union unit is idle with its last write made. Covered in the RTL
-       by F3's tile; the rule is not yet written in the specification.
-     - ``findings`` tile 0
+       by F3's tile and by the finding's own case, both with the model's IDs;
+       the rule is not yet written in the specification.
+     - ``findings`` tile 0, ``cases`` (``review2`` tile 11)
    * - W9
      - A hit while the slot fetches the waiting job's first chunk: "stops its
        walker" and "the chunk is kept" disagree, and a cut chunk would lose
        a point.
      - serious
      - Fix: stop the walker only while it walks the hit job's own lists.
-       Open, not tested directly.
-     - none yet
+       Open. A tile tries 26 hit positions a stripe with the model's IDs,
+       but no trace shows that a hit landed during a fetch.
+     - ``cases`` (``review2`` tile 9)
    * - W10
      - "No bank conflict" depends on the design's own schedule, so a design
        that adds conflicts exempts tiles from the bound, and the bench cannot
@@ -518,8 +526,10 @@ Findings W1 to W12 are that reading.
        rows can overflow the four-entry answer queue.
      - serious
      - Fix: a query stays outstanding until the row pass takes its answer.
-       Open in the text (F18 noted the same ambiguity).
-     - none yet
+       Open in the text (F18 noted the same ambiguity). The RTL gives the
+       model's IDs with eight flagged first cells in rows 0 and 1 during a
+       long merge.
+     - ``cases`` (``review2`` tile 10)
    * - W12
      - Smaller contradictions: Q is 570 (190 a seam), not 576; the Structure
        section's requester count and the lane's start buffers disagree with
