@@ -454,10 +454,10 @@ module clu_stripe #(
   wire [9:0]         fill_rd_gnt;
   wire [9:0]         fill_rd_rvalid;
   wire [109:0]       fill_rd_link;
-  wire [2*LANES-1:0]   lane_bank_req;
-  wire [20*LANES-1:0]  lane_bank_slot;
-  wire [2*LANES-1:0]   lane_bank_gnt;
-  wire [128*LANES-1:0] lane_bank_rdata;
+  wire [4*LANES-1:0]   lane_bank_req;
+  wire [40*LANES-1:0]  lane_bank_slot;
+  wire [4*LANES-1:0]   lane_bank_gnt;
+  wire [256*LANES-1:0] lane_bank_rdata;
 
   // id fill walkers and pair-test readers never share a phase, so each group gets its own arbiter
   reg fill_mode;
@@ -471,7 +471,7 @@ module clu_stripe #(
 
   stripe_bank_xbar #(
     .LANES (LANES),
-    .PORTS (2)
+    .PORTS (4)
   ) u_bank_xbar (
     .clk            (clk),
     .rst_n          (reset_n),
@@ -510,16 +510,17 @@ module clu_stripe #(
   // pair scheduler
   wire [LANES-1:0] job_valid;
   wire [LANES-1:0] job_ready;
-  wire [1:0]       job_tag;
+  wire [2:0]       job_tag;
   wire [1:0]       job_inner_count;
   wire [9:0]       job_inner_head;
   wire             job_inner_remote;
   wire [9:0]       job_outer_head;
+  wire [1:0]       job_outer_count;
   wire             job_outer_remote;
   wire [5:0]       job_remote_row;
   wire [LANES-1:0] result_valid;
   wire [LANES-1:0] result_link;
-  wire [2*LANES-1:0] result_tag;
+  wire [3*LANES-1:0] result_tag;
   wire [63:0]      link_e;
   wire [63:0]      link_se;
   wire [63:0]      link_ne;
@@ -555,6 +556,7 @@ module clu_stripe #(
     .job_inner_head   (job_inner_head),
     .job_inner_remote (job_inner_remote),
     .job_outer_head   (job_outer_head),
+    .job_outer_count  (job_outer_count),
     .job_outer_remote (job_outer_remote),
     .job_remote_row   (job_remote_row),
     .result_valid     (result_valid),
@@ -577,7 +579,6 @@ module clu_stripe #(
   wire                lane_seam_last;
   wire [10:0]         lane_seam_next;
   wire [LANES-1:0]    lane_seam_ready;
-  wire [LANES-1:0]    lane_seam_cancel;
 
   generate
     for (g = 0; g < LANES; g = g + 1) begin : g_lane
@@ -593,15 +594,16 @@ module clu_stripe #(
         .job_inner_head   (job_inner_head),
         .job_inner_remote (job_inner_remote),
         .job_outer_head   (job_outer_head),
+        .job_outer_count  (job_outer_count),
         .job_outer_remote (job_outer_remote),
         .job_remote_row   (job_remote_row),
         .result_valid     (result_valid[g]),
         .result_link      (result_link[g]),
-        .result_tag       (result_tag[2*g+1:2*g]),
-        .bank_req         (lane_bank_req[2*g+1:2*g]),
-        .bank_slot        (lane_bank_slot[20*g+19:20*g]),
-        .bank_gnt         (lane_bank_gnt[2*g+1:2*g]),
-        .bank_rdata       (lane_bank_rdata[128*g+127:128*g]),
+        .result_tag       (result_tag[3*g+2:3*g]),
+        .bank_req         (lane_bank_req[4*g+3:4*g]),
+        .bank_slot        (lane_bank_slot[40*g+39:40*g]),
+        .bank_gnt         (lane_bank_gnt[4*g+3:4*g]),
+        .bank_rdata       (lane_bank_rdata[256*g+255:256*g]),
         .seam_req         (lane_seam_req[g]),
         .seam_row         (lane_seam_row[6*g+5:6*g]),
         .seam_start       (lane_seam_start[11*g+10:11*g]),
@@ -611,8 +613,7 @@ module clu_stripe #(
         .seam_data        (lane_seam_data),
         .seam_last        (lane_seam_last),
         .seam_next        (lane_seam_next),
-        .seam_ready       (lane_seam_ready[g]),
-        .seam_cancel      (lane_seam_cancel[g])
+        .seam_ready       (lane_seam_ready[g])
       );
     end
   endgenerate
@@ -680,7 +681,6 @@ module clu_stripe #(
     .lane_last      (lane_seam_last),
     .lane_next      (lane_seam_next),
     .lane_ready     (lane_seam_ready),
-    .lane_cancel    (lane_seam_cancel),
     .merge_rq_valid (merge_seam_rq_valid),
     .merge_rq_row   (merge_seam_rq_row),
     .merge_rq_ready (merge_seam_rq_ready),

@@ -6,22 +6,23 @@ module stripe_lane (
 
   input  wire        job_valid,
   output wire        job_ready,
-  input  wire [1:0]  job_tag,
+  input  wire [2:0]  job_tag,
   input  wire [9:0]  job_inner_head,
   input  wire [1:0]  job_inner_count,
   input  wire        job_inner_remote,
   input  wire [9:0]  job_outer_head,
+  input  wire [1:0]  job_outer_count,
   input  wire        job_outer_remote,
   input  wire [5:0]  job_remote_row,
 
   output wire        result_valid,
   output wire        result_link,
-  output wire [1:0]  result_tag,
+  output wire [2:0]  result_tag,
 
-  output wire [1:0]   bank_req,
-  output wire [19:0]  bank_slot,
-  input  wire [1:0]   bank_gnt,
-  input  wire [127:0] bank_rdata,
+  output wire [3:0]   bank_req,
+  output wire [39:0]  bank_slot,
+  input  wire [3:0]   bank_gnt,
+  input  wire [255:0] bank_rdata,
 
   output wire        seam_req,
   output wire [5:0]  seam_row,
@@ -32,8 +33,7 @@ module stripe_lane (
   input  wire [47:0] seam_data,
   input  wire        seam_last,
   input  wire [10:0] seam_next,
-  output wire        seam_ready,
-  output wire        seam_cancel
+  output wire        seam_ready
 );
 
   localparam [2:0] IDLE        = 3'd0;
@@ -50,26 +50,26 @@ module stripe_lane (
 
   // pipeline stage registers
   reg         s1_valid;
-  reg  [1:0]  s1_tag;
+  reg  [2:0]  s1_tag;
   reg         s1_last;
   reg  [16:0] s1_dx;
   reg  [16:0] s1_dy;
   reg  [16:0] s1_dz;
 
   reg         s2_valid;
-  reg  [1:0]  s2_tag;
+  reg  [2:0]  s2_tag;
   reg         s2_last;
   reg  [13:0] s2_hh [0:2];
   reg  [16:0] s2_hl [0:2];
   reg  [17:0] s2_ll [0:2];
 
   reg         s3_valid;
-  reg  [1:0]  s3_tag;
+  reg  [2:0]  s3_tag;
   reg         s3_last;
   reg  [31:0] s3_sq [0:2];
 
   reg         s4_valid;
-  reg  [1:0]  s4_tag;
+  reg  [2:0]  s4_tag;
   reg         s4_last;
   reg         s4_hit;
 
@@ -80,43 +80,106 @@ module stripe_lane (
   assign result_link  = s4_hit;
   assign result_tag   = s4_tag;
 
-  // waiting job
+  // start buffers
+  // Every job enters a start buffer. A short job (both counts 1 or 2, so both
+  // lists are exactly known) reads its points there and is tested from there;
+  // a longer job moves on to the waiting register of the slots.
+  localparam ENTRIES = 4;
+
+  integer n;
+
+  function automatic [1:0] lowest;
+    input [ENTRIES-1:0] bits;
+    integer b;
+    begin
+      lowest = 2'd0;
+      for (b = ENTRIES - 1; b >= 0; b = b - 1) begin
+        if (bits[b]) begin
+          lowest = b[1:0];
+        end
+      end
+    end
+  endfunction
+
+  reg  [ENTRIES-1:0] entry_valid;
+  reg  [ENTRIES-1:0] entry_short;
+  reg  [ENTRIES-1:0] entry_inner_remote;
+  reg  [ENTRIES-1:0] entry_outer_remote;
+  reg  [ENTRIES-1:0] inner_asked;
+  reg  [ENTRIES-1:0] outer_asked;
+  reg  [2:0]         entry_tag         [0:ENTRIES-1];
+  reg  [9:0]         entry_inner_head  [0:ENTRIES-1];
+  reg  [1:0]         entry_inner_count [0:ENTRIES-1];
+  reg  [9:0]         entry_outer_head  [0:ENTRIES-1];
+  reg  [1:0]         entry_outer_count [0:ENTRIES-1];
+  reg  [5:0]         entry_row         [0:ENTRIES-1];
+  reg  [1:0]         inner_have        [0:ENTRIES-1];
+  reg  [1:0]         outer_have        [0:ENTRIES-1];
+  reg  [1:0]         entry_index       [0:ENTRIES-1];
+  reg  [47:0]        inner_point       [0:2*ENTRIES-1];
+  reg  [47:0]        outer_point       [0:2*ENTRIES-1];
+
+  reg  [ENTRIES-1:0] entry_kill;
+  reg  [ENTRIES-1:0] inner_need;
+  reg  [ENTRIES-1:0] outer_need;
+  reg  [ENTRIES-1:0] stream_need;
+  reg  [ENTRIES-1:0] direct_can;
+  reg  [ENTRIES-1:0] long_can;
+  reg  [ENTRIES-1:0] free;
+
+  always @(*) begin
+    for (n = 0; n < ENTRIES; n = n + 1) begin
+      entry_kill[n]  = entry_valid[n] & hit & (s4_tag == entry_tag[n]);
+      inner_need[n]  = entry_valid[n] & entry_short[n] & ~entry_inner_remote[n] & ~inner_asked[n];
+      outer_need[n]  = entry_valid[n] & entry_short[n] & ~entry_outer_remote[n] & ~outer_asked[n];
+      stream_need[n] = entry_valid[n] & entry_short[n] &
+                       ((entry_inner_remote[n] & ~inner_asked[n]) | (entry_outer_remote[n] & ~outer_asked[n]));
+      direct_can[n]  = entry_valid[n] & entry_short[n] & ~entry_kill[n] &
+                       (inner_have[n] == entry_inner_count[n]) & (outer_have[n] == entry_outer_count[n]);
+      long_can[n]    = entry_valid[n] & ~entry_short[n];
+      free[n]        = ~entry_valid[n];
+    end
+  end
+
+  // age order of the start buffers: older[ENTRIES*i+j] is set when entry i came before entry j
+  reg [ENTRIES*ENTRIES-1:0] older;
+
+  function automatic [1:0] oldest;
+    input [ENTRIES-1:0]         bits;
+    input [ENTRIES*ENTRIES-1:0] order;
+    integer a;
+    integer b;
+    reg     beaten;
+    begin
+      oldest = 2'd0;
+      for (a = 0; a < ENTRIES; a = a + 1) begin
+        beaten = 1'b0;
+        for (b = 0; b < ENTRIES; b = b + 1) begin
+          if (bits[b] & order[ENTRIES*b+a]) begin
+            beaten = 1'b1;
+          end
+        end
+        if (bits[a] & ~beaten) begin
+          oldest = a[1:0];
+        end
+      end
+    end
+  endfunction
+
+  wire [1:0] free_entry = lowest(free);
+
+  assign job_ready = (|free) & ~clear;
+  wire   accept    = job_valid & job_ready;
+
+  // waiting job of the slots
   reg         queued;
-  reg  [2:0]  jobs_open;
-  reg  [1:0]  queue_tag;
+  reg  [2:0]  queue_tag;
   reg  [9:0]  queue_inner_head;
   reg  [2:0]  queue_inner_max;
   reg         queue_inner_remote;
   reg  [9:0]  queue_outer_head;
   reg         queue_outer_remote;
   reg  [5:0]  queue_remote_row;
-
-  assign job_ready = ~queued & (jobs_open != 3'd4) & ~clear;
-  wire   accept    = job_valid & job_ready;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      jobs_open <= 3'd0;
-    end else if (clear) begin
-      jobs_open <= 3'd0;
-    end else if (accept & ~result_valid) begin
-      jobs_open <= jobs_open + 3'd1;
-    end else if (~accept & result_valid) begin
-      jobs_open <= jobs_open - 3'd1;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (accept) begin
-      queue_tag          <= job_tag;
-      queue_inner_head   <= job_inner_head;
-      queue_inner_max    <= (job_inner_count == 2'd3) ? 3'd4 : {1'b0, job_inner_count};
-      queue_inner_remote <= job_inner_remote;
-      queue_outer_head   <= job_outer_head;
-      queue_outer_remote <= job_outer_remote;
-      queue_remote_row   <= job_remote_row;
-    end
-  end
 
   // slot handshakes
   wire [1:0]  slot_free;
@@ -127,13 +190,41 @@ module stripe_lane (
   wire [1:0]  pair_last;
   wire [95:0] pair_near;
   wire [95:0] pair_far;
-  wire [3:0]  slot_tag;
+  wire [5:0]  slot_tag;
   wire [1:0]  ask;
   wire [1:0]  ask_fill;
   wire [39:0] ask_fields;
   wire [1:0]  outer_room;
   wire [1:0]  adopt;
   wire [1:0]  adopt_go;
+
+  // a longer job goes straight to a free waiting register
+  wire [1:0] long_entry  = oldest(long_can, older);
+  wire       queue_room  = (~queued | (|take)) & ~clear;
+  wire       job_long    = (job_inner_count == 2'd3) | (job_outer_count == 2'd3);
+  wire       queue_entry = (|long_can) & queue_room;
+  wire       queue_job   = accept & job_long & ~(|long_can) & queue_room;
+  wire       queue_load  = queue_entry | queue_job;
+
+  always @(posedge clk) begin
+    if (queue_job) begin
+      queue_tag          <= job_tag;
+      queue_inner_head   <= job_inner_head;
+      queue_inner_max    <= (job_inner_count == 2'd3) ? 3'd4 : {1'b0, job_inner_count};
+      queue_inner_remote <= job_inner_remote;
+      queue_outer_head   <= job_outer_head;
+      queue_outer_remote <= job_outer_remote;
+      queue_remote_row   <= job_remote_row;
+    end else if (queue_entry) begin
+      queue_tag          <= entry_tag[long_entry];
+      queue_inner_head   <= entry_inner_head[long_entry];
+      queue_inner_max    <= (entry_inner_count[long_entry] == 2'd3) ? 3'd4 : {1'b0, entry_inner_count[long_entry]};
+      queue_inner_remote <= entry_inner_remote[long_entry];
+      queue_outer_head   <= entry_outer_head[long_entry];
+      queue_outer_remote <= entry_outer_remote[long_entry];
+      queue_remote_row   <= entry_row[long_entry];
+    end
+  end
 
   // a slot that holds the waiting job's first chunk takes that job
   assign take[0] = queued & slot_free[0] & (adopt[0] | ~(slot_free[1] & adopt[1])) & ~clear;
@@ -144,63 +235,312 @@ module stripe_lane (
       queued <= 1'b0;
     end else if (clear) begin
       queued <= 1'b0;
-    end else if (accept) begin
+    end else if (queue_load) begin
       queued <= 1'b1;
     end else if (|take) begin
       queued <= 1'b0;
     end
   end
 
-  // pair issue: the slots take turns when both have a pair ready
-  reg turn;
+  // point reads of short jobs, one walker for inner lists and one for outer lists
+  // A walker that is on the last read of a counted list starts the next list in
+  // the same cycle, so that back-to-back short jobs read one point a cycle.
+  wire        inner_busy;
+  wire        inner_ending;
+  wire        inner_arrive;
+  wire [47:0] inner_word;
+  wire        outer_busy;
+  wire        outer_ending;
+  wire        outer_arrive_short;
+  wire [47:0] outer_word_short;
+  reg  [1:0]  inner_entry;
+  reg  [1:0]  outer_entry;
 
-  assign pick[1] = ready[1] & (~ready[0] | turn);
-  assign pick[0] = ready[0] & ~pick[1];
+  wire [1:0] inner_pick  = oldest(inner_need, older);
+  wire [1:0] outer_pick  = oldest(outer_need, older);
+  wire       inner_start = (|inner_need) & (~inner_busy | inner_ending) & ~clear;
+  wire       outer_start = (|outer_need) & (~outer_busy | outer_ending) & ~clear;
 
-  wire issue = |pick;
+  stripe_walker u_inner_walker (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (inner_start),
+    .start_slot  (entry_inner_head[inner_pick]),
+    .start_max   ({1'b0, entry_inner_count[inner_pick]}),
+    .go          (1'b1),
+    .stop        (clear),
+    .busy        (inner_busy),
+    .ending      (inner_ending),
+    .bank_req    (bank_req[2]),
+    .bank_slot   (bank_slot[29:20]),
+    .bank_gnt    (bank_gnt[2]),
+    .bank_rdata  (bank_rdata[191:128]),
+    .point_valid (inner_arrive),
+    .point_data  (inner_word),
+    .point_last  (),
+    .point_next  ()
+  );
+
+  stripe_walker u_outer_walker (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (outer_start),
+    .start_slot  (entry_outer_head[outer_pick]),
+    .start_max   ({1'b0, entry_outer_count[outer_pick]}),
+    .go          (1'b1),
+    .stop        (clear),
+    .busy        (outer_busy),
+    .ending      (outer_ending),
+    .bank_req    (bank_req[3]),
+    .bank_slot   (bank_slot[39:30]),
+    .bank_gnt    (bank_gnt[3]),
+    .bank_rdata  (bank_rdata[255:192]),
+    .point_valid (outer_arrive_short),
+    .point_data  (outer_word_short),
+    .point_last  (),
+    .point_next  ()
+  );
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      turn <= 1'b0;
-    end else if (&ready) begin
-      turn <= pick[0];
+    if (inner_start) begin
+      inner_entry <= inner_pick;
+    end
+    if (outer_start) begin
+      outer_entry <= outer_pick;
     end
   end
 
-  // seam stream, one slot at a time, slot 0 first
-  reg stream_open;
-  reg stream_owner;
-  reg stream_fill;
+  // seam streams in order of request: the slots' streams, one at a time, and
+  // the remote lists of short jobs, whose points land in their start buffers
+  reg        stream_open;
+  reg        stream_owner;
+  reg        stream_fill;
+  reg  [2:0] stream_dest [0:3];
+  reg  [3:0] stream_drop;
+  reg  [1:0] stream_head;
+  reg  [1:0] stream_tail;
+  reg  [2:0] stream_count;
+  reg  [1:0] stream_at;
 
-  wire seam_pick  = ~ask[0];
-  wire owner_kill = slot_kill[stream_owner];
+  wire       seam_pick   = ~ask[0];
+  wire       owner_kill  = slot_kill[stream_owner];
+  wire       slot_ask    = (|ask) & ~stream_open;
+  wire [1:0] stream_pick = oldest(stream_need, older);
+  wire       pick_inner  = entry_inner_remote[stream_pick];
 
-  assign seam_req    = (|ask) & ~stream_open & ~clear;
-  assign seam_row    = seam_pick ? ask_fields[25:20] : ask_fields[5:0];
-  assign seam_start  = seam_pick ? ask_fields[36:26] : ask_fields[16:6];
-  assign seam_max    = seam_pick ? ask_fields[39:37] : ask_fields[19:17];
-  assign seam_cancel = stream_open & (owner_kill | clear);
-  assign seam_ready  = stream_open & ~owner_kill & (stream_fill | outer_room[stream_owner]);
+  wire       front_valid_stream = (stream_count != 3'd0);
+  wire [2:0] front_dest  = stream_dest[stream_head];
+  wire       front_drop  = stream_drop[stream_head];
+  wire       front_slot  = front_dest[2];
 
-  wire seam_take  = seam_valid & seam_ready;
-  wire seam_begin = seam_req & seam_gnt;
+  assign seam_req   = (slot_ask | (|stream_need)) & (stream_count != 3'd4) & ~clear;
+  assign seam_row   = ~slot_ask ? entry_row[stream_pick] :
+                      seam_pick ? ask_fields[25:20] : ask_fields[5:0];
+  assign seam_start = ~slot_ask ? 11'h400 :
+                      seam_pick ? ask_fields[36:26] : ask_fields[16:6];
+  assign seam_max   = ~slot_ask ? {1'b0, pick_inner ? entry_inner_count[stream_pick] : entry_outer_count[stream_pick]} :
+                      seam_pick ? ask_fields[39:37] : ask_fields[19:17];
+  assign seam_ready = front_valid_stream &
+                      (front_drop | ~front_slot | (~owner_kill & (stream_fill | outer_room[stream_owner])));
+
+  wire seam_take   = seam_valid & seam_ready;
+  wire seam_begin  = seam_req & seam_gnt;
+  wire slot_begin  = seam_begin & slot_ask;
+  wire slot_take   = seam_take & front_slot & ~front_drop;
+  wire buffer_take = seam_take & ~front_slot & ~front_drop;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       stream_open <= 1'b0;
-    end else if (seam_cancel) begin
+    end else if (clear) begin
       stream_open <= 1'b0;
-    end else if (seam_begin) begin
+    end else if (stream_open & owner_kill) begin
+      stream_open <= 1'b0;
+    end else if (slot_begin) begin
       stream_open <= 1'b1;
-    end else if (seam_take & seam_last) begin
+    end else if (slot_take & seam_last) begin
       stream_open <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (slot_begin) begin
+      stream_owner <= seam_pick;
+      stream_fill  <= seam_pick ? ask_fill[1] : ask_fill[0];
+      stream_at    <= stream_tail;
+    end
+  end
+
+  // a killed slot's stream stays in order and is read out and dropped
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stream_head  <= 2'd0;
+      stream_tail  <= 2'd0;
+      stream_count <= 3'd0;
+      stream_drop  <= 4'd0;
+    end else if (clear) begin
+      stream_head  <= 2'd0;
+      stream_tail  <= 2'd0;
+      stream_count <= 3'd0;
+      stream_drop  <= 4'd0;
+    end else begin
+      if (seam_begin) begin
+        stream_tail <= stream_tail + 2'd1;
+        stream_drop[stream_tail] <= 1'b0;
+      end
+      if (stream_open & owner_kill) begin
+        stream_drop[stream_at] <= 1'b1;
+      end
+      if (seam_take & seam_last) begin
+        stream_head <= stream_head + 2'd1;
+      end
+      if (seam_begin & ~(seam_take & seam_last)) begin
+        stream_count <= stream_count + 3'd1;
+      end else if (~seam_begin & seam_take & seam_last) begin
+        stream_count <= stream_count - 3'd1;
+      end
     end
   end
 
   always @(posedge clk) begin
     if (seam_begin) begin
-      stream_owner <= seam_pick;
-      stream_fill  <= seam_pick ? ask_fill[1] : ask_fill[0];
+      stream_dest[stream_tail] <= slot_ask ? {2'b10, seam_pick} : {1'b0, stream_pick};
+    end
+  end
+
+  // start buffer updates
+  wire [1:0] direct_entry = oldest(direct_can, older);
+  wire       direct_ready = |direct_can;
+  wire       pick_direct;
+  wire       direct_last;
+  wire [1:0] buffer_entry = front_dest[1:0];
+
+  always @(posedge clk) begin
+    for (n = 0; n < ENTRIES; n = n + 1) begin
+      if (!rst_n) begin
+        entry_valid[n] <= 1'b0;
+      end else if (clear) begin
+        entry_valid[n] <= 1'b0;
+      end else if (accept & ~queue_job & (free_entry == n[1:0])) begin
+        entry_valid[n] <= 1'b1;
+      end else if (entry_kill[n] | (pick_direct & direct_last & (direct_entry == n[1:0])) |
+                   (queue_entry & (long_entry == n[1:0]))) begin
+        entry_valid[n] <= 1'b0;
+      end
+    end
+  end
+
+  // a new entry is younger than every entry in use
+  integer m;
+  always @(posedge clk) begin
+    for (n = 0; n < ENTRIES; n = n + 1) begin
+      for (m = 0; m < ENTRIES; m = m + 1) begin
+        if (accept & ~queue_job & (free_entry == n[1:0])) begin
+          older[ENTRIES*n+m] <= 1'b0;
+          older[ENTRIES*m+n] <= entry_valid[m];
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (n = 0; n < ENTRIES; n = n + 1) begin
+      if (accept & (free_entry == n[1:0])) begin
+        entry_tag[n]          <= job_tag;
+        entry_inner_head[n]   <= job_inner_head;
+        entry_inner_count[n]  <= job_inner_count;
+        entry_inner_remote[n] <= job_inner_remote;
+        entry_outer_head[n]   <= job_outer_head;
+        entry_outer_count[n]  <= job_outer_count;
+        entry_outer_remote[n] <= job_outer_remote;
+        entry_row[n]          <= job_remote_row;
+        entry_short[n]        <= (job_inner_count != 2'd3) & (job_outer_count != 2'd3);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (n = 0; n < ENTRIES; n = n + 1) begin
+      if (accept & (free_entry == n[1:0])) begin
+        inner_asked[n] <= 1'b0;
+        outer_asked[n] <= 1'b0;
+        inner_have[n]  <= 2'd0;
+        outer_have[n]  <= 2'd0;
+        entry_index[n] <= 2'd0;
+      end else begin
+        if ((inner_start & (inner_pick == n[1:0])) |
+            (seam_begin & ~slot_ask & pick_inner & (stream_pick == n[1:0]))) begin
+          inner_asked[n] <= 1'b1;
+        end
+        if ((outer_start & (outer_pick == n[1:0])) |
+            (seam_begin & ~slot_ask & ~pick_inner & (stream_pick == n[1:0]))) begin
+          outer_asked[n] <= 1'b1;
+        end
+        if ((inner_arrive & (inner_entry == n[1:0])) |
+            (buffer_take & entry_inner_remote[n] & (buffer_entry == n[1:0]))) begin
+          inner_have[n] <= inner_have[n] + 2'd1;
+        end
+        if ((outer_arrive_short & (outer_entry == n[1:0])) |
+            (buffer_take & entry_outer_remote[n] & (buffer_entry == n[1:0]))) begin
+          outer_have[n] <= outer_have[n] + 2'd1;
+        end
+        if (pick_direct & (direct_entry == n[1:0])) begin
+          entry_index[n] <= entry_index[n] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (inner_arrive) begin
+      inner_point[{inner_entry, inner_have[inner_entry][0]}] <= inner_word;
+    end
+    if (buffer_take & entry_inner_remote[buffer_entry]) begin
+      inner_point[{buffer_entry, inner_have[buffer_entry][0]}] <= seam_data;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (outer_arrive_short) begin
+      outer_point[{outer_entry, outer_have[outer_entry][0]}] <= outer_word_short;
+    end
+    if (buffer_take & entry_outer_remote[buffer_entry]) begin
+      outer_point[{buffer_entry, outer_have[buffer_entry][0]}] <= seam_data;
+    end
+  end
+
+  // pairs of a short job, outer point by outer point, then in inner list order
+  wire [1:0]  direct_index = entry_index[direct_entry];
+  wire        inner_two    = entry_inner_count[direct_entry][1];
+  wire        outer_two    = entry_outer_count[direct_entry][1];
+  wire        inner_select = inner_two & direct_index[0];
+  wire        outer_select = inner_two ? direct_index[1] : direct_index[0];
+  wire [47:0] direct_near  = inner_point[{direct_entry, inner_select}];
+  wire [47:0] direct_far   = outer_point[{direct_entry, outer_select}];
+
+  assign direct_last = (direct_index == {inner_two & outer_two, inner_two | outer_two});
+
+  // pair issue: the slots take turns, and the start buffers take every other cycle when both have a pair
+  reg turn;
+  reg direct_turn;
+
+  assign pick_direct = direct_ready & (~(|ready) | direct_turn);
+  assign pick[1]     = ready[1] & ~pick_direct & (~ready[0] | turn);
+  assign pick[0]     = ready[0] & ~pick_direct & ~pick[1];
+
+  wire issue = (|pick) | pick_direct;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      turn        <= 1'b0;
+      direct_turn <= 1'b0;
+    end else begin
+      if ((&ready) & ~pick_direct) begin
+        turn <= pick[0];
+      end
+      if (direct_ready & (|ready)) begin
+        direct_turn <= ~pick_direct;
+      end
     end
   end
 
@@ -208,7 +548,7 @@ module stripe_lane (
   generate
     for (s = 0; s < 2; s = s + 1) begin : g_slot
       reg  [2:0]  state;
-      reg  [1:0]  tag;
+      reg  [2:0]  tag;
       reg  [2:0]  inner_max;
       reg         inner_remote;
       reg  [9:0]  outer_head;
@@ -242,7 +582,7 @@ module stripe_lane (
 
       assign slot_free[s]       = (state == IDLE);
       assign slot_kill[s]       = kill;
-      assign slot_tag[2*s +: 2] = tag;
+      assign slot_tag[3*s +: 3] = tag;
       assign adopt[s]           = adopted;
 
       // on its last chunk, a slot whose walker is free fetches the waiting job's first chunk
@@ -269,9 +609,9 @@ module stripe_lane (
       wire fill_go    = fill_need & ~inner_remote & ~walker_busy & ~clear;
       wire take_fill  = take[s] & ~queue_inner_remote & ~adopted;
       wire fill_start = take_fill | fill_go | adopt_go[s];
-      wire seam_here  = seam_begin & (seam_pick == s[0]);
+      wire seam_here  = slot_begin & (seam_pick == s[0]);
       wire fill_open  = seam_here & ask_fill[s];
-      wire stream_in  = seam_take & (stream_owner == s[0]);
+      wire stream_in  = slot_take & (stream_owner == s[0]);
 
       wire outer_go   = (state == OUTER_START) | (take_run & ~queue_outer_remote);
       wire walk_start = fill_start | outer_go;
@@ -289,6 +629,7 @@ module stripe_lane (
         .go          (fill_start | walk_fill | room),
         .stop        ((kill & ~adopted) | drop | clear),
         .busy        (walker_busy),
+        .ending      (),
         .bank_req    (bank_req[s]),
         .bank_slot   (bank_slot[10*s +: 10]),
         .bank_gnt    (bank_gnt[s]),
@@ -503,8 +844,8 @@ module stripe_lane (
   endgenerate
 
   // stage 1: differences
-  wire [47:0] far  = pick[1] ? pair_far[95:48] : pair_far[47:0];
-  wire [47:0] near = pick[1] ? pair_near[95:48] : pair_near[47:0];
+  wire [47:0] far  = pick_direct ? direct_far : pick[1] ? pair_far[95:48] : pair_far[47:0];
+  wire [47:0] near = pick_direct ? direct_near : pick[1] ? pair_near[95:48] : pair_near[47:0];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -516,8 +857,8 @@ module stripe_lane (
 
   always @(posedge clk) begin
     if (issue) begin
-      s1_tag  <= pick[1] ? slot_tag[3:2] : slot_tag[1:0];
-      s1_last <= |(pick & pair_last);
+      s1_tag  <= pick_direct ? entry_tag[direct_entry] : pick[1] ? slot_tag[5:3] : slot_tag[2:0];
+      s1_last <= pick_direct ? direct_last : |(pick & pair_last);
       s1_dx   <= {far[15], far[15:0]}  - {near[15], near[15:0]};
       s1_dy   <= {far[31], far[31:16]} - {near[31], near[31:16]};
       s1_dz   <= {far[47], far[47:32]} - {near[47], near[47:32]};

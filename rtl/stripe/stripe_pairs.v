@@ -27,16 +27,17 @@ module stripe_pairs #(
 
   output wire [LANES-1:0]     job_valid,
   input  wire [LANES-1:0]     job_ready,
-  output wire [1:0]           job_tag,
+  output wire [2:0]           job_tag,
   output wire [9:0]           job_inner_head,
   output wire [1:0]           job_inner_count,
   output wire                 job_inner_remote,
   output wire [9:0]           job_outer_head,
+  output wire [1:0]           job_outer_count,
   output wire                 job_outer_remote,
   output wire [5:0]           job_remote_row,
   input  wire [LANES-1:0]     result_valid,
   input  wire [LANES-1:0]     result_link,
-  input  wire [2*LANES-1:0]   result_tag,
+  input  wire [3*LANES-1:0]   result_tag,
 
   output wire [63:0]          link_e,
   output wire [63:0]          link_se,
@@ -164,6 +165,7 @@ module stripe_pairs #(
   reg  [1:0]  job_count;
   reg         job_inner_far;
   reg  [9:0]  job_outer;
+  reg  [1:0]  job_outer_size;
   reg         job_outer_far;
   reg  [5:0]  job_far_row;
   reg  [5:0]  job_row;
@@ -259,6 +261,7 @@ module stripe_pairs #(
       job_count     <= swap ? near_field[11:10] : own_field[11:10];
       job_inner_far <= swap & pick_far;
       job_outer     <= swap ? own_field[9:0] : near_field[9:0];
+      job_outer_size <= swap ? own_field[11:10] : near_field[11:10];
       job_outer_far <= ~swap & pick_far;
       job_far_row   <= far_row;
       job_row       <= row[5:0];
@@ -266,10 +269,10 @@ module stripe_pairs #(
     end
   end
 
-  // lane contexts, four per lane
-  reg  [3:0]  context_busy [0:LANES-1];
-  reg  [5:0]  context_row   [0:4*LANES-1];
-  reg  [6:0]  context_index [0:4*LANES-1];
+  // lane contexts, eight per lane
+  reg  [7:0]  context_busy [0:LANES-1];
+  reg  [5:0]  context_row   [0:8*LANES-1];
+  reg  [6:0]  context_index [0:8*LANES-1];
 
   reg  [LANES-1:0] lane_pick;
   reg              found;
@@ -277,21 +280,23 @@ module stripe_pairs #(
     lane_pick = {LANES{1'b0}};
     found     = 1'b0;
     for (i = 0; i < LANES; i = i + 1) begin
-      if (~found & job_ready[i] & (context_busy[i] != 4'b1111)) begin
+      if (~found & job_ready[i] & (context_busy[i] != 8'hff)) begin
         lane_pick[i] = 1'b1;
         found        = 1'b1;
       end
     end
   end
 
-  reg [1:0] pick_tag;
+  reg [2:0] pick_tag;
   always @(*) begin
-    pick_tag = 2'd0;
+    pick_tag = 3'd0;
     for (i = 0; i < LANES; i = i + 1) begin
       if (lane_pick[i]) begin
-        pick_tag = ~context_busy[i][0] ? 2'd0 :
-                   ~context_busy[i][1] ? 2'd1 :
-                   ~context_busy[i][2] ? 2'd2 : 2'd3;
+        for (k = 7; k >= 0; k = k - 1) begin
+          if (~context_busy[i][k]) begin
+            pick_tag = k[2:0];
+          end
+        end
       end
     end
   end
@@ -303,13 +308,14 @@ module stripe_pairs #(
   assign job_inner_count  = job_count;
   assign job_inner_remote = job_inner_far;
   assign job_outer_head   = job_outer;
+  assign job_outer_count  = job_outer_size;
   assign job_outer_remote = job_outer_far;
   assign job_remote_row   = job_far_row;
 
   // results
   reg  [LANES-1:0] result_seen;
   reg  [LANES-1:0] result_linked;
-  reg  [2*LANES-1:0] result_which;
+  reg  [3*LANES-1:0] result_which;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -329,15 +335,15 @@ module stripe_pairs #(
   always @(posedge clk) begin
     for (k = 0; k < LANES; k = k + 1) begin
       if (!rst_n) begin
-        context_busy[k] <= 4'b0000;
+        context_busy[k] <= 8'h00;
       end else if (start | clear) begin
-        context_busy[k] <= 4'b0000;
+        context_busy[k] <= 8'h00;
       end else begin
         if (handed[k]) begin
           context_busy[k][pick_tag] <= 1'b1;
         end
         if (result_seen[k]) begin
-          context_busy[k][result_which[2*k +: 2]] <= 1'b0;
+          context_busy[k][result_which[3*k +: 3]] <= 1'b0;
         end
       end
     end
@@ -346,8 +352,8 @@ module stripe_pairs #(
   always @(posedge clk) begin
     for (k = 0; k < LANES; k = k + 1) begin
       if (handed[k]) begin
-        context_row[{k[29:0], pick_tag}]   <= job_row;
-        context_index[{k[29:0], pick_tag}] <= job_index;
+        context_row[{k[28:0], pick_tag}]   <= job_row;
+        context_index[{k[28:0], pick_tag}] <= job_index;
       end
     end
   end
@@ -371,8 +377,8 @@ module stripe_pairs #(
     seam_s_set = 64'd0;
     seam_n_set = 64'd0;
     for (i = 0; i < LANES; i = i + 1) begin
-      link_row   = context_row[{i[29:0], result_which[2*i +: 2]}];
-      link_index = context_index[{i[29:0], result_which[2*i +: 2]}];
+      link_row   = context_row[{i[28:0], result_which[3*i +: 3]}];
+      link_index = context_index[{i[28:0], result_which[3*i +: 3]}];
       if (result_seen[i] & result_linked[i]) begin
         for (k = 0; k < PAIR_ROWS; k = k + 1) begin
           if (~link_index[6] & (link_row[SLOT_BITS-1:0] == k[SLOT_BITS-1:0])) begin
@@ -396,8 +402,8 @@ module stripe_pairs #(
   reg row_busy;
   always @(*) begin
     row_busy = job_full & (job_row == mask_row[5:0]);
-    for (i = 0; i < 4 * LANES; i = i + 1) begin
-      if (context_busy[i/4][i%4] & (context_row[i] == mask_row[5:0])) begin
+    for (i = 0; i < 8 * LANES; i = i + 1) begin
+      if (context_busy[i/8][i%8] & (context_row[i] == mask_row[5:0])) begin
         row_busy = 1'b1;
       end
     end

@@ -50,7 +50,6 @@ module stripe_seam #(
   output wire                 lane_last,
   output wire [10:0]          lane_next,
   input  wire [LANES-1:0]     lane_ready,
-  input  wire [LANES-1:0]     lane_cancel,
 
   input  wire                 merge_rq_valid,
   input  wire [5:0]           merge_rq_row,
@@ -75,14 +74,15 @@ module stripe_seam #(
   end
 
   // serving side: request queue
-  reg  [6:0]  queue [0:7];
+  reg  [20:0] queue [0:7];
   reg  [2:0]  queue_head;
   reg  [2:0]  queue_tail;
   reg  [3:0]  queue_count;
-  reg  [10:0] list_start;
   reg  [2:0]  list_max;
 
   wire        queue_valid = (queue_count != 4'd0);
+  wire [2:0]  queue_max   = queue[queue_head][20:18];
+  wire [10:0] list_start  = queue[queue_head][17:7];
   wire        queue_kind  = queue[queue_head][6];
   wire [5:0]  queue_row   = queue[queue_head][5:0];
   wire        queue_pop;
@@ -113,15 +113,13 @@ module stripe_seam #(
 
   always @(posedge clk) begin
     if (west_rq_valid) begin
-      queue[queue_tail] <= {west_rq_kind, west_rq_row};
+      queue[queue_tail] <= {west_rq_max, west_rq_start, west_rq_kind, west_rq_row};
     end
   end
 
-  // a list request is only sent while nothing else is outstanding
   always @(posedge clk) begin
-    if (west_rq_valid & ~west_rq_kind) begin
-      list_start <= west_rq_start;
-      list_max   <= west_rq_max;
+    if (queue_pop) begin
+      list_max <= queue_max;
     end
   end
 
@@ -218,6 +216,7 @@ module stripe_seam #(
     .go          (room),
     .stop        (restart),
     .busy        (walker_busy),
+    .ending      (),
     .bank_req    (bank_req),
     .bank_slot   (bank_slot),
     .bank_gnt    (bank_gnt),
@@ -236,14 +235,17 @@ module stripe_seam #(
   assign west_rs_last  = label_pending | walker_last;
   assign west_rs_next  = label_pending ? 11'h400 : walker_next;
 
-  // requesting side: ownership
-  reg  [LANES-1:0] owner;
-  reg              draining;
+  // requesting side: up to four list streams in flight, returned in order
+  reg  [LANES-1:0] owner [0:3];
+  reg  [1:0]       owner_head;
+  reg  [1:0]       owner_tail;
+  reg  [2:0]       lists_open;
   reg  [3:0]       labels_open;
   reg  [LANES-1:0] pointer;
 
-  wire list_open = |owner;
-  wire lanes_may = ~list_open & (labels_open == 4'd0);
+  wire             list_open   = (lists_open != 3'd0);
+  wire [LANES-1:0] owner_front = owner[owner_head];
+  wire             lanes_may   = (lists_open != 3'd4) & (labels_open == 4'd0);
 
   reg  [LANES-1:0] pick;
   integer i;
@@ -328,7 +330,7 @@ module stripe_seam #(
   wire        buffer_valid = (buffer_count != 4'd0);
   wire [59:0] front        = buffer[buffer_head];
   wire        front_last   = front[59];
-  wire        take_list    = buffer_valid & list_open & (draining | |(owner & lane_ready));
+  wire        take_list    = buffer_valid & list_open & (|(owner_front & lane_ready));
   wire        take_label   = buffer_valid & ~list_open;
   wire        take         = take_list | take_label;
 
@@ -364,7 +366,7 @@ module stripe_seam #(
 
   assign east_rs_credit = take;
 
-  assign lane_valid = (buffer_valid & ~draining) ? owner : {LANES{1'b0}};
+  assign lane_valid = (buffer_valid & list_open) ? owner_front : {LANES{1'b0}};
   assign lane_data  = front[47:0];
   assign lane_last  = front_last;
   assign lane_next  = front[58:48];
@@ -372,25 +374,36 @@ module stripe_seam #(
   assign merge_rs_valid = take_label;
   assign merge_rs_label = front[11:0];
 
+  wire list_done = take_list & front_last;
+
+  always @(posedge clk) begin
+    if (lane_take) begin
+      owner[owner_tail] <= lane_gnt;
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      owner       <= {LANES{1'b0}};
-      draining    <= 1'b0;
+      owner_head  <= 2'd0;
+      owner_tail  <= 2'd0;
+      lists_open  <= 3'd0;
       labels_open <= 4'd0;
     end else if (restart) begin
-      owner       <= {LANES{1'b0}};
-      draining    <= 1'b0;
+      owner_head  <= 2'd0;
+      owner_tail  <= 2'd0;
+      lists_open  <= 3'd0;
       labels_open <= 4'd0;
     end else begin
       if (lane_take) begin
-        owner <= lane_gnt;
-      end else if (take_list & front_last) begin
-        owner <= {LANES{1'b0}};
+        owner_tail <= owner_tail + 2'd1;
       end
-      if (take_list & front_last) begin
-        draining <= 1'b0;
-      end else if (|(owner & lane_cancel)) begin
-        draining <= 1'b1;
+      if (list_done) begin
+        owner_head <= owner_head + 2'd1;
+      end
+      if (lane_take & ~list_done) begin
+        lists_open <= lists_open + 3'd1;
+      end else if (~lane_take & list_done) begin
+        lists_open <= lists_open - 3'd1;
       end
       if (merge_take & ~take_label) begin
         labels_open <= labels_open + 4'd1;

@@ -8,6 +8,7 @@ module stripe_walker (
   input  wire        go,
   input  wire        stop,
   output wire        busy,
+  output wire        ending,
 
   output wire        bank_req,
   output wire [9:0]  bank_slot,
@@ -40,6 +41,7 @@ module stripe_walker (
   assign bank_req  = go & ~stop & (start | (active & more));
 
   assign busy        = active;
+  assign ending      = active & pending & count_end;
   assign point_valid = pending;
   assign point_data  = bank_rdata[47:0];
   assign point_last  = step_last;
