@@ -350,8 +350,9 @@ Where requests meet
    * - unbinned point among the first 4,096
      - ID 0xFFFF, counted in UNBINNED
    * - lanes of one stripe requesting one bank
-     - rotating priority among lanes, and slot 0 before slot 1 within a
-       lane. IDs do not depend on the order, only the time does
+     - rotating priority among lanes, and within a lane slot 0, slot 1,
+       then the inner and outer start walkers. IDs do not depend on the
+       order, only the time does
    * - seam list stream or label read against local walks
      - fixed priority per memory (below). The order is free for IDs, and only
        the time changes
@@ -607,3 +608,12 @@ active.
 Edge state outputs are registered, change only in INGEST and clear in CLEAR. A
 list stream is served by the east stripe's own walker at up to one point a
 cycle, so a long list crosses the seam at the lane's rate.
+
+Up to four list requests can be outstanding at the east edge, and a request
+can be sent before the stream of an earlier one has ended. The serving stripe
+queues up to eight requests with their start and count, serves them one after
+another in the order received, and sends each stream's beats in that order,
+so beats of two streams never interleave. A label read is sent only while no
+list stream is outstanding, and a list request only while no label read is.
+The requesting stripe reads out every stream it opened to its last beat,
+including the rest of a stream whose job has already hit.

@@ -247,17 +247,45 @@ Pair test
 The scheduler (``stripe_pairs``) reads each label row with the occupancy of
 that row and the next, and forms the row's jobs in the order E, SW, S, SE for
 each cell from column 0 to 15, then E', SE' and NE' for column 15. A job names
-the inner and outer list heads, the inner count, which list (if either) lies
-across the seam, and a tag. It goes to the first lane that can take it, at most
-one job a cycle. The scheduler runs up to six rows ahead of the link masks it
-writes. A row's mask word is written once every job of the row has returned
-its result.
+the inner and outer list heads, the saturating counts of both lists, which list
+(if either) lies across the seam, and a tag. It goes to the first lane that can
+take it, at most one job a cycle. The scheduler runs up to six rows ahead of
+the link masks it writes. A row's mask word is written once every job of the
+row has returned its result.
 
-Each lane has one waiting job, two job slots and one distance pipeline. A slot
-holds one job. It has an inner buffer of two chunks (eight points), an outer
-queue of two points and a list walker of its own, which has its own requester
-at the bank arbiter. A slot that is free takes the waiting job at once, slot 0
-first.
+Each lane has four start buffers, one waiting job, two job slots and one
+distance pipeline. Every job enters a start buffer. A job whose two counts are
+both 1 or 2 is short, because both of its lists are then known exactly, and it
+is tested from its start buffer without a slot. Any other job goes on to the
+waiting job and from there to a slot. A job that finds the waiting job free and
+no other such job in the start buffers moves there in the cycle it arrives.
+The start buffers are served oldest first in each of the uses below.
+
+.. list-table:: Start buffer of a short job
+   :header-rows: 1
+   :widths: 22 78
+
+   * - step
+     - work
+   * - read
+     - the inner and the outer list are read up to their counts, a local list
+       by the lane's inner or outer start walker and a neighbour's list by a
+       seam stream from its head
+   * - test
+     - once every point is in, the pairs go to the pipeline outer point by
+       outer point, and within one outer point in inner list order
+   * - free
+     - after the job's last pair, or when the job hits
+
+Each start walker has its own requester at the bank arbiter, after the two
+slots. A start walker on the last read of a counted list starts the next list
+in the same cycle, so that back-to-back short jobs read one point a cycle on
+each walker and a one-pair job needs no more than one cycle of each.
+
+A slot holds one job. It has an inner buffer of two chunks (eight points), an
+outer queue of two points and a list walker of its own, which has its own
+requester at the bank arbiter. A slot that is free takes the waiting job at
+once, slot 0 first.
 
 .. list-table:: Slot states
    :header-rows: 1
@@ -291,35 +319,39 @@ chunk into its spare half while the other slot is busy. It then takes that job
 and starts the outer walk in the same cycle. If the other slot becomes free
 first, the other slot takes the job and the fetched chunk is dropped.
 
-The pipeline takes one pair a cycle from whichever slot has one ready. When
-both have, they take turns, so the other slot's pairs fill the cycles in which
-a slot changes chunks or starts a job. An outer walk reads only while the
-slot's outer queue has room for the point with the read already in flight, and
-a point that arrives can go to the pipeline in the cycle it arrives. Walker
-starts are decided from registered state only, so the one-cycle list step
-loop does not grow.
+The pipeline takes one pair a cycle. The two slots take turns when both have a
+pair, and the start buffers take every other cycle when they and a slot both
+have one. The other requesters' pairs therefore fill the cycles in which a slot
+changes chunks or starts a job. An outer walk reads only while the slot's outer
+queue has room for the point with the read already in flight, and a point that
+arrives can go to the pipeline in the cycle it arrives. Walker starts are
+decided from registered state only, so the one-cycle list step loop does not
+grow.
 
 The hit of a pair is known in the fourth pipeline stage and carries the job's
-tag. In that cycle the slot that holds the job stops its walker, empties its
-outer queue, cancels its seam stream and becomes free, and every pair of the
-job in the first three stages is discarded. A chunk that the slot fetches for
-the waiting job is kept. The result (link or no link) goes to the scheduler
-with the tag when the job hits or when its last pair leaves the pipeline
-without a hit. While both slots take turns, a job that hits has one pair
-behind its hit in the pipeline, and otherwise up to three.
+tag. In that cycle the slot or start buffer that holds the job stops, a slot
+also stops its walker, empties its outer queue and gives up its seam stream,
+and every pair of the job in the first three stages is discarded. A chunk that
+a slot fetches for the waiting job is kept. The result (link or no link) goes
+to the scheduler with the tag when the job hits or when its last pair leaves
+the pipeline without a hit.
 
 A list across the seam comes from the east stripe as a stream (see the seam
-ports in *Ghaghara-CLU interface*, Stripe ports), and a chunk from it fills the
-spare half in place of the walker. A lane has one stream at a time, and slot 0
-goes first when both slots ask. A neighbour list is inner only when its count
-is 1 or 2, so it takes one stream, and a neighbour's outer list is streamed
-once for each inner chunk. A slot whose job hits cancels its stream, and the
-east stripe drops the rest of it.
+ports in *Ghaghara-CLU interface*, Stripe ports). A lane can have up to four
+streams open, and they return in the order requested. A short job's stream is
+requested as soon as the job is in its start buffer, so its wait is spent
+while other jobs are tested, and its one or two points land in the start
+buffer. The slots have one stream at a time, slot 0 first when both ask, and
+a slot's request goes before a start buffer's. A chunk from a slot's stream
+fills the spare half in place of the walker. A neighbour list is inner only
+when its count is 1 or 2, so it takes one stream, and a neighbour's outer list
+is streamed once for each inner chunk. When a slot's job hits, its stream keeps
+its place in the order, and the lane reads out the rest of it and drops it.
 
-A lane has four tags. The scheduler gives each job a free tag of its lane, and
+A lane has eight tags. The scheduler gives each job a free tag of its lane, and
 the tag is free again one cycle after the job's result. A lane therefore holds
-at most four jobs: two in the slots, one waiting, and jobs whose last pair is
-still in the pipeline.
+at most eight jobs, in its start buffers, the waiting job, the slots and the
+pipeline.
 
 Cycle budget
 ============
