@@ -280,7 +280,15 @@ The start buffers are served oldest first in each of the uses below.
 Each start walker has its own requester at the bank arbiter, after the two
 slots. A start walker on the last read of a counted list starts the next list
 in the same cycle, so that back-to-back short jobs read one point a cycle on
-each walker and a one-pair job needs no more than one cycle of each.
+each walker and a one-pair job needs no more than one cycle of each. A start
+buffer takes a new job in the cycle in which its job issues its last pair.
+
+The jobs of a one-point cell follow each other with that cell as their inner
+list, and reading it again for each of them would take the inner walker's
+bank from the outer walker. A job whose inner list is one local point
+therefore takes that point, when it enters its start buffer, from the inner
+walker if the walker is reading it or delivers it in that cycle, or from the
+last one-point list the walker delivered. It is then not read again.
 
 A slot holds one job. It has an inner buffer of two chunks (eight points), an
 outer queue of two points and a list walker of its own, which has its own
@@ -349,7 +357,8 @@ is streamed once for each inner chunk. When a slot's job hits, its stream keeps
 its place in the order, and the lane reads out the rest of it and drops it.
 
 A lane has eight tags. The scheduler gives each job a free tag of its lane, and
-the tag is free again one cycle after the job's result. A lane therefore holds
+can give the tag to a new job in the cycle after the job's result. The mask
+word of a row waits for that result's link bit as well. A lane therefore holds
 at most eight jobs, in its start buffers, the waiting job, the slots and the
 pipeline.
 

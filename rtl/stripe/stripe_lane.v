@@ -166,9 +166,14 @@ module stripe_lane (
     end
   endfunction
 
-  wire [1:0] free_entry = lowest(free);
+  // a start buffer whose short job issues its last pair takes a new job in the same cycle
+  wire       pick_direct;
+  wire       direct_last;
+  wire       direct_free;
+  wire [1:0] direct_entry;
+  wire [1:0] free_entry = (|free) ? lowest(free) : direct_entry;
 
-  assign job_ready = (|free) & ~clear;
+  assign job_ready = ((|free) | direct_free) & ~clear;
   wire   accept    = job_valid & job_ready;
 
   // waiting job of the slots
@@ -254,6 +259,8 @@ module stripe_lane (
   wire        outer_arrive_short;
   wire [47:0] outer_word_short;
   reg  [1:0]  inner_entry;
+  reg  [9:0]  inner_slot;
+  reg         inner_single;
   reg  [1:0]  outer_entry;
 
   wire [1:0] inner_pick  = oldest(inner_need, older);
@@ -304,6 +311,10 @@ module stripe_lane (
   always @(posedge clk) begin
     if (inner_start) begin
       inner_entry <= inner_pick;
+    end
+    if (inner_start) begin
+      inner_slot   <= entry_inner_head[inner_pick];
+      inner_single <= (entry_inner_count[inner_pick] == 2'd1);
     end
     if (outer_start) begin
       outer_entry <= outer_pick;
@@ -408,12 +419,56 @@ module stripe_lane (
     end
   end
 
+  // inner point sharing
+  // The jobs of a one-point cell follow each other with that cell as their
+  // inner list, so a one-point inner list that the inner walker is reading,
+  // is delivering or delivered last is taken from there and not read again.
+  // The match is made when the job enters its start buffer, which keeps it
+  // off the walker start.
+  reg         kept_valid;
+  reg  [9:0]  kept_slot;
+  reg  [47:0] kept_point;
+
+  wire single_arrive = inner_arrive & inner_single;
+  wire job_single    = ~job_inner_remote & (job_inner_count == 2'd1) & (job_outer_count != 2'd3);
+  wire share_now     = job_single & single_arrive & (job_inner_head == inner_slot);
+  wire share_later   = job_single & ~share_now &
+                       ((inner_start & (entry_inner_count[inner_pick] == 2'd1) &
+                         (job_inner_head == entry_inner_head[inner_pick])) |
+                        (~inner_start & inner_busy & inner_single & ~inner_arrive & (job_inner_head == inner_slot)));
+  wire share_kept    = job_single & ~share_now & ~share_later & kept_valid & (job_inner_head == kept_slot);
+
+  reg [ENTRIES-1:0] share;
+  always @(*) begin
+    for (n = 0; n < ENTRIES; n = n + 1) begin
+      share[n] = single_arrive & entry_valid[n] & entry_short[n] & ~entry_inner_remote[n] & inner_asked[n] &
+                 (inner_have[n] == 2'd0) & (entry_inner_count[n] == 2'd1) & (entry_inner_head[n] == inner_slot);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      kept_valid <= 1'b0;
+    end else if (clear) begin
+      kept_valid <= 1'b0;
+    end else if (single_arrive) begin
+      kept_valid <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (single_arrive) begin
+      kept_slot  <= inner_slot;
+      kept_point <= inner_word;
+    end
+  end
+
   // start buffer updates
-  wire [1:0] direct_entry = oldest(direct_can, older);
+  assign     direct_entry = oldest(direct_can, older);
   wire       direct_ready = |direct_can;
-  wire       pick_direct;
-  wire       direct_last;
   wire [1:0] buffer_entry = front_dest[1:0];
+
+  assign direct_free = pick_direct & direct_last;
 
   always @(posedge clk) begin
     for (n = 0; n < ENTRIES; n = n + 1) begin
@@ -437,7 +492,7 @@ module stripe_lane (
       for (m = 0; m < ENTRIES; m = m + 1) begin
         if (accept & ~queue_job & (free_entry == n[1:0])) begin
           older[ENTRIES*n+m] <= 1'b0;
-          older[ENTRIES*m+n] <= entry_valid[m];
+          older[ENTRIES*m+n] <= entry_valid[m] & (m != n);
         end
       end
     end
@@ -462,9 +517,9 @@ module stripe_lane (
   always @(posedge clk) begin
     for (n = 0; n < ENTRIES; n = n + 1) begin
       if (accept & (free_entry == n[1:0])) begin
-        inner_asked[n] <= 1'b0;
+        inner_asked[n] <= share_now | share_later | share_kept;
         outer_asked[n] <= 1'b0;
-        inner_have[n]  <= 2'd0;
+        inner_have[n]  <= {1'b0, share_now | share_kept};
         outer_have[n]  <= 2'd0;
         entry_index[n] <= 2'd0;
       end else begin
@@ -476,7 +531,7 @@ module stripe_lane (
             (seam_begin & ~slot_ask & ~pick_inner & (stream_pick == n[1:0]))) begin
           outer_asked[n] <= 1'b1;
         end
-        if ((inner_arrive & (inner_entry == n[1:0])) |
+        if ((inner_arrive & ~inner_single & (inner_entry == n[1:0])) | share[n] |
             (buffer_take & entry_inner_remote[n] & (buffer_entry == n[1:0]))) begin
           inner_have[n] <= inner_have[n] + 2'd1;
         end
@@ -492,11 +547,19 @@ module stripe_lane (
   end
 
   always @(posedge clk) begin
-    if (inner_arrive) begin
+    if (inner_arrive & ~inner_single) begin
       inner_point[{inner_entry, inner_have[inner_entry][0]}] <= inner_word;
+    end
+    for (n = 0; n < ENTRIES; n = n + 1) begin
+      if (share[n]) begin
+        inner_point[2*n] <= inner_word;
+      end
     end
     if (buffer_take & entry_inner_remote[buffer_entry]) begin
       inner_point[{buffer_entry, inner_have[buffer_entry][0]}] <= seam_data;
+    end
+    if (accept & ~queue_job & (share_now | share_kept)) begin
+      inner_point[{free_entry, 1'b0}] <= share_now ? inner_word : kept_point;
     end
   end
 

@@ -342,8 +342,8 @@ module stripe_pairs #(
         if (handed[k]) begin
           context_busy[k][pick_tag] <= 1'b1;
         end
-        if (result_seen[k]) begin
-          context_busy[k][result_which[3*k +: 3]] <= 1'b0;
+        if (result_valid[k]) begin
+          context_busy[k][result_tag[3*k +: 3]] <= 1'b0;
         end
       end
     end
@@ -399,9 +399,16 @@ module stripe_pairs #(
   end
 
   // mask word of a row goes out once no job of that row is left
+  // A tag is free from the cycle after its result, while the result's link
+  // bit is recorded only in that cycle, so the registered result holds the row too.
   reg row_busy;
   always @(*) begin
     row_busy = job_full & (job_row == mask_row[5:0]);
+    for (i = 0; i < LANES; i = i + 1) begin
+      if (result_seen[i] & (context_row[{i[28:0], result_which[3*i +: 3]}] == mask_row[5:0])) begin
+        row_busy = 1'b1;
+      end
+    end
     for (i = 0; i < 8 * LANES; i = i + 1) begin
       if (context_busy[i/8][i%8] & (context_row[i] == mask_row[5:0])) begin
         row_busy = 1'b1;
