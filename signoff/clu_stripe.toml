@@ -128,10 +128,5 @@ reason = "the job state holds one of its five codes from reset on, so the defaul
 
 [[coverage.exclude]]
 module = "stripe_seam"
-text = ["default: begin"]
-reason = "the serving state holds one of its three codes from reset on, so the default arm is never taken"
-
-[[coverage.exclude]]
-module = "stripe_seam"
 text = ["end else if (slot_go) begin"]
 reason = "a resume request needs a remote inner list of more than four points, but a neighbour's list is inner only when its saturating count is 1 or 2 and lower than the own cell's, so its first stream always reaches the list end"

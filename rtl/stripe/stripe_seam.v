@@ -58,10 +58,6 @@ module stripe_seam #(
   output wire [11:0]          merge_rs_label
 );
 
-  localparam [1:0] SERVE_IDLE = 2'd0;
-  localparam [1:0] SERVE_HEAD = 2'd1;
-  localparam [1:0] SERVE_WALK = 2'd2;
-
   reg  [2:0]  phase_q;
   wire        restart = clear | (phase != phase_q);
 
@@ -147,14 +143,18 @@ module stripe_seam #(
   end
 
   // serving side: sequence
-  reg  [1:0]  serve;
+  // The next list's head is read while the current list is walked, and its
+  // walk starts as the last read of a counted list goes out.
   reg         head_pending;
+  reg         held;
   reg  [9:0]  head_slot;
-  reg         walk_start;
+  wire        walker_ending;
 
-  wire label_ask = (serve == SERVE_IDLE) & queue_valid & queue_kind & room;
-  wire head_ask  = (serve == SERVE_IDLE) & queue_valid & ~queue_kind & list_start[10] & ~label_pending;
-  wire slot_go   = (serve == SERVE_IDLE) & queue_valid & ~queue_kind & ~list_start[10] & ~label_pending & ~walker_busy;
+  wire walk_go   = held & (~walker_busy | walker_ending);
+  wire list_room = ~head_pending & (~held | walk_go);
+  wire label_ask = queue_valid & queue_kind & room & ~head_pending & ~held & ~walker_busy;
+  wire head_ask  = queue_valid & ~queue_kind & list_start[10] & list_room & ~label_pending;
+  wire slot_go   = queue_valid & ~queue_kind & ~list_start[10] & list_room & ~label_pending;
 
   assign lab_req = label_ask | head_ask;
   assign lab_row = queue_row;
@@ -163,39 +163,17 @@ module stripe_seam #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      serve         <= SERVE_IDLE;
       label_pending <= 1'b0;
       head_pending  <= 1'b0;
-      walk_start    <= 1'b0;
+      held          <= 1'b0;
     end else if (restart) begin
-      serve         <= SERVE_IDLE;
       label_pending <= 1'b0;
       head_pending  <= 1'b0;
-      walk_start    <= 1'b0;
+      held          <= 1'b0;
     end else begin
       label_pending <= label_ask & lab_gnt;
       head_pending  <= head_ask & lab_gnt;
-      walk_start    <= slot_go | head_pending;
-      case (serve)
-        SERVE_IDLE: begin
-          if ((head_ask & lab_gnt) | slot_go) begin
-            serve <= SERVE_HEAD;
-          end
-        end
-        SERVE_HEAD: begin
-          if (walk_start) begin
-            serve <= SERVE_WALK;
-          end
-        end
-        SERVE_WALK: begin
-          if (walker_valid & walker_last) begin
-            serve <= SERVE_IDLE;
-          end
-        end
-        default: begin
-          serve <= SERVE_IDLE;
-        end
-      endcase
+      held          <= head_pending | slot_go | (held & ~walk_go);
     end
   end
 
@@ -210,13 +188,13 @@ module stripe_seam #(
   stripe_walker u_walker (
     .clk         (clk),
     .rst_n       (rst_n),
-    .start       (walk_start),
+    .start       (walk_go),
     .start_slot  (head_slot),
     .start_max   (list_max),
     .go          (room),
     .stop        (restart),
     .busy        (walker_busy),
-    .ending      (),
+    .ending      (walker_ending),
     .bank_req    (bank_req),
     .bank_slot   (bank_slot),
     .bank_gnt    (bank_gnt),
