@@ -1,0 +1,186 @@
+Pair test on short and seam jobs
+================================
+
+r21 left the pair test far above its budget of M + 40 cycles on two kinds of
+tile. The causes were found with counters bound into the lane and the pair
+scheduler of a bench copy (not committed).
+
+* Short jobs. In the lattice tile (``lattice.hex`` tile 0, 674 one-pair jobs
+  a stripe) the scheduler had a job ready in every cycle but could hand it
+  over in only 674 of 1,883. A lane took at most one job every two cycles,
+  because its waiting register was freed only in the cycle after a slot took
+  the job. It also held at most four jobs, and a job keeps its tag for about
+  ten cycles (waiting register, inner read, outer read, four pipeline stages,
+  result), so a lane could not pass 0.4 jobs a cycle. Each slot spent four
+  cycles on a one-pair job (FILL, swap, OUTER_START, RUN).
+* Seam jobs. In the zigzag tiles each seam job opened its own stream and
+  waited about ten cycles for the first beat, and the lane and the seam unit
+  had one stream at a time. The west stripes spent 1,900 cycles of the
+  3,659-cycle pair test with a stream open.
+
+Attempts
+--------
+
+Attempt 1 (kept, both causes). A lane now has four start buffers in front of
+the waiting register and eight tags, and the scheduler passes the outer
+list's count with each job. A job whose two counts are 1 or 2 (so both lists
+are known exactly) is short. It reads its points into its start buffer, local
+lists through two new start walkers on two more bank ports and a neighbour's
+list through a seam stream opened as soon as the job arrives, and its pairs go
+to the pipeline from the buffer without a slot. Longer jobs go on to the
+waiting register and the slots as before. The seam unit keeps up to four list
+streams in flight and returns them in order, and its serving side keeps each
+request's start and count. A slot whose job hits leaves its stream in the
+order, and the lane reads out the rest and drops it. Walker starts stay
+decided from registered state, and the one-cycle list step is unchanged.
+
+Its first build picked the start buffers in index order. The workload's pair
+test then grew from 2,143-2,267 to 2,213-2,361 cycles, because a long job
+could wait in a buffer while younger ones went to the slots, and its row held
+the scheduler's six-row window. Moving a long job straight to a free waiting
+register gained little (2,196-2,359). Serving the buffers oldest first, from a
+four-by-four age matrix, brought the workload to 2,126-2,255. Three start
+buffers in place of four were measured and not kept: the lattice tile's pair
+test rose from 1,107 to 1,395 cycles, the zigzag seam tile's from 862 to 1,167
+and seam_budget's from 2,538 to 2,810.
+
+Attempt 2 (short jobs, not kept as built). A start buffer took a new job in
+the cycle its job issued its last pair, and the scheduler gave a tag out again
+one cycle sooner. The seam tiles gained (seam_budget 2,538 to 2,481, zigzag
+862 to 796), but the lattice tile lost (1,107 to 1,176) and so did a full tile
+of one-pair jobs (2,956 to 3,140), with the reuse alone causing the loss. With
+the buffers full, the two start walkers read the two cells of one job in the
+same cycle, and the two cells of an S job share a bank. The outer walker was
+refused its bank in 963 cycles against 625 before.
+
+Attempt 3 (short jobs, kept). The jobs of a one-point cell follow each other
+with that cell as their inner list, so the inner walker read one point up to
+four times in a row. A job whose inner list is one local point now takes it,
+when it enters its start buffer, from the inner walker if the walker is
+reading or delivering it, or from the last one-point list it delivered. The
+match is made on the job's fields and the walker's registers, off the walker
+start. With the reads gone, attempt 2's buffer reuse and earlier tag release
+pay and are kept on top. The scheduler now also holds a row's mask word while
+a registered result of that row is still to set its link bit, because the tag
+is free by then.
+
+Attempt 2 (seam jobs, kept). The serving side handled one stream at a time
+(head read, capture, walk start, read), four cycles for a one-point stream. It
+now reads the next request's head while the current stream is walked and
+starts its walk as the last read of a counted list goes out, two cycles a
+one-point stream.
+
+Results
+-------
+
+Phase lengths come from the bench built as the sign-off builds it in
+Verilator, with ``tb/checks/phase_lengths.sv`` bound to the sequencer, seed 1.
+Before is the RTL of 7902b5d, which d5877a9 keeps unchanged, attempt 1 is
+1f9b81b and final is a664f8a. Every figure is in core cycles, and the pair
+test is the longest of the four stripes.
+
+============================================  ======  =========  ======  ======  ======
+tile (run)                                    pair test                  tile
+--------------------------------------------  -------------------------  --------------
+\                                             before  attempt 1  final   before  final
+============================================  ======  =========  ======  ======  ======
+workload tile 0 (``workload``)                2,211   2,203      2,203   8,341   8,333
+workload tile 1                               2,267   2,255      2,255   8,388   8,376
+workload tile 2                               2,220   2,184      2,184   8,348   8,312
+workload tile 3                               2,143   2,126      2,132   8,276   8,265
+lattice, ``lattice.hex`` tile 0               1,896   1,107      897     3,204   2,205
+zigzag seams, ``lattice.hex`` tile 1          2,122   862        749     4,007   2,634
+zigzag, 2,047 pairs, ``lattice.hex`` tile 2   3,512   2,541      2,457   10,485  9,430
+zigzag, 2,025 pairs (``seam_budget``)         3,659   2,538      2,435   10,632  9,408
+lattice, 720 pairs (``seams``)                2,273   1,260      1,031   3,653   2,411
+two touching 45-point cells (``seams``)       2,300   2,300      2,300   8,057   8,057
+``dense.hex`` tile 0 (``seams``)              2,300   2,300      2,300   2,584   2,584
+``dense.hex`` tile 1                          2,300   2,300      2,300   2,648   2,648
+``dense.hex`` tile 2                          1,023   1,004      1,003   1,873   1,853
+full tile of one-pair jobs (own, below)       5,845   2,956      2,369   9,851   6,375
+============================================  ======  =========  ======  ======  ======
+
+The short-list tile ``tests/cases/budget.hex`` did not exist when this was
+run. In its place a tile was generated with the reference model into a folder
+outside the repository and played by the ``seam_budget`` run with ``+cases``:
+2,752 one-point cells (all 16 columns of 43 rows in every stripe, 14 groups
+of three rows and one more), no pair within the distance, 2,032 one-pair jobs in the largest
+stripe and one sweep. Its pair test is 2,369 cycles against M + 40 = 2,072.
+
+``signoff run signoff/clu_stripe.toml --only lock,design,bench -j 4`` passes
+lock, design and 14 of 15 bench runs on a664f8a. ``seam_budget`` gives correct
+IDs and misses only its tile time (9,408 cycles against 8,524), as listed.
+Coverage and mutants have no figure while that run fails. With an uncommitted
+copy of the configuration that adds ``+activity`` to it, lines and branches
+reach 100% and ``uncovered.txt`` is empty. The serving state machine and its
+coverage exclusion are gone. On the same copy the mutant check passes with 28
+of 30 drawn and 18 of 20 control mutants caught. Two survivors lie in the
+changed files. One inverts a bit of ``left == 3'd1`` in the seam server's
+walker. Every counted stream ends at its list's end, so that mutant only
+delays the start of the next stream, and no run holds the serving rate. The
+other inverts the enable of the west request's input register in
+``clu_stripe``, which the neighbour's held request fields hide. The other two
+survivors are in ID fill and egress.
+
+Synthesis and placement
+-----------------------
+
+``make place-stripe NUM_CORES=4`` on the outline of d5877a9 (die 22,950 um2),
+read by ``scripts/report_placed.tcl`` at the slow corner with scan flops,
+clock gates, 5% derates and 38 ps of setup uncertainty:
+
+==============================  =========  =========  =========
+figure                          d5877a9    attempt 1  final
+==============================  =========  =========  =========
+synthesized stripe cells        36,050     39,473     39,926
+registers                       9,116      10,315     10,383
+placed cells                    39,382     43,009     43,437
+placed cell area (um2)          6,463.4    7,212.3    7,285.3
+utilization                     51.60%     54.97%     55.29%
+worst setup slack (ps)          +9.7       -66.9      +65.5
+total negative slack (ps)       0          -1,620.2   0
+==============================  =========  =========  =========
+
+The worst paths of all three layouts lie outside the changed units. On
+d5877a9 and on attempt 1 they are ID fill's occupancy row read (``row``
+through the 64-to-1 row select of the occupancy map to ``query_occ``), 25
+levels long. On attempt 1 it stretched from (73.5, 98.8) to (43.6, 22.4) um,
+because ID fill's row register feeds both the occupancy map in the west and
+ID fill's logic in the east:
+
+::
+
+   Startpoint: u_idfill.row[1]$_DFFE_PP_
+   Endpoint: u_idfill.query_occ[13]$_DFFE_PP_
+      -66.9   slack (VIOLATED)
+
+On the final netlist the same path places at +75.3 ps, and the worst is the
+sweep's +65.5 ps (``u_sweep.links[71]`` to ``u_sweep.min1_b[88]``). The lane's
+worst endpoint is +82.5 ps, a bank address +77.1 ps and the pair scheduler
++114.6 ps. That path of ID fill therefore moved by about 140 ps between two
+placements of nearly the same netlist. It sets the stripe's slack at
+placement, and one good placement does not show that it holds.
+``make check-floorplan`` and ``make check-placed`` pass on the final layout.
+
+The added area also moves the outline. Placed cell and macro area is now
+12,201 um2, so the die of 22,950 um2 stands at 1.88 times its content before
+the clock tree and repair, under the band of 1.89 to 1.96. The routed stripe
+will fall further below it and above 55% utilization. The outline has not
+been derived again here, and nothing was routed.
+
+What is still missed
+--------------------
+
+* ``seam_budget``: the pair test is 2,435 cycles against M + 40 = 2,087. The
+  tile's 41-point pair in row 20 is one job of 1,681 pairs, and its row holds
+  the scheduler's window of six rows for about 1,640 cycles a stripe, so the
+  seam jobs of the rows below wait until it ends. A deeper window (more pair
+  rows) or a mask word that can be written again would let them run beside
+  it. Not built.
+* Full tile of one-pair jobs: 2,369 cycles against 2,072. The start buffers,
+  the tags and the scheduler's row changes (about 2.5 cycles a row with no
+  job to give) still limit it. With 4,096 points and eight sweeps such a tile
+  would miss the bound of 8,524 cycles.
+* Zigzag seam tile: 749 cycles for 316 pairs. A seam job keeps its start
+  buffer for the round trip of its stream, about ten cycles, so four buffers
+  hold a run of seam jobs to at most four in that time.
