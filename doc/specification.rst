@@ -349,7 +349,11 @@ ports in *Ghaghara-CLU interface*, Stripe ports). A lane can have up to four
 streams open, and they return in the order requested. A short job's stream is
 requested as soon as the job is in its start buffer, so its wait is spent
 while other jobs are tested, and its one or two points land in the start
-buffer. The slots have one stream at a time, slot 0 first when both ask, and
+buffer. A one-point cell of the neighbour's edge is the remote list of up
+to three jobs (E', SE' and NE' of three rows), so the lane keeps the last two
+one-point lists delivered, with their rows. A short job whose remote list is
+one point takes it from there, or waits for a stream of the same row that is
+already open, and opens no stream of its own. The slots have one stream at a time, slot 0 first when both ask, and
 a slot's request goes before a start buffer's. A chunk from a slot's stream
 fills the spare half in place of the walker. A neighbour list is inner only
 when its count is 1 or 2, so it takes one stream, and a neighbour's outer list

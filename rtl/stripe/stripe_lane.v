@@ -127,12 +127,51 @@ module stripe_lane (
   reg  [ENTRIES-1:0] long_can;
   reg  [ENTRIES-1:0] free;
 
+  // one-point neighbour lists kept by row
+  // A one-point cell of the neighbour's edge is the remote list of up to three
+  // jobs (E', SE' and NE' of three rows). A job takes it from the last two such
+  // lists delivered, or waits for a stream of the same row already open, rather
+  // than opening a stream of its own.
+  reg  [5:0]         kept_row   [0:1];
+  reg  [47:0]        kept_far   [0:1];
+  reg  [1:0]         kept_ok;
+  reg                kept_next;
+
+  reg  [ENTRIES-1:0] remote_one;
+  reg  [ENTRIES-1:0] remote_open;
+  reg  [ENTRIES-1:0] kept_hit;
+  reg  [ENTRIES-1:0] kept_pick;
+  reg  [ENTRIES-1:0] remote_wait;
+  integer q;
+
+  always @(*) begin
+    for (n = 0; n < ENTRIES; n = n + 1) begin
+      remote_one[n]  = entry_valid[n] & entry_short[n] &
+                       ((entry_inner_remote[n] & (entry_inner_count[n] == 2'd1)) |
+                        (entry_outer_remote[n] & (entry_outer_count[n] == 2'd1)));
+      remote_open[n] = remote_one[n] &
+                       (entry_inner_remote[n] ? (inner_asked[n] & (inner_have[n] == 2'd0)) :
+                                                (outer_asked[n] & (outer_have[n] == 2'd0)));
+    end
+    for (n = 0; n < ENTRIES; n = n + 1) begin
+      kept_hit[n]    = remote_one[n] & ~(entry_inner_remote[n] ? inner_asked[n] : outer_asked[n]) &
+                       ((kept_ok[0] & (kept_row[0] == entry_row[n])) | (kept_ok[1] & (kept_row[1] == entry_row[n])));
+      kept_pick[n]   = kept_ok[1] & (kept_row[1] == entry_row[n]);
+      remote_wait[n] = 1'b0;
+      for (q = 0; q < ENTRIES; q = q + 1) begin
+        if ((q != n) & remote_open[q] & (entry_row[q] == entry_row[n])) begin
+          remote_wait[n] = remote_one[n];
+        end
+      end
+    end
+  end
+
   always @(*) begin
     for (n = 0; n < ENTRIES; n = n + 1) begin
       entry_kill[n]  = entry_valid[n] & hit & (s4_tag == entry_tag[n]);
       inner_need[n]  = entry_valid[n] & entry_short[n] & ~entry_inner_remote[n] & ~inner_asked[n];
       outer_need[n]  = entry_valid[n] & entry_short[n] & ~entry_outer_remote[n] & ~outer_asked[n];
-      stream_need[n] = entry_valid[n] & entry_short[n] &
+      stream_need[n] = entry_valid[n] & entry_short[n] & ~kept_hit[n] & ~remote_wait[n] &
                        ((entry_inner_remote[n] & ~inner_asked[n]) | (entry_outer_remote[n] & ~outer_asked[n]));
       direct_can[n]  = entry_valid[n] & entry_short[n] & ~entry_kill[n] &
                        (inner_have[n] == entry_inner_count[n]) & (outer_have[n] == entry_outer_count[n]);
@@ -463,6 +502,29 @@ module stripe_lane (
     end
   end
 
+  // a delivered one-point neighbour list replaces the older of the two kept
+  wire keep_far = buffer_take & remote_one[buffer_entry];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      kept_ok   <= 2'b00;
+      kept_next <= 1'b0;
+    end else if (clear) begin
+      kept_ok   <= 2'b00;
+      kept_next <= 1'b0;
+    end else if (keep_far) begin
+      kept_ok[kept_next] <= 1'b1;
+      kept_next          <= ~kept_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (keep_far) begin
+      kept_row[kept_next] <= entry_row[buffer_entry];
+      kept_far[kept_next] <= seam_data;
+    end
+  end
+
   // start buffer updates
   assign     direct_entry = oldest(direct_can, older);
   wire       direct_ready = |direct_can;
@@ -523,19 +585,20 @@ module stripe_lane (
         outer_have[n]  <= 2'd0;
         entry_index[n] <= 2'd0;
       end else begin
-        if ((inner_start & (inner_pick == n[1:0])) |
+        if ((inner_start & (inner_pick == n[1:0])) | (kept_hit[n] & entry_inner_remote[n]) |
             (seam_begin & ~slot_ask & pick_inner & (stream_pick == n[1:0]))) begin
           inner_asked[n] <= 1'b1;
         end
-        if ((outer_start & (outer_pick == n[1:0])) |
+        if ((outer_start & (outer_pick == n[1:0])) | (kept_hit[n] & entry_outer_remote[n]) |
             (seam_begin & ~slot_ask & ~pick_inner & (stream_pick == n[1:0]))) begin
           outer_asked[n] <= 1'b1;
         end
         if ((inner_arrive & ~inner_single & (inner_entry == n[1:0])) | share[n] |
+            (kept_hit[n] & entry_inner_remote[n]) |
             (buffer_take & entry_inner_remote[n] & (buffer_entry == n[1:0]))) begin
           inner_have[n] <= inner_have[n] + 2'd1;
         end
-        if ((outer_arrive_short & (outer_entry == n[1:0])) |
+        if ((outer_arrive_short & (outer_entry == n[1:0])) | (kept_hit[n] & entry_outer_remote[n]) |
             (buffer_take & entry_outer_remote[n] & (buffer_entry == n[1:0]))) begin
           outer_have[n] <= outer_have[n] + 2'd1;
         end
@@ -554,6 +617,9 @@ module stripe_lane (
       if (share[n]) begin
         inner_point[2*n] <= inner_word;
       end
+      if (kept_hit[n] & entry_inner_remote[n]) begin
+        inner_point[2*n] <= kept_far[kept_pick[n]];
+      end
     end
     if (buffer_take & entry_inner_remote[buffer_entry]) begin
       inner_point[{buffer_entry, inner_have[buffer_entry][0]}] <= seam_data;
@@ -569,6 +635,11 @@ module stripe_lane (
     end
     if (buffer_take & entry_outer_remote[buffer_entry]) begin
       outer_point[{buffer_entry, outer_have[buffer_entry][0]}] <= seam_data;
+    end
+    for (n = 0; n < ENTRIES; n = n + 1) begin
+      if (kept_hit[n] & entry_outer_remote[n]) begin
+        outer_point[2*n] <= kept_far[kept_pick[n]];
+      end
     end
   end
 
