@@ -68,7 +68,17 @@ Attempt 2 (seam jobs, kept). The serving side handled one stream at a time
 (head read, capture, walk start, read), four cycles for a one-point stream. It
 now reads the next request's head while the current stream is walked and
 starts its walk as the last read of a counted list goes out, two cycles a
-one-point stream.
+one-point stream. The zigzag seam tile went from 796 to 749 cycles and
+seam_budget from 2,481 to 2,435.
+
+Attempt 3 (seam jobs, kept). A one-point cell of the neighbour's edge is the
+remote list of the E', SE' and NE' jobs of three rows, and each opened a
+stream of its own, so the zigzag tiles streamed every edge point three times.
+The lane now keeps the last two one-point lists delivered with their rows. A
+short job takes its remote point from there, or waits for an open stream of
+the same row, and opens no stream of its own. The zigzag seam tile went from 749
+to 481 cycles, seam_budget from 2,435 to 2,202 and the full tile of one-pair
+jobs from 2,369 to 2,261.
 
 Results
 -------
@@ -76,11 +86,11 @@ Results
 Phase lengths come from the bench built as the sign-off builds it in
 Verilator, with ``tb/checks/phase_lengths.sv`` bound to the sequencer, seed 1.
 Before is the RTL of 7902b5d, which d5877a9 keeps unchanged, attempt 1 is
-1f9b81b and final is a664f8a. Every figure is in core cycles, and the pair
+1f9b81b and final is 46e3d78. Every figure is in core cycles, and the pair
 test is the longest of the four stripes.
 
 ============================================  ======  =========  ======  ======  ======
-tile (run)                                    pair test                  tile
+tile (run)                                    pair test                     tile
 --------------------------------------------  -------------------------  --------------
 \                                             before  attempt 1  final   before  final
 ============================================  ======  =========  ======  ======  ======
@@ -89,15 +99,15 @@ workload tile 1                               2,267   2,255      2,255   8,388  
 workload tile 2                               2,220   2,184      2,184   8,348   8,312
 workload tile 3                               2,143   2,126      2,132   8,276   8,265
 lattice, ``lattice.hex`` tile 0               1,896   1,107      897     3,204   2,205
-zigzag seams, ``lattice.hex`` tile 1          2,122   862        749     4,007   2,634
-zigzag, 2,047 pairs, ``lattice.hex`` tile 2   3,512   2,541      2,457   10,485  9,430
-zigzag, 2,025 pairs (``seam_budget``)         3,659   2,538      2,435   10,632  9,408
-lattice, 720 pairs (``seams``)                2,273   1,260      1,031   3,653   2,411
+zigzag seams, ``lattice.hex`` tile 1          2,122   862        481     4,007   2,366
+zigzag, 2,047 pairs, ``lattice.hex`` tile 2   3,512   2,541      2,251   10,485  9,224
+zigzag, 2,025 pairs (``seam_budget``)         3,659   2,538      2,202   10,632  9,175
+lattice, 720 pairs (``seams``)                2,273   1,260      984     3,653   2,364
 two touching 45-point cells (``seams``)       2,300   2,300      2,300   8,057   8,057
 ``dense.hex`` tile 0 (``seams``)              2,300   2,300      2,300   2,584   2,584
 ``dense.hex`` tile 1                          2,300   2,300      2,300   2,648   2,648
 ``dense.hex`` tile 2                          1,023   1,004      1,003   1,873   1,853
-full tile of one-pair jobs (own, below)       5,845   2,956      2,369   9,851   6,375
+full tile of one-pair jobs (own, below)       5,845   2,956      2,261   9,851   6,267
 ============================================  ======  =========  ======  ======  ======
 
 The short-list tile ``tests/cases/budget.hex`` did not exist when this was
@@ -105,11 +115,13 @@ run. In its place a tile was generated with the reference model into a folder
 outside the repository and played by the ``seam_budget`` run with ``+cases``:
 2,752 one-point cells (all 16 columns of 43 rows in every stripe, 14 groups
 of three rows and one more), no pair within the distance, 2,032 one-pair jobs in the largest
-stripe and one sweep. Its pair test is 2,369 cycles against M + 40 = 2,072.
+stripe and one sweep. Its pair test is 2,261 cycles against M + 40 = 2,072.
 
 ``signoff run signoff/clu_stripe.toml --only lock,design,bench -j 4`` passes
-lock, design and 14 of 15 bench runs on a664f8a. ``seam_budget`` gives correct
-IDs and misses only its tile time (9,408 cycles against 8,524), as listed.
+lock, design and 14 of 15 bench runs on 46e3d78, and so does the top's
+configuration. ``seam_budget`` gives correct IDs and misses only its tile time
+(9,175 cycles against 8,524), as listed. ``signoff run --early`` on the placed
+DEF of a664f8a passed its placement, exceptions, constraint and SDC checks.
 Coverage and mutants have no figure while that run fails. With an uncommitted
 copy of the configuration that adds ``+activity`` to it, lines and branches
 reach 100% and ``uncovered.txt`` is empty. The serving state machine and its
@@ -129,24 +141,24 @@ Synthesis and placement
 read by ``scripts/report_placed.tcl`` at the slow corner with scan flops,
 clock gates, 5% derates and 38 ps of setup uncertainty:
 
-==============================  =========  =========  =========
-figure                          d5877a9    attempt 1  final
-==============================  =========  =========  =========
-synthesized stripe cells        36,050     39,473     39,926
-registers                       9,116      10,315     10,383
-placed cells                    39,382     43,009     43,437
-placed cell area (um2)          6,463.4    7,212.3    7,285.3
-utilization                     51.60%     54.97%     55.29%
-worst setup slack (ps)          +9.7       -66.9      +65.5
-total negative slack (ps)       0          -1,620.2   0
-==============================  =========  =========  =========
+==============================  =========  =========  =========  =========
+figure                          d5877a9    attempt 1  a664f8a    final
+==============================  =========  =========  =========  =========
+synthesized stripe cells        36,050     39,473     39,926     40,796
+registers                       9,116      10,315     10,383     10,494
+placed cells                    39,382     43,009     43,437     44,545
+placed cell area (um2)          6,463.4    7,212.3    7,285.3    7,429.0
+utilization                     51.60%     54.97%     55.29%     55.94%
+worst setup slack (ps)          +9.7       -66.9      +65.5      +5.3
+total negative slack (ps)       0          -1,620.2   0          0
+==============================  =========  =========  =========  =========
 
-The worst paths of all three layouts lie outside the changed units. On
-d5877a9 and on attempt 1 they are ID fill's occupancy row read (``row``
-through the 64-to-1 row select of the occupancy map to ``query_occ``), 25
-levels long. On attempt 1 it stretched from (73.5, 98.8) to (43.6, 22.4) um,
-because ID fill's row register feeds both the occupancy map in the west and
-ID fill's logic in the east:
+The worst paths of all four layouts lie outside the changed units. On
+d5877a9, attempt 1 and the final netlist they are ID fill's occupancy row read
+(``row`` or ``state`` through the 64-to-1 row select of the occupancy map to
+``query_occ``), about 25 levels long. On attempt 1 it stretched from (73.5,
+98.8) to (43.6, 22.4) um, because ID fill's row register feeds both the
+occupancy map in the west and ID fill's logic in the east:
 
 ::
 
@@ -154,16 +166,18 @@ ID fill's logic in the east:
    Endpoint: u_idfill.query_occ[13]$_DFFE_PP_
       -66.9   slack (VIOLATED)
 
-On the final netlist the same path places at +75.3 ps, and the worst is the
-sweep's +65.5 ps (``u_sweep.links[71]`` to ``u_sweep.min1_b[88]``). The lane's
-worst endpoint is +82.5 ps, a bank address +77.1 ps and the pair scheduler
-+114.6 ps. That path of ID fill therefore moved by about 140 ps between two
-placements of nearly the same netlist. It sets the stripe's slack at
-placement, and one good placement does not show that it holds.
-``make check-floorplan`` and ``make check-placed`` pass on the final layout.
+On a664f8a the same path placed at +75.3 ps and the sweep set the worst slack
+(+65.5 ps). On the final netlist it is the worst again at +5.3 ps
+(``u_idfill.state[0]`` to ``u_idfill.query_occ[8]``). The lane's worst
+endpoint there is +81.1 ps, a bank enable +71.5 ps, the count/base address
++32.7 ps and the pair scheduler +140.9 ps. That path of ID fill moved by about
+140 ps between placements of nearly the same netlist, so it sets the stripe's
+slack at placement, and one placement that meets it does not show that it
+holds after the clock tree and routing. ``make check-floorplan`` and ``make
+check-placed`` pass on the final layout.
 
 The added area also moves the outline. Placed cell and macro area is now
-12,201 um2, so the die of 22,950 um2 stands at 1.88 times its content before
+12,345 um2, so the die of 22,950 um2 stands at 1.86 times its content before
 the clock tree and repair, under the band of 1.89 to 1.96. The routed stripe
 will fall further below it and above 55% utilization. The outline has not
 been derived again here, and nothing was routed.
@@ -171,16 +185,20 @@ been derived again here, and nothing was routed.
 What is still missed
 --------------------
 
-* ``seam_budget``: the pair test is 2,435 cycles against M + 40 = 2,087. The
+* ``seam_budget``: the pair test is 2,202 cycles against M + 40 = 2,087. The
   tile's 41-point pair in row 20 is one job of 1,681 pairs, and its row holds
-  the scheduler's window of six rows for about 1,640 cycles a stripe, so the
-  seam jobs of the rows below wait until it ends. A deeper window (more pair
-  rows) or a mask word that can be written again would let them run beside
-  it. Not built.
-* Full tile of one-pair jobs: 2,369 cycles against 2,072. The start buffers,
+  the scheduler's window of six rows while it runs, so the jobs of the rows
+  below wait until it ends. A deeper window (more pair rows) or a mask word
+  that can be written again would let them run beside it. Not built. The
+  tile also misses its time in the merge and ID fill, which this run did not
+  change.
+* Full tile of one-pair jobs: 2,261 cycles against 2,072. The start buffers,
   the tags and the scheduler's row changes (about 2.5 cycles a row with no
   job to give) still limit it. With 4,096 points and eight sweeps such a tile
   would miss the bound of 8,524 cycles.
-* Zigzag seam tile: 749 cycles for 316 pairs. A seam job keeps its start
-  buffer for the round trip of its stream, about ten cycles, so four buffers
-  hold a run of seam jobs to at most four in that time.
+* Zigzag seam tile: 481 cycles for 316 pairs. A seam job whose row is not
+  kept keeps its start buffer for the round trip of its stream, about ten
+  cycles.
+* The bank conflicts that the start walkers cause between themselves (both
+  walkers, or a walker and a slot, in one bank) are not counted, although the
+  budget's conditions exclude tiles with bank conflicts.
