@@ -110,11 +110,29 @@ two touching 45-point cells (``seams``)       2,300   2,300      2,300   8,057  
 full tile of one-pair jobs (own, below)       5,845   2,956      2,261   9,851   6,267
 ============================================  ======  =========  ======  ======  ======
 
-The short-list tile ``tests/cases/budget.hex`` did not exist when this was
-run. In its place a tile was generated with the reference model into a folder
-outside the repository and played by the ``seam_budget`` run with ``+cases``:
-2,752 one-point cells (all 16 columns of 43 rows in every stripe, 14 groups
-of three rows and one more), no pair within the distance, 2,032 one-pair jobs in the largest
+The short-list tiles of ``budget.hex``, written on another branch (``tiles``
+at 77216fd), arrived at the end of this run. They were played by the
+``seam_budget`` run with ``+cases`` from a folder outside the repository, on
+7902b5d and on 46e3d78, and every ID matched:
+
+=================================================  ======  ======  ======  ======
+tile of ``budget.hex``                             pair test       tile
+-------------------------------------------------  --------------  --------------
+\                                                  before  final   before  final
+=================================================  ======  ======  ======  ======
+0, short lists, 2,048 pairs in jobs of one or two  5,228   2,256   11,514  8,542
+1, root queries, 128 flagged components a stripe   6,473   2,259   13,256  9,042
+2, largest cell, 900 points                        5,228   2,256   11,940  8,968
+=================================================  ======  ======  ======  ======
+
+Tile 0 misses the bound of 8,524 cycles by 18, with its pair test 168 cycles
+over M + 40 = 2,088 (the bench counts 2,052 pairs in its largest stripe).
+Tiles 1 and 2 miss in the merge and ID fill, which this run did not change.
+
+Before ``budget.hex`` was there, a tile was generated with the reference model
+into a folder outside the repository and played the same way: 2,752 one-point
+cells (all 16 columns of 43 rows in every stripe, 14 groups of three rows and
+one more), no pair within the distance, 2,032 one-pair jobs in the largest
 stripe and one sweep. Its pair test is 2,261 cycles against M + 40 = 2,072.
 
 ``signoff run signoff/clu_stripe.toml --only lock,design,bench -j 4`` passes
@@ -192,10 +210,10 @@ What is still missed
   that can be written again would let them run beside it. Not built. The
   tile also misses its time in the merge and ID fill, which this run did not
   change.
-* Full tile of one-pair jobs: 2,261 cycles against 2,072. The start buffers,
-  the tags and the scheduler's row changes (about 2.5 cycles a row with no
-  job to give) still limit it. With 4,096 points and eight sweeps such a tile
-  would miss the bound of 8,524 cycles.
+* Short lists: ``budget.hex`` tile 0 takes 8,542 cycles against 8,524, its
+  pair test 2,256 against 2,088, and the generated tile 2,261 against 2,072.
+  The start buffers, the tags and the scheduler's row changes (about 2.5
+  cycles a row with no job to give) still limit them.
 * Zigzag seam tile: 481 cycles for 316 pairs. A seam job whose row is not
   kept keeps its start buffer for the round trip of its stream, about ten
   cycles.
