@@ -50,7 +50,6 @@ module stripe_seam #(
   output wire                 lane_last,
   output wire [10:0]          lane_next,
   input  wire [LANES-1:0]     lane_ready,
-  input  wire [LANES-1:0]     lane_cancel,
 
   input  wire                 merge_rq_valid,
   input  wire [5:0]           merge_rq_row,
@@ -58,10 +57,6 @@ module stripe_seam #(
   output wire                 merge_rs_valid,
   output wire [11:0]          merge_rs_label
 );
-
-  localparam [1:0] SERVE_IDLE = 2'd0;
-  localparam [1:0] SERVE_HEAD = 2'd1;
-  localparam [1:0] SERVE_WALK = 2'd2;
 
   reg  [2:0]  phase_q;
   wire        restart = clear | (phase != phase_q);
@@ -75,14 +70,15 @@ module stripe_seam #(
   end
 
   // serving side: request queue
-  reg  [6:0]  queue [0:7];
+  reg  [20:0] queue [0:7];
   reg  [2:0]  queue_head;
   reg  [2:0]  queue_tail;
   reg  [3:0]  queue_count;
-  reg  [10:0] list_start;
   reg  [2:0]  list_max;
 
   wire        queue_valid = (queue_count != 4'd0);
+  wire [2:0]  queue_max   = queue[queue_head][20:18];
+  wire [10:0] list_start  = queue[queue_head][17:7];
   wire        queue_kind  = queue[queue_head][6];
   wire [5:0]  queue_row   = queue[queue_head][5:0];
   wire        queue_pop;
@@ -113,15 +109,13 @@ module stripe_seam #(
 
   always @(posedge clk) begin
     if (west_rq_valid) begin
-      queue[queue_tail] <= {west_rq_kind, west_rq_row};
+      queue[queue_tail] <= {west_rq_max, west_rq_start, west_rq_kind, west_rq_row};
     end
   end
 
-  // a list request is only sent while nothing else is outstanding
   always @(posedge clk) begin
-    if (west_rq_valid & ~west_rq_kind) begin
-      list_start <= west_rq_start;
-      list_max   <= west_rq_max;
+    if (queue_pop) begin
+      list_max <= queue_max;
     end
   end
 
@@ -149,14 +143,18 @@ module stripe_seam #(
   end
 
   // serving side: sequence
-  reg  [1:0]  serve;
+  // The next list's head is read while the current list is walked, and its
+  // walk starts as the last read of a counted list goes out.
   reg         head_pending;
+  reg         held;
   reg  [9:0]  head_slot;
-  reg         walk_start;
+  wire        walker_ending;
 
-  wire label_ask = (serve == SERVE_IDLE) & queue_valid & queue_kind & room;
-  wire head_ask  = (serve == SERVE_IDLE) & queue_valid & ~queue_kind & list_start[10] & ~label_pending;
-  wire slot_go   = (serve == SERVE_IDLE) & queue_valid & ~queue_kind & ~list_start[10] & ~label_pending & ~walker_busy;
+  wire walk_go   = held & (~walker_busy | walker_ending);
+  wire list_room = ~head_pending & (~held | walk_go);
+  wire label_ask = queue_valid & queue_kind & room & ~head_pending & ~held & ~walker_busy;
+  wire head_ask  = queue_valid & ~queue_kind & list_start[10] & list_room & ~label_pending;
+  wire slot_go   = queue_valid & ~queue_kind & ~list_start[10] & list_room & ~label_pending;
 
   assign lab_req = label_ask | head_ask;
   assign lab_row = queue_row;
@@ -165,39 +163,17 @@ module stripe_seam #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      serve         <= SERVE_IDLE;
       label_pending <= 1'b0;
       head_pending  <= 1'b0;
-      walk_start    <= 1'b0;
+      held          <= 1'b0;
     end else if (restart) begin
-      serve         <= SERVE_IDLE;
       label_pending <= 1'b0;
       head_pending  <= 1'b0;
-      walk_start    <= 1'b0;
+      held          <= 1'b0;
     end else begin
       label_pending <= label_ask & lab_gnt;
       head_pending  <= head_ask & lab_gnt;
-      walk_start    <= slot_go | head_pending;
-      case (serve)
-        SERVE_IDLE: begin
-          if ((head_ask & lab_gnt) | slot_go) begin
-            serve <= SERVE_HEAD;
-          end
-        end
-        SERVE_HEAD: begin
-          if (walk_start) begin
-            serve <= SERVE_WALK;
-          end
-        end
-        SERVE_WALK: begin
-          if (walker_valid & walker_last) begin
-            serve <= SERVE_IDLE;
-          end
-        end
-        default: begin
-          serve <= SERVE_IDLE;
-        end
-      endcase
+      held          <= head_pending | slot_go | (held & ~walk_go);
     end
   end
 
@@ -212,12 +188,13 @@ module stripe_seam #(
   stripe_walker u_walker (
     .clk         (clk),
     .rst_n       (rst_n),
-    .start       (walk_start),
+    .start       (walk_go),
     .start_slot  (head_slot),
     .start_max   (list_max),
     .go          (room),
     .stop        (restart),
     .busy        (walker_busy),
+    .ending      (walker_ending),
     .bank_req    (bank_req),
     .bank_slot   (bank_slot),
     .bank_gnt    (bank_gnt),
@@ -236,14 +213,17 @@ module stripe_seam #(
   assign west_rs_last  = label_pending | walker_last;
   assign west_rs_next  = label_pending ? 11'h400 : walker_next;
 
-  // requesting side: ownership
-  reg  [LANES-1:0] owner;
-  reg              draining;
+  // requesting side: up to four list streams in flight, returned in order
+  reg  [LANES-1:0] owner [0:3];
+  reg  [1:0]       owner_head;
+  reg  [1:0]       owner_tail;
+  reg  [2:0]       lists_open;
   reg  [3:0]       labels_open;
   reg  [LANES-1:0] pointer;
 
-  wire list_open = |owner;
-  wire lanes_may = ~list_open & (labels_open == 4'd0);
+  wire             list_open   = (lists_open != 3'd0);
+  wire [LANES-1:0] owner_front = owner[owner_head];
+  wire             lanes_may   = (lists_open != 3'd4) & (labels_open == 4'd0);
 
   reg  [LANES-1:0] pick;
   integer i;
@@ -328,7 +308,7 @@ module stripe_seam #(
   wire        buffer_valid = (buffer_count != 4'd0);
   wire [59:0] front        = buffer[buffer_head];
   wire        front_last   = front[59];
-  wire        take_list    = buffer_valid & list_open & (draining | |(owner & lane_ready));
+  wire        take_list    = buffer_valid & list_open & (|(owner_front & lane_ready));
   wire        take_label   = buffer_valid & ~list_open;
   wire        take         = take_list | take_label;
 
@@ -364,7 +344,7 @@ module stripe_seam #(
 
   assign east_rs_credit = take;
 
-  assign lane_valid = (buffer_valid & ~draining) ? owner : {LANES{1'b0}};
+  assign lane_valid = (buffer_valid & list_open) ? owner_front : {LANES{1'b0}};
   assign lane_data  = front[47:0];
   assign lane_last  = front_last;
   assign lane_next  = front[58:48];
@@ -372,25 +352,36 @@ module stripe_seam #(
   assign merge_rs_valid = take_label;
   assign merge_rs_label = front[11:0];
 
+  wire list_done = take_list & front_last;
+
+  always @(posedge clk) begin
+    if (lane_take) begin
+      owner[owner_tail] <= lane_gnt;
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      owner       <= {LANES{1'b0}};
-      draining    <= 1'b0;
+      owner_head  <= 2'd0;
+      owner_tail  <= 2'd0;
+      lists_open  <= 3'd0;
       labels_open <= 4'd0;
     end else if (restart) begin
-      owner       <= {LANES{1'b0}};
-      draining    <= 1'b0;
+      owner_head  <= 2'd0;
+      owner_tail  <= 2'd0;
+      lists_open  <= 3'd0;
       labels_open <= 4'd0;
     end else begin
       if (lane_take) begin
-        owner <= lane_gnt;
-      end else if (take_list & front_last) begin
-        owner <= {LANES{1'b0}};
+        owner_tail <= owner_tail + 2'd1;
       end
-      if (take_list & front_last) begin
-        draining <= 1'b0;
-      end else if (|(owner & lane_cancel)) begin
-        draining <= 1'b1;
+      if (list_done) begin
+        owner_head <= owner_head + 2'd1;
+      end
+      if (lane_take & ~list_done) begin
+        lists_open <= lists_open + 3'd1;
+      end else if (~lane_take & list_done) begin
+        lists_open <= lists_open - 3'd1;
       end
       if (merge_take & ~take_label) begin
         labels_open <= labels_open + 4'd1;
