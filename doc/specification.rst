@@ -174,20 +174,30 @@ Seam merge
 
 The merge scans rows 0 to 63 of each seam and, within a row, the E', SE' and
 NE' links in that order. It sends the pair (own label, neighbour's label) and
-drops a pair equal to one of the last four that it sent. The table unites each
-pair by lower index: both labels are walked to their roots, and the entry of
-the higher root is set to the lower root.
+drops a pair equal to one of the last four that it sent. It reads its own edge
+label once for all the links of a row, and a link to the east row that it last
+asked the east stripe for takes that answer again instead of asking a second
+time. Both leave the label read ports to ID fill, which has the lowest priority
+on them and runs at the same time. The table unites each pair by lower index:
+both labels are walked to their roots, and the entry of the higher root is set
+to the lower root.
 
 The table unites one pair at a time, and takes the next pair from its queue
 while the union before it runs. A walk issues its first read in the cycle in
-which the union starts. For each seam the table keeps both labels of the last
-pair it united from that seam and their root, which it moves on whenever a
-later union makes that root a child. A label of the next pair from the same
-seam that equals one of them is known to have that root without a read. The
-root's word is read only when the union has to rewrite it, and a root that the
-union finishing in the same cycle makes a child is walked from as a start
-instead. An entry changes only while it is a root, so a former root of a label
-always stays on the label's path to its current root.
+which the union starts, and decides its next step from the macro's output in
+the cycle after each read, so it climbs one entry a cycle. A union whose two
+roots are each found by one read, or known, writes in the cycle after it
+starts, and the next union starts in that same cycle. The write has the macro's
+port before any read, so a read by the next union of the macro being written
+waits a cycle. Every read of a union therefore comes in or after the cycle of
+the last write, and no walk sees a word older than that write. For each seam
+the table keeps both labels of the last pair it united from that seam and their
+root, which it moves on whenever a later union makes that root a child. A label
+of the next pair from the same seam that equals one of them is known to have
+that root without a read. The root's word is read only when the union has to
+rewrite it, and a root that the union finishing in the same cycle makes a child
+is walked from as a start instead. An entry changes only while it is a root, so
+a former root of a label always stays on the label's path to its current root.
 
 ID fill
 -------
@@ -197,14 +207,16 @@ and ten list walkers. It starts with MERGE, because it changes nothing
 that the merge reads. The table queues root queries from then on but answers
 them only in IDFILL, when it is final.
 
-Until the table answers, the row pass runs in defer mode. It hands every cell
-whose ID is its label to the walkers and leaves behind the cells that need an
-answer: the flagged first cells, the cells whose first cell is one of them in
-the same row, and the cells whose first cell lies in an earlier row that holds
-a flagged first cell. At its first row end in IDFILL the row pass goes back
-over the rows that left cells behind, in order, and takes only those cells
-(catch-up). It then takes the remaining rows whole. A row that leaves cells
-behind is read twice, and the answers are used in the order they were asked.
+The row pass starts in defer mode. It hands every cell whose ID is its label
+to the walkers and leaves behind the cells that need an answer: the flagged
+first cells, the cells whose first cell is one of them in the same row, and
+the cells whose first cell lies in an earlier row that holds a flagged first
+cell. Defer mode takes every row, also after the table opens, unless no cell
+has been left behind by then, in which case the remaining rows are taken whole
+(normal mode). After its last row, and once the table answers, the row pass
+goes back over the rows that left cells behind, in order, and takes only those
+cells (catch-up). A row that leaves cells behind is read twice, and the
+answers are used in the order they were asked.
 
 The query scan reads the label rows in order, ahead of the row pass, and sends
 a root query for every flagged first cell (occupied, flag set, label equal to
@@ -216,14 +228,20 @@ takes them.
 The table has a query walker for each stripe and queues up to four queries a
 stripe. The table does not change in IDFILL, so a walker keeps the last two
 roots it found, and a walk ends at an entry that is its own parent or one of
-those roots.
+those roots. Like the union walks, a query walker decides its next step from
+the macro's output in the cycle after each read, so a query whose label is a
+root or one of the kept roots is answered in the cycle after its read, and the
+walker starts the next query in that cycle.
 
 For each row the row pass reads the labels, flags and heads. In defer mode,
 once a flagged first cell has been seen, each cell whose first cell lies in an
-earlier row takes one cycle to check that row. In catch-up and in the rows
-after it, each cell taken gets its ID as follows:
+earlier row takes one cycle to check that row. A defer row that hands out no
+cell, while the table is still closed, ends in the cycle in which that is
+decided, and the next row is read in that cycle. In catch-up and in normal
+mode, each cell taken gets its ID as follows:
 
-* A flagged first cell takes the next answer from the queue.
+* A flagged first cell takes the next answer from the queue. Two flagged
+  first cells of a row take two answers in one cycle when both are queued.
 * Another cell whose component's first cell lies in the same row takes that
   cell's ID. Where that first cell is not flagged, its ID is the label and
   no cycle is spent.
@@ -232,14 +250,20 @@ after it, each cell taken gets its ID as follows:
   An entry not written in this tile means the ID is the label, and while no
   root word has been written in the tile no cycle is spent.
 
-The row then writes the root words of those halves that hold a flagged first
-cell, and puts its cells into a four-entry queue, two a cycle. The row pass
-skips empty rows at one a cycle, and reads the next row in the cycle in which
-it hands out the current row's last cells. Up to two ready walkers take
-cells from the queue each cycle, and a walker that reads the end of its list
-takes the next cell in the same cycle. A walker reads one
-point a cycle, and the crossbar writes the point back to its bank in the next
-cycle, from the bank's own output with the walker's ID in the ID field.
+In normal mode the row then writes the root words of those halves that hold a
+flagged first cell. In catch-up it writes only the halves that a cell of a
+later row waits for. Such a cell was left behind in defer mode, because its
+first cell lies in an earlier row that holds a flagged first cell, and it
+marked that first cell's half then. Defer mode has seen every row before
+catch-up begins, so every cell that will read a root word has marked its half
+by then. The row puts its cells into a four-entry queue, two a cycle. The row
+pass skips empty rows at one a cycle, and reads the next row in the cycle in
+which it hands out the current row's last cells (in catch-up, the next row that
+left cells behind). Up to two ready walkers take cells from the queue each
+cycle, and a walker that reads the end of its list takes the next cell in the
+same cycle. A walker reads one point a cycle, and the crossbar writes the point
+back to its bank in the next cycle, from the bank's own output with the
+walker's ID in the ID field.
 
 Pair test
 =========
