@@ -24,18 +24,20 @@ module clu_table_walker (
     reg [11:0]  node_q;
     reg [127:0] word_q;
 
-    // entry of the current node in the last word read
-    wire [11:0] parent  = word_q[16*node_q[2:0] +: 12];
-    wire        is_root = have_q & (parent == node_q);
+    // entry of the current node, taken from the macro in the cycle its word returns
+    wire [127:0] word_now = pending_q ? (node_q[4] ? table1_rdata : table0_rdata) : word_q;
+    wire         have_now = have_q | pending_q;
+    wire [11:0]  parent   = word_now[16*node_q[2:0] +: 12];
+    wire         is_root  = have_now & (parent == node_q);
 
     // A node known to be a root is found without a read, and its word is read
     // only when the union has to rewrite it.
     assign found        = busy_q & (is_root | known_q);
     assign word_valid   = ~known_q;
-    assign read_request = (start & ~start_known) | (busy_q & ~pending_q & ~is_root & ~known_q) | (busy_q & known_q & fetch);
-    assign read_node    = start ? start_node : (have_q ? parent : node_q);
+    assign read_request = (start & ~start_known) | (busy_q & ~is_root & ~known_q) | (busy_q & known_q & fetch);
+    assign read_node    = start ? start_node : (have_now ? parent : node_q);
     assign node         = node_q;
-    assign word         = word_q;
+    assign word         = word_now;
 
     wire read_taken = read_request & read_grant;
 
