@@ -381,21 +381,24 @@ module clu_eqtab (
             reg [11:0] root_older;
             reg [1:0]  root_known;
 
-            wire        queued    = queue_write != queue_read;
-            wire [11:0] head      = queue_label[queue_read[1:0]];
-            wire        is_root   = have & ((parent == node)
-                                          | (root_known[0] & (parent == root_recent))
-                                          | (root_known[1] & (parent == root_older)));
-            wire        finish    = busy & is_root;
-            wire        start     = phase_idfill & queued & (~busy | finish);
-            wire        climb     = busy & have & ~is_root;
-            wire [11:0] next_node = start ? head : parent;
+            // the entry is taken from the macro in the cycle it returns
+            wire        queued     = queue_write != queue_read;
+            wire [11:0] head       = queue_label[queue_read[1:0]];
+            wire [11:0] parent_now = pending ? (node[4] ? query_entry[23:12] : query_entry[11:0]) : parent;
+            wire        have_now   = have | pending;
+            wire        is_root    = have_now & ((parent_now == node)
+                                               | (root_known[0] & (parent_now == root_recent))
+                                               | (root_known[1] & (parent_now == root_older)));
+            wire        finish     = busy & is_root;
+            wire        start      = phase_idfill & queued & (~busy | finish);
+            wire        climb      = busy & have_now & ~is_root;
+            wire [11:0] next_node  = start ? head : parent_now;
             wire        read_taken = query_request[q] & query_grant[q];
 
             assign query_answer[q]             = finish;
             assign query_request[q]            = start | climb | (busy & ~pending & ~have);
             assign query_read_node[12*q +: 12] = (start | climb) ? next_node : node;
-            assign query_root[12*q +: 12]      = parent;
+            assign query_root[12*q +: 12]      = parent_now;
 
             always @(posedge clk) begin
                 if (query_valid_port[q])
@@ -422,7 +425,7 @@ module clu_eqtab (
                 end else begin
                     busy    <= start | (busy & ~finish);
                     pending <= read_taken;
-                    have    <= pending;
+                    have    <= pending & ~start & ~climb;
                 end
             end
 
@@ -439,13 +442,13 @@ module clu_eqtab (
             always @(posedge clk) begin
                 if (!rst_n || phase_clear)
                     root_known <= 2'd0;
-                else if (finish && !(root_known[0] && parent == root_recent))
+                else if (finish && !(root_known[0] && parent_now == root_recent))
                     root_known <= {root_known[0], 1'b1};
             end
 
             always @(posedge clk) begin
-                if (finish && !(root_known[0] && parent == root_recent)) begin
-                    root_recent <= parent;
+                if (finish && !(root_known[0] && parent_now == root_recent)) begin
+                    root_recent <= parent_now;
                     root_older  <= root_recent;
                 end
             end
