@@ -55,10 +55,11 @@ module stripe_idfill (
   localparam [3:0] STATE_FINISH    = 4'd12;
   localparam [3:0] STATE_HOLD      = 4'd13;
 
-  // Until the table answers, rows are taken in defer mode: cells that need an
-  // answer stay behind and the rest go to the walkers. Catch-up mode then
-  // takes the deferred cells, row by row in order, and normal mode the rows
-  // after, so the answers are still used in the order they were asked.
+  // Every row is taken in defer mode: cells that need an answer stay behind
+  // and the rest go to the walkers. Once the table answers, catch-up mode
+  // takes the deferred cells, row by row in order, so the answers are used in
+  // the order they were asked. Normal mode takes the rows left when the table
+  // opens before any cell has stayed behind.
   localparam [1:0] MODE_DEFER      = 2'd0;
   localparam [1:0] MODE_CATCH      = 2'd1;
   localparam [1:0] MODE_NORMAL     = 2'd2;
@@ -135,14 +136,19 @@ module stripe_idfill (
   reg  [1:0]  mode;
   reg  [63:0] candidate_rows;
   reg  [63:0] deferred_rows;
-  reg  [5:0]  resume_row;
-  reg         resume_valid;
   reg  [15:0] keep;
 
   wire defer = (mode == MODE_DEFER);
   wire catch_up = (mode == MODE_CATCH);
   wire leader_deferred = candidate_rows[first_label[9:4]];
   wire lookup_pass = first[4] & ~same_row & (defer | (catch_up & ~leader_deferred));
+
+  // Catch-up writes a root word only where a cell left behind in a later row
+  // waits for it. Defer mode has seen every row by then, so each such cell
+  // has marked its first cell's half.
+  reg  [127:0] root_wanted;
+  wire         root_low_due = (candidates[7:0] != 8'd0) & (~catch_up | root_wanted[{row, 1'b0}]);
+  wire         root_high_due = (candidates[15:8] != 8'd0) & (~catch_up | root_wanted[{row, 1'b1}]);
 
   function automatic [6:0] lowest_row;
     input [63:0] mask;
@@ -165,7 +171,7 @@ module stripe_idfill (
   // memory requests
   // the next row is read in the cycle that hands out the current row's last cells
   wire       ahead_read;
-  wire [5:0] row_ahead = row + 6'd1;
+  wire [5:0] row_ahead = catch_up ? next_deferred[5:0] : row + 6'd1;
   wire [5:0] read_row = ahead_read ? row_ahead : row;
   wire low_occupied = occ_halves[{row, 1'b0}];
   wire high_occupied = occ_halves[{row, 1'b1}];
@@ -176,8 +182,8 @@ module stripe_idfill (
   wire scan_read = ((state == STATE_SCAN) & (low_occupied | high_occupied)) | ahead_read;
   wire scan_high = ~read_low;
   wire head_high_read = (state == STATE_HEAD_HIGH);
-  wire root_low_write = (state == STATE_ROOT_LOW) & (candidates[7:0] != 8'd0);
-  wire root_high_write = (state == STATE_ROOT_HIGH) & (candidates[15:8] != 8'd0);
+  wire root_low_write = (state == STATE_ROOT_LOW) & root_low_due;
+  wire root_high_write = (state == STATE_ROOT_HIGH) & root_high_due;
   wire root_read = (state == STATE_LOOKUP) & first[4] & ~lookup_pass & ~same_row & first_written & ~cache_hit;
 
   wire        query_read;
@@ -301,7 +307,10 @@ module stripe_idfill (
 
   // answers in the order sent
   wire        answer_ready = answer_write != answer_read;
+  wire [2:0]  answers_held = answer_write - answer_read;
   wire [11:0] answer_root = answer_root_queue[answer_read[1:0]];
+  wire [11:0] answer_root_next = answer_root_queue[answer_read[1:0] + 2'd1];
+  wire        answer_pair;
 
   always @(posedge clk) begin
     if (rs_valid)
@@ -316,12 +325,8 @@ module stripe_idfill (
     end else begin
       if (rs_valid)
         answer_write <= answer_write + 3'd1;
-      if (answer)
-        answer_read <= answer_read + 3'd1;
-      if (query_send && !answer)
-        query_open <= query_open + 3'd1;
-      else if (answer && !query_send)
-        query_open <= query_open - 3'd1;
+      answer_read <= answer_read + {2'd0, answer} + {2'd0, answer_pair};
+      query_open <= query_open + {2'd0, query_send} - {2'd0, answer} - {2'd0, answer_pair};
     end
   end
 
@@ -406,28 +411,36 @@ module stripe_idfill (
 
   wire fill_idle = (walker_idle == {WALKERS{1'b1}}) & (queue_used == 3'd0);
 
+  // a defer row that hands out nothing ends in DECIDE, while the table is still closed
+  wire defer_lookup = (other_row != 16'd0) & (candidate_rows != 64'd0);
+  wire decide_empty = (state == STATE_DECIDE) & defer & ~answers_open & ~last_row & ~defer_lookup & (defer_keep == 16'd0);
   wire emit = (state == STATE_EMIT);
-  wire emit_last = emit & (left == 16'd0);
+  wire emit_last = (emit & (left == 16'd0)) | decide_empty;
 
   // row ends and the next row
   // A row ends with its last hand-off, or in SCAN when it is empty. Defer mode
-  // turns into catch-up at the first row end after the table opens.
+  // turns into catch-up at the end of the last row, or in HOLD.
   wire last_row = (row == 6'd63);
   wire row_empty = (state == STATE_SCAN) & ~low_occupied & ~high_occupied;
   wire row_end = row_empty | emit_last;
-  wire to_catch = row_end & defer & answers_open & (deferred_rows != 64'd0);
-  wire in_sequence = (mode == MODE_NORMAL) | (defer & ~answers_open);
+  wire to_catch = row_end & defer & last_row & answers_open & (deferred_rows != 64'd0);
+  wire in_sequence = (mode == MODE_NORMAL) | defer;
   wire catch_done = row_end & catch_up & ~next_deferred[6];
   wire hold_open = (state == STATE_HOLD) & answers_open;
 
-  assign ahead_read = emit_last & in_sequence & ~last_row & (ahead_low | ahead_high);
+  assign ahead_read = emit_last & (ahead_low | ahead_high) & (in_sequence ? ~last_row : catch_up & next_deferred[6]);
 
   // work mask of the current step
   wire resolve = (state == STATE_LOOKUP) & first[4] & ~lookup_pass & (same_row | ~first_written | cache_hit);
   wire passed = (state == STATE_LOOKUP) & lookup_pass;
+  // two answers a cycle where two candidates wait and both answers are in
   assign answer = (state == STATE_QUERY) & first[4] & answer_ready;
-  wire query_end = (state == STATE_QUERY) & (~first[4] | (answer & ((todo & ~first_bit) == 16'd0)));
-  wire root_leave = cb_gnt & (((state == STATE_ROOT_LOW) & (candidates[15:8] == 8'd0)) | (state == STATE_ROOT_HIGH));
+  assign answer_pair = answer & second[4] & (answers_held > 3'd1);
+  wire [15:0] answered = first_bit | (answer_pair ? second_bit : 16'd0);
+  wire query_end = (state == STATE_QUERY) & (~first[4] | (answer & ((todo & ~answered) == 16'd0)));
+  wire root_leave = cb_gnt & (((state == STATE_ROOT_LOW) & ~root_high_due) | (state == STATE_ROOT_HIGH));
+  wire [15:0] query_rest = catch_up ? (row_dependent | other_row) : work;
+  wire root_skip = query_end & ~root_low_due & ~root_high_due;
   wire [15:0] decide_keep = defer ? defer_keep : (catch_up ? catch_keep : row_occ);
 
   always @(posedge clk) begin
@@ -448,8 +461,10 @@ module stripe_idfill (
         STATE_WAIT:
           state <= STATE_DECIDE;
         STATE_DECIDE:
-          if (defer)
-            state <= (other_row != 16'd0 && candidate_rows != 64'd0) ? STATE_LOOKUP : STATE_EMIT;
+          if (decide_empty)
+            state <= scan_fire ? ((read_low && read_high) ? STATE_HEAD_HIGH : STATE_WAIT) : STATE_SCAN;
+          else if (defer)
+            state <= defer_lookup ? STATE_LOOKUP : STATE_EMIT;
           else if (candidates != 16'd0)
             state <= STATE_QUERY;
           else if ((catch_up ? (row_dependent | other_row) : work) != 16'd0)
@@ -457,11 +472,13 @@ module stripe_idfill (
           else
             state <= STATE_EMIT;
         STATE_QUERY:
-          if (query_end)
-            state <= (candidates[7:0] != 8'd0) ? STATE_ROOT_LOW : STATE_ROOT_HIGH;
+          if (root_skip)
+            state <= (query_rest != 16'd0) ? STATE_LOOKUP : STATE_EMIT;
+          else if (query_end)
+            state <= root_low_due ? STATE_ROOT_LOW : STATE_ROOT_HIGH;
         STATE_ROOT_LOW:
           if (cb_gnt)
-            state <= (candidates[15:8] != 8'd0) ? STATE_ROOT_HIGH : ((todo != 16'd0) ? STATE_LOOKUP : STATE_EMIT);
+            state <= root_high_due ? STATE_ROOT_HIGH : ((todo != 16'd0) ? STATE_LOOKUP : STATE_EMIT);
         STATE_ROOT_HIGH:
           if (cb_gnt)
             state <= (todo != 16'd0) ? STATE_LOOKUP : STATE_EMIT;
@@ -473,8 +490,10 @@ module stripe_idfill (
         STATE_FETCH:
           state <= STATE_LOOKUP;
         STATE_EMIT:
-          if (to_catch || (catch_up && emit_last && (next_deferred[6] || resume_valid)))
+          if (to_catch)
             state <= STATE_SCAN;
+          else if (catch_up && emit_last && next_deferred[6])
+            state <= scan_fire ? ((read_low && read_high) ? STATE_HEAD_HIGH : STATE_WAIT) : STATE_SCAN;
           else if (emit_last && (catch_up || last_row))
             state <= (defer && deferred_rows != 64'd0) ? STATE_HOLD : STATE_FINISH;
           else if (scan_fire)
@@ -498,7 +517,7 @@ module stripe_idfill (
       mode <= MODE_DEFER;
     else if (to_catch || hold_open)
       mode <= MODE_CATCH;
-    else if (catch_done || (row_end && defer && answers_open))
+    else if (catch_done || (row_end && defer && answers_open && deferred_rows == 64'd0))
       mode <= MODE_NORMAL;
   end
 
@@ -508,18 +527,9 @@ module stripe_idfill (
     else if (to_catch || hold_open)
       row <= next_deferred[5:0];
     else if (row_end && catch_up)
-      row <= next_deferred[6] ? next_deferred[5:0] : resume_row;
+      row <= next_deferred[5:0];
     else if (row_end && !last_row)
       row <= row + 6'd1;
-  end
-
-  always @(posedge clk) begin
-    if (to_catch) begin
-      resume_row <= row_ahead;
-      resume_valid <= ~last_row;
-    end else if (hold_open) begin
-      resume_valid <= 1'b0;
-    end
   end
 
   always @(posedge clk) begin
@@ -559,14 +569,16 @@ module stripe_idfill (
         todo <= catch_up ? (row_dependent | other_row) : work;
       else
         todo <= decide_keep;
+    end else if (root_skip && query_rest == 16'd0) begin
+      todo <= keep;
     end else if (query_end) begin
-      todo <= catch_up ? (row_dependent | other_row) : work;
+      todo <= query_rest;
     end else if (root_leave && todo == 16'd0) begin
       todo <= keep;
     end else if (state == STATE_LOOKUP && !first[4]) begin
       todo <= keep;
     end else if (answer || resolve || passed) begin
-      todo <= todo & ~first_bit;
+      todo <= todo & ~answered;
     end else if (emit) begin
       todo <= left;
     end
@@ -600,6 +612,8 @@ module stripe_idfill (
       for (n = 0; n < 16; n = n + 1) begin
         if (first_cell == n[3:0])
           cell_id[12*n +: 12] <= id_value;
+        if (answer_pair && second[3:0] == n[3:0])
+          cell_id[12*n +: 12] <= answer_root_next;
       end
     end
   end
@@ -618,6 +632,13 @@ module stripe_idfill (
       root_written <= 128'd0;
     else if ((root_low_write || root_high_write) && cb_gnt)
       root_written[{row, root_high_write}] <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || start)
+      root_wanted <= 128'd0;
+    else if (passed && defer && leader_deferred)
+      root_wanted[first_label[9:3]] <= 1'b1;
   end
 
   always @(posedge clk) begin
