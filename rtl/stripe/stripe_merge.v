@@ -78,9 +78,19 @@ module stripe_merge (
   reg  [3:0] pop_ptr;
   wire       full;
 
+  // a link to the east row asked for last takes that answer again
+  reg        asked_valid;
+  reg  [5:0] asked_row;
+  wire       repeat_row;
+  wire       request;
+  wire       copy;
+
   assign full = (alloc_ptr[2:0] == pop_ptr[2:0]) & (alloc_ptr[3] != pop_ptr[3]);
-  assign seam_rq_valid = current_valid & ~full;
-  assign issue = seam_rq_valid & seam_rq_ready;
+  assign repeat_row = asked_valid & (seam_rq_row == asked_row);
+  assign seam_rq_valid = current_valid & ~full & ~repeat_row;
+  assign request = seam_rq_valid & seam_rq_ready;
+  assign copy = current_valid & ~full & repeat_row;
+  assign issue = request | copy;
 
   assign remaining = current_links & (current_links - 3'd1);
   assign load = active & (~current_valid | (issue & (remaining == 3'd0)));
@@ -103,6 +113,18 @@ module stripe_merge (
   end
 
   always @(posedge clk) begin
+    if (!rst_n || start)
+      asked_valid <= 1'b0;
+    else if (request)
+      asked_valid <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (request)
+      asked_row <= seam_rq_row;
+  end
+
+  always @(posedge clk) begin
     if (load) begin
       current_row <= found_row;
       current_links <= {link_ne[found_row], link_se[found_row], link_e[found_row]};
@@ -111,33 +133,67 @@ module stripe_merge (
     end
   end
 
-  // pair entries: own row at issue, east label on response, own label on read
+  // pair entries: own row and copy mark at issue, own label on read
+  // East labels queue apart in answer order, since a copy entry has no answer.
+  // An entry of the own row read last takes that label without a read.
   reg  [5:0]  entry_row [0:7];
   reg  [9:0]  entry_own [0:7];
-  reg  [11:0] entry_east [0:7];
+  reg  [7:0]  entry_copy;
+  reg  [11:0] east_label [0:7];
   reg  [3:0]  read_ptr;
   reg  [3:0]  own_ptr;
   reg  [3:0]  east_ptr;
+  reg  [3:0]  east_used;
   reg         read_pending;
+  reg         reuse_pending;
+  reg         read_valid;
+  reg  [5:0]  read_row;
+  reg  [9:0]  own_last;
+  reg  [11:0] east_last;
+  wire        reading;
+  wire        reuse;
   wire        read_issue;
 
-  assign lab_req = active & (read_ptr != alloc_ptr);
+  assign reading = active & (read_ptr != alloc_ptr);
   assign lab_row = entry_row[read_ptr[2:0]];
+  assign reuse = reading & read_valid & (lab_row == read_row);
+  assign lab_req = reading & ~reuse;
   assign read_issue = lab_req & lab_gnt;
 
   always @(posedge clk) begin
-    if (issue)
+    if (issue) begin
       entry_row[alloc_ptr[2:0]] <= current_row;
+      entry_copy[alloc_ptr[2:0]] <= copy;
+    end
   end
 
   always @(posedge clk) begin
     if (seam_rs_valid)
-      entry_east[east_ptr[2:0]] <= seam_rs_label;
+      east_label[east_ptr[2:0]] <= seam_rs_label;
   end
 
   always @(posedge clk) begin
     if (read_pending)
       entry_own[own_ptr[2:0]] <= lab_edge_label;
+    else if (reuse_pending)
+      entry_own[own_ptr[2:0]] <= own_last;
+  end
+
+  always @(posedge clk) begin
+    if (read_pending)
+      own_last <= lab_edge_label;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || start)
+      read_valid <= 1'b0;
+    else if (read_issue)
+      read_valid <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (read_issue)
+      read_row <= lab_row;
   end
 
   always @(posedge clk) begin
@@ -147,22 +203,25 @@ module stripe_merge (
       own_ptr <= 4'd0;
       east_ptr <= 4'd0;
       read_pending <= 1'b0;
+      reuse_pending <= 1'b0;
     end else if (start) begin
       alloc_ptr <= 4'd0;
       read_ptr <= 4'd0;
       own_ptr <= 4'd0;
       east_ptr <= 4'd0;
       read_pending <= 1'b0;
+      reuse_pending <= 1'b0;
     end else begin
       if (issue)
         alloc_ptr <= alloc_ptr + 4'd1;
-      if (read_issue)
+      if (read_issue || reuse)
         read_ptr <= read_ptr + 4'd1;
-      if (read_pending)
+      if (read_pending || reuse_pending)
         own_ptr <= own_ptr + 4'd1;
       if (seam_rs_valid)
         east_ptr <= east_ptr + 4'd1;
       read_pending <= read_issue;
+      reuse_pending <= reuse;
     end
   end
 
@@ -189,19 +248,24 @@ module stripe_merge (
                   | (history_valid[3] & (pending_a == history_a[3]) & (pending_b == history_b[3]));
 
   assign send = pending_valid & ~repeated & (credits != 3'd0);
-  assign head_ready = (pop_ptr != own_ptr) & (pop_ptr != east_ptr);
+  wire head_copy = entry_copy[pop_ptr[2:0]];
+  assign head_ready = (pop_ptr != own_ptr) & (head_copy | (east_used != east_ptr));
   assign take = head_ready & (~pending_valid | repeated | send);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       pop_ptr <= 4'd0;
+      east_used <= 4'd0;
       pending_valid <= 1'b0;
     end else if (start) begin
       pop_ptr <= 4'd0;
+      east_used <= 4'd0;
       pending_valid <= 1'b0;
     end else begin
       if (take)
         pop_ptr <= pop_ptr + 4'd1;
+      if (take && !head_copy)
+        east_used <= east_used + 4'd1;
       if (take)
         pending_valid <= 1'b1;
       else if (repeated | send)
@@ -212,8 +276,13 @@ module stripe_merge (
   always @(posedge clk) begin
     if (take) begin
       pending_a <= {entry_own[pop_ptr[2:0]][9:4], stripe_id, entry_own[pop_ptr[2:0]][3:0]};
-      pending_b <= entry_east[pop_ptr[2:0]];
+      pending_b <= head_copy ? east_last : east_label[east_used[2:0]];
     end
+  end
+
+  always @(posedge clk) begin
+    if (take && !head_copy)
+      east_last <= east_label[east_used[2:0]];
   end
 
   // pairs to the spine under credits
