@@ -207,16 +207,19 @@ and ten list walkers. It starts with MERGE, because it changes nothing
 that the merge reads. The table queues root queries from then on but answers
 them only in IDFILL, when it is final.
 
-The row pass starts in defer mode. It hands every cell whose ID is its label
-to the walkers and leaves behind the cells that need an answer: the flagged
-first cells, the cells whose first cell is one of them in the same row, and
-the cells whose first cell lies in an earlier row that holds a flagged first
-cell. Defer mode takes every row, also after the table opens, unless no cell
-has been left behind by then, in which case the remaining rows are taken whole
-(normal mode). After its last row, and once the table answers, the row pass
-goes back over the rows that left cells behind, in order, and takes only those
-cells (catch-up). A row that leaves cells behind is read twice, and the
-answers are used in the order they were asked.
+Until the table answers, the row pass runs in defer mode. It hands every cell
+whose ID is its label to the walkers and leaves behind the cells that need an
+answer: the flagged first cells, the cells whose first cell is one of them in
+the same row, and the cells whose first cell lies in an earlier row that holds
+a flagged first cell. At its first row end in IDFILL, if that row is one of
+rows 0 to 31, the row pass goes back over the rows that left cells behind, in
+order, and takes only those cells (catch-up). It then takes the remaining rows
+whole (normal mode). From row 32 on, defer mode instead goes on to row 63
+before catch-up, and no normal rows follow, because re-reading the few rows
+left costs less than writing the root words that normal rows could need. A row
+that leaves cells behind is read twice, and the answers are used in the order
+they were asked. Where no cell has been left behind when the table opens, the
+remaining rows are taken in normal mode at once.
 
 The query scan reads the label rows in order, ahead of the row pass, and sends
 a root query for every flagged first cell (occupied, flag set, label equal to
@@ -251,19 +254,19 @@ mode, each cell taken gets its ID as follows:
   root word has been written in the tile no cycle is spent.
 
 In normal mode the row then writes the root words of those halves that hold a
-flagged first cell. In catch-up it writes only the halves that a cell of a
-later row waits for. Such a cell was left behind in defer mode, because its
-first cell lies in an earlier row that holds a flagged first cell, and it
-marked that first cell's half then. Defer mode has seen every row before
-catch-up begins, so every cell that will read a root word has marked its half
-by then. The row puts its cells into a four-entry queue, two a cycle. The row
-pass skips empty rows at one a cycle, and reads the next row in the cycle in
-which it hands out the current row's last cells (in catch-up, the next row that
-left cells behind). Up to two ready walkers take cells from the queue each
-cycle, and a walker that reads the end of its list takes the next cell in the
-same cycle. A walker reads one point a cycle, and the crossbar writes the point
-back to its bank in the next cycle, from the bank's own output with the
-walker's ID in the ID field.
+flagged first cell, and so does catch-up where normal rows follow it. Where
+none follow, catch-up writes only the halves that a cell of a later row waits
+for. Such a cell was left behind in defer mode, because its first cell lies in
+an earlier row that holds a flagged first cell, and it marked that first cell's
+half then. Defer mode has then seen every row, so every cell that will read a
+root word has marked its half before catch-up begins. The row puts its cells
+into a four-entry queue, two a cycle. The row pass skips empty rows at one a
+cycle, and reads the next row in the cycle in which it hands out the current
+row's last cells (in catch-up, the next row that left cells behind). Up to two
+ready walkers take cells from the queue each cycle, and a walker that reads the
+end of its list takes the next cell in the same cycle. A walker reads one point
+a cycle, and the crossbar writes the point back to its bank in the next cycle,
+from the bank's own output with the walker's ID in the ID field.
 
 Pair test
 =========

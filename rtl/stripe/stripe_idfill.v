@@ -55,11 +55,10 @@ module stripe_idfill (
   localparam [3:0] STATE_FINISH    = 4'd12;
   localparam [3:0] STATE_HOLD      = 4'd13;
 
-  // Every row is taken in defer mode: cells that need an answer stay behind
-  // and the rest go to the walkers. Once the table answers, catch-up mode
-  // takes the deferred cells, row by row in order, so the answers are used in
-  // the order they were asked. Normal mode takes the rows left when the table
-  // opens before any cell has stayed behind.
+  // Until the table answers, rows are taken in defer mode: cells that need an
+  // answer stay behind and the rest go to the walkers. Catch-up mode then
+  // takes the deferred cells, row by row in order, and normal mode the rows
+  // after, so the answers are still used in the order they were asked.
   localparam [1:0] MODE_DEFER      = 2'd0;
   localparam [1:0] MODE_CATCH      = 2'd1;
   localparam [1:0] MODE_NORMAL     = 2'd2;
@@ -136,6 +135,8 @@ module stripe_idfill (
   reg  [1:0]  mode;
   reg  [63:0] candidate_rows;
   reg  [63:0] deferred_rows;
+  reg  [5:0]  resume_row;
+  reg         resume_valid;
   reg  [15:0] keep;
 
   wire defer = (mode == MODE_DEFER);
@@ -144,11 +145,11 @@ module stripe_idfill (
   wire lookup_pass = first[4] & ~same_row & (defer | (catch_up & ~leader_deferred));
 
   // Catch-up writes a root word only where a cell left behind in a later row
-  // waits for it. Defer mode has seen every row by then, so each such cell
-  // has marked its first cell's half.
+  // waits for it, or where normal rows follow that may read it.
   reg  [127:0] root_wanted;
-  wire         root_low_due = (candidates[7:0] != 8'd0) & (~catch_up | root_wanted[{row, 1'b0}]);
-  wire         root_high_due = (candidates[15:8] != 8'd0) & (~catch_up | root_wanted[{row, 1'b1}]);
+  wire         write_all = ~catch_up | resume_valid;
+  wire         root_low_due = (candidates[7:0] != 8'd0) & (write_all | root_wanted[{row, 1'b0}]);
+  wire         root_high_due = (candidates[15:8] != 8'd0) & (write_all | root_wanted[{row, 1'b1}]);
 
   function automatic [6:0] lowest_row;
     input [63:0] mask;
@@ -171,7 +172,9 @@ module stripe_idfill (
   // memory requests
   // the next row is read in the cycle that hands out the current row's last cells
   wire       ahead_read;
-  wire [5:0] row_ahead = catch_up ? next_deferred[5:0] : row + 6'd1;
+  wire       catch_next_valid = next_deferred[6] | resume_valid;
+  wire [5:0] catch_next = next_deferred[6] ? next_deferred[5:0] : resume_row;
+  wire [5:0] row_ahead = catch_up ? catch_next : row + 6'd1;
   wire [5:0] read_row = ahead_read ? row_ahead : row;
   wire low_occupied = occ_halves[{row, 1'b0}];
   wire high_occupied = occ_halves[{row, 1'b1}];
@@ -419,16 +422,18 @@ module stripe_idfill (
 
   // row ends and the next row
   // A row ends with its last hand-off, or in SCAN when it is empty. Defer mode
-  // turns into catch-up at the end of the last row, or in HOLD.
+  // turns into catch-up at the first row end after the table opens while it
+  // is in rows 0 to 31. Further on, it takes its last rows first, because
+  // re-reading them costs less than the root words that normal rows need.
   wire last_row = (row == 6'd63);
   wire row_empty = (state == STATE_SCAN) & ~low_occupied & ~high_occupied;
   wire row_end = row_empty | emit_last;
-  wire to_catch = row_end & defer & last_row & answers_open & (deferred_rows != 64'd0);
-  wire in_sequence = (mode == MODE_NORMAL) | defer;
+  wire to_catch = row_end & defer & (last_row | ~row[5]) & answers_open & (deferred_rows != 64'd0);
+  wire in_sequence = (mode == MODE_NORMAL) | (defer & ~to_catch);
   wire catch_done = row_end & catch_up & ~next_deferred[6];
   wire hold_open = (state == STATE_HOLD) & answers_open;
 
-  assign ahead_read = emit_last & (ahead_low | ahead_high) & (in_sequence ? ~last_row : catch_up & next_deferred[6]);
+  assign ahead_read = emit_last & (ahead_low | ahead_high) & (in_sequence ? ~last_row : catch_up & catch_next_valid);
 
   // work mask of the current step
   wire resolve = (state == STATE_LOOKUP) & first[4] & ~lookup_pass & (same_row | ~first_written | cache_hit);
@@ -492,7 +497,7 @@ module stripe_idfill (
         STATE_EMIT:
           if (to_catch)
             state <= STATE_SCAN;
-          else if (catch_up && emit_last && next_deferred[6])
+          else if (catch_up && emit_last && catch_next_valid)
             state <= scan_fire ? ((read_low && read_high) ? STATE_HEAD_HIGH : STATE_WAIT) : STATE_SCAN;
           else if (emit_last && (catch_up || last_row))
             state <= (defer && deferred_rows != 64'd0) ? STATE_HOLD : STATE_FINISH;
@@ -527,9 +532,18 @@ module stripe_idfill (
     else if (to_catch || hold_open)
       row <= next_deferred[5:0];
     else if (row_end && catch_up)
-      row <= next_deferred[5:0];
+      row <= catch_next;
     else if (row_end && !last_row)
       row <= row + 6'd1;
+  end
+
+  always @(posedge clk) begin
+    if (to_catch) begin
+      resume_row <= row_ahead;
+      resume_valid <= ~last_row;
+    end else if (hold_open) begin
+      resume_valid <= 1'b0;
+    end
   end
 
   always @(posedge clk) begin
