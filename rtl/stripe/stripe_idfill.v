@@ -164,7 +164,10 @@ module stripe_idfill (
   endfunction
 
   // catch-up clears a row's mark when it reads the row, so the lowest mark left is the next row
-  wire [6:0]  next_deferred = lowest_row(deferred_rows);
+  // The next marked row is kept in a register, taken from the marks' next
+  // value, so the catch-up read ahead does not wait on a 64-row search.
+  reg  [63:0] deferred_next;
+  reg  [6:0]  next_deferred;
   wire [15:0] defer_keep = row_occ & ~candidates & ~row_dependent;
   wire [15:0] catch_keep = candidates | row_dependent;
   wire [12:0] cache_entry = cache_word[16*first_label[2:0] +: 13];
@@ -549,14 +552,28 @@ module stripe_idfill (
   always @(posedge clk) begin
     if (!rst_n || start) begin
       candidate_rows <= 64'd0;
-      deferred_rows <= 64'd0;
     end else if (state == STATE_DECIDE && defer) begin
       candidate_rows[row] <= (candidates != 16'd0);
-      deferred_rows[row] <= ((candidates | row_dependent) != 16'd0);
-    end else if (state == STATE_LOOKUP && defer && lookup_pass && leader_deferred) begin
-      deferred_rows[row] <= 1'b1;
-    end else if (state == STATE_DECIDE && catch_up) begin
-      deferred_rows[row] <= 1'b0;
+    end
+  end
+
+  always @(*) begin
+    deferred_next = deferred_rows;
+    if (state == STATE_DECIDE && defer)
+      deferred_next[row] = ((candidates | row_dependent) != 16'd0);
+    else if (state == STATE_LOOKUP && defer && lookup_pass && leader_deferred)
+      deferred_next[row] = 1'b1;
+    else if (state == STATE_DECIDE && catch_up)
+      deferred_next[row] = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || start) begin
+      deferred_rows <= 64'd0;
+      next_deferred <= 7'd0;
+    end else begin
+      deferred_rows <= deferred_next;
+      next_deferred <= lowest_row(deferred_next);
     end
   end
 
