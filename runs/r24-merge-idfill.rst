@@ -121,9 +121,10 @@ check agrees:
            fail run/test=seam_budget: BENCH FAIL, after: [12789000] ERROR MISS tile 0
            zigzag seams, eight sweeps, 2,025 pairs took 10111 cycles, budget 8524
 
-That run (``signoff run signoff/clu_top.toml --only design,bench,coverage``)
-was made before changes 7 and 8. Its coverage check could not give a figure,
-because ``seam_budget`` fails. A Verilator line coverage of the other eleven
+That is ``signoff run signoff/clu_top.toml --only design,bench`` on the last
+commit (``bench_tile_cycles`` 8,388). An earlier run with ``coverage`` added,
+before changes 7 and 8, could not give a coverage figure, because
+``seam_budget`` fails. A Verilator line coverage of the other eleven
 runs left no line of ``stripe_idfill``, ``stripe_merge`` and
 ``clu_table_walker`` unreached. In ``clu_eqtab`` one line is unreached, the
 move of a seam's kept root when another seam's union makes it a child. A
