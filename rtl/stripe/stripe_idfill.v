@@ -144,6 +144,13 @@ module stripe_idfill (
   wire leader_deferred = candidate_rows[first_label[9:4]];
   wire lookup_pass = first[4] & ~same_row & (defer | (catch_up & ~leader_deferred));
 
+  // Catch-up writes a root word only where a cell left behind in a later row
+  // waits for it, or where normal rows follow that may read it.
+  reg  [127:0] root_wanted;
+  wire         write_all = ~catch_up | resume_valid;
+  wire         root_low_due = (candidates[7:0] != 8'd0) & (write_all | root_wanted[{row, 1'b0}]);
+  wire         root_high_due = (candidates[15:8] != 8'd0) & (write_all | root_wanted[{row, 1'b1}]);
+
   function automatic [6:0] lowest_row;
     input [63:0] mask;
     integer n;
@@ -157,7 +164,10 @@ module stripe_idfill (
   endfunction
 
   // catch-up clears a row's mark when it reads the row, so the lowest mark left is the next row
-  wire [6:0]  next_deferred = lowest_row(deferred_rows);
+  // The next marked row is kept in a register, taken from the marks' next
+  // value, so the catch-up read ahead does not wait on a 64-row search.
+  reg  [63:0] deferred_next;
+  reg  [6:0]  next_deferred;
   wire [15:0] defer_keep = row_occ & ~candidates & ~row_dependent;
   wire [15:0] catch_keep = candidates | row_dependent;
   wire [12:0] cache_entry = cache_word[16*first_label[2:0] +: 13];
@@ -165,7 +175,9 @@ module stripe_idfill (
   // memory requests
   // the next row is read in the cycle that hands out the current row's last cells
   wire       ahead_read;
-  wire [5:0] row_ahead = row + 6'd1;
+  wire       catch_next_valid = next_deferred[6] | resume_valid;
+  wire [5:0] catch_next = next_deferred[6] ? next_deferred[5:0] : resume_row;
+  wire [5:0] row_ahead = catch_up ? catch_next : row + 6'd1;
   wire [5:0] read_row = ahead_read ? row_ahead : row;
   wire low_occupied = occ_halves[{row, 1'b0}];
   wire high_occupied = occ_halves[{row, 1'b1}];
@@ -176,8 +188,8 @@ module stripe_idfill (
   wire scan_read = ((state == STATE_SCAN) & (low_occupied | high_occupied)) | ahead_read;
   wire scan_high = ~read_low;
   wire head_high_read = (state == STATE_HEAD_HIGH);
-  wire root_low_write = (state == STATE_ROOT_LOW) & (candidates[7:0] != 8'd0);
-  wire root_high_write = (state == STATE_ROOT_HIGH) & (candidates[15:8] != 8'd0);
+  wire root_low_write = (state == STATE_ROOT_LOW) & root_low_due;
+  wire root_high_write = (state == STATE_ROOT_HIGH) & root_high_due;
   wire root_read = (state == STATE_LOOKUP) & first[4] & ~lookup_pass & ~same_row & first_written & ~cache_hit;
 
   wire        query_read;
@@ -301,7 +313,10 @@ module stripe_idfill (
 
   // answers in the order sent
   wire        answer_ready = answer_write != answer_read;
+  wire [2:0]  answers_held = answer_write - answer_read;
   wire [11:0] answer_root = answer_root_queue[answer_read[1:0]];
+  wire [11:0] answer_root_next = answer_root_queue[answer_read[1:0] + 2'd1];
+  wire        answer_pair;
 
   always @(posedge clk) begin
     if (rs_valid)
@@ -316,12 +331,8 @@ module stripe_idfill (
     end else begin
       if (rs_valid)
         answer_write <= answer_write + 3'd1;
-      if (answer)
-        answer_read <= answer_read + 3'd1;
-      if (query_send && !answer)
-        query_open <= query_open + 3'd1;
-      else if (answer && !query_send)
-        query_open <= query_open - 3'd1;
+      answer_read <= answer_read + {2'd0, answer} + {2'd0, answer_pair};
+      query_open <= query_open + {2'd0, query_send} - {2'd0, answer} - {2'd0, answer_pair};
     end
   end
 
@@ -406,28 +417,38 @@ module stripe_idfill (
 
   wire fill_idle = (walker_idle == {WALKERS{1'b1}}) & (queue_used == 3'd0);
 
+  // a defer row that hands out nothing ends in DECIDE, while the table is still closed
+  wire defer_lookup = (other_row != 16'd0) & (candidate_rows != 64'd0);
+  wire decide_empty = (state == STATE_DECIDE) & defer & ~answers_open & ~last_row & ~defer_lookup & (defer_keep == 16'd0);
   wire emit = (state == STATE_EMIT);
-  wire emit_last = emit & (left == 16'd0);
+  wire emit_last = (emit & (left == 16'd0)) | decide_empty;
 
   // row ends and the next row
   // A row ends with its last hand-off, or in SCAN when it is empty. Defer mode
-  // turns into catch-up at the first row end after the table opens.
+  // turns into catch-up at the first row end after the table opens while it
+  // is in rows 0 to 31. Further on, it takes its last rows first, because
+  // re-reading them costs less than the root words that normal rows need.
   wire last_row = (row == 6'd63);
   wire row_empty = (state == STATE_SCAN) & ~low_occupied & ~high_occupied;
   wire row_end = row_empty | emit_last;
-  wire to_catch = row_end & defer & answers_open & (deferred_rows != 64'd0);
-  wire in_sequence = (mode == MODE_NORMAL) | (defer & ~answers_open);
+  wire to_catch = row_end & defer & (last_row | ~row[5]) & answers_open & (deferred_rows != 64'd0);
+  wire in_sequence = (mode == MODE_NORMAL) | (defer & ~to_catch);
   wire catch_done = row_end & catch_up & ~next_deferred[6];
   wire hold_open = (state == STATE_HOLD) & answers_open;
 
-  assign ahead_read = emit_last & in_sequence & ~last_row & (ahead_low | ahead_high);
+  assign ahead_read = emit_last & (ahead_low | ahead_high) & (in_sequence ? ~last_row : catch_up & catch_next_valid);
 
   // work mask of the current step
   wire resolve = (state == STATE_LOOKUP) & first[4] & ~lookup_pass & (same_row | ~first_written | cache_hit);
   wire passed = (state == STATE_LOOKUP) & lookup_pass;
+  // two answers a cycle where two candidates wait and both answers are in
   assign answer = (state == STATE_QUERY) & first[4] & answer_ready;
-  wire query_end = (state == STATE_QUERY) & (~first[4] | (answer & ((todo & ~first_bit) == 16'd0)));
-  wire root_leave = cb_gnt & (((state == STATE_ROOT_LOW) & (candidates[15:8] == 8'd0)) | (state == STATE_ROOT_HIGH));
+  assign answer_pair = answer & second[4] & (answers_held > 3'd1);
+  wire [15:0] answered = first_bit | (answer_pair ? second_bit : 16'd0);
+  wire query_end = (state == STATE_QUERY) & (~first[4] | (answer & ((todo & ~answered) == 16'd0)));
+  wire root_leave = cb_gnt & (((state == STATE_ROOT_LOW) & ~root_high_due) | (state == STATE_ROOT_HIGH));
+  wire [15:0] query_rest = catch_up ? (row_dependent | other_row) : work;
+  wire root_skip = query_end & ~root_low_due & ~root_high_due;
   wire [15:0] decide_keep = defer ? defer_keep : (catch_up ? catch_keep : row_occ);
 
   always @(posedge clk) begin
@@ -448,8 +469,10 @@ module stripe_idfill (
         STATE_WAIT:
           state <= STATE_DECIDE;
         STATE_DECIDE:
-          if (defer)
-            state <= (other_row != 16'd0 && candidate_rows != 64'd0) ? STATE_LOOKUP : STATE_EMIT;
+          if (decide_empty)
+            state <= scan_fire ? ((read_low && read_high) ? STATE_HEAD_HIGH : STATE_WAIT) : STATE_SCAN;
+          else if (defer)
+            state <= defer_lookup ? STATE_LOOKUP : STATE_EMIT;
           else if (candidates != 16'd0)
             state <= STATE_QUERY;
           else if ((catch_up ? (row_dependent | other_row) : work) != 16'd0)
@@ -457,11 +480,13 @@ module stripe_idfill (
           else
             state <= STATE_EMIT;
         STATE_QUERY:
-          if (query_end)
-            state <= (candidates[7:0] != 8'd0) ? STATE_ROOT_LOW : STATE_ROOT_HIGH;
+          if (root_skip)
+            state <= (query_rest != 16'd0) ? STATE_LOOKUP : STATE_EMIT;
+          else if (query_end)
+            state <= root_low_due ? STATE_ROOT_LOW : STATE_ROOT_HIGH;
         STATE_ROOT_LOW:
           if (cb_gnt)
-            state <= (candidates[15:8] != 8'd0) ? STATE_ROOT_HIGH : ((todo != 16'd0) ? STATE_LOOKUP : STATE_EMIT);
+            state <= root_high_due ? STATE_ROOT_HIGH : ((todo != 16'd0) ? STATE_LOOKUP : STATE_EMIT);
         STATE_ROOT_HIGH:
           if (cb_gnt)
             state <= (todo != 16'd0) ? STATE_LOOKUP : STATE_EMIT;
@@ -473,8 +498,10 @@ module stripe_idfill (
         STATE_FETCH:
           state <= STATE_LOOKUP;
         STATE_EMIT:
-          if (to_catch || (catch_up && emit_last && (next_deferred[6] || resume_valid)))
+          if (to_catch)
             state <= STATE_SCAN;
+          else if (catch_up && emit_last && catch_next_valid)
+            state <= scan_fire ? ((read_low && read_high) ? STATE_HEAD_HIGH : STATE_WAIT) : STATE_SCAN;
           else if (emit_last && (catch_up || last_row))
             state <= (defer && deferred_rows != 64'd0) ? STATE_HOLD : STATE_FINISH;
           else if (scan_fire)
@@ -498,7 +525,7 @@ module stripe_idfill (
       mode <= MODE_DEFER;
     else if (to_catch || hold_open)
       mode <= MODE_CATCH;
-    else if (catch_done || (row_end && defer && answers_open))
+    else if (catch_done || (row_end && defer && answers_open && deferred_rows == 64'd0))
       mode <= MODE_NORMAL;
   end
 
@@ -508,7 +535,7 @@ module stripe_idfill (
     else if (to_catch || hold_open)
       row <= next_deferred[5:0];
     else if (row_end && catch_up)
-      row <= next_deferred[6] ? next_deferred[5:0] : resume_row;
+      row <= catch_next;
     else if (row_end && !last_row)
       row <= row + 6'd1;
   end
@@ -525,14 +552,28 @@ module stripe_idfill (
   always @(posedge clk) begin
     if (!rst_n || start) begin
       candidate_rows <= 64'd0;
-      deferred_rows <= 64'd0;
     end else if (state == STATE_DECIDE && defer) begin
       candidate_rows[row] <= (candidates != 16'd0);
-      deferred_rows[row] <= ((candidates | row_dependent) != 16'd0);
-    end else if (state == STATE_LOOKUP && defer && lookup_pass && leader_deferred) begin
-      deferred_rows[row] <= 1'b1;
-    end else if (state == STATE_DECIDE && catch_up) begin
-      deferred_rows[row] <= 1'b0;
+    end
+  end
+
+  always @(*) begin
+    deferred_next = deferred_rows;
+    if (state == STATE_DECIDE && defer)
+      deferred_next[row] = ((candidates | row_dependent) != 16'd0);
+    else if (state == STATE_LOOKUP && defer && lookup_pass && leader_deferred)
+      deferred_next[row] = 1'b1;
+    else if (state == STATE_DECIDE && catch_up)
+      deferred_next[row] = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || start) begin
+      deferred_rows <= 64'd0;
+      next_deferred <= 7'd0;
+    end else begin
+      deferred_rows <= deferred_next;
+      next_deferred <= lowest_row(deferred_next);
     end
   end
 
@@ -559,14 +600,16 @@ module stripe_idfill (
         todo <= catch_up ? (row_dependent | other_row) : work;
       else
         todo <= decide_keep;
+    end else if (root_skip && query_rest == 16'd0) begin
+      todo <= keep;
     end else if (query_end) begin
-      todo <= catch_up ? (row_dependent | other_row) : work;
+      todo <= query_rest;
     end else if (root_leave && todo == 16'd0) begin
       todo <= keep;
     end else if (state == STATE_LOOKUP && !first[4]) begin
       todo <= keep;
     end else if (answer || resolve || passed) begin
-      todo <= todo & ~first_bit;
+      todo <= todo & ~answered;
     end else if (emit) begin
       todo <= left;
     end
@@ -600,6 +643,8 @@ module stripe_idfill (
       for (n = 0; n < 16; n = n + 1) begin
         if (first_cell == n[3:0])
           cell_id[12*n +: 12] <= id_value;
+        if (answer_pair && second[3:0] == n[3:0])
+          cell_id[12*n +: 12] <= answer_root_next;
       end
     end
   end
@@ -618,6 +663,13 @@ module stripe_idfill (
       root_written <= 128'd0;
     else if ((root_low_write || root_high_write) && cb_gnt)
       root_written[{row, root_high_write}] <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || start)
+      root_wanted <= 128'd0;
+    else if (passed && defer && leader_deferred)
+      root_wanted[first_label[9:3]] <= 1'b1;
   end
 
   always @(posedge clk) begin
