@@ -289,15 +289,20 @@ include tools/power.mk
 
 # flat timing of the top with its four routed stripes, one mode and corner a
 # session; every session runs, and the target fails if any of them failed
+# both levels come from their sign-off runs, netlists and extraction alike,
+# because the flow's own extraction gives less via resistance than sign-off's
+# and so put the top's clock leaves up to 14 ps early
 FLAT_MODES   = func shift capture
 FLAT_CORNERS = slow fast
 .PHONY: flat-timing
 flat-timing:
 	mkdir -p $(BUILD)/flat_timing
 	status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  tag=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
 	  env -u CLU_SCAN_FREE CLU_MODE=$$mode CLU_CORNER=$$corner \
-	    CLU_TOP_NETLIST=$(TOP_DIR)/7_eco.v CLU_TOP_SPEF=$(TOP_DIR)/7_eco.spef \
-	    CLU_STRIPE_NETLIST=$(STRIPE_DIR)/6_final.v CLU_STRIPE_SPEF=$(STRIPE_DIR)/6_final.spef \
+	    CLU_TOP_NETLIST=$(SIGNOFF_OUT)/clu_top/layout/final.v CLU_TOP_SPEF=$(SIGNOFF_OUT)/clu_top/parasitics/$$tag.spef \
+	    CLU_STRIPE_NETLIST=$(SIGNOFF_OUT)/clu_stripe/layout/final.v \
+	    CLU_STRIPE_SPEF=$(SIGNOFF_OUT)/clu_stripe/parasitics/$$tag.spef \
 	    CLU_FLAT_REPORTS=$(BUILD)/flat_timing/$$mode/$$corner \
 	    sta -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl \
 	    > $(BUILD)/flat_timing/$$mode-$$corner.log 2>&1 || status=1; \

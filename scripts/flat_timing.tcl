@@ -52,10 +52,10 @@ if {$mode ni {func shift capture}} {
   finish
 }
 
-set top_netlist [need_file [setting CLU_TOP_NETLIST build/clu_top/7_eco.v]]
-set top_spef [need_file [setting CLU_TOP_SPEF build/clu_top/7_eco.spef]]
-set stripe_netlist [need_file [setting CLU_STRIPE_NETLIST build/clu_stripe/6_final.v]]
-set stripe_spef [setting CLU_STRIPE_SPEF build/clu_stripe/6_final.spef]
+set top_netlist [need_file [setting CLU_TOP_NETLIST build/signoff/clu_top/layout/final.v]]
+set top_spef [need_file [setting CLU_TOP_SPEF build/signoff/clu_top/parasitics/$corner_tag.spef]]
+set stripe_netlist [need_file [setting CLU_STRIPE_NETLIST build/signoff/clu_stripe/layout/final.v]]
+set stripe_spef [setting CLU_STRIPE_SPEF build/signoff/clu_stripe/parasitics/$corner_tag.spef]
 set report_dir [setting CLU_FLAT_REPORTS build/flat_timing/$mode/$corner]
 file mkdir $report_dir
 
@@ -124,7 +124,66 @@ foreach stripe $stripes {
 
 unset -nocomplain ::env(CLU_SCAN_FREE)
 set ::clock_tree_built 1
-read_sdc [need_file constraints/clu_top_$mode.sdc]
+
+# The port budgets count from the mean clock arrival at the top's own
+# registers, which is the mean that the top's sign-off and its hand-off
+# constraints take with the partitions as timing models. Read flat, the
+# partitions' registers would join that mean and move the reference about
+# 20 ps later at the slow corner, so the SDC is read from a run-time copy that
+# takes the mean over the top's registers alone.
+set partition_prefixes [lmap stripe $stripes {string cat [get_full_name $stripe] /}]
+proc in_partition {pin} {
+  set name [get_full_name $pin]
+  foreach prefix $::partition_prefixes {
+    if {[string first $prefix $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc top_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {[dict size $pins] == 0} {
+    return [list -clock $name]
+  }
+  set own {}
+  set all {}
+  dict for {pin corners} $pins {
+    set time [lindex [dict values $corners] 0]
+    lappend all $time
+    if {![in_partition $pin]} {
+      dict set own $pin $time
+    }
+  }
+  if {[dict size $own] == 0} {
+    problem "clock $name reaches no register of the top"
+    return [list -clock $name]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+  set ranked [lmap {pin time} $own {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label pin
+  lappend ::references [format "%s reference %s at %.2f ps, top mean %.2f ps over %d registers, all %.2f ps over %d" \
+    $name $label [expr {[dict get $own $pin] * 1e12}] [expr {$mean * 1e12}] [dict size $own] \
+    [expr {[tcl::mathop::+ {*}$all] / [llength $all] * 1e12}] [llength $all]]
+  return [list -clock $name -reference_pin $pin]
+}
+
+set references {}
+set channel [open [need_file constraints/clu_top_$mode.sdc]]
+set constraints [read $channel]
+close $channel
+set budget_count [regsub -all {\[at_mean_arrival } $constraints {[top_mean_arrival } constraints]
+if {$budget_count == 0} {
+  problem "constraints/clu_top_$mode.sdc takes no port budget from the mean clock arrival"
+}
+set channel [open $report_dir/clu_top_$mode.sdc w]
+puts -nonewline $channel $constraints
+close $channel
+read_sdc $report_dir/clu_top_$mode.sdc
+foreach reference $references {
+  puts "flat $mode $corner $reference"
+}
 
 # annotation
 # a driver with no load, or one held constant by ties and case analysis,
@@ -358,6 +417,9 @@ foreach key [lsort [dict keys $boundary]] {
   lassign $key class side
   lassign [dict get $boundary $key] slack pin
   puts $channel [format "%s %s boundary %s %s_ps %.2f at %s" $mode $corner $class $side $slack $pin]
+}
+foreach reference $references {
+  puts $channel "$mode $corner $reference"
 }
 puts $channel "$mode $corner unloaded_or_constant_drivers $quiet_drivers"
 puts $channel "$mode $corner tied_off_endpoints $held_endpoints"
