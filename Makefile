@@ -169,9 +169,13 @@ signoff-backend-stripe: $(STRIPE_DIR)/6_final.def $(STRIPE_DIR)/6_final.gds
 VIEW_CORNERS = fast typical slow
 # CI stops at placement, so it writes the views from the placed database with
 # placement parasitics (VIEW_SOURCE = 3_place); the hand-off takes them from
-# the routed one and its extracted parasitics
-VIEW_SOURCE ?= 6_final
-VIEW_SPEF    = $(if $(filter 6_final,$(VIEW_SOURCE)),$(STRIPE_DIR)/6_final.spef)
+# the routed one with the partition sign-off's own extraction at each corner,
+# because the flow's extraction put some port paths up to 10 ps away from
+# the partition's sign-off timing, which the top then inherits
+VIEW_SOURCE      ?= 6_final
+VIEW_PARASITICS  ?= $(SIGNOFF_OUT)/clu_stripe/parasitics
+view_tag          = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+VIEW_SPEF         = $(if $(filter 6_final,$(VIEW_SOURCE)),$(foreach c,$(VIEW_CORNERS),$(VIEW_PARASITICS)/$(call view_tag,$(c)).spef))
 $(STRIPE_DIR)/views.sig: $(STRIPE_DIR)/$(VIEW_SOURCE).odb FORCE
 	@$(SIGNATURE) $@ $(STRIPE_DIR)/$(VIEW_SOURCE).odb $(VIEW_SPEF) $(STRIPE_SDC) scripts/write_views.tcl \
 	  tools/flow.mk -- $(VIEW_CORNERS) $(VIEW_SOURCE)
@@ -180,8 +184,10 @@ $(STRIPE_DIR)/views/clu_stripe.lef: $(STRIPE_DIR)/views.sig $(STRIPE_DIR)/$(VIEW
 	mkdir -p $(STRIPE_DIR)/views
 	grep -v set_driving_cell $(STRIPE_SDC) > $(STRIPE_DIR)/views/clu_stripe_views.sdc
 	for corner in $(VIEW_CORNERS); do \
+	  tag=$$(case $$corner in slow) echo SS;; fast) echo FF;; *) echo TT;; esac); \
+	  spef=$(if $(filter 6_final,$(VIEW_SOURCE)),$(VIEW_PARASITICS)/$$tag.spef); \
 	  env -u CLU_SCAN_FREE CLU_VIEW_CORNER=$$corner VIEW_DIR=$(STRIPE_DIR)/views \
-	    ODB_FILE=$(STRIPE_DIR)/$(VIEW_SOURCE).odb SPEF_FILE="$(VIEW_SPEF)" \
+	    ODB_FILE=$(STRIPE_DIR)/$(VIEW_SOURCE).odb SPEF_FILE="$$spef" \
 	    SDC_FILE=$(STRIPE_DIR)/views/clu_stripe_views.sdc \
 	    CLU_LIBS="$(foreach m,$(MACRO_VIEWS),$(ASAP7_DIR)/lib/NLDM/$(m).lib)" \
 	    $(call layout_script,scripts/write_views.tcl) > $(STRIPE_DIR)/views/$$corner.log 2>&1 \

@@ -28,6 +28,7 @@ signoff-early: place-stripe synth-top
 	$(SIGNOFF) run signoff/clu_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/clu_top.early
 
 # whole sign-off of every level from the sources, then the project's own checks
+# the partition's views are written after its sign-off, from that run's extraction
 # every step runs whatever an earlier one gave, and the target fails at the
 # end if any of them failed, so one run lists all the next work
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs
@@ -37,9 +38,9 @@ SIGNOFF_CHECKS ?= flat-timing scan-sim-stripe scan-sim-top xcheck power-loads to
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory gds-stripe views-stripe || status=1; \
+	$(MAKE) --no-print-directory gds-stripe || status=1; \
 	$(SIGNOFF) run signoff/clu_stripe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/clu_stripe || status=1; \
-	$(MAKE) --no-print-directory gds-top eco-top || status=1; \
+	$(MAKE) --no-print-directory views-stripe gds-top eco-top || status=1; \
 	$(SIGNOFF) run signoff/clu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/clu_top || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
