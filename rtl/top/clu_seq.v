@@ -102,10 +102,15 @@ module clu_seq (
             phase_q <= phase_next;
     end
 
+    // Leaving IDLE does not reload the settle count: INGEST never reads it and
+    // always ends in a reload. That keeps the tile start, which comes late from
+    // the point-stream input, off the counter and its clock gate.
+    wire settle_reload = phase_q != IDLE && phase_change;
+
     always @(posedge clk) begin
         if (!rst_n)
             settle_q <= SETTLE_CYCLES;
-        else if (phase_change)
+        else if (settle_reload)
             settle_q <= SETTLE_CYCLES;
         else if (!settled)
             settle_q <= settle_q - 3'd1;
