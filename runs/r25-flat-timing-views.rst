@@ -149,9 +149,16 @@ Checks on bad inputs
 The views check was seen to fail on a bad input in r18, with the slow model
 put in the fast one's place (1,681 disagreements). Flat timing was seen to
 fail in r20 (unconstrained endpoints with the clock gates' conditioned arcs)
-and in r22 (the setup miss above). Neither was run on a bad input again after
-these changes, and the new failure of the flat script for constraints that
-take no budget from the mean arrival was not seen to fail.
+and in r22 (the setup miss above). After these changes, a func session at
+the fast corner with a missing extraction named for ``u_stripe2``
+(``CLU_STRIPE_SPEF_u_stripe2``) failed as it should::
+
+  flat_timing: missing file .../clu_stripe/6_final.spef.missing
+  FLAT TIMING FAIL: 1 problems
+
+The views check was not run on a bad input again, and the flat script's new
+failure for constraints that take no budget from the mean arrival was never
+triggered.
 
 Not checked
 -----------
