@@ -23,9 +23,10 @@ module stripe_id_check (
   bit in_egress = 1'b0;
   bit armed = 1'b0;
 
-  // the stripe's rst_n port is unknown until the top's synchronizer has reset
+  // The stripe's rst_n port comes from the top's synchronizer and is random
+  // until the core reset has passed it, so the check starts only then.
   always @(posedge clk) begin
-    if (rst_n === 1'b0)
+    if (rst_n === 1'b0 && clu_tb.u_tile_activity.in_reset)
       armed = 1'b1;
     if (rst_n !== 1'b1) begin
       points = 0;
