@@ -18,7 +18,7 @@ keep their names in every form of the design:
   one to four IDs with only the last short, only in EGRESS and within the
   top's 32 credits.
 
-Both files are in the bench file lists of both levels, and ``clu_tb.sv`` is
+The three files are in the bench file lists of both levels, and ``clu_tb.sv`` is
 unchanged, so the power runs, which build the bench from their own list, still
 build.
 
@@ -73,8 +73,8 @@ that were not committed. The ID count fails on mutant 5 of the draw. The SRAM
 check fails in all twelve runs, and is the only check that fails, when the
 crossbar enables every bank while ``rst_n`` is low. Two versions of r19's
 bank enable with no request also fail it, in the power-up reset, before their
-later hang. With no mutant, all twelve runs pass on the RTL, on the stripe
-mutant step's own reading of the RTL and with both netlists (see below).
+later hang. With no mutant, all twelve runs pass on the RTL and on the stripe
+mutant step's own reading of the RTL. The netlist runs are described below.
 
 Survivors
 ---------
