@@ -22,12 +22,12 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
 # the die is held to its content: die over cell and macro area between 1.89
-# and 1.96, which is 55% to 53% utilization with 1.08 um margins. r22 routed
-# 7,009 um2 of cells and 4,916 um2 of macros (11,925 um2), so the middle of
-# the band, 1.925, gives a die of about 22,950 um2 at 1.5:1, a core of about
-# 22,270 um2 and 54.0% with 113 um2 of taps. The figure is re-derived from
-# each freeze's first routed layout.
-export CLU_DIE_AREA     = 22950
+# and 1.96, which is 55% to 53% utilization with 1.08 um margins. The freeze
+# with start buffers and several seam streams placed 7,654 um2 of cells, and
+# routing adds about 8% (r22), so about 8,270 um2 of cells and 4,916 um2 of
+# macros call for a die of about 25,300 um2 at the band's middle (1.925). A
+# trial layout at that die routed 8,157 um2 of cells (1.936, 53.7%).
+export CLU_DIE_AREA     = 25300
 export CLU_ASPECT       = 1.5
 export CLU_CORE_MARGIN  = 1.08
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/stripe_outline.tcl
