@@ -167,6 +167,13 @@ module clu_seq (
             ingress_gate_q <= 1'b1;
             eqtab_gate_q   <= 1'b1;
             egress_gate_q  <= 1'b1;
+        end else if (phase_q == IDLE) begin
+            // a tile's first beat opens the gates straight from tile_start,
+            // which arrives late from the point stream's port
+            stripe_gate_q  <= {4{hold_next | tile_start}};
+            ingress_gate_q <= hold_next | tile_start;
+            eqtab_gate_q   <= hold_next | tile_start;
+            egress_gate_q  <= hold_next & ~tile_start;
         end else begin
             case (phase_next)
                 IDLE: begin
