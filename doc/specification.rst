@@ -899,10 +899,12 @@ Floorplan and clocking
 Stripe outline
 --------------
 
-The stripe's die is fixed by its area and aspect ratio, not by the netlist,
-so that the outline holds while the cell area moves by a few percent. It was
-set at RTL freeze from the frozen design's routed figures at 54% utilization
-(standard cells, taps and macros over the core, fill excluded):
+The stripe's die follows its content. Die area over standard-cell and macro
+area (as sign-off counts them, without fill, decap or taps) must lie between
+1.89 and 1.96, which is 55% to 53% utilization (standard cells, taps and
+macros over the core) with 1.08 um core margins, and the aspect ratio between
+1.4 and 1.6. The die is derived from each freeze's first routed layout at the
+middle of the band, 1.925:
 
 .. list-table::
    :header-rows: 1
@@ -912,31 +914,26 @@ set at RTL freeze from the frozen design's routed figures at 54% utilization
      - area (um2)
      - basis
    * - standard cells
-     - 6,168
-     - routed, run r10
+     - 8,157
+     - routed trial layout of the freeze with start buffers and one union a
+       cycle
    * - taps
-     - 113
-     - routed, run r10
+     - 132
+     - same layout
    * - macros
      - 4,916
      - four 256x64 (16.72 x 42 um), one 256x128 (16.72 x 84 um), three 64x64
        (8.36 x 28 um)
-   * - total
-     - 11,197
-     -
-   * - core at 54%
-     - 20,735
+   * - die at 1.925 times cells and macros
+     - 25,160
      -
 
-With a margin of 1.08 um on every side at 1.5:1, that core gives a die of
-about 21,400 um2. The die must lie between 21,000 and 21,800 um2, which is
-55% to 53% at these figures, with an aspect ratio between 1.4 and 1.6.
-Snapped to whole sites (0.054 um) and rows (0.27 um), the die is
-179.172 x 119.340 um (21,382 um2, 1.501:1) and the core 177.012 x 117.180 um
-(20,742 um2, 434 rows). A change of about 3% in cell area either way keeps
-utilization between 53% and 55%. The routed stripe on this outline has 54.2%
-with the frozen RTL and 56.8% with two cell-pair jobs a lane (runs r16 and
-r16b).
+The die is set to 25,300 um2 at 1.5:1. Snapped to whole sites (0.054 um) and
+rows (0.27 um) it is 194.832 x 129.870 um (25,303 um2, 1.500:1), and the
+trial layout reads 1.936 and 53.7%. A change of about 1.5% in cell area
+either way keeps both figures in their bands. The earlier fixed die of
+21,382 um2 stood at 58.0% once the tile-time changes had grown the routed
+cells from 6,168 to 7,009 um2 (run r22).
 
 The macros stand in 84 um stacks along the north edge, which leaves a logic
 band of about 33 um along the south edge for the spine ports, ingest and
@@ -950,8 +947,8 @@ rest of the width. Seam logic sits at each side edge, with the ``east_`` and
 
 The stripe routes M2 to M6. M6 runs horizontally, and the stripe leaves the
 lowest third of every 16.2 um period, counted from the core's south edge, to
-the top. On the die above these are eight bands of 5.4 um, the last cut to
-4.86 um by the north edge, 42.66 um or 35.7% of the die height in all. The
+the top. On the die above these are eight whole bands of 5.4 um, 43.2 um or
+33.3% of the die height in all. The
 stripe puts no M6 signal or strap in these bands. Its M6 supply straps lie
 between them and are its power pins.
 
@@ -962,8 +959,8 @@ The four stripes sit in a row along the north edge of the top's core, and the
 spine band takes the 33.48 um below them. Partition and table origins lie on
 a 0.576 um grid, a common multiple of the M2 to M7 track pitches, so that the
 partitions' pins fall on the top's tracks. The channel between two stripes is
-the one nearest 10 um that keeps the partition pitch on that grid, 9.756 um
-at a pitch of 188.928 um.
+the one nearest 10 um that keeps the partition pitch on that grid, 10.224 um
+at a pitch of 205.056 um.
 
 The two equivalence-table macros stand upright at the west end, beside
 stripe 0, with their pins facing east, because their M4 pins can be left only
@@ -987,14 +984,14 @@ and a table is therefore within 12 um. No rows are kept above the tables.
      - 2 x (16.72 + 11.792) = 57.024
      -
    * - stripes
-     - 3 x 188.928 + 179.172 = 745.956
-     - 119.34
+     - 3 x 205.056 + 194.832 = 810.000
+     - 129.87
    * - spine band
      -
      - 33.48
    * - die
-     - 806.436
-     - 154.98
+     - 870.480
+     - 165.51
 
 Each stripe's port registers are placed in a strip of rows under its south
 pins, and the rest of the spine logic follows its pins and nets. Both streams
