@@ -141,23 +141,37 @@ module stripe_pairs #(
   wire         east_n    = seam_cell & ~first_row & east_edge_occ[row_up];
 
   // candidate pairs, four per cell in cell order, then the seam pairs
-  reg [66:0] candidates;
-  always @(*) begin
-    candidates = 67'd0;
-    for (i = 0; i < 16; i = i + 1) begin
-      if (i < 15) begin
-        candidates[4*i]   = occ_here[i] & occ_here[i+1];
-        candidates[4*i+3] = occ_here[i] & occ_below[i+1];
+  function [66:0] pair_candidates(input [15:0] upper, input [15:0] lower, input [2:0] seam);
+    integer c;
+    begin
+      pair_candidates = 67'd0;
+      for (c = 0; c < 16; c = c + 1) begin
+        if (c < 15) begin
+          pair_candidates[4*c]   = upper[c] & upper[c+1];
+          pair_candidates[4*c+3] = upper[c] & lower[c+1];
+        end
+        if (c > 0) begin
+          pair_candidates[4*c+1] = upper[c] & lower[c-1];
+        end
+        pair_candidates[4*c+2] = upper[c] & lower[c];
       end
-      if (i > 0) begin
-        candidates[4*i+1] = occ_here[i] & occ_below[i-1];
-      end
-      candidates[4*i+2] = occ_here[i] & occ_below[i];
+      pair_candidates[66:64] = seam;
     end
-    candidates[64] = east_e;
-    candidates[65] = east_s;
-    candidates[66] = east_n;
-  end
+  endfunction
+
+  wire [66:0] candidates = pair_candidates(occ_here, occ_below, {east_n, east_s, east_e});
+
+  // next row's candidates, loaded with the row change when its rows are already in the window
+  wire         next_last  = (row[5:0] == 6'd62);
+  wire [5:0]   row_next2  = row[5:0] + 6'd2;
+  wire [15:0]  occ_next   = window_occ[1];
+  wire [15:0]  occ_after  = next_last ? 16'd0 : window_occ[2];
+  wire         seam_next  = occ_next[15] & east_active;
+  wire         next_e     = seam_next & east_edge_occ[row_down];
+  wire         next_s     = seam_next & ~next_last & east_edge_occ[row_next2];
+  wire         next_n     = seam_next & east_edge_occ[row[5:0]];
+  wire [66:0]  candidates_next = pair_candidates(occ_next, occ_after, {next_n, next_s, next_e});
+  wire         next_in    = (window_count == 2'd3) | (next_last & window_count[1]);
 
   // job register
   reg         job_full;
@@ -511,7 +525,10 @@ module stripe_pairs #(
   assign east_link = seam_e | {seam_s[62:0], 1'b0} | {1'b0, seam_n[63:1]};
 
   // row sequence
-  assign advance = running & loaded & (pending == 67'd0) & ~dispatch & (heads_written == 2'b11) &
+  // the row also changes in the cycle its last job is dispatched
+  wire row_drained = (pending == 67'd0) | (dispatch & (pending == choice));
+
+  assign advance = running & loaded & row_drained & (heads_written == 2'b11) &
                    (row < mask_row + PAIR_ROWS - 2) & ~row[6];
 
   always @(posedge clk) begin
@@ -539,7 +556,7 @@ module stripe_pairs #(
       heads_written <= 2'b00;
     end else if (advance) begin
       row           <= row + 7'd1;
-      loaded        <= 1'b0;
+      loaded        <= next_in & ~last_row;
       heads_written <= 2'b00;
     end else begin
       if (running & ~loaded & ~row[6] & rows_in) begin
@@ -554,6 +571,8 @@ module stripe_pairs #(
   always @(posedge clk) begin
     if (running & ~loaded & ~row[6] & rows_in) begin
       pending <= candidates;
+    end else if (advance) begin
+      pending <= candidates_next;
     end else if (dispatch) begin
       pending <= pending & ~choice;
     end
