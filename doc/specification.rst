@@ -280,6 +280,16 @@ take it, at most one job a cycle. The scheduler runs up to six rows ahead of
 the link masks it writes. A row's mask word is written once every job of the
 row has returned its result.
 
+The scheduler moves to the next row in the cycle in which the row's last job
+is dispatched. When both label rows of the next row are already held, its jobs
+are formed in that same cycle, so its first job can be dispatched in the next
+cycle and a row change costs no cycle. Otherwise the jobs are formed once the
+label row arrives. The two head words of a row (heads and counts in the
+count/base memory) are written as soon as its label row is held, up to one row
+ahead of the row whose jobs are formed, and a mask word goes before them at
+the count/base port. A row change waits only until both head words of its own
+row are written.
+
 Each lane has four start buffers, one waiting job, two job slots and one
 distance pipeline. Every job enters a start buffer. A job whose two counts are
 both 1 or 2 is short, because both of its lists are then known exactly, and it

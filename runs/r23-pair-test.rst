@@ -220,3 +220,88 @@ What is still missed
 * The bank conflicts that the start walkers cause between themselves (both
   walkers, or a walker and a slot, in one bank) are not counted, although the
   budget's conditions exclude tiles with bank conflicts.
+
+Row changes in the scheduler
+----------------------------
+
+The short-list tile of ``budget.hex`` (tile 0) still missed the bound by 17
+cycles on 7db670d, with its pair test 2,256 cycles against M + 40 = 2,088. A
+probe bound into ``stripe_pairs`` of a Verilator build (not committed) sorted
+the cycles in which the job register was empty and no job was formed. In the
+largest stripe 155 of the 2,243 cycles with the scheduler running were such
+cycles, 79 of them waiting for a row's jobs to be formed and 50 waiting for
+the row's two head words. Every row change cost two cycles: the row changed in
+the cycle after its last job was dispatched, and its candidates were loaded in
+the cycle after that. The lane stalled the job register in only 11 cycles.
+
+Attempt 1 (kept, b383718). The row now changes in the cycle in which its last
+job is dispatched, and the next row's candidates are formed from the
+occupancy of the two label rows already held in the window and loaded in the
+same cycle. The old load from the window stays for a row whose label rows have
+not arrived. Cycles waiting for a row's jobs fell from 79 to 18, and those
+waiting for head words rose from 50 to 74, because the head words of a row
+could only be written once it was the current row.
+
+Attempt 2 (kept). The head words are now written from their own row counter,
+up to one row ahead, from the label row and occupancy in the window's second
+place, and a row change waits only for its own row's head words. The empty
+cycles of the largest stripe fell to 94 (24 forming, 70 head words).
+
+Phase lengths come from the bench built in Verilator with
+``tb/checks/phase_lengths.sv`` bound, as in the results above, run as
+``clu_tb +test=NAME +period_ns=1.25``. Before is 7db670d.
+
+=============================================  =====================  =====================
+tile (run)                                     pair test              tile
+---------------------------------------------  ---------------------  ---------------------
+\                                              before  1      2       before  1      2
+=============================================  ======  =====  ======  ======  =====  ======
+short lists, ``budget.hex`` tile 0 (budget)    2,256   2,186  2,159   8,541   8,471  8,444
+root queries, ``budget.hex`` tile 1            2,259   2,195  2,195   8,838   8,774  8,774
+largest cell, ``budget.hex`` tile 2            2,256   2,186  2,159   8,967   8,897  8,870
+zigzag, 2,025 pairs (``budget`` tile 0)        2,202   2,200  2,198   8,654   8,652  8,650
+zigzag, ``lattice.hex`` tile 2                 2,251   2,242  2,238   8,739   8,730  8,726
+lattice, ``lattice.hex`` tile 0                897     850    811     2,205   2,158  2,119
+lattice, 720 pairs (``seams``)                 984     1,046  995     2,334   2,396  2,345
+two touching 45-point cells (``seams``)        2,300   2,299  2,242   8,057   8,056  7,999
+workload tile 0 (``workload``)                 2,203   2,206  2,207   8,333   8,336  8,337
+workload tile 1                                2,255   2,253  2,249   8,376   8,374  8,370
+workload tile 2                                2,184   2,181  2,181   8,303   8,300  8,300
+workload tile 3                                2,132   2,135  2,133   8,261   8,264  8,262
+workload, first quarter load                   656     680    694     2,618   2,642   2,656
+=============================================  ======  =====  ======  ======  =====  ======
+
+The short-list tile now meets the bound (8,444 against 8,524). Its pair test
+is still 71 cycles over M + 40. The zigzag tiles barely moved, because their
+cause is the 1,681-pair job that holds the scheduler's six-row window, and that
+was not changed. The root-query and largest-cell tiles miss in the merge and
+ID fill. The 720-pair lattice of ``seams`` lost 62 cycles with attempt 1 and
+still 11 with attempt 2, and the first quarter-load tile of ``workload`` lost
+24 and 38 cycles. In both, the probe shows the east stripe's lane refusing
+jobs more often (137 cycles against 51 in the lattice), since jobs now arrive
+at the lane sooner. That was not traced further.
+
+``signoff run signoff/clu_top.toml --only design,bench -j 4`` passes design
+and 14 of 15 bench runs on both attempts. The ``budget`` run gives the model's
+IDs and fails only on the tile-time misses above (zigzag 8,650, ``lattice.hex``
+tile 2 8,726, root queries 8,774, largest cell 8,870). All runs of the bench
+also pass in the Verilator build. Coverage and mutants were not run.
+
+``make place-stripe NUM_CORES=4``, read from ``3_place_report.log``:
+
+==============================  =========  =========  =========
+figure                          7db670d    1          2
+==============================  =========  =========  =========
+placed cells                    n/a        45,607     46,543
+placed cell area (um2)          n/a        7,651.5    7,692.3
+utilization                     n/a        56.94%     57.12%
+worst setup slack (ps)          +42.0      +67.0      +25.8
+==============================  =========  =========  =========
+
+The worst paths of attempt 1 are in ID fill (``u_idfill.queue_out[2]`` to
+``u_idfill.query_occ[4]``), as before. On attempt 2 the worst path runs from a
+point bank's read data to another bank's address (``g_bank[2]`` to
+``g_bank[0]``, the lane's one-cycle list step), which neither attempt changed.
+No path of the pair scheduler is among the listed worst paths. The 7db670d
+figure is the one measured on that commit before this work, and its other
+figures were not read here. Nothing was routed.

@@ -66,6 +66,7 @@ module stripe_pairs #(
   reg         loaded;
   reg  [66:0] pending;
   reg  [1:0]  heads_written;
+  reg  [6:0]  head_row;
   reg  [6:0]  mask_row;
 
   // label row window: rows row, row+1, row+2
@@ -431,14 +432,19 @@ module stripe_pairs #(
   end
 
   wire mask_ready = running & ~mask_row[6] & (mask_row < row) & ~row_busy;
-  wire heads_due  = running & ~row[6] & (window_count != 2'd0) & (heads_written != 2'b11);
-  wire head_half  = heads_written[0];
+  // head words may run one row ahead, so a row change never waits for them
+  wire         head_ahead = (head_row != row);
+  wire         head_in    = head_ahead ? (head_row == row + 7'd1) & window_count[1] : (window_count != 2'd0);
+  wire         heads_due  = running & ~head_row[6] & head_in;
+  wire         head_half  = heads_written[0];
+  wire [15:0]  head_occ   = head_ahead ? window_occ[1] : occ_here;
+  wire [191:0] head_label = head_ahead ? window_label[1] : here;
 
   reg [127:0] head_word;
   always @(*) begin
     for (k = 0; k < 8; k = k + 1) begin
-      head_word[16*k +: 16] = {3'b000, occ_here[8*head_half+k],
-                               occ_here[8*head_half+k] ? here[12*(8*head_half+k) +: 12] : 12'd0};
+      head_word[16*k +: 16] = {3'b000, head_occ[8*head_half+k],
+                               head_occ[8*head_half+k] ? head_label[12*(8*head_half+k) +: 12] : 12'd0};
     end
   end
 
@@ -469,7 +475,7 @@ module stripe_pairs #(
 
   assign cb_req   = mask_ready | heads_due;
   assign cb_we    = 1'b1;
-  assign cb_addr  = mask_ready ? {2'b10, mask_row[5:0]} : {1'b0, row[5:0], head_half};
+  assign cb_addr  = mask_ready ? {2'b10, mask_row[5:0]} : {1'b0, head_row[5:0], head_half};
   assign cb_wdata = mask_ready ? mask_word : head_word;
 
   wire mask_written = mask_ready & cb_gnt;
@@ -528,7 +534,7 @@ module stripe_pairs #(
   // the row also changes in the cycle its last job is dispatched
   wire row_drained = (pending == 67'd0) | (dispatch & (pending == choice));
 
-  assign advance = running & loaded & row_drained & (heads_written == 2'b11) &
+  assign advance = running & loaded & row_drained & head_ahead &
                    (row < mask_row + PAIR_ROWS - 2) & ~row[6];
 
   always @(posedge clk) begin
@@ -551,20 +557,25 @@ module stripe_pairs #(
 
   always @(posedge clk) begin
     if (start) begin
-      row           <= 7'd0;
-      loaded        <= 1'b0;
-      heads_written <= 2'b00;
+      row    <= 7'd0;
+      loaded <= 1'b0;
     end else if (advance) begin
-      row           <= row + 7'd1;
-      loaded        <= next_in & ~last_row;
+      row    <= row + 7'd1;
+      loaded <= next_in & ~last_row;
+    end else if (running & ~loaded & ~row[6] & rows_in) begin
+      loaded <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start) begin
+      head_row      <= 7'd0;
       heads_written <= 2'b00;
-    end else begin
-      if (running & ~loaded & ~row[6] & rows_in) begin
-        loaded <= 1'b1;
-      end
-      if (head_written) begin
-        heads_written <= {head_half, 1'b1};
-      end
+    end else if (head_written & head_half) begin
+      head_row      <= head_row + 7'd1;
+      heads_written <= 2'b00;
+    end else if (head_written) begin
+      heads_written <= 2'b01;
     end
   end
 
