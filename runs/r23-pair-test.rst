@@ -251,7 +251,7 @@ Phase lengths come from the bench built in Verilator with
 ``tb/checks/phase_lengths.sv`` bound, as in the results above, run as
 ``clu_tb +test=NAME +period_ns=1.25``. Before is 7db670d.
 
-=============================================  =====================  =====================
+=============================================  ======  =====  ======  ======  =====  ======
 tile (run)                                     pair test              tile
 ---------------------------------------------  ---------------------  ---------------------
 \                                              before  1      2       before  1      2
@@ -268,7 +268,7 @@ workload tile 0 (``workload``)                 2,203   2,206  2,207   8,333   8,
 workload tile 1                                2,255   2,253  2,249   8,376   8,374  8,370
 workload tile 2                                2,184   2,181  2,181   8,303   8,300  8,300
 workload tile 3                                2,132   2,135  2,133   8,261   8,264  8,262
-workload, first quarter load                   656     680    694     2,618   2,642   2,656
+workload, first quarter load                   656     680    694     2,618   2,642  2,656
 =============================================  ======  =====  ======  ======  =====  ======
 
 The short-list tile now meets the bound (8,444 against 8,524). Its pair test
