@@ -432,7 +432,7 @@ module stripe_pairs #(
   end
 
   wire mask_ready = running & ~mask_row[6] & (mask_row < row) & ~row_busy;
-  // head words may run one row ahead, so a row change never waits for them
+  // head words run up to one row ahead of the jobs
   wire         head_ahead = (head_row != row);
   wire         head_in    = head_ahead ? (head_row == row + 7'd1) & window_count[1] : (window_count != 2'd0);
   wire         heads_due  = running & ~head_row[6] & head_in;
