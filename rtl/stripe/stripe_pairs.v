@@ -66,6 +66,7 @@ module stripe_pairs #(
   reg         loaded;
   reg  [66:0] pending;
   reg  [1:0]  heads_written;
+  reg  [6:0]  head_row;
   reg  [6:0]  mask_row;
 
   // label row window: rows row, row+1, row+2
@@ -141,23 +142,37 @@ module stripe_pairs #(
   wire         east_n    = seam_cell & ~first_row & east_edge_occ[row_up];
 
   // candidate pairs, four per cell in cell order, then the seam pairs
-  reg [66:0] candidates;
-  always @(*) begin
-    candidates = 67'd0;
-    for (i = 0; i < 16; i = i + 1) begin
-      if (i < 15) begin
-        candidates[4*i]   = occ_here[i] & occ_here[i+1];
-        candidates[4*i+3] = occ_here[i] & occ_below[i+1];
+  function [66:0] pair_candidates(input [15:0] upper, input [15:0] lower, input [2:0] seam);
+    integer c;
+    begin
+      pair_candidates = 67'd0;
+      for (c = 0; c < 16; c = c + 1) begin
+        if (c < 15) begin
+          pair_candidates[4*c]   = upper[c] & upper[c+1];
+          pair_candidates[4*c+3] = upper[c] & lower[c+1];
+        end
+        if (c > 0) begin
+          pair_candidates[4*c+1] = upper[c] & lower[c-1];
+        end
+        pair_candidates[4*c+2] = upper[c] & lower[c];
       end
-      if (i > 0) begin
-        candidates[4*i+1] = occ_here[i] & occ_below[i-1];
-      end
-      candidates[4*i+2] = occ_here[i] & occ_below[i];
+      pair_candidates[66:64] = seam;
     end
-    candidates[64] = east_e;
-    candidates[65] = east_s;
-    candidates[66] = east_n;
-  end
+  endfunction
+
+  wire [66:0] candidates = pair_candidates(occ_here, occ_below, {east_n, east_s, east_e});
+
+  // next row's candidates, loaded with the row change when its rows are already in the window
+  wire         next_last  = (row[5:0] == 6'd62);
+  wire [5:0]   row_next2  = row[5:0] + 6'd2;
+  wire [15:0]  occ_next   = window_occ[1];
+  wire [15:0]  occ_after  = next_last ? 16'd0 : window_occ[2];
+  wire         seam_next  = occ_next[15] & east_active;
+  wire         next_e     = seam_next & east_edge_occ[row_down];
+  wire         next_s     = seam_next & ~next_last & east_edge_occ[row_next2];
+  wire         next_n     = seam_next & east_edge_occ[row[5:0]];
+  wire [66:0]  candidates_next = pair_candidates(occ_next, occ_after, {next_n, next_s, next_e});
+  wire         next_in    = (window_count == 2'd3) | (next_last & window_count[1]);
 
   // job register
   reg         job_full;
@@ -417,14 +432,19 @@ module stripe_pairs #(
   end
 
   wire mask_ready = running & ~mask_row[6] & (mask_row < row) & ~row_busy;
-  wire heads_due  = running & ~row[6] & (window_count != 2'd0) & (heads_written != 2'b11);
-  wire head_half  = heads_written[0];
+  // head words run up to one row ahead of the jobs
+  wire         head_ahead = (head_row != row);
+  wire         head_in    = head_ahead ? (head_row == row + 7'd1) & window_count[1] : (window_count != 2'd0);
+  wire         heads_due  = running & ~head_row[6] & head_in;
+  wire         head_half  = heads_written[0];
+  wire [15:0]  head_occ   = head_ahead ? window_occ[1] : occ_here;
+  wire [191:0] head_label = head_ahead ? window_label[1] : here;
 
   reg [127:0] head_word;
   always @(*) begin
     for (k = 0; k < 8; k = k + 1) begin
-      head_word[16*k +: 16] = {3'b000, occ_here[8*head_half+k],
-                               occ_here[8*head_half+k] ? here[12*(8*head_half+k) +: 12] : 12'd0};
+      head_word[16*k +: 16] = {3'b000, head_occ[8*head_half+k],
+                               head_occ[8*head_half+k] ? head_label[12*(8*head_half+k) +: 12] : 12'd0};
     end
   end
 
@@ -455,7 +475,7 @@ module stripe_pairs #(
 
   assign cb_req   = mask_ready | heads_due;
   assign cb_we    = 1'b1;
-  assign cb_addr  = mask_ready ? {2'b10, mask_row[5:0]} : {1'b0, row[5:0], head_half};
+  assign cb_addr  = mask_ready ? {2'b10, mask_row[5:0]} : {1'b0, head_row[5:0], head_half};
   assign cb_wdata = mask_ready ? mask_word : head_word;
 
   wire mask_written = mask_ready & cb_gnt;
@@ -511,7 +531,10 @@ module stripe_pairs #(
   assign east_link = seam_e | {seam_s[62:0], 1'b0} | {1'b0, seam_n[63:1]};
 
   // row sequence
-  assign advance = running & loaded & (pending == 67'd0) & ~dispatch & (heads_written == 2'b11) &
+  // the row also changes in the cycle its last job is dispatched
+  wire row_drained = (pending == 67'd0) | (dispatch & (pending == choice));
+
+  assign advance = running & loaded & row_drained & head_ahead &
                    (row < mask_row + PAIR_ROWS - 2) & ~row[6];
 
   always @(posedge clk) begin
@@ -534,26 +557,33 @@ module stripe_pairs #(
 
   always @(posedge clk) begin
     if (start) begin
-      row           <= 7'd0;
-      loaded        <= 1'b0;
-      heads_written <= 2'b00;
+      row    <= 7'd0;
+      loaded <= 1'b0;
     end else if (advance) begin
-      row           <= row + 7'd1;
-      loaded        <= 1'b0;
+      row    <= row + 7'd1;
+      loaded <= next_in & ~last_row;
+    end else if (running & ~loaded & ~row[6] & rows_in) begin
+      loaded <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start) begin
+      head_row      <= 7'd0;
       heads_written <= 2'b00;
-    end else begin
-      if (running & ~loaded & ~row[6] & rows_in) begin
-        loaded <= 1'b1;
-      end
-      if (head_written) begin
-        heads_written <= {head_half, 1'b1};
-      end
+    end else if (head_written & head_half) begin
+      head_row      <= head_row + 7'd1;
+      heads_written <= 2'b00;
+    end else if (head_written) begin
+      heads_written <= 2'b01;
     end
   end
 
   always @(posedge clk) begin
     if (running & ~loaded & ~row[6] & rows_in) begin
       pending <= candidates;
+    end else if (advance) begin
+      pending <= candidates_next;
     end else if (dispatch) begin
       pending <= pending & ~choice;
     end
