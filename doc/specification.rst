@@ -1080,7 +1080,11 @@ testbench cases, whose format is described with them.
 RTL freeze status
 =================
 
-The RTL was frozen at commit ``e1c601c``. From then on an RTL change needs a
-reason from a report, a review finding or a failing test, and the commit that
-makes it names that reason. The stripe outline above was fixed at RTL freeze
-and no longer follows the netlist.
+The RTL was first frozen at commit ``e1c601c`` and again at ``45eedf7`` after
+the tile-time changes. The present freeze is commit ``4991a49``: the lane's
+start buffers and seam streams in flight, the scheduler's row change without
+an idle cycle, the merge at one union a cycle and the shorter ID fill tail,
+all made for the worst-case tiles of the cycle budget. From a freeze on, an
+RTL change needs a reason from a report, a review finding or a failing test,
+and the commit that makes it names that reason. The stripe outline follows
+each freeze's routed content (Stripe outline).

@@ -169,3 +169,26 @@ Not checked
   folder still takes the flow's SPEF of the stripe.
 * The flat figures rest on r22's sign-off extraction, which has one model
   for all corners in this kit.
+
+Root gates on the new freeze
+----------------------------
+
+On the freeze with the lane and merge changes, the flow's final report of
+the top missed setup by 7.8 ps from ``s_axis_tvalid`` to
+``u_seq.stripe_gate_q[2]``, the next input path after the settle counter,
+through the same next-phase decode. In IDLE the root gate registers now take
+``hold_next | tile_start`` (egress ``hold_next & ~tile_start``) directly,
+which is the same function with one gate after ``tile_start``. The old and
+new sequencer were proved equivalent with their registers matched by name::
+
+  read_verilog gold.v gate.v; proc; async2sync
+  equiv_make clu_seq_gold clu_seq_gate equiv
+  equiv_simple -seq 2; equiv_induct; equiv_status -assert
+  Equivalence successfully proven!
+
+A copy that leaves ``tile_start`` out of the stripe gates fails the same
+script (8 unproven cells). The top's flow report then read +6.8 ps (worst
+path from an equivalence-table walker into a table macro), and sign-off's
+``slack`` and ``electrical`` on that trial layout +20.8 ps setup and +5.9 ps
+hold (``u_seq.done_port[3]`` to ``u_ingress.thresh_port[1][3]`` at the fast
+corner). The whole run on the freeze is r28.
