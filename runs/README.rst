@@ -35,7 +35,10 @@ r19   both        mutants, coverage  n/a      n/a       n/a       n/a       n/a 
 r20   both        flat timing, ECO   +15.3    0         +10.3     n/a       0      n/a          r20-flat-modes
 r21   both        RTL simulation     n/a      n/a       n/a       n/a       n/a    n/a          r21-tile-time
 r22   both        make signoff       +14.1    0         +9.7      0         0      4,225.5      r22-make-signoff
+r23   clu_stripe  placement          +25.8    0         n/a       n/a       n/a    n/a          r23-pair-test
 r24   clu_stripe  placement          +60.7    0         +17.1     n/a       n/a    6,622.3      r24-merge-idfill
+r25   both        flat, views        +14.2    0         +9.7      n/a       n/a    n/a          r25-flat-timing-views
+r26   both        mutants            n/a      n/a       n/a       n/a       n/a    n/a          r26-mutant-tests
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.
