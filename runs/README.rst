@@ -39,7 +39,7 @@ r23   clu_stripe  placement          +25.8    0         n/a       n/a       n/a 
 r24   clu_stripe  placement          +60.7    0         +17.1     n/a       n/a    6,622.3      r24-merge-idfill
 r25   both        flat, views        +14.2    0         +9.7      n/a       n/a    n/a          r25-flat-timing-views
 r26   both        mutants            n/a      n/a       n/a       n/a       n/a    n/a          r26-mutant-tests
-r27   both        route, GDS         +38.5    0         n/a       0 real    n/a    8,129.6      r27-new-freeze
+r27   both        route, GDS         +38.5    0         n/a       n/a       n/a    8,129.6      r27-new-freeze
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.
