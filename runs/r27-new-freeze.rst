@@ -42,8 +42,9 @@ start buffers, their two walkers and the eight-tag scheduler added about
 
 The floorplan check held utilization to 54% +- 4%, so r22's 58.0% passed. It
 now holds the routed layout to 54% +- 1% and only reports the figure at
-placement, where tree, repair and hold buffers are still to come. On r22's
-layouts it fails as it should::
+placement, where tree, repair and hold buffers are still to come. With the
+narrow band, and before placement was exempted, it failed on both of r22's
+layouts::
 
   3_place:  FAIL utilization 0.555 is outside 0.54 +- 0.01
   6_final:  FAIL utilization 0.580 is outside 0.54 +- 0.01
