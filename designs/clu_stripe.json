@@ -52,10 +52,7 @@
       "tb/clu_stream_sink.sv",
       "tb/clu_lite_master.sv",
       "tb/clu_case_file.sv",
-      "tb/clu_tb.sv",
-      "tb/checks/tile_activity.sv",
-      "tb/checks/sram_idle_check.sv",
-      "tb/checks/stripe_id_check.sv"
+      "tb/clu_tb.sv"
     ],
     "inc": [],
     "data": [

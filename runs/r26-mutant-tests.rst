@@ -141,3 +141,23 @@ Not run
 The sign-off's gatesim and coverage checks were not run with the new files.
 Only the netlist runs named above were run by hand, on netlists from r22. The
 runs table was not updated.
+
+Taken out again
+---------------
+
+The first whole sign-off on the freeze (r28's first attempt) failed the
+``design`` check at both levels on these files::
+
+  FAIL  design  13 of 14 items passed
+    fail bench/inside: 6 places where the bench reaches inside the design:
+    tb/checks/tile_activity.sv:50 bind clu_tb, tb/checks/sram_idle_check.sv:18
+    bind fakeram_256x64, ...
+
+Sign-off does not accept a bench that binds into the design, and the mutant
+runs above did not run that check. The three files were therefore removed
+from the bench and the repository, and the figures of the "after" column do
+not stand. Without them the draw above catches 27 of 30 at the stripe (the
+bar is 26) and 24 of 30 at the top, both on the RTL before the lane changes.
+The survivors they caught (an egress read past the last slot, a seam walker
+started in the reset cycles) are listed again in the bench's notes as work
+that changes no port.
