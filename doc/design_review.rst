@@ -429,7 +429,7 @@ Findings W1 to W12 are that reading.
      - serious
      - Fix: store up to three entry slots of a long list at ingest (at
        counts 257, 513 and 769) so that four walkers split it. Not built.
-       Open, listed.
+       Open, listed: the largest-cell tile takes 8,870 cycles.
      - ``budget`` run, the largest-cell tile
    * - W2
      - The union walk as written cannot reach one union a cycle. On zigzag
@@ -439,8 +439,11 @@ Findings W1 to W12 are that reading.
      - serious
      - Fix: forward the word being written to a read of the same macro, keep
        the roots of the last row's three pairs of each seam, and read each
-       east row once with three rows kept. Open.
-     - ``seam_budget``, merge length
+       east row once with three rows kept. Changed: a union walk now decides
+       from the table's output in the cycle the word returns, and the merge
+       asks each east row once, so the zigzag tile's 381 pairs take 406
+       merge cycles, not 787 (r24). Kept roots of a whole row were not built.
+     - ``budget`` (zigzag tiles), merge length
    * - W3
      - The specification puts the merge in MERGE (phase table, pair
        credits) but counts it from the second-last sweep (budget). Run under
@@ -461,7 +464,9 @@ Findings W1 to W12 are that reading.
      - serious
      - Fix: derive the row from defer checks, catch-up, query reads per
        macro and bank accesses; give walkers a bank priority; keep a flop
-       vector of flagged first cells so that a check costs nothing. Open.
+       vector of flagged first cells so that a check costs nothing. The
+       catch-up now reads its next row ahead and skips root writes no later
+       cell reads (r24). Open, listed: the root-query tile takes 8,774 cycles.
      - ``budget`` run, the root-query tile
    * - W5
      - A lone job with a long inner list and a short outer list pays two
@@ -481,7 +486,10 @@ Findings W1 to W12 are that reading.
        take 2,136 cycles against 2,041 in a model of the lane.
      - serious
      - Fix: state the round trip and the start latency, and size the start
-       buffers and tags to them (8 and 16 at 10 cycles). Open.
+       buffers and tags to them (8 and 16 at 10 cycles). The design keeps four
+       start buffers and eight tags, and its scheduler now changes rows with
+       no idle cycle. The short-list tile meets the bound at 8,444 cycles
+       (r23); a tile with three seam jobs at every row end was not built.
      - ``budget`` run, the short-list tile
    * - W7
      - State kept from tile to tile (the merge's repeat filter, the last east
