@@ -239,190 +239,213 @@ foreach layer_name [dict keys $pin_layers] {
     fail "pins on $layer_name, above the limit [$limit getName]"
   }
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+
+# signal wires, read from the DEF's NETS section, since the database's Tcl
+# interface gives no wire shapes
+set routed_above {}
+set channel [open $::env(CHECK_DEF)]
+set in_nets 0
+set net_name ""
+while {[gets $channel line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
     continue
   }
-  set wire [$net getWire]
-  if {$wire == "NULL"} {
+  if {!$in_nets} {
     continue
   }
-  foreach shape [odb::dbWire_getShapes $wire] {
-    if {[$shape isVia]} {
-      continue
-    }
-    if {[[$shape getTechLayer] getRoutingLevel] > [$limit getRoutingLevel]} {
-      fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
-      break
+  if {[regexp {^END NETS} $line]} {
+    break
+  }
+  regexp {^\s*-\s+(\S+)} $line -> net_name
+  foreach {match layer_name} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+    set layer [$tech findLayer $layer_name]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > [$limit getRoutingLevel]} {
+      dict set routed_above $net_name $layer_name
     }
   }
 }
+close $channel
+if {[dict size $routed_above] > 0} {
+  dict for {name layer_name} [dict filter $routed_above key *] {
+    fail "net $name is routed on $layer_name"
+    break
+  }
+  fail "[dict size $routed_above] nets are routed above [$limit getName]"
+}
 
-# M6 bands kept for the top
-if {$level == "clu_stripe"} {
-  set m6 [$tech findLayer M6]
-  set reserved 0
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box getTechLayer] == $m6 && [$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax]} {
-      incr reserved [$box getDY]
-    }
-  }
-  set share [expr {double($reserved) / [$die dy]}]
-  if {$share < 0.32} {
-    fail [format "M6 bands hold %.1f%% of the height, under a third" [expr {100 * $share}]]
-  } else {
-    pass [format "M6 bands hold %.1f%% of the height" [expr {100 * $share}]]
-  }
-  foreach swire [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
-    foreach box [$swire getWires] {
-      if {[$box getTechLayer] != $m6} {
-        continue
+# the M6 blockages and the scan chains are judged on the placed layout, since
+# the routed DEF keeps no blockages and hold buffers sit on the scan hops
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+if {$routed} {
+  puts "note M6 bands and scan chains are judged on the placed layout only"
+} else {
+  # M6 bands kept for the top
+  if {$level == "clu_stripe"} {
+    set m6 [$tech findLayer M6]
+    set reserved 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] == $m6 && [$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax]} {
+        incr reserved [$box getDY]
       }
-      foreach obstruction [$block getObstructions] {
-        set band [$obstruction getBBox]
-        if {[$band getTechLayer] == $m6 && [$box yMax] > [$band yMin] && [$box yMin] < [$band yMax]} {
-          fail "an M6 strap of [[$swire getNet] getName] crosses a band at y [expr {[$band yMin] / double($dbu)}]"
-          break
+    }
+    set share [expr {double($reserved) / [$die dy]}]
+    if {$share < 0.32} {
+      fail [format "M6 bands hold %.1f%% of the height, under a third" [expr {100 * $share}]]
+    } else {
+      pass [format "M6 bands hold %.1f%% of the height" [expr {100 * $share}]]
+    }
+    foreach swire [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] != $m6} {
+          continue
         }
-      }
-    }
-  }
-}
-
-# scan chains
-# each chain runs from scan_in[k] through scan flops only to scan_out[k],
-# and every scan flop is on exactly one chain
-set chains [setting CLU_SCAN_CHAINS]
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    dict set flops [$inst getName] 0
-  }
-}
-# the next scan input after a net, through buffers and inverters: a scan
-# flop's SI, a partition's scan_in[j], or the port scan_out[chain]
-proc next_in_chain {net chain} {
-  set nets [list $net]
-  set seen {}
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] == "scan_out\[$chain\]"} {
-        return out
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set master_name [$master getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match SDF* $master_name] && $pin == "SI"} {
-        return $inst
-      }
-      if {[$master getType] == "BLOCK" && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
-        return [list $inst $index]
-      }
-      if {[regexp {^(BUF|INV|HB)} $master_name]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
-            lappend nets [$output getNet]
+        foreach obstruction [$block getObstructions] {
+          set band [$obstruction getBBox]
+          if {[$band getTechLayer] == $m6 && [$box yMax] > [$band yMin] && [$box yMin] < [$band yMax]} {
+            fail "an M6 strap of [[$swire getNet] getName] crosses a band at y [expr {[$band yMin] / double($dbu)}]"
+            break
           }
         }
       }
     }
   }
-  return ""
-}
 
-# partition chains
-# a chain crosses a partition from its scan_in[j] to its scan_out[j], and
-# each partition chain lies on exactly one chain of this level
-set partition_chains {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] != "BLOCK"} {
-    continue
-  }
-  set count 0
-  foreach mterm [$master getMTerms] {
-    if {[regexp {^scan_in\[([0-9]+)\]$} [$mterm getName] -> index]} {
-      dict set partition_chains "[$inst getName] $index" 0
-      incr count
+  # scan chains
+  # each chain runs from scan_in[k] through scan flops only to scan_out[k],
+  # and every scan flop is on exactly one chain
+  set chains [setting CLU_SCAN_CHAINS]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      dict set flops [$inst getName] 0
     }
   }
-  if {$count > 0 && $count != [setting CLU_STRIPE_SCAN_CHAINS]} {
-    fail "[$inst getName] has $count scan inputs, planned [setting CLU_STRIPE_SCAN_CHAINS]"
-  }
-}
-
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set in [$block findBTerm "scan_in\[$chain\]"]
-  if {$in == "NULL" || [$in getNet] == "NULL"} {
-    fail "scan chain $chain has no connected scan_in port"
-    continue
-  }
-  set net [$in getNet]
-  set length 0
-  set crossed {}
-  set ended 0
-  while {1} {
-    set next [next_in_chain $net $chain]
-    if {$next == "out"} {
-      set ended 1
-      break
+  # the next scan input after a net, through buffers and inverters: a scan
+  # flop's SI, a partition's scan_in[j], or the port scan_out[chain]
+  proc next_in_chain {net chain} {
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] == "scan_out\[$chain\]"} {
+          return out
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set master_name [$master getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDF* $master_name] && $pin == "SI"} {
+          return $inst
+        }
+        if {[$master getType] == "BLOCK" && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
+          return [list $inst $index]
+        }
+        if {[regexp {^(BUF|INV|HB)} $master_name]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
     }
-    if {[llength $next] == 2} {
-      lassign $next inst index
-      set key "[$inst getName] $index"
-      if {[dict get $partition_chains $key]} {
-        break
-      }
-      dict set partition_chains $key 1
-      lappend crossed "[$inst getName] chain $index"
-      set out [$inst findITerm "scan_out\[$index\]"]
-      if {$out == "NULL" || [$out getNet] == "NULL"} {
-        break
-      }
-      set net [$out getNet]
+    return ""
+  }
+
+  # partition chains
+  # a chain crosses a partition from its scan_in[j] to its scan_out[j], and
+  # each partition chain lies on exactly one chain of this level
+  set partition_chains {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] != "BLOCK"} {
       continue
     }
-    if {$next == "" || [dict get $flops [$next getName]]} {
-      break
+    set count 0
+    foreach mterm [$master getMTerms] {
+      if {[regexp {^scan_in\[([0-9]+)\]$} [$mterm getName] -> index]} {
+        dict set partition_chains "[$inst getName] $index" 0
+        incr count
+      }
     }
-    dict set flops [$next getName] 1
-    incr length
-    set net [[$next findITerm QN] getNet]
-    if {$net == "NULL"} {
-      break
+    if {$count > 0 && $count != [setting CLU_STRIPE_SCAN_CHAINS]} {
+      fail "[$inst getName] has $count scan inputs, planned [setting CLU_STRIPE_SCAN_CHAINS]"
     }
   }
-  set through ""
-  if {[llength $crossed] > 0} {
-    set through ", through [join $crossed {, }]"
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set in [$block findBTerm "scan_in\[$chain\]"]
+    if {$in == "NULL" || [$in getNet] == "NULL"} {
+      fail "scan chain $chain has no connected scan_in port"
+      continue
+    }
+    set net [$in getNet]
+    set length 0
+    set crossed {}
+    set ended 0
+    while {1} {
+      set next [next_in_chain $net $chain]
+      if {$next == "out"} {
+        set ended 1
+        break
+      }
+      if {[llength $next] == 2} {
+        lassign $next inst index
+        set key "[$inst getName] $index"
+        if {[dict get $partition_chains $key]} {
+          break
+        }
+        dict set partition_chains $key 1
+        lappend crossed "[$inst getName] chain $index"
+        set out [$inst findITerm "scan_out\[$index\]"]
+        if {$out == "NULL" || [$out getNet] == "NULL"} {
+          break
+        }
+        set net [$out getNet]
+        continue
+      }
+      if {$next == "" || [dict get $flops [$next getName]]} {
+        break
+      }
+      dict set flops [$next getName] 1
+      incr length
+      set net [[$next findITerm QN] getNet]
+      if {$net == "NULL"} {
+        break
+      }
+    }
+    set through ""
+    if {[llength $crossed] > 0} {
+      set through ", through [join $crossed {, }]"
+    }
+    if {!$ended} {
+      fail "scan chain $chain does not reach scan_out\[$chain\] after $length flops$through"
+    } else {
+      pass "scan chain $chain: $length flops$through"
+    }
   }
-  if {!$ended} {
-    fail "scan chain $chain does not reach scan_out\[$chain\] after $length flops$through"
-  } else {
-    pass "scan chain $chain: $length flops$through"
+  dict for {key used} $partition_chains {
+    if {!$used} {
+      fail "scan chain [lindex $key 1] of [lindex $key 0] is on no chain"
+    }
   }
-}
-dict for {key used} $partition_chains {
-  if {!$used} {
-    fail "scan chain [lindex $key 1] of [lindex $key 0] is on no chain"
+  set left [dict size [dict filter $flops value 0]]
+  if {$left > 0} {
+    fail "$left of [dict size $flops] scan flops are on no chain"
   }
-}
-set left [dict size [dict filter $flops value 0]]
-if {$left > 0} {
-  fail "$left of [dict size $flops] scan flops are on no chain"
 }
 
 if {[llength $failures] > 0} {
