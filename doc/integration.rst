@@ -2,9 +2,9 @@
 Ghaghara-CLU integration notes
 ===============================
 
-``clu_top`` is delivered as a hard block of 806.436 x 154.980 um in ASAP7. It
-holds four placed copies of the partition ``clu_stripe`` (179.172 x
-119.340 um each) in a row along its north edge, 9.756 um apart, the spine
+``clu_top`` is delivered as a hard block of 870.480 x 165.510 um in ASAP7. It
+holds four placed copies of the partition ``clu_stripe`` (194.832 x
+129.870 um each) in a row along its north edge, 10.224 um apart, the spine
 logic in the 33.48 um band along its south edge and the two
 equivalence-table SRAMs at its west end, each followed by a gap of
 11.792 um. The block is clocked by one input, ``clk`` (800 MHz), and forwards
@@ -15,15 +15,14 @@ on the south edge on M3, and the supplies are M9 straps fed by bumps on a
 ports and registers in *Ghaghara-CLU interface*. This document gives what the
 SoC needs to place, time, test and feed the block.
 
-Each figure names the run that made it. Run r22 is ``make signoff`` from a
-clean checkout of commit ``45eedf7``, which built both levels from the final
-RTL to GDS and the top's ECO, and these are the final layouts. Pins, outline,
-scan stitching and the ECO come from its layout build. Of its sign-off, only the stripe's slack and drop are
-taken here. The top's sign-off figures and the own checks of r22 (flat timing,
-scan shift, load power, the drop through both levels) are not yet taken into
-these notes. A figure
-marked "earlier layout" comes from a run recorded in ``runs/`` on layouts
-built before the final RTL, and was not measured on the final layouts.
+Each figure names the run that made it. Run r28 is ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``626ee0e``. It built
+both levels to GDS and the top's ECO from the RTL frozen at ``4991a49``, ran
+the whole sign-off of both levels and then the project's own checks. These
+are the final layouts, and pins, outline, scan stitching and the ECO come
+from its layout build. A figure marked "earlier layout" comes from a run
+recorded in ``runs/`` on layouts built before the final RTL, and was not
+measured on the final layouts.
 
 Pins
 ====
@@ -39,15 +38,15 @@ Pins
    * - ``s_axis_*`` (67)
      - north
      - M7
-     - x = 248.2 to 336.7 um, the west half of stripe 1
+     - x = 264.4 to 359.6 um, the west half of stripe 1
    * - ``m_axis_*`` (67)
      - north
      - M7
-     - x = 526.7 to 615.2 um, the east half of stripe 2
+     - x = 566.9 to 663.1 um, the east half of stripe 2
    * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
      - south
      - M3
-     - x = 401.7 to 404.7 um, at the centre of the core
+     - x = 433.7 to 436.8 um, at the centre of the core
    * - ``s_axil_*`` (99), ``lite_clk``, ``irq``
      - south
      - M3
@@ -56,16 +55,16 @@ Pins
      - south
      - M3
      - chain c = 4s+m as a pair 0.504 um apart, under quarter m of stripe s
-       for stripes 1 to 3, and for stripe 0 at x = 118.3, 152.4, 186.5 and
-       220.6 um, east of the register interface
+       for stripes 1 to 3, and for stripe 0 at x = 120.2, 158.3, 196.3 and
+       234.3 um, east of the register interface
    * - ``VDD``, ``VSS``
      - whole die
      - M9
      - vertical 2 um straps in groups of three, one group a rail every 50 um
 
 Each signal pin reaches 300 nm into the die, 32 nm wide on M7 and 18 nm on
-M3. The stream pins stand at least 0.158 um clear of the M7 supply straps. Pin positions are
-those of the final DEF of r22.
+M3. The stream pins stand at least 0.136 um clear of the M7 supply straps.
+Pin positions are the pin centres in the final DEF of r28.
 
 Ports and budgets
 =================
@@ -115,14 +114,45 @@ because that register changes only at a ``clk`` edge that is also a rising
 ``lite_clk`` edge. The testbench fails any run in which one of these outputs
 changes one ``clk`` period before a rising ``lite_clk`` edge.
 
-The stripe of r22 holds +67.2 ps of setup at the slow corner and +10.5 ps of
-hold at the fast corner in its own sign-off. The top's worst slacks with these
-budgets were not measured on the final layouts.
-On an earlier layout the top held +80.1 ps of setup at the slow corner and
-+5.5 ps of hold at the fast corner (r16b), and timing across the hierarchy,
-with the routed stripes in place of their models, held +15.3 ps of setup and
-+10.3 ps of hold in all three modes after the ECO's scan-hop delay cells
-(r20).
+With these budgets both levels meet timing in r28. The top's sign-off times
+the stripes on their timing models, and flat timing (``make flat-timing``)
+times the top with the four routed stripes in place of the models, on both
+levels' sign-off netlists and extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - worst slack
+     - setup, slow
+     - hold, fast
+     - run
+   * - stripe, its own sign-off
+     - +47.9 ps
+     - +10.6 ps
+     - r28
+   * - top sign-off, func
+     - +25.3 ps
+     - +10.2 ps
+     - r28
+   * - top sign-off, shift and capture
+     - +4,705.7 ps
+     - +10.2 ps
+     - r28
+   * - flat, func
+     - +25.3 ps
+     - +10.2 ps
+     - r28
+   * - flat, shift and capture
+     - +4,705.7 ps
+     - +10.2 ps
+     - r28
+
+Every flat session passes with no negative slack. The top's worst setup path
+runs from the equivalence-table walker (``u_eqtab.u_walker_a.node_q[4]``) to
+the address of a table SRAM, so it rests on the SRAM's typical-only timing
+model and is an estimate. The worst hold path is the scan hop into
+``u_ingress.origin_y_shadow[5]``.
 
 Clocks
 ======
@@ -156,12 +186,11 @@ A rising ``lite_clk`` edge happens at the ``clk`` edge where the divider flop
 goes from 0 to 1. The divider is reset by ``rst_n``, so ``lite_clk`` stops
 while ``rst_n`` is low and starts again in a known phase.
 
-On the routed top of r22 the clock reaches the top's registers 258 to 498 ps
-after the ``clk`` pin at the slow corner, a skew of 240 ps, by the layout
+On the routed top of r28 the clock reaches the top's registers 288 to 557 ps
+after the ``clk`` pin at the slow corner, a skew of 269 ps, by the layout
 flow's clock report on the stripes' slow timing model. The SoC's side of each
-budget counts from the mean arrival, which was last read at 427 ps (slow),
-309 ps (typical) and 242 ps (fast) in r15 on an earlier layout. The mean
-arrival at each corner was not measured on the final layouts.
+budget counts from the mean arrival at the top's registers, which the top's
+sign-off of r28 reads as 482 ps (slow), 352 ps (typical) and 277 ps (fast).
 
 Resets
 ======
@@ -238,11 +267,11 @@ Scan chains
 ===========
 
 The block has sixteen chains, stitched by location after placement, with
-41,647 scan flops in all (9,116 in each stripe and 5,183 in the top) and no
+47,919 scan flops in all (10,684 in each stripe and 5,183 in the top) and no
 lockup latch. Chain 4s+m runs from ``scan_in[4s+m]`` through chains 2m and
 2m+1 of stripe s and then through one column of the top's own flops to
-``scan_out[4s+m]``. In every stripe the even chains hold 1,139 flops and the
-odd chains 1,140.
+``scan_out[4s+m]``. In every stripe the even chains hold 1,335 flops and the
+odd chains 1,336.
 
 .. list-table::
    :header-rows: 1
@@ -255,29 +284,33 @@ odd chains 1,140.
    * - 0
      - ``u_stripe0`` 0, 1
      - 323
-     - 2,602
+     - 2,994
    * - 1 to 15
      - ``u_stripe``\ s 2m, 2m+1
      - 324
-     - 2,603
+     - 2,995
 
-The counts come from the stitching reports of both levels in r22. The order
+The counts come from the stitching reports of both levels in r28. The order
 of flops within a chain is that of the final netlist and is not given here.
 ASAP7's scan flop has only an inverted output, so a chain with an odd number
-of inverting hops returns its pattern inverted. The polarity of each chain at ``scan_out`` comes from
-the scan shift simulation of the final netlist, which was not taken from r22,
-so it is not given here.
+of inverting hops returns its pattern inverted. In the scan shift simulation
+of the final netlists of r28 (``make scan-sim-top``) every chain passes, and
+chain 0 returns its pattern as shifted in while chains 1 to 15 return it
+inverted. The longest chain holds 2,995 flops, so a full load takes 2,995
+shift cycles.
 
 Power
 =====
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V typical. Each
 rail is fed by 16 um bumps on a 50 um pitch over the whole die, each centred
-on a group of three 2 um M9 straps of its rail. VDD bumps stand at
-x = 25 + 50 i um up to 775 um (16 columns) and VSS bumps at x = 50 + 50 i um
-up to 750 um (15 columns), both at y = 25, 75 and 125 um. The M9 straps of
-VSS at x = 795 and 800 um have no bump, because a pad there would cross the
-die's east edge. Below M9 the two rails take turns in
+on a group of three 2 um M9 straps of its rail. The M9 groups of VDD stand at
+x = 25 + 50 i um up to 825 um (17 columns) and those of VSS at
+x = 50 + 50 i um up to 850 um (17 columns), and each group takes a bump at
+y = 25, 75 and 125 um. The drop analysis of r28 fed VDD only up to 775 um
+(16 columns) and VSS only up to 750 um (15 columns), the bump columns of the
+earlier 806.436 um die, so the groups at VDD 825 um and VSS 800 and 850 um
+had no bump in it. Below M9 the two rails take turns in
 1.7 um M8 straps every 2.7 um, placed so that each pair of the stripes'
 supply pin rows lies between a VDD strap 1.35 um above it and a VSS strap
 1.35 um below. M7 has a 0.544 um strap every 5.4 um, VSS and VDD in turn,
@@ -299,13 +332,13 @@ times full load. The SoC's package and bump resistance come on top of it.
      - VSS
      - run
    * - stripe, its own grid from its pins
-     - 0.48%
-     - 0.45%
-     - r22
+     - 0.38%
+     - 0.50%
+     - r28
    * - top at the stripes' pins, sign-off's point load
-     - 1.10%
-     - 0.97%
-     - r17 (earlier layout)
+     - 1.03%
+     - 1.54%
+     - r28
    * - top at its own instances, sign-off's load
      - 0.28%
      - 0.42%
@@ -319,8 +352,13 @@ times full load. The SoC's package and bump resistance come on top of it.
      - 0.44%
      - r17 (earlier layout)
 
-The drop through both levels at 1.25 times full load was not measured on this
-grid.
+The top's worst drop in r28 lies at the supply pins of ``u_stripe0`` on VDD
+and of ``u_stripe3`` on VSS, the latter east of the last VSS bump that the
+analysis fed. The rows of r17 were not measured again, because ``make top-ir`` and ``make
+static-drop`` had not reported in r28 when these notes were written. Adding
+the two levels' worst figures of r28 and scaling by 1.25 gives 1.76% on VDD
+and 2.54% on VSS through both levels, within the 3.0% limit. That sum is
+derived here and is not the output of ``make static-drop``.
 
 Every drop figure rests on the specification's SRAM power figures and is an
 estimate. The sign-off command draws each stripe's whole current at the
@@ -329,11 +367,13 @@ M7 straps at the stripes' middles stand at those points. ``make top-ir``
 spreads each stripe's load along its pins, and ``make static-drop`` adds the
 levels and judges both.
 
-Full-load power at the typical corner was 140.27 mW for the whole block by
-the sign-off power check over the workload tiles (r17, earlier layout). It
-rests on the specification's SRAM power and is an estimate. The power of the
-standard cells at each load was measured over one tile period on the routed
-netlists of r15 (r18, RTL as frozen):
+Full-load power at the typical corner is 145.61 mW for the whole block by
+the top's sign-off power check over the workload tiles, which counts each
+stripe with the 34.55 mW of its own sign-off (r28). It rests on the
+specification's SRAM power and is an estimate. The power of the
+standard cells at each load was last measured over one tile period on the
+routed netlists of r15 (r18, earlier layout and RTL). ``make power-loads``
+of r28 had not finished when these notes were written:
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +424,7 @@ Layers
    * - M6
      - signals and supply straps; over a stripe only in its eight bands
      - signals, supply straps and pins, outside eight bands of 5.4 um that
-       take 35.7% of the height
+       take 43.2 um, 33.3% of the height (r28)
    * - M7
      - signals, the stream buses over the stripes, supply straps
      - not used
@@ -429,11 +469,13 @@ saved databases, with ``views.sha256`` for the views and
        (``scripts/write_views.tcl``)
    * - ``clu_stripe/clu_stripe_{slow,typical,fast}.lib``
      - the timing model at each corner, each written in a session with only
-       that corner loaded (``scripts/write_views.tcl``)
+       that corner loaded, from the partition sign-off's extraction of that
+       corner (``scripts/write_views.tcl``)
    * - ``clu_stripe/clu_stripe.v``
      - the stripe's final netlist (``make route-stripe``)
    * - ``clu_stripe/clu_stripe_{slow,typical,fast}.spef``
-     - the stripe's extraction (``make route-stripe``)
+     - the layout flow's extraction of the stripe (``make route-stripe``),
+       not the sign-off extraction that the timing models come from
    * - ``clu_stripe/clu_stripe_{func,shift,capture}.sdc``
      - each mode's constraints, written by ``scripts/write_sdc.tcl``
 
@@ -443,47 +485,116 @@ each budget from the mean clock arrival of the built tree. The written SDC
 holds the result, a ``-reference_pin`` on the register nearest that mean at
 the slow corner, so it reads in any timer without the sign-off's helper.
 
-The top's ECO puts a delay cell in front of every scan input that holds less
-than 10 ps at the fast corner on the routed parasitics. On the final layout
-it placed two, an ``HB4xp67`` before ``u_regs.rdata_q[8]`` and an
-``HB2xp67`` before ``u_egress.skid_data[22]`` (which held 8.3 ps), and the
-router finished them with no violation (r22).
+The top's ECO puts an ``HB4xp67`` delay cell in front of the scan input of
+``u_regs.rdata_q[8]``, which follows the early-clocked divider, and a delay
+cell in front of every other scan input that holds less than 10 ps at the
+fast corner on the routed parasitics. On the final layout it placed six
+``HB2xp67`` cells of the second kind, and the router finished all seven with
+no violation (r28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - scan input
+     - hold slack before the ECO
+     - cell
+   * - ``u_regs.rdata_q[29]``
+     - -3.6 ps
+     - ``HB2xp67``
+   * - ``u_regs.origin_x_q[9]``
+     - +0.9 ps
+     - ``HB2xp67``
+   * - ``u_regs.rdata_q[13]``
+     - +2.1 ps
+     - ``HB2xp67``
+   * - ``u_ingress.thresh_port[3][28]``
+     - +2.7 ps
+     - ``HB2xp67``
+   * - ``u_regs.rdata_q[3]``
+     - +3.6 ps
+     - ``HB2xp67``
+   * - ``u_ingress.port_point[2][15]``
+     - +8.7 ps
+     - ``HB2xp67``
+   * - ``u_regs.rdata_q[8]``
+     - +27.8 ps
+     - ``HB4xp67``
 
 ``make views-check`` times every port of the stripe on its timing model and
 on sign-off's netlist and parasitics at each corner, and fails on a
-difference over 8 ps. The stripe views serve the top's own flow. No timing
-model or abstract of ``clu_top`` itself is delivered. ``make views`` is not
-part of ``make signoff``, so the views of the final layouts were not written
-in r22.
+difference over 8 ps. On views written from sign-off's extraction of r22's
+stripe it passed at every corner, with the model at most 0.81 ps from the
+layout (r25, earlier layout). Its run in r28 had not reported when these
+notes were written. The stripe views serve the top's own flow, and r28 built
+the top on the views it wrote. No timing model or abstract of ``clu_top``
+itself is delivered. ``make views`` is not part of ``make signoff``, so the
+hand-off folder of the final layouts was not written in r28.
 
 Known limits and open items
 ===========================
 
-The design is not signed off. The stripe's whole run of r22 is OPEN on its
-bench, coverage, mutant and netlist simulation checks, each of which fails on
-the zigzag seam tile only. Its DRC and the top's run had not ended when these
-figures were taken. The open items, each listed in ``signoff/pending``, are:
+The design is not signed off. In r28 the whole sign-off runs of both levels
+end OPEN, each with 24 checks passed. The only open items are the testbench
+run ``budget`` and the checks that rest on it, each listed in
+``signoff/pending``:
 
-* Tile time. With one lane, the workload tile takes 8,276 to 8,388 cycles,
-  within the one-lane bound of 8,524 cycles of the specification's cycle
-  budget, and two dense touching cells take 8,057 cycles (r21, RTL
-  simulation). The zigzag seam tile with eight sweeps misses the bound at
-  10,632 cycles, because the budget's conditions bound neither its 381 seam
-  pairs nor its root queries. Its run fails as a listed miss in the testbench of both levels
-  and in the simulation of both netlists.
+* Tile time. With one lane the bound of the specification's cycle budget is
+  8,524 cycles. The four workload tiles take 8,262 to 8,370 cycles, two
+  touching 45-point cells 7,999 cycles and the short-list tile 8,444 cycles,
+  all within the bound. Four tiles that meet the budget's conditions miss it,
+  so ``budget`` fails with them as listed misses in the testbench of both
+  levels (r28):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 20 40
+
+     * - tile
+       - cycles
+       - where the time goes
+     * - zigzag seams, eight sweeps
+       - 8,650
+       - a 1,681-pair job holds the scheduler's six-row window
+     * - zigzag seams of the lattice cases, eight sweeps
+       - 8,726
+       - as above
+     * - root queries
+       - 8,774
+       - merge and ID fill, which walk a 900-point list from its head
+     * - largest cell
+       - 8,870
+       - as above
+
+* Netlist simulation. At both levels 22 of 24 runs pass, and ``budget``
+  misses the same four tiles on the synthesized and the final netlist (r28).
 * Coverage and mutants, which sign-off measures only when every testbench
-  run passes. With the zigzag tile's cycle check turned into a note, lines
-  and branches reach 100% at both levels, and mutants are caught 25 of 30
-  drawn and 19 of 20 control in the stripe, one under its bar of 26, and
-  26 of 30 and 20 of 20 at the top (r19, outside sign-off, on the RTL before
-  the tile-time changes of r21).
+  run passes, so r28 gives no figure. Outside sign-off, with the tile-time
+  checks turned into notes, the stripe's lines and branches reached 100% on
+  the RTL with the lane changes (r23). Mutants were caught 27 of 30 drawn and
+  18 of 20 control in the stripe, whose bar is 26, and 24 of 30 and 18 of 20
+  at the top, two under its bar, on the RTL before the lane changes (r26).
+  The top's coverage was last measured in r19, at 100% of lines and branches
+  on the RTL before the tile-time changes of r21.
 * The top's levels check, open while the stripe's run is OPEN.
 
-The top's drop and DRC are no longer open. The grid at the stripes' load
-points brought sign-off's drop to 1.10% and 0.97% (r17, earlier layout), and
-with 0.12 um straps over the label register files the top's DRC reports no
-M4.W.3 marker on the memories inside the stripes. Sign-off checks DRC in a
-sample of windows, so DRC outside the drawn windows is not checked.
+Every other sign-off check passes at both levels in r28, drop and DRC among
+them. Sign-off checks DRC in a sample of windows (52 of the stripe's 260 and
+300 of the top's 1,496 in r28), so DRC outside the drawn windows is not
+checked. Markers in the rules that stock blocks break too (23,947 in the
+stripe and 193,389 in the top) are not judged. The kit has no LVS deck, so
+LVS traces the metal and vias to the cells' pins and extracts no device.
+
+Of the project's own checks in r28, flat timing, the scan shift simulations
+of both levels and the unknown-value check pass. The unknown-value check saw
+no unknown control output in 634 samples over 649 core cycles.
+``make check-floorplan-routed`` stopped with a script error in its
+routed-layout part, after its utilization (0.536 against 0.54 +- 0.01),
+aspect, macro, pin and routing-layer items had passed, so its remaining items
+were not checked and the check failed. The load power, the top's drop with
+spread load, the drop through both levels and the views check had not
+reported when these notes were written. The drop analysis also fed fewer
+bumps than the die holds (see Power).
 
 The SRAMs have one typical-only timing model, so their slacks at the slow and
 fast corners are estimates.

@@ -40,9 +40,10 @@ r24   clu_stripe  placement          +60.7    0         +17.1     n/a       n/a 
 r25   both        flat, views        +14.2    0         +9.7      n/a       n/a    n/a          r25-flat-timing-views
 r26   both        mutants            n/a      n/a       n/a       n/a       n/a    n/a          r26-mutant-tests
 r27   both        route, GDS         +38.5    0         n/a       n/a       n/a    8,129.6      r27-new-freeze
+r28   both        make signoff       +25.3    0         +10.2     n/a       0      4,381        r28-make-signoff
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.
 The figures of r20 are flat timing of the top with its four stripes, its
 hold at the fast corner.
-``signoff.csv`` holds the figures of the last whole sign-off runs, r22.
+``signoff.csv`` holds the figures of the last whole sign-off runs, r28.
