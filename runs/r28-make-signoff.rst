@@ -87,8 +87,7 @@ own, with the same commands as ``make views-check``::
 
   fast:    1844 port checks, largest difference -0.36 ps (tolerance 8 ps): PASS
   typical: 1844 port checks, largest difference -0.45 ps: PASS
-
-The slow corner's comparison had not finished either.
+  slow:    1844 port checks, largest difference -0.77 ps: PASS
 
 The routed floorplan check stopped at a database call that its Tcl interface
 lacks (``odb::dbWire_getShapes``), so it failed without a verdict. The fix
