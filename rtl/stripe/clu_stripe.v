@@ -412,6 +412,10 @@ module clu_stripe #(
   end
 
   // ingest
+  wire [3:0]   entry_count;
+  wire [149:0] entry_cell;
+  wire [149:0] entry_slot;
+
   stripe_ingest u_ingest (
     .clk           (clk),
     .rst_n         (reset_n),
@@ -437,6 +441,9 @@ module clu_stripe #(
     .occ_set_count (occ_set_count),
     .occ_set_row   (occ_set_row),
     .point_count   (point_count),
+    .entry_count   (entry_count),
+    .entry_cell    (entry_cell),
+    .entry_slot    (entry_slot),
     .busy          (ingest_busy)
   );
 
@@ -453,7 +460,7 @@ module clu_stripe #(
   wire [99:0]        fill_rd_slot;
   wire [9:0]         fill_rd_gnt;
   wire [9:0]         fill_rd_rvalid;
-  wire [109:0]       fill_rd_link;
+  wire [119:0]       fill_rd_link;
   wire [4*LANES-1:0]   lane_bank_req;
   wire [40*LANES-1:0]  lane_bank_slot;
   wire [4*LANES-1:0]   lane_bank_gnt;
@@ -779,7 +786,10 @@ module clu_stripe #(
     .rd_slot      (fill_rd_slot),
     .rd_gnt       (fill_rd_gnt),
     .rd_rvalid    (fill_rd_rvalid),
-    .rd_link      (fill_rd_link)
+    .rd_link      (fill_rd_link),
+    .entry_count  (entry_count),
+    .entry_cell   (entry_cell),
+    .entry_slot   (entry_slot)
   );
 
   // egress

@@ -24,7 +24,7 @@ module stripe_bank_xbar #(
   input  wire [99:0]         fill_rd_slot,
   output wire [9:0]          fill_rd_gnt,
   output wire [9:0]          fill_rd_rvalid,
-  output wire [109:0]        fill_rd_link,
+  output wire [119:0]        fill_rd_link,
 
   input  wire                seam_req,
   input  wire [9:0]          seam_slot,
@@ -152,7 +152,8 @@ module stripe_bank_xbar #(
 
   // bank pins
   // An ID fill write follows its read of the same bank by one cycle, while the
-  // bank still presents the point, so only the ID comes from the walker.
+  // bank still presents the point, so only the ID comes from the walker. The
+  // entry mark stays, because a later walk may still have to stop there.
   reg [31:0]  fill_addr;
   reg [31:0]  pair_addr;
   reg [47:0]  fill_id;
@@ -254,10 +255,10 @@ module stripe_bank_xbar #(
     for (k = 0; k < FILL; k = k + 1) begin : g_link
       wire [63:0] word = bank_rdata[64*read_bank[2*k+1:2*k] +: 64];
 
-      assign fill_rd_link[11*k+10:11*k] = {word[63], word[57:48]};
+      assign fill_rd_link[12*k+11:12*k] = {word[62], word[63], word[57:48]};
     end
     for (k = 0; k < 4; k = k + 1) begin : g_fill_data
-      assign fill_data[64*k+63:64*k] = {4'd0, fill_id[12*k +: 12], bank_rdata[64*k+47:64*k]};
+      assign fill_data[64*k+63:64*k] = {1'b0, bank_rdata[64*k+62], 2'd0, fill_id[12*k +: 12], bank_rdata[64*k+47:64*k]};
     end
   endgenerate
 

@@ -10,7 +10,9 @@ module stripe_egress (
   output wire [7:0]   bank_addr,
   input  wire         bank_gnt,
   input  wire         bank_rvalid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [63:0]  bank_ids,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  wire [2:0]   id_credit,
   output wire         id_valid,
@@ -69,14 +71,14 @@ module stripe_egress (
       done <= 1'b1;
   end
 
-  // lanes past the count read as no id
+  // lanes past the count read as no id, and the entry mark is dropped
   assign id_valid = bank_rvalid;
   assign id_count = flight_count;
 
   genvar k;
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_lane
-      assign id_data[16*k+15:16*k] = (k < flight_count) ? bank_ids[16*k+15:16*k] : 16'hffff;
+      assign id_data[16*k+15:16*k] = (k < flight_count) ? {4'd0, bank_ids[16*k+11:16*k]} : 16'hffff;
     end
   endgenerate
 

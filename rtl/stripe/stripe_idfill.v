@@ -36,10 +36,15 @@ module stripe_idfill (
   output wire [99:0]  rd_slot,
   input  wire [9:0]   rd_gnt,
   input  wire [9:0]   rd_rvalid,
-  input  wire [109:0] rd_link
+  input  wire [119:0] rd_link,
+
+  input  wire [3:0]   entry_count,
+  input  wire [149:0] entry_cell,
+  input  wire [149:0] entry_slot
 );
 
   localparam WALKERS = 10;
+  localparam ENTRIES = 15;
 
   localparam [3:0] STATE_IDLE      = 4'd0;
   localparam [3:0] STATE_SCAN      = 4'd1;
@@ -388,15 +393,71 @@ module stripe_idfill (
   wire [9:0]         second_head = cell_head[10*second[3:0] +: 10];
   wire [11:0]        second_id = cell_id[12*second[3:0] +: 12];
 
-  wire [4:0]         walker_a = lowest_walker(walker_ready);
+  // list entries
+  // An entry takes the cell's ID when the row pass hands the cell out, and
+  // then goes to the lowest idle walker ahead of the cell queue.
+  reg  [ENTRIES-1:0] entry_ready;
+  reg  [ENTRIES-1:0] entry_given;
+  reg  [11:0]        entry_id [0:ENTRIES-1];
+  reg  [ENTRIES-1:0] entry_take_a;
+  reg  [ENTRIES-1:0] entry_take_b;
+  reg  [3:0]         entry_next;
+  reg                entry_waiting;
+  integer            m;
+
+  always @(*) begin
+    for (m = 0; m < ENTRIES; m = m + 1) begin
+      entry_take_a[m] = take_a & (m < entry_count) & (entry_cell[10*m +: 10] == {row, first_cell});
+      entry_take_b[m] = take_b & (m < entry_count) & (entry_cell[10*m +: 10] == {row, second[3:0]});
+    end
+  end
+
+  always @(*) begin
+    entry_next = 4'd0;
+    entry_waiting = 1'b0;
+    for (m = ENTRIES - 1; m >= 0; m = m - 1) begin
+      if (entry_ready[m] & ~entry_given[m]) begin
+        entry_next = m[3:0];
+        entry_waiting = 1'b1;
+      end
+    end
+  end
+
+  wire [4:0]         walker_e = lowest_walker(walker_idle);
+  wire [WALKERS-1:0] walker_e_bit = {{(WALKERS-1){1'b0}}, walker_e[4]} << walker_e[3:0];
+  wire               give_e = walker_e[4] & entry_waiting;
+  wire [WALKERS-1:0] give_entry = give_e ? walker_e_bit : {WALKERS{1'b0}};
+  wire [21:0]        entry_start = {entry_slot[10*entry_next +: 10], entry_id[entry_next]};
+
+  always @(posedge clk) begin
+    if (!rst_n || start) begin
+      entry_ready <= {ENTRIES{1'b0}};
+      entry_given <= {ENTRIES{1'b0}};
+    end else begin
+      entry_ready <= entry_ready | entry_take_a | entry_take_b;
+      if (give_e)
+        entry_given[entry_next] <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (m = 0; m < ENTRIES; m = m + 1) begin
+      if (entry_take_a[m])
+        entry_id[m] <= first_id;
+      else if (entry_take_b[m])
+        entry_id[m] <= second_id;
+    end
+  end
+
+  wire [4:0]         walker_a = lowest_walker(walker_ready & ~give_entry);
   wire [WALKERS-1:0] walker_a_bit = {{(WALKERS-1){1'b0}}, walker_a[4]} << walker_a[3:0];
-  wire [4:0]         walker_b = lowest_walker(walker_ready & ~walker_a_bit);
+  wire [4:0]         walker_b = lowest_walker(walker_ready & ~give_entry & ~walker_a_bit);
   wire [WALKERS-1:0] walker_b_bit = {{(WALKERS-1){1'b0}}, walker_b[4]} << walker_b[3:0];
   wire               give_a = walker_a[4] & (queue_used != 3'd0);
   wire               give_b = give_a & walker_b[4] & (queue_used > 3'd1);
   wire [21:0]        entry_a = cell_queue[queue_out[1:0]];
   wire [21:0]        entry_b = cell_queue[queue_out[1:0] + 2'd1];
-  wire [WALKERS-1:0] give = (give_a ? walker_a_bit : {WALKERS{1'b0}}) | (give_b ? walker_b_bit : {WALKERS{1'b0}});
+  wire [WALKERS-1:0] give = (give_a ? walker_a_bit : {WALKERS{1'b0}}) | (give_b ? walker_b_bit : {WALKERS{1'b0}}) | give_entry;
 
   always @(posedge clk) begin
     if (take_a)
@@ -415,7 +476,7 @@ module stripe_idfill (
     end
   end
 
-  wire fill_idle = (walker_idle == {WALKERS{1'b1}}) & (queue_used == 3'd0);
+  wire fill_idle = (walker_idle == {WALKERS{1'b1}}) & (queue_used == 3'd0) & ~entry_waiting;
 
   // a defer row that hands out nothing ends in DECIDE, while the table is still closed
   wire defer_lookup = (other_row != 16'd0) & (candidate_rows != 64'd0);
@@ -691,18 +752,23 @@ module stripe_idfill (
 
   // list walkers
   // A walker's point goes back to its bank with the ID while it reads the next one.
+  // A walk ends at the list's end or at a marked point, which starts another
+  // walk, except where the walk itself starts at that point.
   generate
     for (k = 0; k < WALKERS; k = k + 1) begin : g_walker
       reg        pending;
       reg [9:0]  pending_slot;
       reg [9:0]  flight_slot;
       reg [11:0] walker_id;
+      reg        from_entry;
 
-      wire        list_end = rd_link[11*k+10];
-      wire [9:0]  next_slot = rd_link[11*k+9:11*k];
-      wire        follow = rd_rvalid[k] & ~list_end;
+      wire        entry_mark = rd_link[12*k+11];
+      wire        list_end = rd_link[12*k+10];
+      wire [9:0]  next_slot = rd_link[12*k+9:12*k];
+      wire        passed_on = rd_rvalid[k] & entry_mark & ~from_entry;
+      wire        follow = rd_rvalid[k] & ~list_end & ~passed_on;
       wire [9:0]  slot = follow ? next_slot : pending_slot;
-      wire [21:0] given = walker_b_bit[k] ? entry_b : entry_a;
+      wire [21:0] given = give_entry[k] ? entry_start : (walker_b_bit[k] ? entry_b : entry_a);
 
       // a walker reading the end of its list takes the next cell in the same cycle
       assign walker_idle[k] = ~pending & ~rd_rvalid[k];
@@ -711,7 +777,7 @@ module stripe_idfill (
       assign rd_slot[10*k+9:10*k] = slot;
 
       // Reads granted in one cycle hit different banks, so their write-backs never meet.
-      assign wr_req[k] = rd_rvalid[k];
+      assign wr_req[k] = rd_rvalid[k] & ~passed_on;
       assign wr_slot[10*k+9:10*k] = flight_slot;
       assign wr_id[12*k+11:12*k] = walker_id;
 
@@ -737,6 +803,13 @@ module stripe_idfill (
       always @(posedge clk) begin
         if (give[k])
           walker_id <= given[11:0];
+      end
+
+      always @(posedge clk) begin
+        if (give[k])
+          from_entry <= give_entry[k];
+        else if (rd_rvalid[k])
+          from_entry <= 1'b0;
       end
     end
   endgenerate

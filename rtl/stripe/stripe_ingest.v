@@ -30,10 +30,16 @@ module stripe_ingest (
   output wire [15:0]   occ_set_row,
 
   output wire [10:0]   point_count,
+  output reg  [3:0]    entry_count,
+  output wire [149:0]  entry_cell,
+  output wire [149:0]  entry_slot,
   output wire          busy
 );
 
   localparam [15:0] LIST_END = 16'h8000;
+  localparam [15:0] ENTRY_MARK = 16'h4000;
+  localparam TRACKERS = 4;
+  localparam ENTRIES = 15;
 
   // slot allocation
   reg [10:0] slot_count;
@@ -126,12 +132,90 @@ module stripe_ingest (
   wire [1:0] new_count = (old_count == 2'd3) ? 2'd3 : old_count + 2'd1;
   wire [15:0] next_field = old_valid ? {6'd0, old_field[9:0]} : LIST_END;
 
+  // long list entries
+  // Points beyond a cell's third are counted in a few trackers, and the
+  // least counted tracker is taken over at its count plus one when a cell
+  // misses. A point whose tracker count reaches a multiple of 64 becomes an
+  // entry: it is marked in its word and its slot is kept, so that ID fill can
+  // walk the list from there as well as from the head.
+  reg [9:0] tracker_cell [0:TRACKERS-1];
+  reg [9:0] tracker_count [0:TRACKERS-1];
+  reg [TRACKERS-1:0] tracker_hit;
+  integer t;
+
+  always @(*) begin
+    for (t = 0; t < TRACKERS; t = t + 1)
+      tracker_hit[t] = (tracker_count[t] != 10'd0) & (tracker_cell[t] == read_cell);
+  end
+
+  wire       low_pair = tracker_count[1] < tracker_count[0];
+  wire       high_pair = tracker_count[3] < tracker_count[2];
+  wire [9:0] low_count = low_pair ? tracker_count[1] : tracker_count[0];
+  wire [9:0] high_count = high_pair ? tracker_count[3] : tracker_count[2];
+  wire       high_least = high_count < low_count;
+  wire [1:0] victim = high_least ? {1'b1, high_pair} : {1'b0, low_pair};
+
+  reg  [1:0] hit_index;
+  always @(*) begin
+    hit_index = 2'd0;
+    for (t = 0; t < TRACKERS; t = t + 1)
+      if (tracker_hit[t])
+        hit_index = t[1:0];
+  end
+
+  wire       counted = read_valid & (old_count == 2'd3);
+  wire [1:0] tracker = (tracker_hit != 4'd0) ? hit_index : victim;
+  wire [9:0] tracker_next = tracker_count[tracker] + 10'd1;
+  wire       entry = counted & (tracker_next[5:0] == 6'd0);
+
+  always @(posedge clk) begin
+    for (t = 0; t < TRACKERS; t = t + 1) begin
+      if (!rst_n || clear)
+        tracker_count[t] <= 10'd0;
+      else if (counted && tracker == t[1:0])
+        tracker_count[t] <= tracker_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (t = 0; t < TRACKERS; t = t + 1)
+      if (counted && tracker == t[1:0])
+        tracker_cell[t] <= read_cell;
+  end
+
+  // Tracker counts add up to the counted points, at most 1,021, so no more
+  // than 15 entries are made.
+  reg [9:0] entry_cells [0:ENTRIES-1];
+  reg [9:0] entry_slots [0:ENTRIES-1];
+
+  always @(posedge clk) begin
+    if (!rst_n || clear)
+      entry_count <= 4'd0;
+    else if (entry)
+      entry_count <= entry_count + 4'd1;
+  end
+
+  always @(posedge clk) begin
+    if (entry) begin
+      entry_cells[entry_count] <= read_cell;
+      entry_slots[entry_count] <= read_slot;
+    end
+  end
+
+  genvar e;
+  generate
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
+      assign entry_cell[10*e+9:10*e] = entry_cells[e];
+      assign entry_slot[10*e+9:10*e] = entry_slots[e];
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (read_valid) begin
       write_cell <= read_cell;
       write_slot <= read_slot;
       write_field <= {new_count, read_slot};
-      write_word <= {next_field, read_point};
+      write_word <= {next_field | (entry ? ENTRY_MARK : 16'd0), read_point};
       write_row <= row_next;
     end
   end
