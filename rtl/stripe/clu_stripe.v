@@ -412,9 +412,9 @@ module clu_stripe #(
   end
 
   // ingest
-  wire [3:0]   entry_count;
-  wire [149:0] entry_cell;
-  wire [149:0] entry_slot;
+  wire [2:0]   entry_count;
+  wire [69:0]  entry_cell;
+  wire [69:0]  entry_slot;
 
   stripe_ingest u_ingest (
     .clk           (clk),

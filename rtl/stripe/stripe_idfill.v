@@ -38,13 +38,13 @@ module stripe_idfill (
   input  wire [9:0]   rd_rvalid,
   input  wire [119:0] rd_link,
 
-  input  wire [3:0]   entry_count,
-  input  wire [149:0] entry_cell,
-  input  wire [149:0] entry_slot
+  input  wire [2:0]   entry_count,
+  input  wire [69:0]  entry_cell,
+  input  wire [69:0]  entry_slot
 );
 
   localparam WALKERS = 10;
-  localparam ENTRIES = 15;
+  localparam ENTRIES = 7;
 
   localparam [3:0] STATE_IDLE      = 4'd0;
   localparam [3:0] STATE_SCAN      = 4'd1;
@@ -401,7 +401,7 @@ module stripe_idfill (
   reg  [11:0]        entry_id [0:ENTRIES-1];
   reg  [ENTRIES-1:0] entry_take_a;
   reg  [ENTRIES-1:0] entry_take_b;
-  reg  [3:0]         entry_next;
+  reg  [2:0]         entry_next;
   reg                entry_waiting;
   integer            m;
 
@@ -417,7 +417,7 @@ module stripe_idfill (
     entry_waiting = 1'b0;
     for (m = ENTRIES - 1; m >= 0; m = m - 1) begin
       if (entry_ready[m] & ~entry_given[m]) begin
-        entry_next = m[3:0];
+        entry_next = m[2:0];
         entry_waiting = 1'b1;
       end
     end

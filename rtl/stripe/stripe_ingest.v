@@ -30,16 +30,16 @@ module stripe_ingest (
   output wire [15:0]   occ_set_row,
 
   output wire [10:0]   point_count,
-  output reg  [3:0]    entry_count,
-  output wire [149:0]  entry_cell,
-  output wire [149:0]  entry_slot,
+  output reg  [2:0]    entry_count,
+  output wire [69:0]   entry_cell,
+  output wire [69:0]   entry_slot,
   output wire          busy
 );
 
   localparam [15:0] LIST_END = 16'h8000;
   localparam [15:0] ENTRY_MARK = 16'h4000;
   localparam TRACKERS = 4;
-  localparam ENTRIES = 15;
+  localparam ENTRIES = 7;
 
   // slot allocation
   reg [10:0] slot_count;
@@ -135,7 +135,7 @@ module stripe_ingest (
   // long list entries
   // Points beyond a cell's third are counted in a few trackers, and the
   // least counted tracker is taken over at its count plus one when a cell
-  // misses. A point whose tracker count reaches a multiple of 64 becomes an
+  // misses. A point whose tracker count reaches a multiple of 128 becomes an
   // entry: it is marked in its word and its slot is kept, so that ID fill can
   // walk the list from there as well as from the head.
   reg [9:0] tracker_cell [0:TRACKERS-1];
@@ -156,6 +156,7 @@ module stripe_ingest (
   wire [1:0] victim = high_least ? {1'b1, high_pair} : {1'b0, low_pair};
 
   reg  [1:0] hit_index;
+
   always @(*) begin
     hit_index = 2'd0;
     for (t = 0; t < TRACKERS; t = t + 1)
@@ -166,7 +167,7 @@ module stripe_ingest (
   wire       counted = read_valid & (old_count == 2'd3);
   wire [1:0] tracker = (tracker_hit != 4'd0) ? hit_index : victim;
   wire [9:0] tracker_next = tracker_count[tracker] + 10'd1;
-  wire       entry = counted & (tracker_next[5:0] == 6'd0);
+  wire       entry = counted & (tracker_next[6:0] == 7'd0);
 
   always @(posedge clk) begin
     for (t = 0; t < TRACKERS; t = t + 1) begin
@@ -184,15 +185,15 @@ module stripe_ingest (
   end
 
   // Tracker counts add up to the counted points, at most 1,021, so no more
-  // than 15 entries are made.
+  // than seven entries are made.
   reg [9:0] entry_cells [0:ENTRIES-1];
   reg [9:0] entry_slots [0:ENTRIES-1];
 
   always @(posedge clk) begin
     if (!rst_n || clear)
-      entry_count <= 4'd0;
+      entry_count <= 3'd0;
     else if (entry)
-      entry_count <= entry_count + 4'd1;
+      entry_count <= entry_count + 3'd1;
   end
 
   always @(posedge clk) begin
