@@ -202,8 +202,12 @@ module stripe_idfill (
   wire        answer;
 
   assign occ_row = scan_read ? read_row : query_row;
-  assign lab_req = scan_read | query_read;
-  assign lab_row = scan_read ? read_row : query_row;
+  wire        early_wait;
+  wire [5:0]  early_row;
+  wire [5:0]  side_row = early_wait ? early_row : query_row;
+
+  assign lab_req = scan_read | early_wait | query_read;
+  assign lab_row = scan_read ? read_row : side_row;
 
   assign cb_req = scan_read | head_high_read | root_low_write | root_high_write | root_read;
   assign cb_we = root_low_write | root_high_write;
@@ -261,7 +265,7 @@ module stripe_idfill (
   wire        query_send = query_first[4] & (query_open != 3'd4);
   wire        query_skip = query_idle & ~query_row_live;
 
-  assign query_read = query_idle & query_row_live & ~scan_read;
+  assign query_read = query_idle & query_row_live & ~scan_read & ~early_wait;
   assign query_row = query_row_q;
 
   wire query_fire = query_read & lab_gnt;
@@ -413,7 +417,7 @@ module stripe_idfill (
   end
 
   always @(*) begin
-    entry_next = 4'd0;
+    entry_next = 3'd0;
     entry_waiting = 1'b0;
     for (m = ENTRIES - 1; m >= 0; m = m - 1) begin
       if (entry_ready[m] & ~entry_given[m]) begin
@@ -429,12 +433,67 @@ module stripe_idfill (
   wire [WALKERS-1:0] give_entry = give_e ? walker_e_bit : {WALKERS{1'b0}};
   wire [21:0]        entry_start = {entry_slot[10*entry_next +: 10], entry_id[entry_next]};
 
+  // early entry labels
+  // Each entry's cell label is read as soon as ID fill starts, and where its
+  // component's first cell carries no seam flag the label is the ID, so the
+  // entry need not wait for the row pass to reach the cell.
+  reg        early_active;
+  reg [2:0]  early_index;
+  reg        early_leader;
+  reg        early_back;
+  reg [9:0]  early_label;
+
+  wire [9:0]  early_cell = entry_cell[10*early_index +: 10];
+  wire [9:0]  early_target = early_leader ? early_label : early_cell;
+  wire [10:0] early_field = lab_rdata[12*early_target[3:0] +: 11];
+  wire        early_first = (early_field[9:0] == early_cell);
+  wire        early_found = early_back & ~early_field[10] & (early_leader | early_first);
+  wire        early_follow = early_back & ~early_leader & ~early_first;
+  wire        early_next = early_back & ~early_follow;
+  wire        early_fire = early_wait & ~scan_read & lab_gnt;
+
+  assign early_wait = early_active & ~early_back;
+  assign early_row = early_target[9:4];
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      early_active <= 1'b0;
+    else if (start)
+      early_active <= (entry_count != 3'd0);
+    else if (early_next && early_index == entry_count - 3'd1)
+      early_active <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || start)
+      early_back <= 1'b0;
+    else
+      early_back <= early_fire;
+  end
+
+  always @(posedge clk) begin
+    if (start) begin
+      early_index <= 3'd0;
+      early_leader <= 1'b0;
+    end else if (early_follow) begin
+      early_leader <= 1'b1;
+      early_label <= early_field[9:0];
+    end else if (early_next) begin
+      early_index <= early_index + 3'd1;
+      early_leader <= 1'b0;
+    end
+  end
+
+  wire [ENTRIES-1:0] early_set = early_found ? ({{(ENTRIES-1){1'b0}}, 1'b1} << early_index) : {ENTRIES{1'b0}};
+  wire [9:0]         early_id_label = early_leader ? early_label : early_cell;
+  wire [11:0]        early_id = {early_id_label[9:4], stripe_id, early_id_label[3:0]};
+
   always @(posedge clk) begin
     if (!rst_n || start) begin
       entry_ready <= {ENTRIES{1'b0}};
       entry_given <= {ENTRIES{1'b0}};
     end else begin
-      entry_ready <= entry_ready | entry_take_a | entry_take_b;
+      entry_ready <= entry_ready | entry_take_a | entry_take_b | early_set;
       if (give_e)
         entry_given[entry_next] <= 1'b1;
     end
@@ -446,6 +505,8 @@ module stripe_idfill (
         entry_id[m] <= first_id;
       else if (entry_take_b[m])
         entry_id[m] <= second_id;
+      else if (early_set[m])
+        entry_id[m] <= early_id;
     end
   end
 
