@@ -431,7 +431,15 @@ module stripe_idfill (
   wire [WALKERS-1:0] walker_e_bit = {{(WALKERS-1){1'b0}}, walker_e[4]} << walker_e[3:0];
   wire               give_e = walker_e[4] & entry_waiting;
   wire [WALKERS-1:0] give_entry = give_e ? walker_e_bit : {WALKERS{1'b0}};
-  wire [21:0]        entry_start = {entry_slot[10*entry_next +: 10], entry_id[entry_next]};
+  reg  [21:0]        entry_start;
+
+  // one-hot selects, so that the unused eighth index reads 0, not x
+  always @(*) begin
+    entry_start = 22'd0;
+    for (m = 0; m < ENTRIES; m = m + 1)
+      if (entry_next == m[2:0])
+        entry_start = entry_start | {entry_slot[10*m +: 10], entry_id[m]};
+  end
 
   // early entry labels
   // Each entry's cell label is read as soon as ID fill starts, and where its
@@ -443,7 +451,15 @@ module stripe_idfill (
   reg        early_back;
   reg [9:0]  early_label;
 
-  wire [9:0]  early_cell = entry_cell[10*early_index +: 10];
+  reg  [9:0]  early_cell;
+
+  always @(*) begin
+    early_cell = 10'd0;
+    for (m = 0; m < ENTRIES; m = m + 1)
+      if (early_index == m[2:0])
+        early_cell = early_cell | entry_cell[10*m +: 10];
+  end
+
   wire [9:0]  early_target = early_leader ? early_label : early_cell;
   wire [10:0] early_field = lab_rdata[12*early_target[3:0] +: 11];
   wire        early_first = (early_field[9:0] == early_cell);
