@@ -427,9 +427,11 @@ Findings W1 to W12 are that reading.
        1 takes 8,817 cycles by the specification's rules (8,693 with a
        900-point cell).
      - serious
-     - Fix: store up to three entry slots of a long list at ingest (at
-       counts 257, 513 and 769) so that four walkers split it. Not built.
-       Open, listed: the largest-cell tile takes 8,870 cycles.
+     - Fix: store entry slots of a long list at ingest so that several
+       walkers split it. Changed: four trackers count the points beyond a
+       cell's third and mark an entry at every 128 counts, seven at most, so
+       no walk is longer than 258 points. The largest-cell tile takes 8,444
+       cycles, not 8,870, and the table adds up to 8,753 (r31).
      - ``budget`` run, the largest-cell tile
    * - W2
      - The union walk as written cannot reach one union a cycle. On zigzag

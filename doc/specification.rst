@@ -202,10 +202,10 @@ a former root of a label always stays on the label's path to its current root.
 ID fill
 -------
 
-ID fill has three parts that run at the same time: a query scan, a row pass
-and ten list walkers. It starts with MERGE, because it changes nothing
-that the merge reads. The table queues root queries from then on but answers
-them only in IDFILL, when it is final.
+ID fill has four parts that run at the same time: a query scan, a row pass,
+an entry label reader and ten list walkers. It starts with MERGE, because it
+changes nothing that the merge reads. The table queues root queries from then
+on but answers them only in IDFILL, when it is final.
 
 Until the table answers, the row pass runs in defer mode. It hands every cell
 whose ID is its label to the walkers and leaves behind the cells that need an
@@ -267,6 +267,65 @@ ready walkers take cells from the queue each cycle, and a walker that reads the
 end of its list takes the next cell in the same cycle. A walker reads one point
 a cycle, and the crossbar writes the point back to its bank in the next cycle,
 from the bank's own output with the walker's ID in the ID field.
+
+A long list is also walked from its entries (see List entries). A walk from the
+head or from an entry ends at the end of the list or at the next marked point,
+which it reads but does not write back, because that point starts another
+walk. The mark survives the write-back, so a walk that reaches a marked point
+after its own walk has passed it still stops there. An entry takes its ID in
+one of two ways:
+
+* At the start of ID fill, a small reader fetches each entry's label row
+  in entry order, and the row of the label's first cell where the cell is
+  not a first cell itself. Where that first cell has no seam flag, the label
+  is the ID and the entry is ready. On the label port these reads rank below
+  the row pass and above the query scan.
+* Otherwise the entry takes the cell's ID when the row pass hands the cell
+  to the cell queue.
+
+A ready entry goes to the lowest idle walker ahead of the cell queue, one a
+cycle. ID fill is done when every walker is idle, the cell queue is empty and
+no ready entry waits.
+
+List entries
+------------
+
+Ingest records up to seven entries, points from which a cell's list can be
+walked besides its head, so that several walkers share a long list. The label
+rows count a cell's points only up to three, so the points after a cell's
+third (the counted points) are counted in four trackers, each holding a cell
+and a count.
+
+* A counted point of a tracked cell adds one to its tracker's count.
+* A counted point of another cell takes over the tracker with the lowest
+  count (the lowest-numbered on a tie) and sets it to that count plus one.
+  A free tracker has count 0.
+* A point whose new tracker count is a multiple of 128 is an entry. Bit 62 of
+  its word (the entry mark) is set, and the entry table keeps its cell and
+  slot in the order made.
+
+The trackers are cleared at the end of every tile. The update takes one cycle
+beside the head read-modify-write, so ingest keeps one point a cycle.
+
+A list segment is a walk's share of a list: from the head or an entry down to
+the next older entry or the end. Its bound L follows from the counts:
+
+* Each counted point raises exactly one tracker count by one, so the counts add
+  up to the counted points, at most 1,024 - 3 = 1,021. That allows
+  floor(1,021 / 128) = 7 entries.
+* The lowest count never falls and is at most 1,021 / 4, so a takeover sets a
+  count of at most 256.
+* A cell loses its tracker only while its count is the lowest, so a later
+  takeover gives it a higher count. The counts of a cell's counted points
+  therefore rise, by one at each hit, and every multiple of 128 that they
+  reach makes an entry.
+* Between two entries of a cell its counts can skip a multiple of 128 only
+  at a takeover below 256, which leaves 128 as the only one. A segment then
+  holds at most 2 x 127 + 1 = 255 counted points, and the oldest segment also
+  holds the cell's first three points.
+
+L is therefore 258 points. A 1,024-point cell has seven entries, and its
+list is walked by eight walkers.
 
 Pair test
 =========
@@ -473,6 +532,9 @@ conditions and the grid.
    * - C, points in the largest cell
      - 1,024
      - stripe cap
+   * - L, points in the longest list segment
+     - 258
+     - list entries
 
 Worst case by phase
 -------------------
@@ -514,10 +576,11 @@ cycles that remain after it ends.
      - 0
      - answered in step with the walkers
    * - ID fill after the merge
-     - max(2 K, C) + 16
-     - 1,040
+     - max(2 K, L) + 16
+     - 528
      - a read and a write-back in its bank for each point that waits, one
-       walker for each list, the first answer and the last write-back
+       walker for each list segment, the first answer and the last
+       write-back
    * - egress
      - ceil(B / 4) + 10
      - 1,034
@@ -531,7 +594,7 @@ cycles that remain after it ends.
        edge state
    * - total
      -
-     - 9,265
+     - 8,753
      -
 
 Ingest, the pair test, the sweeps, egress and the hand-offs take 7,777 cycles
@@ -605,9 +668,8 @@ are not derived from a count of reads.
 What does not fit
 -----------------
 
-The per-phase worst cases add up to 9,265 cycles at one lane, 741 over the
-bound of 8,524. With no cell of more than 512 points they add up to 8,753
-cycles, 229 over. Two terms cause this at one lane, and a third at two lanes
+The per-phase worst cases add up to 8,753 cycles at one lane, 229 over the
+bound of 8,524. Two terms cause this at one lane, and a third at two lanes
 or more.
 
 The seam merge cannot finish under the sweeps in the worst case. A seam label
@@ -624,14 +686,25 @@ both table macros and each macro has one port, so such a rate needs a table
 with more ports or banks. A merge that starts only after the last sweep ends
 up to 576 cycles after it.
 
-A large cell cannot be walked in the cycles that remain. A list is walked
-from its head at one point a cycle, so a cell of C points takes C + 16
-cycles of ID fill. With no seam pairs, a cell of up to 731 points fits in
-the 747 cycles. A cell of 900 points takes 916 cycles (169 over) and a cell
-of 1,024 points 1,040 (293 over), and more if its component waits for a root
-answer after the merge. Hiding it needs a list that can be entered at more
-than one point, recorded at ingest, or an ID path that does not walk the list
-after the merge. Neither is specified.
+Points that wait for a root answer are still walked after the merge, each
+with a read and a write-back in its bank, so ID fill's row stays at
+2 K + 16 = 528 cycles. Removing it needs an ID path in which the walks under
+the merge write, for a point of a flagged component, the number of its first
+cell's root query (at most 128 a stripe), and egress replaces that number by
+the answer. Egress reads four slots a cycle, so the answers must sit in a
+table of 128 entries of 12 bits with four read ports. Such a table alone
+synthesizes to 5,186 cells, 1,600 of them flops (run r31). With the stripe's
+43,786 cells that makes 48,972, over the ceiling of 48,000 cells a stripe
+before the query numbers reach the walks, so this path is not built.
+
+A large cell no longer sets ID fill's row, because no walk is longer than L.
+The head segment of a long list still waits for the row pass to reach its
+cell, and the row does not count the row pass's own cycles, which it assumes
+hidden under the merge. The largest-cell tile of the testbench has a merge of
+nine cycles, its 900-point cell lies in the last occupied row, and the row
+pass hands it out 226 cycles after ID fill starts. The entries start within
+four cycles of the start, and that stripe ends ID fill 578 cycles after the
+merge (run r31).
 
 At two lanes or more, a cell-pair job runs on one lane, and one job can hold
 all 2,048 pairs of a stripe (two touching cells of 45 points hold 2,025). Its
@@ -661,7 +734,8 @@ Structure
      - phase tracking, done, unit starts, clock-gate enables, end-of-tile clear
    * - ``stripe_ingest``
      - slot allocation, head read-modify-write on the label rows with
-       forwarding, point write with its ``next`` field, occupancy set
+       forwarding, point write with its ``next`` field, occupancy set, list
+       entry trackers and table
    * - ``stripe_occupancy``
      - 1,024 occupancy flops, row read ports, column-0 edge state
    * - ``stripe_pairs``
@@ -685,8 +759,8 @@ Structure
    * - ``stripe_merge``
      - seam label pairs, repeat filter, pair queue credits
    * - ``stripe_idfill``
-     - query scan, row pass with root area, ID write-back with ten list
-       walkers
+     - query scan, row pass with root area, entry label reader, ID write-back
+       with ten list walkers
    * - ``stripe_egress``
      - reads four slots a cycle into the ID credit stream
 
@@ -735,10 +809,12 @@ port have a one-cycle arbiter in which the seam is a requester.
      - SWEEP and MERGE
      - IDFILL and EGRESS
    * - point banks, four fakeram_256x64
-     - slot s at bank s mod 4, address s / 4: {next or end mark, z, y, x}
-     - unchanged in SWEEP, {ID, z, y, x} from MERGE on once the walker has
-       passed
-     - {ID, z, y, x}, and egress reads four slots a cycle
+     - slot s at bank s mod 4, address s / 4: {end mark, entry mark, next,
+       z, y, x}
+     - unchanged in SWEEP, {entry mark, ID, z, y, x} from MERGE on once the
+       walker has passed
+     - {entry mark, ID, z, y, x}, and egress reads four slots a cycle and
+       drops the mark
    * - label rows, three fakeregfile_64x64 (one 192-bit row per grid row)
      - {count, head} of each cell, 12 bits
      - {flag, label} of each cell, 12 bits
