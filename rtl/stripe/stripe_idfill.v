@@ -398,8 +398,9 @@ module stripe_idfill (
   wire [11:0]        second_id = cell_id[12*second[3:0] +: 12];
 
   // list entries
-  // An entry takes the cell's ID when the row pass hands the cell out, and
-  // then goes to the lowest idle walker ahead of the cell queue.
+  // An entry takes its ID from the early label read or, where that finds a
+  // seam flag, when the row pass hands its cell out. It then goes to the
+  // lowest idle walker ahead of the cell queue.
   reg  [ENTRIES-1:0] entry_ready;
   reg  [ENTRIES-1:0] entry_given;
   reg  [11:0]        entry_id [0:ENTRIES-1];

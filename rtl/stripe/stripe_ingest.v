@@ -133,11 +133,10 @@ module stripe_ingest (
   wire [15:0] next_field = old_valid ? {6'd0, old_field[9:0]} : LIST_END;
 
   // long list entries
-  // Points beyond a cell's third are counted in a few trackers, and the
-  // least counted tracker is taken over at its count plus one when a cell
-  // misses. A point whose tracker count reaches a multiple of 128 becomes an
-  // entry: it is marked in its word and its slot is kept, so that ID fill can
-  // walk the list from there as well as from the head.
+  // Points beyond a cell's third are counted in a few trackers, and a cell
+  // that misses takes over the least counted tracker at its count plus one.
+  // A point whose tracker count reaches a multiple of 128 is marked in its
+  // word and its slot kept, so that ID fill can also walk the list from there.
   reg [9:0] tracker_cell [0:TRACKERS-1];
   reg [9:0] tracker_count [0:TRACKERS-1];
   reg [TRACKERS-1:0] tracker_hit;
