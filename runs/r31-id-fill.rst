@@ -155,10 +155,41 @@ row pass's defer and catch-up modes and the root area, which it would make
 unneeded, free about 1,000 cells or more of ``stripe_idfill``'s 8,943. That
 was not tried.
 
-Not run
--------
+New logic exercised
+-------------------
 
-``make ci`` is recorded below. Gate-level simulation, coverage and mutants
-outside CI, routing and sign-off timing were not run. The reference model's
-cycle estimate still walks a list from its head, and the bench and model
-were not changed.
+Sign-off's coverage gives no figure while ``budget`` fails, so the new
+branches were counted by a probe bound into the same Verilator build, over
+every run of the bench but ``budget`` (whose failing end skips the count).
+
+==========================================================  =======
+event                                                       count
+==========================================================  =======
+counted points                                              96,415
+tracker takeovers of a counted cell                         45,411
+entries made (a full table of seven in ``cases``)           364
+entry labels read through the first cell's row             118
+entries ready from the early read                           303
+entries left to the row pass by a seam flag                 34
+walks that stopped at a marked point                        322
+==========================================================  =======
+
+Every run but ``budget`` passed in this build, with its tile-time misses as
+before.
+
+Checks run and not run
+----------------------
+
+``make ci NUM_CORES=2 SIGNOFF_JOBS=2`` passed on commit ``ee7af9e`` in 19 min
+50 s: the placed checks, the floorplan check, equivalence of the placed
+stripe (``EQUIVALENT``), scan shift through all eight chains (11,031 flops),
+the four-state check, lock, design and bench at both levels (``budget``
+open on its listed misses), coverage and mutants (open for the same reason)
+and the early runs on the placed stripe and the synthesized top. The last
+commit changes only comments, and on it ``make place-stripe`` gave the same
+43,786 cells and +66.4 ps, equivalence passed again, and ``design,bench``
+gave the figures above at both levels.
+
+Gate-level simulation, coverage and mutants outside sign-off, routing and
+sign-off timing were not run. The reference model's cycle estimate still
+walks a list from its head, and the bench and the model were not changed.
