@@ -168,7 +168,7 @@ event                                                       count
 counted points                                              96,415
 tracker takeovers of a counted cell                         45,411
 entries made (a full table of seven in ``cases``)           364
-entry labels read through the first cell's row             118
+entry labels read through the first cell's row              118
 entries ready from the early read                           303
 entries left to the row pass by a seam flag                 34
 walks that stopped at a marked point                        322
