@@ -24,8 +24,9 @@ Ingest now records list entries (*Ghaghara-CLU specification*, List
 entries). Four trackers count the points beyond a cell's third, and a cell
 that misses takes over the least counted tracker at its count plus one. A
 point whose count reaches a multiple of 128 is an entry. Bit 62 of its word
-is set, and its cell and slot go into a table of seven. ID fill gives each entry a walker of its own, and a
-walk stops at a marked point without writing it back. The crossbar keeps the
+is set, and its cell and slot go into a table of seven. ID fill gives each
+entry a walker of its own, and a walk stops at a marked point without
+writing it back. The crossbar keeps the
 mark through the write-back, because an earlier version cleared it with the
 ID and a later walk then followed the ID as a slot (the ``budget`` run hung in
 ``lattice.hex`` tile 2). Egress drops the mark.
@@ -115,7 +116,7 @@ placed stripe cells                             46,291       47,498
 placed cell area                                7,677.7 um2  7,939.1 um2
 placed worst setup slack, slow corner           +82.0 ps     +66.4 ps
 synthesized ``stripe_ingest`` alone             1,651        2,255
-synthesized ``stripe_idfill`` alone             8,146        8,864
+synthesized ``stripe_idfill`` alone             8,146        8,943
 ==============================================  ===========  ===========
 
 Both columns come from ``make place-stripe NUM_CORES=2`` (the report of
@@ -174,8 +175,7 @@ entries left to the row pass by a seam flag                 34
 walks that stopped at a marked point                        322
 ==========================================================  =======
 
-Every run but ``budget`` passed in this build, with its tile-time misses as
-before.
+Every run but ``budget`` passed in this build.
 
 Checks run and not run
 ----------------------
@@ -185,8 +185,8 @@ Checks run and not run
 stripe (``EQUIVALENT``), scan shift through all eight chains (11,031 flops),
 the four-state check, lock, design and bench at both levels (``budget``
 open on its listed misses), coverage and mutants (open for the same reason)
-and the early runs on the placed stripe and the synthesized top. The last
-commit changes only comments, and on it ``make place-stripe`` gave the same
+and the early runs on the placed stripe and the synthesized top. Commit
+``9a559ec`` changes only comments, and on it ``make place-stripe`` gave the same
 43,786 cells and +66.4 ps, equivalence passed again, and ``design,bench``
 gave the figures above at both levels.
 
