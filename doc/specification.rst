@@ -319,10 +319,10 @@ the next older entry or the end. Its bound L follows from the counts:
   takeover gives it a higher count. The counts of a cell's counted points
   therefore rise, by one at each hit, and every multiple of 128 that they
   reach makes an entry.
-* Between two entries of a cell its counts can skip a multiple of 128 only
-  at a takeover below 256, which leaves 128 as the only one. A segment then
-  holds at most 2 x 127 + 1 = 255 counted points, and the oldest segment also
-  holds the cell's first three points.
+* A cell's counts can pass a multiple of 128 without reaching it only at a
+  takeover, which lands at 256 or below, so 128 is the only multiple that
+  can be passed. A segment then holds at most 2 x 127 + 1 = 255 counted
+  points, and the oldest segment also holds the cell's first three points.
 
 L is therefore 258 points. A 1,024-point cell has seven entries, and its
 list is walked by eight walkers.
