@@ -36,10 +36,15 @@ module stripe_idfill (
   output wire [99:0]  rd_slot,
   input  wire [9:0]   rd_gnt,
   input  wire [9:0]   rd_rvalid,
-  input  wire [109:0] rd_link
+  input  wire [119:0] rd_link,
+
+  input  wire [2:0]   entry_count,
+  input  wire [69:0]  entry_cell,
+  input  wire [69:0]  entry_slot
 );
 
   localparam WALKERS = 10;
+  localparam ENTRIES = 7;
 
   localparam [3:0] STATE_IDLE      = 4'd0;
   localparam [3:0] STATE_SCAN      = 4'd1;
@@ -197,8 +202,12 @@ module stripe_idfill (
   wire        answer;
 
   assign occ_row = scan_read ? read_row : query_row;
-  assign lab_req = scan_read | query_read;
-  assign lab_row = scan_read ? read_row : query_row;
+  wire        early_wait;
+  wire [5:0]  early_row;
+  wire [5:0]  side_row = early_wait ? early_row : query_row;
+
+  assign lab_req = scan_read | early_wait | query_read;
+  assign lab_row = scan_read ? read_row : side_row;
 
   assign cb_req = scan_read | head_high_read | root_low_write | root_high_write | root_read;
   assign cb_we = root_low_write | root_high_write;
@@ -256,7 +265,7 @@ module stripe_idfill (
   wire        query_send = query_first[4] & (query_open != 3'd4);
   wire        query_skip = query_idle & ~query_row_live;
 
-  assign query_read = query_idle & query_row_live & ~scan_read;
+  assign query_read = query_idle & query_row_live & ~scan_read & ~early_wait;
   assign query_row = query_row_q;
 
   wire query_fire = query_read & lab_gnt;
@@ -388,15 +397,145 @@ module stripe_idfill (
   wire [9:0]         second_head = cell_head[10*second[3:0] +: 10];
   wire [11:0]        second_id = cell_id[12*second[3:0] +: 12];
 
-  wire [4:0]         walker_a = lowest_walker(walker_ready);
+  // list entries
+  // An entry takes its ID from the early label read or, where that finds a
+  // seam flag, when the row pass hands its cell out. It then goes to the
+  // lowest idle walker ahead of the cell queue.
+  reg  [ENTRIES-1:0] entry_ready;
+  reg  [ENTRIES-1:0] entry_given;
+  reg  [11:0]        entry_id [0:ENTRIES-1];
+  reg  [ENTRIES-1:0] entry_take_a;
+  reg  [ENTRIES-1:0] entry_take_b;
+  reg  [2:0]         entry_next;
+  reg                entry_waiting;
+  integer            m;
+
+  always @(*) begin
+    for (m = 0; m < ENTRIES; m = m + 1) begin
+      entry_take_a[m] = take_a & (m < entry_count) & (entry_cell[10*m +: 10] == {row, first_cell});
+      entry_take_b[m] = take_b & (m < entry_count) & (entry_cell[10*m +: 10] == {row, second[3:0]});
+    end
+  end
+
+  always @(*) begin
+    entry_next = 3'd0;
+    entry_waiting = 1'b0;
+    for (m = ENTRIES - 1; m >= 0; m = m - 1) begin
+      if (entry_ready[m] & ~entry_given[m]) begin
+        entry_next = m[2:0];
+        entry_waiting = 1'b1;
+      end
+    end
+  end
+
+  wire [4:0]         walker_e = lowest_walker(walker_idle);
+  wire [WALKERS-1:0] walker_e_bit = {{(WALKERS-1){1'b0}}, walker_e[4]} << walker_e[3:0];
+  wire               give_e = walker_e[4] & entry_waiting;
+  wire [WALKERS-1:0] give_entry = give_e ? walker_e_bit : {WALKERS{1'b0}};
+  reg  [21:0]        entry_start;
+
+  // one-hot selects, so that the unused eighth index reads 0, not x
+  always @(*) begin
+    entry_start = 22'd0;
+    for (m = 0; m < ENTRIES; m = m + 1)
+      if (entry_next == m[2:0])
+        entry_start = entry_start | {entry_slot[10*m +: 10], entry_id[m]};
+  end
+
+  // early entry labels
+  // Each entry's cell label is read as soon as ID fill starts, and where its
+  // component's first cell carries no seam flag the label is the ID, so the
+  // entry need not wait for the row pass to reach the cell.
+  reg        early_active;
+  reg [2:0]  early_index;
+  reg        early_leader;
+  reg        early_back;
+  reg [9:0]  early_label;
+
+  reg  [9:0]  early_cell;
+
+  always @(*) begin
+    early_cell = 10'd0;
+    for (m = 0; m < ENTRIES; m = m + 1)
+      if (early_index == m[2:0])
+        early_cell = early_cell | entry_cell[10*m +: 10];
+  end
+
+  wire [9:0]  early_target = early_leader ? early_label : early_cell;
+  wire [10:0] early_field = lab_rdata[12*early_target[3:0] +: 11];
+  wire        early_first = (early_field[9:0] == early_cell);
+  wire        early_found = early_back & ~early_field[10] & (early_leader | early_first);
+  wire        early_follow = early_back & ~early_leader & ~early_first;
+  wire        early_next = early_back & ~early_follow;
+  wire        early_fire = early_wait & ~scan_read & lab_gnt;
+
+  assign early_wait = early_active & ~early_back;
+  assign early_row = early_target[9:4];
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      early_active <= 1'b0;
+    else if (start)
+      early_active <= (entry_count != 3'd0);
+    else if (early_next && early_index == entry_count - 3'd1)
+      early_active <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || start)
+      early_back <= 1'b0;
+    else
+      early_back <= early_fire;
+  end
+
+  always @(posedge clk) begin
+    if (start) begin
+      early_index <= 3'd0;
+      early_leader <= 1'b0;
+    end else if (early_follow) begin
+      early_leader <= 1'b1;
+      early_label <= early_field[9:0];
+    end else if (early_next) begin
+      early_index <= early_index + 3'd1;
+      early_leader <= 1'b0;
+    end
+  end
+
+  wire [ENTRIES-1:0] early_set = early_found ? ({{(ENTRIES-1){1'b0}}, 1'b1} << early_index) : {ENTRIES{1'b0}};
+  wire [9:0]         early_id_label = early_leader ? early_label : early_cell;
+  wire [11:0]        early_id = {early_id_label[9:4], stripe_id, early_id_label[3:0]};
+
+  always @(posedge clk) begin
+    if (!rst_n || start) begin
+      entry_ready <= {ENTRIES{1'b0}};
+      entry_given <= {ENTRIES{1'b0}};
+    end else begin
+      entry_ready <= entry_ready | entry_take_a | entry_take_b | early_set;
+      if (give_e)
+        entry_given[entry_next] <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (m = 0; m < ENTRIES; m = m + 1) begin
+      if (entry_take_a[m])
+        entry_id[m] <= first_id;
+      else if (entry_take_b[m])
+        entry_id[m] <= second_id;
+      else if (early_set[m])
+        entry_id[m] <= early_id;
+    end
+  end
+
+  wire [4:0]         walker_a = lowest_walker(walker_ready & ~give_entry);
   wire [WALKERS-1:0] walker_a_bit = {{(WALKERS-1){1'b0}}, walker_a[4]} << walker_a[3:0];
-  wire [4:0]         walker_b = lowest_walker(walker_ready & ~walker_a_bit);
+  wire [4:0]         walker_b = lowest_walker(walker_ready & ~give_entry & ~walker_a_bit);
   wire [WALKERS-1:0] walker_b_bit = {{(WALKERS-1){1'b0}}, walker_b[4]} << walker_b[3:0];
   wire               give_a = walker_a[4] & (queue_used != 3'd0);
   wire               give_b = give_a & walker_b[4] & (queue_used > 3'd1);
   wire [21:0]        entry_a = cell_queue[queue_out[1:0]];
   wire [21:0]        entry_b = cell_queue[queue_out[1:0] + 2'd1];
-  wire [WALKERS-1:0] give = (give_a ? walker_a_bit : {WALKERS{1'b0}}) | (give_b ? walker_b_bit : {WALKERS{1'b0}});
+  wire [WALKERS-1:0] give = (give_a ? walker_a_bit : {WALKERS{1'b0}}) | (give_b ? walker_b_bit : {WALKERS{1'b0}}) | give_entry;
 
   always @(posedge clk) begin
     if (take_a)
@@ -415,7 +554,7 @@ module stripe_idfill (
     end
   end
 
-  wire fill_idle = (walker_idle == {WALKERS{1'b1}}) & (queue_used == 3'd0);
+  wire fill_idle = (walker_idle == {WALKERS{1'b1}}) & (queue_used == 3'd0) & ~entry_waiting;
 
   // a defer row that hands out nothing ends in DECIDE, while the table is still closed
   wire defer_lookup = (other_row != 16'd0) & (candidate_rows != 64'd0);
@@ -691,18 +830,23 @@ module stripe_idfill (
 
   // list walkers
   // A walker's point goes back to its bank with the ID while it reads the next one.
+  // A walk ends at the list's end or at a marked point, which starts another
+  // walk, except where the walk itself starts at that point.
   generate
     for (k = 0; k < WALKERS; k = k + 1) begin : g_walker
       reg        pending;
       reg [9:0]  pending_slot;
       reg [9:0]  flight_slot;
       reg [11:0] walker_id;
+      reg        from_entry;
 
-      wire        list_end = rd_link[11*k+10];
-      wire [9:0]  next_slot = rd_link[11*k+9:11*k];
-      wire        follow = rd_rvalid[k] & ~list_end;
+      wire        entry_mark = rd_link[12*k+11];
+      wire        list_end = rd_link[12*k+10];
+      wire [9:0]  next_slot = rd_link[12*k+9:12*k];
+      wire        passed_on = rd_rvalid[k] & entry_mark & ~from_entry;
+      wire        follow = rd_rvalid[k] & ~list_end & ~passed_on;
       wire [9:0]  slot = follow ? next_slot : pending_slot;
-      wire [21:0] given = walker_b_bit[k] ? entry_b : entry_a;
+      wire [21:0] given = give_entry[k] ? entry_start : (walker_b_bit[k] ? entry_b : entry_a);
 
       // a walker reading the end of its list takes the next cell in the same cycle
       assign walker_idle[k] = ~pending & ~rd_rvalid[k];
@@ -711,7 +855,7 @@ module stripe_idfill (
       assign rd_slot[10*k+9:10*k] = slot;
 
       // Reads granted in one cycle hit different banks, so their write-backs never meet.
-      assign wr_req[k] = rd_rvalid[k];
+      assign wr_req[k] = rd_rvalid[k] & ~passed_on;
       assign wr_slot[10*k+9:10*k] = flight_slot;
       assign wr_id[12*k+11:12*k] = walker_id;
 
@@ -737,6 +881,13 @@ module stripe_idfill (
       always @(posedge clk) begin
         if (give[k])
           walker_id <= given[11:0];
+      end
+
+      always @(posedge clk) begin
+        if (give[k])
+          from_entry <= give_entry[k];
+        else if (rd_rvalid[k])
+          from_entry <= 1'b0;
       end
     end
   endgenerate
