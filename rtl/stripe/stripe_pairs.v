@@ -383,6 +383,22 @@ module stripe_pairs #(
   reg  [63:0]  seam_n_set;
   reg  [5:0]   link_row;
   reg  [6:0]   link_index;
+  reg          link_parked;
+  reg  [63:0]  park_set;
+
+  // parked row
+  // A long job holds its row's mask word, and with it the window of pair
+  // rows. Once the window is full, that row and the next leave the ring: the
+  // pair bits of the row above, the row itself and the row below are kept
+  // here, both mask words are skipped in order and written when the row's
+  // last job returns. Only one row is parked at a time.
+  reg          park_valid;
+  reg  [5:0]   park_row;
+  reg  [63:0]  park_above;
+  reg  [63:0]  park_here;
+  reg  [63:0]  park_below;
+  reg          park_skipped;
+  reg          park_second;
 
   always @(*) begin
     for (k = 0; k < PAIR_ROWS; k = k + 1) begin
@@ -391,14 +407,19 @@ module stripe_pairs #(
     seam_e_set = 64'd0;
     seam_s_set = 64'd0;
     seam_n_set = 64'd0;
+    park_set   = 64'd0;
     for (i = 0; i < LANES; i = i + 1) begin
-      link_row   = context_row[{i[28:0], result_which[3*i +: 3]}];
-      link_index = context_index[{i[28:0], result_which[3*i +: 3]}];
+      link_row    = context_row[{i[28:0], result_which[3*i +: 3]}];
+      link_index  = context_index[{i[28:0], result_which[3*i +: 3]}];
+      link_parked = park_valid & (link_row == park_row);
       if (result_seen[i] & result_linked[i]) begin
         for (k = 0; k < PAIR_ROWS; k = k + 1) begin
-          if (~link_index[6] & (link_row[SLOT_BITS-1:0] == k[SLOT_BITS-1:0])) begin
+          if (~link_index[6] & ~link_parked & (link_row[SLOT_BITS-1:0] == k[SLOT_BITS-1:0])) begin
             pair_set[k][link_index[5:0]] = 1'b1;
           end
+        end
+        if (~link_index[6] & link_parked) begin
+          park_set[link_index[5:0]] = 1'b1;
         end
         if (link_index == {5'b10000, SEAM_E}) begin
           seam_e_set[link_row] = 1'b1;
@@ -417,11 +438,14 @@ module stripe_pairs #(
   // A tag is free from the cycle after its result, while the result's link
   // bit is recorded only in that cycle, so the registered result holds the row too.
   reg row_busy;
+  reg row_seen;
   always @(*) begin
     row_busy = job_full & (job_row == mask_row[5:0]);
+    row_seen = 1'b0;
     for (i = 0; i < LANES; i = i + 1) begin
       if (result_seen[i] & (context_row[{i[28:0], result_which[3*i +: 3]}] == mask_row[5:0])) begin
         row_busy = 1'b1;
+        row_seen = 1'b1;
       end
     end
     for (i = 0; i < 8 * LANES; i = i + 1) begin
@@ -431,7 +455,28 @@ module stripe_pairs #(
     end
   end
 
-  wire mask_ready = running & ~mask_row[6] & (mask_row < row) & ~row_busy;
+  // jobs of the parked row still out
+  reg park_busy;
+  always @(*) begin
+    park_busy = job_full & (job_row == park_row);
+    for (i = 0; i < LANES; i = i + 1) begin
+      if (result_seen[i] & (context_row[{i[28:0], result_which[3*i +: 3]}] == park_row)) begin
+        park_busy = 1'b1;
+      end
+    end
+    for (i = 0; i < 8 * LANES; i = i + 1) begin
+      if (context_busy[i/8][i%8] & (context_row[i] == park_row)) begin
+        park_busy = 1'b1;
+      end
+    end
+  end
+
+  wire window_full = running & ~row[6] & ~(row < mask_row + PAIR_ROWS - 2);
+  wire park_start  = window_full & ~park_valid & row_busy & ~row_seen & ~(job_full & (job_row == mask_row[5:0]));
+  wire park_skip   = park_valid & ~park_skipped & (mask_row[5:0] == park_row + 6'd1) & (mask_row < row) & ~row_busy;
+  wire park_write  = park_valid & park_skipped & ~park_busy;
+
+  wire mask_ready = running & ~mask_row[6] & (mask_row < row) & ~row_busy & ~park_start & ~park_skip & ~park_write;
   // head words run up to one row ahead of the jobs
   wire         head_ahead = (head_row != row);
   wire         head_in    = head_ahead ? (head_row == row + 7'd1) & window_count[1] : (window_count != 2'd0);
@@ -451,8 +496,11 @@ module stripe_pairs #(
   // pair bits of the mask row and of the row above it
   wire [64*PAIR_ROWS-1:0] pair_rows;
   wire [SLOT_BITS-1:0]    above_slot  = mask_row[SLOT_BITS-1:0] - 1'b1;
-  wire [63:0]             pairs_here  = pair_rows[64*mask_row[SLOT_BITS-1:0] +: 64];
-  wire [63:0]             pairs_above = (mask_row[5:0] == 6'd0) ? 64'd0 : pair_rows[64*above_slot +: 64];
+  wire [63:0]             ring_here   = pair_rows[64*mask_row[SLOT_BITS-1:0] +: 64];
+  wire [63:0]             ring_above  = (mask_row[5:0] == 6'd0) ? 64'd0 : pair_rows[64*above_slot +: 64];
+  wire [63:0]             pairs_here  = ~park_write ? ring_here : park_second ? park_below : park_here;
+  wire [63:0]             pairs_above = ~park_write ? ring_above : park_second ? park_here : park_above;
+  wire [5:0]              mask_at     = ~park_write ? mask_row[5:0] : park_row + {5'd0, park_second};
 
   reg [127:0] mask_word;
   always @(*) begin
@@ -473,20 +521,57 @@ module stripe_pairs #(
     end
   end
 
-  assign cb_req   = mask_ready | heads_due;
+  wire mask_out = mask_ready | park_write;
+
+  assign cb_req   = mask_out | heads_due;
   assign cb_we    = 1'b1;
-  assign cb_addr  = mask_ready ? {2'b10, mask_row[5:0]} : {1'b0, head_row[5:0], head_half};
-  assign cb_wdata = mask_ready ? mask_word : head_word;
+  assign cb_addr  = mask_out ? {2'b10, mask_at} : {1'b0, head_row[5:0], head_half};
+  assign cb_wdata = mask_out ? mask_word : head_word;
 
   wire mask_written = mask_ready & cb_gnt;
-  wire head_written = ~mask_ready & heads_due & cb_gnt;
+  wire park_written = park_write & cb_gnt;
+  wire head_written = ~mask_out & heads_due & cb_gnt;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid <= 1'b0;
+    end else if (start | clear) begin
+      park_valid <= 1'b0;
+    end else if (park_start) begin
+      park_valid <= 1'b1;
+    end else if (park_written & park_second) begin
+      park_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (park_start) begin
+      park_row     <= mask_row[5:0];
+      park_above   <= ring_above;
+      park_here    <= ring_here | pair_set[mask_row[SLOT_BITS-1:0]];
+      park_skipped <= 1'b0;
+      park_second  <= 1'b0;
+    end else begin
+      if (park_skip) begin
+        park_below   <= ring_here | pair_set[mask_row[SLOT_BITS-1:0]];
+        park_skipped <= 1'b1;
+      end
+      if (park_set != 64'd0) begin
+        park_here <= park_here | park_set;
+      end
+      if (park_written) begin
+        park_second <= 1'b1;
+      end
+    end
+  end
 
   // each pair row sets single bits from lane results, so it gets its own gate
   genvar m;
   generate
     for (m = 0; m < PAIR_ROWS; m = m + 1) begin : g_pair_row
       reg  [63:0] bits;
-      wire        clearing = start | (mask_written & (above_slot == m));
+      wire        clearing = start | (mask_written & (above_slot == m)) |
+                             (park_start & ((mask_row[SLOT_BITS-1:0] == m) | (above_slot == m)));
       wire        touched  = |pair_set[m];
       wire        row_clk;
 
@@ -547,7 +632,7 @@ module stripe_pairs #(
     end else if (start) begin
       running  <= 1'b1;
       finished <= 1'b0;
-    end else if (running & mask_row[6] & ~job_full & (row[6])) begin
+    end else if (running & mask_row[6] & ~job_full & (row[6]) & ~park_valid) begin
       running  <= 1'b0;
       finished <= 1'b1;
     end
@@ -592,7 +677,7 @@ module stripe_pairs #(
   always @(posedge clk) begin
     if (start) begin
       mask_row <= 7'd0;
-    end else if (mask_written) begin
+    end else if (mask_written | park_start | park_skip) begin
       mask_row <= mask_row + 7'd1;
     end
   end
