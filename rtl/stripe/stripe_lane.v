@@ -694,6 +694,7 @@ module stripe_lane (
       reg  [1:0]  fill_count;
       reg         adopted;
       reg  [10:0] adopt_next;
+      reg         early;
 
       reg  [47:0] inner [0:7];
       reg  [1:0]  top   [0:1];
@@ -747,9 +748,18 @@ module stripe_lane (
       wire fill_open  = seam_here & ask_fill[s];
       wire stream_in  = slot_take & (stream_owner == s[0]);
 
-      wire outer_go   = (state == OUTER_START) | (take_run & ~queue_outer_remote);
+      // next chunk's outer walk or stream
+      // Once the spare half holds the next chunk and the walker or the slot's
+      // stream is done with the current outer list, the outer list is started
+      // again behind it in the outer queue, so a chunk change costs no cycle.
+      wire early_ready = (state == RUN) & (chunk[spare] == READY) & ~adopted & ~early & ~kill & ~clear;
+      wire early_go    = early_ready & ~outer_remote & ~walker_busy;
+      wire early_ask   = early_ready & outer_remote;
+      wire early_now   = early_go | (early_ask & seam_here);
+
+      wire outer_go   = (state == OUTER_START) | (take_run & ~queue_outer_remote) | early_go;
       wire walk_start = fill_start | outer_go;
-      wire [9:0] start_slot = take_run ? queue_outer_head : (state == OUTER_START) ? outer_head :
+      wire [9:0] start_slot = take_run ? queue_outer_head : ((state == OUTER_START) | early_go) ? outer_head :
                               (take[s] | adopt_go[s]) ? queue_inner_head : fetch[9:0];
       wire [2:0] start_max  = outer_go ? 3'd0 : (take[s] | adopt_go[s]) ? queue_inner_max : inner_max;
       wire room = ({1'b0, queue_count} + {2'b00, walker_valid & ~walk_fill}) < 3'd2;
@@ -760,7 +770,7 @@ module stripe_lane (
         .start       (walk_start),
         .start_slot  (start_slot),
         .start_max   (start_max),
-        .go          (fill_start | walk_fill | room),
+        .go          (fill_start | (walk_fill & ~outer_go) | room),
         .stop        ((kill & ~adopted) | drop | clear),
         .busy        (walker_busy),
         .ending      (),
@@ -849,7 +859,7 @@ module stripe_lane (
       assign pair_last[s]  = job_end;
 
       // seam requests: a neighbour's inner chunk, or its outer list
-      assign ask[s]      = ((fill_need & inner_remote) | (state == SEAM_OUTER)) & ~kill & ((s == 0) | ~ask[0]);
+      assign ask[s]      = ((fill_need & inner_remote) | (state == SEAM_OUTER) | early_ask) & ~kill & ((s == 0) | ~ask[0]);
       assign ask_fill[s] = inner_remote;
       assign ask_fields[20*s +: 20] = {inner_remote ? inner_max : 3'd0,
                                        (inner_remote & ~first_fetch) ? fetch : 11'h400,
@@ -913,6 +923,16 @@ module stripe_lane (
 
       always @(posedge clk) begin
         if (!rst_n) begin
+          early <= 1'b0;
+        end else if (clear | kill | swap_now | (state != RUN)) begin
+          early <= 1'b0;
+        end else if (early_now) begin
+          early <= 1'b1;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
           current <= 1'b0;
         end else if ((swap_now & ~kill) | take_run) begin
           current <= spare;
@@ -958,7 +978,7 @@ module stripe_lane (
               if (job_end) begin
                 state <= IDLE;
               end else if (swap_now) begin
-                state <= outer_remote ? SEAM_OUTER : OUTER_START;
+                state <= (early | early_now) ? RUN : outer_remote ? SEAM_OUTER : OUTER_START;
               end else if (chunk_end) begin
                 state <= FILL;
               end
