@@ -702,9 +702,9 @@ module stripe_lane (
       reg         current;
       reg  [1:0]  index;
 
-      reg  [47:0] queue_point [0:1];
-      reg  [1:0]  queue_last;
-      reg  [1:0]  queue_count;
+      reg  [47:0] queue_point [0:3];
+      reg  [3:0]  queue_last;
+      reg  [2:0]  queue_count;
 
       wire kill  = hit & (s4_tag == tag) & (state != IDLE);
       wire spare = ~current;
@@ -752,9 +752,9 @@ module stripe_lane (
       // Once the spare half holds the next chunk and the walker or the slot's
       // stream is done with the current outer list, the outer list is started
       // again behind it in the outer queue, so a chunk change costs no cycle.
-      wire early_ready = (state == RUN) & (chunk[spare] == READY) & ~adopted & ~early & ~kill & ~clear;
-      wire early_go    = early_ready & ~outer_remote & ~walker_busy;
-      wire early_ask   = early_ready & outer_remote;
+      wire early_ready = (state == RUN) & ~adopted & ~early & ~kill & ~clear;
+      wire early_go    = early_ready & (chunk[spare] == READY) & ~outer_remote & ~walker_busy;
+      wire early_ask   = early_ready & ((chunk[spare] != EMPTY) | ~fetch[10]) & outer_remote;
       wire early_now   = early_go | (early_ask & seam_here);
 
       wire outer_go   = (state == OUTER_START) | (take_run & ~queue_outer_remote) | early_go;
@@ -762,7 +762,7 @@ module stripe_lane (
       wire [9:0] start_slot = take_run ? queue_outer_head : ((state == OUTER_START) | early_go) ? outer_head :
                               (take[s] | adopt_go[s]) ? queue_inner_head : fetch[9:0];
       wire [2:0] start_max  = outer_go ? 3'd0 : (take[s] | adopt_go[s]) ? queue_inner_max : inner_max;
-      wire room = ({1'b0, queue_count} + {2'b00, walker_valid & ~walk_fill}) < 3'd2;
+      wire room = (queue_count + {2'b00, walker_valid & ~walk_fill}) < 3'd4;
 
       stripe_walker u_walker (
         .clk         (clk),
@@ -843,16 +843,16 @@ module stripe_lane (
       wire [47:0] outer_word   = outer_remote ? seam_data : walker_data;
       wire        outer_end    = outer_remote ? seam_last : walker_last;
 
-      wire        front_valid = (queue_count != 2'd0) | outer_arrive;
-      wire [47:0] front       = (queue_count != 2'd0) ? queue_point[0] : outer_word;
-      wire        front_last  = (queue_count != 2'd0) ? queue_last[0] : outer_end;
+      wire        front_valid = (queue_count != 3'd0) | outer_arrive;
+      wire [47:0] front       = (queue_count != 3'd0) ? queue_point[0] : outer_word;
+      wire        front_last  = (queue_count != 3'd0) ? queue_last[0] : outer_end;
       wire        pop         = pick[s] & (index == top[current]);
       wire        chunk_end   = pop & front_last;
       wire        more        = ((chunk[spare] != EMPTY) & ~adopted) | ~fetch[10];
       wire        job_end     = chunk_end & ~more;
       wire        swap_now    = ((chunk[spare] == READY) | filled) & ((state == FILL) | chunk_end) & ~adopted;
 
-      assign outer_room[s] = (state == RUN) & (queue_count != 2'd2);
+      assign outer_room[s] = (state == RUN) & (queue_count != 3'd4);
       assign ready[s]      = (state == RUN) & front_valid & ~kill;
       assign pair_near[48*s +: 48] = inner[{current, index}];
       assign pair_far[48*s +: 48]  = front;
@@ -867,26 +867,27 @@ module stripe_lane (
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          queue_count <= 2'd0;
+          queue_count <= 3'd0;
         end else if (clear | kill | (state != RUN)) begin
-          queue_count <= 2'd0;
+          queue_count <= 3'd0;
         end else begin
-          queue_count <= queue_count + {1'b0, outer_arrive} - {1'b0, pop};
+          queue_count <= queue_count + {2'b00, outer_arrive} - {2'b00, pop};
         end
       end
 
-      always @(posedge clk) begin
-        if ((queue_count == 2'd2) & pop) begin
-          queue_point[0] <= queue_point[1];
-          queue_last[0]  <= queue_last[1];
-        end
-        if (outer_arrive) begin
-          if ((queue_count == 2'd0) | ((queue_count == 2'd1) & pop)) begin
-            queue_point[0] <= outer_word;
-            queue_last[0]  <= outer_end;
-          end else begin
-            queue_point[1] <= outer_word;
-            queue_last[1]  <= outer_end;
+      // an arriving point goes behind the points that stay, a popped point moves the rest up
+      wire [2:0] queue_place = queue_count - {2'b00, pop};
+      wire       queue_keep  = (queue_count != 3'd0) | ~pop;
+
+      genvar e;
+      for (e = 0; e < 4; e = e + 1) begin : g_queue
+        always @(posedge clk) begin
+          if (outer_arrive & queue_keep & (queue_place == e)) begin
+            queue_point[e] <= outer_word;
+            queue_last[e]  <= outer_end;
+          end else if (pop & (e < 3)) begin
+            queue_point[e] <= queue_point[(e < 3) ? e + 1 : e];
+            queue_last[e]  <= queue_last[(e < 3) ? e + 1 : e];
           end
         end
       end
