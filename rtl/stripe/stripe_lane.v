@@ -374,7 +374,8 @@ module stripe_lane (
 
   wire       seam_pick   = ~ask[0];
   wire       owner_kill  = slot_kill[stream_owner];
-  wire       slot_ask    = (|ask) & ~stream_open;
+  wire       stream_ending;
+  wire       slot_ask    = (|ask) & (~stream_open | stream_ending);
   wire [1:0] stream_pick = oldest(stream_need, older);
   wire       pick_inner  = entry_inner_remote[stream_pick];
 
@@ -394,6 +395,8 @@ module stripe_lane (
                       (front_drop | ~front_slot | (~owner_kill & (stream_fill | outer_room[stream_owner])));
 
   wire seam_take   = seam_valid & seam_ready;
+  // a slot may ask for its next stream in the cycle its open stream ends
+  assign stream_ending = seam_take & front_slot & ~front_drop & seam_last;
   wire seam_begin  = seam_req & seam_gnt;
   wire slot_begin  = seam_begin & slot_ask;
   wire slot_take   = seam_take & front_slot & ~front_drop;
