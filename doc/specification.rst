@@ -276,9 +276,22 @@ that row and the next, and forms the row's jobs in the order E, SW, S, SE for
 each cell from column 0 to 15, then E', SE' and NE' for column 15. A job names
 the inner and outer list heads, the saturating counts of both lists, which list
 (if either) lies across the seam, and a tag. It goes to the first lane that can
-take it, at most one job a cycle. The scheduler runs up to six rows ahead of
-the link masks it writes. A row's mask word is written once every job of the
-row has returned its result.
+take it, at most one job a cycle. The scheduler keeps the pair bits of eight
+rows and runs up to six rows ahead of the link masks it writes. A row's mask
+word is written once every job of the row has returned its result, and it
+also holds the S, SW and SE bits of the row above, so the mask words are
+written in row order.
+
+A long job would hold its row's mask word and, with it, the window. When the
+window is full and the mask row still has jobs out, that row is parked
+instead: the pair bits of the row above and of the parked row are copied out
+of the eight rows, and the results of its remaining jobs set bits in the
+copy. Its mask word is skipped, and so is the next row's, whose pair bits are
+copied as well once that row is complete. The mask words that follow are
+written in order as before, and the window moves on. When the parked row's
+last job returns its result, its two mask words are written from the copies,
+ahead of any other count/base write. One row is parked at a time, and the
+pair test does not end while a row is parked.
 
 The scheduler moves to the next row in the cycle in which the row's last job
 is dispatched. When both label rows of the next row are already held, its jobs
@@ -328,7 +341,7 @@ walker if the walker is reading it or delivers it in that cycle, or from the
 last one-point list the walker delivered. It is then not read again.
 
 A slot holds one job. It has an inner buffer of two chunks (eight points), an
-outer queue of two points and a list walker of its own, which has its own
+outer queue of four points and a list walker of its own, which has its own
 requester at the bank arbiter. A slot that is free takes the waiting job at
 once, slot 0 first.
 
@@ -353,11 +366,19 @@ once, slot 0 first.
 
 The walker reads the next inner chunk into the spare half of the buffer as
 soon as it is free: when the job starts, and in RUN once the outer walk has
-read its last point. After the pair of the chunk's last outer point with its
-last inner point, a ready spare half becomes the current one and the slot goes
-to OUTER_START, so the next chunk's first pair follows two cycles later. The
-slot waits in FILL while the spare half is still filling, and marks the pair
-as the job's last and becomes free when the inner list has ended.
+read its last point. Once the spare half is ready and the walker has
+delivered its last point, the walker starts the outer list again from its
+head, and its points queue behind those of the current chunk. For an outer
+list across the seam the slot requests the next stream as soon as its current
+stream has ended and a next chunk is known to follow (the spare half is in
+use or the inner list has not ended). After the pair of the chunk's last
+outer point with its last inner point, the spare half becomes the current one
+and the slot stays in RUN, so the next chunk's first pair can follow in the next cycle.
+Where the next outer walk or stream has not been started by then, the slot
+goes to OUTER_START (or SEAM_OUTER) and the next chunk's first pair follows
+two cycles later. The slot waits in FILL while the spare half is still
+filling, and marks the pair as the job's last and becomes free when the inner
+list has ended.
 
 A slot on its last chunk whose walker is free fetches the waiting job's first
 chunk into its spare half while the other slot is busy. It then takes that job
@@ -367,11 +388,11 @@ first, the other slot takes the job and the fetched chunk is dropped.
 The pipeline takes one pair a cycle. The two slots take turns when both have a
 pair, and the start buffers take every other cycle when they and a slot both
 have one. The other requesters' pairs therefore fill the cycles in which a slot
-changes chunks or starts a job. An outer walk reads only while the slot's outer
-queue has room for the point with the read already in flight, and a point that
-arrives can go to the pipeline in the cycle it arrives. Walker starts are
-decided from registered state only, so the one-cycle list step loop does not
-grow.
+starts a job. An outer walk reads only while the slot's outer queue has room
+for the point with the read already in flight, and a point that arrives can go
+to the pipeline in the cycle it arrives. A stream point is taken only while
+the queue has room. Walker starts are decided from registered state only, so
+the one-cycle list step loop does not grow.
 
 The hit of a pair is known in the fourth pipeline stage and carries the job's
 tag. In that cycle the slot or start buffer that holds the job stops, a slot
@@ -390,9 +411,11 @@ buffer. A one-point cell of the neighbour's edge is the remote list of up
 to three jobs (E', SE' and NE' of three rows), so the lane keeps the last two
 one-point lists delivered, with their rows. A short job whose remote list is
 one point takes it from there, or waits for a stream of the same row that is
-already open, and opens no stream of its own. The slots have one stream at a time, slot 0 first when both ask, and
-a slot's request goes before a start buffer's. A chunk from a slot's stream
-fills the spare half in place of the walker. A neighbour list is inner only
+already open, and opens no stream of its own. The slots have one stream at a
+time, slot 0 first when both ask, and a slot's request goes before a start
+buffer's. A slot can ask for its next stream in the cycle in which its open
+stream delivers its last point. A chunk from a slot's stream fills the spare
+half in place of the walker. A neighbour list is inner only
 when its count is 1 or 2, so it takes one stream, and a neighbour's outer list
 is streamed once for each inner chunk. When a slot's job hits, its stream keeps
 its place in the order, and the lane reads out the rest of it and drops it.
@@ -500,7 +523,8 @@ cycles that remain after it ends.
      - 2,088
      - one counted pair a cycle on each lane, a job on one lane, and 40
        cycles for the first label row, heads and points, the last pair's
-       four pipeline stages and the last mask word
+       four pipeline stages and the last mask word (not yet a bound, see
+       Pair test row)
    * - sweeps
      - 64 S + 6
      - 518
@@ -565,8 +589,10 @@ what the table states.
        of a job across a seam also follows the pair before it in the next
        cycle.
    * - chunk changes and outer-walk restarts
-     - two cycles for each chunk
-     - The other job slot's pairs fill those cycles.
+     - two cycles for each chunk, and a stream round trip for each chunk of a
+       job whose outer list lies across the seam (review W5)
+     - The next chunk's outer walk or stream starts while the current chunk
+       is tested (see Pair test row below).
    * - pairs tested after a job's first hit
      - up to three for each of up to 2,048 jobs
      - Those cycles go to another job's pairs. Only the pairs behind the last
@@ -602,11 +628,71 @@ table's trees, which the conditions do not bound. The merge and query
 figures are therefore requirements on the table, whatever the depth, and
 are not derived from a count of reads.
 
+Pair test row
+-------------
+
+The pair-test row assumes that the lane tests one counted pair in every cycle
+of the phase apart from the 40 cycles it names. This section derives where
+the design keeps that rate and lists where it does not.
+
+A long job used to hold the scheduler's window. Its row's mask word waits for
+its result, and the scheduler runs at most six rows ahead of the mask row, so
+a job of J pairs stopped the dispatch of later rows for about J cycles and
+left only its own pairs for the lane. The zigzag tiles lost 57 and 87 cycles
+that way (run r32), because the short seam jobs of the rows below could not
+be started under the long job. With a parked row the window moves on while one long job
+runs. It stops again only while a second row also has jobs out, and then both
+rows' long jobs hold pairs for the lane.
+
+A job has more than one inner chunk only when its inner count is 3, and then
+its outer list has at least three points, because the inner list is the one
+with the lower count. Each chunk therefore carries 4 n >= 12 pairs for an
+outer list of n points. With the lane to itself, the chunk's pairs issue in
+cycles 0 to 4 n - 1 of the chunk, and the first point of the next chunk is
+needed in cycle 4 n.
+
+* Outer list in the stripe. The walker reads outer points while the outer
+  queue (four points) has room, so it reads the last one by cycle max(n,
+  4 (n - 4) + 1). The four reads of the next inner chunk and the restart on the
+  outer head follow, and the first outer point of the next chunk arrives 8
+  cycles after the last outer read, by cycle 4 n - 7 for n >= 4 and by cycle
+  n + 8 <= 4 n for n = 3. A chunk change therefore costs no cycle when every
+  read is granted at once, which the no-bank-conflict condition ensures.
+* Outer list across the seam. The slot asks for the next stream in the cycle
+  in which its open stream delivers its last point, and a stream delivers its
+  first point R cycles after it is asked for and one point a cycle after that,
+  while the queue has room. A chunk's stream then takes R + n - 1 cycles, so
+  the chunk change costs no cycle when R + n - 1 <= 4 n, that is R <= 10 at
+  n = 3 and R <= 13 at n = 4. The stream of the 682-by-3 job of the review
+  tiles (``review2`` tile 8) has R = 10, so it meets the rate with no cycle to
+  spare. R is not bounded by this specification, and a neighbour's seam server
+  that is busy with other streams lengthens it.
+
+Three effects are not bounded, and the measured tiles exceed P + 40 by up to
+95 cycles (run r32):
+
+* The scheduler leaves a row only once both of its head words are written, at
+  most one row every two cycles. Jobs in the last rows of a tile start up to
+  about 128 cycles into the phase, and nothing hides that wait when those
+  jobs hold most of the pairs.
+* One-pair seam jobs at the end of rows (review W6). Each waits for its
+  stream's round trip in a start buffer, and with four start buffers and
+  eight tags the lane runs out of ready pairs when the jobs around them are
+  short too.
+* While the scheduler stays in one row, the lane refuses jobs whose start
+  buffer or tag is not yet free, and the scheduler does not form jobs of
+  other rows meanwhile.
+
+The row of 2,088 cycles is therefore not a bound at one lane. The table
+keeps that figure for it, and run r32 gives the excess measured on the
+testbench's tiles.
+
 What does not fit
 -----------------
 
 The per-phase worst cases add up to 9,265 cycles at one lane, 741 over the
-bound of 8,524. With no cell of more than 512 points they add up to 8,753
+bound of 8,524, and the pair-test row within them is not yet a bound (Pair
+test row). With no cell of more than 512 points they add up to 8,753
 cycles, 229 over. Two terms cause this at one lane, and a third at two lanes
 or more.
 
