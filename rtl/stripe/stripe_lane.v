@@ -374,7 +374,8 @@ module stripe_lane (
 
   wire       seam_pick   = ~ask[0];
   wire       owner_kill  = slot_kill[stream_owner];
-  wire       slot_ask    = (|ask) & ~stream_open;
+  wire       stream_ending;
+  wire       slot_ask    = (|ask) & (~stream_open | stream_ending);
   wire [1:0] stream_pick = oldest(stream_need, older);
   wire       pick_inner  = entry_inner_remote[stream_pick];
 
@@ -394,6 +395,8 @@ module stripe_lane (
                       (front_drop | ~front_slot | (~owner_kill & (stream_fill | outer_room[stream_owner])));
 
   wire seam_take   = seam_valid & seam_ready;
+  // a slot may ask for its next stream in the cycle its open stream ends
+  assign stream_ending = seam_take & front_slot & ~front_drop & seam_last;
   wire seam_begin  = seam_req & seam_gnt;
   wire slot_begin  = seam_begin & slot_ask;
   wire slot_take   = seam_take & front_slot & ~front_drop;
@@ -694,6 +697,7 @@ module stripe_lane (
       reg  [1:0]  fill_count;
       reg         adopted;
       reg  [10:0] adopt_next;
+      reg         early;
 
       reg  [47:0] inner [0:7];
       reg  [1:0]  top   [0:1];
@@ -701,9 +705,9 @@ module stripe_lane (
       reg         current;
       reg  [1:0]  index;
 
-      reg  [47:0] queue_point [0:1];
-      reg  [1:0]  queue_last;
-      reg  [1:0]  queue_count;
+      reg  [47:0] queue_point [0:3];
+      reg  [3:0]  queue_last;
+      reg  [2:0]  queue_count;
 
       wire kill  = hit & (s4_tag == tag) & (state != IDLE);
       wire spare = ~current;
@@ -747,12 +751,21 @@ module stripe_lane (
       wire fill_open  = seam_here & ask_fill[s];
       wire stream_in  = slot_take & (stream_owner == s[0]);
 
-      wire outer_go   = (state == OUTER_START) | (take_run & ~queue_outer_remote);
+      // next chunk's outer walk or stream
+      // Once the spare half holds the next chunk and the walker or the slot's
+      // stream is done with the current outer list, the outer list is started
+      // again behind it in the outer queue, so a chunk change costs no cycle.
+      wire early_ready = (state == RUN) & ~adopted & ~early & ~kill & ~clear;
+      wire early_go    = early_ready & (chunk[spare] == READY) & ~outer_remote & ~walker_busy;
+      wire early_ask   = early_ready & ((chunk[spare] != EMPTY) | ~fetch[10]) & outer_remote;
+      wire early_now   = early_go | (early_ask & seam_here);
+
+      wire outer_go   = (state == OUTER_START) | (take_run & ~queue_outer_remote) | early_go;
       wire walk_start = fill_start | outer_go;
-      wire [9:0] start_slot = take_run ? queue_outer_head : (state == OUTER_START) ? outer_head :
+      wire [9:0] start_slot = take_run ? queue_outer_head : ((state == OUTER_START) | early_go) ? outer_head :
                               (take[s] | adopt_go[s]) ? queue_inner_head : fetch[9:0];
       wire [2:0] start_max  = outer_go ? 3'd0 : (take[s] | adopt_go[s]) ? queue_inner_max : inner_max;
-      wire room = ({1'b0, queue_count} + {2'b00, walker_valid & ~walk_fill}) < 3'd2;
+      wire room = (queue_count + {2'b00, walker_valid & ~walk_fill}) < 3'd4;
 
       stripe_walker u_walker (
         .clk         (clk),
@@ -760,7 +773,7 @@ module stripe_lane (
         .start       (walk_start),
         .start_slot  (start_slot),
         .start_max   (start_max),
-        .go          (fill_start | walk_fill | room),
+        .go          (fill_start | (walk_fill & ~outer_go) | room),
         .stop        ((kill & ~adopted) | drop | clear),
         .busy        (walker_busy),
         .ending      (),
@@ -833,23 +846,23 @@ module stripe_lane (
       wire [47:0] outer_word   = outer_remote ? seam_data : walker_data;
       wire        outer_end    = outer_remote ? seam_last : walker_last;
 
-      wire        front_valid = (queue_count != 2'd0) | outer_arrive;
-      wire [47:0] front       = (queue_count != 2'd0) ? queue_point[0] : outer_word;
-      wire        front_last  = (queue_count != 2'd0) ? queue_last[0] : outer_end;
+      wire        front_valid = (queue_count != 3'd0) | outer_arrive;
+      wire [47:0] front       = (queue_count != 3'd0) ? queue_point[0] : outer_word;
+      wire        front_last  = (queue_count != 3'd0) ? queue_last[0] : outer_end;
       wire        pop         = pick[s] & (index == top[current]);
       wire        chunk_end   = pop & front_last;
       wire        more        = ((chunk[spare] != EMPTY) & ~adopted) | ~fetch[10];
       wire        job_end     = chunk_end & ~more;
       wire        swap_now    = ((chunk[spare] == READY) | filled) & ((state == FILL) | chunk_end) & ~adopted;
 
-      assign outer_room[s] = (state == RUN) & (queue_count != 2'd2);
+      assign outer_room[s] = (state == RUN) & (queue_count != 3'd4);
       assign ready[s]      = (state == RUN) & front_valid & ~kill;
       assign pair_near[48*s +: 48] = inner[{current, index}];
       assign pair_far[48*s +: 48]  = front;
       assign pair_last[s]  = job_end;
 
       // seam requests: a neighbour's inner chunk, or its outer list
-      assign ask[s]      = ((fill_need & inner_remote) | (state == SEAM_OUTER)) & ~kill & ((s == 0) | ~ask[0]);
+      assign ask[s]      = ((fill_need & inner_remote) | (state == SEAM_OUTER) | early_ask) & ~kill & ((s == 0) | ~ask[0]);
       assign ask_fill[s] = inner_remote;
       assign ask_fields[20*s +: 20] = {inner_remote ? inner_max : 3'd0,
                                        (inner_remote & ~first_fetch) ? fetch : 11'h400,
@@ -857,26 +870,27 @@ module stripe_lane (
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          queue_count <= 2'd0;
+          queue_count <= 3'd0;
         end else if (clear | kill | (state != RUN)) begin
-          queue_count <= 2'd0;
+          queue_count <= 3'd0;
         end else begin
-          queue_count <= queue_count + {1'b0, outer_arrive} - {1'b0, pop};
+          queue_count <= queue_count + {2'b00, outer_arrive} - {2'b00, pop};
         end
       end
 
-      always @(posedge clk) begin
-        if ((queue_count == 2'd2) & pop) begin
-          queue_point[0] <= queue_point[1];
-          queue_last[0]  <= queue_last[1];
-        end
-        if (outer_arrive) begin
-          if ((queue_count == 2'd0) | ((queue_count == 2'd1) & pop)) begin
-            queue_point[0] <= outer_word;
-            queue_last[0]  <= outer_end;
-          end else begin
-            queue_point[1] <= outer_word;
-            queue_last[1]  <= outer_end;
+      // an arriving point goes behind the points that stay, a popped point moves the rest up
+      wire [2:0] queue_place = queue_count - {2'b00, pop};
+      wire       queue_keep  = (queue_count != 3'd0) | ~pop;
+
+      genvar e;
+      for (e = 0; e < 4; e = e + 1) begin : g_queue
+        always @(posedge clk) begin
+          if (outer_arrive & queue_keep & (queue_place == e)) begin
+            queue_point[e] <= outer_word;
+            queue_last[e]  <= outer_end;
+          end else if (pop & (e < 3)) begin
+            queue_point[e] <= queue_point[(e < 3) ? e + 1 : e];
+            queue_last[e]  <= queue_last[(e < 3) ? e + 1 : e];
           end
         end
       end
@@ -908,6 +922,16 @@ module stripe_lane (
           end else if (chunk_end & (current == b[0])) begin
             chunk[b] <= EMPTY;
           end
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          early <= 1'b0;
+        end else if (clear | kill | swap_now | (state != RUN)) begin
+          early <= 1'b0;
+        end else if (early_now) begin
+          early <= 1'b1;
         end
       end
 
@@ -958,7 +982,7 @@ module stripe_lane (
               if (job_end) begin
                 state <= IDLE;
               end else if (swap_now) begin
-                state <= outer_remote ? SEAM_OUTER : OUTER_START;
+                state <= (early | early_now) ? RUN : outer_remote ? SEAM_OUTER : OUTER_START;
               end else if (chunk_end) begin
                 state <= FILL;
               end
