@@ -46,6 +46,9 @@ module clu_stripe #(
   input  wire [63:0]  east_edge_occ,
   input  wire [127:0] east_edge_cnt,
   output reg  [63:0]  east_link,
+  input  wire         east_lab_valid,
+  input  wire [5:0]   east_lab_row,
+  input  wire [9:0]   east_lab_label,
 
   input  wire         west_rq_valid,
   input  wire         west_rq_kind,
@@ -59,7 +62,10 @@ module clu_stripe #(
   input  wire         west_rs_credit,
   output reg  [63:0]  west_edge_occ,
   output reg  [127:0] west_edge_cnt,
-  input  wire [63:0]  west_link
+  input  wire [63:0]  west_link,
+  output reg          west_lab_valid,
+  output reg  [5:0]   west_lab_row,
+  output reg  [9:0]   west_lab_label
 );
 
   localparam [2:0] PHASE_INGEST = 3'd1;
@@ -122,6 +128,9 @@ module clu_stripe #(
   reg [2:0]   in_west_rq_max;
   reg         in_west_rs_credit;
   reg [63:0]  in_west_link;
+  reg         in_east_lab_valid;
+  reg [5:0]   in_east_lab_row;
+  reg [9:0]   in_east_lab_label;
 
   // slow inputs load only while they can change
   wire edge_capture = pending_start | (phase == PHASE_INGEST);
@@ -139,6 +148,7 @@ module clu_stripe #(
       in_east_rs_valid <= 1'b0;
       in_west_rq_valid <= 1'b0;
       in_west_rs_credit <= 1'b0;
+      in_east_lab_valid <= 1'b0;
     end else begin
       in_pt_valid <= spn_pt_valid;
       in_phase <= spn_phase;
@@ -148,6 +158,14 @@ module clu_stripe #(
       in_east_rs_valid <= east_rs_valid;
       in_west_rq_valid <= west_rq_valid;
       in_west_rs_credit <= west_rs_credit;
+      in_east_lab_valid <= east_lab_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (east_lab_valid) begin
+      in_east_lab_row <= east_lab_row;
+      in_east_lab_label <= east_lab_label;
     end
   end
 
@@ -342,9 +360,6 @@ module clu_stripe #(
   wire         sweep_cb_req;
   wire [7:0]   sweep_cb_addr;
 
-  wire         merge_lab_req;
-  wire [5:0]   merge_lab_row;
-
   wire         pairs_lab_req;
   wire [5:0]   pairs_lab_row;
   wire         pairs_cb_req;
@@ -359,14 +374,13 @@ module clu_stripe #(
   wire [7:0]   idfill_cb_addr;
   wire [127:0] idfill_cb_wdata;
 
-  // label row read port: ingest, seam, sweep, merge, pairs, idfill
+  // label row read port: ingest, seam, sweep, pairs, idfill
   wire seam_lab_gnt = seam_lab_req & ~ingest_lab_req;
   wire sweep_lab_gnt = sweep_lab_req & ~ingest_lab_req & ~seam_lab_req;
-  wire merge_lab_gnt = merge_lab_req & ~ingest_lab_req & ~seam_lab_req & ~sweep_lab_req;
-  wire pairs_lab_gnt = pairs_lab_req & ~ingest_lab_req & ~seam_lab_req & ~sweep_lab_req & ~merge_lab_req;
-  wire idfill_lab_gnt = idfill_lab_req & ~ingest_lab_req & ~seam_lab_req & ~sweep_lab_req & ~merge_lab_req & ~pairs_lab_req;
+  wire pairs_lab_gnt = pairs_lab_req & ~ingest_lab_req & ~seam_lab_req & ~sweep_lab_req;
+  wire idfill_lab_gnt = idfill_lab_req & ~ingest_lab_req & ~seam_lab_req & ~sweep_lab_req & ~pairs_lab_req;
 
-  assign label_re = ingest_lab_req | seam_lab_req | sweep_lab_req | merge_lab_req | pairs_lab_req | idfill_lab_req;
+  assign label_re = ingest_lab_req | seam_lab_req | sweep_lab_req | pairs_lab_req | idfill_lab_req;
 
   always @(*) begin
     if (ingest_lab_req)
@@ -375,8 +389,6 @@ module clu_stripe #(
       label_raddr = seam_lab_row;
     else if (sweep_lab_req)
       label_raddr = sweep_lab_row;
-    else if (merge_lab_req)
-      label_raddr = merge_lab_row;
     else if (pairs_lab_req)
       label_raddr = pairs_lab_row;
     else
@@ -619,11 +631,11 @@ module clu_stripe #(
   endgenerate
 
   // seam server and client
-  wire         merge_seam_rq_valid;
-  wire [5:0]   merge_seam_rq_row;
+  /* verilator lint_off UNUSEDSIGNAL */
   wire         merge_seam_rq_ready;
   wire         merge_seam_rs_valid;
   wire [11:0]  merge_seam_rs_label;
+  /* verilator lint_on UNUSEDSIGNAL */
   wire         seam_west_rs_valid;
   wire [47:0]  seam_west_rs_data;
   wire         seam_west_rs_last;
@@ -681,8 +693,8 @@ module clu_stripe #(
     .lane_last      (lane_seam_last),
     .lane_next      (lane_seam_next),
     .lane_ready     (lane_seam_ready),
-    .merge_rq_valid (merge_seam_rq_valid),
-    .merge_rq_row   (merge_seam_rq_row),
+    .merge_rq_valid (1'b0),
+    .merge_rq_row   (6'd0),
     .merge_rq_ready (merge_seam_rq_ready),
     .merge_rs_valid (merge_seam_rs_valid),
     .merge_rs_label (merge_seam_rs_label)
@@ -690,6 +702,11 @@ module clu_stripe #(
 
   // label sweeps
   wire [3:0] sweeps;
+  wire       sweep_west_edge_valid;
+  wire       sweep_east_edge_valid;
+  wire [5:0] sweep_edge_row;
+  wire [9:0] sweep_west_edge_label;
+  wire [9:0] sweep_east_edge_label;
 
   stripe_sweep u_sweep (
     .clk       (clk),
@@ -708,6 +725,11 @@ module clu_stripe #(
     .labw_req  (sweep_labw_req),
     .labw_row  (sweep_labw_row),
     .labw_data (sweep_labw_data),
+    .west_edge_valid (sweep_west_edge_valid),
+    .east_edge_valid (sweep_east_edge_valid),
+    .edge_row        (sweep_edge_row),
+    .west_edge_label (sweep_west_edge_label),
+    .east_edge_label (sweep_east_edge_label),
     .cb_req    (sweep_cb_req),
     .cb_addr   (sweep_cb_addr),
     .cb_gnt    (sweep_cb_gnt),
@@ -722,22 +744,20 @@ module clu_stripe #(
   stripe_merge u_merge (
     .clk            (clk),
     .rst_n          (reset_n),
-    .start          (merge_start),
+    .start          (sweep_start),
+    .close          (merge_start),
     .done           (merge_done),
     .east_active    (in_east_active),
     .stripe_id      (in_stripe_id),
     .link_e         (link_e),
     .link_se        (link_se),
     .link_ne        (link_ne),
-    .lab_req        (merge_lab_req),
-    .lab_row        (merge_lab_row),
-    .lab_gnt        (merge_lab_gnt),
-    .lab_edge_label (lab_rdata[189:180]),
-    .seam_rq_valid  (merge_seam_rq_valid),
-    .seam_rq_row    (merge_seam_rq_row),
-    .seam_rq_ready  (merge_seam_rq_ready),
-    .seam_rs_valid  (merge_seam_rs_valid),
-    .seam_rs_label  (merge_seam_rs_label),
+    .own_valid      (sweep_east_edge_valid),
+    .own_row        (sweep_edge_row),
+    .own_label      (sweep_east_edge_label),
+    .east_valid     (in_east_lab_valid),
+    .east_row       (in_east_lab_row),
+    .east_label     (in_east_lab_label),
     .pair_valid     (pair_valid),
     .pair_a         (pair_a),
     .pair_b         (pair_b),
@@ -818,6 +838,7 @@ module clu_stripe #(
       east_rq_valid <= 1'b0;
       east_rs_credit <= 1'b0;
       west_rs_valid <= 1'b0;
+      west_lab_valid <= 1'b0;
     end else begin
       spn_done <= stripe_done;
       spn_sweeps <= sweeps;
@@ -827,6 +848,14 @@ module clu_stripe #(
       east_rq_valid <= seam_east_rq_valid;
       east_rs_credit <= seam_east_rs_credit;
       west_rs_valid <= seam_west_rs_valid;
+      west_lab_valid <= sweep_west_edge_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (sweep_west_edge_valid) begin
+      west_lab_row <= sweep_edge_row;
+      west_lab_label <= sweep_west_edge_label;
     end
   end
 

@@ -22,6 +22,12 @@ module stripe_sweep (
   output wire [5:0]   labw_row,
   output wire [191:0] labw_data,
 
+  output wire         west_edge_valid,
+  output wire         east_edge_valid,
+  output wire [5:0]   edge_row,
+  output wire [9:0]   west_edge_label,
+  output wire [9:0]   east_edge_label,
+
   output wire         cb_req,
   output wire [7:0]   cb_addr,
   input  wire         cb_gnt,
@@ -281,6 +287,8 @@ module stripe_sweep (
   reg [5:0]   min2_row;
   reg [175:0] min2_data;
   reg         min2_changed;
+  reg         min2_west_changed;
+  reg         min2_east_changed;
 
   wire [175:0] new_row;
   wire [15:0]  cell_changed;
@@ -310,8 +318,17 @@ module stripe_sweep (
       min2_row <= min1_row;
       min2_data <= new_row;
       min2_changed <= |cell_changed;
+      min2_west_changed <= cell_changed[0];
+      min2_east_changed <= cell_changed[15];
     end
   end
+
+  // edge labels to the seam merge, only where they change
+  assign west_edge_valid = min2_valid & min2_west_changed;
+  assign east_edge_valid = min2_valid & min2_east_changed;
+  assign edge_row = min2_row;
+  assign west_edge_label = min2_data[9:0];
+  assign east_edge_label = min2_data[174:165];
 
   // write back and end of sweep
   reg  sweep_changed;

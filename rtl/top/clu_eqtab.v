@@ -4,6 +4,7 @@ module clu_eqtab (
     input  wire        scan_en,
 
     input  wire        phase_pairs,
+    input  wire        phase_sweep,
     input  wire        phase_merge,
     input  wire        phase_idfill,
     input  wire        phase_clear,
@@ -275,7 +276,7 @@ module clu_eqtab (
     reg [11:0] next_node_b;
 
     wire union_start = next_valid & (~union_busy | union_done);
-    wire next_load   = phase_merge & pair_any & (~next_valid | union_start);
+    wire next_load   = (phase_sweep | phase_merge) & pair_any & (~next_valid | union_start);
 
     assign pair_pop = next_load ? (3'b001 << pair_pick) : 3'd0;
 

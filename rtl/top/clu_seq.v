@@ -188,12 +188,6 @@ module clu_seq (
                     eqtab_gate_q   <= 1'b1;
                     egress_gate_q  <= 1'b0;
                 end
-                SWEEP: begin
-                    stripe_gate_q  <= active_next;
-                    ingress_gate_q <= 1'b0;
-                    eqtab_gate_q   <= 1'b0;
-                    egress_gate_q  <= 1'b0;
-                end
                 EGRESS: begin
                     stripe_gate_q  <= active_next;
                     ingress_gate_q <= 1'b0;

@@ -40,6 +40,7 @@ module clu_top (
 
     localparam [2:0] PHASE_IDLE   = 3'd0;
     localparam [2:0] PHASE_PAIRS  = 3'd2;
+    localparam [2:0] PHASE_SWEEP  = 3'd3;
     localparam [2:0] PHASE_MERGE  = 3'd4;
     localparam [2:0] PHASE_IDFILL = 3'd5;
     localparam [2:0] PHASE_EGRESS = 3'd6;
@@ -250,6 +251,7 @@ module clu_top (
         .rst_n           (rst_core_n),
         .scan_en         (scan_en),
         .phase_pairs     (phase == PHASE_PAIRS),
+        .phase_sweep     (phase == PHASE_SWEEP),
         .phase_merge     (phase == PHASE_MERGE),
         .phase_idfill    (phase == PHASE_IDFILL),
         .phase_clear     (phase == PHASE_CLEAR),
@@ -313,6 +315,9 @@ module clu_top (
     wire [319:0] seam_edge_occ;
     wire [639:0] seam_edge_cnt;
     wire [319:0] seam_link;
+    wire [4:0]   seam_lab_valid;
+    wire [29:0]  seam_lab_row;
+    wire [49:0]  seam_lab_label;
 
     // outer seams: seam 0 is west of stripe 0, seam 4 east of stripe 3
     assign seam_rq_valid[0]        = 1'b0;
@@ -328,6 +333,9 @@ module clu_top (
     assign seam_rs_next[54:44]     = 11'd0;
     assign seam_edge_occ[319:256]  = 64'd0;
     assign seam_edge_cnt[639:512]  = 128'd0;
+    assign seam_lab_valid[4]       = 1'b0;
+    assign seam_lab_row[29:24]     = 6'd0;
+    assign seam_lab_label[49:40]   = 10'd0;
 
     clu_stripe u_stripe0 (
         .clk             (stripe_clk[0]),
@@ -373,6 +381,9 @@ module clu_top (
         .east_edge_occ   (seam_edge_occ[127:64]),
         .east_edge_cnt   (seam_edge_cnt[255:128]),
         .east_link       (seam_link[127:64]),
+        .east_lab_valid  (seam_lab_valid[1]),
+        .east_lab_row    (seam_lab_row[11:6]),
+        .east_lab_label  (seam_lab_label[19:10]),
         .west_rq_valid   (seam_rq_valid[0]),
         .west_rq_kind    (seam_rq_kind[0]),
         .west_rq_row     (seam_rq_row[5:0]),
@@ -385,7 +396,10 @@ module clu_top (
         .west_rs_credit  (seam_rs_credit[0]),
         .west_edge_occ   (seam_edge_occ[63:0]),
         .west_edge_cnt   (seam_edge_cnt[127:0]),
-        .west_link       (seam_link[63:0])
+        .west_link       (seam_link[63:0]),
+        .west_lab_valid  (seam_lab_valid[0]),
+        .west_lab_row    (seam_lab_row[5:0]),
+        .west_lab_label  (seam_lab_label[9:0])
     );
 
     clu_stripe u_stripe1 (
@@ -432,6 +446,9 @@ module clu_top (
         .east_edge_occ   (seam_edge_occ[191:128]),
         .east_edge_cnt   (seam_edge_cnt[383:256]),
         .east_link       (seam_link[191:128]),
+        .east_lab_valid  (seam_lab_valid[2]),
+        .east_lab_row    (seam_lab_row[17:12]),
+        .east_lab_label  (seam_lab_label[29:20]),
         .west_rq_valid   (seam_rq_valid[1]),
         .west_rq_kind    (seam_rq_kind[1]),
         .west_rq_row     (seam_rq_row[11:6]),
@@ -444,7 +461,10 @@ module clu_top (
         .west_rs_credit  (seam_rs_credit[1]),
         .west_edge_occ   (seam_edge_occ[127:64]),
         .west_edge_cnt   (seam_edge_cnt[255:128]),
-        .west_link       (seam_link[127:64])
+        .west_link       (seam_link[127:64]),
+        .west_lab_valid  (seam_lab_valid[1]),
+        .west_lab_row    (seam_lab_row[11:6]),
+        .west_lab_label  (seam_lab_label[19:10])
     );
 
     clu_stripe u_stripe2 (
@@ -491,6 +511,9 @@ module clu_top (
         .east_edge_occ   (seam_edge_occ[255:192]),
         .east_edge_cnt   (seam_edge_cnt[511:384]),
         .east_link       (seam_link[255:192]),
+        .east_lab_valid  (seam_lab_valid[3]),
+        .east_lab_row    (seam_lab_row[23:18]),
+        .east_lab_label  (seam_lab_label[39:30]),
         .west_rq_valid   (seam_rq_valid[2]),
         .west_rq_kind    (seam_rq_kind[2]),
         .west_rq_row     (seam_rq_row[17:12]),
@@ -503,7 +526,10 @@ module clu_top (
         .west_rs_credit  (seam_rs_credit[2]),
         .west_edge_occ   (seam_edge_occ[191:128]),
         .west_edge_cnt   (seam_edge_cnt[383:256]),
-        .west_link       (seam_link[191:128])
+        .west_link       (seam_link[191:128]),
+        .west_lab_valid  (seam_lab_valid[2]),
+        .west_lab_row    (seam_lab_row[17:12]),
+        .west_lab_label  (seam_lab_label[29:20])
     );
 
     clu_stripe u_stripe3 (
@@ -550,6 +576,9 @@ module clu_top (
         .east_edge_occ   (seam_edge_occ[319:256]),
         .east_edge_cnt   (seam_edge_cnt[639:512]),
         .east_link       (seam_link[319:256]),
+        .east_lab_valid  (seam_lab_valid[4]),
+        .east_lab_row    (seam_lab_row[29:24]),
+        .east_lab_label  (seam_lab_label[49:40]),
         .west_rq_valid   (seam_rq_valid[3]),
         .west_rq_kind    (seam_rq_kind[3]),
         .west_rq_row     (seam_rq_row[23:18]),
@@ -562,7 +591,10 @@ module clu_top (
         .west_rs_credit  (seam_rs_credit[3]),
         .west_edge_occ   (seam_edge_occ[255:192]),
         .west_edge_cnt   (seam_edge_cnt[511:384]),
-        .west_link       (seam_link[255:192])
+        .west_link       (seam_link[255:192]),
+        .west_lab_valid  (seam_lab_valid[3]),
+        .west_lab_row    (seam_lab_row[23:18]),
+        .west_lab_label  (seam_lab_label[39:30])
     );
 
 endmodule
