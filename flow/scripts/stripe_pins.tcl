@@ -22,6 +22,7 @@ set seam_groups {
   {edge_occ*}
   {edge_cnt*}
   {link*}
+  {lab_*}
 }
 
 proc pins_by_groups {block groups prefix} {
