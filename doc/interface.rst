@@ -466,7 +466,7 @@ The top ties stripe 0's ``west_`` inputs and stripe 3's ``east_`` inputs to 0.
      - in
      - 1
      - the top freed one pair queue entry (queue depth 4, four credits at the
-       start of MERGE)
+       start of SWEEP)
    * - ``spn_rq_valid``
      - out
      - 1
@@ -521,7 +521,8 @@ active.
    * - ``east_rq_kind``
      - out
      - 1
-     - 0 list stream, 1 label read
+     - 0 list stream, 1 label read (served, but no longer sent, since the
+       merge takes the neighbour's labels from ``east_lab_``)
    * - ``east_rq_row``
      - out
      - 6
@@ -569,6 +570,18 @@ active.
      - 64
      - rows of the neighbour's column-0 cells with a seam link, valid from
        SWEEP, cleared in CLEAR
+   * - ``east_lab_valid``
+     - in
+     - 1
+     - the neighbour's sweep changed the label of a column-0 cell
+   * - ``east_lab_row``
+     - in
+     - 6
+     - row of that cell
+   * - ``east_lab_label``
+     - in
+     - 10
+     - its new local label {row, col[3:0]}
 
 .. list-table:: West edge (serving the west neighbour)
    :header-rows: 1
@@ -604,6 +617,11 @@ active.
      - in
      - 64
      - rows of own column-0 cells with a seam link
+   * - ``west_lab_valid``, ``west_lab_row``, ``west_lab_label``
+     - out
+     - 1, 6, 10
+     - a change of an own column-0 label at sweep write-back, one a cycle at
+       most, registered, with no flow control
 
 Edge state outputs are registered, change only in INGEST and clear in CLEAR. A
 list stream is served by the east stripe's own walker at up to one point a

@@ -122,12 +122,14 @@ request, and its edge state reads as empty.
      - every active stripe is done and the table is initialised
    * - 3
      - SWEEP
-     - label sweeps until a sweep changes no label
+     - label sweeps until a sweep changes no label, the west stripe of each
+       seam sends seam label pairs as the edge labels change, the table
+       unites them
      - every active stripe is done
    * - 4
      - MERGE
-     - the west stripe of each seam sends seam label pairs, the table unites
-       them, ID fill starts
+     - the west stripe of each seam sends the seam label pairs still owed,
+       the table unites them, ID fill starts
      - every active stripe is done and the table's pair queues are empty
    * - 5
      - IDFILL
@@ -172,15 +174,27 @@ even where flags elsewhere are not.
 Seam merge
 ----------
 
-The merge scans rows 0 to 63 of each seam and, within a row, the E', SE' and
-NE' links in that order. It sends the pair (own label, neighbour's label) and
-drops a pair equal to one of the last four that it sent. It reads its own edge
-label once for all the links of a row, and a link to the east row that it last
-asked the east stripe for takes that answer again instead of asking a second
-time. Both leave the label read ports to ID fill, which has the lowest priority
-on them and runs at the same time. The table unites each pair by lower index:
-both labels are walked to their roots, and the entry of the higher root is set
-to the lower root.
+The merge runs from the start of SWEEP. Each sweep hands every edge label
+that it changes to the merge at write-back: column 15 to the stripe's own
+merge, column 0 across the west seam on the ``lab_`` ports, two cycles later.
+The merge keeps both edge columns in flops, starting from each edge cell's own
+index as the first sweep does, and one mark for each seam link (E', SE' and NE'
+of every row). At the start of SWEEP every link is marked. A change of the
+own label of row r marks the three links of row r, and a change of the east
+label of row r marks E' of row r, SE' of row r - 1 and NE' of row r + 1. The
+merge takes the marked link of the lowest row, E' before SE' before NE', clears
+its mark, reads both labels from the copies in the next cycle and sends the
+pair (own label, east label). It drops a pair equal to one of the last four
+that it sent. A mark set in the cycle that its link is taken stays set, so
+every link is sent after the last change of either label.
+
+A pair formed from labels that a later sweep replaces is still correct,
+because both labels name cells of the two linked components. The table unites
+it and later unites the pair of final labels as well. The last sweep of a
+stripe changes no label, so no label reaches the merge after the stripe's
+sweeps end, and MERGE only waits for the marks still set and the pairs in
+flight. The merge never reads the label rows and sends no request across the
+seam.
 
 The table unites one pair at a time, and takes the next pair from its queue
 while the union before it runs. A walk issues its first read in the cycle in
@@ -461,9 +475,9 @@ conditions and the grid.
      - 8
      - condition
    * - Q, seam label pairs in the tile
-     - 576
-     - three seam links for each edge cell, 192 a seam (190, because
-       the corner cells have two)
+     - 570
+     - three seam links for each edge cell but the two corner cells, which
+       have two, so 190 a seam
    * - R, flagged first cells in a stripe
      - 128
      - at most one for each edge cell with a seam link, 64 on each edge
@@ -506,9 +520,12 @@ cycles that remain after it ends.
      - 518
      - one row a cycle, last write-back
    * - seam merge after the sweeps
-     - max(Q - 128, 0)
-     - 448
-     - one union a cycle, from the labels of the second-last sweep on
+     - max(Q - 41, 0)
+     - 529
+     - one union a cycle. The last label change reaches the merge 61 cycles
+       before the sweeps end, and at most 20 older pairs are in flight then
+       (read and filter stage and four credits for each seam, and the table's
+       next and current union)
    * - root queries
      - none of their own
      - 0
@@ -531,7 +548,7 @@ cycles that remain after it ends.
        edge state
    * - total
      -
-     - 9,265
+     - 9,346
      -
 
 Ingest, the pair test, the sweeps, egress and the hand-offs take 7,777 cycles
@@ -582,10 +599,11 @@ what the table states.
        none, and 256 cycles are fewer than the pair-test row at any lane
        count.
    * - seam unions
-     - 576 unions, more than one table cycle each
-     - The merge unites one pair a cycle or better, and takes each pair as
-       soon as the sweep writes its labels, so that the unions run under the
-       sweeps. A pair that a later sweep replaces need not be united.
+     - 570 unions, more than one table cycle each
+     - The table unites one pair a cycle or better. The merge takes each link
+       as soon as a sweep changes one of its labels, so that the unions run
+       under the sweeps, and sends a link only once for any number of changes
+       that come before it is taken.
    * - root queries
      - 128 a stripe and 384 a tile, each at least one table read and a round
        trip
@@ -605,24 +623,24 @@ are not derived from a count of reads.
 What does not fit
 -----------------
 
-The per-phase worst cases add up to 9,265 cycles at one lane, 741 over the
-bound of 8,524. With no cell of more than 512 points they add up to 8,753
-cycles, 229 over. Two terms cause this at one lane, and a third at two lanes
+The per-phase worst cases add up to 9,346 cycles at one lane, 822 over the
+bound of 8,524. With no cell of more than 512 points they add up to 8,834
+cycles, 310 over. Two terms cause this at one lane, and a third at two lanes
 or more.
 
-The seam merge cannot finish under the sweeps in the worst case. A seam label
-pair is formed from settled labels. In a tile of eight sweeps whose edge
-labels come from cells seven links away, each pair can change in the
-second-last sweep. That sweep writes
-its first row 128 cycles before the sweeps end, so a merge at one union a
-cycle ends up to 576 - 128 = 448 cycles after them. That leaves 299 cycles
-for ID fill, enough when no bank holds more than 141 points that wait for a
-root answer, but not for a stripe whose 1,024 points all wait (528 cycles).
-To fit, the merge must end within 219 cycles of the sweeps, which means
-uniting 576 pairs in 347 cycles, about 1.7 pairs a cycle. Seam unions read
-both table macros and each macro has one port, so such a rate needs a table
-with more ports or banks. A merge that starts only after the last sweep ends
-up to 576 cycles after it.
+The seam merge cannot finish under the sweeps in the worst case. In a tile of
+eight sweeps whose edge labels come from cells seven links away, each of the
+570 pairs can change in the second-last sweep, and the change of row 63
+reaches the merge 61 cycles before the sweeps end. At one union a cycle the
+merge then ends up to 529 cycles after them. That leaves 218 cycles for ID
+fill, enough when no bank holds more than 101 points that wait for a root
+answer, but not for a stripe whose 1,024 points all wait (528 cycles). To
+fit, the merge must end within 219 cycles of the sweeps, which means uniting
+up to 590 pairs in 280 cycles, about 2.1 pairs a cycle. Every union that
+joins two trees writes a table word and each of the two macros has one port,
+so such a rate needs a table with more ports or banks, or a joint bound that
+keeps many late seam pairs and many waiting points out of one tile. Neither
+is derived here.
 
 A large cell cannot be walked in the cycles that remain. A list is walked
 from its head at one point a cycle, so a cell of C points takes C + 16
@@ -639,9 +657,9 @@ pair test then takes 2,088 cycles at any lane count, against the
 ceil(2,048 / LANES) + 40 that the bound allows, unless a job's chunks are
 spread over the lanes. This does not arise with the one lane built.
 
-The worst cases need not occur together in one tile. For example, 576
-distinct seam label pairs need a separate small component at each edge cell,
-which limits the points that wait for the table. No joint bound is derived
+The worst cases need not occur together in one tile. For example, 570
+distinct seam label pairs that all change in the second-last sweep need a
+separate component of at least eight cells at each edge cell. No joint bound is derived
 here, so the bound is not shown for every tile within the conditions.
 
 Every testbench tile that meets the conditions is held to the bound of the
@@ -683,7 +701,8 @@ Structure
    * - ``stripe_sweep``
      - 16-cell row datapath, gated nine-way minimum, flag OR, change detect
    * - ``stripe_merge``
-     - seam label pairs, repeat filter, pair queue credits
+     - copies of both edge columns' labels, a mark for each seam link, seam
+       label pairs, repeat filter, pair queue credits
    * - ``stripe_idfill``
      - query scan, row pass with root area, ID write-back with ten list
        walkers
