@@ -353,7 +353,7 @@ Where requests meet
      - rotating priority among lanes, and within a lane slot 0, slot 1,
        then the inner and outer start walkers. IDs do not depend on the
        order, only the time does
-   * - seam list stream or label read against local walks
+   * - seam list stream against local walks
      - fixed priority per memory (below). The order is free for IDs, and only
        the time changes
    * - consecutive points of one cell
@@ -518,11 +518,6 @@ active.
      - out
      - 1
      - request
-   * - ``east_rq_kind``
-     - out
-     - 1
-     - 0 list stream, 1 label read (served, but no longer sent, since the
-       merge takes the neighbour's labels from ``east_lab_``)
    * - ``east_rq_row``
      - out
      - 6
@@ -542,12 +537,11 @@ active.
    * - ``east_rs_data``
      - in
      - 48
-     - list {z, y, x}, label read {36'b0, global label}
+     - list {z, y, x}
    * - ``east_rs_last``
      - in
      - 1
-     - last beat of the request (list end or count reached, always 1 for a
-       label read)
+     - last beat of the request (list end or count reached)
    * - ``east_rs_next``
      - in
      - 11
@@ -591,10 +585,10 @@ active.
      - dir
      - width
      - function
-   * - ``west_rq_valid``, ``west_rq_kind``, ``west_rq_row``,
-       ``west_rq_start``, ``west_rq_max``
+   * - ``west_rq_valid``, ``west_rq_row``, ``west_rq_start``,
+       ``west_rq_max``
      - in
-     - 1, 1, 6, 11, 3
+     - 1, 6, 11, 3
      - the west neighbour's request, as on the east edge
    * - ``west_rs_valid``, ``west_rs_data``, ``west_rs_last``,
        ``west_rs_next``
@@ -631,7 +625,6 @@ Up to four list requests can be outstanding at the east edge, and a request
 can be sent before the stream of an earlier one has ended. The serving stripe
 queues up to eight requests with their start and count, serves them one after
 another in the order received, and sends each stream's beats in that order,
-so beats of two streams never interleave. A label read is sent only while no
-list stream is outstanding, and a list request only while no label read is.
+so beats of two streams never interleave.
 The requesting stripe reads out every stream it opened to its last beat,
 including the rest of a stream whose job has already hit.

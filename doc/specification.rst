@@ -696,8 +696,8 @@ Structure
      - four bank arbiters that grant in one cycle, crossbar to the requesters,
        two requesters a lane
    * - ``stripe_seam``
-     - serves the west neighbour's list streams and label reads, issues this
-       stripe's east requests
+     - serves the west neighbour's list streams, issues this stripe's east
+       requests
    * - ``stripe_sweep``
      - 16-cell row datapath, gated nine-way minimum, flag OR, change detect
    * - ``stripe_merge``
@@ -771,7 +771,7 @@ port have a one-cycle arbiter in which the seam is a requester.
    * - equivalence table, two fakeram_256x128 in the top
      - arrival tag of point i written by ingest, every other word set to self
        parent in PAIRS
-     - parents, united in MERGE
+     - parents, united in SWEEP and MERGE
      - root queries in IDFILL, tags read by egress
 
 Table entry i holds the parent of label i and the arrival tag of point i.

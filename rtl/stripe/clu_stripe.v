@@ -34,7 +34,6 @@ module clu_stripe #(
   input  wire [2:0]   spn_id_credit,
 
   output reg          east_rq_valid,
-  output reg          east_rq_kind,
   output reg  [5:0]   east_rq_row,
   output reg  [10:0]  east_rq_start,
   output reg  [2:0]   east_rq_max,
@@ -51,7 +50,6 @@ module clu_stripe #(
   input  wire [9:0]   east_lab_label,
 
   input  wire         west_rq_valid,
-  input  wire         west_rq_kind,
   input  wire [5:0]   west_rq_row,
   input  wire [10:0]  west_rq_start,
   input  wire [2:0]   west_rq_max,
@@ -122,7 +120,6 @@ module clu_stripe #(
   reg [63:0]  in_east_edge_occ;
   reg [127:0] in_east_edge_cnt;
   reg         in_west_rq_valid;
-  reg         in_west_rq_kind;
   reg [5:0]   in_west_rq_row;
   reg [10:0]  in_west_rq_start;
   reg [2:0]   in_west_rq_max;
@@ -193,7 +190,6 @@ module clu_stripe #(
 
   always @(posedge clk) begin
     if (west_rq_valid) begin
-      in_west_rq_kind <= west_rq_kind;
       in_west_rq_row <= west_rq_row;
       in_west_rq_start <= west_rq_start;
       in_west_rq_max <= west_rq_max;
@@ -631,17 +627,11 @@ module clu_stripe #(
   endgenerate
 
   // seam server and client
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire         merge_seam_rq_ready;
-  wire         merge_seam_rs_valid;
-  wire [11:0]  merge_seam_rs_label;
-  /* verilator lint_on UNUSEDSIGNAL */
   wire         seam_west_rs_valid;
   wire [47:0]  seam_west_rs_data;
   wire         seam_west_rs_last;
   wire [10:0]  seam_west_rs_next;
   wire         seam_east_rq_valid;
-  wire         seam_east_rq_kind;
   wire [5:0]   seam_east_rq_row;
   wire [10:0]  seam_east_rq_start;
   wire [2:0]   seam_east_rq_max;
@@ -654,9 +644,7 @@ module clu_stripe #(
     .rst_n          (reset_n),
     .phase          (phase),
     .clear          (clear),
-    .stripe_id      (in_stripe_id),
     .west_rq_valid  (in_west_rq_valid),
-    .west_rq_kind   (in_west_rq_kind),
     .west_rq_row    (in_west_rq_row),
     .west_rq_start  (in_west_rq_start),
     .west_rq_max    (in_west_rq_max),
@@ -674,7 +662,6 @@ module clu_stripe #(
     .lab_gnt        (seam_lab_gnt),
     .lab_rdata      (lab_rdata),
     .east_rq_valid  (seam_east_rq_valid),
-    .east_rq_kind   (seam_east_rq_kind),
     .east_rq_row    (seam_east_rq_row),
     .east_rq_start  (seam_east_rq_start),
     .east_rq_max    (seam_east_rq_max),
@@ -692,12 +679,7 @@ module clu_stripe #(
     .lane_data      (lane_seam_data),
     .lane_last      (lane_seam_last),
     .lane_next      (lane_seam_next),
-    .lane_ready     (lane_seam_ready),
-    .merge_rq_valid (1'b0),
-    .merge_rq_row   (6'd0),
-    .merge_rq_ready (merge_seam_rq_ready),
-    .merge_rs_valid (merge_seam_rs_valid),
-    .merge_rs_label (merge_seam_rs_label)
+    .lane_ready     (lane_seam_ready)
   );
 
   // label sweeps
@@ -880,7 +862,6 @@ module clu_stripe #(
 
   always @(posedge clk) begin
     if (seam_east_rq_valid) begin
-      east_rq_kind <= seam_east_rq_kind;
       east_rq_row <= seam_east_rq_row;
       east_rq_start <= seam_east_rq_start;
       east_rq_max <= seam_east_rq_max;

@@ -5,10 +5,8 @@ module stripe_seam #(
   input  wire                 rst_n,
   input  wire [2:0]           phase,
   input  wire                 clear,
-  input  wire [1:0]           stripe_id,
 
   input  wire                 west_rq_valid,
-  input  wire                 west_rq_kind,
   input  wire [5:0]           west_rq_row,
   input  wire [10:0]          west_rq_start,
   input  wire [2:0]           west_rq_max,
@@ -30,7 +28,6 @@ module stripe_seam #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   output wire                 east_rq_valid,
-  output wire                 east_rq_kind,
   output wire [5:0]           east_rq_row,
   output wire [10:0]          east_rq_start,
   output wire [2:0]           east_rq_max,
@@ -49,13 +46,7 @@ module stripe_seam #(
   output wire [47:0]          lane_data,
   output wire                 lane_last,
   output wire [10:0]          lane_next,
-  input  wire [LANES-1:0]     lane_ready,
-
-  input  wire                 merge_rq_valid,
-  input  wire [5:0]           merge_rq_row,
-  output wire                 merge_rq_ready,
-  output wire                 merge_rs_valid,
-  output wire [11:0]          merge_rs_label
+  input  wire [LANES-1:0]     lane_ready
 );
 
   reg  [2:0]  phase_q;
@@ -70,16 +61,15 @@ module stripe_seam #(
   end
 
   // serving side: request queue
-  reg  [20:0] queue [0:7];
+  reg  [19:0] queue [0:7];
   reg  [2:0]  queue_head;
   reg  [2:0]  queue_tail;
   reg  [3:0]  queue_count;
   reg  [2:0]  list_max;
 
   wire        queue_valid = (queue_count != 4'd0);
-  wire [2:0]  queue_max   = queue[queue_head][20:18];
-  wire [10:0] list_start  = queue[queue_head][17:7];
-  wire        queue_kind  = queue[queue_head][6];
+  wire [2:0]  queue_max   = queue[queue_head][19:17];
+  wire [10:0] list_start  = queue[queue_head][16:6];
   wire [5:0]  queue_row   = queue[queue_head][5:0];
   wire        queue_pop;
 
@@ -109,7 +99,7 @@ module stripe_seam #(
 
   always @(posedge clk) begin
     if (west_rq_valid) begin
-      queue[queue_tail] <= {west_rq_max, west_rq_start, west_rq_kind, west_rq_row};
+      queue[queue_tail] <= {west_rq_max, west_rq_start, west_rq_row};
     end
   end
 
@@ -121,13 +111,12 @@ module stripe_seam #(
 
   // serving side: credits
   reg  [3:0]  credits;
-  reg         label_pending;
   wire        walker_busy;
   wire        walker_valid;
   wire [47:0] walker_data;
   wire        walker_last;
   wire [10:0] walker_next;
-  wire        beat = walker_valid | label_pending;
+  wire        beat = walker_valid;
   wire        room = (credits > {3'd0, beat});
 
   always @(posedge clk) begin
@@ -152,26 +141,22 @@ module stripe_seam #(
 
   wire walk_go   = held & (~walker_busy | walker_ending);
   wire list_room = ~head_pending & (~held | walk_go);
-  wire label_ask = queue_valid & queue_kind & room & ~head_pending & ~held & ~walker_busy;
-  wire head_ask  = queue_valid & ~queue_kind & list_start[10] & list_room & ~label_pending;
-  wire slot_go   = queue_valid & ~queue_kind & ~list_start[10] & list_room & ~label_pending;
+  wire head_ask  = queue_valid & list_start[10] & list_room;
+  wire slot_go   = queue_valid & ~list_start[10] & list_room;
 
-  assign lab_req = label_ask | head_ask;
+  assign lab_req = head_ask;
   assign lab_row = queue_row;
 
   assign queue_pop = (lab_req & lab_gnt) | slot_go;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      label_pending <= 1'b0;
       head_pending  <= 1'b0;
       held          <= 1'b0;
     end else if (restart) begin
-      label_pending <= 1'b0;
       head_pending  <= 1'b0;
       held          <= 1'b0;
     end else begin
-      label_pending <= label_ask & lab_gnt;
       head_pending  <= head_ask & lab_gnt;
       held          <= head_pending | slot_go | (held & ~walk_go);
     end
@@ -206,24 +191,21 @@ module stripe_seam #(
   );
 
   // serving side: response beats
-  wire [11:0] edge_label = {lab_rdata[9:4], stripe_id, lab_rdata[3:0]};
-
   assign west_rs_valid = beat;
-  assign west_rs_data  = label_pending ? {36'd0, edge_label} : walker_data;
-  assign west_rs_last  = label_pending | walker_last;
-  assign west_rs_next  = label_pending ? 11'h400 : walker_next;
+  assign west_rs_data  = walker_data;
+  assign west_rs_last  = walker_last;
+  assign west_rs_next  = walker_next;
 
   // requesting side: up to four list streams in flight, returned in order
   reg  [LANES-1:0] owner [0:3];
   reg  [1:0]       owner_head;
   reg  [1:0]       owner_tail;
   reg  [2:0]       lists_open;
-  reg  [3:0]       labels_open;
   reg  [LANES-1:0] pointer;
 
   wire             list_open   = (lists_open != 3'd0);
   wire [LANES-1:0] owner_front = owner[owner_head];
-  wire             lanes_may   = (lists_open != 3'd4) & (labels_open == 4'd0);
+  wire             lanes_may   = (lists_open != 3'd4);
 
   reg  [LANES-1:0] pick;
   integer i;
@@ -239,18 +221,16 @@ module stripe_seam #(
     end
   end
 
-  assign lane_gnt       = lanes_may ? pick : {LANES{1'b0}};
-  assign merge_rq_ready = ~list_open & ~(|lane_req) & (labels_open != 4'd8);
+  assign lane_gnt = lanes_may ? pick : {LANES{1'b0}};
 
-  wire lane_take  = |lane_gnt;
-  wire merge_take = merge_rq_valid & merge_rq_ready;
+  wire lane_take = |lane_gnt;
 
   reg  [5:0]  row_sel;
   reg  [10:0] start_sel;
   reg  [2:0]  max_sel;
   integer k;
   always @(*) begin
-    row_sel   = merge_rq_row;
+    row_sel   = 6'd0;
     start_sel = 11'h400;
     max_sel   = 3'd0;
     for (k = 0; k < LANES; k = k + 1) begin
@@ -263,7 +243,6 @@ module stripe_seam #(
   end
 
   reg         rq_valid;
-  reg         rq_kind;
   reg  [5:0]  rq_row;
   reg  [10:0] rq_start;
   reg  [2:0]  rq_max;
@@ -272,13 +251,12 @@ module stripe_seam #(
     if (!rst_n) begin
       rq_valid <= 1'b0;
     end else begin
-      rq_valid <= (lane_take | merge_take) & ~restart;
+      rq_valid <= lane_take & ~restart;
     end
   end
 
   always @(posedge clk) begin
-    if (lane_take | merge_take) begin
-      rq_kind  <= ~lane_take;
+    if (lane_take) begin
       rq_row   <= row_sel;
       rq_start <= start_sel;
       rq_max   <= max_sel;
@@ -286,7 +264,6 @@ module stripe_seam #(
   end
 
   assign east_rq_valid = rq_valid;
-  assign east_rq_kind  = rq_kind;
   assign east_rq_row   = rq_row;
   assign east_rq_start = rq_start;
   assign east_rq_max   = rq_max;
@@ -308,9 +285,7 @@ module stripe_seam #(
   wire        buffer_valid = (buffer_count != 4'd0);
   wire [59:0] front        = buffer[buffer_head];
   wire        front_last   = front[59];
-  wire        take_list    = buffer_valid & list_open & (|(owner_front & lane_ready));
-  wire        take_label   = buffer_valid & ~list_open;
-  wire        take         = take_list | take_label;
+  wire        take         = buffer_valid & list_open & (|(owner_front & lane_ready));
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -349,10 +324,7 @@ module stripe_seam #(
   assign lane_last  = front_last;
   assign lane_next  = front[58:48];
 
-  assign merge_rs_valid = take_label;
-  assign merge_rs_label = front[11:0];
-
-  wire list_done = take_list & front_last;
+  wire list_done = take & front_last;
 
   always @(posedge clk) begin
     if (lane_take) begin
@@ -365,12 +337,10 @@ module stripe_seam #(
       owner_head  <= 2'd0;
       owner_tail  <= 2'd0;
       lists_open  <= 3'd0;
-      labels_open <= 4'd0;
     end else if (restart) begin
       owner_head  <= 2'd0;
       owner_tail  <= 2'd0;
       lists_open  <= 3'd0;
-      labels_open <= 4'd0;
     end else begin
       if (lane_take) begin
         owner_tail <= owner_tail + 2'd1;
@@ -382,11 +352,6 @@ module stripe_seam #(
         lists_open <= lists_open + 3'd1;
       end else if (~lane_take & list_done) begin
         lists_open <= lists_open - 3'd1;
-      end
-      if (merge_take & ~take_label) begin
-        labels_open <= labels_open + 4'd1;
-      end else if (~merge_take & take_label) begin
-        labels_open <= labels_open - 4'd1;
       end
     end
   end

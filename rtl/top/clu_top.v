@@ -303,7 +303,6 @@ module clu_top (
 
     // seams, seam s between stripe s (west side) and stripe s + 1
     wire [4:0]   seam_rq_valid;
-    wire [4:0]   seam_rq_kind;
     wire [29:0]  seam_rq_row;
     wire [54:0]  seam_rq_start;
     wire [14:0]  seam_rq_max;
@@ -321,7 +320,6 @@ module clu_top (
 
     // outer seams: seam 0 is west of stripe 0, seam 4 east of stripe 3
     assign seam_rq_valid[0]        = 1'b0;
-    assign seam_rq_kind[0]         = 1'b0;
     assign seam_rq_row[5:0]        = 6'd0;
     assign seam_rq_start[10:0]     = 11'd0;
     assign seam_rq_max[2:0]        = 3'd0;
@@ -369,7 +367,6 @@ module clu_top (
         .spn_id_data     (spn_id_data[63:0]),
         .spn_id_credit   (spn_id_credit[2:0]),
         .east_rq_valid   (seam_rq_valid[1]),
-        .east_rq_kind    (seam_rq_kind[1]),
         .east_rq_row     (seam_rq_row[11:6]),
         .east_rq_start   (seam_rq_start[21:11]),
         .east_rq_max     (seam_rq_max[5:3]),
@@ -385,7 +382,6 @@ module clu_top (
         .east_lab_row    (seam_lab_row[11:6]),
         .east_lab_label  (seam_lab_label[19:10]),
         .west_rq_valid   (seam_rq_valid[0]),
-        .west_rq_kind    (seam_rq_kind[0]),
         .west_rq_row     (seam_rq_row[5:0]),
         .west_rq_start   (seam_rq_start[10:0]),
         .west_rq_max     (seam_rq_max[2:0]),
@@ -434,7 +430,6 @@ module clu_top (
         .spn_id_data     (spn_id_data[127:64]),
         .spn_id_credit   (spn_id_credit[5:3]),
         .east_rq_valid   (seam_rq_valid[2]),
-        .east_rq_kind    (seam_rq_kind[2]),
         .east_rq_row     (seam_rq_row[17:12]),
         .east_rq_start   (seam_rq_start[32:22]),
         .east_rq_max     (seam_rq_max[8:6]),
@@ -450,7 +445,6 @@ module clu_top (
         .east_lab_row    (seam_lab_row[17:12]),
         .east_lab_label  (seam_lab_label[29:20]),
         .west_rq_valid   (seam_rq_valid[1]),
-        .west_rq_kind    (seam_rq_kind[1]),
         .west_rq_row     (seam_rq_row[11:6]),
         .west_rq_start   (seam_rq_start[21:11]),
         .west_rq_max     (seam_rq_max[5:3]),
@@ -499,7 +493,6 @@ module clu_top (
         .spn_id_data     (spn_id_data[191:128]),
         .spn_id_credit   (spn_id_credit[8:6]),
         .east_rq_valid   (seam_rq_valid[3]),
-        .east_rq_kind    (seam_rq_kind[3]),
         .east_rq_row     (seam_rq_row[23:18]),
         .east_rq_start   (seam_rq_start[43:33]),
         .east_rq_max     (seam_rq_max[11:9]),
@@ -515,7 +508,6 @@ module clu_top (
         .east_lab_row    (seam_lab_row[23:18]),
         .east_lab_label  (seam_lab_label[39:30]),
         .west_rq_valid   (seam_rq_valid[2]),
-        .west_rq_kind    (seam_rq_kind[2]),
         .west_rq_row     (seam_rq_row[17:12]),
         .west_rq_start   (seam_rq_start[32:22]),
         .west_rq_max     (seam_rq_max[8:6]),
@@ -564,7 +556,6 @@ module clu_top (
         .spn_id_data     (spn_id_data[255:192]),
         .spn_id_credit   (spn_id_credit[11:9]),
         .east_rq_valid   (seam_rq_valid[4]),
-        .east_rq_kind    (seam_rq_kind[4]),
         .east_rq_row     (seam_rq_row[29:24]),
         .east_rq_start   (seam_rq_start[54:44]),
         .east_rq_max     (seam_rq_max[14:12]),
@@ -580,7 +571,6 @@ module clu_top (
         .east_lab_row    (seam_lab_row[29:24]),
         .east_lab_label  (seam_lab_label[49:40]),
         .west_rq_valid   (seam_rq_valid[3]),
-        .west_rq_kind    (seam_rq_kind[3]),
         .west_rq_row     (seam_rq_row[23:18]),
         .west_rq_start   (seam_rq_start[43:33]),
         .west_rq_max     (seam_rq_max[11:9]),
