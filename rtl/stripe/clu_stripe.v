@@ -684,6 +684,7 @@ module clu_stripe #(
 
   // label sweeps
   wire [3:0] sweeps;
+  wire       sweep_edge_write;
   wire       sweep_west_edge_valid;
   wire       sweep_east_edge_valid;
   wire [5:0] sweep_edge_row;
@@ -707,6 +708,7 @@ module clu_stripe #(
     .labw_req  (sweep_labw_req),
     .labw_row  (sweep_labw_row),
     .labw_data (sweep_labw_data),
+    .edge_write      (sweep_edge_write),
     .west_edge_valid (sweep_west_edge_valid),
     .east_edge_valid (sweep_east_edge_valid),
     .edge_row        (sweep_edge_row),
@@ -734,6 +736,7 @@ module clu_stripe #(
     .link_e         (link_e),
     .link_se        (link_se),
     .link_ne        (link_ne),
+    .own_write      (sweep_edge_write),
     .own_valid      (sweep_east_edge_valid),
     .own_row        (sweep_edge_row),
     .own_label      (sweep_east_edge_label),

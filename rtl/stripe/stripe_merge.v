@@ -12,6 +12,7 @@ module stripe_merge (
   input  wire [63:0]  link_se,
   input  wire [63:0]  link_ne,
 
+  input  wire         own_write,
   input  wire         own_valid,
   input  wire [5:0]   own_row,
   input  wire [9:0]   own_label,
@@ -103,13 +104,60 @@ module stripe_merge (
     end
   end
 
+  // sweep front
+  // Every active stripe writes one row a cycle from the same cycle on, so the front runs on after
+  // this stripe's own sweeps end. Row r has passed once every change of its links' labels in
+  // that pass has reached the copies, three cycles after row r + 1 is written.
+  reg         front_on;
+  reg  [5:0]  front_row;
+  wire [63:0] passed;
+
+  always @(posedge clk) begin
+    if (!rst_n || start)
+      front_on <= 1'b0;
+    else if (own_write)
+      front_on <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (own_write)
+      front_row <= own_row;
+    else if (front_on)
+      front_row <= front_row + 6'd1;
+  end
+
+  assign passed = front_on ? (64'd1 << (front_row - 6'd3)) : 64'd0;
+
+  // rows whose labels held through a whole pass
+  // A link is sent only once a later pass has left its labels as they were, so that the table
+  // is not given pairs that the next sweep replaces, which would deepen its trees.
+  reg  [63:0] quiet_once;
+  reg  [63:0] quiet;
+  wire [63:0] touched;
+
+  assign touched = own_hit | east_hit | (east_hit << 1) | (east_hit >> 1);
+
+  always @(posedge clk) begin
+    if (!rst_n || start) begin
+      quiet_once <= 64'd0;
+      quiet <= 64'd0;
+    end else if (closing) begin
+      quiet <= {64{1'b1}};
+    end else begin
+      quiet_once <= (quiet_once | passed) & ~touched;
+      quiet <= (quiet | (quiet_once & passed)) & ~touched;
+    end
+  end
+
   // next link: lowest row first, and E', SE', NE' within a row
+  wire [63:0] dirty_all;
   wire [63:0] dirty_any;
   reg  [5:0]  found_row;
   wire        found;
   integer     i;
 
-  assign dirty_any = dirty_e | dirty_se | dirty_ne;
+  assign dirty_all = dirty_e | dirty_se | dirty_ne;
+  assign dirty_any = dirty_all & quiet;
   assign found = |dirty_any;
 
   always @(*) begin
@@ -236,7 +284,7 @@ module stripe_merge (
   assign pair_b = sent_b;
 
   // every east label is final once MERGE arrives, because the last sweep of a stripe changes nothing
-  assign finish = closing & (~active | (~found & ~read_valid & ~pending_valid));
+  assign finish = closing & (~active | (~|dirty_all & ~read_valid & ~pending_valid));
   assign done = finished;
 
 endmodule

@@ -22,6 +22,7 @@ module stripe_sweep (
   output wire [5:0]   labw_row,
   output wire [191:0] labw_data,
 
+  output wire         edge_write,
   output wire         west_edge_valid,
   output wire         east_edge_valid,
   output wire [5:0]   edge_row,
@@ -324,6 +325,7 @@ module stripe_sweep (
   end
 
   // edge labels to the seam merge, only where they change
+  assign edge_write = min2_valid;
   assign west_edge_valid = min2_valid & min2_west_changed;
   assign east_edge_valid = min2_valid & min2_east_changed;
   assign edge_row = min2_row;
