@@ -128,24 +128,37 @@ module stripe_merge (
 
   assign passed = front_on ? (64'd1 << (front_row - 6'd3)) : 64'd0;
 
-  // rows whose labels held through a whole pass
-  // A link is sent only once a later pass has left its labels as they were, so that the table
-  // is not given pairs that the next sweep replaces, which would deepen its trees.
-  reg  [63:0] quiet_once;
-  reg  [63:0] quiet;
+  // row groups whose labels held through a whole pass
+  // A link is sent only once a later pass has left the labels of its group of eight rows as
+  // they were, so that the table is not given pairs that the next sweep replaces, which would
+  // deepen its trees.
+  reg  [7:0]  quiet_once;
+  reg  [7:0]  quiet_group;
+  wire [7:0]  group_passed;
+  wire [7:0]  group_touched;
   wire [63:0] touched;
+  wire [63:0] quiet;
+  genvar      g;
 
   assign touched = own_hit | east_hit | (east_hit << 1) | (east_hit >> 1);
 
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : g_group
+      assign group_passed[g] = passed[8*g+7];
+      assign group_touched[g] = |touched[8*g+7:8*g];
+      assign quiet[8*g+7:8*g] = {8{quiet_group[g]}};
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (!rst_n || start) begin
-      quiet_once <= 64'd0;
-      quiet <= 64'd0;
+      quiet_once <= 8'd0;
+      quiet_group <= 8'd0;
     end else if (closing) begin
-      quiet <= {64{1'b1}};
+      quiet_group <= 8'hff;
     end else begin
-      quiet_once <= (quiet_once | passed) & ~touched;
-      quiet <= (quiet | (quiet_once & passed)) & ~touched;
+      quiet_once <= (quiet_once | group_passed) & ~group_touched;
+      quiet_group <= (quiet_group | (quiet_once & group_passed)) & ~group_touched;
     end
   end
 
