@@ -181,20 +181,32 @@ The merge keeps both edge columns in flops, starting from each edge cell's own
 index as the first sweep does, and one mark for each seam link (E', SE' and NE'
 of every row). At the start of SWEEP every link is marked. A change of the
 own label of row r marks the three links of row r, and a change of the east
-label of row r marks E' of row r, SE' of row r - 1 and NE' of row r + 1. The
-merge takes the marked link of the lowest row, E' before SE' before NE', clears
-its mark, reads both labels from the copies in the next cycle and sends the
-pair (own label, east label). It drops a pair equal to one of the last four
-that it sent. A mark set in the cycle that its link is taken stays set, so
-every link is sent after the last change of either label.
+label of row r marks E' of row r, SE' of row r - 1 and NE' of row r + 1. A
+mark set in the cycle that its link is taken stays set, so every link is sent
+after the last change of either label.
+
+A marked link waits until its group of eight rows (rows 8g to 8g + 7) is
+quiet, which is when a whole pass of the sweeps has gone over the group
+without changing a label that one of its links reads. Every active stripe
+writes one row a cycle from the same cycle on, so the merge follows the front
+from its own write-back and lets it run on after its own sweeps end. The
+front passes group g in the cycle after row 8g + 10 is written (counting on
+into the next pass), when every change of that pass has reached the copies. A change in the group clears it,
+and it is quiet at its second pass after the last change. Every group is
+quiet from MERGE on. Among the marked links of quiet groups the merge takes
+the one of the lowest row, E' before SE' before NE', clears its mark, reads
+both labels from the copies in the next cycle and sends the pair (own label,
+east label). It drops a pair equal to one of the last four that it sent.
 
 A pair formed from labels that a later sweep replaces is still correct,
-because both labels name cells of the two linked components. The table unites
-it and later unites the pair of final labels as well. The last sweep of a
-stripe changes no label, so no label reaches the merge after the stripe's
-sweeps end, and MERGE only waits for the marks still set and the pairs in
-flight. The merge never reads the label rows and sends no request across the
-seam.
+because both labels name cells of the two linked components, and the pair of
+final labels is sent as well. Such pairs are held back, because every one of
+them leaves the old root under the new, lower label, and a label that falls
+in every sweep would leave a chain as long as the sweep count for the next
+walk to climb. The last sweep of a stripe changes no label, so no label
+reaches the merge after the stripe's sweeps end, and MERGE waits only for the
+marks still set and the pairs in flight. The merge never reads the label rows
+and sends no request across the seam.
 
 The table unites one pair at a time, and takes the next pair from its queue
 while the union before it runs. A walk issues its first read in the cycle in
@@ -520,12 +532,13 @@ cycles that remain after it ends.
      - 518
      - one row a cycle, last write-back
    * - seam merge after the sweeps
-     - max(Q - 41, 0)
-     - 529
-     - one union a cycle. The last label change reaches the merge 61 cycles
-       before the sweeps end, and at most 20 older pairs are in flight then
-       (read and filter stage and four credits for each seam, and the table's
-       next and current union)
+     - max(Q - 32, 0)
+     - 538
+     - one union a cycle. The last label change comes in the second-last
+       sweep, and the first group of rows is quiet 52 cycles before the
+       sweeps end. At most 20 older pairs are in flight then (the read and
+       filter stages and four credits for each seam, and the table's next and
+       current union)
    * - root queries
      - none of their own
      - 0
@@ -548,7 +561,7 @@ cycles that remain after it ends.
        edge state
    * - total
      -
-     - 9,346
+     - 9,355
      -
 
 Ingest, the pair test, the sweeps, egress and the hand-offs take 7,777 cycles
@@ -601,9 +614,9 @@ what the table states.
    * - seam unions
      - 570 unions, more than one table cycle each
      - The table unites one pair a cycle or better. The merge takes each link
-       as soon as a sweep changes one of its labels, so that the unions run
-       under the sweeps, and sends a link only once for any number of changes
-       that come before it is taken.
+       once a whole pass has left its labels as they were, so that the
+       unions run under the sweeps, and sends a link only once for any number
+       of changes that come before it is taken.
    * - root queries
      - 128 a stripe and 384 a tile, each at least one table read and a round
        trip
@@ -623,20 +636,20 @@ are not derived from a count of reads.
 What does not fit
 -----------------
 
-The per-phase worst cases add up to 9,346 cycles at one lane, 822 over the
-bound of 8,524. With no cell of more than 512 points they add up to 8,834
-cycles, 310 over. Two terms cause this at one lane, and a third at two lanes
+The per-phase worst cases add up to 9,355 cycles at one lane, 831 over the
+bound of 8,524. With no cell of more than 512 points they add up to 8,843
+cycles, 319 over. Two terms cause this at one lane, and a third at two lanes
 or more.
 
 The seam merge cannot finish under the sweeps in the worst case. In a tile of
 eight sweeps whose edge labels come from cells seven links away, each of the
-570 pairs can change in the second-last sweep, and the change of row 63
-reaches the merge 61 cycles before the sweeps end. At one union a cycle the
-merge then ends up to 529 cycles after them. That leaves 218 cycles for ID
-fill, enough when no bank holds more than 101 points that wait for a root
-answer, but not for a stripe whose 1,024 points all wait (528 cycles). To
-fit, the merge must end within 219 cycles of the sweeps, which means uniting
-up to 590 pairs in 280 cycles, about 2.1 pairs a cycle. Every union that
+570 pairs can change in the second-last sweep, and no link is final before
+the last sweep has passed its rows. At one union a cycle the merge then ends
+up to 538 cycles after the sweeps. That leaves 209 cycles for ID fill, enough
+when no bank holds more than 96 points that wait for a root answer, but not
+for a stripe whose 1,024 points all wait (528 cycles). To fit, the merge must
+end within 219 cycles of the sweeps, which means uniting up to 590 pairs in
+271 cycles, about 2.2 pairs a cycle. Every union that
 joins two trees writes a table word and each of the two macros has one port,
 so such a rate needs a table with more ports or banks, or a joint bound that
 keeps many late seam pairs and many waiting points out of one tile. Neither
