@@ -451,8 +451,12 @@ Findings W1 to W12 are that reading.
        the east label reads would stall the east stripe's sweep, and a west
        stripe that settles early would stop before the east labels are final.
      - serious
-     - Fix: choose one reading. The design keeps the merge in MERGE, so the
-       budget must charge the full merge. The text is open. The RTL gives
+     - Fixed: the merge runs from SWEEP on. The sweep passes every changed
+       edge label on at write-back, the east ones over the seam's ``lab_``
+       ports, so no sweep read is taken. A link is sent again after a change
+       of either label, once a whole pass has left its rows unchanged. A
+       merge whose own stripe settles early runs on until MERGE, when every
+       east label is final. The row is max(Q - 32, 0) (r33). The RTL gives
        the model's IDs where the west stripe settles in two sweeps and the
        east in eight.
      - ``cases`` (``review2`` tile 6)
