@@ -106,8 +106,8 @@ module stripe_merge (
 
   // sweep front
   // Every active stripe writes one row a cycle from the same cycle on, so the front runs on after
-  // this stripe's own sweeps end. Row r has passed once every change of its links' labels in
-  // that pass has reached the copies, three cycles after row r + 1 is written.
+  // this stripe's own sweeps end. Row r has passed in the cycle after row r + 3 is written, when
+  // every change of its links' labels in that pass has reached the copies.
   reg         front_on;
   reg  [5:0]  front_row;
   wire [63:0] passed;
