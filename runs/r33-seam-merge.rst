@@ -28,8 +28,9 @@ root-query tiles' merges at the 9 cycles of the phase change, but each stale
 union hung the old root under the new label, and a label that fell in every
 sweep left a chain as deep as the sweep count. A measurement tile of 64 late
 edge labels on each seam (eight-cell chains ending at every edge cell of
-stripes 0 to 2, 381 seam pairs, eight sweeps, written by a script in the build
-folder and not committed) then took 493 merge cycles after the sweeps against
+stripes 0 to 2, 381 seam pairs, eight sweeps and 2,087 pairs in one stripe
+by the model's count, so just outside the conditions, written by a script in
+the build folder and not committed) then took 493 merge cycles after the sweeps against
 406 before, and the bench's bars tile (16 sweeps) 316 against 119. A link is
 now held until a whole later pass of the sweeps has left the labels of its
 group of eight rows as they were, and every link is free from MERGE on. A
