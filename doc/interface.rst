@@ -353,7 +353,7 @@ Where requests meet
      - rotating priority among lanes, and within a lane slot 0, slot 1,
        then the inner and outer start walkers. IDs do not depend on the
        order, only the time does
-   * - seam list stream or label read against local walks
+   * - seam list stream against local walks
      - fixed priority per memory (below). The order is free for IDs, and only
        the time changes
    * - consecutive points of one cell
@@ -466,7 +466,7 @@ The top ties stripe 0's ``west_`` inputs and stripe 3's ``east_`` inputs to 0.
      - in
      - 1
      - the top freed one pair queue entry (queue depth 4, four credits at the
-       start of MERGE)
+       start of SWEEP)
    * - ``spn_rq_valid``
      - out
      - 1
@@ -518,10 +518,6 @@ active.
      - out
      - 1
      - request
-   * - ``east_rq_kind``
-     - out
-     - 1
-     - 0 list stream, 1 label read
    * - ``east_rq_row``
      - out
      - 6
@@ -541,12 +537,11 @@ active.
    * - ``east_rs_data``
      - in
      - 48
-     - list {z, y, x}, label read {36'b0, global label}
+     - list {z, y, x}
    * - ``east_rs_last``
      - in
      - 1
-     - last beat of the request (list end or count reached, always 1 for a
-       label read)
+     - last beat of the request (list end or count reached)
    * - ``east_rs_next``
      - in
      - 11
@@ -569,6 +564,18 @@ active.
      - 64
      - rows of the neighbour's column-0 cells with a seam link, valid from
        SWEEP, cleared in CLEAR
+   * - ``east_lab_valid``
+     - in
+     - 1
+     - the neighbour's sweep changed the label of a column-0 cell
+   * - ``east_lab_row``
+     - in
+     - 6
+     - row of that cell
+   * - ``east_lab_label``
+     - in
+     - 10
+     - its new local label {row, col[3:0]}
 
 .. list-table:: West edge (serving the west neighbour)
    :header-rows: 1
@@ -578,10 +585,10 @@ active.
      - dir
      - width
      - function
-   * - ``west_rq_valid``, ``west_rq_kind``, ``west_rq_row``,
-       ``west_rq_start``, ``west_rq_max``
+   * - ``west_rq_valid``, ``west_rq_row``, ``west_rq_start``,
+       ``west_rq_max``
      - in
-     - 1, 1, 6, 11, 3
+     - 1, 6, 11, 3
      - the west neighbour's request, as on the east edge
    * - ``west_rs_valid``, ``west_rs_data``, ``west_rs_last``,
        ``west_rs_next``
@@ -604,6 +611,11 @@ active.
      - in
      - 64
      - rows of own column-0 cells with a seam link
+   * - ``west_lab_valid``, ``west_lab_row``, ``west_lab_label``
+     - out
+     - 1, 6, 10
+     - a change of an own column-0 label at sweep write-back, one a cycle at
+       most, registered, with no flow control
 
 Edge state outputs are registered, change only in INGEST and clear in CLEAR. A
 list stream is served by the east stripe's own walker at up to one point a
@@ -613,7 +625,6 @@ Up to four list requests can be outstanding at the east edge, and a request
 can be sent before the stream of an earlier one has ended. The serving stripe
 queues up to eight requests with their start and count, serves them one after
 another in the order received, and sends each stream's beats in that order,
-so beats of two streams never interleave. A label read is sent only while no
-list stream is outstanding, and a list request only while no label read is.
+so beats of two streams never interleave.
 The requesting stripe reads out every stream it opened to its last beat,
 including the rest of a stream whose job has already hit.
