@@ -681,9 +681,9 @@ def added_pairs(tile_cells, cell):
                if touching(cell, other) and stripe_of(other) == stripe_of(cell))
 
 
-def model_pairs(tile_cells):
+def model_pairs(tile_cells, config=BOUND_CONFIG):
     points = [p for cell_points in tile_cells.values() for p in cell_points]
-    result = model.run_tile(points, BOUND_CONFIG)
+    result = model.run_tile(points, config)
     return [s.pairs for s in result.stripes], result
 
 
@@ -859,16 +859,28 @@ def bank_order(tile_cells, jobs, stripe):
     return slots[:total]
 
 
-def bound_tile(name, tile_cells):
-    _, result = model_pairs(tile_cells)
-    orders = [bank_order(tile_cells, result.jobs[s], s) for s in range(4)]
+def cell_order(tile_cells, stripe):
+    # a stripe's points cell by cell in row order, so that consecutive points of a list take
+    # consecutive slots and so different banks
+    return [p for cell, points in sorted(tile_cells.items(), key=lambda item: (item[0][1], item[0][0]))
+            if stripe_of(cell) == stripe for p in points]
+
+
+def bound_tile(name, tile_cells, config=BOUND_CONFIG):
+    _, result = model_pairs(tile_cells, config)
+    orders = []
+    for stripe in range(4):
+        long_lists = any(len(tile_cells[cell]) > model.CHUNK for job in result.jobs[stripe] for cell in job
+                         if stripe_of(cell) == stripe)
+        # a job with a list longer than a chunk is alone in its stripe, so only its lists' own banks matter
+        orders.append(cell_order(tile_cells, stripe) if long_lists else bank_order(tile_cells, result.jobs[stripe], stripe))
     points = [orders[s][k] for k in range(STRIPE_CAP) for s in range(4) if k < len(orders[s])]
-    result = model.run_tile(points, BOUND_CONFIG)
+    result = model.run_tile(points, config)
     stripes = result.stripes
     if result.dropped or result.unbinned or any(s.bank_shared_jobs or s.bank_repeat_steps for s in stripes):
         raise RuntimeError(f"{name}: dropped {result.dropped}, unbinned {result.unbinned}, banks shared "
                            f"{[s.bank_shared_jobs for s in stripes]}, repeated {[s.bank_repeat_steps for s in stripes]}")
-    return Tile(name, points, BOUND_CONFIG, back_to_back=True)
+    return Tile(name, points, config, back_to_back=True)
 
 
 def short_list_stripe(tile_cells, stripe, chain_row, rng, columns=tuple(range(15)), target=BOUND_PAIRS):
@@ -917,6 +929,96 @@ def bound_tiles(rng):
         else:
             short_list_stripe(cells, stripe, GRID - 2 - 2 * (stripe % 2), rng)
     tiles.append(bound_tile("largest cell, 900 points last in stripe 2's row order", cells))
+    return tiles
+
+
+# worst cases of the budget review at full size
+
+ROW_CONFIG = Config(cell_shift=4, thresh_sq=256)
+ROW_DEPTH = 40
+
+
+def row_point(col, row, z=None):
+    # with THRESH_SQ 256 the centres of two cells in one row link, and a row's own depth keeps it from its
+    # neighbour rows
+    return (col * 16 + 8, row * 16 + 8, ROW_DEPTH * row if z is None else z, 0)
+
+
+def lone_job_tile(rng, name, col, chain_stripe):
+    # a 682-point cell against a 3-point cell to its east, the larger as the inner list, with no pair in
+    # range, beside isolated cells and an eight-cell chain in another stripe
+    cells = {}
+    row = 20
+    cells[(col, row)] = [(col * 16 + int(rng.integers(0, 4)), row * 16 + int(rng.integers(0, 16)),
+                          int(rng.integers(-2, 3)), 0) for _ in range(682)]
+    cells[(col + 1, row)] = [((col + 1) * 16 + 12 + int(rng.integers(0, 4)), row * 16 + int(rng.integers(0, 16)), 0, 0)
+                             for _ in range(3)]
+    cells.update(chain_cells(chain_stripe * STRIPE_COLS + 4, 40))
+    for stripe in range(4):
+        filler_cells(cells, stripe, 0, tuple(range(0, 15, 2)), rng)
+    return held(bound_tile(name, cells), lambda stripes: sum(s.jobs for s in stripes) == 8
+                and max(s.pairs for s in stripes) == 2046 and max(s.sweeps for s in stripes) == 8)
+
+
+def review_bound_tiles(rng):
+    tiles = []
+
+    # W1: a 1,024-point cell alone in stripe 0 beside stripes of 2,048 short pairs and eight sweeps
+    cells = {(8, GRID - 1): [cell_point(rng, 8, GRID - 1, 4, z=int(rng.integers(-2, 3))) for _ in range(STRIPE_CAP)]}
+    for stripe in range(1, 4):
+        short_list_stripe(cells, stripe, GRID - 2 - 2 * (stripe % 2), rng)
+    tiles.append(held(bound_tile("1,024-point cell in stripe 0 beside 2,048 pairs and eight sweeps", cells),
+                      lambda stripes: stripes[0].largest_cell == STRIPE_CAP
+                      and all(s.pairs == BOUND_PAIRS and s.sweeps == 8 for s in stripes[1:])))
+
+    # W4: in every row a seven-cell component whose first cell is flagged by a seam link from the west,
+    # and a flagged single cell on the east edge, so that every row leaves eight cells behind in defer mode.
+    # A column of eight cells in each stripe, at a depth of its own, sets the sweep count to eight.
+    cells = {}
+    for stripe in range(4):
+        base = stripe * STRIPE_COLS
+        for row in range(GRID):
+            for col in range(7):
+                cells[(base + col, row)] = [row_point(base + col, row)]
+            cells[(base + 15, row)] = [row_point(base + 15, row)]
+        # the last row has no jobs below, so two-point cells keep each job's outer list from the next one's inner
+        for col in range(0, 7, 2):
+            x, y, z, _ = row_point(base + col, GRID - 1)
+            cells[(base + col, GRID - 1)] = [(x - 3, y, z, 0), (x + 3, y, z, 0)]
+        for row in range(8):
+            cells[(base + 12, row)] = [row_point(base + 12, row, z=5000)]
+    for stripe in range(4):
+        filler_cells(cells, stripe, 10, (8, 10, 12), rng)
+    tiles.append(held(bound_tile("flagged first cell with seven cells behind it and a flagged east cell in every row",
+                                 cells, ROW_CONFIG),
+                      lambda stripes: all(s.root_queries == 128 for s in stripes[1:3]) and max(s.sweeps for s in stripes) == 8
+                      and max(s.pairs for s in stripes) <= BOUND_PAIRS))
+
+    # W5: one 682 by 3 job with no hit inside stripe 1 and across seam 0, in full tiles
+    tiles.append(lone_job_tile(rng, "lone 682 by 3 job inside stripe 1 in a full tile", 20, 3))
+    tiles.append(lone_job_tile(rng, "lone 682 by 3 job across seam 0 in a full tile", 15, 3))
+
+    # W6: short lists with three seam jobs at the end of every row, none of which links. The east edge
+    # cells hold two points, because a lane takes a one-point list across the seam from a list that it
+    # already holds, so only two-point lists need a stream for every seam job. Column 1 of the east
+    # stripes stays empty, or a job's outer list would be the next job's inner list.
+    cells = {}
+    for seam in range(3):
+        west = seam * STRIPE_COLS + 15
+        for row in range(GRID):
+            x, y = centre_point(west + 1, row)[:2]
+            cells[(west, row)] = [centre_point(west, row)]
+            cells[(west + 1, row)] = [(x - 3, y, 0, 0), (x + 3, y, 0, 0)]
+    # the east edge of stripe 3 too, so that no job's outer list is the next job's inner list
+    for row in range(GRID):
+        cells[(GRID - 1, row)] = [centre_point(GRID - 1, row)]
+    # stripe 3 owns no seam job, and its block stops at 2,047 pairs because the edge cells add pairs in twos
+    for stripe in range(4):
+        short_list_stripe(cells, stripe, GRID - 3 + stripe % 2, rng, columns=tuple(range(2 if stripe else 1, 15)),
+                          target=BOUND_PAIRS - (stripe == 3))
+    tiles.append(held(bound_tile("short lists with three seam jobs at the end of every row", cells),
+                      lambda stripes: all(s.pairs == BOUND_PAIRS for s in stripes[:3]) and max(s.sweeps for s in stripes) == 8
+                      and sum(s.seam_links for s in stripes) == 0))
     return tiles
 
 
@@ -999,6 +1101,8 @@ CASES = (
     ("budget", "worst cases of the cycle bound: short lists, root queries and the largest cell", bound_tiles),
     ("review2", "state between tiles, sweeps and merge, lone long jobs, prefetch hits, queries and the last union",
      review2_tiles),
+    ("bound", "worst cases of the budget review at full size: a 1,024-point cell, deferred cells in every row, "
+     "lone 682 by 3 jobs and seam jobs at every row end", review_bound_tiles),
 )
 
 
