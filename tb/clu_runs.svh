@@ -1004,32 +1004,39 @@ class clu_runs;
     play_file("lattice", 1'b1);
   endtask
 
-  // every worst case of the cycle bound: the seam tiles, then short lists, root queries and the largest cell
-  // the seam tiles run here too because the bench may have no more than twelve runs.
-  task test_budget();
+  // every tile of a bound file, each with its figure and its lengths as the ports show them
+  task play_bound_file(input string name, input string figures [$]);
     bit ok;
     int workload [$];
     int others [$];
     int first;
-    string figures [3] = '{"short_list_tile_cycles", "root_query_tile_cycles", "largest_cell_tile_cycles"};
-    test_seam_budget();
     normal_streams();
-    load_cases("budget", ok);
+    load_cases(name, ok);
     if (!ok)
       return;
-    if (u_cases.tiles != 3)
-      fail($sformatf("budget: the case file holds %0d tiles, not 3", u_cases.tiles));
+    if (u_cases.tiles != figures.size())
+      fail($sformatf("%s: the case file holds %0d tiles, not %0d", name, u_cases.tiles, figures.size()));
     first = next_serial;
     play_cases(1'b0, workload, others);
     for (int serial = first; serial < next_serial; serial++) begin
-      report_tile(serial, serial - first < 3 ? figures[serial - first] : "");
-      // ingest and the rest as the ports see them; the phases inside need the sequencer's phase
-      if (u_source.last_cycle.exists(serial) && u_sink.end_cycle.exists(serial))
-        note($sformatf("tile %0d: ingest %0d cycles from first to last point, %0d cycles from last point to last result",
+      report_tile(serial, serial - first < figures.size() ? figures[serial - first] : "");
+      // ingest, the work between the streams and egress; the phases inside need the sequencer's phase
+      if (u_source.last_cycle.exists(serial) && u_sink.first_cycle.exists(serial) && u_sink.end_cycle.exists(serial))
+        note($sformatf("tile %0d: ingest %0d cycles from first to last point, %0d from last point to first result, egress %0d from first to last result",
                        serial, u_source.last_cycle[serial] - u_source.first_cycle[serial] + 1,
-                       u_sink.end_cycle[serial] - u_source.last_cycle[serial]));
+                       u_sink.first_cycle[serial] - u_source.last_cycle[serial],
+                       u_sink.end_cycle[serial] - u_sink.first_cycle[serial] + 1));
       check_budget(serial);
     end
+  endtask
+
+  // every worst case of the cycle bound: the seam tiles, the tiles of the bound itself and those of the
+  // budget review. The seam tiles run here too because the bench may have no more than twelve runs.
+  task test_budget();
+    test_seam_budget();
+    play_bound_file("budget", '{"short_list_tile_cycles", "root_query_tile_cycles", "largest_cell_tile_cycles"});
+    play_bound_file("bound", '{"stripe_cell_tile_cycles", "deferred_cells_tile_cycles", "long_inner_tile_cycles",
+                               "long_inner_seam_tile_cycles", "seam_row_end_tile_cycles"});
   endtask
 
   // R4: reset with every gate closed, and a stripe left empty after a tile on its edges

@@ -29,6 +29,7 @@ module clu_stream_sink (
   int     beats_total = 0;
   int     errors = 0;
   int     tile_errors [int];
+  longint first_cycle [int];
   longint end_cycle [int];
   real    end_time [int];
   int     end_ordinal [int];
@@ -107,6 +108,8 @@ module clu_stream_sink (
       return;
     end
     tile = expect_tile[0];
+    if (beat_index == 0)
+      first_cycle[tile] = cycle;
     points = expect_points[0];
     beats = (points + 3) / 4;
     bad = 1'b0;
