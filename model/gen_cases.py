@@ -946,7 +946,8 @@ def row_point(col, row, z=None):
 
 def lone_job_tile(rng, name, col, chain_stripe):
     # a 682-point cell against a 3-point cell to its east, the larger as the inner list, with no pair in
-    # range, beside isolated cells and an eight-cell chain in another stripe
+    # range. Its 2,046 pairs leave no room under the pair condition for another job in its stripe, so the
+    # rest are isolated cells and the eight-cell chain stands in another stripe.
     cells = {}
     row = 20
     cells[(col, row)] = [(col * 16 + int(rng.integers(0, 4)), row * 16 + int(rng.integers(0, 16)),
@@ -973,7 +974,8 @@ def review_bound_tiles(rng):
 
     # W4: in every row a seven-cell component whose first cell is flagged by a seam link from the west,
     # and a flagged single cell on the east edge, so that every row leaves eight cells behind in defer mode.
-    # A column of eight cells in each stripe, at a depth of its own, sets the sweep count to eight.
+    # The pair condition bounds it: eight-cell components would take a west stripe to 2,087 pairs. A column
+    # of eight cells in each stripe, at a depth of its own, sets the sweep count to eight instead.
     cells = {}
     for stripe in range(4):
         base = stripe * STRIPE_COLS
