@@ -424,6 +424,52 @@ class clu_runs;
   endtask
 
   // two touching cells whose points stay more than the link distance apart
+  // S jobs of two eight-point lists in every stripe, each with its only close pair on the second
+  // chunk of the inner list or with none, so that a slot that takes a waiting job must carry on
+  // from the right point of its list
+  task second_chunk_jobs();
+    int job;
+    int hit_inner;
+    int hit_outer;
+    job = 0;
+    for (int stripe = 0; stripe < 4; stripe++)
+      for (int row = 0; row < 39; row += 3)
+        for (int col = 0; col < 16; col += 4) begin
+          // lists run newest first, so list position p is the point sent 7 - p points into its cell
+          hit_inner = job % 5 == 4 ? -1 : 4 + job % 4;
+          hit_outer = (3 * job) % 8;
+          for (int k = 0; k < 8; k++)
+            if (7 - k == hit_inner)
+              cell_point(row, stripe * 16 + col, 8, 15);
+            else
+              cell_point(row, stripe * 16 + col, 4 + $urandom % 8, $urandom % 3);
+          for (int k = 0; k < 8; k++)
+            if (7 - k == hit_outer && hit_inner >= 0)
+              cell_point(row + 1, stripe * 16 + col, 8, 0);
+            else
+              cell_point(row + 1, stripe * 16 + col, 4 + $urandom % 8, 13 + $urandom % 3);
+          job++;
+        end
+  endtask
+
+  // the depth keeps the west cell of the first pair apart from the west chain beside it
+  task known_root(input int seam, input int row, input int length);
+    int west;
+    west = seam * 16 + 15;
+    cell_point(row, west, 15, 15, 0);
+    cell_point(row + 1, west + 1, 0, 0, 0);
+    for (int k = 0; k < length; k++) begin
+      cell_point(row + k, west - 1, 8, 1, 20);
+      cell_point(row + k, west - 1, 8, 14, 20);
+      cell_point(row + 1 + k, west + 1, 8, 1, 0);
+      cell_point(row + 1 + k, west + 1, 8, 14, 0);
+    end
+    cell_point(row + length - 1, west - 1, 15, 15, 20);
+    cell_point(row + length, west, 0, 0, 20);
+    cell_point(row + length, west, 15, 8, 20);
+    cell_point(row + length, west + 1, 0, 8, 20);
+  endtask
+
   task unlinked_pair(input int row, input int col, input int points);
     for (int k = 0; k < points; k++) begin
       cell_point(row, col, $urandom % 4, 2 + $urandom % 12);
@@ -865,6 +911,18 @@ class clu_runs;
     run_tile("bars across the seams", serial);
     report_tile(serial);
 
+    // On every seam, the west cell of row 10 and a west chain from column 14 of row 10 to the edge
+    // of row 17 pair with one east chain, by SE' and E' seven rows apart. The second pair finds the
+    // east label's root without a read, and that root becomes a child of the chain's lower label,
+    // so the table must read the root's word before it writes it. The other entries of that word
+    // hold arrival tags and labels that later results need.
+    tile_begin(4'd4, 16'd0, 16'd0, 32'd100);
+    for (int seam = 0; seam < 3; seam++)
+      known_root(seam, 10, 7);
+    fill_isolated(0, 960, 30, 62, 0, 12);
+    run_tile("known root rewritten by the next pair of its seam", serial);
+    report_tile(serial);
+
     play_file("carry", 1'b0);
   endtask
 
@@ -912,6 +970,12 @@ class clu_runs;
     run_tile("two touching 500-point cells", serial);
     report_tile(serial, "dense_cell_tile_cycles");
     check_budget(serial);
+
+    // more pairs than the conditions allow, so only the IDs are checked
+    tile_begin(4'd4, 16'd0, 16'd0, 32'd100);
+    second_chunk_jobs();
+    run_tile("hits on the second chunk of eight-point inner lists", serial);
+    report_tile(serial);
 
     // combs: in every column labels arrive from one neighbour alone, in each of the eight directions,
     // with the roots on rows 4t in the first tile and 4t + 3 in the second
@@ -1609,6 +1673,45 @@ class clu_runs;
       end
       reg_write(REG_STATUS, 32'h2);
     end
+
+    test_mode_clock();
+  endtask
+
+  // lite_clk is clk itself while test_mode is high, and the divided clock again after a reset in
+  // functional mode
+  task test_mode_clock();
+    int wrong;
+    int edges;
+    bit previous;
+    wait_cycles(20);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    wrong = 0;
+    for (int k = 0; k < 32; k++) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      if (lite_clk !== 1'b1)
+        wrong++;
+      @(negedge clk);
+      #(period_ns / 4.0);
+      if (lite_clk !== 1'b0)
+        wrong++;
+    end
+    if (wrong != 0)
+      fail($sformatf("lite_clk differs from clk in %0d of 64 half cycles with test_mode high", wrong));
+    test_mode = 1'b0;
+    both_reset();
+    edges = 0;
+    previous = lite_clk;
+    for (int k = 0; k < 32; k++) begin
+      step();
+      if (lite_clk === 1'b1 && previous !== 1'b1)
+        edges++;
+      previous = lite_clk;
+    end
+    if (edges < 15 || edges > 17)
+      fail($sformatf("%0d rising lite_clk edges in 32 core cycles after test_mode fell", edges));
+    reg_expect(REG_ID, 32'hFFFFFFFF, ID_VALUE, "ID after test_mode fell");
   endtask
 
 endclass
