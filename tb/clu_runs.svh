@@ -424,6 +424,52 @@ class clu_runs;
   endtask
 
   // two touching cells whose points stay more than the link distance apart
+  // S jobs of two eight-point lists in every stripe, each with its only close pair on the second
+  // chunk of the inner list or with none, so that a slot that takes a waiting job must carry on
+  // from the right point of its list
+  task second_chunk_jobs();
+    int job;
+    int hit_inner;
+    int hit_outer;
+    job = 0;
+    for (int stripe = 0; stripe < 4; stripe++)
+      for (int row = 0; row < 39; row += 3)
+        for (int col = 0; col < 16; col += 4) begin
+          // lists run newest first, so list position p is the point sent 7 - p points into its cell
+          hit_inner = job % 5 == 4 ? -1 : 4 + job % 4;
+          hit_outer = (3 * job) % 8;
+          for (int k = 0; k < 8; k++)
+            if (7 - k == hit_inner)
+              cell_point(row, stripe * 16 + col, 8, 15);
+            else
+              cell_point(row, stripe * 16 + col, 4 + $urandom % 8, $urandom % 3);
+          for (int k = 0; k < 8; k++)
+            if (7 - k == hit_outer && hit_inner >= 0)
+              cell_point(row + 1, stripe * 16 + col, 8, 0);
+            else
+              cell_point(row + 1, stripe * 16 + col, 4 + $urandom % 8, 13 + $urandom % 3);
+          job++;
+        end
+  endtask
+
+  // the depth keeps the west cell of the first pair apart from the west chain beside it
+  task known_root(input int seam, input int row, input int length);
+    int west;
+    west = seam * 16 + 15;
+    cell_point(row, west, 15, 15, 0);
+    cell_point(row + 1, west + 1, 0, 0, 0);
+    for (int k = 0; k < length; k++) begin
+      cell_point(row + k, west - 1, 8, 1, 20);
+      cell_point(row + k, west - 1, 8, 14, 20);
+      cell_point(row + 1 + k, west + 1, 8, 1, 0);
+      cell_point(row + 1 + k, west + 1, 8, 14, 0);
+    end
+    cell_point(row + length - 1, west - 1, 15, 15, 20);
+    cell_point(row + length, west, 0, 0, 20);
+    cell_point(row + length, west, 15, 8, 20);
+    cell_point(row + length, west + 1, 0, 8, 20);
+  endtask
+
   task unlinked_pair(input int row, input int col, input int points);
     for (int k = 0; k < points; k++) begin
       cell_point(row, col, $urandom % 4, 2 + $urandom % 12);
@@ -865,6 +911,18 @@ class clu_runs;
     run_tile("bars across the seams", serial);
     report_tile(serial);
 
+    // On every seam, the west cell of row 10 and a west chain from column 14 of row 10 to the edge
+    // of row 17 pair with one east chain, by SE' and E' seven rows apart. The second pair finds the
+    // east label's root without a read, and that root becomes a child of the chain's lower label,
+    // so the table must read the root's word before it writes it. The other entries of that word
+    // hold arrival tags and labels that later results need.
+    tile_begin(4'd4, 16'd0, 16'd0, 32'd100);
+    for (int seam = 0; seam < 3; seam++)
+      known_root(seam, 10, 7);
+    fill_isolated(0, 960, 30, 62, 0, 12);
+    run_tile("known root rewritten by the next pair of its seam", serial);
+    report_tile(serial);
+
     play_file("carry", 1'b0);
   endtask
 
@@ -912,6 +970,12 @@ class clu_runs;
     run_tile("two touching 500-point cells", serial);
     report_tile(serial, "dense_cell_tile_cycles");
     check_budget(serial);
+
+    // more pairs than the conditions allow, so only the IDs are checked
+    tile_begin(4'd4, 16'd0, 16'd0, 32'd100);
+    second_chunk_jobs();
+    run_tile("hits on the second chunk of eight-point inner lists", serial);
+    report_tile(serial);
 
     // combs: in every column labels arrive from one neighbour alone, in each of the eight directions,
     // with the roots on rows 4t in the first tile and 4t + 3 in the second
@@ -1004,32 +1068,39 @@ class clu_runs;
     play_file("lattice", 1'b1);
   endtask
 
-  // every worst case of the cycle bound: the seam tiles, then short lists, root queries and the largest cell
-  // the seam tiles run here too because the bench may have no more than twelve runs.
-  task test_budget();
+  // every tile of a bound file, each with its figure and its lengths as the ports show them
+  task play_bound_file(input string name, input string figures [$]);
     bit ok;
     int workload [$];
     int others [$];
     int first;
-    string figures [3] = '{"short_list_tile_cycles", "root_query_tile_cycles", "largest_cell_tile_cycles"};
-    test_seam_budget();
     normal_streams();
-    load_cases("budget", ok);
+    load_cases(name, ok);
     if (!ok)
       return;
-    if (u_cases.tiles != 3)
-      fail($sformatf("budget: the case file holds %0d tiles, not 3", u_cases.tiles));
+    if (u_cases.tiles != figures.size())
+      fail($sformatf("%s: the case file holds %0d tiles, not %0d", name, u_cases.tiles, figures.size()));
     first = next_serial;
     play_cases(1'b0, workload, others);
     for (int serial = first; serial < next_serial; serial++) begin
-      report_tile(serial, serial - first < 3 ? figures[serial - first] : "");
-      // ingest and the rest as the ports see them; the phases inside need the sequencer's phase
-      if (u_source.last_cycle.exists(serial) && u_sink.end_cycle.exists(serial))
-        note($sformatf("tile %0d: ingest %0d cycles from first to last point, %0d cycles from last point to last result",
+      report_tile(serial, serial - first < figures.size() ? figures[serial - first] : "");
+      // ingest, the work between the streams and egress; the phases inside need the sequencer's phase
+      if (u_source.last_cycle.exists(serial) && u_sink.first_cycle.exists(serial) && u_sink.end_cycle.exists(serial))
+        note($sformatf("tile %0d: ingest %0d cycles from first to last point, %0d from last point to first result, egress %0d from first to last result",
                        serial, u_source.last_cycle[serial] - u_source.first_cycle[serial] + 1,
-                       u_sink.end_cycle[serial] - u_source.last_cycle[serial]));
+                       u_sink.first_cycle[serial] - u_source.last_cycle[serial],
+                       u_sink.end_cycle[serial] - u_sink.first_cycle[serial] + 1));
       check_budget(serial);
     end
+  endtask
+
+  // every worst case of the cycle bound: the seam tiles, the tiles of the bound itself and those of the
+  // budget review. The seam tiles run here too because the bench may have no more than twelve runs.
+  task test_budget();
+    test_seam_budget();
+    play_bound_file("budget", '{"short_list_tile_cycles", "root_query_tile_cycles", "largest_cell_tile_cycles"});
+    play_bound_file("bound", '{"stripe_cell_tile_cycles", "deferred_cells_tile_cycles", "long_inner_tile_cycles",
+                               "long_inner_seam_tile_cycles", "seam_row_end_tile_cycles"});
   endtask
 
   // R4: reset with every gate closed, and a stripe left empty after a tile on its edges
@@ -1602,6 +1673,45 @@ class clu_runs;
       end
       reg_write(REG_STATUS, 32'h2);
     end
+
+    test_mode_clock();
+  endtask
+
+  // lite_clk is clk itself while test_mode is high, and the divided clock again after a reset in
+  // functional mode
+  task test_mode_clock();
+    int wrong;
+    int edges;
+    bit previous;
+    wait_cycles(20);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    wrong = 0;
+    for (int k = 0; k < 32; k++) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      if (lite_clk !== 1'b1)
+        wrong++;
+      @(negedge clk);
+      #(period_ns / 4.0);
+      if (lite_clk !== 1'b0)
+        wrong++;
+    end
+    if (wrong != 0)
+      fail($sformatf("lite_clk differs from clk in %0d of 64 half cycles with test_mode high", wrong));
+    test_mode = 1'b0;
+    both_reset();
+    edges = 0;
+    previous = lite_clk;
+    for (int k = 0; k < 32; k++) begin
+      step();
+      if (lite_clk === 1'b1 && previous !== 1'b1)
+        edges++;
+      previous = lite_clk;
+    end
+    if (edges < 15 || edges > 17)
+      fail($sformatf("%0d rising lite_clk edges in 32 core cycles after test_mode fell", edges));
+    reg_expect(REG_ID, 32'hFFFFFFFF, ID_VALUE, "ID after test_mode fell");
   endtask
 
 endclass
