@@ -621,7 +621,8 @@ Edge state outputs are registered, change only in INGEST and clear in CLEAR. A
 list stream is served by the east stripe's own walker at up to one point a
 cycle, so a long list crosses the seam at the lane's rate.
 
-Up to four list requests can be outstanding at the east edge, and a request
+Each lane can have up to four list requests outstanding at the east edge
+(four with the one lane built), and a request
 can be sent before the stream of an earlier one has ended. The serving stripe
 queues up to eight requests with their start and count, serves them one after
 another in the order received, and sends each stream's beats in that order,

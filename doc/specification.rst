@@ -250,9 +250,10 @@ remaining rows are taken in normal mode at once.
 The query scan reads the label rows in order, ahead of the row pass, and sends
 a root query for every flagged first cell (occupied, flag set, label equal to
 its own index), in row order and within a row from column 0. Up to four
-queries are outstanding. The table answers each stripe's queries in the order
-they were sent, and the answers wait in a four-entry queue until the row pass
-takes them.
+queries are outstanding, and a query stays outstanding until the row pass
+takes its answer, so the four-entry answer queue cannot overflow. The table
+answers each stripe's queries in the order they were sent, and the answers
+wait in that queue until the row pass takes them.
 
 The table has a query walker for each stripe and queues up to four queries a
 stripe. The table does not change in IDFILL, so a walker keeps the last two
@@ -276,8 +277,10 @@ mode, each cell taken gets its ID as follows:
   no cycle is spent.
 * Any other cell takes the root entry of its label from the count/base
   macro (words 128 to 255, indexed by label), read through a one-word cache.
-  An entry not written in this tile means the ID is the label, and while no
-  root word has been written in the tile no cycle is spent.
+  A flop for each of the 128 words, cleared when ID fill starts, records
+  whether the tile has written it. An entry of a word not written in this
+  tile means the ID is the label, and while no root word has been written in
+  the tile no cycle is spent.
 
 In normal mode the row then writes the root words of those halves that hold a
 flagged first cell, and so does catch-up where normal rows follow it. Where
@@ -480,10 +483,12 @@ the queue has room. Walker starts are decided from registered state only, so
 the one-cycle list step loop does not grow.
 
 The hit of a pair is known in the fourth pipeline stage and carries the job's
-tag. In that cycle the slot or start buffer that holds the job stops, a slot
-also stops its walker, empties its outer queue and gives up its seam stream,
-and every pair of the job in the first three stages is discarded. A chunk that
-a slot fetches for the waiting job is kept. The result (link or no link) goes
+tag. In that cycle the slot or start buffer that holds the job issues no
+pair and stops, and every pair of the job in the first three stages is
+discarded. A slot also empties its outer queue, gives up its seam stream and
+stops its walker, unless the walker is fetching the waiting job's first chunk.
+That chunk belongs to another job, so the fetch goes on and the chunk is kept.
+The result (link or no link) goes
 to the scheduler with the tag when the job hits or when its last pair leaves
 the pipeline without a hit.
 
@@ -859,15 +864,16 @@ Structure
      - cell pair enumeration in row order, lane dispatch, link masks, head copy
        to count/base, seam link flops
    * - ``stripe_lane`` (LANES)
-     - two cell pair jobs in slots with their own chunk buffers, outer queue,
-       walker and bank requester, one squared distance pipeline, first-hit
-       abort
+     - four start buffers with an inner and an outer start walker, one
+       waiting job, two job slots with their own chunk buffers, outer queue
+       and walker, one squared distance pipeline, first-hit abort
    * - ``stripe_walker``
      - one-cycle list step on the point banks, for the lanes and the seam
        server
    * - ``stripe_bank_xbar``
      - four bank arbiters that grant in one cycle, crossbar to the requesters,
-       two requesters a lane
+       four requesters a lane (the two slot walkers, then the two start
+       walkers)
    * - ``stripe_seam``
      - serves the west neighbour's list streams, issues this stripe's east
        requests
