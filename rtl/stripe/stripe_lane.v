@@ -752,9 +752,9 @@ module stripe_lane (
       wire stream_in  = slot_take & (stream_owner == s[0]);
 
       // next chunk's outer walk or stream
-      // Once the spare half holds the next chunk and the walker or the slot's
-      // stream is done with the current outer list, the outer list is started
-      // again behind it in the outer queue, so a chunk change costs no cycle.
+      // The outer list starts again behind the current chunk in the outer
+      // queue, from the walker once the spare half holds the next chunk, or as
+      // a stream once a next chunk is known, so a chunk change costs no cycle.
       wire early_ready = (state == RUN) & ~adopted & ~early & ~kill & ~clear;
       wire early_go    = early_ready & (chunk[spare] == READY) & ~outer_remote & ~walker_busy;
       wire early_ask   = early_ready & ((chunk[spare] != EMPTY) | ~fetch[10]) & outer_remote;
