@@ -162,6 +162,22 @@ tile-time misses: zigzag 8,554, ``lattice.hex`` tile 2 8,670, root queries
 in r28). All twelve bench runs also pass in the Verilator build, apart from
 the same four misses.
 
+``make ci NUM_CORES=2 SIGNOFF_JOBS=2`` ran to its end on 3ff8ea5: the placed
+stripe is proved equal to the RTL (22 s), all eight scan chains shift (11,067
+flops), the four-state check passes, and the early runs pass on the placed
+stripe and the synthesized top. Coverage and mutants have no figure there
+while ``budget`` fails, as before. With an uncommitted copy of the stripe's
+configuration that adds ``+activity`` to ``budget``, lines reach 99.89% and
+branches 99.81%, and the mutant check catches 28 of 30 drawn and 18 of 20
+control mutants. None of the four survivors lies in the changed code (egress's
+last address, the seam server's walker count, the merge's ``asked_valid`` and
+the west request register of ``clu_stripe``). The uncovered points are both in
+the lane's slot sequence and new with this change: a chunk change without an
+early outer walk or stream (the spare half filled in the cycle of the chunk's
+last pair, or the next stream not granted by then), and a chunk that ends
+while the spare half is still filling. Both can occur, the second only with a
+bank refused, and no tile of the bench reaches them.
+
 Not run or not changed
 ----------------------
 
@@ -175,4 +191,4 @@ Not run or not changed
   three-point outer list across the seam. No tile exercises that.
 * Bank conflicts between the early outer walk and other requesters are
   excluded by the budget's conditions and were not counted.
-* Nothing was routed, and coverage and mutants were not run outside CI.
+* Nothing was routed. The two uncovered points above have no tile yet.
