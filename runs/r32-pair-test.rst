@@ -166,7 +166,8 @@ the same four misses.
 stripe is proved equal to the RTL (22 s), all eight scan chains shift (11,067
 flops), the four-state check passes, and the early runs pass on the placed
 stripe and the synthesized top. Coverage and mutants have no figure there
-while ``budget`` fails, as before. With an uncommitted copy of the stripe's
+while ``budget`` fails, as before. On 5a722d2, which changes only a comment of
+3ff8ea5, and with an uncommitted copy of the stripe's
 configuration that adds ``+activity`` to ``budget``, lines reach 99.89% and
 branches 99.81%, and the mutant check catches 28 of 30 drawn and 18 of 20
 control mutants. None of the four survivors lies in the changed code (egress's
