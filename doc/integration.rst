@@ -306,11 +306,14 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V typical. Each
 rail is fed by 16 um bumps on a 50 um pitch over the whole die, each centred
 on a group of three 2 um M9 straps of its rail. The M9 groups of VDD stand at
 x = 25 + 50 i um up to 825 um (17 columns) and those of VSS at
-x = 50 + 50 i um up to 850 um (17 columns), and each group takes a bump at
-y = 25, 75 and 125 um. The drop analysis of r28 fed VDD only up to 775 um
-(16 columns) and VSS only up to 750 um (15 columns), the bump columns of the
-earlier 806.436 um die, so the groups at VDD 825 um and VSS 800 and 850 um
-had no bump in it. Below M9 the two rails take turns in
+x = 50 + 50 i um up to 850 um (17 columns), and each group takes four bumps,
+spread evenly over the straps' height (VDD at y = 8.9 to 156.6 um, VSS at
+9.1 to 156.4 um). The bump map
+stands in the top's sign-off configuration, written from the routed DEF by
+``make bump-map``, and both the sign-off's drop analysis and ``make top-ir``
+read it there. The drop analysis of r28 fed VDD only up to 775 um and VSS
+only up to 750 um, in three rows at y = 25, 75 and 125 um, the map of the
+earlier 806.436 um die. Below M9 the two rails take turns in
 1.7 um M8 straps every 2.7 um, placed so that each pair of the stripes'
 supply pin rows lies between a VDD strap 1.35 um above it and a VSS strap
 1.35 um below. M7 has a 0.544 um strap every 5.4 um, VSS and VDD in turn,

@@ -1053,8 +1053,15 @@ drop figures that rest on these values are estimates, and so are SRAM timing
 slacks, which rest on a typical-only model.
 
 Each bump is taken as a 16 um pad on the top's M9, centred on a group of
-three 2 um M9 straps of its rail; VDD bumps stand at x = 25 + 50 i um and VSS
-bumps at x = 50 + 50 i um, both at y = 25, 75 and 125 um. Below M9, 1.7 um
+three 2 um M9 straps of its rail. Every group takes a column of bumps, so VDD
+bumps stand at x = 25 + 50 i um up to 825 um and VSS bumps at x = 50 + 50 i um
+up to 850 um. The bumps of a column lie in four rows spread evenly over the
+straps' height, with the outer pads at the straps' ends, about 49 um apart
+(VDD at y = 8.9 to 156.6 um). Because the two rails' columns alternate, the
+outer column of one rail stands a full pitch in from a side edge. No point of
+the die may therefore lie farther than 55.9 um (the pitch and half the pitch,
+added as a right angle) from a bump of each rail, and ``make check-bump-map``
+holds the map to the routed top's die. Below M9, 1.7 um
 M8 straps of the two rails take turns every 2.7 um, placed so that each pair
 of stripe supply pin rows lies between a VDD strap 1.35 um above its centre
 and a VSS strap 1.35 um below. M7 has a 0.544 um strap every 5.4 um, VSS and

@@ -1,74 +1,228 @@
 #!/usr/bin/env python3
-"""Writes the supply feed points of the top's drop analysis into
-signoff/clu_top.toml, between the lines '# bump sources: begin' and
-'# bump sources: end'.
+"""Bump map of the top: the supply feed points of its drop analysis.
 
-Bumps stand on a 50 um pitch for each rail over the whole die, VDD at
-x = 25 + 50 i um and VSS at x = 50 + 50 i um, both at y = 25, 75 and 125 um.
-Each lands a 16 um square pad on the group of three M9 straps below it
-(straps 2 um wide, 5 um apart, centred on the bump), so a rail is fed at
-points on those straps' centre lines every 2 um over the pad.
+Each rail's M9 straps come in groups of three, and a bump's 16 um pad lands
+on each group. Bump columns are the groups' centres as the routed DEF gives
+them, and bump rows are spread evenly over the straps' height, at most one
+pitch (50 um) apart, with the outer pads at the straps' ends. A rail is fed
+at points on its straps' centre lines every 2 um over each pad.
 
-usage: bump_sources.py signoff/clu_top.toml
-       bump_sources.py --centres NET     (prints each bump's centre, x y in um)
+usage: bump_sources.py write TOP.def signoff/clu_top.toml
+       bump_sources.py check TOP.def signoff/clu_top.toml
+       bump_sources.py centres signoff/clu_top.toml NET
+
+write replaces the lines between '# bump sources: begin' and '# bump
+sources: end'. check holds the map in the configuration to the die of the
+DEF, and centres prints each bump's centre (x y in um) for the own drop run.
 """
 
+import bisect
+import math
+import re
 import sys
+import tomllib
 
-DIE_WIDTH = 806.436
+NETS = ("VDD", "VSS")
+LAYER = "M9"
 PITCH = 50.0
-ROWS = (25.0, 75.0, 125.0)
 PAD = 16.0
-STRAP_OFFSETS = (-5.0, 0.0, 5.0)
 STEP = 2.0
+SAMPLE = 1.0
+
+# a rail's outer column can stand a full pitch from a side edge, because the
+# other rail's straps sit half a pitch in between; an array on the pitch
+# then leaves edge points up to sqrt(pitch^2 + (pitch/2)^2) from a bump
+LIMIT = math.hypot(PITCH, PITCH / 2)
+
+BEGIN = "# bump sources: begin"
+END = "# bump sources: end"
 
 
-FIRST_X = {"VDD": 25.0, "VSS": 50.0}
+class MapError(Exception):
+    pass
 
 
-def centres(first_x):
-    result = []
-    x = first_x
-    while x + PAD / 2 <= DIE_WIDTH:
-        result += [(x, y) for y in ROWS]
-        x += PITCH
+def read_def(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise MapError(f"{path}: {error}")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not units or not die:
+        raise MapError(f"{path}: no UNITS or rectangular DIEAREA")
+    scale = float(units.group(1))
+    box = [int(value) / scale for value in die.groups()]
+
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if not section:
+        raise MapError(f"{path}: no SPECIALNETS")
+    straps = {net: [] for net in NETS}
+    for entry in section.group(1).split(";"):
+        name = re.match(r"\s*-\s+(\S+)", entry)
+        if not name or name.group(1) not in straps:
+            continue
+        pattern = rf"(?:ROUTED|NEW) {LAYER} (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)"
+        for width, x1, y1, x2, y2 in re.findall(pattern, entry):
+            x2 = x1 if x2 == "*" else x2
+            if x1 != x2:
+                continue
+            y2 = y1 if y2 == "*" else y2
+            low, high = sorted((int(y1), int(y2)))
+            half = int(width) / 2
+            # the ends count as drawn, without the half width that a path may add
+            straps[name.group(1)].append((int(x1) / scale, half / scale, low / scale, high / scale))
+    for net in NETS:
+        if not straps[net]:
+            raise MapError(f"{path}: no upright {LAYER} straps on {net}")
+    return box, straps
+
+
+def groups(values, gap):
+    values = sorted(values)
+    result = [[values[0]]]
+    for value in values[1:]:
+        if value - result[-1][-1] > gap:
+            result.append([])
+        result[-1].append(value)
     return result
 
 
-def points(first_x):
+def rows(low, high):
+    first = low + PAD / 2
+    last = high - PAD / 2
+    count = math.ceil((last - first) / PITCH) + 1
+    return [first + (last - first) * k / (count - 1) for k in range(count)]
+
+
+def feed_points(straps):
+    points = []
+    low = max(strap[2] for strap in straps)
+    high = min(strap[3] for strap in straps)
+    offsets = [-PAD / 2 + STEP / 2 + STEP * k for k in range(int(PAD / STEP))]
+    for group in groups([strap[0] for strap in straps], PAD / 2):
+        for y in rows(low, high):
+            points += [(x, y + dy) for x in group for dy in offsets]
+    return points
+
+
+def write(def_path, config_path):
+    box, straps = read_def(def_path)
+    text = open(config_path).read().split("\n")
+    begin = text.index(BEGIN)
+    end = text.index(END)
+    generated = [BEGIN, f"# generated by scripts/bump_sources.py from the top's routed DEF "
+                 f"(die {box[2] - box[0]:.3f} x {box[3] - box[1]:.3f} um); do not edit by hand"]
+    for net in NETS:
+        entries = [f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in feed_points(straps[net])]
+        generated.append(f"sources.{net} = [")
+        for start in range(0, len(entries), 5):
+            generated.append("    " + ", ".join(entries[start:start + 5]) + ",")
+        generated.append("]")
+    text[begin:end] = generated
+    open(config_path, "w").write("\n".join(text))
+    print(f"bump map: written into {config_path} from {def_path}")
+
+
+def centres(config_path, net):
+    try:
+        with open(config_path, "rb") as handle:
+            sources = tomllib.load(handle)["power"]["sources"][net]
+    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+        raise MapError(f"{config_path}: no power sources for {net} ({error})")
+    if not sources or any(len(point) != 3 or point[0] != LAYER for point in sources):
+        raise MapError(f"{config_path}: {net} sources are not points on {LAYER}")
     result = []
-    x = first_x
-    while x + PAD / 2 <= DIE_WIDTH:
-        for y in ROWS:
-            offsets = [-PAD / 2 + STEP / 2 + STEP * k for k in range(int(PAD / STEP))]
-            for dx in STRAP_OFFSETS:
-                for dy in offsets:
-                    result.append((x + dx, y + dy))
-        x += PITCH
-    return result
+    for column in groups([point[1] for point in sources], PAD / 2):
+        members = [point[2] for point in sources if column[0] <= point[1] <= column[-1]]
+        for row in groups(members, PAD / 2):
+            result.append(((column[0] + column[-1]) / 2, (row[0] + row[-1]) / 2))
+    return sources, result
 
 
-def block(net, first_x):
-    entries = [f'["M9", {x:.1f}, {y:.1f}]' for x, y in points(first_x)]
-    lines = [f"sources.{net} = ["]
-    for start in range(0, len(entries), 6):
-        lines.append("    " + ", ".join(entries[start:start + 6]) + ",")
-    lines.append("]")
-    return lines
+def farthest(bumps, box):
+    columns = {}
+    for x, y in bumps:
+        columns.setdefault(x, []).append(y)
+    xs = sorted(columns)
+    for x in xs:
+        columns[x].sort()
+
+    def nearest(px, py):
+        best = math.inf
+        start = bisect.bisect_left(xs, px)
+        for indices in (range(start, len(xs)), range(start - 1, -1, -1)):
+            for index in indices:
+                dx = abs(xs[index] - px)
+                if dx >= best:
+                    break
+                ys = columns[xs[index]]
+                k = bisect.bisect_left(ys, py)
+                dy = min(abs(ys[j] - py) for j in (k - 1, k) if 0 <= j < len(ys))
+                best = min(best, math.hypot(dx, dy))
+        return best
+
+    def samples(low, high):
+        count = math.ceil((high - low) / SAMPLE)
+        return [low + (high - low) * k / count for k in range(count + 1)]
+
+    worst = (0.0, None)
+    uncovered = []
+    for px in samples(box[0], box[2]):
+        for py in samples(box[1], box[3]):
+            distance = nearest(px, py)
+            if distance > worst[0]:
+                worst = (distance, (px, py))
+            if distance > LIMIT:
+                uncovered.append((px, py))
+    return worst, uncovered
+
+
+def on_strap(point, straps):
+    return any(abs(point[1] - x) <= half and low <= point[2] <= high for x, half, low, high in straps)
+
+
+def check(def_path, config_path):
+    box, straps = read_def(def_path)
+    failed = False
+    for net in NETS:
+        sources, bumps = centres(config_path, net)
+        off = [point for point in sources if not on_strap(point, straps[net])]
+        (distance, where), uncovered = farthest(bumps, box)
+        verdict = "pass" if distance <= LIMIT and not off else "FAIL"
+        print(f"bump map: {net} {len(bumps)} bumps, {len(sources)} feed points over the die "
+              f"{box[2] - box[0]:.3f} x {box[3] - box[1]:.3f} um; farthest point ({where[0]:.1f}, {where[1]:.1f}) "
+              f"is {distance:.1f} um from a bump (limit {LIMIT:.1f} um): {verdict}")
+        if uncovered:
+            xs = [point[0] for point in uncovered]
+            ys = [point[1] for point in uncovered]
+            print(f"bump map: {net} uncovered within x {min(xs):.1f} to {max(xs):.1f} um, "
+                  f"y {min(ys):.1f} to {max(ys):.1f} um")
+        if off:
+            print(f"bump map: {net} {len(off)} feed points off its {LAYER} straps, "
+                  f"first at ({off[0][1]}, {off[0][2]})")
+        failed = failed or verdict == "FAIL"
+    return not failed
 
 
 def main():
-    if sys.argv[1] == "--centres":
-        print(" ".join(f"{x:.1f} {y:.1f}" for x, y in centres(FIRST_X[sys.argv[2]])))
-        return
-    path = sys.argv[1]
-    text = open(path).read().split("\n")
-    begin = text.index("# bump sources: begin")
-    end = text.index("# bump sources: end")
-    generated = ["# bump sources: begin", "# written by scripts/bump_sources.py; do not edit by hand"]
-    generated += block("VDD", FIRST_X["VDD"]) + block("VSS", FIRST_X["VSS"])
-    text[begin:end] = generated
-    open(path, "w").write("\n".join(text))
+    arguments = sys.argv[1:]
+    try:
+        if len(arguments) == 3 and arguments[0] == "write":
+            write(arguments[1], arguments[2])
+        elif len(arguments) == 3 and arguments[0] == "check":
+            if not check(arguments[1], arguments[2]):
+                print("bump map: FAIL")
+                sys.exit(1)
+            print("bump map: pass")
+        elif len(arguments) == 3 and arguments[0] == "centres":
+            _, bumps = centres(arguments[1], arguments[2])
+            print(" ".join(f"{x:.3f} {y:.3f}" for x, y in bumps))
+        else:
+            sys.exit(__doc__)
+    except (MapError, ValueError) as error:
+        print(f"bump map: FAIL, {error}")
+        sys.exit(1)
 
 
 if __name__ == "__main__":

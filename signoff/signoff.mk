@@ -47,10 +47,35 @@ signoff:
 	done; \
 	exit $$status
 
+# bump map
+# sign-off and make top-ir both read the bumps from signoff/clu_top.toml;
+# bump-map writes them there from the routed top's DEF, and check-bump-map
+# fails where that map leaves part of the DEF's die uncovered
+BUMP_DEF ?= $(TOP_DIR)/7_eco.def
+.PHONY: bump-map check-bump-map
+bump-map:
+	python3 scripts/bump_sources.py write $(BUMP_DEF) signoff/clu_top.toml
+check-bump-map:
+	python3 scripts/bump_sources.py check $(BUMP_DEF) signoff/clu_top.toml
+
+# the check on bad inputs: the map of the earlier die, feed points between
+# the straps and a missing DEF must each fail it
+BUMP_CASES = tests/cases/bump_map
+.PHONY: check-bump-map-cases
+check-bump-map-cases:
+	@mkdir -p $(BUILD)/bump_map
+	! python3 scripts/bump_sources.py check $(BUMP_DEF) $(BUMP_CASES)/806um_map.toml > $(BUILD)/bump_map/806um.log
+	grep -q "^bump map: VDD .* um from a bump (limit 55.9 um): FAIL$$" $(BUILD)/bump_map/806um.log
+	! python3 scripts/bump_sources.py check $(BUMP_DEF) $(BUMP_CASES)/off_strap.toml > $(BUILD)/bump_map/off_strap.log
+	grep -q "^bump map: VSS 4 feed points off its M9 straps" $(BUILD)/bump_map/off_strap.log
+	! python3 scripts/bump_sources.py check $(BUMP_CASES)/missing.def signoff/clu_top.toml > $(BUILD)/bump_map/missing.log
+	grep -q "^bump map: FAIL, .*missing.def" $(BUILD)/bump_map/missing.log
+	@cat $(BUILD)/bump_map/*.log
+
 # the top's static drop with each partition's load spread along its supply
 # pins, which sign-off draws at one point a pin; inputs are the top's and the
-# partition's sign-off power runs and the bumps of scripts/bump_sources.py
-# (TOP_IR_BUMPS_VDD or _VSS names a file of bump centres in their place)
+# partition's sign-off power runs and the bump map in signoff/clu_top.toml
+# (TOP_IR_BUMPS_VDD or _VSS names a file of bump centres in its place)
 TOP_IR_OUT   ?= build/top_ir
 TOP_IR_POWER ?= $(SIGNOFF_OUT)/clu_top/power/instances.tsv
 TOP_IR_BLOCK ?= $(SIGNOFF_OUT)/clu_stripe/report.json
@@ -62,7 +87,7 @@ top_ir_env = IR_NET=$(1) IR_DEF=build/clu_top/7_eco.def IR_LEFS="$(TOP_IR_LEFS)"
   IR_PARTITION_MW=$$(python3 -c 'import json; print(json.load(open("$(TOP_IR_BLOCK)"))["figures"]["power_mw"])') \
   IR_TABLE_MW=$$(python3 -c 'import tomllib; print(tomllib.load(open("signoff/clu_top.toml", "rb"))["power"]["macro_mw"]["fakeram_256x128"])') \
   IR_LIMIT_PCT=$$(python3 -c 'import tomllib; print(tomllib.load(open("signoff/clu_top.limits.toml", "rb"))["limits"]["ir_drop_pct"])') \
-  IR_BUMPS="$(if $(TOP_IR_BUMPS_$(1)),$$(cat $(TOP_IR_BUMPS_$(1))),$$(python3 scripts/bump_sources.py --centres $(1)))" \
+  IR_BUMPS="$(if $(TOP_IR_BUMPS_$(1)),$$(cat $(TOP_IR_BUMPS_$(1))),$$(python3 scripts/bump_sources.py centres signoff/clu_top.toml $(1)))" \
   IR_OUT=$(TOP_IR_OUT)/$(1)
 .PHONY: top-ir
 top-ir:
