@@ -284,11 +284,12 @@ check-placed: $(STRIPE_DIR)/3_place.odb
 	  SDC_FILES="$(STRIPE_SDC) $(STRIPE_DIR)/3_place.sdc" \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_placed.tcl
 
+# the routed partition for the specification, drawn from its DEF
+M6_BAND_PERIOD = $(shell sed -n 's/^export CLU_M6_BAND_PERIOD *= *//p' flow/clu_stripe/config.mk)
 picture-stripe: $(STRIPE_DIR)/clu_stripe.png
-$(STRIPE_DIR)/clu_stripe.png: $(STRIPE_DIR)/6_final.odb scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(STRIPE_DIR)/6_final.def IMAGE_FILE=$@ \
-	  LEF_FILES="$(LAYOUT_LEFS)" \
-	  openroad -no_init -no_splash -exit scripts/picture.tcl
+$(STRIPE_DIR)/clu_stripe.png: $(STRIPE_DIR)/6_final.odb scripts/picture_stripe.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/picture_stripe.py $(STRIPE_DIR)/6_final.def $@ 1200 \
+	  $(M6_BAND_PERIOD) $(LAYOUT_LEFS)
 
 clean-stripe:
 	rm -rf $(STRIPE_DIR)

@@ -962,6 +962,16 @@ the top. On the die above these are eight whole bands of 5.4 um, 43.2 um or
 stripe puts no M6 signal or strap in these bands. Its M6 supply straps lie
 between them and are its power pins.
 
+.. image:: images/clu_stripe.png
+   :width: 700
+   :alt: routed clu_stripe
+
+The picture is the routed stripe of run r29, drawn from its DEF by ``make
+picture-stripe`` (``scripts/picture_stripe.py``). The macros are outlined and
+named, M1 to M5 are drawn faint, M6 in outline only, and the reserved M6 bands
+are hatched. The signal pins are widened to show on the west, east and south
+edges.
+
 Top die
 -------
 
