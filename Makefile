@@ -10,7 +10,8 @@ export FLOW_HOME
 include tools/flow.mk
 include tools/backend.mk
 
-SIGNATURE = $(CLU_ROOT)/scripts/signature.sh
+# the shell must not expand the cell patterns among a stamp's words
+SIGNATURE = set -f; $(CLU_ROOT)/scripts/signature.sh
 
 # flops without a scan twin and the flow's congestion list stay out of layout
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* ICGx*DC_*
@@ -44,7 +45,8 @@ orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
 # stage signatures
 # each stamp holds the SHA-256 of the stage's inputs and settings and changes
-# only when they do, so stages rebuild on content, never on dates
+# only when they do, so stages rebuild on content, never on dates. A stage
+# depends on its stamp alone and takes the stage before it order-only.
 $(STRIPE_DIR)/synth.sig: FORCE
 	@$(SIGNATURE) $@ $(STRIPE_RTL) $(STRIPE_SDC) tools/synth.tcl tools/flow.mk -- \
 	  LANES=$(LANES) $(SYNTH_VT) $(SYNTH_EFFORT)
@@ -65,7 +67,7 @@ $(STRIPE_DIR)/1_synth.v: $(STRIPE_DIR)/synth.sig
 
 # partition floorplan: outline, pins, scan swap, macros, M6 bands, taps, grid
 floorplan-stripe: $(STRIPE_DIR)/2_floorplan.odb
-$(STRIPE_DIR)/2_floorplan.odb: $(STRIPE_DIR)/floorplan.sig $(STRIPE_DIR)/1_synth.v
+$(STRIPE_DIR)/2_floorplan.odb: $(STRIPE_DIR)/floorplan.sig | $(STRIPE_DIR)/1_synth.v
 	rm -rf $(BUILD)/clu_stripe/orfs
 	mkdir -p $(call orfs_results,clu_stripe)
 	cp $(STRIPE_DIR)/1_synth.v $(call orfs_results,clu_stripe)/1_2_yosys.v
@@ -80,7 +82,7 @@ $(STRIPE_DIR)/2_floorplan.odb: $(STRIPE_DIR)/floorplan.sig $(STRIPE_DIR)/1_synth
 
 # partition placement: global placement, scan stitch, repair, legalization
 place-stripe: $(STRIPE_DIR)/3_place.odb
-$(STRIPE_DIR)/3_place.odb: $(STRIPE_DIR)/place.sig $(STRIPE_DIR)/2_floorplan.odb
+$(STRIPE_DIR)/3_place.odb: $(STRIPE_DIR)/place.sig | $(STRIPE_DIR)/2_floorplan.odb
 	mkdir -p $(call orfs_results,clu_stripe)
 	cp $(STRIPE_DIR)/2_floorplan.odb $(STRIPE_DIR)/2_floorplan.sdc $(call orfs_results,clu_stripe)/
 	$(call layout_flow,clu_stripe,$(STRIPE_DIR)/1_synth.v,$(STRIPE_SDC)) \
@@ -109,7 +111,7 @@ $(STRIPE_DIR)/cts.sig: $(STRIPE_DIR)/3_place.odb FORCE
 	@$(SIGNATURE) $@ $(STRIPE_DIR)/3_place.odb $(STRIPE_SDC) $(STRIPE_BACKEND) \
 	  flow/clu_stripe/clock_tree.tcl flow/clu_stripe/clock_repair.tcl -- $(DONT_USE_CELLS) $(STRIPE_CTS_ARGS)
 cts-stripe: $(STRIPE_DIR)/4_cts.odb
-$(STRIPE_DIR)/4_cts.odb: $(STRIPE_DIR)/cts.sig $(STRIPE_DIR)/3_place.odb
+$(STRIPE_DIR)/4_cts.odb: $(STRIPE_DIR)/cts.sig | $(STRIPE_DIR)/3_place.odb
 	mkdir -p $(STRIPE_RESULTS)
 	cp $(STRIPE_DIR)/3_place.odb $(STRIPE_DIR)/3_place.sdc $(STRIPE_RESULTS)/
 	$(call layout_flow,clu_stripe,$(STRIPE_DIR)/1_synth.v,$(STRIPE_SDC)) CTS_ARGS="$(STRIPE_CTS_ARGS)" \
@@ -123,7 +125,7 @@ $(STRIPE_DIR)/4_cts.odb: $(STRIPE_DIR)/cts.sig $(STRIPE_DIR)/3_place.odb
 $(STRIPE_DIR)/grt.sig: $(STRIPE_DIR)/4_cts.odb FORCE
 	@$(SIGNATURE) $@ $(STRIPE_DIR)/4_cts.odb $(STRIPE_BACKEND) -- $(DONT_USE_CELLS)
 grt-stripe: $(STRIPE_DIR)/5_1_grt.odb
-$(STRIPE_DIR)/5_1_grt.odb: $(STRIPE_DIR)/grt.sig $(STRIPE_DIR)/4_cts.odb
+$(STRIPE_DIR)/5_1_grt.odb: $(STRIPE_DIR)/grt.sig | $(STRIPE_DIR)/4_cts.odb
 	mkdir -p $(STRIPE_RESULTS)
 	cp $(STRIPE_DIR)/4_cts.odb $(STRIPE_DIR)/4_cts.sdc $(STRIPE_RESULTS)/
 	$(call layout_flow,clu_stripe,$(STRIPE_DIR)/1_synth.v,$(STRIPE_SDC)) do-5_1_grt
@@ -141,7 +143,7 @@ $(STRIPE_DIR)/route.sig: $(STRIPE_DIR)/5_1_grt.odb FORCE
 	  $(DONT_USE_CELLS) $(STRIPE_FILL_CELLS)
 route-stripe: $(STRIPE_DIR)/6_final.odb
 $(STRIPE_DIR)/6_final.def: $(STRIPE_DIR)/6_final.odb
-$(STRIPE_DIR)/6_final.odb: $(STRIPE_DIR)/route.sig $(STRIPE_DIR)/5_1_grt.odb
+$(STRIPE_DIR)/6_final.odb: $(STRIPE_DIR)/route.sig | $(STRIPE_DIR)/5_1_grt.odb
 	mkdir -p $(STRIPE_RESULTS)
 	cp $(STRIPE_DIR)/5_1_grt.odb $(STRIPE_DIR)/5_1_grt.sdc $(STRIPE_DIR)/route.guide $(STRIPE_RESULTS)/
 	$(call layout_flow,clu_stripe,$(STRIPE_DIR)/1_synth.v,$(STRIPE_SDC)) FILL_CELLS="$(STRIPE_FILL_CELLS)" \
@@ -152,8 +154,10 @@ $(STRIPE_DIR)/6_final.odb: $(STRIPE_DIR)/route.sig $(STRIPE_DIR)/5_1_grt.odb
 	cp $(STRIPE_RESULTS)/6_final.odb $@
 
 # partition GDS: the stock merge of the cell and memory layouts into the routed DEF
+$(STRIPE_DIR)/gds.sig: $(STRIPE_DIR)/6_final.odb FORCE
+	@$(SIGNATURE) $@ $(STRIPE_DIR)/6_final.odb flow/clu_stripe/config.mk tools/flow.mk
 gds-stripe: $(STRIPE_DIR)/6_final.gds
-$(STRIPE_DIR)/6_final.gds: $(STRIPE_DIR)/6_final.odb
+$(STRIPE_DIR)/6_final.gds: $(STRIPE_DIR)/gds.sig | $(STRIPE_DIR)/6_final.odb
 	$(call layout_flow,clu_stripe,$(STRIPE_DIR)/1_synth.v,$(STRIPE_SDC)) do-gds
 	cp $(STRIPE_RESULTS)/6_final.gds $@
 
@@ -180,7 +184,7 @@ $(STRIPE_DIR)/views.sig: $(STRIPE_DIR)/$(VIEW_SOURCE).odb FORCE
 	@$(SIGNATURE) $@ $(STRIPE_DIR)/$(VIEW_SOURCE).odb $(VIEW_SPEF) $(STRIPE_SDC) scripts/write_views.tcl \
 	  tools/flow.mk -- $(VIEW_CORNERS) $(VIEW_SOURCE)
 views-stripe: $(STRIPE_DIR)/views/clu_stripe.lef
-$(STRIPE_DIR)/views/clu_stripe.lef: $(STRIPE_DIR)/views.sig $(STRIPE_DIR)/$(VIEW_SOURCE).odb
+$(STRIPE_DIR)/views/clu_stripe.lef: $(STRIPE_DIR)/views.sig | $(STRIPE_DIR)/$(VIEW_SOURCE).odb
 	mkdir -p $(STRIPE_DIR)/views
 	grep -v set_driving_cell $(STRIPE_SDC) > $(STRIPE_DIR)/views/clu_stripe_views.sdc
 	for corner in $(VIEW_CORNERS); do \

@@ -6,13 +6,16 @@
 set -eu
 stamp=$1
 shift
-temporary=$stamp.new
 mkdir -p "$(dirname "$stamp")"
-: > "$temporary"
+
+# each run writes its own temporary file and renames it into place, because
+# two makes that share one temporary file interleave their lines and leave a
+# stamp that matches no input
+temporary=$(mktemp "$stamp.XXXXXX")
+trap 'rm -f "$temporary"' EXIT
 while [ $# -gt 0 ] && [ "$1" != "--" ]; do
   if [ ! -f "$1" ]; then
     echo "signature.sh: missing input $1" >&2
-    rm -f "$temporary"
     exit 1
   fi
   printf '%s  %s\n' "$(sha256sum < "$1" | cut -d' ' -f1)" "$1" >> "$temporary"
@@ -22,8 +25,7 @@ if [ $# -gt 0 ]; then
   shift
   printf 'words %s\n' "$*" >> "$temporary"
 fi
-if [ -f "$stamp" ] && cmp -s "$stamp" "$temporary"; then
-  rm -f "$temporary"
-else
-  mv "$temporary" "$stamp"
+if ! { [ -f "$stamp" ] && cmp -s "$stamp" "$temporary"; }; then
+  chmod 644 "$temporary"
+  mv -f "$temporary" "$stamp"
 fi

@@ -44,7 +44,7 @@ TOP_LOGS   = $(BUILD)/clu_top/orfs/logs/asap7/clu_top/base
 TOP_REPORTS = $(BUILD)/clu_top/orfs/reports/asap7/clu_top/base
 
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.sig $(TOP_DIR)/1_synth.v
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.sig | $(TOP_DIR)/1_synth.v
 	rm -rf $(TOP_DIR)/orfs
 	mkdir -p $(call orfs_results,clu_top)
 	cp $(TOP_DIR)/1_synth.v $(call orfs_results,clu_top)/1_2_yosys.v
@@ -59,7 +59,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.sig $(TOP_DIR)/1_synth.v
 
 # placement: global placement, scan stitch, repair, legalization
 place-top: $(TOP_DIR)/3_place.odb
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.sig $(TOP_DIR)/2_floorplan.odb
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.sig | $(TOP_DIR)/2_floorplan.odb
 	mkdir -p $(call orfs_results,clu_top)
 	cp $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/2_floorplan.sdc $(call orfs_results,clu_top)/
 	$(TOP_LAYOUT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
@@ -79,7 +79,7 @@ TOP_CLOCK_REPORT = CLU_LIBS="$(WC_LIBS) $(TOP_LIBS)" CLU_SDC=$(TOP_SDC) \
 WC_LIBS = $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*)
 
 cts-top: $(TOP_DIR)/4_cts.odb
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sig $(TOP_DIR)/3_place.odb
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sig | $(TOP_DIR)/3_place.odb
 	mkdir -p $(call orfs_results,clu_top)
 	cp $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.sdc $(call orfs_results,clu_top)/
 	$(TOP_LAYOUT) do-4_1_cts do-4_cts
@@ -92,7 +92,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sig $(TOP_DIR)/3_place.odb
 $(TOP_DIR)/route.sig: $(TOP_DIR)/4_cts.odb FORCE
 	@$(SIGNATURE) $@ $(TOP_DIR)/4_cts.odb $(TOP_CONFIG) $(TOP_LATE) flow/scripts/top_layer_rc.tcl tools/flow.mk -- $(DONT_USE_CELLS)
 grt-top: $(TOP_DIR)/5_1_grt.odb
-$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/route.sig $(TOP_DIR)/4_cts.odb
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/route.sig | $(TOP_DIR)/4_cts.odb
 	mkdir -p $(call orfs_results,clu_top)
 	cp $(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.sdc $(call orfs_results,clu_top)/
 	$(TOP_LAYOUT) do-5_1_grt
@@ -101,8 +101,10 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/route.sig $(TOP_DIR)/4_cts.odb
 	cp $(call orfs_results,clu_top)/5_1_grt.odb $@
 
 # detailed route, fill cells and the final report with extracted parasitics
+$(TOP_DIR)/final.sig: $(TOP_DIR)/5_1_grt.odb FORCE
+	@$(SIGNATURE) $@ $(TOP_DIR)/5_1_grt.odb $(TOP_CONFIG) $(TOP_LATE) flow/scripts/top_layer_rc.tcl tools/flow.mk -- $(DONT_USE_CELLS)
 route-top: $(TOP_DIR)/6_final.def
-$(TOP_DIR)/6_final.def: $(TOP_DIR)/5_1_grt.odb
+$(TOP_DIR)/6_final.def: $(TOP_DIR)/final.sig | $(TOP_DIR)/5_1_grt.odb
 	cp $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_1_grt.sdc $(call orfs_results,clu_top)/
 	cp $(TOP_DIR)/4_cts.sdc $(call orfs_results,clu_top)/
 	$(TOP_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
@@ -113,8 +115,10 @@ $(TOP_DIR)/6_final.def: $(TOP_DIR)/5_1_grt.odb
 	cp $(call orfs_results,clu_top)/6_final.def $@
 
 # layout with the partition's own layout merged in
+$(TOP_DIR)/gds.sig: $(TOP_DIR)/6_final.def $(STRIPE_DIR)/6_final.gds FORCE
+	@$(SIGNATURE) $@ $(TOP_DIR)/6_final.def $(STRIPE_DIR)/6_final.gds $(TOP_CONFIG) tools/flow.mk
 gds-top: $(TOP_DIR)/6_final.gds
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(STRIPE_DIR)/6_final.gds
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/gds.sig | $(TOP_DIR)/6_final.def $(STRIPE_DIR)/6_final.gds
 	$(TOP_LAYOUT) CLU_STRIPE_GDS=$(abspath $(STRIPE_DIR)/6_final.gds) do-gds
 	cp $(call orfs_results,clu_top)/6_final.gds $@
 
@@ -126,13 +130,19 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(STRIPE_DIR)/6_final.gds
 FF_LIBS     = $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_FF_nldm_2*.lib*)
 ECO_RESULTS = $(BUILD)/clu_top/orfs/results/asap7/clu_top/eco
 
+ECO_INPUTS = $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef flow/scripts/top_eco.tcl \
+  constraints/clu_top_shift.sdc $(STRIPE_VIEWS)/clu_stripe_fast.lib tools/flow.mk
+$(TOP_DIR)/eco.sig: $(TOP_DIR)/6_final.def FORCE
+	@$(SIGNATURE) $@ $(ECO_INPUTS)
+$(TOP_DIR)/eco_gds.sig: $(TOP_DIR)/7_eco.def $(STRIPE_DIR)/6_final.gds FORCE
+	@$(SIGNATURE) $@ $(TOP_DIR)/7_eco.def $(STRIPE_DIR)/6_final.gds $(TOP_CONFIG) tools/flow.mk
 eco-top: $(TOP_DIR)/7_eco.gds
-$(TOP_DIR)/7_eco.def: $(TOP_DIR)/6_final.def flow/scripts/top_eco.tcl
+$(TOP_DIR)/7_eco.def: $(TOP_DIR)/eco.sig | $(TOP_DIR)/6_final.def
 	ODB_FILE=$(TOP_DIR)/6_final.odb SPEF_FILE=$(TOP_DIR)/6_final.spef ECO_DIR=$(TOP_DIR) \
 	  SDC_FILE=constraints/clu_top_shift.sdc RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  CLU_LIBS="$(FF_LIBS) $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(STRIPE_VIEWS)/clu_stripe_fast.lib" \
 	  $(call layout_script,flow/scripts/top_eco.tcl) > $(TOP_DIR)/7_eco.log 2>&1 || (tail -20 $(TOP_DIR)/7_eco.log; exit 1)
-$(TOP_DIR)/7_eco.gds: $(TOP_DIR)/7_eco.def $(STRIPE_DIR)/6_final.gds
+$(TOP_DIR)/7_eco.gds: $(TOP_DIR)/eco_gds.sig | $(TOP_DIR)/7_eco.def $(STRIPE_DIR)/6_final.gds
 	mkdir -p $(ECO_RESULTS) $(BUILD)/clu_top/orfs/logs/asap7/clu_top/eco
 	cp $(TOP_DIR)/7_eco.def $(ECO_RESULTS)/6_final.def
 	$(TOP_LAYOUT) FLOW_VARIANT=eco CLU_STRIPE_GDS=$(abspath $(STRIPE_DIR)/6_final.gds) do-gds
