@@ -33,18 +33,30 @@ signoff-early: place-stripe synth-top
 # end if any of them failed, so one run lists all the next work
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs
 SIGNOFF_FLAGS  ?=
-SIGNOFF_CHECKS ?= check-floorplan-routed flat-timing scan-sim-stripe scan-sim-top xcheck power-loads top-ir static-drop \
-                  views-check
+SIGNOFF_RECORD  = $(SIGNOFF_OUT)/own_checks.txt
+POWER_LOADS_LOG = $(BUILD)/power/loads.log
+
+# load power reads only the routed netlists and their extraction, so it runs
+# beside the top's sign-off on POWER_SIM_THREADS of its own. The top's drop
+# with spread load reads the bump map and the power of both sign-off runs, and
+# the static drop through both levels reads the spread drop, so the check
+# after a colon must have passed first; otherwise the one before it is
+# recorded as not run.
+SIGNOFF_CHECKS ?= check-floorplan-routed check-bump-map flat-timing scan-sim-stripe scan-sim-top xcheck \
+                  top-ir:check-bump-map static-drop:top-ir views-check
+own_checks = MAKE="$(MAKE)" scripts/own_checks.sh $(SIGNOFF_RECORD)
 .PHONY: signoff
 signoff:
-	@status=0; \
+	@status=0; mkdir -p $(SIGNOFF_OUT) $(dir $(POWER_LOADS_LOG)); rm -f $(SIGNOFF_RECORD); \
 	$(MAKE) --no-print-directory gds-stripe || status=1; \
 	$(SIGNOFF) run signoff/clu_stripe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/clu_stripe || status=1; \
 	$(MAKE) --no-print-directory views-stripe gds-top eco-top || status=1; \
+	$(own_checks) power-loads > $(POWER_LOADS_LOG) 2>&1 & loads=$$!; \
 	$(SIGNOFF) run signoff/clu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/clu_top || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
+	$(own_checks) $(SIGNOFF_CHECKS) || status=1; \
+	wait $$loads || status=1; \
+	tail -4 $(POWER_LOADS_LOG); \
+	echo "own checks:"; cat $(SIGNOFF_RECORD); \
 	exit $$status
 
 # bump map
@@ -91,7 +103,7 @@ top_ir_env = IR_NET=$(1) IR_DEF=build/clu_top/7_eco.def IR_LEFS="$(TOP_IR_LEFS)"
   IR_OUT=$(TOP_IR_OUT)/$(1)
 .PHONY: top-ir
 top-ir:
-	@mkdir -p $(TOP_IR_OUT); status=0; \
+	@rm -rf $(TOP_IR_OUT); mkdir -p $(TOP_IR_OUT); status=0; \
 	$(call top_ir_env,VDD) $(call layout_script,scripts/top_ir.tcl) > $(TOP_IR_OUT)/VDD.log 2>&1 & vdd=$$!; \
 	$(call top_ir_env,VSS) $(call layout_script,scripts/top_ir.tcl) > $(TOP_IR_OUT)/VSS.log 2>&1 & vss=$$!; \
 	wait $$vdd || status=1; wait $$vss || status=1; \
