@@ -69,12 +69,14 @@ stripe's sign-off runs above, ``make views-stripe gds-top eco-top`` and
 ``make check-floorplan-routed`` left every stripe stamp as the first build
 wrote it, and the routed floorplan check ran no stage. The whole sign-off
 runs of r28 lie between the first build and that check. Their checks were
-run here in parts (lock, design, size, structure, crossings, placement,
-macros, grid, routing, antenna, goals, equiv, rtl, lvs, parasitics, power
-and ir, and 20 minutes of gatesim and drc before they were stopped), and no
-file of the project or of the build outside the sign-off folders changed.
-Bench, coverage, mutants, timing and record were not run, so the input that
-changed in r28 is not known. A hand make started while ``make signoff``
+run here on the stripe in parts (lock, design, bench, size, structure,
+crossings, placement, macros, grid, routing, antenna, goals, equiv, rtl,
+lvs, parasitics, power, ir, corners, slack and electrical, and 20 minutes
+of gatesim and drc before they were stopped), and no file of the project or
+of the build outside the sign-off folders changed. Coverage, mutants,
+clocks, sdc, constrained, exceptions and record were not run, nor any check
+of the top but parasitics, power and ir, so the input that changed in r28
+is not known. A hand make started while ``make signoff``
 evaluated the same stamps would give the second fault above. With the new
 rules, on the same build:
 
