@@ -961,6 +961,34 @@ def lone_job_tile(rng, name, col, chain_stripe):
                 and max(s.pairs for s in stripes) == 2046 and max(s.sweeps for s in stripes) == 8)
 
 
+def seam_row_end_tile(rng, west_points, east_points):
+    # Short lists with three unlinked seam jobs at the end of every row. A lane takes a one-point list
+    # across the seam from a list that it already holds, so with two-point east edge cells every seam job
+    # needs a stream of its own, while two-point west and one-point east edge cells make every seam job's
+    # inner list one remote point. Columns beside the edge cells stay empty where their cells would make a
+    # job's outer list the next job's inner list, and with two-point east edge cells stripe 3, which owns no seam
+    # job, stops at 2,047 pairs because those cells add pairs in twos.
+    cells = {}
+    for seam in range(3):
+        west = seam * STRIPE_COLS + 15
+        for row in range(GRID):
+            for col, count in ((west, west_points), (west + 1, east_points)):
+                x, y = centre_point(col, row)[:2]
+                cells[(col, row)] = [(x - 3, y, 0, 0), (x + 3, y, 0, 0)] if count == 2 else [centre_point(col, row)]
+    # the east edge of stripe 3 too, so that no job's outer list is the next job's inner list
+    for row in range(GRID):
+        cells[(GRID - 1, row)] = [centre_point(GRID - 1, row)]
+    for stripe in range(4):
+        first = 2 if stripe else 1
+        last = 14 if stripe < 3 and west_points == 2 else 15
+        short_list_stripe(cells, stripe, GRID - 3 + stripe % 2, rng, columns=tuple(range(first, last)),
+                          target=BOUND_PAIRS - (stripe == 3 and east_points == 2))
+    name = f"short lists with three seam jobs at every row end, {west_points}-point west and {east_points}-point east lists"
+    return held(bound_tile(name, cells),
+                lambda stripes: all(s.pairs == BOUND_PAIRS for s in stripes[:3]) and max(s.sweeps for s in stripes) == 8
+                and sum(s.seam_links for s in stripes) == 0)
+
+
 def review_bound_tiles(rng):
     tiles = []
 
@@ -1000,27 +1028,8 @@ def review_bound_tiles(rng):
     tiles.append(lone_job_tile(rng, "lone 682 by 3 job inside stripe 1 in a full tile", 20, 3))
     tiles.append(lone_job_tile(rng, "lone 682 by 3 job across seam 0 in a full tile", 15, 3))
 
-    # W6: short lists with three seam jobs at the end of every row, none of which links. The east edge
-    # cells hold two points, because a lane takes a one-point list across the seam from a list that it
-    # already holds, so only two-point lists need a stream for every seam job. Column 1 of the east
-    # stripes stays empty, or a job's outer list would be the next job's inner list.
-    cells = {}
-    for seam in range(3):
-        west = seam * STRIPE_COLS + 15
-        for row in range(GRID):
-            x, y = centre_point(west + 1, row)[:2]
-            cells[(west, row)] = [centre_point(west, row)]
-            cells[(west + 1, row)] = [(x - 3, y, 0, 0), (x + 3, y, 0, 0)]
-    # the east edge of stripe 3 too, so that no job's outer list is the next job's inner list
-    for row in range(GRID):
-        cells[(GRID - 1, row)] = [centre_point(GRID - 1, row)]
-    # stripe 3 owns no seam job, and its block stops at 2,047 pairs because the edge cells add pairs in twos
-    for stripe in range(4):
-        short_list_stripe(cells, stripe, GRID - 3 + stripe % 2, rng, columns=tuple(range(2 if stripe else 1, 15)),
-                          target=BOUND_PAIRS - (stripe == 3))
-    tiles.append(held(bound_tile("short lists with three seam jobs at the end of every row", cells),
-                      lambda stripes: all(s.pairs == BOUND_PAIRS for s in stripes[:3]) and max(s.sweeps for s in stripes) == 8
-                      and sum(s.seam_links for s in stripes) == 0))
+    # W6: short lists with three seam jobs at the end of every row, none of which links
+    tiles.append(seam_row_end_tile(rng, 1, 2))
     return tiles
 
 
@@ -1105,6 +1114,8 @@ CASES = (
      review2_tiles),
     ("bound", "worst cases of the budget review at full size: a 1,024-point cell, deferred cells in every row, "
      "lone 682 by 3 jobs and seam jobs at every row end", review_bound_tiles),
+    ("seam_lists", "short lists with three seam jobs at every row end whose inner lists are one remote point",
+     lambda rng: [seam_row_end_tile(rng, 2, 1)]),
 )
 
 
