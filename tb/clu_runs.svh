@@ -923,6 +923,23 @@ class clu_runs;
     run_tile("known root rewritten by the next pair of its seam", serial);
     report_tile(serial);
 
+    // The last east row that each merge asked for in one tile is the row of its first link in the
+    // next, where the east cell now takes the label of the cell above it, so an answer kept from the
+    // tile before would unite the wrong label.
+    for (int pass = 0; pass < 2; pass++) begin
+      tile_begin(4'd4, 16'd0, 16'd0, 32'd100);
+      for (int seam = 0; seam < 3; seam++) begin
+        cell_point(20, seam * 16 + 15, 15, 8);
+        cell_point(20, seam * 16 + 16, 0, 8);
+        if (pass == 1) begin
+          cell_point(20, seam * 16 + 16, 8, 1);
+          cell_point(19, seam * 16 + 16, 8, 14);
+        end
+      end
+      run_tile(pass == 0 ? "east row 20 asked last" : "east row 20 asked first, its label from row 19", serial);
+      report_tile(serial);
+    end
+
     play_file("carry", 1'b0);
   endtask
 
@@ -1046,6 +1063,7 @@ class clu_runs;
                      edge_cycles[1]));
 
     play_file("dense", 1'b1);
+    play_file("seam_lists", 1'b1);
   endtask
 
   // R3 worst case: zigzag seams with eight sweeps and 2,025 boundary pairs in full tile
