@@ -184,6 +184,12 @@ register loaded only when no request is valid          starts at the cell's head
                                                        bits that are used.
 =====================================================  ======================================
 
+Each new check was seen failing: the three ``table``, ``registers`` and
+``seams`` checks on their mutants above, and the check that ``lite_clk``
+divides again after ``test_mode`` falls on a scratch copy of the bench that
+leaves ``test_mode`` high (0 rising edges in 32 cycles). The check of a kept
+east answer across tiles was not seen failing.
+
 The timing and result comparisons above were made by compiling this branch's
 bench against each mutant run's own mutated design and running single runs
 with ``+signoff_mutant=N``. Mutants 14 and 91 of the stripe draw were set
