@@ -52,8 +52,6 @@ module stripe_idfill (
   localparam [3:0] STATE_WAIT      = 4'd3;
   localparam [3:0] STATE_DECIDE    = 4'd4;
   localparam [3:0] STATE_QUERY     = 4'd5;
-  localparam [3:0] STATE_ROOT_LOW  = 4'd7;
-  localparam [3:0] STATE_ROOT_HIGH = 4'd8;
   localparam [3:0] STATE_LOOKUP    = 4'd9;
   localparam [3:0] STATE_FETCH     = 4'd10;
   localparam [3:0] STATE_EMIT      = 4'd11;
@@ -193,9 +191,17 @@ module stripe_idfill (
   wire scan_read = ((state == STATE_SCAN) & (low_occupied | high_occupied)) | ahead_read;
   wire scan_high = ~read_low;
   wire head_high_read = (state == STATE_HEAD_HIGH);
-  wire root_low_write = (state == STATE_ROOT_LOW) & root_low_due;
-  wire root_high_write = (state == STATE_ROOT_HIGH) & root_high_due;
-  wire root_read = (state == STATE_LOOKUP) & first[4] & ~lookup_pass & ~same_row & first_written & ~cache_hit;
+
+  // root words due after the answers
+  // They are written beside the lookups and hand-offs, and the row ends only
+  // once both are written, so a later row never reads a stale word.
+  reg  root_low_owed;
+  reg  root_high_owed;
+  wire root_owed = root_low_owed | root_high_owed;
+  wire root_slot = (state == STATE_LOOKUP) | (state == STATE_FETCH) | (state == STATE_EMIT);
+  wire root_low_write = root_slot & root_low_owed;
+  wire root_high_write = root_slot & ~root_low_owed & root_high_owed;
+  wire root_read = (state == STATE_LOOKUP) & first[4] & ~lookup_pass & ~same_row & first_written & ~cache_hit & ~root_owed;
 
   wire        query_read;
   wire [5:0]  query_row;
@@ -560,7 +566,7 @@ module stripe_idfill (
   wire defer_lookup = (other_row != 16'd0) & (candidate_rows != 64'd0);
   wire decide_empty = (state == STATE_DECIDE) & defer & ~answers_open & ~last_row & ~defer_lookup & (defer_keep == 16'd0);
   wire emit = (state == STATE_EMIT);
-  wire emit_last = (emit & (left == 16'd0)) | decide_empty;
+  wire emit_last = (emit & (left == 16'd0) & ~root_owed) | decide_empty;
 
   // row ends and the next row
   // A row ends with its last hand-off, or in SCAN when it is empty. Defer mode
@@ -585,9 +591,7 @@ module stripe_idfill (
   assign answer_pair = answer & second[4] & (answers_held > 3'd1);
   wire [15:0] answered = first_bit | (answer_pair ? second_bit : 16'd0);
   wire query_end = (state == STATE_QUERY) & (~first[4] | (answer & ((todo & ~answered) == 16'd0)));
-  wire root_leave = cb_gnt & (((state == STATE_ROOT_LOW) & ~root_high_due) | (state == STATE_ROOT_HIGH));
   wire [15:0] query_rest = catch_up ? (row_dependent | other_row) : work;
-  wire root_skip = query_end & ~root_low_due & ~root_high_due;
   wire [15:0] decide_keep = defer ? defer_keep : (catch_up ? catch_keep : row_occ);
 
   always @(posedge clk) begin
@@ -619,16 +623,8 @@ module stripe_idfill (
           else
             state <= STATE_EMIT;
         STATE_QUERY:
-          if (root_skip)
+          if (query_end)
             state <= (query_rest != 16'd0) ? STATE_LOOKUP : STATE_EMIT;
-          else if (query_end)
-            state <= root_low_due ? STATE_ROOT_LOW : STATE_ROOT_HIGH;
-        STATE_ROOT_LOW:
-          if (cb_gnt)
-            state <= root_high_due ? STATE_ROOT_HIGH : ((todo != 16'd0) ? STATE_LOOKUP : STATE_EMIT);
-        STATE_ROOT_HIGH:
-          if (cb_gnt)
-            state <= (todo != 16'd0) ? STATE_LOOKUP : STATE_EMIT;
         STATE_LOOKUP:
           if (!first[4])
             state <= STATE_EMIT;
@@ -739,12 +735,10 @@ module stripe_idfill (
         todo <= catch_up ? (row_dependent | other_row) : work;
       else
         todo <= decide_keep;
-    end else if (root_skip && query_rest == 16'd0) begin
+    end else if (query_end && query_rest == 16'd0) begin
       todo <= keep;
     end else if (query_end) begin
       todo <= query_rest;
-    end else if (root_leave && todo == 16'd0) begin
-      todo <= keep;
     end else if (state == STATE_LOOKUP && !first[4]) begin
       todo <= keep;
     end else if (answer || resolve || passed) begin
@@ -794,6 +788,19 @@ module stripe_idfill (
         cell_head[10*n +: 10] <= cb_rdata[16*n +: 10];
       if (head_high_back)
         cell_head[10*(n+8) +: 10] <= cb_rdata[16*n +: 10];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || start) begin
+      root_low_owed <= 1'b0;
+      root_high_owed <= 1'b0;
+    end else if (query_end) begin
+      root_low_owed <= root_low_due;
+      root_high_owed <= root_high_due;
+    end else if (cb_gnt) begin
+      root_low_owed <= root_low_owed & ~root_low_write;
+      root_high_owed <= root_high_owed & ~root_high_write;
     end
   end
 
