@@ -389,19 +389,33 @@ module stripe_idfill (
     end
   endfunction
 
-  reg  [21:0] cell_queue [0:3];
-  reg  [2:0]  queue_in;
-  reg  [2:0]  queue_out;
-  wire [2:0]  queue_used = queue_in - queue_out;
+  // The row pass hands out up to four cells a cycle and the walkers take up
+  // to two, so the queue fills during a row and covers the row pass's own
+  // cycles between rows.
+  reg  [21:0] cell_queue [0:7];
+  reg  [3:0]  queue_in;
+  reg  [3:0]  queue_out;
+  wire [3:0]  queue_used = queue_in - queue_out;
+  wire [3:0]  queue_room = 4'd8 - queue_used;
 
-  wire [4:0]         second = lowest(todo & ~first_bit);
-  wire [15:0]        second_bit = {15'd0, second[4]} << second[3:0];
-  wire               take_a = (state == STATE_EMIT) & first[4] & (queue_used < 3'd4);
-  wire               take_b = take_a & second[4] & (queue_used < 3'd3);
-  wire [15:0]        left = todo & ~(take_a ? first_bit : 16'd0) & ~(take_b ? second_bit : 16'd0);
-  wire [9:0]         first_head = cell_head[10*first_cell +: 10];
-  wire [9:0]         second_head = cell_head[10*second[3:0] +: 10];
-  wire [11:0]        second_id = cell_id[12*second[3:0] +: 12];
+  wire [4:0]  second = lowest(todo & ~first_bit);
+  wire [15:0] second_bit = {15'd0, second[4]} << second[3:0];
+
+  // cells taken this cycle and their places behind the queue's tail
+  reg  [2:0]  place [0:15];
+  reg  [15:0] taken;
+  reg  [2:0]  taken_count;
+
+  always @(*) begin
+    taken_count = 3'd0;
+    for (c = 0; c < 16; c = c + 1) begin
+      place[c] = taken_count;
+      taken[c] = (state == STATE_EMIT) & todo[c] & (taken_count != 3'd4) & ({1'b0, taken_count} < queue_room);
+      taken_count = taken_count + {2'd0, taken[c]};
+    end
+  end
+
+  wire [15:0] left = todo & ~taken;
 
   // list entries
   // An entry takes its ID from the early label read or, where that finds a
@@ -410,16 +424,14 @@ module stripe_idfill (
   reg  [ENTRIES-1:0] entry_ready;
   reg  [ENTRIES-1:0] entry_given;
   reg  [11:0]        entry_id [0:ENTRIES-1];
-  reg  [ENTRIES-1:0] entry_take_a;
-  reg  [ENTRIES-1:0] entry_take_b;
+  reg  [ENTRIES-1:0] entry_take;
   reg  [2:0]         entry_next;
   reg                entry_waiting;
   integer            m;
 
   always @(*) begin
     for (m = 0; m < ENTRIES; m = m + 1) begin
-      entry_take_a[m] = take_a & (m < entry_count) & (entry_cell[10*m +: 10] == {row, first_cell});
-      entry_take_b[m] = take_b & (m < entry_count) & (entry_cell[10*m +: 10] == {row, second[3:0]});
+      entry_take[m] = (m < entry_count) & (entry_cell[10*m+4 +: 6] == row) & taken[entry_cell[10*m +: 4]];
     end
   end
 
@@ -516,7 +528,7 @@ module stripe_idfill (
       entry_ready <= {ENTRIES{1'b0}};
       entry_given <= {ENTRIES{1'b0}};
     end else begin
-      entry_ready <= entry_ready | entry_take_a | entry_take_b | early_set;
+      entry_ready <= entry_ready | entry_take | early_set;
       if (give_e)
         entry_given[entry_next] <= 1'b1;
     end
@@ -524,10 +536,8 @@ module stripe_idfill (
 
   always @(posedge clk) begin
     for (m = 0; m < ENTRIES; m = m + 1) begin
-      if (entry_take_a[m])
-        entry_id[m] <= first_id;
-      else if (entry_take_b[m])
-        entry_id[m] <= second_id;
+      if (entry_take[m])
+        entry_id[m] <= cell_id[12*entry_cell[10*m +: 4] +: 12];
       else if (early_set[m])
         entry_id[m] <= early_id;
     end
@@ -537,30 +547,29 @@ module stripe_idfill (
   wire [WALKERS-1:0] walker_a_bit = {{(WALKERS-1){1'b0}}, walker_a[4]} << walker_a[3:0];
   wire [4:0]         walker_b = lowest_walker(walker_ready & ~give_entry & ~walker_a_bit);
   wire [WALKERS-1:0] walker_b_bit = {{(WALKERS-1){1'b0}}, walker_b[4]} << walker_b[3:0];
-  wire               give_a = walker_a[4] & (queue_used != 3'd0);
-  wire               give_b = give_a & walker_b[4] & (queue_used > 3'd1);
-  wire [21:0]        entry_a = cell_queue[queue_out[1:0]];
-  wire [21:0]        entry_b = cell_queue[queue_out[1:0] + 2'd1];
+  wire               give_a = walker_a[4] & (queue_used != 4'd0);
+  wire               give_b = give_a & walker_b[4] & (queue_used > 4'd1);
+  wire [21:0]        entry_a = cell_queue[queue_out[2:0]];
+  wire [21:0]        entry_b = cell_queue[queue_out[2:0] + 3'd1];
   wire [WALKERS-1:0] give = (give_a ? walker_a_bit : {WALKERS{1'b0}}) | (give_b ? walker_b_bit : {WALKERS{1'b0}}) | give_entry;
 
   always @(posedge clk) begin
-    if (take_a)
-      cell_queue[queue_in[1:0]] <= {first_head, first_id};
-    if (take_b)
-      cell_queue[queue_in[1:0] + 2'd1] <= {second_head, second_id};
+    for (c = 0; c < 16; c = c + 1)
+      if (taken[c])
+        cell_queue[queue_in[2:0] + place[c]] <= {cell_head[10*c +: 10], cell_id[12*c +: 12]};
   end
 
   always @(posedge clk) begin
     if (!rst_n || start) begin
-      queue_in <= 3'd0;
-      queue_out <= 3'd0;
+      queue_in <= 4'd0;
+      queue_out <= 4'd0;
     end else begin
-      queue_in <= queue_in + {2'd0, take_a} + {2'd0, take_b};
-      queue_out <= queue_out + {2'd0, give_a} + {2'd0, give_b};
+      queue_in <= queue_in + {1'b0, taken_count};
+      queue_out <= queue_out + {3'd0, give_a} + {3'd0, give_b};
     end
   end
 
-  wire fill_idle = (walker_idle == {WALKERS{1'b1}}) & (queue_used == 3'd0) & ~entry_waiting;
+  wire fill_idle = (walker_idle == {WALKERS{1'b1}}) & (queue_used == 4'd0) & ~entry_waiting;
 
   // a defer row that hands out nothing ends in DECIDE, while the table is still closed
   wire defer_lookup = (other_row != 16'd0) & (candidate_rows != 64'd0);
