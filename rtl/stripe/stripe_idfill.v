@@ -193,14 +193,18 @@ module stripe_idfill (
   wire head_high_read = (state == STATE_HEAD_HIGH);
 
   // root words due after the answers
-  // They are written beside the lookups and hand-offs, and the row ends only
-  // once both are written, so a later row never reads a stale word.
+  // The first goes out with the row's last answers and the second beside the
+  // lookups and hand-offs. The row ends only once both are written, so a
+  // later row never reads a stale word.
   reg  root_low_owed;
   reg  root_high_owed;
   wire root_owed = root_low_owed | root_high_owed;
   wire root_slot = (state == STATE_LOOKUP) | (state == STATE_FETCH) | (state == STATE_EMIT);
-  wire root_low_write = root_slot & root_low_owed;
-  wire root_high_write = root_slot & ~root_low_owed & root_high_owed;
+  wire query_end;
+  wire root_now_low = query_end & root_low_due;
+  wire root_now_high = query_end & ~root_low_due & root_high_due;
+  wire root_low_write = root_now_low | (root_slot & root_low_owed);
+  wire root_high_write = root_now_high | (root_slot & ~root_low_owed & root_high_owed);
   wire root_read = (state == STATE_LOOKUP) & first[4] & ~lookup_pass & ~same_row & first_written & ~cache_hit & ~root_owed;
 
   wire        query_read;
@@ -234,21 +238,6 @@ module stripe_idfill (
   end
 
   assign cb_addr = cb_address;
-
-  // root words
-  // Every candidate of the row has its answer by now, so it marks the valid entries.
-  wire [127:0] root_low_word;
-  wire [127:0] root_high_word;
-
-  genvar k;
-  generate
-    for (k = 0; k < 8; k = k + 1) begin : g_root_entry
-      assign root_low_word[16*k+15:16*k] = {3'd0, candidates[k], cell_id[12*k+11:12*k]};
-      assign root_high_word[16*k+15:16*k] = {3'd0, candidates[k+8], cell_id[12*(k+8)+11:12*(k+8)]};
-    end
-  endgenerate
-
-  assign cb_wdata = root_high_write ? root_high_word : root_low_word;
 
 
   // query scan ahead of the row pass
@@ -416,6 +405,34 @@ module stripe_idfill (
   end
 
   wire [15:0] left = todo & ~taken;
+
+  // root words
+  // The first word goes out with the row's last answers, which are taken
+  // from the answer queue here because the IDs hold them only a cycle later.
+  reg  [191:0] answered_id;
+
+  always @(*) begin
+    answered_id = cell_id;
+    for (c = 0; c < 16; c = c + 1) begin
+      if (answer && first_cell == c[3:0])
+        answered_id[12*c +: 12] = answer_root;
+      if (answer_pair && second[3:0] == c[3:0])
+        answered_id[12*c +: 12] = answer_root_next;
+    end
+  end
+
+  wire [127:0] root_low_word;
+  wire [127:0] root_high_word;
+
+  genvar k;
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : g_root_entry
+      assign root_low_word[16*k+15:16*k] = {3'd0, candidates[k], answered_id[12*k+11:12*k]};
+      assign root_high_word[16*k+15:16*k] = {3'd0, candidates[k+8], answered_id[12*(k+8)+11:12*(k+8)]};
+    end
+  endgenerate
+
+  assign cb_wdata = root_high_write ? root_high_word : root_low_word;
 
   // list entries
   // An entry takes its ID from the early label read or, where that finds a
@@ -599,7 +616,7 @@ module stripe_idfill (
   assign answer = (state == STATE_QUERY) & first[4] & answer_ready;
   assign answer_pair = answer & second[4] & (answers_held > 3'd1);
   wire [15:0] answered = first_bit | (answer_pair ? second_bit : 16'd0);
-  wire query_end = (state == STATE_QUERY) & (~first[4] | (answer & ((todo & ~answered) == 16'd0)));
+  assign query_end = (state == STATE_QUERY) & (~first[4] | (answer & ((todo & ~answered) == 16'd0)));
   wire [15:0] query_rest = catch_up ? (row_dependent | other_row) : work;
   wire [15:0] decide_keep = defer ? defer_keep : (catch_up ? catch_keep : row_occ);
 
@@ -805,8 +822,8 @@ module stripe_idfill (
       root_low_owed <= 1'b0;
       root_high_owed <= 1'b0;
     end else if (query_end) begin
-      root_low_owed <= root_low_due;
-      root_high_owed <= root_high_due;
+      root_low_owed <= root_low_due & ~(root_now_low & cb_gnt);
+      root_high_owed <= root_high_due & ~(root_now_high & cb_gnt);
     end else if (cb_gnt) begin
       root_low_owed <= root_low_owed & ~root_low_write;
       root_high_owed <= root_high_owed & ~root_high_write;
