@@ -285,14 +285,22 @@ none follow, catch-up writes only the halves that a cell of a later row waits
 for. Such a cell was left behind in defer mode, because its first cell lies in
 an earlier row that holds a flagged first cell, and it marked that first cell's
 half then. Defer mode has then seen every row, so every cell that will read a
-root word has marked its half before catch-up begins. The row puts its cells
-into a four-entry queue, two a cycle. The row pass skips empty rows at one a
-cycle, and reads the next row in the cycle in which it hands out the current
-row's last cells (in catch-up, the next row that left cells behind). Up to two
-ready walkers take cells from the queue each cycle, and a walker that reads the
-end of its list takes the next cell in the same cycle. A walker reads one point
-a cycle, and the crossbar writes the point back to its bank in the next cycle,
-from the bank's own output with the walker's ID in the ID field.
+root word has marked its half before catch-up begins. The first root word due
+is written in the cycle that takes the row's last answer, with that answer
+taken straight from the answer queue, and the second in the next cycle of
+the row's lookups or hand-offs. The row ends only once both are written, so a
+later row never reads a stale word.
+
+The row puts its cells into an eight-entry cell queue, up to four a cycle,
+and the walkers take at most two a cycle. The queue therefore fills while a
+row is handed out and keeps the walkers busy through the row pass's own cycles
+between rows (the row read, the decision and the answers). The row pass
+skips empty rows at one a cycle, and reads the next row in the cycle in which
+it hands out the current row's last cells (in catch-up, the next row that left
+cells behind). A walker that reads the end of its list takes the next cell
+in the same cycle. A walker reads one point a cycle, and the crossbar writes
+the point back to its bank in the next cycle, from the bank's own output with
+the walker's ID in the ID field.
 
 A long list is also walked from its entries (see List entries). A walk from the
 head or from an entry ends at the end of the list or at the next marked point,
@@ -714,8 +722,9 @@ what the table states.
        macros need at least 192 cycles of reads, fewer than ID fill's row.
    * - walks of cells that need no root answer
      - part of ID fill's row
-     - They run under the merge, so that only the points that wait for an
-       answer count after it (K above).
+     - They start with the merge, but the merge now ends within a few cycles
+       of the sweeps on most tiles, so nearly every point is walked after it.
+       K is the bank size, so the row already counts every point of a bank.
 
 The number of table reads in a union or a query grows with the depth of the
 table's trees, which the conditions do not bound. The merge and query

@@ -381,30 +381,42 @@ module stripe_idfill (
   // The row pass hands out up to four cells a cycle and the walkers take up
   // to two, so the queue fills during a row and covers the row pass's own
   // cycles between rows.
-  reg  [21:0] cell_queue [0:7];
-  reg  [3:0]  queue_in;
-  reg  [3:0]  queue_out;
-  wire [3:0]  queue_used = queue_in - queue_out;
-  wire [3:0]  queue_room = 4'd8 - queue_used;
+  reg  [175:0] cell_queue;
+  reg  [3:0]   queue_in;
+  reg  [3:0]   queue_out;
+  wire [3:0]   queue_used = queue_in - queue_out;
 
   wire [4:0]  second = lowest(todo & ~first_bit);
   wire [15:0] second_bit = {15'd0, second[4]} << second[3:0];
 
-  // cells taken this cycle and their places behind the queue's tail
-  reg  [2:0]  place [0:15];
-  reg  [15:0] taken;
-  reg  [2:0]  taken_count;
+  // the row's next four cells
+  // Four cells are taken together, and only while the queue has room for
+  // all four, which keeps the queue pointers off the row's decision path.
+  reg  [63:0] pick;
+  reg  [15:0] beyond;
+  reg  [87:0] pick_data;
+  integer     j;
 
   always @(*) begin
-    taken_count = 3'd0;
-    for (c = 0; c < 16; c = c + 1) begin
-      place[c] = taken_count;
-      taken[c] = (state == STATE_EMIT) & todo[c] & (taken_count != 3'd4) & ({1'b0, taken_count} < queue_room);
-      taken_count = taken_count + {2'd0, taken[c]};
+    beyond = todo;
+    for (j = 0; j < 4; j = j + 1) begin
+      pick[16*j +: 16] = beyond & ~(beyond - 16'd1);
+      beyond = beyond & ~pick[16*j +: 16];
     end
   end
 
-  wire [15:0] left = todo & ~taken;
+  always @(*) begin
+    pick_data = 88'd0;
+    for (j = 0; j < 4; j = j + 1)
+      for (c = 0; c < 16; c = c + 1)
+        if (pick[16*j + c])
+          pick_data[22*j +: 22] = pick_data[22*j +: 22] | {cell_head[10*c +: 10], cell_id[12*c +: 12]};
+  end
+
+  wire        take_row = (state == STATE_EMIT) & (queue_used <= 4'd4);
+  wire [3:0]  take = {|pick[48 +: 16], |pick[32 +: 16], |pick[16 +: 16], |pick[0 +: 16]} & {4{take_row}};
+  wire [15:0] taken = take_row ? (todo & ~beyond) : 16'd0;
+  wire [15:0] left = take_row ? beyond : todo;
 
   // root words
   // The first word goes out with the row's last answers, which are taken
@@ -551,10 +563,21 @@ module stripe_idfill (
     end
   end
 
+  reg [11:0] entry_new_id [0:ENTRIES-1];
+
+  always @(*) begin
+    for (m = 0; m < ENTRIES; m = m + 1) begin
+      entry_new_id[m] = 12'd0;
+      for (j = 0; j < 4; j = j + 1)
+        if (pick[16*j + entry_cell[10*m +: 4]])
+          entry_new_id[m] = entry_new_id[m] | pick_data[22*j +: 12];
+    end
+  end
+
   always @(posedge clk) begin
     for (m = 0; m < ENTRIES; m = m + 1) begin
       if (entry_take[m])
-        entry_id[m] <= cell_id[12*entry_cell[10*m +: 4] +: 12];
+        entry_id[m] <= entry_new_id[m];
       else if (early_set[m])
         entry_id[m] <= early_id;
     end
@@ -566,14 +589,16 @@ module stripe_idfill (
   wire [WALKERS-1:0] walker_b_bit = {{(WALKERS-1){1'b0}}, walker_b[4]} << walker_b[3:0];
   wire               give_a = walker_a[4] & (queue_used != 4'd0);
   wire               give_b = give_a & walker_b[4] & (queue_used > 4'd1);
-  wire [21:0]        entry_a = cell_queue[queue_out[2:0]];
-  wire [21:0]        entry_b = cell_queue[queue_out[2:0] + 3'd1];
+  wire [2:0]         queue_next = queue_out[2:0] + 3'd1;
+  wire [21:0]        entry_a = cell_queue[22*queue_out[2:0] +: 22];
+  wire [21:0]        entry_b = cell_queue[22*queue_next +: 22];
   wire [WALKERS-1:0] give = (give_a ? walker_a_bit : {WALKERS{1'b0}}) | (give_b ? walker_b_bit : {WALKERS{1'b0}}) | give_entry;
 
   always @(posedge clk) begin
-    for (c = 0; c < 16; c = c + 1)
-      if (taken[c])
-        cell_queue[queue_in[2:0] + place[c]] <= {cell_head[10*c +: 10], cell_id[12*c +: 12]};
+    for (m = 0; m < 8; m = m + 1)
+      for (j = 0; j < 4; j = j + 1)
+        if (take[j] && queue_in[2:0] + j[2:0] == m[2:0])
+          cell_queue[22*m +: 22] <= pick_data[22*j +: 22];
   end
 
   always @(posedge clk) begin
@@ -581,7 +606,7 @@ module stripe_idfill (
       queue_in <= 4'd0;
       queue_out <= 4'd0;
     end else begin
-      queue_in <= queue_in + {1'b0, taken_count};
+      queue_in <= queue_in + {3'd0, take[0]} + {3'd0, take[1]} + {3'd0, take[2]} + {3'd0, take[3]};
       queue_out <= queue_out + {3'd0, give_a} + {3'd0, give_b};
     end
   end
