@@ -291,9 +291,10 @@ taken straight from the answer queue, and the second in the next cycle of
 the row's lookups or hand-offs. The row ends only once both are written, so a
 later row never reads a stale word.
 
-The row puts its cells into an eight-entry cell queue, up to four a cycle,
-and the walkers take at most two a cycle. The queue therefore fills while a
-row is handed out and keeps the walkers busy through the row pass's own cycles
+The row puts its cells into an eight-entry cell queue, the next four in
+column order in each cycle in which the queue holds at most four, and the
+walkers take at most two a cycle. The queue therefore fills while a row is
+handed out and keeps the walkers busy through the row pass's own cycles
 between rows (the row read, the decision and the answers). The row pass
 skips empty rows at one a cycle, and reads the next row in the cycle in which
 it hands out the current row's last cells (in catch-up, the next row that left
@@ -831,6 +832,15 @@ nine cycles, its 900-point cell lies in the last occupied row, and the row
 pass hands it out 226 cycles after ID fill starts. The entries start within
 four cycles of the start, and that stripe ends ID fill 578 cycles after the
 merge (run r31).
+
+Since the merge ends within a few cycles of the sweeps, nearly every point is
+walked after it, and ID fill's row is met only where the walkers keep every
+bank busy. Each walker follows its own list, so a bank can stand idle while
+every busy walker waits for another bank. On the zigzag tile of
+``lattice.hex`` the banks were busy in 80% to 85% of the cycles after the
+merge, and the IDFILL phase, with its hand-off, took 546 to 866 cycles on the
+full tiles of the testbench (run r35). The row does not bound that, and
+neither does it bound the row pass's own cycles between rows.
 
 At two lanes or more, a cell-pair job runs on one lane, and one job can hold
 all 2,048 pairs of a stripe (two touching cells of 45 points hold 2,025). Its
