@@ -836,11 +836,11 @@ merge (run r31).
 Since the merge ends within a few cycles of the sweeps, nearly every point is
 walked after it, and ID fill's row is met only where the walkers keep every
 bank busy. Each walker follows its own list, so a bank can stand idle while
-every busy walker waits for another bank. On the zigzag tile of
-``lattice.hex`` the banks were busy in 80% to 85% of the cycles after the
-merge, and the IDFILL phase, with its hand-off, took 546 to 866 cycles on the
-full tiles of the testbench (run r35). The row does not bound that, and
-neither does it bound the row pass's own cycles between rows.
+every busy walker waits for another bank. On the testbench's second zigzag
+tile the banks were busy in 80% to 85% of the cycles after the merge, and the
+IDFILL phase, with its hand-off, took 546 to 866 cycles on the full tiles of
+the testbench (run r35). The row bounds neither that nor the row pass's own
+cycles between rows.
 
 At two lanes or more, a cell-pair job runs on one lane, and one job can hold
 all 2,048 pairs of a stripe (two touching cells of 45 points hold 2,025). Its
