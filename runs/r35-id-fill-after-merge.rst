@@ -117,8 +117,25 @@ from 6,821 to 6,763 cycles and the tile with row bits at 1 from 6,765 to
 lists 290 to 342 cycles after the row pass. The longest workload tile went
 from 8,327 to 8,330 cycles.
 
-``make equiv-stripe`` passes on the placed stripe (28 s) and ``make xcheck``
-passes (no unknown control output in 632 samples over 647 core cycles).
+``make ci NUM_CORES=2 SIGNOFF_JOBS=2`` on commit ``0f88aec`` ended with exit 0
+after 22 minutes:
+
+.. code-block:: text
+
+   check_placed: clu_stripe passed
+   check_floorplan: clu_stripe passed
+   equivalence: clu_stripe passes in 24 s
+   scan shift: all 8 chains pass, 12720 flops, 4834 shift cycles
+   xcheck: passes, no unknown control output in 632 samples over 647 core cycles
+   clu_stripe  PASS lock, design    OPEN bench 14 of 15 (budget)
+   clu_top     PASS lock, design    OPEN bench 14 of 15 (budget)
+   clu_stripe  OPEN coverage 1 of 2, mutants 0 of 1 (both stop at the budget run)
+   clu_top     OPEN coverage 1 of 2, mutants 0 of 1 (both stop at the budget run)
+   clu_stripe  early: PASS lock, placement, exceptions, constrained, sdc
+   clu_top     early: 4 passed
+
+Coverage and mutants stay open because the ``budget`` run still fails on the
+W6 tile, so no mutant figure was obtained for the new hand-out.
 
 Timing and size
 ---------------
@@ -140,5 +157,5 @@ of the hand-out and the four queue entries. The stripe's worst path at
 placement is in the lane (``s4_tag`` to a point bank). The worst path in ID
 fill runs from ``todo`` to the catch-up row register.
 
-Not run: ``make ci``, coverage and mutants, routing, the whole sign-off,
-gate-level simulation and placement of main.
+Not run: routing, the whole sign-off, gate-level simulation, the power loads
+and placement of main.
