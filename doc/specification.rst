@@ -288,14 +288,23 @@ none follow, catch-up writes only the halves that a cell of a later row waits
 for. Such a cell was left behind in defer mode, because its first cell lies in
 an earlier row that holds a flagged first cell, and it marked that first cell's
 half then. Defer mode has then seen every row, so every cell that will read a
-root word has marked its half before catch-up begins. The row puts its cells
-into a four-entry queue, two a cycle. The row pass skips empty rows at one a
-cycle, and reads the next row in the cycle in which it hands out the current
-row's last cells (in catch-up, the next row that left cells behind). Up to two
-ready walkers take cells from the queue each cycle, and a walker that reads the
-end of its list takes the next cell in the same cycle. A walker reads one point
-a cycle, and the crossbar writes the point back to its bank in the next cycle,
-from the bank's own output with the walker's ID in the ID field.
+root word has marked its half before catch-up begins. The first root word due
+is written in the cycle that takes the row's last answer, with that answer
+taken straight from the answer queue, and the second in the next cycle of
+the row's lookups or hand-offs. The row ends only once both are written, so a
+later row never reads a stale word.
+
+The row puts its cells into an eight-entry cell queue, the next four in
+column order in each cycle in which the queue holds at most four, and the
+walkers take at most two a cycle. The queue therefore fills while a row is
+handed out and keeps the walkers busy through the row pass's own cycles
+between rows (the row read, the decision and the answers). The row pass
+skips empty rows at one a cycle, and reads the next row in the cycle in which
+it hands out the current row's last cells (in catch-up, the next row that left
+cells behind). A walker that reads the end of its list takes the next cell
+in the same cycle. A walker reads one point a cycle, and the crossbar writes
+the point back to its bank in the next cycle, from the bank's own output with
+the walker's ID in the ID field.
 
 A long list is also walked from its entries (see List entries). A walk from the
 head or from an entry ends at the end of the list or at the next marked point,
@@ -719,8 +728,9 @@ what the table states.
        macros need at least 192 cycles of reads, fewer than ID fill's row.
    * - walks of cells that need no root answer
      - part of ID fill's row
-     - They run under the merge, so that only the points that wait for an
-       answer count after it (K above).
+     - They start with the merge, but the merge now ends within a few cycles
+       of the sweeps on most tiles, so nearly every point is walked after it.
+       K is the bank size, so the row already counts every point of a bank.
 
 The number of table reads in a union or a query grows with the depth of the
 table's trees, which the conditions do not bound. The merge and query
@@ -827,6 +837,15 @@ nine cycles, its 900-point cell lies in the last occupied row, and the row
 pass hands it out 226 cycles after ID fill starts. The entries start within
 four cycles of the start, and that stripe ends ID fill 578 cycles after the
 merge (run r31).
+
+Since the merge ends within a few cycles of the sweeps, nearly every point is
+walked after it, and ID fill's row is met only where the walkers keep every
+bank busy. Each walker follows its own list, so a bank can stand idle while
+every busy walker waits for another bank. On the testbench's second zigzag
+tile the banks were busy in 80% to 85% of the cycles after the merge, and the
+IDFILL phase, with its hand-off, took 546 to 866 cycles on the full tiles of
+the testbench (run r35). The row bounds neither that nor the row pass's own
+cycles between rows.
 
 At two lanes or more, a cell-pair job runs on one lane, and one job can hold
 all 2,048 pairs of a stripe (two touching cells of 45 points hold 2,025). Its

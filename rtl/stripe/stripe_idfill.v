@@ -52,8 +52,6 @@ module stripe_idfill (
   localparam [3:0] STATE_WAIT      = 4'd3;
   localparam [3:0] STATE_DECIDE    = 4'd4;
   localparam [3:0] STATE_QUERY     = 4'd5;
-  localparam [3:0] STATE_ROOT_LOW  = 4'd7;
-  localparam [3:0] STATE_ROOT_HIGH = 4'd8;
   localparam [3:0] STATE_LOOKUP    = 4'd9;
   localparam [3:0] STATE_FETCH     = 4'd10;
   localparam [3:0] STATE_EMIT      = 4'd11;
@@ -193,9 +191,21 @@ module stripe_idfill (
   wire scan_read = ((state == STATE_SCAN) & (low_occupied | high_occupied)) | ahead_read;
   wire scan_high = ~read_low;
   wire head_high_read = (state == STATE_HEAD_HIGH);
-  wire root_low_write = (state == STATE_ROOT_LOW) & root_low_due;
-  wire root_high_write = (state == STATE_ROOT_HIGH) & root_high_due;
-  wire root_read = (state == STATE_LOOKUP) & first[4] & ~lookup_pass & ~same_row & first_written & ~cache_hit;
+
+  // root words due after the answers
+  // The first goes out with the row's last answers and the second beside the
+  // lookups and hand-offs. The row ends only once both are written, so a
+  // later row never reads a stale word.
+  reg  root_low_owed;
+  reg  root_high_owed;
+  wire root_owed = root_low_owed | root_high_owed;
+  wire root_slot = (state == STATE_LOOKUP) | (state == STATE_FETCH) | (state == STATE_EMIT);
+  wire query_end;
+  wire root_now_low = query_end & root_low_due;
+  wire root_now_high = query_end & ~root_low_due & root_high_due;
+  wire root_low_write = root_now_low | (root_slot & root_low_owed);
+  wire root_high_write = root_now_high | (root_slot & ~root_low_owed & root_high_owed);
+  wire root_read = (state == STATE_LOOKUP) & first[4] & ~lookup_pass & ~same_row & first_written & ~cache_hit & ~root_owed;
 
   wire        query_read;
   wire [5:0]  query_row;
@@ -228,21 +238,6 @@ module stripe_idfill (
   end
 
   assign cb_addr = cb_address;
-
-  // root words
-  // Every candidate of the row has its answer by now, so it marks the valid entries.
-  wire [127:0] root_low_word;
-  wire [127:0] root_high_word;
-
-  genvar k;
-  generate
-    for (k = 0; k < 8; k = k + 1) begin : g_root_entry
-      assign root_low_word[16*k+15:16*k] = {3'd0, candidates[k], cell_id[12*k+11:12*k]};
-      assign root_high_word[16*k+15:16*k] = {3'd0, candidates[k+8], cell_id[12*(k+8)+11:12*(k+8)]};
-    end
-  endgenerate
-
-  assign cb_wdata = root_high_write ? root_high_word : root_low_word;
 
 
   // query scan ahead of the row pass
@@ -383,19 +378,73 @@ module stripe_idfill (
     end
   endfunction
 
-  reg  [21:0] cell_queue [0:3];
-  reg  [2:0]  queue_in;
-  reg  [2:0]  queue_out;
-  wire [2:0]  queue_used = queue_in - queue_out;
+  // The row pass hands out up to four cells a cycle and the walkers take up
+  // to two, so the queue fills during a row and covers the row pass's own
+  // cycles between rows.
+  reg  [175:0] cell_queue;
+  reg  [3:0]   queue_in;
+  reg  [3:0]   queue_out;
+  wire [3:0]   queue_used = queue_in - queue_out;
 
-  wire [4:0]         second = lowest(todo & ~first_bit);
-  wire [15:0]        second_bit = {15'd0, second[4]} << second[3:0];
-  wire               take_a = (state == STATE_EMIT) & first[4] & (queue_used < 3'd4);
-  wire               take_b = take_a & second[4] & (queue_used < 3'd3);
-  wire [15:0]        left = todo & ~(take_a ? first_bit : 16'd0) & ~(take_b ? second_bit : 16'd0);
-  wire [9:0]         first_head = cell_head[10*first_cell +: 10];
-  wire [9:0]         second_head = cell_head[10*second[3:0] +: 10];
-  wire [11:0]        second_id = cell_id[12*second[3:0] +: 12];
+  wire [4:0]  second = lowest(todo & ~first_bit);
+  wire [15:0] second_bit = {15'd0, second[4]} << second[3:0];
+
+  // the row's next four cells
+  // Four cells are taken together, and only while the queue has room for
+  // all four, which keeps the queue pointers off the row's decision path.
+  reg  [63:0] pick;
+  reg  [15:0] beyond;
+  reg  [87:0] pick_data;
+  integer     j;
+
+  always @(*) begin
+    beyond = todo;
+    for (j = 0; j < 4; j = j + 1) begin
+      pick[16*j +: 16] = beyond & ~(beyond - 16'd1);
+      beyond = beyond & ~pick[16*j +: 16];
+    end
+  end
+
+  always @(*) begin
+    pick_data = 88'd0;
+    for (j = 0; j < 4; j = j + 1)
+      for (c = 0; c < 16; c = c + 1)
+        if (pick[16*j + c])
+          pick_data[22*j +: 22] = pick_data[22*j +: 22] | {cell_head[10*c +: 10], cell_id[12*c +: 12]};
+  end
+
+  wire        take_row = (state == STATE_EMIT) & (queue_used <= 4'd4);
+  wire [3:0]  take = {|pick[48 +: 16], |pick[32 +: 16], |pick[16 +: 16], |pick[0 +: 16]} & {4{take_row}};
+  wire [15:0] taken = take_row ? (todo & ~beyond) : 16'd0;
+  wire [15:0] left = take_row ? beyond : todo;
+
+  // root words
+  // The first word goes out with the row's last answers, which are taken
+  // from the answer queue here because the IDs hold them only a cycle later.
+  reg  [191:0] answered_id;
+
+  always @(*) begin
+    answered_id = cell_id;
+    for (c = 0; c < 16; c = c + 1) begin
+      if (answer && first_cell == c[3:0])
+        answered_id[12*c +: 12] = answer_root;
+      if (answer_pair && second[3:0] == c[3:0])
+        answered_id[12*c +: 12] = answer_root_next;
+    end
+  end
+
+  wire [127:0] root_low_word;
+  wire [127:0] root_high_word;
+
+  genvar k;
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : g_root_entry
+      assign root_low_word[16*k+15:16*k] = {3'd0, candidates[k], answered_id[12*k+11:12*k]};
+      assign root_high_word[16*k+15:16*k] = {3'd0, candidates[k+8], answered_id[12*(k+8)+11:12*(k+8)]};
+    end
+  endgenerate
+
+  assign cb_wdata = root_high_write ? root_high_word : root_low_word;
 
   // list entries
   // An entry takes its ID from the early label read or, where that finds a
@@ -404,16 +453,14 @@ module stripe_idfill (
   reg  [ENTRIES-1:0] entry_ready;
   reg  [ENTRIES-1:0] entry_given;
   reg  [11:0]        entry_id [0:ENTRIES-1];
-  reg  [ENTRIES-1:0] entry_take_a;
-  reg  [ENTRIES-1:0] entry_take_b;
+  reg  [ENTRIES-1:0] entry_take;
   reg  [2:0]         entry_next;
   reg                entry_waiting;
   integer            m;
 
   always @(*) begin
     for (m = 0; m < ENTRIES; m = m + 1) begin
-      entry_take_a[m] = take_a & (m < entry_count) & (entry_cell[10*m +: 10] == {row, first_cell});
-      entry_take_b[m] = take_b & (m < entry_count) & (entry_cell[10*m +: 10] == {row, second[3:0]});
+      entry_take[m] = (m < entry_count) & (entry_cell[10*m+4 +: 6] == row) & taken[entry_cell[10*m +: 4]];
     end
   end
 
@@ -510,18 +557,27 @@ module stripe_idfill (
       entry_ready <= {ENTRIES{1'b0}};
       entry_given <= {ENTRIES{1'b0}};
     end else begin
-      entry_ready <= entry_ready | entry_take_a | entry_take_b | early_set;
+      entry_ready <= entry_ready | entry_take | early_set;
       if (give_e)
         entry_given[entry_next] <= 1'b1;
     end
   end
 
+  reg [11:0] entry_new_id [0:ENTRIES-1];
+
+  always @(*) begin
+    for (m = 0; m < ENTRIES; m = m + 1) begin
+      entry_new_id[m] = 12'd0;
+      for (j = 0; j < 4; j = j + 1)
+        if (pick[16*j + entry_cell[10*m +: 4]])
+          entry_new_id[m] = entry_new_id[m] | pick_data[22*j +: 12];
+    end
+  end
+
   always @(posedge clk) begin
     for (m = 0; m < ENTRIES; m = m + 1) begin
-      if (entry_take_a[m])
-        entry_id[m] <= first_id;
-      else if (entry_take_b[m])
-        entry_id[m] <= second_id;
+      if (entry_take[m])
+        entry_id[m] <= entry_new_id[m];
       else if (early_set[m])
         entry_id[m] <= early_id;
     end
@@ -531,36 +587,37 @@ module stripe_idfill (
   wire [WALKERS-1:0] walker_a_bit = {{(WALKERS-1){1'b0}}, walker_a[4]} << walker_a[3:0];
   wire [4:0]         walker_b = lowest_walker(walker_ready & ~give_entry & ~walker_a_bit);
   wire [WALKERS-1:0] walker_b_bit = {{(WALKERS-1){1'b0}}, walker_b[4]} << walker_b[3:0];
-  wire               give_a = walker_a[4] & (queue_used != 3'd0);
-  wire               give_b = give_a & walker_b[4] & (queue_used > 3'd1);
-  wire [21:0]        entry_a = cell_queue[queue_out[1:0]];
-  wire [21:0]        entry_b = cell_queue[queue_out[1:0] + 2'd1];
+  wire               give_a = walker_a[4] & (queue_used != 4'd0);
+  wire               give_b = give_a & walker_b[4] & (queue_used > 4'd1);
+  wire [2:0]         queue_next = queue_out[2:0] + 3'd1;
+  wire [21:0]        entry_a = cell_queue[22*queue_out[2:0] +: 22];
+  wire [21:0]        entry_b = cell_queue[22*queue_next +: 22];
   wire [WALKERS-1:0] give = (give_a ? walker_a_bit : {WALKERS{1'b0}}) | (give_b ? walker_b_bit : {WALKERS{1'b0}}) | give_entry;
 
   always @(posedge clk) begin
-    if (take_a)
-      cell_queue[queue_in[1:0]] <= {first_head, first_id};
-    if (take_b)
-      cell_queue[queue_in[1:0] + 2'd1] <= {second_head, second_id};
+    for (m = 0; m < 8; m = m + 1)
+      for (j = 0; j < 4; j = j + 1)
+        if (take[j] && queue_in[2:0] + j[2:0] == m[2:0])
+          cell_queue[22*m +: 22] <= pick_data[22*j +: 22];
   end
 
   always @(posedge clk) begin
     if (!rst_n || start) begin
-      queue_in <= 3'd0;
-      queue_out <= 3'd0;
+      queue_in <= 4'd0;
+      queue_out <= 4'd0;
     end else begin
-      queue_in <= queue_in + {2'd0, take_a} + {2'd0, take_b};
-      queue_out <= queue_out + {2'd0, give_a} + {2'd0, give_b};
+      queue_in <= queue_in + {3'd0, take[0]} + {3'd0, take[1]} + {3'd0, take[2]} + {3'd0, take[3]};
+      queue_out <= queue_out + {3'd0, give_a} + {3'd0, give_b};
     end
   end
 
-  wire fill_idle = (walker_idle == {WALKERS{1'b1}}) & (queue_used == 3'd0) & ~entry_waiting;
+  wire fill_idle = (walker_idle == {WALKERS{1'b1}}) & (queue_used == 4'd0) & ~entry_waiting;
 
   // a defer row that hands out nothing ends in DECIDE, while the table is still closed
   wire defer_lookup = (other_row != 16'd0) & (candidate_rows != 64'd0);
   wire decide_empty = (state == STATE_DECIDE) & defer & ~answers_open & ~last_row & ~defer_lookup & (defer_keep == 16'd0);
   wire emit = (state == STATE_EMIT);
-  wire emit_last = (emit & (left == 16'd0)) | decide_empty;
+  wire emit_last = (emit & (left == 16'd0) & ~root_owed) | decide_empty;
 
   // row ends and the next row
   // A row ends with its last hand-off, or in SCAN when it is empty. Defer mode
@@ -584,10 +641,8 @@ module stripe_idfill (
   assign answer = (state == STATE_QUERY) & first[4] & answer_ready;
   assign answer_pair = answer & second[4] & (answers_held > 3'd1);
   wire [15:0] answered = first_bit | (answer_pair ? second_bit : 16'd0);
-  wire query_end = (state == STATE_QUERY) & (~first[4] | (answer & ((todo & ~answered) == 16'd0)));
-  wire root_leave = cb_gnt & (((state == STATE_ROOT_LOW) & ~root_high_due) | (state == STATE_ROOT_HIGH));
+  assign query_end = (state == STATE_QUERY) & (~first[4] | (answer & ((todo & ~answered) == 16'd0)));
   wire [15:0] query_rest = catch_up ? (row_dependent | other_row) : work;
-  wire root_skip = query_end & ~root_low_due & ~root_high_due;
   wire [15:0] decide_keep = defer ? defer_keep : (catch_up ? catch_keep : row_occ);
 
   always @(posedge clk) begin
@@ -619,16 +674,8 @@ module stripe_idfill (
           else
             state <= STATE_EMIT;
         STATE_QUERY:
-          if (root_skip)
+          if (query_end)
             state <= (query_rest != 16'd0) ? STATE_LOOKUP : STATE_EMIT;
-          else if (query_end)
-            state <= root_low_due ? STATE_ROOT_LOW : STATE_ROOT_HIGH;
-        STATE_ROOT_LOW:
-          if (cb_gnt)
-            state <= root_high_due ? STATE_ROOT_HIGH : ((todo != 16'd0) ? STATE_LOOKUP : STATE_EMIT);
-        STATE_ROOT_HIGH:
-          if (cb_gnt)
-            state <= (todo != 16'd0) ? STATE_LOOKUP : STATE_EMIT;
         STATE_LOOKUP:
           if (!first[4])
             state <= STATE_EMIT;
@@ -739,12 +786,10 @@ module stripe_idfill (
         todo <= catch_up ? (row_dependent | other_row) : work;
       else
         todo <= decide_keep;
-    end else if (root_skip && query_rest == 16'd0) begin
+    end else if (query_end && query_rest == 16'd0) begin
       todo <= keep;
     end else if (query_end) begin
       todo <= query_rest;
-    end else if (root_leave && todo == 16'd0) begin
-      todo <= keep;
     end else if (state == STATE_LOOKUP && !first[4]) begin
       todo <= keep;
     end else if (answer || resolve || passed) begin
@@ -794,6 +839,19 @@ module stripe_idfill (
         cell_head[10*n +: 10] <= cb_rdata[16*n +: 10];
       if (head_high_back)
         cell_head[10*(n+8) +: 10] <= cb_rdata[16*n +: 10];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || start) begin
+      root_low_owed <= 1'b0;
+      root_high_owed <= 1'b0;
+    end else if (query_end) begin
+      root_low_owed <= root_low_due & ~(root_now_low & cb_gnt);
+      root_high_owed <= root_high_due & ~(root_now_high & cb_gnt);
+    end else if (cb_gnt) begin
+      root_low_owed <= root_low_owed & ~root_low_write;
+      root_high_owed <= root_high_owed & ~root_high_write;
     end
   end
 
