@@ -525,7 +525,7 @@ module clu_stripe #(
   // pair scheduler
   wire [LANES-1:0] job_valid;
   wire [LANES-1:0] job_ready;
-  wire [2:0]       job_tag;
+  wire [3:0]       job_tag;
   wire [1:0]       job_inner_count;
   wire [9:0]       job_inner_head;
   wire             job_inner_remote;
@@ -535,7 +535,7 @@ module clu_stripe #(
   wire [5:0]       job_remote_row;
   wire [LANES-1:0] result_valid;
   wire [LANES-1:0] result_link;
-  wire [3*LANES-1:0] result_tag;
+  wire [4*LANES-1:0] result_tag;
   wire [63:0]      link_e;
   wire [63:0]      link_se;
   wire [63:0]      link_ne;
@@ -614,7 +614,7 @@ module clu_stripe #(
         .job_remote_row   (job_remote_row),
         .result_valid     (result_valid[g]),
         .result_link      (result_link[g]),
-        .result_tag       (result_tag[3*g+2:3*g]),
+        .result_tag       (result_tag[4*g+3:4*g]),
         .bank_req         (lane_bank_req[4*g+3:4*g]),
         .bank_slot        (lane_bank_slot[40*g+39:40*g]),
         .bank_gnt         (lane_bank_gnt[4*g+3:4*g]),

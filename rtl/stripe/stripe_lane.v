@@ -6,7 +6,7 @@ module stripe_lane (
 
   input  wire        job_valid,
   output wire        job_ready,
-  input  wire [2:0]  job_tag,
+  input  wire [3:0]  job_tag,
   input  wire [9:0]  job_inner_head,
   input  wire [1:0]  job_inner_count,
   input  wire        job_inner_remote,
@@ -17,7 +17,7 @@ module stripe_lane (
 
   output wire        result_valid,
   output wire        result_link,
-  output wire [2:0]  result_tag,
+  output wire [3:0]  result_tag,
 
   output wire [3:0]   bank_req,
   output wire [39:0]  bank_slot,
@@ -50,26 +50,26 @@ module stripe_lane (
 
   // pipeline stage registers
   reg         s1_valid;
-  reg  [2:0]  s1_tag;
+  reg  [3:0]  s1_tag;
   reg         s1_last;
   reg  [16:0] s1_dx;
   reg  [16:0] s1_dy;
   reg  [16:0] s1_dz;
 
   reg         s2_valid;
-  reg  [2:0]  s2_tag;
+  reg  [3:0]  s2_tag;
   reg         s2_last;
   reg  [13:0] s2_hh [0:2];
   reg  [16:0] s2_hl [0:2];
   reg  [17:0] s2_ll [0:2];
 
   reg         s3_valid;
-  reg  [2:0]  s3_tag;
+  reg  [3:0]  s3_tag;
   reg         s3_last;
   reg  [31:0] s3_sq [0:2];
 
   reg         s4_valid;
-  reg  [2:0]  s4_tag;
+  reg  [3:0]  s4_tag;
   reg         s4_last;
   reg         s4_hit;
 
@@ -84,18 +84,19 @@ module stripe_lane (
   // Every job enters a start buffer. A short job (both counts 1 or 2, so both
   // lists are exactly known) reads its points there and is tested from there;
   // a longer job moves on to the waiting register of the slots.
-  localparam ENTRIES = 4;
+  localparam ENTRIES = 8;
+  localparam ENTRY_BITS = 3;
 
   integer n;
 
-  function automatic [1:0] lowest;
+  function automatic [ENTRY_BITS-1:0] lowest;
     input [ENTRIES-1:0] bits;
     integer b;
     begin
-      lowest = 2'd0;
+      lowest = {ENTRY_BITS{1'b0}};
       for (b = ENTRIES - 1; b >= 0; b = b - 1) begin
         if (bits[b]) begin
-          lowest = b[1:0];
+          lowest = b[ENTRY_BITS-1:0];
         end
       end
     end
@@ -107,7 +108,7 @@ module stripe_lane (
   reg  [ENTRIES-1:0] entry_outer_remote;
   reg  [ENTRIES-1:0] inner_asked;
   reg  [ENTRIES-1:0] outer_asked;
-  reg  [2:0]         entry_tag         [0:ENTRIES-1];
+  reg  [3:0]         entry_tag         [0:ENTRIES-1];
   reg  [9:0]         entry_inner_head  [0:ENTRIES-1];
   reg  [1:0]         entry_inner_count [0:ENTRIES-1];
   reg  [9:0]         entry_outer_head  [0:ENTRIES-1];
@@ -183,14 +184,14 @@ module stripe_lane (
   // age order of the start buffers: older[ENTRIES*i+j] is set when entry i came before entry j
   reg [ENTRIES*ENTRIES-1:0] older;
 
-  function automatic [1:0] oldest;
+  function automatic [ENTRY_BITS-1:0] oldest;
     input [ENTRIES-1:0]         bits;
     input [ENTRIES*ENTRIES-1:0] order;
     integer a;
     integer b;
     reg     beaten;
     begin
-      oldest = 2'd0;
+      oldest = {ENTRY_BITS{1'b0}};
       for (a = 0; a < ENTRIES; a = a + 1) begin
         beaten = 1'b0;
         for (b = 0; b < ENTRIES; b = b + 1) begin
@@ -199,7 +200,7 @@ module stripe_lane (
           end
         end
         if (bits[a] & ~beaten) begin
-          oldest = a[1:0];
+          oldest = a[ENTRY_BITS-1:0];
         end
       end
     end
@@ -209,15 +210,15 @@ module stripe_lane (
   wire       pick_direct;
   wire       direct_last;
   wire       direct_free;
-  wire [1:0] direct_entry;
-  wire [1:0] free_entry = (|free) ? lowest(free) : direct_entry;
+  wire [ENTRY_BITS-1:0] direct_entry;
+  wire [ENTRY_BITS-1:0] free_entry = (|free) ? lowest(free) : direct_entry;
 
   assign job_ready = ((|free) | direct_free) & ~clear;
   wire   accept    = job_valid & job_ready;
 
   // waiting job of the slots
   reg         queued;
-  reg  [2:0]  queue_tag;
+  reg  [3:0]  queue_tag;
   reg  [9:0]  queue_inner_head;
   reg  [2:0]  queue_inner_max;
   reg         queue_inner_remote;
@@ -234,7 +235,7 @@ module stripe_lane (
   wire [1:0]  pair_last;
   wire [95:0] pair_near;
   wire [95:0] pair_far;
-  wire [5:0]  slot_tag;
+  wire [7:0]  slot_tag;
   wire [1:0]  ask;
   wire [1:0]  ask_fill;
   wire [39:0] ask_fields;
@@ -243,7 +244,7 @@ module stripe_lane (
   wire [1:0]  adopt_go;
 
   // a longer job goes straight to a free waiting register
-  wire [1:0] long_entry  = oldest(long_can, older);
+  wire [ENTRY_BITS-1:0] long_entry  = oldest(long_can, older);
   wire       queue_room  = (~queued | (|take)) & ~clear;
   wire       job_long    = (job_inner_count == 2'd3) | (job_outer_count == 2'd3);
   wire       queue_entry = (|long_can) & queue_room;
@@ -297,13 +298,13 @@ module stripe_lane (
   wire        outer_ending;
   wire        outer_arrive_short;
   wire [47:0] outer_word_short;
-  reg  [1:0]  inner_entry;
+  reg  [ENTRY_BITS-1:0] inner_entry;
   reg  [9:0]  inner_slot;
   reg         inner_single;
-  reg  [1:0]  outer_entry;
+  reg  [ENTRY_BITS-1:0] outer_entry;
 
-  wire [1:0] inner_pick  = oldest(inner_need, older);
-  wire [1:0] outer_pick  = oldest(outer_need, older);
+  wire [ENTRY_BITS-1:0] inner_pick  = oldest(inner_need, older);
+  wire [ENTRY_BITS-1:0] outer_pick  = oldest(outer_need, older);
   wire       inner_start = (|inner_need) & (~inner_busy | inner_ending) & ~clear;
   wire       outer_start = (|outer_need) & (~outer_busy | outer_ending) & ~clear;
 
@@ -362,29 +363,31 @@ module stripe_lane (
 
   // seam streams in order of request: the slots' streams, one at a time, and
   // the remote lists of short jobs, whose points land in their start buffers
+  localparam STREAMS = 8;
+
   reg        stream_open;
   reg        stream_owner;
   reg        stream_fill;
-  reg  [2:0] stream_dest [0:3];
-  reg  [3:0] stream_drop;
-  reg  [1:0] stream_head;
-  reg  [1:0] stream_tail;
-  reg  [2:0] stream_count;
-  reg  [1:0] stream_at;
+  reg  [ENTRY_BITS:0]   stream_dest [0:STREAMS-1];
+  reg  [STREAMS-1:0]   stream_drop;
+  reg  [2:0]           stream_head;
+  reg  [2:0]           stream_tail;
+  reg  [3:0]           stream_count;
+  reg  [2:0]           stream_at;
 
   wire       seam_pick   = ~ask[0];
   wire       owner_kill  = slot_kill[stream_owner];
   wire       stream_ending;
   wire       slot_ask    = (|ask) & (~stream_open | stream_ending);
-  wire [1:0] stream_pick = oldest(stream_need, older);
+  wire [ENTRY_BITS-1:0] stream_pick = oldest(stream_need, older);
   wire       pick_inner  = entry_inner_remote[stream_pick];
 
-  wire       front_valid_stream = (stream_count != 3'd0);
-  wire [2:0] front_dest  = stream_dest[stream_head];
+  wire       front_valid_stream = (stream_count != 4'd0);
+  wire [ENTRY_BITS:0] front_dest = stream_dest[stream_head];
   wire       front_drop  = stream_drop[stream_head];
-  wire       front_slot  = front_dest[2];
+  wire       front_slot  = front_dest[ENTRY_BITS];
 
-  assign seam_req   = (slot_ask | (|stream_need)) & (stream_count != 3'd4) & ~clear;
+  assign seam_req   = (slot_ask | (|stream_need)) & (stream_count != STREAMS) & ~clear;
   assign seam_row   = ~slot_ask ? entry_row[stream_pick] :
                       seam_pick ? ask_fields[25:20] : ask_fields[5:0];
   assign seam_start = ~slot_ask ? 11'h400 :
@@ -427,37 +430,37 @@ module stripe_lane (
   // a killed slot's stream stays in order and is read out and dropped
   always @(posedge clk) begin
     if (!rst_n) begin
-      stream_head  <= 2'd0;
-      stream_tail  <= 2'd0;
-      stream_count <= 3'd0;
-      stream_drop  <= 4'd0;
+      stream_head  <= 3'd0;
+      stream_tail  <= 3'd0;
+      stream_count <= 4'd0;
+      stream_drop  <= {STREAMS{1'b0}};
     end else if (clear) begin
-      stream_head  <= 2'd0;
-      stream_tail  <= 2'd0;
-      stream_count <= 3'd0;
-      stream_drop  <= 4'd0;
+      stream_head  <= 3'd0;
+      stream_tail  <= 3'd0;
+      stream_count <= 4'd0;
+      stream_drop  <= {STREAMS{1'b0}};
     end else begin
       if (seam_begin) begin
-        stream_tail <= stream_tail + 2'd1;
+        stream_tail <= stream_tail + 3'd1;
         stream_drop[stream_tail] <= 1'b0;
       end
       if (stream_open & owner_kill) begin
         stream_drop[stream_at] <= 1'b1;
       end
       if (seam_take & seam_last) begin
-        stream_head <= stream_head + 2'd1;
+        stream_head <= stream_head + 3'd1;
       end
       if (seam_begin & ~(seam_take & seam_last)) begin
-        stream_count <= stream_count + 3'd1;
+        stream_count <= stream_count + 4'd1;
       end else if (~seam_begin & seam_take & seam_last) begin
-        stream_count <= stream_count - 3'd1;
+        stream_count <= stream_count - 4'd1;
       end
     end
   end
 
   always @(posedge clk) begin
     if (seam_begin) begin
-      stream_dest[stream_tail] <= slot_ask ? {2'b10, seam_pick} : {1'b0, stream_pick};
+      stream_dest[stream_tail] <= slot_ask ? {1'b1, {(ENTRY_BITS-1){1'b0}}, seam_pick} : {1'b0, stream_pick};
     end
   end
 
@@ -531,7 +534,7 @@ module stripe_lane (
   // start buffer updates
   assign     direct_entry = oldest(direct_can, older);
   wire       direct_ready = |direct_can;
-  wire [1:0] buffer_entry = front_dest[1:0];
+  wire [ENTRY_BITS-1:0] buffer_entry = front_dest[ENTRY_BITS-1:0];
 
   assign direct_free = pick_direct & direct_last;
 
@@ -541,10 +544,10 @@ module stripe_lane (
         entry_valid[n] <= 1'b0;
       end else if (clear) begin
         entry_valid[n] <= 1'b0;
-      end else if (accept & ~queue_job & (free_entry == n[1:0])) begin
+      end else if (accept & ~queue_job & (free_entry == n[ENTRY_BITS-1:0])) begin
         entry_valid[n] <= 1'b1;
-      end else if (entry_kill[n] | (pick_direct & direct_last & (direct_entry == n[1:0])) |
-                   (queue_entry & (long_entry == n[1:0]))) begin
+      end else if (entry_kill[n] | (pick_direct & direct_last & (direct_entry == n[ENTRY_BITS-1:0])) |
+                   (queue_entry & (long_entry == n[ENTRY_BITS-1:0]))) begin
         entry_valid[n] <= 1'b0;
       end
     end
@@ -555,7 +558,7 @@ module stripe_lane (
   always @(posedge clk) begin
     for (n = 0; n < ENTRIES; n = n + 1) begin
       for (m = 0; m < ENTRIES; m = m + 1) begin
-        if (accept & ~queue_job & (free_entry == n[1:0])) begin
+        if (accept & ~queue_job & (free_entry == n[ENTRY_BITS-1:0])) begin
           older[ENTRIES*n+m] <= 1'b0;
           older[ENTRIES*m+n] <= entry_valid[m] & (m != n);
         end
@@ -565,7 +568,7 @@ module stripe_lane (
 
   always @(posedge clk) begin
     for (n = 0; n < ENTRIES; n = n + 1) begin
-      if (accept & (free_entry == n[1:0])) begin
+      if (accept & (free_entry == n[ENTRY_BITS-1:0])) begin
         entry_tag[n]          <= job_tag;
         entry_inner_head[n]   <= job_inner_head;
         entry_inner_count[n]  <= job_inner_count;
@@ -581,31 +584,31 @@ module stripe_lane (
 
   always @(posedge clk) begin
     for (n = 0; n < ENTRIES; n = n + 1) begin
-      if (accept & (free_entry == n[1:0])) begin
+      if (accept & (free_entry == n[ENTRY_BITS-1:0])) begin
         inner_asked[n] <= share_now | share_later | share_kept;
         outer_asked[n] <= 1'b0;
         inner_have[n]  <= {1'b0, share_now | share_kept};
         outer_have[n]  <= 2'd0;
         entry_index[n] <= 2'd0;
       end else begin
-        if ((inner_start & (inner_pick == n[1:0])) | (kept_hit[n] & entry_inner_remote[n]) |
-            (seam_begin & ~slot_ask & pick_inner & (stream_pick == n[1:0]))) begin
+        if ((inner_start & (inner_pick == n[ENTRY_BITS-1:0])) | (kept_hit[n] & entry_inner_remote[n]) |
+            (seam_begin & ~slot_ask & pick_inner & (stream_pick == n[ENTRY_BITS-1:0]))) begin
           inner_asked[n] <= 1'b1;
         end
-        if ((outer_start & (outer_pick == n[1:0])) | (kept_hit[n] & entry_outer_remote[n]) |
-            (seam_begin & ~slot_ask & ~pick_inner & (stream_pick == n[1:0]))) begin
+        if ((outer_start & (outer_pick == n[ENTRY_BITS-1:0])) | (kept_hit[n] & entry_outer_remote[n]) |
+            (seam_begin & ~slot_ask & ~pick_inner & (stream_pick == n[ENTRY_BITS-1:0]))) begin
           outer_asked[n] <= 1'b1;
         end
-        if ((inner_arrive & ~inner_single & (inner_entry == n[1:0])) | share[n] |
+        if ((inner_arrive & ~inner_single & (inner_entry == n[ENTRY_BITS-1:0])) | share[n] |
             (kept_hit[n] & entry_inner_remote[n]) |
-            (buffer_take & entry_inner_remote[n] & (buffer_entry == n[1:0]))) begin
+            (buffer_take & entry_inner_remote[n] & (buffer_entry == n[ENTRY_BITS-1:0]))) begin
           inner_have[n] <= inner_have[n] + 2'd1;
         end
-        if ((outer_arrive_short & (outer_entry == n[1:0])) | (kept_hit[n] & entry_outer_remote[n]) |
-            (buffer_take & entry_outer_remote[n] & (buffer_entry == n[1:0]))) begin
+        if ((outer_arrive_short & (outer_entry == n[ENTRY_BITS-1:0])) | (kept_hit[n] & entry_outer_remote[n]) |
+            (buffer_take & entry_outer_remote[n] & (buffer_entry == n[ENTRY_BITS-1:0]))) begin
           outer_have[n] <= outer_have[n] + 2'd1;
         end
-        if (pick_direct & (direct_entry == n[1:0])) begin
+        if (pick_direct & (direct_entry == n[ENTRY_BITS-1:0])) begin
           entry_index[n] <= entry_index[n] + 2'd1;
         end
       end
@@ -685,7 +688,7 @@ module stripe_lane (
   generate
     for (s = 0; s < 2; s = s + 1) begin : g_slot
       reg  [2:0]  state;
-      reg  [2:0]  tag;
+      reg  [3:0]  tag;
       reg  [2:0]  inner_max;
       reg         inner_remote;
       reg  [9:0]  outer_head;
@@ -720,7 +723,7 @@ module stripe_lane (
 
       assign slot_free[s]       = (state == IDLE);
       assign slot_kill[s]       = kill;
-      assign slot_tag[3*s +: 3] = tag;
+      assign slot_tag[4*s +: 4] = tag;
       assign adopt[s]           = adopted;
 
       // on its last chunk, a slot whose walker is free fetches the waiting job's first chunk
@@ -1015,7 +1018,7 @@ module stripe_lane (
 
   always @(posedge clk) begin
     if (issue) begin
-      s1_tag  <= pick_direct ? entry_tag[direct_entry] : pick[1] ? slot_tag[5:3] : slot_tag[2:0];
+      s1_tag  <= pick_direct ? entry_tag[direct_entry] : pick[1] ? slot_tag[7:4] : slot_tag[3:0];
       s1_last <= pick_direct ? direct_last : |(pick & pair_last);
       s1_dx   <= {far[15], far[15:0]}  - {near[15], near[15:0]};
       s1_dy   <= {far[31], far[31:16]} - {near[31], near[31:16]};

@@ -27,7 +27,7 @@ module stripe_pairs #(
 
   output wire [LANES-1:0]     job_valid,
   input  wire [LANES-1:0]     job_ready,
-  output wire [2:0]           job_tag,
+  output wire [3:0]           job_tag,
   output wire [9:0]           job_inner_head,
   output wire [1:0]           job_inner_count,
   output wire                 job_inner_remote,
@@ -37,7 +37,7 @@ module stripe_pairs #(
   output wire [5:0]           job_remote_row,
   input  wire [LANES-1:0]     result_valid,
   input  wire [LANES-1:0]     result_link,
-  input  wire [3*LANES-1:0]   result_tag,
+  input  wire [4*LANES-1:0]   result_tag,
 
   output wire [63:0]          link_e,
   output wire [63:0]          link_se,
@@ -284,10 +284,10 @@ module stripe_pairs #(
     end
   end
 
-  // lane contexts, eight per lane
-  reg  [7:0]  context_busy [0:LANES-1];
-  reg  [5:0]  context_row   [0:8*LANES-1];
-  reg  [6:0]  context_index [0:8*LANES-1];
+  // lane contexts, sixteen per lane
+  reg  [15:0] context_busy [0:LANES-1];
+  reg  [5:0]  context_row   [0:16*LANES-1];
+  reg  [6:0]  context_index [0:16*LANES-1];
 
   reg  [LANES-1:0] lane_pick;
   reg              found;
@@ -295,21 +295,21 @@ module stripe_pairs #(
     lane_pick = {LANES{1'b0}};
     found     = 1'b0;
     for (i = 0; i < LANES; i = i + 1) begin
-      if (~found & job_ready[i] & (context_busy[i] != 8'hff)) begin
+      if (~found & job_ready[i] & (context_busy[i] != 16'hffff)) begin
         lane_pick[i] = 1'b1;
         found        = 1'b1;
       end
     end
   end
 
-  reg [2:0] pick_tag;
+  reg [3:0] pick_tag;
   always @(*) begin
-    pick_tag = 3'd0;
+    pick_tag = 4'd0;
     for (i = 0; i < LANES; i = i + 1) begin
       if (lane_pick[i]) begin
-        for (k = 7; k >= 0; k = k - 1) begin
+        for (k = 15; k >= 0; k = k - 1) begin
           if (~context_busy[i][k]) begin
-            pick_tag = k[2:0];
+            pick_tag = k[3:0];
           end
         end
       end
@@ -330,7 +330,7 @@ module stripe_pairs #(
   // results
   reg  [LANES-1:0] result_seen;
   reg  [LANES-1:0] result_linked;
-  reg  [3*LANES-1:0] result_which;
+  reg  [4*LANES-1:0] result_which;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -350,15 +350,15 @@ module stripe_pairs #(
   always @(posedge clk) begin
     for (k = 0; k < LANES; k = k + 1) begin
       if (!rst_n) begin
-        context_busy[k] <= 8'h00;
+        context_busy[k] <= 16'h0000;
       end else if (start | clear) begin
-        context_busy[k] <= 8'h00;
+        context_busy[k] <= 16'h0000;
       end else begin
         if (handed[k]) begin
           context_busy[k][pick_tag] <= 1'b1;
         end
         if (result_valid[k]) begin
-          context_busy[k][result_tag[3*k +: 3]] <= 1'b0;
+          context_busy[k][result_tag[4*k +: 4]] <= 1'b0;
         end
       end
     end
@@ -367,8 +367,8 @@ module stripe_pairs #(
   always @(posedge clk) begin
     for (k = 0; k < LANES; k = k + 1) begin
       if (handed[k]) begin
-        context_row[{k[28:0], pick_tag}]   <= job_row;
-        context_index[{k[28:0], pick_tag}] <= job_index;
+        context_row[{k[27:0], pick_tag}]   <= job_row;
+        context_index[{k[27:0], pick_tag}] <= job_index;
       end
     end
   end
@@ -409,8 +409,8 @@ module stripe_pairs #(
     seam_n_set = 64'd0;
     park_set   = 64'd0;
     for (i = 0; i < LANES; i = i + 1) begin
-      link_row    = context_row[{i[28:0], result_which[3*i +: 3]}];
-      link_index  = context_index[{i[28:0], result_which[3*i +: 3]}];
+      link_row    = context_row[{i[27:0], result_which[4*i +: 4]}];
+      link_index  = context_index[{i[27:0], result_which[4*i +: 4]}];
       link_parked = park_valid & (link_row == park_row);
       if (result_seen[i] & result_linked[i]) begin
         for (k = 0; k < PAIR_ROWS; k = k + 1) begin
@@ -443,13 +443,13 @@ module stripe_pairs #(
     row_busy = job_full & (job_row == mask_row[5:0]);
     row_seen = 1'b0;
     for (i = 0; i < LANES; i = i + 1) begin
-      if (result_seen[i] & (context_row[{i[28:0], result_which[3*i +: 3]}] == mask_row[5:0])) begin
+      if (result_seen[i] & (context_row[{i[27:0], result_which[4*i +: 4]}] == mask_row[5:0])) begin
         row_busy = 1'b1;
         row_seen = 1'b1;
       end
     end
-    for (i = 0; i < 8 * LANES; i = i + 1) begin
-      if (context_busy[i/8][i%8] & (context_row[i] == mask_row[5:0])) begin
+    for (i = 0; i < 16 * LANES; i = i + 1) begin
+      if (context_busy[i/16][i%16] & (context_row[i] == mask_row[5:0])) begin
         row_busy = 1'b1;
       end
     end
@@ -460,12 +460,12 @@ module stripe_pairs #(
   always @(*) begin
     park_busy = job_full & (job_row == park_row);
     for (i = 0; i < LANES; i = i + 1) begin
-      if (result_seen[i] & (context_row[{i[28:0], result_which[3*i +: 3]}] == park_row)) begin
+      if (result_seen[i] & (context_row[{i[27:0], result_which[4*i +: 4]}] == park_row)) begin
         park_busy = 1'b1;
       end
     end
-    for (i = 0; i < 8 * LANES; i = i + 1) begin
-      if (context_busy[i/8][i%8] & (context_row[i] == park_row)) begin
+    for (i = 0; i < 16 * LANES; i = i + 1) begin
+      if (context_busy[i/16][i%16] & (context_row[i] == park_row)) begin
         park_busy = 1'b1;
       end
     end
