@@ -363,17 +363,15 @@ module stripe_lane (
 
   // seam streams in order of request: the slots' streams, one at a time, and
   // the remote lists of short jobs, whose points land in their start buffers
-  localparam STREAMS = 8;
-
   reg        stream_open;
   reg        stream_owner;
   reg        stream_fill;
-  reg  [ENTRY_BITS:0]   stream_dest [0:STREAMS-1];
-  reg  [STREAMS-1:0]   stream_drop;
-  reg  [2:0]           stream_head;
-  reg  [2:0]           stream_tail;
-  reg  [3:0]           stream_count;
-  reg  [2:0]           stream_at;
+  reg  [ENTRY_BITS:0] stream_dest [0:3];
+  reg  [3:0] stream_drop;
+  reg  [1:0] stream_head;
+  reg  [1:0] stream_tail;
+  reg  [2:0] stream_count;
+  reg  [1:0] stream_at;
 
   wire       seam_pick   = ~ask[0];
   wire       owner_kill  = slot_kill[stream_owner];
@@ -382,12 +380,12 @@ module stripe_lane (
   wire [ENTRY_BITS-1:0] stream_pick = oldest(stream_need, older);
   wire       pick_inner  = entry_inner_remote[stream_pick];
 
-  wire       front_valid_stream = (stream_count != 4'd0);
+  wire       front_valid_stream = (stream_count != 3'd0);
   wire [ENTRY_BITS:0] front_dest = stream_dest[stream_head];
   wire       front_drop  = stream_drop[stream_head];
   wire       front_slot  = front_dest[ENTRY_BITS];
 
-  assign seam_req   = (slot_ask | (|stream_need)) & (stream_count != STREAMS) & ~clear;
+  assign seam_req   = (slot_ask | (|stream_need)) & (stream_count != 3'd4) & ~clear;
   assign seam_row   = ~slot_ask ? entry_row[stream_pick] :
                       seam_pick ? ask_fields[25:20] : ask_fields[5:0];
   assign seam_start = ~slot_ask ? 11'h400 :
@@ -430,30 +428,30 @@ module stripe_lane (
   // a killed slot's stream stays in order and is read out and dropped
   always @(posedge clk) begin
     if (!rst_n) begin
-      stream_head  <= 3'd0;
-      stream_tail  <= 3'd0;
-      stream_count <= 4'd0;
-      stream_drop  <= {STREAMS{1'b0}};
+      stream_head  <= 2'd0;
+      stream_tail  <= 2'd0;
+      stream_count <= 3'd0;
+      stream_drop  <= 4'd0;
     end else if (clear) begin
-      stream_head  <= 3'd0;
-      stream_tail  <= 3'd0;
-      stream_count <= 4'd0;
-      stream_drop  <= {STREAMS{1'b0}};
+      stream_head  <= 2'd0;
+      stream_tail  <= 2'd0;
+      stream_count <= 3'd0;
+      stream_drop  <= 4'd0;
     end else begin
       if (seam_begin) begin
-        stream_tail <= stream_tail + 3'd1;
+        stream_tail <= stream_tail + 2'd1;
         stream_drop[stream_tail] <= 1'b0;
       end
       if (stream_open & owner_kill) begin
         stream_drop[stream_at] <= 1'b1;
       end
       if (seam_take & seam_last) begin
-        stream_head <= stream_head + 3'd1;
+        stream_head <= stream_head + 2'd1;
       end
       if (seam_begin & ~(seam_take & seam_last)) begin
-        stream_count <= stream_count + 4'd1;
+        stream_count <= stream_count + 3'd1;
       end else if (~seam_begin & seam_take & seam_last) begin
-        stream_count <= stream_count - 4'd1;
+        stream_count <= stream_count - 3'd1;
       end
     end
   end

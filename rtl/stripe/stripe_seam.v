@@ -196,16 +196,16 @@ module stripe_seam #(
   assign west_rs_last  = walker_last;
   assign west_rs_next  = walker_next;
 
-  // requesting side: up to eight list streams in flight, returned in order
-  reg  [LANES-1:0] owner [0:7];
-  reg  [2:0]       owner_head;
-  reg  [2:0]       owner_tail;
-  reg  [3:0]       lists_open;
+  // requesting side: up to four list streams in flight, returned in order
+  reg  [LANES-1:0] owner [0:3];
+  reg  [1:0]       owner_head;
+  reg  [1:0]       owner_tail;
+  reg  [2:0]       lists_open;
   reg  [LANES-1:0] pointer;
 
-  wire             list_open   = (lists_open != 4'd0);
+  wire             list_open   = (lists_open != 3'd0);
   wire [LANES-1:0] owner_front = owner[owner_head];
-  wire             lanes_may   = (lists_open != 4'd8);
+  wire             lanes_may   = (lists_open != 3'd4);
 
   reg  [LANES-1:0] pick;
   integer i;
@@ -334,24 +334,24 @@ module stripe_seam #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      owner_head  <= 3'd0;
-      owner_tail  <= 3'd0;
-      lists_open  <= 4'd0;
+      owner_head  <= 2'd0;
+      owner_tail  <= 2'd0;
+      lists_open  <= 3'd0;
     end else if (restart) begin
-      owner_head  <= 3'd0;
-      owner_tail  <= 3'd0;
-      lists_open  <= 4'd0;
+      owner_head  <= 2'd0;
+      owner_tail  <= 2'd0;
+      lists_open  <= 3'd0;
     end else begin
       if (lane_take) begin
-        owner_tail <= owner_tail + 3'd1;
+        owner_tail <= owner_tail + 2'd1;
       end
       if (list_done) begin
-        owner_head <= owner_head + 3'd1;
+        owner_head <= owner_head + 2'd1;
       end
       if (lane_take & ~list_done) begin
-        lists_open <= lists_open + 4'd1;
+        lists_open <= lists_open + 3'd1;
       end else if (~lane_take & list_done) begin
-        lists_open <= lists_open - 4'd1;
+        lists_open <= lists_open - 3'd1;
       end
     end
   end
