@@ -492,11 +492,11 @@ Findings W1 to W12 are that reading.
        take 2,136 cycles against 2,041 in a model of the lane.
      - serious
      - Fix: state the round trip and the start latency, and size the start
-       buffers and tags to them (8 and 16 at 10 cycles). The design keeps four
-       start buffers and eight tags, and its scheduler now changes rows with
-       no idle cycle. The short-list tile meets the bound at 8,444 cycles
-       (r23); a tile with three seam jobs at every row end was not built.
-     - ``budget`` run, the short-list tile
+       buffers and tags to them (8 and 16 at 10 cycles). The lane has eight
+       start buffers and sixteen tags (r37), and the specification's Pair
+       test row derives the seam jobs' term from the start wait. The
+       seam-job tile takes 8,446 cycles.
+     - ``budget`` run, the seam-job tile
    * - W7
      - State kept from tile to tile (the merge's repeat filter, the last east
        answer, the table's kept labels and roots, the query walkers' kept

@@ -391,7 +391,7 @@ ahead of the row whose jobs are formed, and a mask word goes before them at
 the count/base port. A row change waits only until both head words of its own
 row are written.
 
-Each lane has four start buffers, one waiting job, two job slots and one
+Each lane has eight start buffers, one waiting job, two job slots and one
 distance pipeline. Every job enters a start buffer. A job whose two counts are
 both 1 or 2 is short, because both of its lists are then known exactly, and it
 is tested from its start buffer without a slot. Any other job goes on to the
@@ -420,6 +420,14 @@ slots. A start walker on the last read of a counted list starts the next list
 in the same cycle, so that back-to-back short jobs read one point a cycle on
 each walker and a one-pair job needs no more than one cycle of each. A start
 buffer takes a new job in the cycle in which its job issues its last pair.
+
+The first pair of a short job with local lists can issue three cycles after
+the job enters its start buffer. A list across the seam adds the stream's
+round trip R, counted from the request to the first point (10 cycles with an
+idle neighbour), so such a job's first pair follows its entry by R + 1 + n
+cycles for a remote list of n points, 13 cycles for the two-point lists of the
+seam-job tile. The start buffers are sized so that these waits are spent while
+other jobs are tested (see Pair test row).
 
 The jobs of a one-point cell follow each other with that cell as their inner
 list, and reading it again for each of them would take the inner walker's
@@ -510,11 +518,11 @@ when its count is 1 or 2, so it takes one stream, and a neighbour's outer list
 is streamed once for each inner chunk. When a slot's job hits, its stream keeps
 its place in the order, and the lane reads out the rest of it and drops it.
 
-A lane has eight tags. The scheduler gives each job a free tag of its lane, and
-can give the tag to a new job in the cycle after the job's result. The mask
-word of a row waits for that result's link bit as well. A lane therefore holds
-at most eight jobs, in its start buffers, the waiting job, the slots and the
-pipeline.
+A lane has sixteen tags. The scheduler gives each job a free tag of its lane,
+and can give the tag to a new job in the cycle after the job's result. The
+mask word of a row waits for that result's link bit as well. A lane holds at
+most 15 jobs at once (eight start buffers, the waiting job, two slots and four
+pipeline stages), so a free start buffer never waits for a tag.
 
 Cycle budget
 ============
@@ -767,24 +775,55 @@ needed in cycle 4 n.
   spare. R is not bounded by this specification, and a neighbour's seam server
   that is busy with other streams lengthens it.
 
-Three effects are not bounded, and the measured tiles exceed P + 40 by up to
-95 cycles (run r32):
+Short jobs are tested from their start buffers, and a short job across the
+seam waits R + 1 + n cycles there before its first pair (Pair test). A start
+buffer that holds a job of p pairs with a wait of a cycles is in use for
+a + p cycles, so E start buffers keep the lane at one pair a cycle on their
+own while the jobs in them give
+
+   sum of p / (a + p) >= 1.
+
+A local one-pair job gives 1/4. A seam job of the seam-job tile (one local
+point against a two-point list, p = 2) gives 2 / (R + 5), 2/15 at R = 10.
+A row ends with up to three seam jobs, E', SE' and NE' of column 15, which
+enter one after the other and hold three start buffers together:
+
+================================  ===============================  ======
+start buffers                     jobs in them                     sum
+================================  ===============================  ======
+4 (review W6)                     three seam jobs, one local job   0.65
+8                                 three seam jobs, five local      1.65
+8                                 eight seam jobs                  1.07
+================================  ===============================  ======
+
+With eight start buffers the term for seam jobs is therefore zero at R <= 11
+whatever the mix of short jobs with two-point remote lists, and at any R while
+a row end's seam jobs have local jobs beside them. The 15 jobs a lane can hold
+fit its sixteen tags, and the four streams a lane keeps open cover a row end's
+three seam jobs and one slot stream. A one-point remote list gives a one-pair
+job only 1 / (R + 3), but the lane keeps the last two such lists for the
+other jobs of the same neighbour cell (Pair test), so most of those jobs open
+no stream. A run of one-pair jobs that each open a stream is not bounded
+here.
+
+Two effects are not bounded, and the measured tiles exceed P + 40 by up to 69
+cycles (run r37):
 
 * The scheduler leaves a row only once both of its head words are written, at
   most one row every two cycles. Jobs in the last rows of a tile start up to
   about 128 cycles into the phase, and nothing hides that wait when those
   jobs hold most of the pairs.
-* One-pair seam jobs at the end of rows (review W6). Each waits for its
-  stream's round trip in a start buffer, and with four start buffers and
-  eight tags the lane runs out of ready pairs when the jobs around them are
-  short too.
-* While the scheduler stays in one row, the lane refuses jobs whose start
-  buffer or tag is not yet free, and the scheduler does not form jobs of
-  other rows meanwhile.
+* The start walkers come after the slots and the seam server at the bank
+  arbiter, and the inner start walker comes before the outer one. A refused
+  read lengthens a short job's wait beyond the figures above. In the
+  seam-job tile the start walkers of stripe 3 are refused 185 times (163 of
+  them the outer one), and the stripe idles 83 cycles with jobs in its start
+  buffers. Such a refusal is a bank conflict in the sense of the budget's
+  conditions.
 
 The row of 2,088 cycles is therefore not a bound at one lane. The table
-keeps that figure for it, and run r32 gives the excess measured on the
-testbench's tiles.
+keeps that figure for it, and runs r32 and r37 give the excess measured on
+the testbench's tiles.
 
 What does not fit
 -----------------
@@ -864,7 +903,7 @@ Structure
      - cell pair enumeration in row order, lane dispatch, link masks, head copy
        to count/base, seam link flops
    * - ``stripe_lane`` (LANES)
-     - four start buffers with an inner and an outer start walker, one
+     - eight start buffers with an inner and an outer start walker, one
        waiting job, two job slots with their own chunk buffers, outer queue
        and walker, one squared distance pipeline, first-hit abort
    * - ``stripe_walker``
