@@ -22,12 +22,13 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
 # the die is held to its content: die over cell and macro area between 1.89
-# and 1.96, which is 55% to 53% utilization with 1.08 um margins. The freeze
-# with start buffers and several seam streams placed 7,654 um2 of cells, and
-# routing adds about 8% (r22), so about 8,270 um2 of cells and 4,916 um2 of
-# macros call for a die of about 25,300 um2 at the band's middle (1.925). A
-# trial layout at that die routed 8,157 um2 of cells (1.936, 53.7%).
-export CLU_DIE_AREA     = 25300
+# and 1.96, which is 55% to 53% utilization with 1.08 um core margins. The
+# freeze with list entries, eight start buffers a lane, seam unions under the
+# sweeps and the four-cell ID hand-out routed 10,874 um2 of cells on the old
+# die, and a trial at 30,200 um2 routed 10,899 um2, so 10,899 um2 of cells and
+# 4,916 um2 of macros call for a die of about 30,450 um2 at the band's middle
+# (1.925). A trial layout at that die routed 10,899 um2 of cells (1.927, 53.7%).
+export CLU_DIE_AREA     = 30450
 export CLU_ASPECT       = 1.5
 export CLU_CORE_MARGIN  = 1.08
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/stripe_outline.tcl
