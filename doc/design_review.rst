@@ -430,9 +430,10 @@ Findings W1 to W12 are that reading.
      - Fix: store entry slots of a long list at ingest so that several
        walkers split it. Changed: four trackers count the points beyond a
        cell's third and mark an entry at every 128 counts, seven at most, so
-       no walk is longer than 258 points. The largest-cell tile takes 8,444
-       cycles, not 8,870, and the table adds up to 8,753 (r31).
-     - ``budget`` run, the largest-cell tile
+       no walk is longer than 258 points, and the ID fill row falls from
+       1,040 to 528 cycles (r31). The largest-cell tile takes 8,369 cycles
+       and the 1,024-point cell tile 8,369 on the freeze.
+     - ``budget`` run, the largest-cell tile and ``bound.hex`` tile 0
    * - W2
      - The union walk as written cannot reach one union a cycle. On zigzag
        seams an NE' pair walks three entries and an SE' pair waits for the
@@ -472,8 +473,12 @@ Findings W1 to W12 are that reading.
        macro and bank accesses; give walkers a bank priority; keep a flop
        vector of flagged first cells so that a check costs nothing. The
        catch-up now reads its next row ahead and skips root writes no later
-       cell reads (r24). Open, listed: the root-query tile takes 8,774 cycles.
-     - ``budget`` run, the root-query tile
+       cell reads (r24). The row pass now hands out four cells a cycle and
+       writes root words beside its lookups (r35). The root-query tile takes
+       8,409 cycles and the deferred-cell tile 8,424 on the freeze. The row
+       still does not bound the row pass's own cycles or idle banks, so the
+       finding is open on paper.
+     - ``budget`` run, the root-query tile and ``bound.hex`` tile 1
    * - W5
      - A lone job with a long inner list and a short outer list pays two
        cycles at every chunk change (a 682 by 3 point job: 2,256 to 2,426
@@ -482,10 +487,13 @@ Findings W1 to W12 are that reading.
      - serious
      - Fix: keep an outer list of up to eight points in the slot, and start
        the next chunk's outer walk or stream as soon as its inner points are
-       in. Open, listed. Confirmed on the RTL: 2,480 pair-test cycles inside
-       a stripe and 4,019 across a seam against 2,086 (``review2`` tiles 7
-       and 8, which still meet the bound because they hold few points).
-     - ``cases`` (``review2`` tiles 7, 8)
+       in. Confirmed on the RTL first: 2,480 pair-test cycles inside a stripe
+       and 4,019 across a seam against 2,086. Changed: the next chunk's outer
+       walk or stream starts behind the current chunk, and the outer queue
+       holds four points (r32). The pair tests take 2,137 and 2,146 cycles;
+       the chunk change across a seam is free only while the stream's round
+       trip is at most 10 cycles (Pair test row).
+     - ``cases`` (``review2`` tiles 7, 8), ``bound.hex`` tiles 2 and 3
    * - W6
      - Four start buffers and eight tags cannot hide a 10-cycle seam round
        trip when every row ends with three seam jobs: 2,001 one-pair jobs
@@ -496,7 +504,7 @@ Findings W1 to W12 are that reading.
        start buffers and sixteen tags (r37), and the specification's Pair
        test row derives the seam jobs' term from the start wait. The
        seam-job tile takes 8,446 cycles.
-     - ``budget`` run, the seam-job tile
+     - ``budget`` run, ``bound.hex`` tile 4; ``seams``, ``seam_lists.hex``
    * - W7
      - State kept from tile to tile (the merge's repeat filter, the last east
        answer, the table's kept labels and roots, the query walkers' kept
@@ -514,8 +522,8 @@ Findings W1 to W12 are that reading.
      - serious
      - Fix: a stripe is done only when its pair credits have returned and
        the union unit is idle with its last write made. Covered in the RTL
-       by F3's tile and by the finding's own case, both with the model's IDs;
-       the rule is not yet written in the specification.
+       by F3's tile and by the finding's own case, both with the model's IDs.
+       The rule is now in the specification's Seam merge section.
      - ``findings`` tile 0, ``cases`` (``review2`` tile 11)
    * - W9
      - A hit while the slot fetches the waiting job's first chunk: "stops its
@@ -523,8 +531,9 @@ Findings W1 to W12 are that reading.
        a point.
      - serious
      - Fix: stop the walker only while it walks the hit job's own lists.
-       Open. A tile tries 26 hit positions a stripe with the model's IDs,
-       but no trace shows that a hit landed during a fetch.
+       The RTL already did, and the Pair test section now says so. A tile
+       tries 26 hit positions a stripe with the model's IDs, but no trace
+       shows that a hit landed during a fetch.
      - ``cases`` (``review2`` tile 9)
    * - W10
      - "No bank conflict" depends on the design's own schedule, so a design
@@ -540,7 +549,8 @@ Findings W1 to W12 are that reading.
        rows can overflow the four-entry answer queue.
      - serious
      - Fix: a query stays outstanding until the row pass takes its answer.
-       Open in the text (F18 noted the same ambiguity). The RTL gives the
+       The RTL counts it so, and the ID fill section now says so (F18 noted
+       the same ambiguity). The RTL gives the
        model's IDs with eight flagged first cells in rows 0 and 1 during a
        long merge.
      - ``cases`` (``review2`` tile 10)
@@ -552,6 +562,10 @@ Findings W1 to W12 are that reading.
        eight sweeps"; the issue cycle of a hit job's stage 1; where "written
        in this tile" is stored.
      - minor
-     - Open; the text is corrected with the next change of each section.
+     - Corrected: Q is 570 in the figures, the Structure table lists four
+       requesters and eight start buffers a lane, the interface gives four
+       outstanding list requests a lane, the conditions say that the count
+       includes the last sweep, a hit job issues no pair in the hit cycle,
+       and a flop a root word marks it written in the tile.
      - none
 

@@ -205,8 +205,11 @@ them leaves the old root under the new, lower label, and a label that falls
 in every sweep would leave a chain as long as the sweep count for the next
 walk to climb. The last sweep of a stripe changes no label, so no label
 reaches the merge after the stripe's sweeps end, and MERGE waits only for the
-marks still set and the pairs in flight. The merge never reads the label rows
-and sends no request across the seam.
+marks still set and the pairs in flight. A stripe reports MERGE done only
+when every pair credit of its seam has returned and the table's union unit
+is idle with its last write made, so no root query reads a table that a
+union still changes. The merge never reads the label rows and sends no
+request across the seam.
 
 The table unites one pair at a time, and takes the next pair from its queue
 while the union before it runs. A walk issues its first read in the cycle in
