@@ -41,6 +41,13 @@ r25   both        flat, views        +14.2    0         +9.7      n/a       n/a 
 r26   both        mutants            n/a      n/a       n/a       n/a       n/a    n/a          r26-mutant-tests
 r27   both        route, GDS         +38.5    0         n/a       n/a       n/a    8,129.6      r27-new-freeze
 r28   both        make signoff       +25.3    0         +10.2     n/a       0      4,381        r28-make-signoff
+r29   both        drop, load power   n/a      n/a       n/a       n/a       n/a    n/a          r29-bump-map-rebuild
+r30   both        RTL simulation     n/a      n/a       n/a       n/a       n/a    n/a          r30-budget-tiles-mutants
+r31   clu_stripe  placement          +66.4    0         n/a       n/a       n/a    n/a          r31-id-fill
+r32   clu_stripe  placement          +68.0    0         n/a       n/a       n/a    7,989.6      r32-pair-test
+r33   clu_stripe  placement          -59.1    n/a       n/a       n/a       n/a    n/a          r33-seam-merge
+r35   clu_stripe  placement          +36.8    0         n/a       n/a       n/a    n/a          r35-id-fill-after-merge
+r37   clu_stripe  placement          -4.7     n/a       n/a       n/a       n/a    9,817.3      r37-seam-start-buffers
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.
