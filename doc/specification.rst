@@ -1358,11 +1358,14 @@ testbench cases, whose format is described with them.
 RTL freeze status
 =================
 
-The RTL was first frozen at commit ``e1c601c`` and again at ``45eedf7`` after
-the tile-time changes. The present freeze is commit ``4991a49``: the lane's
-start buffers and seam streams in flight, the scheduler's row change without
-an idle cycle, the merge at one union a cycle and the shorter ID fill tail,
-all made for the worst-case tiles of the cycle budget. From a freeze on, an
+The RTL was first frozen at commit ``e1c601c``, again at ``45eedf7`` after
+the tile-time changes, and at ``4991a49`` after the first worst-case changes.
+The present freeze is commit ``8bc3d69``: list entries for long cells (runs
+r31), the pair scheduler's parked row and early outer walks (r32), seam unions
+under the sweeps (r33), ID fill's four-cell hand-out (r35) and eight start
+buffers and sixteen tags a lane (r37), made for the full-size tiles of the
+budget review. Every tile of the testbench within the conditions meets the
+tile bound on this RTL. From a freeze on, an
 RTL change needs a reason from a report, a review finding or a failing test,
 and the commit that makes it names that reason. The stripe outline follows
 each freeze's routed content (Stripe outline).
