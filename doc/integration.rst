@@ -2,9 +2,9 @@
 Ghaghara-CLU integration notes
 ===============================
 
-``clu_top`` is delivered as a hard block of 870.480 x 165.510 um in ASAP7. It
-holds four placed copies of the partition ``clu_stripe`` (194.832 x
-129.870 um each) in a row along its north edge, 10.224 um apart, the spine
+``clu_top`` is delivered as a hard block of 944.676 x 178.200 um in ASAP7. It
+holds four placed copies of the partition ``clu_stripe`` (213.732 x
+142.560 um each) in a row along its north edge, 9.756 um apart, the spine
 logic in the 33.48 um band along its south edge and the two
 equivalence-table SRAMs at its west end, each followed by a gap of
 11.792 um. The block is clocked by one input, ``clk`` (800 MHz), and forwards

@@ -1185,26 +1185,28 @@ middle of the band, 1.925:
      - area (um2)
      - basis
    * - standard cells
-     - 8,157
-     - routed trial layout of the freeze with start buffers and one union a
-       cycle
+     - 10,899
+     - routed trial layout of the freeze at ``8bc3d69`` on the die below
    * - taps
-     - 132
+     - 143
      - same layout
    * - macros
      - 4,916
      - four 256x64 (16.72 x 42 um), one 256x128 (16.72 x 84 um), three 64x64
        (8.36 x 28 um)
    * - die at 1.925 times cells and macros
-     - 25,160
+     - 30,443
      -
 
-The die is set to 25,300 um2 at 1.5:1. Snapped to whole sites (0.054 um) and
-rows (0.27 um) it is 194.832 x 129.870 um (25,303 um2, 1.500:1), and the
-trial layout reads 1.936 and 53.7%. A change of about 1.5% in cell area
-either way keeps both figures in their bands. The earlier fixed die of
-21,382 um2 stood at 58.0% once the tile-time changes had grown the routed
-cells from 6,168 to 7,009 um2 (run r22).
+The die is set to 30,450 um2 at 1.5:1. Snapped to whole sites (0.054 um) and
+rows (0.27 um) it is 213.732 x 142.560 um (30,470 um2, 1.499:1), and the
+trial layout reads 1.927 and 53.7%. A change of about 1.5% in cell area
+either way keeps both figures in their bands. The freeze of ``4991a49`` had
+routed 8,130 um2 of cells on a die of 25,303 um2 (run r28). The budget
+redesign grew the synthesized stripe from 42,791 to 56,180 cells, and on that
+die the routed cells came to 10,874 um2 (65%), so the die was sized again. The
+earlier fixed die of 21,382 um2 stood at 58.0% once the tile-time changes had
+grown the routed cells from 6,168 to 7,009 um2 (run r22).
 
 The macros stand in 84 um stacks along the north edge, which leaves a logic
 band of about 33 um along the south edge for the spine ports, ingest and
@@ -1240,8 +1242,8 @@ The four stripes sit in a row along the north edge of the top's core, and the
 spine band takes the 33.48 um below them. Partition and table origins lie on
 a 0.576 um grid, a common multiple of the M2 to M7 track pitches, so that the
 partitions' pins fall on the top's tracks. The channel between two stripes is
-the one nearest 10 um that keeps the partition pitch on that grid, 10.224 um
-at a pitch of 205.056 um.
+the one nearest 10 um that keeps the partition pitch on that grid, 9.756 um
+at a pitch of 223.488 um.
 
 The two equivalence-table macros stand upright at the west end, beside
 stripe 0, with their pins facing east, because their M4 pins can be left only
@@ -1265,14 +1267,14 @@ and a table is therefore within 12 um. No rows are kept above the tables.
      - 2 x (16.72 + 11.792) = 57.024
      -
    * - stripes
-     - 3 x 205.056 + 194.832 = 810.000
-     - 129.87
+     - 3 x 223.488 + 213.732 = 884.196
+     - 142.56
    * - spine band
      -
      - 33.48
    * - die
-     - 870.480
-     - 165.51
+     - 944.676
+     - 178.2
 
 Each stripe's port registers are placed in a strip of rows under its south
 pins, and the rest of the spine logic follows its pins and nets. Both streams
