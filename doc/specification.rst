@@ -862,14 +862,25 @@ is derived here.
 
 Points that wait for a root answer are still walked after the merge, each
 with a read and a write-back in its bank, so ID fill's row stays at
-2 K + 16 = 528 cycles. Removing it needs an ID path in which the walks under
-the merge write, for a point of a flagged component, the number of its first
-cell's root query (at most 128 a stripe), and egress replaces that number by
-the answer. Egress reads four slots a cycle, so the answers must sit in a
-table of 128 entries of 12 bits with four read ports. Such a table alone
-synthesizes to 5,186 cells, 1,600 of them flops (run r31). With the stripe's
-43,786 cells that makes 48,972, over the ceiling of 48,000 cells a stripe
-before the query numbers reach the walks, so this path is not built.
+2 K + 16 = 528 cycles. An ID path that removes it was derived and tried on a
+trial RTL (run r36), and it is not in this freeze. In it the walks write,
+for a point of a flagged component, a token, the number of its first cell's
+root query (at most 128 a stripe), so that no walk waits for the table and
+every walk runs from the end of the sweeps. The table answers the queries
+from MERGE on, on the ports that the unions leave free, and sends every union
+that writes to the stripes, so that each stripe keeps its answers equal to
+the current roots in a table of 128 entries of 12 bits. Egress replaces a
+token by its entry on the way from the banks to the ID port, four a cycle.
+After the sweeps the walks then take 528 cycles beside the merge, and the
+merge with the answers left at its last union takes 538 + ceil(384 / 2) + 6
+= 736, so the table would add up to 8,513 cycles, 11 under the bound and 74
+short of a 1% margin. The trial grew the synthesized stripe from 48,747 to
+59,519 cells, most of it the answer table's four read ports and its compare
+with every union, and placed it at 64% on an outline sized for 54%, so it
+needs a die about a sixth larger. On the testbench's full tiles it gained
+up to 147 cycles where flagged components wait (the deferred-cell tile
+8,424 to 8,277) and lost up to 32 elsewhere (the 900-point cell 8,369 to
+8,401).
 
 A large cell no longer sets ID fill's row, because no walk is longer than L.
 The head segment of a long list still waits for the row pass to reach its
