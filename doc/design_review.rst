@@ -569,3 +569,128 @@ Findings W1 to W12 are that reading.
        and a flop a root word marks it written in the tile.
      - none
 
+
+Review of the budget on the freeze at 8bc3d69
+=============================================
+
+After the list entries, the parked row, the eight start buffers, the merge
+under the sweeps and the four-cell hand-out, the changed specification and
+its interface were read again against the requirements by a reader who had
+no part in the change and was given only those three documents. The reader
+worked tiles by hand and with small single-thread models of the union unit,
+the lane's streams and the list entries, and recomputed every figure of the
+table (its rows add up to 8,843 cycles, as the specification says, and
+L = 258 held on 20,000 random stripes). Findings V1 to V10 are that reading.
+The testbench's tiles all meet the bound on this freeze (run r34), but the
+reader's tiles A and B were not yet run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - finding and failing case
+     - severity
+     - fix and status
+     - test
+   * - V1
+     - The merge row and the seam unions of Work hidden assume one union a
+       cycle, but the Seam merge section's own rules give less: a write
+       holds its macro's port, so a fresh union that reads both macros after
+       a write takes two cycles, and a walk climbs one entry a cycle.
+       Tile A (776 points in one cell of stripe 0, single-point path cells
+       in columns 8 to 15 of stripes 0 to 2 on odd rows, two-point cells in
+       column 0 of stripes 1 to 3 on even rows, a 1,892-pair job in stripe
+       3; eight sweeps, P at most 2,025, no bank conflict) has 188 seam pairs
+       that take 591 table cycles by the text, so the merge ends 542 cycles
+       after the sweeps and the rows give 8,824 cycles.
+     - serious
+     - Fix: a write bypass or a separate write port so that the next union
+       never waits for the write, or trees flattened on union; otherwise
+       the merge row at the table's real rate and a joint bound. Open. The
+       RTL measured 381 unions in 406 merge cycles on the zigzag tile (r24),
+       so the text may understate the union unit; not traced.
+     - Tile A, held to 8,524 cycles, with the union start cycles traced
+   * - V2
+     - Pair test row's claim that eight start buffers hide the seam term at
+       a round trip of up to 11 cycles needs eight open streams, but a lane
+       keeps four. Tile B (one point at the west edge of stripe 0 on odd
+       rows, two-point east cells on even rows, a 1,892-pair job beside
+       them, P = 1,986, one sweep) runs its 63 seam jobs at 0.51 pair a
+       cycle and ends its pair test at 2,070 cycles against P + 40 = 2,026.
+     - serious
+     - Fix: eight streams a lane with an eight-deep serving queue, or the
+       stream-limited rate listed among the unbounded effects. Open. Run r37
+       measured no change from eight streams on the testbench's tiles.
+     - Tile B, pair test held to P + 40
+   * - V3
+     - ID fill's row counts one read and one write-back a point, but a walk
+       also reads the marked point that ends it, which that point's own walk
+       reads again. The trackers put every entry of a single long cell in
+       one bank: a flagged 1,024-point cell has its entries at slots 130,
+       258, ..., 898, all in bank 2, which needs 519 accesses, so the row is
+       535 cycles, not 528.
+     - serious
+     - Fix: stop a walk when its next pointer equals a slot of the entry
+       table, or make the row 2 K + 7 + 16. Open.
+     - a flagged 1,024-point cell, bank 2's accesses in IDFILL
+   * - V4
+     - The hand-off row counts four phase changes, but the change into
+       EGRESS passes the same port registers (a stripe's IDFILL done goes
+       out and the phase code comes back), and egress's 10 cycles name only
+       the slot reads, ID queues and packing. Every tile is undercounted by
+       about 8 cycles.
+     - serious
+     - Fix: a hand-off row of 45 cycles, or egress started without that
+       round trip. Open.
+     - cycles from the last IDFILL done to the first result beat
+   * - V5
+     - ID fill's done rule named only the walkers, the cell queue and the
+       ready entries. A stripe built to the text could report done in
+       IDFILL before the row pass has taken its first answer, with two
+       flagged single cells across seam 0 (both IDs 271) still unwritten.
+     - serious
+     - Fixed in the text: done also needs the row pass past row 63 with no
+       row left behind. The RTL already waited for that.
+     - the tile of the finding; ``findings`` and ``review2`` tiles with
+       flagged single cells
+   * - V6
+     - At three or four lanes a stripe can have 12 or 16 list requests out,
+       while the serving stripe queues eight and ``east_rq`` has no ready or
+       credit, so a ninth request is lost and the pair test hangs.
+     - serious
+     - Fix: a shared credit of eight a stripe at the east edge, or a queue
+       of 4 x LANES. Open; the one lane built has four.
+     - a tile at LANES = 3 and 4 with an occupancy assertion
+   * - V7
+     - Q is named seam label pairs and Work hidden speaks of 570 unions, but
+       a link is sent again after each quiet pass that follows a change of
+       its labels: a four-cell chain beside seam 0 sends E' of row 4 twice.
+       The merge row still holds, because it rests on marks.
+     - minor
+     - Fix: define Q as seam links and count pairs separately in the model.
+       Open.
+     - the finding's tile, pairs and links reported by model and RTL
+   * - V8
+     - ``spn_sweeps`` is 4 bits and was not stated to saturate, so a
+       17-sweep chain could read 1 and pass as within the conditions.
+     - minor
+     - Fixed in the interface: the count stays at 15. The RTL already did.
+     - a 17-cell chain, SWEEPS reads 15
+   * - V9
+     - The interface listed the merge as a requester of the label read
+       port, which Seam merge says it never reads, and Memories gave every
+       single-port macro a seam requester, which count/base does not have.
+     - minor
+     - Fixed in the text.
+     - none
+   * - V10
+     - R names both the flagged first cells (figures table) and the stream
+       round trip (Pair test row).
+     - minor
+     - Fix: rename one of them. Open.
+     - none
+
+Recomputed with the reader's rules, the table adds up to 9,442 cycles at one
+lane (pair test 2,088, merge after the sweeps 1,122, ID fill 535, hand-offs
+45), 918 over the bound. It does not add up with any margin.

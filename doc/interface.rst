@@ -380,7 +380,7 @@ Where requests meet
      - ingest write, egress read, ID fill write, ID fill read, seam server
        walker, lanes (rotating, slot 0 first within a lane)
    * - label rows read port
-     - ingest, seam server, sweep, merge, pair scheduler, ID fill
+     - ingest, seam server, sweep, pair scheduler, ID fill
    * - label rows write port
      - ingest, sweep
    * - count/base
@@ -453,7 +453,8 @@ The top ties stripe 0's ``west_`` inputs and stripe 3's ``east_`` inputs to 0.
    * - ``spn_sweeps``
      - out
      - 4
-     - sweeps used in this tile, valid after SWEEP
+     - sweeps used in this tile, valid after SWEEP; it counts up to 15 and
+       stays there
    * - ``spn_pair_valid``
      - out
      - 1

@@ -325,8 +325,9 @@ one of two ways:
   to the cell queue.
 
 A ready entry goes to the lowest idle walker ahead of the cell queue, one a
-cycle. ID fill is done when every walker is idle, the cell queue is empty and
-no ready entry waits.
+cycle. ID fill is done when the row pass has passed row 63 with no row left
+behind, so that every flagged first cell has taken its answer, every walker
+is idle, the cell queue is empty and no ready entry waits.
 
 List entries
 ------------
@@ -993,8 +994,9 @@ Memories
 
 Every memory sits behind a wrapper (``sram_256x64``, ``sram_256x128``,
 ``rf_64x64``) that holds its enables low while ``scan_en`` is high. Read data is
-valid in the cycle after the access. Every single-port macro and the label read
-port have a one-cycle arbiter in which the seam is a requester.
+valid in the cycle after the access. The point banks and the label read port
+have a one-cycle arbiter in which the seam server is a requester, and the
+count/base port has one for the pair scheduler, the sweep and ID fill.
 
 .. list-table:: Stripe memories by phase
    :header-rows: 1
