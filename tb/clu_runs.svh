@@ -470,6 +470,22 @@ class clu_runs;
     cell_point(row + length, west + 1, 0, 8, 20);
   endtask
 
+  // Stripe 1's first cells in columns column and 15 of one row, both flagged, so the row takes
+  // both answers in one cycle. The first one's component runs down one row and west to the seam,
+  // and its cells in that row read their root from the word written in that cycle. Needs
+  // THRESH_SQ 4.
+  task two_answers_in_a_row(input int row, input int column);
+    cell_point(row, 16 + column, 8, 15);
+    cell_point(row + 1, 16 + column, 8, 0);
+    for (int col = column; col >= 0; col--) begin
+      cell_point(row + 1, 16 + col, 0, 8);
+      cell_point(row + 1, 16 + col, 15, 8);
+    end
+    cell_point(row + 1, 15, 15, 8);
+    cell_point(row, 31, 15, 8);
+    cell_point(row, 32, 0, 8);
+  endtask
+
   task unlinked_pair(input int row, input int col, input int points);
     for (int k = 0; k < points; k++) begin
       cell_point(row, col, $urandom % 4, 2 + $urandom % 12);
@@ -939,6 +955,13 @@ class clu_runs;
       run_tile(pass == 0 ? "east row 20 asked last" : "east row 20 asked first, its label from row 19", serial);
       report_tile(serial);
     end
+
+    // two answers taken in one cycle, with the first in each column from 0 to 13
+    tile_begin(4'd4, 16'd0, 16'd0, 32'd4);
+    for (int row = 0; row < 62; row += 3)
+      two_answers_in_a_row(row, (row / 3) % 14);
+    run_tile("two answers taken together", serial);
+    report_tile(serial);
 
     play_file("carry", 1'b0);
   endtask
