@@ -48,6 +48,7 @@ r32   clu_stripe  placement          +68.0    0         n/a       n/a       n/a 
 r33   clu_stripe  placement          -59.1    n/a       n/a       n/a       n/a    n/a          r33-seam-merge
 r35   clu_stripe  placement          +36.8    0         n/a       n/a       n/a    n/a          r35-id-fill-after-merge
 r37   clu_stripe  placement          -4.7     n/a       n/a       n/a       n/a    9,817.3      r37-seam-start-buffers
+r38   both        mutants            n/a      n/a       n/a       n/a       n/a    n/a          r38-mutant-tests
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.
