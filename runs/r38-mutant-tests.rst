@@ -35,7 +35,7 @@ linked across the west and east seams, and the first one's component runs
 down one row and west to the seam, so its cells in the next row read the
 first cell's root. With the mutant in the draw, and with the same change
 made by hand to a copy of ``stripe_idfill.v`` in the build folder, the run
-fails on the first cell of column 4::
+fails in row 12, whose first cell lies in column 4::
 
    ERROR result stream: tile 12 (two answers taken together) point 41: ID 031f, expected 0314
 
