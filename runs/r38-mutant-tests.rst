@@ -50,18 +50,18 @@ figure                                   before        after
 =======================================  ============  ============
 stripe, drawn mutants caught             23 of 30      24 of 30
 stripe, control mutants caught           18 of 20      18 of 20
-top, drawn mutants caught                28 of 30      not run
-top, control mutants caught              19 of 20      not run
+top, drawn mutants caught                28 of 30      28 of 30
+top, control mutants caught              19 of 20      19 of 20
 run time, stripe at -j 3                               933 s
-run time, top at -j 4                    1,100 s
+run time, top at -j 4                    1,100 s       1,083 s
 =======================================  ============  ============
 
 The stripe's check still fails, two under its bar of 26 (85%). Mutant 19 is
 now caught by ``table``, and every other verdict is as before. With no mutant
-on, all twelve runs pass in the stripe's check. The top's check was started again
-on this branch but had not finished when this record was written. Its draw
-is unchanged and the new tile only adds a check, so it is expected to stay
-at 28 of 30 or better.
+on, all twelve runs pass in the stripe's check. The top's check passes
+as before (``--out build/signoff/m2_top_after``), with the same survivors:
+stripe 0's seam pointer, the reset of stripe 2's label port register and a
+table walker's known flag. These were not looked into.
 
 Survivors
 ---------
@@ -116,9 +116,7 @@ no.   change                                      tile times against the design
 Not done
 --------
 
-* The top's survivors (stripe 0's seam pointer, a reset of stripe 2's label
-  port register and a table walker's known flag) were not looked into. The
-  top meets its bars.
+* The top's three survivors were not looked into. The top meets its bars.
 * The run ``table`` grows by one tile of 2,499 cycles, about 0.2 s. Nothing
   was shortened.
 * Coverage and gatesim were not run on this branch.
