@@ -7,6 +7,19 @@ set eco_cells {
   {u_regs.rdata_q\[8\]$_SDFFE_PP0P_/SI HB4xp67_ASAP7_75t_R}
 }
 
+# clock delay for three clock gates whose enables come from m_axis_tready
+# The port's input delay counts from the mean register arrival, while these
+# gates take their clock from an early leaf of the tree, so their enable
+# checks missed setup by up to 15 ps at sign-off (run r34). A buffer in
+# front of each gate's clock pin moves the check later. The gated registers
+# had at least 22 ps of hold at the fast corner, and the buffer takes about
+# 12 ps of it.
+set clock_cells {
+  {clockgate$_16/CLK BUFx4_ASAP7_75t_R}
+  {clockgate$_14/CLK BUFx4_ASAP7_75t_R}
+  {clockgate$_9/CLK BUFx4_ASAP7_75t_R}
+}
+
 foreach lib $::env(CLU_LIBS) {
   read_liberty $lib
 }
@@ -64,7 +77,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set touched {}
 set index 0
-foreach entry $eco_cells {
+foreach entry [concat $eco_cells $clock_cells] {
   lassign $entry pin_name cell
   set pin [get_pins $pin_name]
   set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_$index -net_name eco_hold_net_$index]
