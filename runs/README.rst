@@ -47,6 +47,7 @@ r31   clu_stripe  placement          +66.4    0         n/a       n/a       n/a 
 r32   clu_stripe  placement          +68.0    0         n/a       n/a       n/a    7,989.6      r32-pair-test
 r33   clu_stripe  placement          -59.1    n/a       n/a       n/a       n/a    n/a          r33-seam-merge
 r35   clu_stripe  placement          +36.8    0         n/a       n/a       n/a    n/a          r35-id-fill-after-merge
+r36   clu_stripe  placement          -24.6    n/a       n/a       n/a       n/a    n/a          r36-answer-path
 r37   clu_stripe  placement          -4.7     n/a       n/a       n/a       n/a    9,817.3      r37-seam-start-buffers
 r38   both        mutants            n/a      n/a       n/a       n/a       n/a    n/a          r38-mutant-tests
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
