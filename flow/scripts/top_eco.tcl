@@ -7,17 +7,20 @@ set eco_cells {
   {u_regs.rdata_q\[8\]$_SDFFE_PP0P_/SI HB4xp67_ASAP7_75t_R}
 }
 
-# clock delay for three clock gates whose enables come from m_axis_tready
+# clock buffers for three clock gates whose enables come from m_axis_tready
 # The port's input delay counts from the mean register arrival, while these
-# gates take their clock from an early leaf of the tree, so their enable
-# checks missed setup by up to 15 ps at sign-off (run r34). A buffer in
-# front of each gate's clock pin moves the check later. The gated registers
-# had at least 22 ps of hold at the fast corner, and the buffer takes about
-# 12 ps of it.
+# gates take their clock from an early leaf of the tree through a weak buffer
+# whose slew gives them about 88 ps of setup time, so their enable checks
+# missed setup by up to 15 ps at sign-off (run r34). A BUFx6f in front of
+# each gate's clock pin sharpens that edge and moves the check about 35 ps
+# later. The gated registers drive ports, so the buffer must not take them
+# past the port skew limit (62.5 ps over the mean arrival): a BUFx4 did
+# (72 ps), and the BUFx6f adds about 10 ps less. They had at least 22 ps of
+# hold at the fast corner.
 set clock_cells {
-  {clockgate$_16/CLK BUFx4_ASAP7_75t_R}
-  {clockgate$_14/CLK BUFx4_ASAP7_75t_R}
-  {clockgate$_9/CLK BUFx4_ASAP7_75t_R}
+  {clockgate$_16/CLK BUFx6f_ASAP7_75t_R}
+  {clockgate$_14/CLK BUFx6f_ASAP7_75t_R}
+  {clockgate$_9/CLK BUFx6f_ASAP7_75t_R}
 }
 
 foreach lib $::env(CLU_LIBS) {
