@@ -38,15 +38,15 @@ Pins
    * - ``s_axis_*`` (67)
      - north
      - M7
-     - x = 264.4 to 359.6 um, the west half of stripe 1
+     - x = 282.9 to 388.4 um, the west half of stripe 1
    * - ``m_axis_*`` (67)
      - north
      - M7
-     - x = 566.9 to 663.1 um, the east half of stripe 2
+     - x = 613.3 to 718.8 um, the east half of stripe 2
    * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
      - south
      - M3
-     - x = 433.7 to 436.8 um, at the centre of the core
+     - x = 470.8 to 473.8 um, at the centre of the core
    * - ``s_axil_*`` (99), ``lite_clk``, ``irq``
      - south
      - M3
@@ -55,8 +55,8 @@ Pins
      - south
      - M3
      - chain c = 4s+m as a pair 0.504 um apart, under quarter m of stripe s
-       for stripes 1 to 3, and for stripe 0 at x = 120.2, 158.3, 196.3 and
-       234.3 um, east of the register interface
+       for stripes 1 to 3, and for stripe 0 at x = 122.6, 165.4, 208.1 and
+       250.9 um, east of the register interface
    * - ``VDD``, ``VSS``
      - whole die
      - M9
@@ -64,7 +64,7 @@ Pins
 
 Each signal pin reaches 300 nm into the die, 32 nm wide on M7 and 18 nm on
 M3. The stream pins stand at least 0.136 um clear of the M7 supply straps.
-Pin positions are the pin centres in the final DEF of r28.
+Pin positions are the pin centres in the final DEF of r34.
 
 Ports and budgets
 =================

@@ -1242,7 +1242,7 @@ between them and are its power pins.
    :width: 700
    :alt: routed clu_stripe
 
-The picture is the routed stripe of run r29, drawn from its DEF by ``make
+The picture is the routed stripe of run r34, drawn from its DEF by ``make
 picture-stripe`` (``scripts/picture_stripe.py``). The macros are outlined and
 named, M1 to M5 are drawn faint, M6 in outline only, and the reserved M6 bands
 are hatched. The signal pins are widened to show on the west, east and south
