@@ -15,14 +15,16 @@ on the south edge on M3, and the supplies are M9 straps fed by bumps on a
 ports and registers in *Ghaghara-CLU interface*. This document gives what the
 SoC needs to place, time, test and feed the block.
 
-Each figure names the run that made it. Run r28 is ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``626ee0e``. It built
-both levels to GDS and the top's ECO from the RTL frozen at ``4991a49``, ran
-the whole sign-off of both levels and then the project's own checks. These
-are the final layouts, and pins, outline, scan stitching and the ECO come
-from its layout build. A figure marked "earlier layout" comes from a run
-recorded in ``runs/`` on layouts built before the final RTL, and was not
-measured on the final layouts.
+Each figure names the run that made it. Run r34 is ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of commit ``3ed65bd``, with the RTL
+frozen at ``8bc3d69``. It built both levels to GDS and ran the stripe's whole
+sign-off; the top's ECO was then given three clock buffers (``0ad5ea3``) and
+its bump map drawn again (``f951065``), and the top's whole sign-off and the
+project's own checks ran on that build. These are the final layouts, and
+pins, outline, scan stitching and the ECO come from its layout build. A
+figure marked "earlier layout" comes from a run recorded in ``runs/`` on
+layouts built before the final RTL, and was not measured on the final
+layouts.
 
 Pins
 ====
@@ -114,7 +116,7 @@ because that register changes only at a ``clk`` edge that is also a rising
 ``lite_clk`` edge. The testbench fails any run in which one of these outputs
 changes one ``clk`` period before a rising ``lite_clk`` edge.
 
-With these budgets both levels meet timing in r28. The top's sign-off times
+With these budgets both levels meet timing in r34. The top's sign-off times
 the stripes on their timing models, and flat timing (``make flat-timing``)
 times the top with the four routed stripes in place of the models, on both
 levels' sign-off netlists and extraction.
@@ -128,31 +130,33 @@ levels' sign-off netlists and extraction.
      - hold, fast
      - run
    * - stripe, its own sign-off
-     - +47.9 ps
-     - +10.6 ps
-     - r28
+     - +55.1 ps
+     - +4.2 ps
+     - r34
    * - top sign-off, func
-     - +25.3 ps
-     - +10.2 ps
-     - r28
+     - +5.0 ps
+     - +8.1 ps
+     - r34
    * - top sign-off, shift and capture
-     - +4,705.7 ps
-     - +10.2 ps
-     - r28
+     - +4,775.4 ps
+     - +8.1 ps
+     - r34
    * - flat, func
-     - +25.3 ps
-     - +10.2 ps
-     - r28
+     - +3.6 ps
+     - +8.1 ps
+     - r34
    * - flat, shift and capture
-     - +4,705.7 ps
-     - +10.2 ps
-     - r28
+     - +4,775.4 ps
+     - +8.1 ps
+     - r34
 
-Every flat session passes with no negative slack. The top's worst setup path
-runs from the equivalence-table walker (``u_eqtab.u_walker_a.node_q[4]``) to
-the address of a table SRAM, so it rests on the SRAM's typical-only timing
-model and is an estimate. The worst hold path is the scan hop into
-``u_ingress.origin_y_shadow[5]``.
+Every flat session passes with no negative slack (``make flat-timing``, r34). The top's worst setup path runs from
+``m_axis_tready`` to the sequencer's stripe gate registers, through the
+result stream's ready from the north edge. The three clock gates that this
+input enables were given a clock buffer in the ECO, because they take their
+clock from an early leaf of the tree. The stripe's worst hold is its
+``scan_in[0]`` port into the first scan flop against the port budget of
+0 ns.
 
 Clocks
 ======
@@ -186,11 +190,10 @@ A rising ``lite_clk`` edge happens at the ``clk`` edge where the divider flop
 goes from 0 to 1. The divider is reset by ``rst_n``, so ``lite_clk`` stops
 while ``rst_n`` is low and starts again in a known phase.
 
-On the routed top of r28 the clock reaches the top's registers 288 to 557 ps
-after the ``clk`` pin at the slow corner, a skew of 269 ps, by the layout
-flow's clock report on the stripes' slow timing model. The SoC's side of each
-budget counts from the mean arrival at the top's registers, which the top's
-sign-off of r28 reads as 482 ps (slow), 352 ps (typical) and 277 ps (fast).
+The SoC's side of each budget counts from the mean clock arrival at the top's
+registers, which the top's sign-off of r34 reads as 555 ps (slow), 401 ps
+(typical) and 313 ps (fast) after the ``clk`` pin. The port registers lie
+within 52 ps of that mean at the slow corner.
 
 Resets
 ======
@@ -267,53 +270,31 @@ Scan chains
 ===========
 
 The block has sixteen chains, stitched by location after placement, with
-47,919 scan flops in all (10,684 in each stripe and 5,183 in the top) and no
+60,567 scan flops in all (13,846 in each stripe and 5,183 in the top) and no
 lockup latch. Chain 4s+m runs from ``scan_in[4s+m]`` through chains 2m and
 2m+1 of stripe s and then through one column of the top's own flops to
-``scan_out[4s+m]``. In every stripe the even chains hold 1,335 flops and the
-odd chains 1,336.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 34 18 18
-
-   * - chain
-     - stripe chains
-     - top flops
-     - flops
-   * - 0
-     - ``u_stripe0`` 0, 1
-     - 323
-     - 2,994
-   * - 1 to 15
-     - ``u_stripe``\ s 2m, 2m+1
-     - 324
-     - 2,995
-
-The counts come from the stitching reports of both levels in r28. The order
-of flops within a chain is that of the final netlist and is not given here.
-ASAP7's scan flop has only an inverted output, so a chain with an odd number
-of inverting hops returns its pattern inverted. In the scan shift simulation
-of the final netlists of r28 (``make scan-sim-top``) every chain passes, and
-chain 0 returns its pattern as shifted in while chains 1 to 15 return it
-inverted. The longest chain holds 2,995 flops, so a full load takes 2,995
-shift cycles.
+``scan_out[4s+m]``. In every stripe the chains hold 1,730 or 1,731 flops, so
+a pair holds 3,461 or 3,462, and a column of the top holds 323 or 324. The
+chains hold 3,784 to 3,786 flops. The order of flops within a chain is that
+of the final netlist and is not given here. ASAP7's scan flop has only an
+inverted output, so a chain with an odd number of inverting hops returns its
+pattern inverted. In the scan shift simulation of the final netlists of r34
+(``make scan-sim-top``) every chain passes; chains 2, 4, ..., 14 return their
+pattern inverted and the others as shifted in. The longest chain holds 3,786
+flops, so a full load takes 3,786 shift cycles.
 
 Power
 =====
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V typical. Each
 rail is fed by 16 um bumps on a 50 um pitch over the whole die, each centred
-on a group of three 2 um M9 straps of its rail. The M9 groups of VDD stand at
-x = 25 + 50 i um up to 825 um (17 columns) and those of VSS at
-x = 50 + 50 i um up to 850 um (17 columns), and each group takes four bumps,
-spread evenly over the straps' height (VDD at y = 8.9 to 156.6 um, VSS at
-9.1 to 156.4 um). The bump map
-stands in the top's sign-off configuration, written from the routed DEF by
-``make bump-map``, and both the sign-off's drop analysis and ``make top-ir``
-read it there. The drop analysis of r28 fed VDD only up to 775 um and VSS
-only up to 750 um, in three rows at y = 25, 75 and 125 um, the map of the
-earlier 806.436 um die. Below M9 the two rails take turns in
+on a group of three 2 um M9 straps of its rail, with the rows spread evenly
+over the straps' height. The bump map stands in the top's sign-off
+configuration, written from the routed DEF by ``make bump-map``, and both the
+sign-off's drop analysis and ``make top-ir`` read it there. On the die of
+r34 it holds 95 VDD and 90 VSS bumps, and ``make check-bump-map`` finds every
+point of the die within 32.0 um of a VDD bump and 53.8 um of a VSS bump
+(limit 55.9 um, the pitch and half the pitch at a right angle). Below M9 the two rails take turns in
 1.7 um M8 straps every 2.7 um, placed so that each pair of the stripes'
 supply pin rows lies between a VDD strap 1.35 um above it and a VSS strap
 1.35 um below. M7 has a 0.544 um strap every 5.4 um, VSS and VDD in turn,
@@ -335,33 +316,26 @@ times full load. The SoC's package and bump resistance come on top of it.
      - VSS
      - run
    * - stripe, its own grid from its pins
-     - 0.38%
-     - 0.50%
-     - r28
+     - 0.34%
+     - 0.35%
+     - r34
    * - top at the stripes' pins, sign-off's point load
-     - 1.03%
-     - 1.54%
-     - r28
-   * - top at its own instances, sign-off's load
-     - 0.28%
-     - 0.42%
-     - r17 (earlier layout)
-   * - top at the stripes' pins, load spread along the pins
-     - 0.30%
-     - 0.50%
-     - r17 (earlier layout)
-   * - top at its own instances, load spread
-     - 0.32%
-     - 0.44%
-     - r17 (earlier layout)
+     - 0.76%
+     - 0.84%
+     - r34
+   * - top, load spread along the stripes' pins
+     - 0.21%
+     - 0.36%
+     - r34
+   * - through both levels at 1.25 times full load
+     - 1.37%
+     - 1.49%
+     - r34
 
-The top's worst drop in r28 lies at the supply pins of ``u_stripe0`` on VDD
-and of ``u_stripe3`` on VSS, the latter east of the last VSS bump that the
-analysis fed. The rows of r17 were not measured again, because ``make top-ir`` and ``make
-static-drop`` had not reported in r28 when these notes were written. Adding
-the two levels' worst figures of r28 and scaling by 1.25 gives 1.76% on VDD
-and 2.54% on VSS through both levels, within the 3.0% limit. That sum is
-derived here and is not the output of ``make static-drop``.
+The top's worst drop in r34 lies at the supply pins of ``u_stripe2`` on VDD
+and of ``u_stripe0`` on VSS. ``make static-drop`` adds the stripe's worst drop
+to the top's at each stripe's pins, scales by 1.25 and judges each rail
+against 3.0%.
 
 Every drop figure rests on the specification's SRAM power figures and is an
 estimate. The sign-off command draws each stripe's whole current at the
@@ -370,13 +344,12 @@ M7 straps at the stripes' middles stand at those points. ``make top-ir``
 spreads each stripe's load along its pins, and ``make static-drop`` adds the
 levels and judges both.
 
-Full-load power at the typical corner is 145.61 mW for the whole block by
+Full-load power at the typical corner is 151.9 mW for the whole block by
 the top's sign-off power check over the workload tiles, which counts each
-stripe with the 34.55 mW of its own sign-off (r28). It rests on the
-specification's SRAM power and is an estimate. The power of the
-standard cells at each load was last measured over one tile period on the
-routed netlists of r15 (r18, earlier layout and RTL). ``make power-loads``
-of r28 had not finished when these notes were written:
+stripe with the 36.0 mW of its own sign-off (r34). It rests on the
+specification's SRAM power and is an estimate. The standard cells' power at
+each load comes from ``make power-loads``, one tile period of the routed
+netlists of r34 at the typical corner (before the ECO's three clock buffers):
 
 .. list-table::
    :header-rows: 1
@@ -388,24 +361,24 @@ of r28 had not finished when these notes were written:
      - target
      - SRAMs (estimate)
    * - full
-     - 18.27 mW
+     - 28.08 mW
      - 100%
      -
-     - 17.19 mW
+     - 19.35 mW
    * - quarter
-     - 3.77 mW
-     - 20.6%
+     - 5.54 mW
+     - 19.7%
      - 40% or less
-     - 3.91 mW
+     - 4.39 mW
    * - idle
-     - 0.55 mW
-     - 3.0%
+     - 0.69 mW
+     - 2.5%
      - 15% or less
      - 0 mW
 
-In that run 94.8% of the flops sat behind clock gates inferred in synthesis
+In that run 93.5% of the flops sat behind clock gates inferred in synthesis
 (target 90% or more), and no SRAM enable was high or unknown in the idle
-window. None of the load figures was measured on the final layouts.
+window.
 
 Layers
 ======
@@ -426,8 +399,8 @@ Layers
        straps over each label register file
    * - M6
      - signals and supply straps; over a stripe only in its eight bands
-     - signals, supply straps and pins, outside eight bands of 5.4 um that
-       take 43.2 um, 33.3% of the height (r28)
+     - signals, supply straps and pins, outside nine bands of 5.4 um that
+       take 48.6 um, 34.1% of the height (r34)
    * - M7
      - signals, the stream buses over the stripes, supply straps
      - not used
@@ -491,9 +464,10 @@ the slow corner, so it reads in any timer without the sign-off's helper.
 The top's ECO puts an ``HB4xp67`` delay cell in front of the scan input of
 ``u_regs.rdata_q[8]``, which follows the early-clocked divider, and a delay
 cell in front of every other scan input that holds less than 10 ps at the
-fast corner on the routed parasitics. On the final layout it placed six
-``HB2xp67`` cells of the second kind, and the router finished all seven with
-no violation (r28).
+fast corner on the routed parasitics: 14 of them on the final layout. It
+also puts a ``BUFx6f`` in front of the clock pins of the three clock gates
+enabled from ``m_axis_tready`` (see Ports and budgets). The router finished
+all of them with no violation (r34).
 
 .. list-table::
    :header-rows: 1
@@ -502,102 +476,97 @@ no violation (r28).
    * - scan input
      - hold slack before the ECO
      - cell
-   * - ``u_regs.rdata_q[29]``
-     - -3.6 ps
+   * - ``u_egress.gen_queue[3].u_queue.storage[14][2]``
+     - +9.6 ps
+     - ``HB2xp67``
+   * - ``u_egress.gen_queue[3].u_queue.storage[14][5]``
+     - +9.6 ps
+     - ``HB2xp67``
+   * - ``u_egress.gen_queue[3].u_queue.storage[8][3]``
+     - +9.7 ps
+     - ``HB2xp67``
+   * - ``u_egress.gen_queue[3].u_queue.storage[8][7]``
+     - +9.6 ps
+     - ``HB2xp67``
+   * - ``u_regs.origin_x_q[15]``
+     - +3.5 ps
      - ``HB2xp67``
    * - ``u_regs.origin_x_q[9]``
-     - +0.9 ps
-     - ``HB2xp67``
-   * - ``u_regs.rdata_q[13]``
-     - +2.1 ps
-     - ``HB2xp67``
-   * - ``u_ingress.thresh_port[3][28]``
      - +2.7 ps
      - ``HB2xp67``
-   * - ``u_regs.rdata_q[3]``
-     - +3.6 ps
+   * - ``u_regs.origin_y_q[11]``
+     - +3.8 ps
      - ``HB2xp67``
-   * - ``u_ingress.port_point[2][15]``
-     - +8.7 ps
+   * - ``u_regs.origin_y_q[15]``
+     - +4.0 ps
      - ``HB2xp67``
-   * - ``u_regs.rdata_q[8]``
-     - +27.8 ps
-     - ``HB4xp67``
+   * - ``u_regs.origin_y_q[7]``
+     - +8.3 ps
+     - ``HB2xp67``
+   * - ``u_regs.origin_y_q[9]``
+     - +6.9 ps
+     - ``HB2xp67``
+   * - ``u_regs.thresh_sq_q[15]``
+     - +7.8 ps
+     - ``HB2xp67``
+   * - ``u_regs.thresh_sq_q[20]``
+     - +4.5 ps
+     - ``HB2xp67``
+   * - ``u_regs.thresh_sq_q[26]``
+     - +9.0 ps
+     - ``HB2xp67``
+   * - ``u_regs.thresh_sq_q[29]``
+     - +8.1 ps
+     - ``HB2xp67``
 
 ``make views-check`` times every port of the stripe on its timing model and
 on sign-off's netlist and parasitics at each corner, and fails on a
-difference over 8 ps. On views written from sign-off's extraction of r22's
-stripe it passed at every corner, with the model at most 0.81 ps from the
-layout (r25, earlier layout). Its run in r28 had not reported when these
-notes were written. The stripe views serve the top's own flow, and r28 built
-the top on the views it wrote. No timing model or abstract of ``clu_top``
-itself is delivered. ``make views`` is not part of ``make signoff``, so the
-hand-off folder of the final layouts was not written in r28.
+difference over 8 ps. On the views of r34, written from sign-off's
+extraction one corner a session, it passed at every corner, with the model
+at most 0.89 ps from the layout (slow corner). The stripe views serve the
+top's own flow, and r34 built the top on the views it wrote. No timing model
+or abstract of ``clu_top`` itself is delivered. ``make views`` is not part of
+``make signoff``, so the hand-off folder of the final layouts was not written
+in r34.
 
 Known limits and open items
 ===========================
 
-The design is not signed off. In r28 the whole sign-off runs of both levels
-end OPEN, each with 24 checks passed. The only open items are the testbench
-run ``budget`` and the checks that rest on it, each listed in
-``signoff/pending``:
+The design is not signed off. In r34 the stripe's whole sign-off run ends
+OPEN with 27 checks passed and the top's OPEN with 28 passed. The open items
+are listed in ``signoff/pending``:
 
-* Tile time. With one lane the bound of the specification's cycle budget is
-  8,524 cycles. The four workload tiles take 8,262 to 8,370 cycles, two
-  touching 45-point cells 7,999 cycles and the short-list tile 8,444 cycles,
-  all within the bound. Four tiles that meet the budget's conditions miss it,
-  so ``budget`` fails with them as listed misses in the testbench of both
-  levels (r28):
-
-  .. list-table::
-     :header-rows: 1
-     :widths: 40 20 40
-
-     * - tile
-       - cycles
-       - where the time goes
-     * - zigzag seams, eight sweeps
-       - 8,650
-       - a 1,681-pair job holds the scheduler's six-row window
-     * - zigzag seams of the lattice cases, eight sweeps
-       - 8,726
-       - as above
-     * - root queries
-       - 8,774
-       - merge and ID fill, which walk a 900-point list from its head
-     * - largest cell
-       - 8,870
-       - as above
-
-* Netlist simulation. At both levels 22 of 24 runs pass, and ``budget``
-  misses the same four tiles on the synthesized and the final netlist (r28).
-* Coverage and mutants, which sign-off measures only when every testbench
-  run passes, so r28 gives no figure. Outside sign-off, with the tile-time
-  checks turned into notes, the stripe's lines and branches reached 100% on
-  the RTL with the lane changes (r23). Mutants were caught 27 of 30 drawn and
-  18 of 20 control in the stripe, whose bar is 26, and 24 of 30 and 18 of 20
-  at the top, two under its bar, on the RTL before the lane changes (r26).
-  The top's coverage was last measured in r19, at 100% of lines and branches
-  on the RTL before the tile-time changes of r21.
+* Mutants in the stripe: 23 of 30 drawn mutants caught in r34 and 24 of 30
+  with the tile of r38, against 26 needed; 18 of 20 control mutants. The six
+  survivors change tile time by a few cycles far inside the bound, act as an
+  equivalent, or read a slot past the last that no port shows (r38). The top
+  catches 28 of 30 and 19 of 20 and passes.
 * The top's levels check, open while the stripe's run is OPEN.
 
-Every other sign-off check passes at both levels in r28, drop and DRC among
-them. Sign-off checks DRC in a sample of windows (52 of the stripe's 260 and
-300 of the top's 1,496 in r28), so DRC outside the drawn windows is not
-checked. Markers in the rules that stock blocks break too (23,947 in the
-stripe and 193,389 in the top) are not judged. The kit has no LVS deck, so
-LVS traces the metal and vias to the cells' pins and extracts no device.
+Every tile of the testbench within the cycle budget's conditions meets the
+bound of 8,524 cycles on the RTL and on both netlists in r34, the longest
+being the deferred-cell tile at 8,424 cycles; the workload tiles take at most
+8,339. The specification's own worst case by phase does not add up to the
+bound (8,843 cycles), so the bound is shown for the testbench's tiles, not
+for every tile within the conditions (*Ghaghara-CLU specification*, What does
+not fit).
 
-Of the project's own checks in r28, flat timing, the scan shift simulations
-of both levels and the unknown-value check pass. The unknown-value check saw
-no unknown control output in 634 samples over 649 core cycles.
-``make check-floorplan-routed`` stopped with a script error in its
-routed-layout part, after its utilization (0.536 against 0.54 +- 0.01),
-aspect, macro, pin and routing-layer items had passed, so its remaining items
-were not checked and the check failed. The load power, the top's drop with
-spread load, the drop through both levels and the views check had not
-reported when these notes were written. The drop analysis also fed fewer
-bumps than the die holds (see Power).
+Every other sign-off check passes at both levels in r34, drop and DRC among
+them. Sign-off checks DRC in a sample of windows (66 of the stripe's 330 and
+342 of the top's 1,710), so DRC outside the drawn windows is not checked.
+Markers in the rules that stock blocks break too (31,392 in the stripe and
+220,866 in the top) are not judged. The kit has no LVS deck, so LVS traces
+the metal and vias to the cells' pins and extracts no device.
+
+Of the project's own checks in r34, every one passes on the final layouts:
+the routed floorplan (utilization 0.537 against 0.54 +- 0.01), the bump map,
+flat timing in three modes at both corners, the scan shift of both levels
+(13,846 flops in each stripe's eight chains, 60,567 in the top's sixteen),
+the unknown-value check (no unknown control output in 632 samples over 647
+core cycles), load power, the top's drop with spread load, the static drop
+through both levels (1.37% VDD and 1.49% VSS at 1.25 times full load) and the
+timing model against the stripe's sign-off timing. Their results and times
+stand in ``build/signoff/own_checks.txt`` of the run.
 
 The SRAMs have one typical-only timing model, so their slacks at the slow and
 fast corners are estimates.

@@ -1233,9 +1233,8 @@ rest of the width. Seam logic sits at each side edge, with the ``east_`` and
 
 The stripe routes M2 to M6. M6 runs horizontally, and the stripe leaves the
 lowest third of every 16.2 um period, counted from the core's south edge, to
-the top. On the die above these are eight whole bands of 5.4 um, 43.2 um or
-33.3% of the die height in all. The
-stripe puts no M6 signal or strap in these bands. Its M6 supply straps lie
+the top. On the die above these are nine whole bands of 5.4 um, 48.6 um or
+34.1% of the die height in all. The stripe puts no M6 signal or strap in these bands. Its M6 supply straps lie
 between them and are its power pins.
 
 .. image:: images/clu_stripe.png

@@ -46,6 +46,7 @@ r30   both        RTL simulation     n/a      n/a       n/a       n/a       n/a 
 r31   clu_stripe  placement          +66.4    0         n/a       n/a       n/a    n/a          r31-id-fill
 r32   clu_stripe  placement          +68.0    0         n/a       n/a       n/a    7,989.6      r32-pair-test
 r33   clu_stripe  placement          -59.1    n/a       n/a       n/a       n/a    n/a          r33-seam-merge
+r34   both        make signoff       +5.0     0         +4.2      n/a       0      10,899.0     r34-make-signoff
 r35   clu_stripe  placement          +36.8    0         n/a       n/a       n/a    n/a          r35-id-fill-after-merge
 r36   clu_stripe  placement          -24.6    n/a       n/a       n/a       n/a    n/a          r36-answer-path
 r37   clu_stripe  placement          -4.7     n/a       n/a       n/a       n/a    9,817.3      r37-seam-start-buffers
@@ -55,4 +56,4 @@ r38   both        mutants            n/a      n/a       n/a       n/a       n/a 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.
 The figures of r20 are flat timing of the top with its four stripes, its
 hold at the fast corner.
-``signoff.csv`` holds the figures of the last whole sign-off runs, r28.
+``signoff.csv`` holds the figures of the last whole sign-off runs, r34.

@@ -113,3 +113,77 @@ After ``git pull`` of the two fixes, ``make eco-top`` ran the ECO and the ECO
 stream alone (35 s), and no stripe or top flow stage ran again. The rebuilt
 ``7_eco.def`` equals the working build's byte for byte, and the first run's
 ``6_final.def`` of the top equalled the working build's too.
+
+Top, record run
+---------------
+
+::
+
+  SIGNOFF OPEN clu_top: 28 passed; open: levels
+  figures: synth_cells=15541 cell_area_um2=4278.4 power_mw=151.93
+    setup_slack_ns=0.005036 hold_slack_ns=0.00811
+    lines_percent=99.85 branches_percent=99.80 mutants_percent=93.33
+  ir: VDD 0.762%, VSS 0.841% (at most 1.7%), 2,280 and 2,160 feed points
+  drc: 0 markers, the deck on 342 of the die's 1,710 windows
+  clocks: port skew 51.5 ps (at most 62.5 ps) at the slow corner
+
+The only open check is levels, on the stripe's OPEN run. The top's mutant
+check caught 28 of 30 and 19 of 20 control mutants. ``runs/signoff.csv`` holds
+the stripe's figures from the make and the top's from this run.
+
+Own checks
+----------
+
+From ``build/signoff/own_checks.txt`` of the clone. Load power and the
+routed floorplan check ran inside the make; the make was stopped after the
+bump-map check failed, and the rest ran by ``scripts/own_checks.sh`` on the
+build with the record run's top::
+
+  power-loads pass 2830 s          check-floorplan-routed pass 40 s
+  check-bump-map FAIL 1 s          check-bump-map pass 1 s
+  scan-sim-stripe pass 3 s         xcheck pass 0 s
+  views-check pass 1072 s          flat-timing pass 2166 s
+  scan-sim-top pass 7 s            top-ir pass 3 s
+  static-drop pass 1 s
+
+::
+
+  flat func slow setup: WNS 3.57 ps      flat func fast hold: WNS 8.11 ps
+  flat shift slow setup: WNS 4775.41 ps  flat shift fast hold: WNS 8.11 ps
+  scan shift: all 16 chains pass, 60567 flops, 11422 shift cycles
+  scan shift: all 8 chains pass, 13846 flops, 5257 shift cycles
+  top ir: VSS worst drop on the partitions' pins: 0.362% (limit 1.70%)
+  worst VDD: sign-off 1.37%, spread load 0.68%
+  worst VSS: sign-off 1.49%, spread load 0.89%
+  slow: port timing: 1908 port checks compared, largest difference -0.89 ps
+  full load: 28.080 mW standard-cell power, memories 19.347 mW more (estimate)
+  quarter load: 19.7% of full load; idle: 2.5% of full load
+  flops behind a gate inferred in synthesis: 56618 (93.5%)
+  SRAM enables high or unknown in the idle window: 0 ports of 34 macros
+
+Before and after
+----------------
+
+=============================  ==================  ==================
+figure                         r28                 r34
+=============================  ==================  ==================
+workload tile, at most         8,370               8,339
+longest budget tile            8,870               8,424
+stripe synthesized cells       42,791              56,172
+stripe routed cell area        8,129.6 um2         10,899.0 um2
+stripe die                     25,303 um2          30,470 um2
+stripe die over content        1.940               1.927
+stripe setup / hold            +47.9 / +10.6 ps    +55.1 / +4.2 ps
+top synthesized cells          15,290              15,541
+top setup / hold               +25.3 / +10.2 ps    +5.0 / +8.1 ps
+top die                        870.5 x 165.5 um    944.7 x 178.2 um
+stripe / top power             34.55 / 145.61 mW   36.01 / 151.93 mW
+top drop VDD / VSS             1.03 / 1.54%        0.76 / 0.84%
+stripe mutants                 no figure           23 of 30
+top mutants                    no figure           28 of 30
+=============================  ==================  ==================
+
+Not run or not checked: the hand-off views (``make views``) of these
+layouts; the reviewer's tiles A and B (design review V1, V2) on the RTL;
+DRC outside the sampled windows. Load power ran on the ECO before its three
+clock buffers.
