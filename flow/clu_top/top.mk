@@ -158,9 +158,9 @@ check-placed-top: $(TOP_DIR)/3_place.odb
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_placed.tcl
 
 picture-top: $(TOP_DIR)/clu_top.png
-# drawn from the final layout with the partitions' own, for the README
-$(TOP_DIR)/clu_top.png: $(TOP_DIR)/7_eco.gds scripts/picture_gds.py
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/picture_gds.py $(TOP_DIR)/7_eco.gds $@ 1200
+# the routed top for the README, drawn from its DEF
+$(TOP_DIR)/clu_top.png: $(TOP_DIR)/7_eco.def scripts/picture_top.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/picture_top.py $(TOP_DIR)/7_eco.def $@ 1200 $(TOP_LEFS)
 
 clean-top:
 	rm -rf $(TOP_DIR)
