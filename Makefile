@@ -305,16 +305,20 @@ include tools/simulation.mk
 include tools/power.mk
 
 # flat timing of the top with its four routed stripes, one mode and corner a
-# session; every session runs, and the target fails if any of them failed
+# session and FLAT_JOBS sessions at a time; every session runs, and the
+# target fails if any of them failed
 # both levels come from their sign-off runs, netlists and extraction alike,
 # because the flow's own extraction gives less via resistance than sign-off's
 # and so put the top's clock leaves up to 14 ps early
 FLAT_MODES   = func shift capture
 FLAT_CORNERS = slow fast
+FLAT_JOBS   ?= 3
 .PHONY: flat-timing
 flat-timing:
 	mkdir -p $(BUILD)/flat_timing
-	status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	rm -f $(BUILD)/flat_timing/*.status
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do echo $$mode $$corner; done; done | \
+	xargs -P $(FLAT_JOBS) -L 1 sh -c 'mode=$$0 corner=$$1; \
 	  tag=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
 	  env -u CLU_SCAN_FREE CLU_MODE=$$mode CLU_CORNER=$$corner \
 	    CLU_TOP_NETLIST=$(SIGNOFF_OUT)/clu_top/layout/final.v CLU_TOP_SPEF=$(SIGNOFF_OUT)/clu_top/parasitics/$$tag.spef \
@@ -322,6 +326,9 @@ flat-timing:
 	    CLU_STRIPE_SPEF=$(SIGNOFF_OUT)/clu_stripe/parasitics/$$tag.spef \
 	    CLU_FLAT_REPORTS=$(BUILD)/flat_timing/$$mode/$$corner \
 	    sta -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl \
-	    > $(BUILD)/flat_timing/$$mode-$$corner.log 2>&1 || status=1; \
+	    > $(BUILD)/flat_timing/$$mode-$$corner.log 2>&1; \
+	  echo $$? > $(BUILD)/flat_timing/$$mode-$$corner.status'
+	status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  grep -h "^flat \|^flat_timing: \|^FLAT TIMING" $(BUILD)/flat_timing/$$mode-$$corner.log; \
+	  [ "$$(cat $(BUILD)/flat_timing/$$mode-$$corner.status 2>/dev/null)" = 0 ] || status=1; \
 	done; done; exit $$status

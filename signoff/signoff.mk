@@ -35,15 +35,18 @@ signoff-early: place-stripe synth-top
 SIGNOFF_FLAGS  ?=
 SIGNOFF_RECORD  = $(SIGNOFF_OUT)/own_checks.txt
 POWER_LOADS_LOG = $(BUILD)/power/loads.log
+SIDE_CHECKS_LOG = $(SIGNOFF_OUT)/side_checks.log
 
 # load power reads only the routed netlists and their extraction, so it runs
-# beside the top's sign-off on POWER_SIM_THREADS of its own. The top's drop
-# with spread load reads the bump map and the power of both sign-off runs, and
-# the static drop through both levels reads the spread drop, so the check
-# after a colon must have passed first; otherwise the one before it is
-# recorded as not run.
-SIGNOFF_CHECKS ?= check-floorplan-routed check-bump-map flat-timing scan-sim-stripe scan-sim-top xcheck \
-                  top-ir:check-bump-map static-drop:top-ir views-check
+# beside the top's sign-off on POWER_SIM_THREADS of its own, and so do the own
+# checks that read only the layouts and the stripe's run (SIDE_CHECKS). Flat
+# timing reads the top's run too, the top's drop with spread load reads the
+# bump map and the power of both runs, and the static drop through both
+# levels reads the spread drop, so those follow the top's run. A check after a
+# colon must have passed first; otherwise the one before it is recorded as
+# not run.
+SIDE_CHECKS    ?= check-floorplan-routed check-bump-map scan-sim-stripe scan-sim-top xcheck views views-check
+SIGNOFF_CHECKS ?= flat-timing top-ir:check-bump-map static-drop:top-ir
 own_checks = MAKE="$(MAKE)" scripts/own_checks.sh $(SIGNOFF_RECORD)
 .PHONY: signoff
 signoff:
@@ -52,7 +55,9 @@ signoff:
 	$(SIGNOFF) run signoff/clu_stripe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/clu_stripe || status=1; \
 	$(MAKE) --no-print-directory views-stripe gds-top eco-top || status=1; \
 	$(own_checks) power-loads > $(POWER_LOADS_LOG) 2>&1 & loads=$$!; \
+	$(own_checks) $(SIDE_CHECKS) > $(SIDE_CHECKS_LOG) 2>&1 & side=$$!; \
 	$(SIGNOFF) run signoff/clu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/clu_top || status=1; \
+	wait $$side || status=1; \
 	$(own_checks) $(SIGNOFF_CHECKS) || status=1; \
 	wait $$loads || status=1; \
 	tail -4 $(POWER_LOADS_LOG); \
