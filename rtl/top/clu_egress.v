@@ -192,7 +192,6 @@ module clu_egress (
     end
 
     // beat assembly
-    reg skid_valid;
     reg [3:0] stripe_ready;
     integer   k;
 
@@ -201,7 +200,9 @@ module clu_egress (
             stripe_ready[k] = {3'd0, decoded_need[3*k +: 3]} <= queue_level[6*k +: 6];
     end
 
-    assign fire      = decoded_valid & (&stripe_ready) & ~skid_valid;
+    wire result_space;
+
+    assign fire      = decoded_valid & (&stripe_ready) & result_space;
     assign pop_count = fire ? decoded_need : 12'd0;
 
     reg [63:0] beat_data;
@@ -224,67 +225,61 @@ module clu_egress (
 
     assign spn_id_credit = credit_port;
 
-    // result stream with a skid register
-    reg        out_valid;
-    reg [63:0] out_data;
-    reg        out_last;
-    reg [63:0] skid_data;
-    reg        skid_last;
+    // result stream, two-entry buffer behind a registered ready
+    // m_axis_tready drives exactly one flop. A beat shown in one cycle and
+    // accepted at its closing edge is retired in the next cycle from that flop
+    // and the shown flag, so the outputs, the space check and egress_done see
+    // only registers.
+    reg        ready_seen;
+    reg        shown;
+    reg [1:0]  stored;
+    reg        read_slot;
+    reg        write_slot;
+    reg [63:0] slot_data [0:1];
+    reg [1:0]  slot_last;
 
-    wire out_free = ~out_valid | m_axis_tready;
+    wire taken     = ready_seen & shown;
+    wire head_slot = read_slot ^ taken;
+
+    assign result_space = (stored != 2'd2) | taken;
+
+    always @(posedge clk) begin
+        ready_seen <= m_axis_tready;
+    end
 
     // the result port clears on the edge that first samples rst_n low, two
     // edges ahead of the core reset, so no beat of an abandoned tile is offered
     // after that edge
     always @(posedge clk) begin
-        if (!rst_n || !port_rst_n || phase_clear)
-            out_valid <= 1'b0;
-        else if (fire || skid_valid)
-            out_valid <= out_valid | out_free;
-        else if (m_axis_tready)
-            out_valid <= 1'b0;
+        if (!rst_n || !port_rst_n || phase_clear) begin
+            shown      <= 1'b0;
+            stored     <= 2'd0;
+            read_slot  <= 1'b0;
+            write_slot <= 1'b0;
+        end else begin
+            shown      <= m_axis_tvalid;
+            stored     <= stored - {1'b0, taken} + {1'b0, fire};
+            read_slot  <= head_slot;
+            write_slot <= write_slot ^ fire;
+        end
     end
 
     always @(posedge clk) begin
-        if (out_free) begin
-            if (skid_valid)
-                out_data <= skid_data;
-            else if (fire)
-                out_data <= beat_data;
-        end
+        if (fire)
+            slot_data[write_slot] <= beat_data;
     end
 
     // tlast is a control output, so it has a reset value although tvalid qualifies it
     always @(posedge clk) begin
         if (!rst_n)
-            out_last <= 1'b0;
-        else if (out_free) begin
-            if (skid_valid)
-                out_last <= skid_last;
-            else if (fire)
-                out_last <= decoded_last;
-        end
+            slot_last <= 2'b00;
+        else if (fire)
+            slot_last[write_slot] <= decoded_last;
     end
 
-    always @(posedge clk) begin
-        if (!rst_n || !port_rst_n || phase_clear)
-            skid_valid <= 1'b0;
-        else if (skid_valid)
-            skid_valid <= ~m_axis_tready;
-        else
-            skid_valid <= fire & ~out_free;
-    end
-
-    always @(posedge clk) begin
-        if (fire && !out_free) begin
-            skid_data <= beat_data;
-            skid_last <= decoded_last;
-        end
-    end
-
-    assign m_axis_tvalid = out_valid;
-    assign m_axis_tdata  = out_data;
-    assign m_axis_tlast  = out_last;
-    assign egress_done   = m_axis_tvalid & m_axis_tready & out_last;
+    assign m_axis_tvalid = stored > {1'b0, taken};
+    assign m_axis_tdata  = slot_data[head_slot];
+    assign m_axis_tlast  = slot_last[head_slot];
+    assign egress_done   = taken & slot_last[read_slot];
 
 endmodule

@@ -41,22 +41,45 @@ module clu_ingress (
     // stream port
     // tready drops on the first edge that samples rst_n low, two edges ahead of
     // the core reset. A beat taken at that edge belongs to the abandoned tile and
-    // is cleared by the core reset. Gating tready with the rst_n pin instead
-    // would leave a pin-to-pin path of 112 ps between the 550 ps budgets.
-    reg  ready_q;
-    wire accept = s_axis_tvalid & ready_q;
+    // is discarded. Gating tready with the rst_n pin instead would leave a
+    // pin-to-pin path of 112 ps between the 550 ps budgets.
+    // Only ready_q decides on the port's valid and last, so that tready falls
+    // in the cycle after tlast, and every other use waits for the input
+    // register. Its next value is written out in full so that synthesis infers
+    // no clock gate with the port in its enable.
+    reg ready_q;
 
     assign s_axis_tready = ready_q;
-    assign tile_start    = accept & phase_idle;
 
     always @(posedge clk) begin
         if (!port_rst_n || !rst_n)
             ready_q <= 1'b0;
-        else if (accept && s_axis_tlast)
-            ready_q <= 1'b0;
-        else if (ready_allow)
-            ready_q <= 1'b1;
+        else
+            ready_q <= ready_q ? ~(s_axis_tvalid & s_axis_tlast) : ready_allow;
     end
+
+    // input register
+    reg        input_valid;
+    reg        input_last;
+    reg [47:0] input_point;
+    reg        ready_seen;
+
+    always @(posedge clk) begin
+        input_valid <= s_axis_tvalid;
+        input_last  <= s_axis_tlast;
+        input_point <= s_axis_tdata[47:0];
+    end
+
+    always @(posedge clk) begin
+        if (!port_rst_n || !rst_n)
+            ready_seen <= 1'b0;
+        else
+            ready_seen <= ready_q;
+    end
+
+    wire accept = input_valid & ready_seen;
+
+    assign tile_start = accept & phase_idle;
 
     reg        beat_valid;
     reg [47:0] beat_point;
@@ -71,8 +94,8 @@ module clu_ingress (
 
     always @(posedge clk) begin
         if (accept) begin
-            beat_point <= s_axis_tdata[47:0];
-            beat_last  <= s_axis_tlast;
+            beat_point <= input_point;
+            beat_last  <= input_last;
         end
     end
 

@@ -102,9 +102,8 @@ module clu_seq (
             phase_q <= phase_next;
     end
 
-    // Leaving IDLE does not reload the settle count: INGEST never reads it and
-    // always ends in a reload. That keeps the tile start, which comes late from
-    // the point-stream input, off the counter and its clock gate.
+    // Leaving IDLE does not reload the settle count, because INGEST never reads
+    // it and always ends in a reload.
     wire settle_reload = phase_q != IDLE && phase_change;
 
     always @(posedge clk) begin
@@ -150,7 +149,11 @@ module clu_seq (
             recovered_q <= 1'b1;
     end
 
-    assign ready_allow = recovered_q & phase_q == IDLE & ~tile_start;
+    // The point stream's ready rises with the edge that enters IDLE, because a
+    // beat reaches tile_start one edge after its handshake.
+    wire clear_ending = phase_q == CLEAR && clear_done_q;
+
+    assign ready_allow = recovered_q & (phase_q == IDLE | clear_ending) & ~tile_start;
 
     // root gate enables, registered one cycle ahead
     wire       hold_next   = (phase_q == CLEAR && phase_change) || hold_q > 4'd1;
@@ -168,8 +171,7 @@ module clu_seq (
             eqtab_gate_q   <= 1'b1;
             egress_gate_q  <= 1'b1;
         end else if (phase_q == IDLE) begin
-            // a tile's first beat opens the gates straight from tile_start,
-            // which arrives late from the point stream's port
+            // a tile's first beat opens the gates straight from tile_start
             stripe_gate_q  <= {4{hold_next | tile_start}};
             ingress_gate_q <= hold_next | tile_start;
             eqtab_gate_q   <= hold_next | tile_start;
