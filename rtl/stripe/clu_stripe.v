@@ -72,6 +72,16 @@ module clu_stripe #(
   localparam [2:0] PHASE_IDFILL = 3'd5;
   localparam [2:0] PHASE_CLEAR  = 3'd7;
 
+  // lane count
+  // Only one lane is built and tested. At three or four lanes the lanes can
+  // hold 12 or 16 list requests against the serving queue of eight, which has
+  // no credit, so other counts are refused at elaboration.
+  generate
+    if (LANES != 1) begin : gen_lanes_refused
+      $error("clu_stripe: only LANES = 1 is built and tested");
+    end
+  endgenerate
+
   // scan chains are stitched after synthesis
   assign scan_out = 8'd0;
 
