@@ -225,61 +225,68 @@ module clu_egress (
 
     assign spn_id_credit = credit_port;
 
-    // result stream, two-entry buffer behind a registered ready
-    // m_axis_tready drives exactly one flop. A beat shown in one cycle and
-    // accepted at its closing edge is retired in the next cycle from that flop
-    // and the shown flag, so the outputs, the space check and egress_done see
-    // only registers.
-    reg        ready_seen;
-    reg        shown;
-    reg [1:0]  stored;
-    reg        read_slot;
-    reg        write_slot;
-    reg [63:0] slot_data [0:1];
-    reg [1:0]  slot_last;
+    // result stream, two-entry buffer behind a registered handshake
+    // The beat shown in a cycle is retired in the next cycle from taken, the
+    // only flop that m_axis_tready drives. The buffer keeps the shown beat in
+    // first and the one behind it in second, so the outputs need only taken
+    // as a select, and the space check and egress_done see registers only.
+    reg        taken;
+    reg        first_valid;
+    reg        first_last;
+    reg [63:0] first_data;
+    reg        second_valid;
+    reg        second_last;
+    reg [63:0] second_data;
 
-    wire taken     = ready_seen & shown;
-    wire head_slot = read_slot ^ taken;
+    wire head_valid   = taken ? second_valid : first_valid;
+    wire behind_valid = ~taken & second_valid;
 
-    assign result_space = (stored != 2'd2) | taken;
-
-    always @(posedge clk) begin
-        ready_seen <= m_axis_tready;
-    end
+    assign result_space = ~behind_valid;
 
     // the result port clears on the edge that first samples rst_n low, two
     // edges ahead of the core reset, so no beat of an abandoned tile is offered
     // after that edge
     always @(posedge clk) begin
         if (!rst_n || !port_rst_n || phase_clear) begin
-            shown      <= 1'b0;
-            stored     <= 2'd0;
-            read_slot  <= 1'b0;
-            write_slot <= 1'b0;
+            taken        <= 1'b0;
+            first_valid  <= 1'b0;
+            second_valid <= 1'b0;
         end else begin
-            shown      <= m_axis_tvalid;
-            stored     <= stored - {1'b0, taken} + {1'b0, fire};
-            read_slot  <= head_slot;
-            write_slot <= write_slot ^ fire;
+            taken        <= m_axis_tready & m_axis_tvalid;
+            first_valid  <= head_valid | fire;
+            second_valid <= head_valid & (behind_valid | fire);
         end
+    end
+
+    wire first_load = taken | ~first_valid;
+    wire first_from_second = (taken & second_valid) | ~fire;
+
+    always @(posedge clk) begin
+        if (first_load)
+            first_data <= first_from_second ? second_data : beat_data;
     end
 
     always @(posedge clk) begin
         if (fire)
-            slot_data[write_slot] <= beat_data;
+            second_data <= beat_data;
     end
 
     // tlast is a control output, so it has a reset value although tvalid qualifies it
     always @(posedge clk) begin
-        if (!rst_n)
-            slot_last <= 2'b00;
-        else if (fire)
-            slot_last[write_slot] <= decoded_last;
+        if (!rst_n) begin
+            first_last  <= 1'b0;
+            second_last <= 1'b0;
+        end else begin
+            if (first_load)
+                first_last <= first_from_second ? second_last : decoded_last;
+            if (fire)
+                second_last <= decoded_last;
+        end
     end
 
-    assign m_axis_tvalid = stored > {1'b0, taken};
-    assign m_axis_tdata  = slot_data[head_slot];
-    assign m_axis_tlast  = slot_last[head_slot];
-    assign egress_done   = taken & slot_last[read_slot];
+    assign m_axis_tvalid = taken ? second_valid : first_valid;
+    assign m_axis_tdata  = taken ? second_data : first_data;
+    assign m_axis_tlast  = taken ? second_last : first_last;
+    assign egress_done   = taken & first_last;
 
 endmodule
