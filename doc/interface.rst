@@ -208,6 +208,13 @@ again once every stripe has cleared its occupancy and edge state, no later than
 overlap. Within a tile it stays high, and the source may leave gaps of
 any length (``s_axis_tvalid`` low). A tile has at least one beat.
 
+``s_axis_tdata``, ``s_axis_tvalid`` and ``s_axis_tlast`` are registered at the
+port before any use. Only the register that drives ``s_axis_tready`` reads
+``s_axis_tvalid`` and ``s_axis_tlast`` directly, through one gate, so that the
+ready falls in the cycle after the last beat. A beat therefore starts its tile
+one cycle after its handshake, and a tile takes one cycle more than it would
+without the input register.
+
 Result stream
 -------------
 
@@ -216,6 +223,17 @@ Result beats start in EGRESS. Once ``m_axis_tvalid`` is high, the beat and
 may hold ``m_axis_tready`` low for any length, and the tile then takes longer
 without loss. A tile's end is the cycle in which its last result beat is
 accepted.
+
+``m_axis_tready`` drives exactly one register, through one two-input gate with
+``m_axis_tvalid``. That register records that the beat shown in a cycle was
+accepted at its closing edge, and the egress retires the beat in the next
+cycle. The result outputs come from a two-beat buffer through a 2:1 select
+driven by that register, so a beat still leaves one cycle after its IDs are
+decoded and the stream runs at one beat a cycle while the sink holds
+``m_axis_tready`` high. No clock-gate enable and no phase decision depends on
+``m_axis_tready``, and the ready's whole input budget (the period less the
+550 ps input delay) is left for the wire from the north edge to that one
+register.
 
 Registers
 =========
@@ -300,8 +318,8 @@ ignore writes. Addresses not listed read 0, ignore writes and respond OKAY.
 CTRL, STATUS.DONE and the configuration registers (CELL_SHIFT, ORIGIN_X,
 ORIGIN_Y, THRESH_SQ) are lite registers. A read returns the register, never the
 shadow copy. STATUS.BUSY and the registers from DROPPED on are core values, read
-directly over timed paths. They change only at a tile's end, all in the same
-core cycle, and ``rst_n`` alone clears them.
+directly over timed paths. They change in the cycle after a tile's end, all
+in the same core cycle, and ``rst_n`` alone clears them.
 
 A write is accepted when both its address and its data have arrived, in either
 order. ``s_axil_awready`` and ``s_axil_wready`` are then high together for one
@@ -390,7 +408,8 @@ Stripe ports
 ============
 
 Every stripe port is registered next to its pin inside the stripe. The stripe
-has one parameter, LANES (1 to 4, default 2), and takes its index on a port.
+has one parameter, LANES, and takes its index on a port. Only LANES = 1 is
+built and tested, and the stripe stops elaboration at any other value.
 The top ties stripe 0's ``west_`` inputs and stripe 3's ``east_`` inputs to 0.
 
 .. list-table:: Clock, reset, test and spine

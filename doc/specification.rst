@@ -628,10 +628,10 @@ cycles that remain after it ends.
      - LANES = 1
      - basis
    * - ingest
-     - B + 4
-     - 4,100
-     - one beat a cycle, then the offset, cell and dispatch stages and the
-       done register
+     - B + 5
+     - 4,101
+     - one beat a cycle, then the input register, the offset, cell and
+       dispatch stages and the done register
    * - pair test
      - ceil((P - J) / LANES) + J + 40
      - 2,088
@@ -674,11 +674,11 @@ cycles that remain after it ends.
        edge state
    * - total
      -
-     - 8,843
+     - 8,844
      -
 
-Ingest, the pair test, the sweeps, egress and the hand-offs take 7,777 cycles
-at one lane, which leaves 747 cycles of the bound for the merge and ID fill.
+Ingest, the pair test, the sweeps, egress and the hand-offs take 7,778 cycles
+at one lane, which leaves 746 cycles of the bound for the merge and ID fill.
 The sweeps and the merge together are longest at eight sweeps, because with
 fewer sweeps the sweeps end earlier by more than the merge can add.
 
@@ -842,7 +842,7 @@ the testbench's tiles.
 What does not fit
 -----------------
 
-The per-phase worst cases add up to 8,843 cycles at one lane, 319 over the
+The per-phase worst cases add up to 8,844 cycles at one lane, 320 over the
 bound of 8,524, and the pair-test row within them is not yet a bound (Pair
 test row). Two terms cause this at one lane, and a third at two lanes
 or more.
@@ -985,9 +985,13 @@ Structure
    * - ``clu_seq``
      - phases, active stripes, gate enables, status, tile cycle count, ``irq``
 
-The number of lanes a stripe, LANES, is the sizing parameter (1 to 4, 2
-planned). It is fixed after the first synthesis to come nearest 24,000 cells a
-stripe, and the pair-test row of the budget scales with it.
+The number of lanes a stripe, LANES, is the sizing parameter, and the
+pair-test row of the budget scales with it. Only LANES = 1 is built and
+tested, and ``clu_stripe`` stops elaboration at any other value. At three or
+four lanes the lanes can hold 12 or 16 list requests against the serving queue
+of eight, which has no credit, so a ninth request would be lost (design review
+C4). Another count needs a credit or a deeper queue and its own bench runs
+first.
 
 Memories
 ========
