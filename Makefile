@@ -37,7 +37,7 @@ FORCE:
 
 all: place-stripe
 ci: place-stripe check-placed check-floorplan equiv-stripe scan-sim-stripe xcheck signoff-rtl signoff-function
-	$(MAKE) --no-print-directory VIEW_SOURCE=3_place synth-top signoff-early
+	$(MAKE) --no-print-directory VIEW_SOURCE=3_place synth-top check-ports-top signoff-early
 
 include signoff/signoff.mk
 

@@ -12,7 +12,7 @@ TOP_VIEWS     = $(STRIPE_VIEWS)/clu_stripe.lef $(STRIPE_VIEWS)/clu_stripe_slow.l
 TOP_LIBS      = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(STRIPE_VIEWS)/clu_stripe_slow.lib
 TOP_LEFS      = $(LAYOUT_LEFS) $(STRIPE_VIEWS)/clu_stripe.lef
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top eco-top picture-top check-floorplan-top check-placed-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top gds-top eco-top picture-top check-ports-top check-floorplan-top check-placed-top clean-top
 
 # stage signatures
 $(TOP_DIR)/synth.sig: $(STRIPE_VIEWS)/clu_stripe.lef FORCE
@@ -156,6 +156,11 @@ check-placed-top: $(TOP_DIR)/3_place.odb
 	CHECK_DEF=$(TOP_DIR)/3_place.def CHECK_CONFIG=$(TOP_CONFIG) LEF_FILES="$(TOP_LEFS)" \
 	  LIB_FILES="$(SLOW_LIBS) $(TOP_LIBS)" SDC_FILES="$(TOP_SDC) $(TOP_DIR)/3_place.sdc" \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_placed.tcl
+
+# every input port but the clock and the test enable ends in a register
+# before any clock-gate pin (design review C2)
+check-ports-top: $(TOP_DIR)/1_synth.v
+	python3 scripts/port_reach.py $(TOP_DIR)/1_synth.v
 
 picture-top: $(TOP_DIR)/clu_top.png
 # drawn from the final layout with the partitions' own, for the README
