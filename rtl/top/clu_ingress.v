@@ -99,6 +99,24 @@ module clu_ingress (
         end
     end
 
+    // config as it stood before the last edge
+    // tile_start comes one edge after the first beat's handshake, so the
+    // shadows copy these, and a write completing at the handshake edge still
+    // goes to the next tile.
+    reg [3:0]  shift_idle;
+    reg [15:0] origin_x_idle;
+    reg [15:0] origin_y_idle;
+    reg [31:0] thresh_idle;
+
+    always @(posedge clk) begin
+        if (phase_idle) begin
+            shift_idle    <= cell_shift;
+            origin_x_idle <= origin_x;
+            origin_y_idle <= origin_y;
+            thresh_idle   <= thresh_sq;
+        end
+    end
+
     // config shadow
     reg [3:0]  shift_shadow;
     reg [15:0] origin_x_shadow;
@@ -106,9 +124,9 @@ module clu_ingress (
 
     always @(posedge clk) begin
         if (tile_start) begin
-            shift_shadow    <= cell_shift;
-            origin_x_shadow <= origin_x;
-            origin_y_shadow <= origin_y;
+            shift_shadow    <= shift_idle;
+            origin_x_shadow <= origin_x_idle;
+            origin_y_shadow <= origin_y_idle;
         end
     end
 
@@ -120,7 +138,7 @@ module clu_ingress (
         for (s = 0; s < 4; s = s + 1) begin : gen_thresh
             always @(posedge clk) begin
                 if (tile_start)
-                    thresh_port[s] <= thresh_sq;
+                    thresh_port[s] <= thresh_idle;
             end
 
             assign spn_thresh_sq[32*s +: 32] = thresh_port[s];
