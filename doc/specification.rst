@@ -86,8 +86,9 @@ Configuration
 -------------
 
 CELL_SHIFT, ORIGIN_X, ORIGIN_Y and THRESH_SQ are copied into core shadow
-registers in the cycle that accepts a tile's first beat. A register write that
-arrives later takes effect from the next tile.
+registers with the values they held when the tile's first beat was accepted.
+A register write that completes at that edge or later takes effect from the
+next tile.
 
 Tile phases
 ===========
