@@ -547,7 +547,7 @@ Every tile of the testbench within the cycle budget's conditions meets the
 bound of 8,524 cycles on the RTL and on both netlists in r34, the longest
 being the deferred-cell tile at 8,424 cycles; the workload tiles take at most
 8,339. The specification's own worst case by phase does not add up to the
-bound (8,843 cycles), so the bound is shown for the testbench's tiles, not
+bound (8,844 cycles), so the bound is shown for the testbench's tiles, not
 for every tile within the conditions (*Ghaghara-CLU specification*, What does
 not fit).
 
