@@ -662,8 +662,8 @@ reader's tiles A and B were not yet run on it.
      - Fix: a shared credit of eight a stripe at the east edge, or a queue
        of 4 x LANES. Open for more lanes. The one lane built has four, and
        ``clu_stripe`` now stops elaboration at any LANES other than 1.
-     - elaboration at LANES = 3 fails in synthesis, Verilator and the
-       Yosys reader, and passes at LANES = 1
+     - elaboration at LANES = 3 fails in synthesis, the simulator, Verilator and
+       the Yosys reader, and passes at LANES = 1
    * - V7
      - Q is named seam label pairs and Work hidden speaks of 570 unions, but
        a link is sent again after each quiet pass that follows a change of
