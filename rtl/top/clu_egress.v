@@ -192,7 +192,6 @@ module clu_egress (
     end
 
     // beat assembly
-    reg skid_valid;
     reg [3:0] stripe_ready;
     integer   k;
 
@@ -201,7 +200,9 @@ module clu_egress (
             stripe_ready[k] = {3'd0, decoded_need[3*k +: 3]} <= queue_level[6*k +: 6];
     end
 
-    assign fire      = decoded_valid & (&stripe_ready) & ~skid_valid;
+    wire result_space;
+
+    assign fire      = decoded_valid & (&stripe_ready) & result_space;
     assign pop_count = fire ? decoded_need : 12'd0;
 
     reg [63:0] beat_data;
@@ -224,67 +225,68 @@ module clu_egress (
 
     assign spn_id_credit = credit_port;
 
-    // result stream with a skid register
-    reg        out_valid;
-    reg [63:0] out_data;
-    reg        out_last;
-    reg [63:0] skid_data;
-    reg        skid_last;
+    // result stream, two-entry buffer behind a registered handshake
+    // The beat shown in a cycle is retired in the next cycle from taken, the
+    // only flop that m_axis_tready drives. The buffer keeps the shown beat in
+    // first and the one behind it in second, so the outputs need only taken
+    // as a select, and the space check and egress_done see registers only.
+    reg        taken;
+    reg        first_valid;
+    reg        first_last;
+    reg [63:0] first_data;
+    reg        second_valid;
+    reg        second_last;
+    reg [63:0] second_data;
 
-    wire out_free = ~out_valid | m_axis_tready;
+    wire head_valid   = taken ? second_valid : first_valid;
+    wire behind_valid = ~taken & second_valid;
+
+    assign result_space = ~behind_valid;
 
     // the result port clears on the edge that first samples rst_n low, two
     // edges ahead of the core reset, so no beat of an abandoned tile is offered
     // after that edge
     always @(posedge clk) begin
-        if (!rst_n || !port_rst_n || phase_clear)
-            out_valid <= 1'b0;
-        else if (fire || skid_valid)
-            out_valid <= out_valid | out_free;
-        else if (m_axis_tready)
-            out_valid <= 1'b0;
+        if (!rst_n || !port_rst_n || phase_clear) begin
+            taken        <= 1'b0;
+            first_valid  <= 1'b0;
+            second_valid <= 1'b0;
+        end else begin
+            taken        <= m_axis_tready & m_axis_tvalid;
+            first_valid  <= head_valid | fire;
+            second_valid <= head_valid & (behind_valid | fire);
+        end
+    end
+
+    wire first_load = taken | ~first_valid;
+    wire first_from_second = (taken & second_valid) | ~fire;
+
+    always @(posedge clk) begin
+        if (first_load)
+            first_data <= first_from_second ? second_data : beat_data;
     end
 
     always @(posedge clk) begin
-        if (out_free) begin
-            if (skid_valid)
-                out_data <= skid_data;
-            else if (fire)
-                out_data <= beat_data;
-        end
+        if (fire)
+            second_data <= beat_data;
     end
 
     // tlast is a control output, so it has a reset value although tvalid qualifies it
     always @(posedge clk) begin
-        if (!rst_n)
-            out_last <= 1'b0;
-        else if (out_free) begin
-            if (skid_valid)
-                out_last <= skid_last;
-            else if (fire)
-                out_last <= decoded_last;
+        if (!rst_n) begin
+            first_last  <= 1'b0;
+            second_last <= 1'b0;
+        end else begin
+            if (first_load)
+                first_last <= first_from_second ? second_last : decoded_last;
+            if (fire)
+                second_last <= decoded_last;
         end
     end
 
-    always @(posedge clk) begin
-        if (!rst_n || !port_rst_n || phase_clear)
-            skid_valid <= 1'b0;
-        else if (skid_valid)
-            skid_valid <= ~m_axis_tready;
-        else
-            skid_valid <= fire & ~out_free;
-    end
-
-    always @(posedge clk) begin
-        if (fire && !out_free) begin
-            skid_data <= beat_data;
-            skid_last <= decoded_last;
-        end
-    end
-
-    assign m_axis_tvalid = out_valid;
-    assign m_axis_tdata  = out_data;
-    assign m_axis_tlast  = out_last;
-    assign egress_done   = m_axis_tvalid & m_axis_tready & out_last;
+    assign m_axis_tvalid = taken ? second_valid : first_valid;
+    assign m_axis_tdata  = taken ? second_data : first_data;
+    assign m_axis_tlast  = taken ? second_last : first_last;
+    assign egress_done   = taken & first_last;
 
 endmodule

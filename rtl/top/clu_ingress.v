@@ -41,22 +41,45 @@ module clu_ingress (
     // stream port
     // tready drops on the first edge that samples rst_n low, two edges ahead of
     // the core reset. A beat taken at that edge belongs to the abandoned tile and
-    // is cleared by the core reset. Gating tready with the rst_n pin instead
-    // would leave a pin-to-pin path of 112 ps between the 550 ps budgets.
-    reg  ready_q;
-    wire accept = s_axis_tvalid & ready_q;
+    // is discarded. Gating tready with the rst_n pin instead would leave a
+    // pin-to-pin path of 112 ps between the 550 ps budgets.
+    // Only ready_q decides on the port's valid and last, so that tready falls
+    // in the cycle after tlast, and every other use waits for the input
+    // register. Its next value is written out in full so that synthesis infers
+    // no clock gate with the port in its enable.
+    reg ready_q;
 
     assign s_axis_tready = ready_q;
-    assign tile_start    = accept & phase_idle;
 
     always @(posedge clk) begin
         if (!port_rst_n || !rst_n)
             ready_q <= 1'b0;
-        else if (accept && s_axis_tlast)
-            ready_q <= 1'b0;
-        else if (ready_allow)
-            ready_q <= 1'b1;
+        else
+            ready_q <= ready_q ? ~(s_axis_tvalid & s_axis_tlast) : ready_allow;
     end
+
+    // input register
+    reg        input_valid;
+    reg        input_last;
+    reg [47:0] input_point;
+    reg        ready_seen;
+
+    always @(posedge clk) begin
+        input_valid <= s_axis_tvalid;
+        input_last  <= s_axis_tlast;
+        input_point <= s_axis_tdata[47:0];
+    end
+
+    always @(posedge clk) begin
+        if (!port_rst_n || !rst_n)
+            ready_seen <= 1'b0;
+        else
+            ready_seen <= ready_q;
+    end
+
+    wire accept = input_valid & ready_seen;
+
+    assign tile_start = accept & phase_idle;
 
     reg        beat_valid;
     reg [47:0] beat_point;
@@ -71,8 +94,26 @@ module clu_ingress (
 
     always @(posedge clk) begin
         if (accept) begin
-            beat_point <= s_axis_tdata[47:0];
-            beat_last  <= s_axis_tlast;
+            beat_point <= input_point;
+            beat_last  <= input_last;
+        end
+    end
+
+    // config as it stood before the last edge
+    // tile_start comes one edge after the first beat's handshake, so the
+    // shadows copy these, and a write completing at the handshake edge still
+    // goes to the next tile.
+    reg [3:0]  shift_idle;
+    reg [15:0] origin_x_idle;
+    reg [15:0] origin_y_idle;
+    reg [31:0] thresh_idle;
+
+    always @(posedge clk) begin
+        if (phase_idle) begin
+            shift_idle    <= cell_shift;
+            origin_x_idle <= origin_x;
+            origin_y_idle <= origin_y;
+            thresh_idle   <= thresh_sq;
         end
     end
 
@@ -83,9 +124,9 @@ module clu_ingress (
 
     always @(posedge clk) begin
         if (tile_start) begin
-            shift_shadow    <= cell_shift;
-            origin_x_shadow <= origin_x;
-            origin_y_shadow <= origin_y;
+            shift_shadow    <= shift_idle;
+            origin_x_shadow <= origin_x_idle;
+            origin_y_shadow <= origin_y_idle;
         end
     end
 
@@ -97,7 +138,7 @@ module clu_ingress (
         for (s = 0; s < 4; s = s + 1) begin : gen_thresh
             always @(posedge clk) begin
                 if (tile_start)
-                    thresh_port[s] <= thresh_sq;
+                    thresh_port[s] <= thresh_idle;
             end
 
             assign spn_thresh_sq[32*s +: 32] = thresh_port[s];
