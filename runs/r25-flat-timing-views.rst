@@ -96,7 +96,7 @@ during INGEST. A bounded equivalence run of the old and new sequencer (all
 outputs compared, 60 cycles from reset, free inputs, SymbiYosys with yices)
 found no difference, and the same run with the reload dropped at PAIRS
 instead failed at cycle 12. It was run in a scratch folder and is not part of
-the repository, and it is bounded, not a proof. eqcheck was not run.
+the repository, and it is bounded, not a proof. The equivalence check was not run.
 
 The testbench on the changed RTL (``signoff run signoff/clu_top.toml --only
 bench -j 3``) gives the same result as r22. Eleven runs pass, and
@@ -164,7 +164,7 @@ Not checked
 -----------
 
 * The top was not laid out again with the new sequencer, and the top's
-  sign-off, eqcheck and flat timing were not run on it.
+  sign-off, the equivalence check and flat timing were not run on it.
 * The views written here were not used for a top build, and the hand-off
   folder still takes the flow's SPEF of the stripe.
 * The flat figures rest on r22's sign-off extraction, which has one model

@@ -7,22 +7,6 @@ set eco_cells {
   {u_regs.rdata_q\[8\]$_SDFFE_PP0P_/SI HB4xp67_ASAP7_75t_R}
 }
 
-# clock buffers for three clock gates whose enables come from m_axis_tready
-# The port's input delay counts from the mean register arrival, while these
-# gates take their clock from an early leaf of the tree through a weak buffer
-# whose slew gives them about 88 ps of setup time, so their enable checks
-# missed setup by up to 15 ps at sign-off (run r34). A BUFx6f in front of
-# each gate's clock pin sharpens that edge and moves the check about 35 ps
-# later. The gated registers drive ports, so the buffer must not take them
-# past the port skew limit (62.5 ps over the mean arrival): a BUFx4 did
-# (72 ps), and the BUFx6f adds about 10 ps less. They had at least 22 ps of
-# hold at the fast corner.
-set clock_cells {
-  {clockgate$_16/CLK BUFx6f_ASAP7_75t_R}
-  {clockgate$_14/CLK BUFx6f_ASAP7_75t_R}
-  {clockgate$_9/CLK BUFx6f_ASAP7_75t_R}
-}
-
 foreach lib $::env(CLU_LIBS) {
   read_liberty $lib
 }
@@ -80,7 +64,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set touched {}
 set index 0
-foreach entry [concat $eco_cells $clock_cells] {
+foreach entry $eco_cells {
   lassign $entry pin_name cell
   set pin [get_pins $pin_name]
   set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_$index -net_name eco_hold_net_$index]
