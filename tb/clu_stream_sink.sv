@@ -1,6 +1,7 @@
 module clu_stream_sink (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        aresetn,
   input  logic [63:0] tdata,
   input  logic        tvalid,
   output logic        tready,
@@ -23,6 +24,16 @@ module clu_stream_sink (
   int long_stall_max = 2000;
   int stall = 0;
 
+  // ready patterns
+  bit toggle_ready = 1'b0;
+  bit reset_ready = 1'b0;
+  bit reset_held = 1'b0;
+  logic rst_n_at_edge = 1'b0;
+  logic aresetn_at_edge = 1'b0;
+  int pause_tile [$];
+  int pause_beat [$];
+  int pause_cycles [$];
+
   // results
   longint cycle = 0;
   int     tiles_done = 0;
@@ -35,6 +46,9 @@ module clu_stream_sink (
   int     end_ordinal [int];
   int     done_tile [$];
   int     beat_index = 0;
+  bit     waited = 1'b0;
+  bit     first_waited [int];
+  bit     last_waited [int];
   int     report_limit = 8;
 
   logic [63:0] sampled_data = 64'd0;
@@ -68,7 +82,17 @@ module clu_stream_sink (
     expect_id.push_back(value);
   endtask
 
+  // ready falls once the sink has taken the given number of beats of a tile, and stays low
+  task automatic pause_after(input int tile, input int beat, input int cycles);
+    pause_tile.push_back(tile);
+    pause_beat.push_back(beat);
+    pause_cycles.push_back(cycles);
+  endtask
+
   task automatic flush();
+    pause_tile.delete();
+    pause_beat.delete();
+    pause_cycles.delete();
     expect_id.delete();
     expect_tile.delete();
     expect_points.delete();
@@ -108,8 +132,10 @@ module clu_stream_sink (
       return;
     end
     tile = expect_tile[0];
-    if (beat_index == 0)
+    if (beat_index == 0) begin
       first_cycle[tile] = cycle;
+      first_waited[tile] = waited;
+    end
     points = expect_points[0];
     beats = (points + 3) / 4;
     bad = 1'b0;
@@ -134,9 +160,19 @@ module clu_stream_sink (
     if (bad && !tile_errors.exists(tile))
       tile_errors[tile] = 1;
     beat_index++;
+    for (int p = pause_tile.size() - 1; p >= 0; p--)
+      if (pause_tile[p] == tile && pause_beat[p] == beat_index) begin
+        $display("[%0t] tile %0d: ready held low %0d cycles after %0d of %0d beats", $time, tile, pause_cycles[p],
+                 beat_index, beats);
+        stall = pause_cycles[p];
+        pause_tile.delete(p);
+        pause_beat.delete(p);
+        pause_cycles.delete(p);
+      end
     if (beat_index == beats || sampled_last === 1'b1) begin
       end_cycle[tile] = cycle;
       end_time[tile] = $realtime;
+      last_waited[tile] = waited;
       done_tile.push_back(tile);
       for (int k = 0; k < points; k++)
         void'(expect_id.pop_front());
@@ -157,8 +193,11 @@ module clu_stream_sink (
       // lost to the flush that the reset starts.
       @(posedge clk);
       cycle++;
+      rst_n_at_edge = rst_n;
+      aresetn_at_edge = aresetn;
 
       // a stalled beat stays, unchanged
+      waited = held;
       if (checking && held && sampled_rst_n) begin
         if (sampled_valid !== 1'b1)
           fail("tvalid dropped before the beat was taken");
@@ -177,10 +216,22 @@ module clu_stream_sink (
         end
       end
 
+      // With reset_ready, ready is low from the second cycle of either reset and high in the cycle
+      // that releases it, so the first edge that samples the reset high also sees ready high. The
+      // first cycle is left alone so that a beat offered at the edge that samples rst_n low moves.
       #(drive_delay);
-      if (stall > 0) begin
+      if (reset_ready && !(rst_n_at_edge && aresetn_at_edge) && !(rst_n && aresetn)) begin
+        stall = 0;
+        reset_held = 1'b1;
+        tready = 1'b0;
+      end else if (reset_held) begin
+        reset_held = 1'b0;
+        tready = 1'b1;
+      end else if (stall > 0) begin
         stall--;
         tready = 1'b0;
+      end else if (toggle_ready) begin
+        tready = (cycle % 2 == 0);
       end else begin
         stall = random_stall();
         tready = (stall == 0);

@@ -118,6 +118,7 @@ module clu_tb #(
   clu_stream_sink u_sink (
     .clk(clk),
     .rst_n(rst_n),
+    .aresetn(s_axil_aresetn),
     .tdata(m_axis_tdata),
     .tvalid(m_axis_tvalid),
     .tready(m_axis_tready),
@@ -328,6 +329,9 @@ module clu_tb #(
         ready_state = READY_RECOVER;
         ready_wait = 0;
       end else begin
+        // result beats only between the tile's last point and its last result beat
+        if (sampled_m_tvalid !== 1'b0 && ready_state != READY_SHUT)
+          fail_rule("m_axis_tvalid high outside a tile's egress");
         case (ready_state)
           READY_OPEN:
             if (sampled_tready !== 1'b1)
