@@ -810,6 +810,8 @@ class clu_runs;
     int serial;
     int previous;
     int points;
+    int beats;
+    int hold;
     bit busy_reader;
     logic [31:0] value;
     previous = -1;
@@ -845,9 +847,27 @@ class clu_runs;
                  32'($urandom % 600));
       random_scene(points, 1'b1);
       tile_submit($sformatf("random %0d", k), serial);
+
+      // one long ready stall a tile: across its end, in mid-egress, or from a random cycle after tlast
+      beats = (tile_points[serial] + 3) / 4;
+      hold = 200 + $urandom % 2800;
+      if (k % 3 == 0 && beats > 1)
+        u_sink.pause_after(serial, beats - 1, hold);
+      else if (k % 3 == 2)
+        u_sink.pause_after(serial, 1 + $urandom % beats, hold);
+
       if (previous >= 0) begin
         wait_tile(previous);
         check_tile_registers(previous);
+      end
+      if (k % 3 == 1 || (k % 3 == 0 && beats == 1)) begin
+        while (!u_source.last_cycle.exists(serial) && !tile_finished(serial))
+          step();
+        wait_cycles($urandom % 1500);
+        if (!tile_finished(serial)) begin
+          note($sformatf("tile %0d: ready held low %0d cycles from beat %0d", serial, hold, u_sink.beat_index));
+          u_sink.stall = hold;
+        end
       end
       previous = serial;
     end
@@ -1223,6 +1243,7 @@ class clu_runs;
     longint start;
     longint first_result;
     longint repeat_cycles [2];
+    u_sink.reset_ready = 1'b1;
 
     // in ingest, with the stream stalling
     u_source.stall_percent = 50;
@@ -1342,6 +1363,7 @@ class clu_runs;
   task test_reset_lite();
     int serial;
     int beats_before;
+    u_sink.reset_ready = 1'b1;
 
     // registers return to reset values while the tile finishes on its shadow copy
     tile_begin(4'd5, -16'sd100, 16'd60, 32'd400);
@@ -1395,11 +1417,13 @@ class clu_runs;
 
     tile_begin(4'd4, 16'd0, 16'd0, 32'd0);
     random_scene(300, 1'b0);
-    run_tile("tile after lite resets", serial);
+    lite_reset();
+    run_tile("tile straight after a lite reset", serial);
   endtask
 
   task test_reset_both();
     int serial;
+    u_sink.reset_ready = 1'b1;
 
     // both at their minimum, in mid-tile
     tile_begin(4'd4, 16'd0, 16'd0, 32'd150);
@@ -1453,6 +1477,7 @@ class clu_runs;
   // long stalls, overflow, full stripes, unbinned points and extreme coordinates
   task test_streams();
     int serial;
+    int points;
 
     tile_begin(4'd4, 16'd0, 16'd0, 32'd100);
     for (int k = 0; k < 4133; k++)
@@ -1500,6 +1525,26 @@ class clu_runs;
       random_scene(points, 1'b1);
       run_tile($sformatf("%0d points", points), serial);
     end
+
+    // ready toggling every cycle through a full tile, then short tiles ending on each lane of the
+    // last beat, each sent twice with its beats a cycle apart against the toggle
+    u_sink.toggle_ready = 1'b1;
+    tile_begin(4'd4, 16'd0, 16'd0, 32'd150);
+    random_scene(4096, 1'b0);
+    run_tile("4,096 points, ready toggling", serial);
+    for (int size = 0; size < 8; size++)
+      for (int phase = 0; phase < 2; phase++) begin
+        points = size < 4 ? size + 1 : size + 9;
+        tile_begin(4'd4, 16'd0, 16'd0, 32'd150);
+        for (int k = 0; k < points; k++)
+          cell_point((3 * k) % 64, (5 * k) % 64, k % 16, (7 * k) % 16);
+        while (u_sink.cycle % 2 != phase)
+          step();
+        run_tile($sformatf("%0d points, ready toggling, phase %0d", points, phase), serial);
+        note($sformatf("%0d points, phase %0d: first beat waited %0d, last beat waited %0d", points, phase,
+                       u_sink.first_waited[serial], u_sink.last_waited[serial]));
+      end
+    u_sink.toggle_ready = 1'b0;
 
     // long stalls on both streams
     u_source.long_stall_permille = 3;
