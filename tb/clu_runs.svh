@@ -1279,6 +1279,23 @@ class clu_runs;
     normal_streams();
     reset_then_access("reset in egress");
 
+    // In egress while ready is held low, so that a beat waits in the port and another behind it.
+    // Ready rises in the first cycle after the reset, then stays low across it into the next tile.
+    for (int k = 0; k < 2; k++) begin
+      u_sink.reset_ready = (k == 0);
+      tile_begin(4'd4, 16'd0, 16'd0, 32'd200);
+      random_scene(1000, 1'b0);
+      beats = u_sink.beats_total;
+      tile_submit(k == 0 ? "reset while ready is held low" : "reset inside a ready stall", serial);
+      u_sink.pause_after(serial, 50, 600);
+      while (u_sink.beats_total - beats < 50 && !tile_finished(serial))
+        step();
+      wait_cycles(40);
+      core_reset();
+      reset_then_access(k == 0 ? "reset while ready is held low" : "reset inside a ready stall");
+    end
+    u_sink.reset_ready = 1'b1;
+
     // The beat that moves at the last edge before rst_n falls belongs to the tile and is checked,
     // and a beat still offered at the edge that samples rst_n low is discarded. The second tile
     // ends at that last edge, so the reset follows a finished tile.
