@@ -1279,23 +1279,6 @@ class clu_runs;
     normal_streams();
     reset_then_access("reset in egress");
 
-    // In egress while ready is held low, so that a beat waits in the port and another behind it.
-    // Ready rises in the first cycle after the reset, then stays low across it into the next tile.
-    for (int k = 0; k < 2; k++) begin
-      u_sink.reset_ready = (k == 0);
-      tile_begin(4'd4, 16'd0, 16'd0, 32'd200);
-      random_scene(1000, 1'b0);
-      beats = u_sink.beats_total;
-      tile_submit(k == 0 ? "reset while ready is held low" : "reset inside a ready stall", serial);
-      u_sink.pause_after(serial, 50, 600);
-      while (u_sink.beats_total - beats < 50 && !tile_finished(serial))
-        step();
-      wait_cycles(40);
-      core_reset();
-      reset_then_access(k == 0 ? "reset while ready is held low" : "reset inside a ready stall");
-    end
-    u_sink.reset_ready = 1'b1;
-
     // The beat that moves at the last edge before rst_n falls belongs to the tile and is checked,
     // and a beat still offered at the edge that samples rst_n low is discarded. The second tile
     // ends at that last edge, so the reset follows a finished tile.
@@ -1374,6 +1357,22 @@ class clu_runs;
       core_reset();
       normal_streams();
       reset_then_access("reset at a random moment");
+    end
+
+    // In egress while ready is held low, so that a beat waits in the port and another behind it.
+    // Ready rises in the first cycle after the reset, then stays low across it into the next tile.
+    for (int k = 0; k < 2; k++) begin
+      u_sink.reset_ready = (k == 0);
+      tile_begin(4'd4, 16'd0, 16'd0, 32'd200);
+      random_scene(1000, 1'b0);
+      beats = u_sink.beats_total;
+      tile_submit(k == 0 ? "reset while ready is held low" : "reset inside a ready stall", serial);
+      u_sink.pause_after(serial, 50, 600);
+      while (u_sink.beats_total - beats < 50 && !tile_finished(serial))
+        step();
+      wait_cycles(40);
+      core_reset();
+      reset_then_access(k == 0 ? "reset while ready is held low" : "reset inside a ready stall");
     end
   endtask
 
@@ -1543,26 +1542,6 @@ class clu_runs;
       run_tile($sformatf("%0d points", points), serial);
     end
 
-    // ready toggling every cycle through a full tile, then short tiles ending on each lane of the
-    // last beat, each sent twice with its beats a cycle apart against the toggle
-    u_sink.toggle_ready = 1'b1;
-    tile_begin(4'd4, 16'd0, 16'd0, 32'd150);
-    random_scene(4096, 1'b0);
-    run_tile("4,096 points, ready toggling", serial);
-    for (int size = 0; size < 8; size++)
-      for (int phase = 0; phase < 2; phase++) begin
-        points = size < 4 ? size + 1 : size + 9;
-        tile_begin(4'd4, 16'd0, 16'd0, 32'd150);
-        for (int k = 0; k < points; k++)
-          cell_point((3 * k) % 64, (5 * k) % 64, k % 16, (7 * k) % 16);
-        while (u_sink.cycle % 2 != phase)
-          step();
-        run_tile($sformatf("%0d points, ready toggling, phase %0d", points, phase), serial);
-        note($sformatf("%0d points, phase %0d: first beat waited %0d, last beat waited %0d", points, phase,
-                       u_sink.first_waited[serial], u_sink.last_waited[serial]));
-      end
-    u_sink.toggle_ready = 1'b0;
-
     // long stalls on both streams
     u_source.long_stall_permille = 3;
     u_source.long_stall_min = 500;
@@ -1587,6 +1566,26 @@ class clu_runs;
     run_tile("result stream held 66,000 cycles", serial);
     report_tile(serial);
     normal_streams();
+
+    // ready toggling every cycle through a full tile, then short tiles ending on each lane of the
+    // last beat, each sent twice with its beats a cycle apart against the toggle
+    u_sink.toggle_ready = 1'b1;
+    tile_begin(4'd4, 16'd0, 16'd0, 32'd150);
+    random_scene(4096, 1'b0);
+    run_tile("4,096 points, ready toggling", serial);
+    for (int size = 0; size < 8; size++)
+      for (int phase = 0; phase < 2; phase++) begin
+        points = size < 4 ? size + 1 : size + 9;
+        tile_begin(4'd4, 16'd0, 16'd0, 32'd150);
+        for (int k = 0; k < points; k++)
+          cell_point((3 * k) % 64, (5 * k) % 64, k % 16, (7 * k) % 16);
+        while (u_sink.cycle % 2 != phase)
+          step();
+        run_tile($sformatf("%0d points, ready toggling, phase %0d", points, phase), serial);
+        note($sformatf("%0d points, phase %0d: first beat waited %0d, last beat waited %0d", points, phase,
+                       u_sink.first_waited[serial], u_sink.last_waited[serial]));
+      end
+    u_sink.toggle_ready = 1'b0;
 
     play_file("overflow", 1'b0);
   endtask
