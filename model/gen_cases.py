@@ -1033,6 +1033,165 @@ def review_bound_tiles(rng):
     return tiles
 
 
+# tiles of the second reading of the budget
+
+READING_CONFIG = Config(cell_shift=4, thresh_sq=400)
+
+
+def fixed_bank_order(tile_cells, stripe, fixed):
+    # arrival order of one stripe's points in which each point of a cell in fixed lands in the bank given
+    # for it (banks in arrival order). The other cells fill the slots left, and a started cell goes on
+    # while its bank changes, so that no two consecutive points of a list share a bank.
+    # each fixed point takes the first free slot of its bank after the cell's point before it
+    total = stripe_points(tile_cells, stripe)
+    slots = [None] * (4 * ((total + 3) // 4) + 4 * total)
+    for cell in sorted(fixed, key=lambda c: (c[1], c[0])):
+        slot = -1
+        for point, bank in zip(tile_cells[cell], fixed[cell]):
+            slot += 1
+            while slot % 4 != bank or slots[slot] is not None:
+                slot += 1
+            slots[slot] = point
+    others = [list(points) for cell, points in sorted(tile_cells.items(), key=lambda item: (item[0][1], item[0][0]))
+              if stripe_of(cell) == stripe and cell not in fixed]
+    last_bank = [None] * len(others)
+    for slot in range(total):
+        if slots[slot] is not None:
+            continue
+        bank = slot % 4
+        choice = None
+        for k, remaining in enumerate(others):
+            if remaining and last_bank[k] != bank:
+                if last_bank[k] is not None:
+                    choice = k
+                    break
+                if choice is None:
+                    choice = k
+        if choice is None:
+            raise RuntimeError(f"stripe {stripe}: no point for slot {slot}")
+        slots[slot] = others[choice].pop(0)
+        last_bank[choice] = bank
+    if any(others) or any(point is None for point in slots[:total]) or any(slots[total:]):
+        raise RuntimeError(f"stripe {stripe}: points and slots do not match")
+    return slots[:total]
+
+
+def reading_tile(name, tile_cells, orders, config=READING_CONFIG):
+    # orders gives a stripe's arrival order where the bound tiles' orders cannot hold its bank figures at 0
+    _, result = model_pairs(tile_cells, config)
+    for stripe in range(4):
+        if stripe not in orders:
+            orders[stripe] = bank_order(tile_cells, result.jobs[stripe], stripe)
+    points = [orders[s][k] for k in range(STRIPE_CAP) for s in range(4) if k < len(orders[s])]
+    result = model.run_tile(points, config)
+    stripes = result.stripes
+    if (len(points) != model.TILE_CAP or result.dropped or result.unbinned
+            or any(s.bank_shared_jobs or s.bank_repeat_steps for s in stripes)):
+        raise RuntimeError(f"{name}: {len(points)} points, dropped {result.dropped}, unbinned {result.unbinned}, "
+                           f"banks shared {[s.bank_shared_jobs for s in stripes]}, "
+                           f"repeated {[s.bank_repeat_steps for s in stripes]}")
+    return Tile(name, points, config, back_to_back=True)
+
+
+def long_job_cells(cells, col, row, inner_count, outer_count, rng):
+    # an E job of cell (col, row) against (col + 1, row) with no pair in range at THRESH_SQ 400
+    cells[(col, row)] = [(col * 16 + int(rng.integers(0, 4)), row * 16 + int(rng.integers(0, 16)), 0, 0)
+                         for _ in range(inner_count)]
+    cells[(col + 1, row)] = [((col + 1) * 16 + 12 + int(rng.integers(0, 4)), row * 16 + int(rng.integers(0, 16)), 0, 0)
+                             for _ in range(outer_count)]
+
+
+def merge_rate_tile(rng):
+    # V1: eight-cell paths in columns 8 to 15 of stripes 0 to 2 on odd rows, whose edge labels change in each
+    # of the first seven sweeps, each edge cell linked SE' and NE' to two-point cells in column 0 of the east
+    # stripe on even rows. Every seam pair is owed at the end of the sweeps. A large cell fills stripe 0,
+    # whose paths stop at row 61, and a 43 by 44 job loads stripe 3. Paths of one-point cells would make
+    # every job's outer list the next job's inner list, a bank conflict in the model, so two-point cells
+    # alternate with one-point cells and the edge cell holds one point. The large cell then holds 652
+    # points, not 776.
+    cells = {}
+    for stripe in range(3):
+        base = stripe * STRIPE_COLS
+        for row in range(1, 62 if stripe == 0 else 64, 2):
+            for local in range(8, 16):
+                x = (base + local) * 16
+                y = row * 16 + 8
+                cells[(base + local, row)] = ([(x + 2, y, 0, 0), (x + 14, y, 0, 0)] if local % 2 == 0
+                                              else [(x + (10 if local == 15 else 8), y, 0, 0)])
+    for stripe in range(1, 4):
+        col = stripe * STRIPE_COLS
+        for row in range(0, GRID, 2):
+            cells[(col, row)] = [(col * 16, row * 16 + 8, 0, 0), (col * 16 + 4, row * 16 + 8, 0, 0)]
+    cells[(3, 32)] = [cell_point(rng, 3, 32, 4, z=int(rng.integers(-2, 3)))
+                      for _ in range(STRIPE_CAP - stripe_points(cells, 0))]
+    long_job_cells(cells, 3 * STRIPE_COLS + 8, 40, 43, 44, rng)
+    for stripe in range(1, 4):
+        filler_cells(cells, stripe, 0, (2, 4, 6) if stripe < 3 else (2, 4, 6, 12, 14), rng)
+    tile = reading_tile("V1, 188 seam pairs owed at the end of eight sweeps beside a 652-point cell", cells,
+                        {3: cell_order(cells, 3)})
+    return held(tile, lambda stripes: sum(s.seam_pairs for s in stripes) == 188 and max(s.sweeps for s in stripes) == 8
+                and stripes[0].largest_cell == 652 and stripes[3].pairs == 1892
+                and max(s.pairs for s in stripes) <= 2025)
+
+
+def seam_rate_tile(rng):
+    # V2: one point on the east edge of stripe 0 in every odd row against two-point cells across seam 0 in
+    # every even row, so that every seam job opens a stream of its own. An NE' job hits on its first pair
+    # and an SE' job tests both, so the 63 seam jobs count 94 pairs beside a 43 by 44 job that never hits.
+    # The long job's outer list stays out of bank 3, which holds the edge points, so that no job's outer list
+    # shares a bank with the next job's first inner chunk.
+    cells = {}
+    for row in range(1, GRID, 2):
+        cells[(15, row)] = [(15 * 16 + 15, row * 16 + 1, 0, 0)]
+    for row in range(0, GRID, 2):
+        cells[(16, row)] = [(16 * 16 + 12, row * 16 + 15, 0, 0), (16 * 16, row * 16 + 15, 0, 0)]
+    long_job_cells(cells, 5, 40, 43, 44, rng)
+    fixed = {(15, row): [3] for row in range(1, GRID, 2)}
+    fixed[(5, 40)] = [k % 4 for k in range(43)]
+    fixed[(6, 40)] = [k % 3 for k in range(44)]
+    for stripe in range(4):
+        filler_cells(cells, stripe, 0, (1, 3, 9, 11) if stripe == 0 else (2, 4, 6, 8, 10, 12, 14), rng)
+    orders = {0: fixed_bank_order(cells, 0, fixed)}
+    tile = reading_tile("V2, 63 seam jobs with two-point remote lists beside a 43 by 44 job, one sweep", cells,
+                        orders, Config(cell_shift=4, thresh_sq=100))
+    return held(tile, lambda stripes: stripes[0].pairs == 1986 and stripes[0].jobs == 64
+                and max(s.sweeps for s in stripes) == 1)
+
+
+def flagged_cell_tile(rng):
+    # V3: a 1,024-point cell alone in stripe 1 on the east edge of seam 0, linked to one point across it, so
+    # that every point waits for a root answer and the trackers place all seven entries in bank 2
+    # (slots 130, 258, ..., 898). An eight-cell chain in stripe 3 sets the sweep count to eight.
+    cells = {}
+    row = 30
+    cells[(15, row)] = [(15 * 16 + 15, row * 16 + 8, 0, 0)]
+    big = [(16 * 16 + int(rng.integers(4, 16)), row * 16 + int(rng.integers(0, 16)), int(rng.integers(-2, 3)), 0)
+           for _ in range(STRIPE_CAP - 1)]
+    cells[(16, row)] = big + [(16 * 16, row * 16 + 8, 0, 0)]
+    cells.update(chain_cells(3 * STRIPE_COLS + 4, 50))
+    for stripe in (0, 2, 3):
+        filler_cells(cells, stripe, 0, (2, 4, 6, 8, 10), rng)
+    tile = reading_tile("V3, flagged 1,024-point cell with its seven entries in bank 2", cells,
+                        {1: cell_order(cells, 1)}, BOUND_CONFIG)
+    return held(tile, lambda stripes: stripes[1].largest_cell == STRIPE_CAP and stripes[1].root_queries == 1
+                and max(s.sweeps for s in stripes) == 8)
+
+
+def relinked_seam_tile():
+    # V7: a four-cell path ending in cell (4, 15), whose label changes in the first sweep and again in the
+    # third, linked E' to one point across seam 0
+    points = [(240, 72, 0, 0), (255, 72, 0, 0), (239, 72, 0, 0), (224, 79, 0, 0), (223, 80, 0, 0),
+              (208, 80, 0, 0), (207, 79, 0, 0), (256, 72, 0, 0)]
+    tile = Tile("V7, four-cell path beside seam 0 whose E' link of row 4 changes twice", points, BOUND_CONFIG,
+                back_to_back=True)
+    return held(tile, lambda stripes: stripes[0].seam_links == 1 and stripes[0].seam_pairs == 1
+                and stripes[0].sweeps == 4)
+
+
+def reading_tiles(rng):
+    return [merge_rate_tile(rng), seam_rate_tile(rng), flagged_cell_tile(rng), relinked_seam_tile()]
+
+
 # case files
 
 def case_words(tiles, lanes):
@@ -1116,6 +1275,8 @@ CASES = (
      "lone 682 by 3 jobs and seam jobs at every row end", review_bound_tiles),
     ("seam_lists", "short lists with three seam jobs at every row end whose inner lists are one remote point",
      lambda rng: [seam_row_end_tile(rng, 2, 1)]),
+    ("reading", "tiles of the second reading of the budget: 188 late seam pairs, 63 seam jobs with two-point "
+     "remote lists, a flagged 1,024-point cell and a seam link sent twice", reading_tiles),
 )
 
 

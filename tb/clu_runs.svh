@@ -1142,6 +1142,8 @@ class clu_runs;
     play_bound_file("budget", '{"short_list_tile_cycles", "root_query_tile_cycles", "largest_cell_tile_cycles"});
     play_bound_file("bound", '{"stripe_cell_tile_cycles", "deferred_cells_tile_cycles", "long_inner_tile_cycles",
                                "long_inner_seam_tile_cycles", "seam_row_end_tile_cycles"});
+    play_bound_file("reading", '{"late_seam_pairs_tile_cycles", "seam_streams_tile_cycles", "flagged_cell_tile_cycles",
+                                 "relinked_seam_tile_cycles"});
   endtask
 
   // R4: reset with every gate closed, and a stripe left empty after a tile on its edges
