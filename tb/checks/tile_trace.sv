@@ -81,7 +81,8 @@ module tile_trace (
   longint pairs_start, no_pair, slot_first, slot_last, streams, round_trips, longest_trip;
   longint asked [$];
   bit     in_stream;
-  longint direct_before, direct_during, after_cycles, held_during, empty_during, parked_during, handed_during;
+  longint direct_before, direct_during, held_during, empty_during, parked_during, handed_during;
+  longint since_slot [6];
   longint unit_done_at [4];
   bit     unit_low [4];
 
@@ -115,8 +116,9 @@ module tile_trace (
     pairs_start = -1; no_pair = 0; slot_first = -1; slot_last = -1; streams = 0; round_trips = 0; longest_trip = 0;
     asked.delete();
     in_stream = 1'b0;
-    direct_before = 0; direct_during = 0; after_cycles = 0; held_during = 0; empty_during = 0;
+    direct_before = 0; direct_during = 0; held_during = 0; empty_during = 0;
     parked_during = 0; handed_during = 0;
+    since_slot = '{default: 0};
     foreach (unit_done_at[k]) unit_done_at[k] = -1;
     foreach (unit_low[k]) unit_low[k] = 0;
   endtask
@@ -164,7 +166,8 @@ module tile_trace (
              tile, no_pair, slot_first - pairs_start, slot_last - pairs_start, streams,
              streams ? real'(round_trips) / streams : 0.0, longest_trip);
     $display("TRACE tile %0d lane 0: seam job pairs %0d before the first slot pair, %0d beside the slot; %0d pair-test cycles after the last slot pair; beside the slot a job held for a start buffer %0d cycles, no job formed %0d, a row parked %0d, %0d jobs handed",
-             tile, direct_before, direct_during, after_cycles, held_during, empty_during, parked_during, handed_during);
+             tile, direct_before, direct_during - since_slot[1], since_slot[0], held_during - since_slot[2],
+             empty_during - since_slot[3], parked_during - since_slot[4], handed_during - since_slot[5]);
   endtask
 
   initial clear_counts();
@@ -287,11 +290,19 @@ module tile_trace (
         end
         in_stream = !stream_last;
       end
-      if (slot_first < 0)
+      // counts since the last slot pair are taken off at the end, so that they cover the slot's job alone
+      if (slot_first < 0) begin
         direct_before += direct_issue;
-      else if (!slot_issue && slot_last == cycle - 1 || slot_last < cycle - 1)
-        after_cycles++;
-      if (slot_first >= 0 && slot_last >= cycle - 1) begin
+      end else begin
+        if (slot_issue)
+          since_slot = '{default: 0};
+        else
+          since_slot[0]++;
+        since_slot[1] += direct_issue;
+        since_slot[2] += job_held && !job_handed;
+        since_slot[3] += !job_held;
+        since_slot[4] += row_parked;
+        since_slot[5] += job_handed;
         direct_during += direct_issue;
         held_during += job_held && !job_handed;
         empty_during += !job_held;
