@@ -1,8 +1,6 @@
 `timescale 1ns/1ps
 
-// measurement only, bound into clu_top beside the testbench on the RTL: the table's unions, ID fill's
-// bank accesses, the hand-off into egress and the seam streams of stripe 0's lane, one TRACE line per
-// figure and tile, tiles counted from 0 at each clear as in phase_lengths
+// measurement only: it reads names inside the design, so it runs on the RTL alone
 module tile_trace (
   input wire        clk,
   input wire [2:0]  phase,
@@ -38,6 +36,9 @@ module tile_trace (
   input wire        job_held,
   input wire        job_handed,
   input wire        row_parked,
+  input wire [6:0]  sched_row,
+  input wire [6:0]  sched_mask_row,
+  input wire [5:0]  sched_park_row,
   input wire [3:0]  unit_idfill_done
 );
   localparam [2:0] INGEST = 3'd1;
@@ -83,6 +84,10 @@ module tile_trace (
   bit     in_stream;
   longint direct_before, direct_during, held_during, empty_during, parked_during, handed_during;
   longint since_slot [6];
+  longint row_since, row_held;
+  reg [6:0] run_row, run_mask, held_row, held_mask;
+  reg [5:0] run_park, held_park;
+  bit       run_parked, held_parked;
   longint unit_done_at [4];
   bit     unit_low [4];
 
@@ -119,6 +124,7 @@ module tile_trace (
     direct_before = 0; direct_during = 0; held_during = 0; empty_during = 0;
     parked_during = 0; handed_during = 0;
     since_slot = '{default: 0};
+    row_since = -1; row_held = 0;
     foreach (unit_done_at[k]) unit_done_at[k] = -1;
     foreach (unit_low[k]) unit_low[k] = 0;
   endtask
@@ -168,6 +174,8 @@ module tile_trace (
     $display("TRACE tile %0d lane 0: seam job pairs %0d before the first slot pair, %0d beside the slot; %0d pair-test cycles after the last slot pair; beside the slot a job held for a start buffer %0d cycles, no job formed %0d, a row parked %0d, %0d jobs handed",
              tile, direct_before, direct_during - since_slot[1], since_slot[0], held_during - since_slot[2],
              empty_during - since_slot[3], parked_during - since_slot[4], handed_during - since_slot[5]);
+    $display("TRACE tile %0d lane 0: the scheduler stayed longest at row %0d, %0d cycles, with the mask row at %0d and %s",
+             tile, held_row, row_held, held_mask, held_parked ? $sformatf("row %0d parked", held_park) : "no row parked");
   endtask
 
   initial clear_counts();
@@ -270,6 +278,23 @@ module tile_trace (
     if (phase == PAIRS) begin
       if (pairs_start < 0)
         pairs_start = cycle;
+      // the mask and parked rows of a stop are taken in its eighth cycle, before its end moves them
+      if (row_since < 0 || sched_row != run_row) begin
+        run_row = sched_row;
+        row_since = cycle;
+      end
+      if (cycle - row_since < 8) begin
+        run_mask = sched_mask_row;
+        run_park = sched_park_row;
+        run_parked = row_parked;
+      end
+      if (cycle - row_since + 1 > row_held) begin
+        row_held = cycle - row_since + 1;
+        held_row = run_row;
+        held_mask = run_mask;
+        held_park = run_park;
+        held_parked = run_parked;
+      end
       if (!direct_issue && !slot_issue)
         no_pair++;
       if (slot_issue) begin
@@ -360,5 +385,8 @@ bind clu_top tile_trace u_tile_trace (
   .job_held         (u_stripe0.u_pairs.job_full),
   .job_handed       (u_stripe0.u_pairs.handed_any),
   .row_parked       (u_stripe0.u_pairs.park_valid),
+  .sched_row        (u_stripe0.u_pairs.row),
+  .sched_mask_row   (u_stripe0.u_pairs.mask_row),
+  .sched_park_row   (u_stripe0.u_pairs.park_row),
   .unit_idfill_done ({u_stripe3.idfill_done, u_stripe2.idfill_done, u_stripe1.idfill_done, u_stripe0.idfill_done})
 );
