@@ -1039,10 +1039,10 @@ READING_CONFIG = Config(cell_shift=4, thresh_sq=400)
 
 
 def fixed_bank_order(tile_cells, stripe, fixed):
-    # arrival order of one stripe's points in which each point of a cell in fixed lands in the bank given
-    # for it (banks in arrival order). The other cells fill the slots left, and a started cell goes on
-    # while its bank changes, so that no two consecutive points of a list share a bank.
-    # each fixed point takes the first free slot of its bank after the cell's point before it
+    # arrival order of one stripe's points in which each point of a cell in fixed takes the first free slot
+    # of the bank given for it (banks in arrival order) after the cell's point before it. The other cells
+    # fill the slots left, and a started cell goes on while its bank changes, so that no two consecutive
+    # points of a list share a bank.
     total = stripe_points(tile_cells, stripe)
     slots = [None] * (4 * ((total + 3) // 4) + 4 * total)
     for cell in sorted(fixed, key=lambda c: (c[1], c[0])):
@@ -1173,8 +1173,8 @@ def flagged_cell_tile(rng):
         filler_cells(cells, stripe, 0, (2, 4, 6, 8, 10), rng)
     tile = reading_tile("V3, flagged 1,024-point cell with its seven entries in bank 2", cells,
                         {1: cell_order(cells, 1)}, BOUND_CONFIG)
-    return held(tile, lambda stripes: stripes[1].largest_cell == STRIPE_CAP and stripes[1].root_queries == 1
-                and max(s.sweeps for s in stripes) == 8)
+    return held(tile, lambda stripes: stripes[1].cells == 1 and stripes[1].largest_cell == STRIPE_CAP
+                and stripes[1].root_queries == 1 and max(s.sweeps for s in stripes) == 8)
 
 
 def relinked_seam_tile():
