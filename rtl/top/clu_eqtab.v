@@ -149,6 +149,12 @@ module clu_eqtab (
     wire [11:0] walker_b_node;
     wire [127:0] walker_a_word;
     wire [127:0] walker_b_word;
+    wire        walker_a_has_word;
+    wire        walker_b_has_word;
+    wire [127:0] walker_a_start_word;
+    wire [127:0] walker_b_start_word;
+    wire [127:0] walker_a_rdata;
+    wire [127:0] walker_b_rdata;
 
     clu_table_walker u_walker_a (
         .clk          (clk),
@@ -156,13 +162,14 @@ module clu_eqtab (
         .start        (walker_a_start),
         .start_node   (walker_a_start_node),
         .start_known  (walker_a_known),
+        .start_has_word (walker_a_has_word),
+        .start_word   (walker_a_start_word),
         .fetch        (walker_a_fetch),
         .finish       (walker_a_finish),
         .read_request (walker_a_request),
         .read_node    (walker_a_read_node),
         .read_grant   (walker_a_grant),
-        .table0_rdata (table0_rdata),
-        .table1_rdata (table1_rdata),
+        .read_data    (walker_a_rdata),
         .found        (walker_a_found),
         .word_valid   (walker_a_word_valid),
         .node         (walker_a_node),
@@ -175,13 +182,14 @@ module clu_eqtab (
         .start        (walker_b_start),
         .start_node   (walker_b_start_node),
         .start_known  (walker_b_known),
+        .start_has_word (walker_b_has_word),
+        .start_word   (walker_b_start_word),
         .fetch        (walker_b_fetch),
         .finish       (walker_b_finish),
         .read_request (walker_b_request),
         .read_node    (walker_b_read_node),
         .read_grant   (walker_b_grant),
-        .table0_rdata (table0_rdata),
-        .table1_rdata (table1_rdata),
+        .read_data    (walker_b_rdata),
         .found        (walker_b_found),
         .word_valid   (walker_b_word_valid),
         .node         (walker_b_node),
@@ -246,34 +254,88 @@ module clu_eqtab (
 
     wire [23:0] pair_head = pair_queue[4*pair_pick + pair_read_pointer[2*pair_pick +: 2]];
 
-    // last union of each seam
-    // The root kept for a seam follows every union write, so it is the current
-    // root of both labels of the seam's last pair. It is used without a read
-    // unless the union writing in the same cycle takes it as its higher root,
-    // and then only as a start, since an entry changes only while it is a root.
-    reg [35:0] seam_last_a;
-    reg [35:0] seam_last_b;
-    reg [35:0] seam_root;
-    reg [2:0]  seam_known;
+    // roots of recent labels
+    // Every entry holds the current root of its label, because each union
+    // write moves the entries of the root that it makes a child. A pair taken
+    // in the cycle of such a write takes the new root at once.
+    reg [15:0] label_valid;
+    reg [11:0] label_name [0:15];
+    reg [11:0] label_root [0:15];
+    reg [3:0]  label_pointer;
 
-    wire [11:0] pick_last_a = seam_last_a[12*pair_pick +: 12];
-    wire [11:0] pick_last_b = seam_last_b[12*pair_pick +: 12];
-    wire [11:0] pick_root   = seam_root[12*pair_pick +: 12];
-    wire        pick_known  = seam_known[pair_pick];
-    wire        hit_a       = pick_known & ((pair_head[11:0] == pick_last_a) | (pair_head[11:0] == pick_last_b));
-    wire        hit_b       = pick_known & ((pair_head[23:12] == pick_last_a) | (pair_head[23:12] == pick_last_b));
+    reg        hit_a;
+    reg        hit_b;
+    reg [11:0] root_a;
+    reg [11:0] root_b;
+    integer    e;
 
-    wire        pick_stale  = union_write & (pick_root == union_high);
+    always @(*) begin
+        hit_a  = 1'b0;
+        hit_b  = 1'b0;
+        root_a = pair_head[11:0];
+        root_b = pair_head[23:12];
+        for (e = 0; e < 16; e = e + 1) begin
+            if (label_valid[e] && label_name[e] == pair_head[11:0]) begin
+                hit_a  = 1'b1;
+                root_a = label_root[e];
+            end
+            if (label_valid[e] && label_name[e] == pair_head[23:12]) begin
+                hit_b  = 1'b1;
+                root_b = label_root[e];
+            end
+        end
+    end
+
+    wire [11:0] pick_root_a = (union_write && root_a == union_high) ? union_low : root_a;
+    wire [11:0] pick_root_b = (union_write && root_b == union_high) ? union_low : root_b;
+
+    // words of recent roots
+    // An entry follows every union write to its word, so a known root whose
+    // word is kept needs no read, even as the higher root of its union.
+    reg [3:0]   kept_valid;
+    reg [8:0]   kept_word_index [0:3];
+    reg [127:0] kept_word [0:3];
+    reg [1:0]   kept_pointer;
+
+    reg         kept_a;
+    reg         kept_b;
+    reg [127:0] kept_word_a;
+    reg [127:0] kept_word_b;
+    integer     k;
+
+    always @(*) begin
+        kept_a      = 1'b0;
+        kept_b      = 1'b0;
+        kept_word_a = kept_word[0];
+        kept_word_b = kept_word[0];
+        for (k = 0; k < 4; k = k + 1) begin
+            if (kept_valid[k] && kept_word_index[k] == root_a[11:3]) begin
+                kept_a      = 1'b1;
+                kept_word_a = kept_word[k];
+            end
+            if (kept_valid[k] && kept_word_index[k] == root_b[11:3]) begin
+                kept_b      = 1'b1;
+                kept_word_b = kept_word[k];
+            end
+        end
+    end
+
+    wire stale_word_a = union_write & (root_a[11:3] == union_high[11:3]);
+    wire stale_word_b = union_write & (root_b[11:3] == union_high[11:3]);
 
     // next pair, taken from its queue while the union before it runs
-    reg        next_valid;
-    reg        next_known_a;
-    reg        next_known_b;
-    reg [1:0]  next_seam;
-    reg [11:0] next_label_a;
-    reg [11:0] next_label_b;
-    reg [11:0] next_node_a;
-    reg [11:0] next_node_b;
+    reg         next_valid;
+    reg         next_known_a;
+    reg         next_known_b;
+    reg         next_kept_a;
+    reg         next_kept_b;
+    reg [1:0]   next_seam;
+    reg [11:0]  next_label_a;
+    reg [11:0]  next_label_b;
+    reg [11:0]  next_node_a;
+    reg [11:0]  next_node_b;
+    reg [127:0] next_word_a;
+    reg [127:0] next_word_b;
 
     wire union_start = next_valid & (~union_busy | union_done);
     wire next_load   = (phase_sweep | phase_merge) & pair_any & (~next_valid | union_start);
@@ -294,10 +356,14 @@ module clu_eqtab (
             next_seam    <= pair_pick;
             next_label_a <= pair_head[11:0];
             next_label_b <= pair_head[23:12];
-            next_node_a  <= hit_a ? pick_root : pair_head[11:0];
-            next_node_b  <= hit_b ? pick_root : pair_head[23:12];
-            next_known_a <= hit_a & ~pick_stale;
-            next_known_b <= hit_b & ~pick_stale;
+            next_node_a  <= pick_root_a;
+            next_node_b  <= pick_root_b;
+            next_known_a <= hit_a;
+            next_known_b <= hit_b;
+            next_kept_a  <= hit_a & kept_a & ~stale_word_a;
+            next_kept_b  <= hit_b & kept_b & ~stale_word_b;
+            next_word_a  <= kept_word_a;
+            next_word_b  <= kept_word_b;
         end
     end
 
@@ -325,32 +391,109 @@ module clu_eqtab (
             pair_turn <= (pair_pick == 2'd2) ? 2'd0 : pair_pick + 2'd1;
     end
 
-    always @(posedge clk) begin
-        if (!rst_n || phase_clear)
-            seam_known <= 3'd0;
-        else if (union_done)
-            seam_known <= seam_known | (3'b001 << union_seam);
+    // both labels of a finished union take its root
+    reg present_a;
+    reg present_b;
+
+    always @(*) begin
+        present_a = 1'b0;
+        present_b = 1'b0;
+        for (e = 0; e < 16; e = e + 1) begin
+            if (label_valid[e] && label_name[e] == union_label_a)
+                present_a = 1'b1;
+            if (label_valid[e] && label_name[e] == union_label_b)
+                present_b = 1'b1;
+        end
     end
 
-    // a root that another seam's union makes a child moves on to its new root
+    wire       insert_a     = union_done & ~present_a;
+    wire       insert_b     = union_done & ~present_b & (union_label_b != union_label_a);
+    wire [3:0] slot_a       = label_pointer;
+    wire [3:0] slot_b       = label_pointer + {3'd0, insert_a};
+    wire       table_active = phase_sweep | phase_merge;
+
     always @(posedge clk) begin
-        for (s = 0; s < 3; s = s + 1) begin
-            if (union_done && union_seam == s[1:0]) begin
-                seam_last_a[12*s +: 12] <= union_label_a;
-                seam_last_b[12*s +: 12] <= union_label_b;
-                seam_root[12*s +: 12]   <= union_low;
-            end else if (union_write && seam_root[12*s +: 12] == union_high) begin
-                seam_root[12*s +: 12]   <= union_low;
+        if (!rst_n || !table_active) begin
+            label_valid   <= 16'd0;
+            label_pointer <= 4'd0;
+        end else begin
+            for (e = 0; e < 16; e = e + 1) begin
+                if (union_done && label_valid[e] && (label_name[e] == union_label_a || label_name[e] == union_label_b))
+                    label_root[e] <= union_low;
+                else if (union_write && label_root[e] == union_high)
+                    label_root[e] <= union_low;
+            end
+            if (insert_a) begin
+                label_valid[slot_a] <= 1'b1;
+                label_name[slot_a]  <= union_label_a;
+                label_root[slot_a]  <= union_low;
+            end
+            if (insert_b) begin
+                label_valid[slot_b] <= 1'b1;
+                label_name[slot_b]  <= union_label_b;
+                label_root[slot_b]  <= union_low;
+            end
+            label_pointer <= label_pointer + {3'd0, insert_a} + {3'd0, insert_b};
+        end
+    end
+
+    // the lower root's word after the union, where a walker holds it
+    wire         low_has_word = a_is_larger ? walker_b_word_valid : walker_a_word_valid;
+    wire [127:0] low_word_old = a_is_larger ? walker_b_word : walker_a_word;
+    wire         low_shared   = union_write & (union_high[11:3] == union_low[11:3]);
+    wire [127:0] low_word     = low_shared ? union_word : low_word_old;
+
+    reg       kept_match;
+    reg [1:0] kept_match_slot;
+
+    always @(*) begin
+        kept_match      = 1'b0;
+        kept_match_slot = 2'd0;
+        for (k = 0; k < 4; k = k + 1)
+            if (kept_valid[k] && kept_word_index[k] == union_low[11:3]) begin
+                kept_match      = 1'b1;
+                kept_match_slot = k[1:0];
+            end
+    end
+
+    wire       kept_insert = union_done & low_has_word;
+    wire [1:0] kept_slot   = kept_match ? kept_match_slot : kept_pointer;
+
+    always @(posedge clk) begin
+        if (!rst_n || !table_active) begin
+            kept_valid   <= 4'd0;
+            kept_pointer <= 2'd0;
+        end else begin
+            for (k = 0; k < 4; k = k + 1)
+                if (union_write && kept_valid[k] && kept_word_index[k] == union_high[11:3])
+                    kept_word[k] <= union_word;
+            if (kept_insert) begin
+                kept_valid[kept_slot]      <= 1'b1;
+                kept_word_index[kept_slot] <= union_low[11:3];
+                kept_word[kept_slot]       <= low_word;
+                if (!kept_match)
+                    kept_pointer <= kept_pointer + 2'd1;
             end
         end
     end
+
+    // A root that the union finishing in the same cycle makes a child is walked
+    // from as a start, and a kept word of the macro word being written is dropped.
+    wire root_moved_a = union_write & (next_node_a == union_high);
+    wire root_moved_b = union_write & (next_node_b == union_high);
+    wire word_moved_a = union_write & (next_node_a[11:3] == union_high[11:3]);
+    wire word_moved_b = union_write & (next_node_b[11:3] == union_high[11:3]);
 
     assign walker_a_start      = union_start;
     assign walker_b_start      = union_start;
     assign walker_a_start_node = next_node_a;
     assign walker_b_start_node = next_node_b;
-    assign walker_a_known      = next_known_a & ~(union_write & (next_node_a == union_high));
-    assign walker_b_known      = next_known_b & ~(union_write & (next_node_b == union_high));
+    assign walker_a_known      = next_known_a & ~root_moved_a;
+    assign walker_b_known      = next_known_b & ~root_moved_b;
+    assign walker_a_has_word   = next_kept_a & ~word_moved_a;
+    assign walker_b_has_word   = next_kept_b & ~word_moved_b;
+    assign walker_a_start_word = next_word_a;
+    assign walker_b_start_word = next_word_b;
     assign walker_a_fetch      = union_roots & union_apart & a_is_larger & ~walker_a_word_valid;
     assign walker_b_fetch      = union_roots & union_apart & ~a_is_larger & ~walker_b_word_valid;
     assign walker_a_finish     = union_done;
@@ -514,8 +657,23 @@ module clu_eqtab (
 
     assign init_done = init_done_q;
 
-    // table ports, in priority order: ingest tags, init, union write, walker a, walker b,
-    // query walkers 0 to 3, egress tags
+    // union writes wait in two words a macro
+    // A union write goes to the buffer of its macro and reaches the macro in a
+    // cycle when no walker reads it, or ahead of the walkers once both words are
+    // held. Walker reads take a held word in place of the macro's, so no union
+    // waits for the write before it. The buffer is empty whenever the unit is idle.
+    reg [3:0]   held_valid;
+    reg [8:0]   held_index [0:3];
+    reg [127:0] held_word [0:3];
+
+    wire       held_macro = union_high[4];
+    wire [8:0] held_new   = union_high[11:3];
+    wire [1:0] held_full  = {held_valid[3] & held_valid[2], held_valid[1] & held_valid[0]};
+    wire [1:0] held_any   = {held_valid[3] | held_valid[2], held_valid[1] | held_valid[0]};
+    wire [1:0] held_first = {~held_valid[2], ~held_valid[0]};
+
+    // table ports, in priority order: ingest tags, init, a full union buffer,
+    // walker a, walker b, union buffer, query walkers 0 to 3, egress tags
     // Entry i is in table i[4], word {i[11:6], i[5], i[3]}, lane i[2:0], so table
     // word w (entries 8w to 8w+7) is in table w[1].
     wire tag_macro  = tag_word[1];
@@ -525,20 +683,80 @@ module clu_eqtab (
 
     wire [7:0] tag_address   = {tag_word[8:3], tag_word[2], tag_word[0]};
     wire [7:0] read_address  = {tag_read_word[8:3], tag_read_word[2], tag_read_word[0]};
-    wire [7:0] union_address = {union_high[11:6], union_high[5], union_high[3]};
     wire [7:0] a_address     = {walker_a_read_node[11:6], walker_a_read_node[5], walker_a_read_node[3]};
     wire [7:0] b_address     = {walker_b_read_node[11:6], walker_b_read_node[5], walker_b_read_node[3]};
 
     wire [1:0] tag_use    = tag_valid ? (tag_macro ? 2'b10 : 2'b01) : 2'b00;
     wire [1:0] init_use   = {init_write1, init_write0};
-    wire [1:0] union_use  = union_write ? (union_high[4] ? 2'b10 : 2'b01) : 2'b00;
     wire [1:0] a_want     = walker_a_request ? (a_macro ? 2'b10 : 2'b01) : 2'b00;
     wire [1:0] b_want     = walker_b_request ? (b_macro ? 2'b10 : 2'b01) : 2'b00;
     wire [1:0] read_want  = tag_read ? (read_macro ? 2'b10 : 2'b01) : 2'b00;
 
-    wire [1:0] busy_write = tag_use | init_use | union_use;
+    wire [1:0] forced_use = held_full;
+    wire [1:0] busy_write = tag_use | init_use | forced_use;
     wire [1:0] a_use      = a_want & ~busy_write;
     wire [1:0] b_use      = b_want & ~busy_write & ~a_use;
+    wire [1:0] free_use   = held_any & ~busy_write & ~a_use & ~b_use;
+    wire [1:0] drain_use  = forced_use | free_use;
+
+    reg  [3:0]   drained;
+    reg  [3:0]   held_match;
+    reg  [3:0]   held_load;
+    reg  [15:0]  drain_address;
+    reg  [255:0] drain_word;
+    integer      h;
+
+    always @(*) begin
+        for (h = 0; h < 2; h = h + 1) begin
+            drained[2*h]   = drain_use[h] & held_valid[2*h];
+            drained[2*h+1] = drain_use[h] & ~held_valid[2*h];
+            drain_address[8*h +: 8]   = held_first[h] ? {held_index[2*h+1][8:3], held_index[2*h+1][2], held_index[2*h+1][0]}
+                                                      : {held_index[2*h][8:3], held_index[2*h][2], held_index[2*h][0]};
+            drain_word[128*h +: 128]  = held_first[h] ? held_word[2*h+1] : held_word[2*h];
+        end
+        for (h = 0; h < 4; h = h + 1)
+            held_match[h] = union_write & (held_macro == h[1]) & held_valid[h] & (held_index[h] == held_new);
+        held_load = 4'd0;
+        if (union_write && !(|held_match)) begin
+            if (!held_valid[{held_macro, 1'b0}] || drained[{held_macro, 1'b0}])
+                held_load[{held_macro, 1'b0}] = 1'b1;
+            else
+                held_load[{held_macro, 1'b1}] = 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            held_valid <= 4'd0;
+        else
+            held_valid <= (held_valid & ~drained) | held_match | held_load;
+    end
+
+    always @(posedge clk) begin
+        for (h = 0; h < 4; h = h + 1)
+            if (held_match[h] || held_load[h]) begin
+                held_index[h] <= held_new;
+                held_word[h]  <= union_word;
+            end
+    end
+
+    // walker read data, from the buffer where it holds the word
+    reg [127:0] walker_a_data;
+    reg [127:0] walker_b_data;
+
+    always @(*) begin
+        walker_a_data = walker_a_node[4] ? table1_rdata : table0_rdata;
+        walker_b_data = walker_b_node[4] ? table1_rdata : table0_rdata;
+        for (h = 0; h < 4; h = h + 1) begin
+            if (held_valid[h] && held_index[h] == walker_a_node[11:3])
+                walker_a_data = held_word[h];
+            if (held_valid[h] && held_index[h] == walker_b_node[11:3])
+                walker_b_data = held_word[h];
+        end
+    end
+
+    assign walker_a_rdata = walker_a_data;
+    assign walker_b_rdata = walker_b_data;
 
     reg [1:0] query_taken;
     reg [7:0] query_use;
@@ -548,7 +766,7 @@ module clu_eqtab (
     integer   r;
 
     always @(*) begin
-        query_taken = busy_write | a_use | b_use;
+        query_taken = busy_write | a_use | b_use | free_use;
         query_lane_next = 6'd0;
         for (r = 0; r < 4; r = r + 1) begin
             query_want = query_request[r] ? (query_read_node[12*r+4] ? 2'b10 : 2'b01) : 2'b00;
@@ -588,9 +806,9 @@ module clu_eqtab (
 
     always @(*) begin
         for (m = 0; m < 2; m = m + 1) begin
-            table_enable[m]          = tag_use[m] | init_use[m] | union_use[m] | a_use[m] | b_use[m]
+            table_enable[m]          = tag_use[m] | init_use[m] | drain_use[m] | a_use[m] | b_use[m]
                                      | query_use[m] | query_use[2+m] | query_use[4+m] | query_use[6+m] | read_use[m];
-            table_write[m]           = tag_use[m] | init_use[m] | union_use[m];
+            table_write[m]           = tag_use[m] | init_use[m] | drain_use[m];
             table_address[8*m +: 8]  = read_address;
             table_wdata[128*m +: 128] = union_word;
             if (tag_use[m]) begin
@@ -599,8 +817,9 @@ module clu_eqtab (
             end else if (init_use[m]) begin
                 table_address[8*m +: 8]   = init_address;
                 table_wdata[128*m +: 128] = fresh_word(m[0] ? init_word1 : init_word0, 32'd0);
-            end else if (union_use[m]) begin
-                table_address[8*m +: 8]   = union_address;
+            end else if (drain_use[m]) begin
+                table_address[8*m +: 8]   = drain_address[8*m +: 8];
+                table_wdata[128*m +: 128] = drain_word[128*m +: 128];
             end else if (a_use[m]) begin
                 table_address[8*m +: 8]   = a_address;
             end else if (b_use[m]) begin
@@ -664,6 +883,6 @@ module clu_eqtab (
     assign tag_rvalid = tag_rvalid_q;
     assign tag_rdata  = tag_rdata_q;
 
-    assign idle = ~union_busy & ~next_valid & ~|pair_valid_port & ~|pair_level;
+    assign idle = ~union_busy & ~next_valid & ~|pair_valid_port & ~|pair_level & ~|held_valid;
 
 endmodule
