@@ -153,8 +153,6 @@ module clu_eqtab (
     wire        walker_b_has_word;
     wire [127:0] walker_a_start_word;
     wire [127:0] walker_b_start_word;
-    wire [127:0] walker_a_rdata;
-    wire [127:0] walker_b_rdata;
 
     clu_table_walker u_walker_a (
         .clk          (clk),
@@ -169,7 +167,10 @@ module clu_eqtab (
         .read_request (walker_a_request),
         .read_node    (walker_a_read_node),
         .read_grant   (walker_a_grant),
-        .read_data    (walker_a_rdata),
+        .table0_rdata (table0_rdata),
+        .table1_rdata (table1_rdata),
+        .held_hit     (walker_a_hit),
+        .held_word    (walker_a_held),
         .found        (walker_a_found),
         .word_valid   (walker_a_word_valid),
         .node         (walker_a_node),
@@ -189,7 +190,10 @@ module clu_eqtab (
         .read_request (walker_b_request),
         .read_node    (walker_b_read_node),
         .read_grant   (walker_b_grant),
-        .read_data    (walker_b_rdata),
+        .table0_rdata (table0_rdata),
+        .table1_rdata (table1_rdata),
+        .held_hit     (walker_b_hit),
+        .held_word    (walker_b_held),
         .found        (walker_b_found),
         .word_valid   (walker_b_word_valid),
         .node         (walker_b_node),
@@ -296,46 +300,17 @@ module clu_eqtab (
     reg [8:0]   kept_word_index [0:3];
     reg [127:0] kept_word [0:3];
     reg [1:0]   kept_pointer;
-
-    reg         kept_a;
-    reg         kept_b;
-    reg [127:0] kept_word_a;
-    reg [127:0] kept_word_b;
     integer     k;
-
-    always @(*) begin
-        kept_a      = 1'b0;
-        kept_b      = 1'b0;
-        kept_word_a = kept_word[0];
-        kept_word_b = kept_word[0];
-        for (k = 0; k < 4; k = k + 1) begin
-            if (kept_valid[k] && kept_word_index[k] == root_a[11:3]) begin
-                kept_a      = 1'b1;
-                kept_word_a = kept_word[k];
-            end
-            if (kept_valid[k] && kept_word_index[k] == root_b[11:3]) begin
-                kept_b      = 1'b1;
-                kept_word_b = kept_word[k];
-            end
-        end
-    end
-
-    wire stale_word_a = union_write & (root_a[11:3] == union_high[11:3]);
-    wire stale_word_b = union_write & (root_b[11:3] == union_high[11:3]);
 
     // next pair, taken from its queue while the union before it runs
     reg         next_valid;
     reg         next_known_a;
     reg         next_known_b;
-    reg         next_kept_a;
-    reg         next_kept_b;
     reg [1:0]   next_seam;
     reg [11:0]  next_label_a;
     reg [11:0]  next_label_b;
     reg [11:0]  next_node_a;
     reg [11:0]  next_node_b;
-    reg [127:0] next_word_a;
-    reg [127:0] next_word_b;
 
     wire union_start = next_valid & (~union_busy | union_done);
     wire next_load   = (phase_sweep | phase_merge) & pair_any & (~next_valid | union_start);
@@ -360,10 +335,6 @@ module clu_eqtab (
             next_node_b  <= pick_root_b;
             next_known_a <= hit_a;
             next_known_b <= hit_b;
-            next_kept_a  <= hit_a & kept_a & ~stale_word_a;
-            next_kept_b  <= hit_b & kept_b & ~stale_word_b;
-            next_word_a  <= kept_word_a;
-            next_word_b  <= kept_word_b;
         end
     end
 
@@ -477,6 +448,29 @@ module clu_eqtab (
         end
     end
 
+    // kept words of the next pair's known roots, looked up as the union starts
+    reg         kept_a;
+    reg         kept_b;
+    reg [127:0] kept_word_a;
+    reg [127:0] kept_word_b;
+
+    always @(*) begin
+        kept_a      = 1'b0;
+        kept_b      = 1'b0;
+        kept_word_a = kept_word[0];
+        kept_word_b = kept_word[0];
+        for (k = 0; k < 4; k = k + 1) begin
+            if (kept_valid[k] && kept_word_index[k] == next_node_a[11:3]) begin
+                kept_a      = 1'b1;
+                kept_word_a = kept_word[k];
+            end
+            if (kept_valid[k] && kept_word_index[k] == next_node_b[11:3]) begin
+                kept_b      = 1'b1;
+                kept_word_b = kept_word[k];
+            end
+        end
+    end
+
     // A root that the union finishing in the same cycle makes a child is walked
     // from as a start, and a kept word of the macro word being written is dropped.
     wire root_moved_a = union_write & (next_node_a == union_high);
@@ -490,10 +484,10 @@ module clu_eqtab (
     assign walker_b_start_node = next_node_b;
     assign walker_a_known      = next_known_a & ~root_moved_a;
     assign walker_b_known      = next_known_b & ~root_moved_b;
-    assign walker_a_has_word   = next_kept_a & ~word_moved_a;
-    assign walker_b_has_word   = next_kept_b & ~word_moved_b;
-    assign walker_a_start_word = next_word_a;
-    assign walker_b_start_word = next_word_b;
+    assign walker_a_has_word   = next_known_a & kept_a & ~word_moved_a;
+    assign walker_b_has_word   = next_known_b & kept_b & ~word_moved_b;
+    assign walker_a_start_word = kept_word_a;
+    assign walker_b_start_word = kept_word_b;
     assign walker_a_fetch      = union_roots & union_apart & a_is_larger & ~walker_a_word_valid;
     assign walker_b_fetch      = union_roots & union_apart & ~a_is_larger & ~walker_b_word_valid;
     assign walker_a_finish     = union_done;
@@ -657,20 +651,19 @@ module clu_eqtab (
 
     assign init_done = init_done_q;
 
-    // union writes wait in two words a macro
+    // union writes wait in three words a macro
     // A union write goes to the buffer of its macro and reaches the macro in a
-    // cycle when no walker reads it, or ahead of the walkers once both words are
-    // held. Walker reads take a held word in place of the macro's, so no union
+    // cycle when no walker reads it, or ahead of the walkers once the buffer is
+    // full. Walker reads take a held word in place of the macro's, so no union
     // waits for the write before it. The buffer is empty whenever the unit is idle.
-    reg [3:0]   held_valid;
-    reg [8:0]   held_index [0:3];
-    reg [127:0] held_word [0:3];
+    reg [5:0]   held_valid;
+    reg [8:0]   held_index [0:5];
+    reg [127:0] held_word [0:5];
 
     wire       held_macro = union_high[4];
     wire [8:0] held_new   = union_high[11:3];
-    wire [1:0] held_full  = {held_valid[3] & held_valid[2], held_valid[1] & held_valid[0]};
-    wire [1:0] held_any   = {held_valid[3] | held_valid[2], held_valid[1] | held_valid[0]};
-    wire [1:0] held_first = {~held_valid[2], ~held_valid[0]};
+    wire [1:0] held_full  = {&held_valid[5:3], &held_valid[2:0]};
+    wire [1:0] held_any   = {|held_valid[5:3], |held_valid[2:0]};
 
     // table ports, in priority order: ingest tags, init, a full union buffer,
     // walker a, walker b, union buffer, query walkers 0 to 3, egress tags
@@ -692,71 +685,95 @@ module clu_eqtab (
     wire [1:0] b_want     = walker_b_request ? (b_macro ? 2'b10 : 2'b01) : 2'b00;
     wire [1:0] read_want  = tag_read ? (read_macro ? 2'b10 : 2'b01) : 2'b00;
 
-    wire [1:0] forced_use = held_full;
-    wire [1:0] busy_write = tag_use | init_use | forced_use;
+    wire [1:0] busy_write = tag_use | init_use | held_full;
     wire [1:0] a_use      = a_want & ~busy_write;
     wire [1:0] b_use      = b_want & ~busy_write & ~a_use;
-    wire [1:0] free_use   = held_any & ~busy_write & ~a_use & ~b_use;
-    wire [1:0] drain_use  = forced_use | free_use;
+    wire [1:0] drain_use  = held_full | (held_any & ~busy_write & ~a_use & ~b_use);
 
-    reg  [3:0]   drained;
-    reg  [3:0]   held_match;
-    reg  [3:0]   held_load;
+    // oldest-numbered held word of each macro goes first
+    reg  [5:0]   drained;
+    reg  [5:0]   held_match;
+    reg  [5:0]   held_load;
+    reg  [5:0]   held_free;
     reg  [15:0]  drain_address;
     reg  [255:0] drain_word;
+    reg          placed;
     integer      h;
+    integer      n;
 
     always @(*) begin
+        drained       = 6'd0;
+        drain_address = 16'd0;
+        drain_word    = 256'd0;
         for (h = 0; h < 2; h = h + 1) begin
-            drained[2*h]   = drain_use[h] & held_valid[2*h];
-            drained[2*h+1] = drain_use[h] & ~held_valid[2*h];
-            drain_address[8*h +: 8]   = held_first[h] ? {held_index[2*h+1][8:3], held_index[2*h+1][2], held_index[2*h+1][0]}
-                                                      : {held_index[2*h][8:3], held_index[2*h][2], held_index[2*h][0]};
-            drain_word[128*h +: 128]  = held_first[h] ? held_word[2*h+1] : held_word[2*h];
+            placed = 1'b0;
+            for (n = 3*h; n < 3*h + 3; n = n + 1)
+                if (held_valid[n] && !placed) begin
+                    placed                    = 1'b1;
+                    drained[n]                = drain_use[h];
+                    drain_address[8*h +: 8]   = {held_index[n][8:3], held_index[n][2], held_index[n][0]};
+                    drain_word[128*h +: 128]  = held_word[n];
+                end
         end
-        for (h = 0; h < 4; h = h + 1)
-            held_match[h] = union_write & (held_macro == h[1]) & held_valid[h] & (held_index[h] == held_new);
-        held_load = 4'd0;
-        if (union_write && !(|held_match)) begin
-            if (!held_valid[{held_macro, 1'b0}] || drained[{held_macro, 1'b0}])
-                held_load[{held_macro, 1'b0}] = 1'b1;
-            else
-                held_load[{held_macro, 1'b1}] = 1'b1;
-        end
+        for (h = 0; h < 6; h = h + 1)
+            held_match[h] = union_write & held_valid[h] & (held_index[h] == held_new);
+        held_free = ~held_valid | drained;
+        held_load = 6'd0;
+        placed    = |held_match | ~union_write;
+        for (h = 0; h < 6; h = h + 1)
+            if (!placed && held_free[h] && (h >= 3) == held_macro) begin
+                placed       = 1'b1;
+                held_load[h] = 1'b1;
+            end
     end
 
     always @(posedge clk) begin
         if (!rst_n)
-            held_valid <= 4'd0;
+            held_valid <= 6'd0;
         else
             held_valid <= (held_valid & ~drained) | held_match | held_load;
     end
 
     always @(posedge clk) begin
-        for (h = 0; h < 4; h = h + 1)
+        for (h = 0; h < 6; h = h + 1)
             if (held_match[h] || held_load[h]) begin
                 held_index[h] <= held_new;
                 held_word[h]  <= union_word;
             end
     end
 
-    // walker read data, from the buffer where it holds the word
-    reg [127:0] walker_a_data;
-    reg [127:0] walker_b_data;
+    // held words that the walkers' reads return in place of the macro's
+    // A hit is decided in the cycle of the read, from the held words and the
+    // union write of that cycle. A held word of the macro being read is not
+    // drained in that cycle, so the hit still stands when the word returns.
+    reg         walker_a_hit;
+    reg         walker_b_hit;
+    reg         walker_a_hit_next;
+    reg         walker_b_hit_next;
+    reg [127:0] walker_a_held;
+    reg [127:0] walker_b_held;
 
     always @(*) begin
-        walker_a_data = walker_a_node[4] ? table1_rdata : table0_rdata;
-        walker_b_data = walker_b_node[4] ? table1_rdata : table0_rdata;
-        for (h = 0; h < 4; h = h + 1) begin
+        walker_a_hit_next = union_write & (held_new == walker_a_read_node[11:3]);
+        walker_b_hit_next = union_write & (held_new == walker_b_read_node[11:3]);
+        walker_a_held     = held_word[0];
+        walker_b_held     = held_word[0];
+        for (h = 0; h < 6; h = h + 1) begin
+            if (held_valid[h] && held_index[h] == walker_a_read_node[11:3])
+                walker_a_hit_next = 1'b1;
+            if (held_valid[h] && held_index[h] == walker_b_read_node[11:3])
+                walker_b_hit_next = 1'b1;
             if (held_valid[h] && held_index[h] == walker_a_node[11:3])
-                walker_a_data = held_word[h];
+                walker_a_held = held_word[h];
             if (held_valid[h] && held_index[h] == walker_b_node[11:3])
-                walker_b_data = held_word[h];
+                walker_b_held = held_word[h];
         end
     end
 
-    assign walker_a_rdata = walker_a_data;
-    assign walker_b_rdata = walker_b_data;
+    always @(posedge clk) begin
+        walker_a_hit <= walker_a_hit_next;
+        walker_b_hit <= walker_b_hit_next;
+    end
 
     reg [1:0] query_taken;
     reg [7:0] query_use;
@@ -766,7 +783,7 @@ module clu_eqtab (
     integer   r;
 
     always @(*) begin
-        query_taken = busy_write | a_use | b_use | free_use;
+        query_taken = busy_write | a_use | b_use | held_any;
         query_lane_next = 6'd0;
         for (r = 0; r < 4; r = r + 1) begin
             query_want = query_request[r] ? (query_read_node[12*r+4] ? 2'b10 : 2'b01) : 2'b00;
@@ -798,37 +815,44 @@ module clu_eqtab (
     assign walker_b_grant = |b_use;
     assign tag_read_grant = |read_use;
 
+    // the walkers' grants select last, so their late requests pass one mux
     reg [1:0]   table_enable;
     reg [1:0]   table_write;
     reg [15:0]  table_address;
     reg [255:0] table_wdata;
+    reg [7:0]   other_address;
     integer     m;
 
     always @(*) begin
         for (m = 0; m < 2; m = m + 1) begin
-            table_enable[m]          = tag_use[m] | init_use[m] | drain_use[m] | a_use[m] | b_use[m]
-                                     | query_use[m] | query_use[2+m] | query_use[4+m] | query_use[6+m] | read_use[m];
-            table_write[m]           = tag_use[m] | init_use[m] | drain_use[m];
-            table_address[8*m +: 8]  = read_address;
-            table_wdata[128*m +: 128] = union_word;
-            if (tag_use[m]) begin
-                table_address[8*m +: 8]   = tag_address;
+            table_enable[m] = tag_use[m] | init_use[m] | held_any[m] | a_use[m] | b_use[m]
+                            | query_use[m] | query_use[2+m] | query_use[4+m] | query_use[6+m] | read_use[m];
+            table_write[m]  = tag_use[m] | init_use[m] | drain_use[m];
+
+            other_address = read_address;
+            for (r = 0; r < 4; r = r + 1)
+                if (query_use[2*r+m])
+                    other_address = {query_read_node[12*r+6 +: 6], query_read_node[12*r+5], query_read_node[12*r+3]};
+            if (held_any[m])
+                other_address = drain_address[8*m +: 8];
+            if (init_use[m])
+                other_address = init_address;
+            if (tag_use[m])
+                other_address = tag_address;
+
+            if (a_use[m])
+                table_address[8*m +: 8] = a_address;
+            else if (b_use[m])
+                table_address[8*m +: 8] = b_address;
+            else
+                table_address[8*m +: 8] = other_address;
+
+            if (tag_use[m])
                 table_wdata[128*m +: 128] = fresh_word(tag_word, tag_data);
-            end else if (init_use[m]) begin
-                table_address[8*m +: 8]   = init_address;
+            else if (init_use[m])
                 table_wdata[128*m +: 128] = fresh_word(m[0] ? init_word1 : init_word0, 32'd0);
-            end else if (drain_use[m]) begin
-                table_address[8*m +: 8]   = drain_address[8*m +: 8];
+            else
                 table_wdata[128*m +: 128] = drain_word[128*m +: 128];
-            end else if (a_use[m]) begin
-                table_address[8*m +: 8]   = a_address;
-            end else if (b_use[m]) begin
-                table_address[8*m +: 8]   = b_address;
-            end else begin
-                for (r = 0; r < 4; r = r + 1)
-                    if (query_use[2*r+m])
-                        table_address[8*m +: 8] = {query_read_node[12*r+6 +: 6], query_read_node[12*r+5], query_read_node[12*r+3]};
-            end
         end
     end
 
