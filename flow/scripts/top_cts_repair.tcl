@@ -75,7 +75,7 @@ proc nets_near {nets x y reach} {
 }
 
 set dbu [$block getDefUnits]
-set reach [expr {120 * $dbu}]
+set reach [expr {200 * $dbu}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set core_mean [register_arrival clk]
