@@ -216,17 +216,39 @@ while the union before it runs. A walk issues its first read in the cycle in
 which the union starts, and decides its next step from the macro's output in
 the cycle after each read, so it climbs one entry a cycle. A union whose two
 roots are each found by one read, or known, writes in the cycle after it
-starts, and the next union starts in that same cycle. The write has the macro's
-port before any read, so a read by the next union of the macro being written
-waits a cycle. Every read of a union therefore comes in or after the cycle of
-the last write, and no walk sees a word older than that write. For each seam
-the table keeps both labels of the last pair it united from that seam and their
-root, which it moves on whenever a later union makes that root a child. A label
-of the next pair from the same seam that equals one of them is known to have
-that root without a read. The root's word is read only when the union has to
-rewrite it, and a root that the union finishing in the same cycle makes a child
-is walked from as a start instead. An entry changes only while it is a root, so
-a former root of a label always stays on the label's path to its current root.
+starts, and the next union starts in that same cycle.
+
+A union write does not take the macro's port. It goes to a buffer of three
+words for each macro, and reaches the macro in a cycle in which no walk reads
+that macro, or ahead of the walks once all three words are held. A write to a
+word that the buffer holds replaces it there. A walk that reads a held word
+takes the buffer's copy, and whether it does is decided in the cycle of the
+read, from the buffer and the union write of that cycle. A held word never
+goes to its macro in a cycle in which a walk reads that macro, so the copy is
+still held when the word returns, and every read of a union sees every write
+before it. The union unit is idle only with the buffer empty, so MERGE ends
+after the last write has reached its macro, and the root queries and tag
+reads, which read the macros directly, never see an old word.
+
+The table also keeps the roots of the last 16 labels that it united, and the
+words of the last four roots that a union left where its walk had read them.
+Each union write moves every
+kept root that it makes a child to the new root, and writes a kept word of
+the same address as well, so a kept root is always its label's current root
+and a kept word always equals the table's. A label of the next pair that is
+kept starts at its root, known without a read, and where the root's word is
+kept too, the union can rewrite that root without reading it. A pair taken in
+the cycle of a write that makes its kept root a child takes the new root. A
+root that the union finishing in the same cycle makes a child is walked from
+as a start instead, and a kept word that the same write changes is not used.
+An entry changes only while it is a root, so a former root of a label always
+stays on the label's path to its current root.
+
+On the V1 tile of the design review (run r40) the 188 seam unions took 189
+table cycles with one read refused, and MERGE ended 143 cycles after the
+sweeps, 10 cycles after the last pair reached the table. The SE' unions,
+whose two roots are each one read away, and the NE' unions, whose roots and
+higher root's word are kept, took one cycle each but one, which took two.
 
 ID fill
 -------
@@ -646,7 +668,8 @@ cycles that remain after it ends.
    * - seam merge after the sweeps
      - max(Q - 32, 0)
      - 538
-     - one union a cycle. The last label change comes in the second-last
+     - one union a cycle (188 in 189 table cycles on the V1 tile, run
+       r40). The last label change comes in the second-last
        sweep, and the first group of rows is quiet 52 cycles before the
        sweeps end. At most 20 older pairs are in flight then (the read and
        filter stages and four credits for each seam, and the table's next and
@@ -972,8 +995,8 @@ Structure
        dispatch, arrival tags, unbinned and dropped counts
    * - ``clu_eqtab``
      - equivalence table in two 256x128 macros, table initialisation, union by
-       lower index with a root kept per seam, a query walker per stripe, tag
-       reads
+       lower index with a write buffer and kept roots and root words, a query
+       walker per stripe, tag reads
    * - ``clu_egress``
      - reads tags in arrival order, per-stripe ID queues of 32 entries, packs
        beats, AXI4-Stream master
