@@ -145,10 +145,26 @@ Global route left 256 gcell edges over their adjusted capacity by 257 tracks,
 all with free tracks, against 24 edges on the freeze, so the channel beside
 the tables is more crowded.
 
+Hazards the bench does not reach
+--------------------------------
+
+A probe of the table's events (kept in the build folder, not committed) was
+run on eight of the bench's runs (``budget`` aside, which stops at its miss).
+The union write that makes the next pair's known root a child in the cycle
+that pair starts, a write that changes the kept word of that root, and a pair
+taken in the cycle of a write that moves its kept root happened in none of
+them. A write to a word already held in the buffer happened once (``cases``).
+These cases are handled as Seam merge describes, but no run tests them, so a
+fault there would pass the bench.
+
+::
+
+   cases: EPROBE write=1675 match=1 load=1674 forced=176 hit_a=119 hit_b=123 word_start=1055 known_start=1055 kept_update=6 kept_insert=1675 root_moved=0 word_moved=0 load_fix=0 label_move=2 low_shared=0
+
 Not run
 -------
 
 The top was not routed, and neither level was signed off beyond the bench.
-The netlists were not simulated, and coverage and the mutants were not run
-on attempts 1 and 2. The stripe's bench was not run apart from the top's,
+The netlists were not simulated. Coverage stopped at the ``budget`` run's
+failure, so neither coverage nor the mutants have figures for this RTL. The stripe's bench was not run apart from the top's,
 because the stripe was not changed.
