@@ -141,6 +141,11 @@ address.
    Startpoint: u_eqtab.u_walker_b.node_q[3]$_DFFE_PP_
    Endpoint: u_eqtab.u_table1.u_macro
 
+Timed again from the saved global-route database with propagated clocks and
+the global route's parasitics, the five worst endpoints of the core clock are
+all table address pins, at +2.8 to +4.4 ps, so the union path closes with
+almost no margin.
+
 Global route left 256 gcell edges over their adjusted capacity by 257 tracks,
 all with free tracks, against 24 edges on the freeze, so the channel beside
 the tables is more crowded.
