@@ -95,10 +95,18 @@ if {[info exists ::env(CLU_SCAN_FREE)]} {
     set_input_delay {*}$core -min -120 -add_delay $lite_inputs
 
     # the flow takes another reference register for clk's mean than sign-off,
-    # which put the point inputs 20 ps short of hold there, so the clk data
-    # inputs keep 30 ps more hold margin in the flow
-    set_input_delay {*}$core -min -30 [get_ports {rst_n scan_in* m_axis_tready}]
-    set_input_delay {*}$core -min -30 $point_inputs
+    # which put the reset and scan inputs 20 ps short of hold there, so they
+    # keep 30 ps more hold margin in the flow
+    set_input_delay {*}$core -min -30 [get_ports {rst_n scan_in*}]
+
+    # The point inputs and the result ready each end in a register beside
+    # their pins. The flow's reference register sits on the table's gated
+    # branch, whose global-route estimate put those registers up to 87 ps
+    # short of hold, against 13 ps after the tree. The buffers that repair
+    # added (up to 14 a path) then cost the paths 45 ps of setup at sign-off,
+    # so the flow holds them 40 ps looser than sign-off.
+    set_input_delay {*}$core -min 40 [get_ports m_axis_tready]
+    set_input_delay {*}$core -min 40 $point_inputs
 }
 
 # lite_port_en, which masks the handshake outputs and irq, changes only at a

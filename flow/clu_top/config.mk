@@ -111,6 +111,7 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/top_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/top_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLU_PORT_REGISTER_SKEW = 25
+export CLU_PORT_REGISTER_SLEW = 78
 
 # repair
 # margins are in the library's unit (ps)

@@ -40,22 +40,50 @@ proc register_arrival {clock} {
 }
 
 # a pin onto the clock net that brings a measure nearest its target
-# candidates are tried in turn, with the estimate redone after each move
-proc hang_on_best {pin nets measure target} {
+# candidates are tried in turn, with the estimate redone after each move; with
+# a slew limit, a net whose clock pins would see a slower edge than the limit
+# is passed over, and the pin stays where it was if every candidate is
+proc hang_on_best {pin nets measure target {slew_limit 0}} {
   set best NULL
   set best_error 0
+  set home [$pin getNet]
   foreach net $nets {
     $pin connect $net
     estimate_parasitics -placement
+    if {$slew_limit > 0 && $net != $home && [net_clock_slew $net] > $slew_limit} {
+      continue
+    }
     set error [expr {abs([eval $measure] - $target)}]
     if {$best == "NULL" || $error < $best_error} {
       set best $net
       set best_error $error
     }
   }
+  if {$best == "NULL"} {
+    set best $home
+  }
   $pin connect $best
   estimate_parasitics -placement
   return $best
+}
+
+# slowest edge at the clock pins of a net's loads
+proc net_clock_slew {net} {
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] != "INPUT"} {
+      continue
+    }
+    set sta_pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$sta_pin == ""} {
+      continue
+    }
+    set pin_slew [get_property $sta_pin slew_max]
+    if {[string is double -strict $pin_slew] && $pin_slew > $slew} {
+      set slew $pin_slew
+    }
+  }
+  return $slew
 }
 
 # clock nets below a root whose driver lies within reach of a point
@@ -155,7 +183,10 @@ if {[llength $scan_loads] > 0} {
 # after it at sign-off (limit 62.5). A port register more than
 # CLU_PORT_REGISTER_SKEW from the core registers' mean moves to the net of
 # its own tree that clocks it nearest the mean. Where a clock gate drives it
-# with no tree between, the gate's clock pin moves instead.
+# with no tree between, the gate's clock pin moves instead. A net whose pins
+# would see an edge slower than CLU_PORT_REGISTER_SLEW is passed over: the 64
+# registered point-stream inputs, hung on upper nets of the tree, gave 17
+# clock pins 140 ps at TT at sign-off (limit 60).
 proc tree_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -183,6 +214,7 @@ foreach pin [concat [get_fanout -from $clock_ports -endpoints_only] [get_fanin -
 }
 set port_registers [lsort -unique $port_registers]
 set limit $::env(CLU_PORT_REGISTER_SKEW)
+set slew_limit $::env(CLU_PORT_REGISTER_SLEW)
 set moved 0
 foreach name $port_registers {
   set sta_pin [get_pins $name/CLK]
@@ -197,7 +229,7 @@ foreach name $port_registers {
   }
   lassign [$pin getAvgXY] found pin_x pin_y
   set nets [nets_near [clock_nets_below [tree_root [$pin getNet]]] $pin_x $pin_y $reach]
-  set best [hang_on_best $pin $nets [list get_property $sta_pin arrival_max_rise] $core_mean]
+  set best [hang_on_best $pin $nets [list get_property $sta_pin arrival_max_rise] $core_mean $slew_limit]
   utl::report [format "top clock tree: port register %s from %.1f ps to %.1f ps, %s on %s" $name $arrival \
     [get_property $sta_pin arrival_max_rise] [[$pin getInst] getName] [$best getName]]
   incr moved

@@ -16,10 +16,13 @@ read_sdc $::env(SDC_FILE)
 read_spef $::env(SPEF_FILE)
 set block [ord::get_db_block]
 
-# scan hops of the top's own flops
+# scan hops of the top's own flops, and the register interface's data pins
 # The flow repairs hold up to global routing with 10 ps of margin, and the
 # detailed routes left a few scan hops of the table and egress logic under
-# it. Every scan input still under that margin here, at the fast corner with
+# it. In the test modes the register interface runs on clk through the lite
+# clock mux, some 100 ps late, which the flow's functional timing does not
+# see: a status flag from the sequencer missed hold by 5.6 ps there at
+# sign-off. Its data pins have a whole lite period for setup in func mode. Every scan input still under that margin here, at the fast corner with
 # the routed parasitics, gets a delay cell of about 20 ps, or 35 ps where it
 # misses by more. A scan hop has nearly a whole cycle for setup, so the cell
 # is cheap.
@@ -28,7 +31,7 @@ set listed {}
 foreach entry $eco_cells {
   lappend listed [get_full_name [get_pins [lindex $entry 0]]]
 }
-foreach pin [get_pins -quiet */SI] {
+foreach pin [concat [get_pins -quiet */SI] [get_pins -quiet u_regs.*/D]] {
   set slack [get_property $pin slack_min]
   if {![string is double -strict $slack] || $slack >= $hold_margin || [get_full_name $pin] in $listed} {
     continue
