@@ -289,8 +289,9 @@ root or one of the kept roots is answered in the cycle after its read, and the
 walker starts the next query in that cycle.
 
 For each row the row pass reads the labels, flags and heads. In defer mode,
-once a flagged first cell has been seen, each cell whose first cell lies in an
-earlier row takes one cycle to check that row. A defer row that hands out no
+once a flagged first cell has been seen, each label whose first cell lies in an
+earlier row takes one cycle to check that row, for all the row's cells that
+carry it. A defer row that hands out no
 cell, while the table is still closed, ends in the cycle in which that is
 decided, and the next row is read in that cycle. In catch-up and in normal
 mode, each cell taken gets its ID as follows:
@@ -306,6 +307,18 @@ mode, each cell taken gets its ID as follows:
   whether the tile has written it. An entry of a word not written in this
   tile means the ID is the label, and while no root word has been written in
   the tile no cycle is spent.
+
+The cells that still need an ID after the answers are settled one label a
+cycle. The lowest such cell names the label, and every cell of the row that
+carries the same label takes its ID in that cycle, because the label alone
+decides the ID. A label whose root word is not in the cache waits two more
+cycles for the read. The row goes on to its hand-offs in the cycle that
+settles its last label. On the V1 tile (``reading.hex`` case 0) each odd row
+of stripe 1 holds one flagged first cell and seven more cells of its
+component, and catch-up takes 334 cycles over the stripe's 64 rows, about 5.2
+a row (the row read, the decision, the answer, one lookup cycle in the odd
+rows and 1.7 hand-out cycles). With one cycle for each cell it took 551
+(run r41).
 
 In normal mode the row then writes the root words of those halves that hold a
 flagged first cell, and so does catch-up where normal rows follow it. Where
@@ -683,7 +696,9 @@ cycles that remain after it ends.
      - 528
      - a read and a write-back in its bank for each point that waits, one
        walker for each list segment, the first answer and the last
-       write-back
+       write-back. The row pass's own cycles are taken as hidden under the
+       walks, which holds on the V1 tile (catch-up at 5.2 cycles a row,
+       IDFILL 499 cycles, run r41)
    * - egress
      - ceil(B / 4) + 10
      - 1,034
