@@ -318,7 +318,7 @@ of stripe 1 holds one flagged first cell and seven more cells of its
 component, and catch-up takes 334 cycles over the stripe's 64 rows, about 5.2
 a row (the row read, the decision, the answer, one lookup cycle in the odd
 rows and 1.7 hand-out cycles). With one cycle for each cell it took 551
-(run r41).
+(run r42).
 
 In normal mode the row then writes the root words of those halves that hold a
 flagged first cell, and so does catch-up where normal rows follow it. Where
@@ -698,7 +698,7 @@ cycles that remain after it ends.
        walker for each list segment, the first answer and the last
        write-back. The row pass's own cycles are taken as hidden under the
        walks, which holds on the V1 tile (catch-up at 5.2 cycles a row,
-       IDFILL 499 cycles, run r41)
+       IDFILL 499 cycles, run r42)
    * - egress
      - ceil(B / 4) + 10
      - 1,034

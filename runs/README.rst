@@ -52,7 +52,7 @@ r36   clu_stripe  placement          -24.6    n/a       n/a       n/a       n/a 
 r37   clu_stripe  placement          -4.7     n/a       n/a       n/a       n/a    9,817.3      r37-seam-start-buffers
 r38   both        mutants            n/a      n/a       n/a       n/a       n/a    n/a          r38-mutant-tests
 r40   clu_top     global route       +7.9     0         n/a       n/a       n/a    n/a          r40-union-rate
-r41   clu_stripe  placement          +22.8    0         +15.3     n/a       n/a    10,142.1     r41-id-fill-labels
+r42   clu_stripe  placement          +22.8    0         +15.3     n/a       n/a    10,142.1     r42-id-fill-labels
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.

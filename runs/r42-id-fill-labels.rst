@@ -60,13 +60,23 @@ attempt (commit)              IDFILL  tile    stripe 1 catch-  stripe 1
 before (``16dd141``)          706     8,550   551              844
 1, lookups by label           499     8,343   334              637
 (``2c7d74c``)
+2, rotating bank order for    489     8,333   not traced       not traced
+the walkers (not committed)
 ============================  ======  ======  ===============  ============
 
 Stripe 1's catch-up now takes 5.2 cycles a row (64 label reads, 64
 decisions, 64 answers, 32 lookups and 109 hand-out cycles), and its walkers
 are idle in 11.7% of its ID fill cycles. Stripe 0 ends ID fill at 614 cycles
 (608 before) and stripe 3 at 537, so the tile is 181 cycles under the bound.
-No second attempt was needed.
+
+The second attempt was aimed at the ``seams`` tile 7 (below). The crossbar
+grants each bank to the first walker that asks for it from a start that moves
+on by one walker every cycle, instead of always from walker 0. It gained 10
+cycles on the V1 tile and 11 on ``seams`` tile 7 (6,820 to 6,809), but five
+tiles of the ``budget`` run got slower by 2 to 25 cycles (tile 3 8,404 to
+8,412, tile 7 8,369 to 8,374, tile 8 8,184 to 8,186, tile 13 7,898 to 7,904,
+tile 14 6,447 to 6,472), so it was dropped. It was run on the ``budget`` and
+``seams`` runs only.
 
 Other tiles
 -----------
@@ -105,7 +115,14 @@ fill began). The difference lies in the order in which the walkers met in the
 banks, which was not traced further, and it is left as it is.
 
 The ``seams`` tile 7, whose IDFILL grew from 528 to 587 cycles with the faster
-union unit, is unchanged at 6,820 cycles. Its cause was not looked into here.
+union unit, is unchanged at 6,820 cycles. Stripe 3 sets its length and ends ID
+fill 603 cycles after it starts, with its four banks busy in 85% of those
+cycles. The row pass hands out its last cell at cycle 270, and from cycle 488
+one walker runs alone. That walker took a cell at cycle 34 and asked for a
+bank in 566 cycles, but was granted only 129 reads, because the crossbar
+grants the ID fill reads in fixed walker order and it was walker 8. Walkers 7
+and 9 were granted 22 of 453 and 12 of 430, against 211 of 407 for walker 3.
+Why the faster union unit moved the long walk to a high walker was not traced.
 
 Bench
 -----
