@@ -291,9 +291,9 @@ walker starts the next query in that cycle.
 For each row the row pass reads the labels, flags and heads. In defer mode,
 once a flagged first cell has been seen, each label whose first cell lies in an
 earlier row takes one cycle to check that row, for all the row's cells that
-carry it. A defer row that hands out no
-cell, while the table is still closed, ends in the cycle in which that is
-decided, and the next row is read in that cycle. In catch-up and in normal
+carry it. A defer row that hands out no cell, while the table is still
+closed, ends in the cycle in which that is decided, and the next row is read
+in that cycle. In catch-up and in normal
 mode, each cell taken gets its ID as follows:
 
 * A flagged first cell takes the next answer from the queue. Two flagged
