@@ -8,7 +8,7 @@ SIM_MODELS    = $(sort $(wildcard rtl/models/*.v))
 KIT_CELL_MODELS = $(sort $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
                   $(ASAP7_DIR)/verilog/stdcell/empty.v
 
-.PHONY: scan-sim-stripe scan-sim-top xcheck
+.PHONY: scan-sim-stripe scan-sim-top xcheck port-check
 
 # cell models for every threshold voltage of the kit
 $(SIM_CELLS): scripts/cell_models.tcl
@@ -88,3 +88,8 @@ xcheck: $(SIM_CELLS) tb/checks/xcheck_tb.sv
 	grep -h "xcheck\|rror" $(SIM_DIR)/xcheck/sim.log; \
 	echo "xcheck: clu_top, simulator exit $$status, $$(($$(date +%s) - start)) s"; \
 	test $$status -eq 0 && grep -q "^xcheck: passes" $(SIM_DIR)/xcheck/sim.log
+
+# stripe port rules in every bench run of the top, outside sign-off, whose
+# design check refuses a bench that binds into the design
+port-check: tb/checks/stripe_port_monitor.sv tb/checks/stripe_port_bind.sv tb/checks/stripe_port_monitor_tb.sv
+	tools/port_check.sh $(SIM_DIR)/port_check $(SIM_THREADS)
