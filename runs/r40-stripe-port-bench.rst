@@ -27,6 +27,7 @@ Runs::
    make port-check SIM_THREADS=2
    env -u CLU_SCAN_FREE signoff run signoff/clu_stripe.toml --only bench -j 2 --out build/signoff/bench_stripe
    env -u CLU_SCAN_FREE signoff run signoff/clu_top.toml --only bench -j 2 --out build/signoff/bench_top
+   env -u CLU_SCAN_FREE signoff run signoff/clu_stripe.toml --only mutants -j 2 --out build/signoff/mutants_stripe
 
 The first command ran with the trial edit in place. The draw's survivors were run with the monitor
 on sign-off's own mutated netlist of the stripe (from r38's ``--only mutants`` run, same RTL),
@@ -103,16 +104,17 @@ Results
 ==========================================  ============  =====================================
 figure                                      before (r38)  after
 ==========================================  ============  =====================================
-stripe, drawn mutants caught (sign-off)     24 of 30      24 of 30, sign-off bench unchanged
-stripe, control mutants caught (sign-off)   18 of 20      18 of 20, sign-off bench unchanged
+stripe, drawn mutants caught (sign-off)     24 of 30      24 of 30, the same six survivors
+stripe, control mutants caught (sign-off)   18 of 20      18 of 20 (98 and 108 survive)
+stripe ``--only mutants`` at -j 2                         1,507 s
 stripe survivors caught at its own ports                  1 of 6 (mutant 5), outside sign-off
 ``make port-check`` runs passing                          5 of 12, rule test 46 of 46
 stripe ``--only bench``                     pass          PASS, 15 of 15 items, 68 s
 top ``--only bench``                        pass          PASS, 15 of 15 items, 72 s
 ==========================================  ============  =====================================
 
-The stripe's mutant check still fails its bar by two. Neither the sign-off bench nor the RTL
-changed on this branch, so the sign-off figures are those of r38.
+The stripe's mutant check still fails its bar by two, with the same verdict for every mutant as
+in r38, because neither the sign-off bench nor the RTL changed on this branch.
 
 Not done
 --------
