@@ -28,6 +28,7 @@ Runs::
    env -u CLU_SCAN_FREE signoff run signoff/clu_stripe.toml --only bench -j 2 --out build/signoff/bench_stripe
    env -u CLU_SCAN_FREE signoff run signoff/clu_top.toml --only bench -j 2 --out build/signoff/bench_top
    env -u CLU_SCAN_FREE signoff run signoff/clu_stripe.toml --only mutants -j 2 --out build/signoff/mutants_stripe
+   env -u CLU_SCAN_FREE signoff run signoff/clu_top.toml --only mutants -j 4 --out build/signoff/mutants_top
 
 The first command ran with the trial edit in place. The draw's survivors were run with the monitor
 on sign-off's own mutated netlist of the stripe (from r38's ``--only mutants`` run, same RTL),
@@ -58,6 +59,11 @@ between the RTL and the text:
   the phase change would have stopped the server and the requester in mid-stream.
 
 Both rules stay in, so ``make port-check`` fails on the freeze.
+
+The same commits applied to the later main at ``e5a3b16`` (the union unit's write buffer) were run
+once more with ``make port-check SIM_THREADS=4`` (81 s). The MERGE rule fails in the same six
+runs, ``random`` passes, and ``budget`` fails on PAIRS done with a stream open (stripe 0) and on
+the bench's own tile-bound miss of tile 12 (8,551 cycles against 8,524).
 
 Survivors at the stripe's ports
 -------------------------------
@@ -107,6 +113,8 @@ figure                                      before (r38)  after
 stripe, drawn mutants caught (sign-off)     24 of 30      24 of 30, the same six survivors
 stripe, control mutants caught (sign-off)   18 of 20      18 of 20 (98 and 108 survive)
 stripe ``--only mutants`` at -j 2                         1,507 s
+top, drawn mutants caught (sign-off)        28 of 30      28 of 30, PASS, 1,188 s at -j 4
+top, control mutants caught (sign-off)      19 of 20      19 of 20
 stripe survivors caught at its own ports                  1 of 6 (mutant 5), outside sign-off
 ``make port-check`` runs passing                          5 of 12, rule test 46 of 46
 stripe ``--only bench``                     pass          PASS, 15 of 15 items, 68 s
@@ -119,7 +127,6 @@ in r38, because neither the sign-off bench nor the RTL changed on this branch.
 Not done
 --------
 
-* The top's ``--only mutants`` was not run, because nothing that it compiles changed.
 * ``make port-check`` was run on the RTL only, not on the synthesized or routed netlists.
 * Coverage and gatesim were not run.
 * The monitor checks no ID values, root answers, exact link rows or phase lengths.
