@@ -52,6 +52,7 @@ r36   clu_stripe  placement          -24.6    n/a       n/a       n/a       n/a 
 r37   clu_stripe  placement          -4.7     n/a       n/a       n/a       n/a    9,817.3      r37-seam-start-buffers
 r38   both        mutants            n/a      n/a       n/a       n/a       n/a    n/a          r38-mutant-tests
 r39   both        RTL and gate sim   n/a      n/a       n/a       n/a       n/a    n/a          r39-reader-tiles
+r40   clu_stripe  port rules         n/a      n/a       n/a       n/a       n/a    n/a          r40-stripe-port-bench
 r41   clu_top     global route       +7.9     0         n/a       n/a       n/a    n/a          r41-union-rate
 r42   clu_stripe  placement          +22.8    0         +15.3     n/a       n/a    10,142.1     r42-id-fill-labels
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
