@@ -1417,12 +1417,18 @@ RTL freeze status
 
 The RTL was first frozen at commit ``e1c601c``, again at ``45eedf7`` after
 the tile-time changes, and at ``4991a49`` after the first worst-case changes.
-The present freeze is commit ``8bc3d69``: list entries for long cells (runs
+The freeze of commit ``8bc3d69`` brought list entries for long cells (runs
 r31), the pair scheduler's parked row and early outer walks (r32), seam unions
 under the sweeps (r33), ID fill's four-cell hand-out (r35) and eight start
-buffers and sixteen tags a lane (r37), made for the full-size tiles of the
-budget review. Every tile of the testbench within the conditions meets the
-tile bound on this RTL. From a freeze on, an
+buffers and sixteen tags a lane (r37). The present freeze is commit
+``d41c941``. It registers the point stream's inputs and the result stream's
+ready beside their pins (design review C2), refuses lane counts other than
+one at elaboration (C4), gives the equivalence table a write buffer, kept
+roots and kept words so that it unites about one pair a cycle (r41), and
+settles every cell of one label in one ID fill lookup (r42). Tile A of the
+budget's second reading missed the bound on the earlier freeze (8,867 cycles,
+r39) and takes 8,344 on this one. Every tile of the testbench within the
+conditions meets the tile bound on this RTL. From a freeze on, an
 RTL change needs a reason from a report, a review finding or a failing test,
 and the commit that makes it names that reason. The stripe outline follows
 each freeze's routed content (Stripe outline).
