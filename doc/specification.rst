@@ -624,22 +624,30 @@ conditions and the grid.
    * - cell-pair jobs in a stripe
      - 2,048
      - each job counts at least one pair
+   * - H, jobs of a stripe that hit before their last pair
+     - 2,048
+     - at most the cell-pair jobs
    * - seam jobs of a west stripe
      - 190
      - 64 E', 63 SE' and 63 NE'
    * - S, sweeps
      - 8
      - condition
-   * - Q, seam label pairs in the tile
+   * - Q, seam links in the tile
      - 570
-     - three seam links for each edge cell but the two corner cells, which
-       have two, so 190 a seam
-   * - R, flagged first cells in a stripe
+     - three for each edge cell of a west stripe but the two corner cells,
+       which have two, so 190 a seam
+   * - seam label pairs in the tile
+     - none
+     - a link is sent again after each quiet pass that follows a change of
+       one of its labels, so only the pairs sent after the sweeps are
+       bounded, at one a link
+   * - F, flagged first cells in a stripe
      - 128
      - at most one for each edge cell with a seam link, 64 on each edge
-   * - K, points in one bank whose IDs wait for a root answer
-     - 256
-     - bank size
+   * - N, points in a stripe
+     - 1,024
+     - stripe cap
    * - C, points in the largest cell
      - 1,024
      - stripe cap
@@ -650,76 +658,126 @@ conditions and the grid.
 Worst case by phase
 -------------------
 
-Each row below counts the cycles that its phase adds to the tile. The phase
-changes that pass through the stripes are a separate row. The merge and ID
-fill start while the phase before them still runs, so their rows count only the
-cycles that remain after it ends.
+Each row below gives the worst-case length of one phase as the sequencer
+counts it, from the cycle in which it enters the phase to the cycle in which
+it leaves, and says whether the conditions bound it.
+The rows therefore include every phase change, and they add up to
+TILE_CYCLES. The merge and ID fill start while the phase before them still
+runs, so their rows count only the cycles that remain after it ends. The
+rates are those of the RTL at the freeze of ``d41c941``, taken from traces of
+the testbench's tiles and of four probe tiles (run r43). On each of the 95
+tiles traced there whose cycle count the testbench prints, the phase lengths
+add up to TILE_CYCLES exactly.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 26 12 44
+   :widths: 16 24 14 46
 
    * - phase
      - worst case (cycles)
      - LANES = 1
      - basis
    * - ingest
-     - B + 5
-     - 4,101
-     - one beat a cycle, then the input register, the offset, cell and
-       dispatch stages and the done register
+     - B + 4
+     - 4,100
+     - one beat a cycle, then the input register and the offset, cell and
+       dispatch stages. Bound.
    * - pair test
-     - ceil((P - J) / LANES) + J + 40
-     - 2,088
-     - one counted pair a cycle on each lane, a job on one lane, and 40
-       cycles for the first label row, heads and points, the last pair's
-       four pipeline stages and the last mask word (not yet a bound, see
-       Pair test row)
+     - P + 3 H + W + 30
+     - 2,078 + 3 H + W
+     - one issued pair a cycle. A job issues pairs until its hit has left
+       the pipeline's fourth stage, so a job that hits before its last pair
+       issues up to three pairs that it does not count. The first pair
+       follows the start of the phase by 14 cycles, the stripe's done
+       follows its last pair by 9 and the phase change follows by 7 more.
+       W counts the cycles between in which the lane issues no pair (Pair
+       test row). Not a bound, because the conditions bound H only by the
+       job count and do not bound W.
    * - sweeps
-     - 64 S + 6
-     - 518
-     - one row a cycle, last write-back
+     - 64 S + 13
+     - 525
+     - one row a cycle, the last write-back and the phase change. Bound.
    * - seam merge after the sweeps
-     - max(Q - 32, 0)
-     - 538
-     - one union a cycle (188 in 189 table cycles on the V1 tile, run
-       r41). The last label change comes in the second-last
-       sweep, and the first group of rows is quiet 52 cycles before the
-       sweeps end. At most 20 older pairs are in flight then (the read and
-       filter stages and four credits for each seam, and the table's next and
-       current union)
-   * - root queries
-     - none of their own
-     - 0
-     - answered in step with the walkers
+     - u max(Q - 32, 0) + 9
+     - 547 at u = 1
+     - u table cycles a union. The last label change comes in the
+       second-last sweep, and the first group of rows is quiet 52 cycles
+       before the sweeps end. At most 20 older pairs are in flight then (the
+       read and filter stages and four credits for each seam, and the
+       table's next and current union). After the sweeps no label changes,
+       so each link sends at most one more pair. The stripes' done and the
+       phase change take 9 cycles. Not a bound, because a walk climbs one
+       entry a cycle and the conditions do not bound the depth of the
+       table's trees.
    * - ID fill after the merge
-     - max(2 K, L) + 16
-     - 528
-     - a read and a write-back in its bank for each point that waits, one
-       walker for each list segment, the first answer and the last
-       write-back. The row pass's own cycles are taken as hidden under the
-       walks, which holds on the V1 tile (catch-up at 5.2 cycles a row,
-       IDFILL 499 cycles, run r42)
+     - 2 N + 7 + 20
+     - 2,075
+     - a read and a write-back in its bank for each point of the stripe, and
+       a read of the marked point that ends each of the seven entries'
+       walks. Each bank grants one walker a cycle, so while a walk remains
+       a bank works in every cycle, whatever the banks of the lists. The
+       first answer and the last write-back take 16 cycles, and the
+       stripe's done and the phase change 4. Not a bound, because the row
+       pass's own cycles in which no walk runs are not counted.
    * - egress
      - ceil(B / 4) + 10
      - 1,034
-     - four IDs a beat, slot reads, ID queues and packing
-   * - hand-offs
-     - 37
-     - 37
-     - PAIRS, SWEEP, MERGE and IDFILL at 8 cycles each (the phase code and
-       the stripe's done each pass the port registers on both sides of the
-       stripe's edge), and 5 for the pair test's wait for the neighbours'
-       edge state
+     - 9 cycles from the phase change to the first beat (slot reads, ID
+       queues and packing), then one beat a cycle. Bound.
    * - total
      -
-     - 8,844
-     -
+     - 10,359 + 3 H + W
+     - at u = 1
 
-Ingest, the pair test, the sweeps, egress and the hand-offs take 7,778 cycles
-at one lane, which leaves 746 cycles of the bound for the merge and ID fill.
-The sweeps and the merge together are longest at eight sweeps, because with
-fewer sweeps the sweeps end earlier by more than the merge can add.
+The phase changes are inside the rows. From the last stripe's ID fill done
+to the first result beat takes 13 cycles, of which 4 are in the ID fill row
+and 9 in egress's 10.
+
+.. list-table:: Rates of the RTL in the rows (run r43)
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - rate
+     - measured
+     - tile
+   * - issued pairs against counted pairs
+     - 640 against 160
+     - probe, 160 jobs that hit on their first pair
+   * - issued pairs against counted pairs
+     - 2,415 against 1,961
+     - probe, 155 such jobs and a 42 by 43 job
+   * - W, cycles without a pair
+     - 121, before the job of row 40
+     - tile A (V1)
+   * - W, cycles without a pair
+     - 189, before the job of row 63
+     - probe, a 45 by 45 job in row 63
+   * - W, cycles without a pair
+     - 84, seam jobs after the long job
+     - tile B (V2)
+   * - u, table cycles a union
+     - 1.01 (188 unions in 189)
+     - tile A (V1)
+   * - u, table cycles a union
+     - 1.03 (381 unions in 392)
+     - zigzag seams
+   * - u, table cycles a union
+     - 1.72 (32 unions in 55)
+     - tile B (V2)
+   * - bank accesses in IDFILL, largest bank
+     - 519
+     - flagged 1,024-point cell (V3)
+   * - ID fill after the merge
+     - 1,832 cycles
+     - probe, each band of rows in one bank
+
+Ingest, the sweeps and egress are bounds and take 5,659 cycles together,
+which leaves 2,865 cycles of the bound for the pair test, the merge and ID
+fill. Their rows ask for 4,700 with H = 0, W = 0 and u = 1. The table adds up
+to 10,359 cycles at one lane, 1,835 over the bound of 8,524, and three of its
+rows are not bounds (What does not fit). The sweeps and the merge together
+are longest at eight sweeps at u = 1, because with fewer sweeps the sweeps
+end earlier by more than the merge can add.
 
 Work hidden under other phases
 ------------------------------
@@ -751,10 +809,6 @@ what the table states.
        job whose outer list lies across the seam (review W5)
      - The next chunk's outer walk or stream starts while the current chunk
        is tested (see Pair test row below).
-   * - pairs tested after a job's first hit
-     - up to three for each of up to 2,048 jobs
-     - Those cycles go to another job's pairs. Only the pairs behind the last
-       hit of the phase are in the 40 cycles.
    * - head copies (128 count/base writes), label-row reads (64) and link
        mask writes (64)
      - at least 128 cycles
@@ -766,13 +820,15 @@ what the table states.
        none, and 256 cycles are fewer than the pair-test row at any lane
        count.
    * - seam unions
-     - 570 unions, more than one table cycle each
-     - The table unites one pair a cycle or better. The merge takes each link
-       once a whole pass has left its labels as they were, so that the
-       unions run under the sweeps, and sends a link only once for any number
-       of changes that come before it is taken.
+     - a union for each of Q links after the sweeps, and for every pair sent
+       under them, more than one table cycle each
+     - The table unites one pair a cycle where each root is one read away or
+       kept (188 unions in 189 table cycles on tile A, run r41). The merge
+       takes each link once a whole pass has left its labels as they were,
+       so that the unions run under the sweeps, and sends a link only once
+       for any number of changes that come before it is taken.
    * - root queries
-     - 128 a stripe and 384 a tile, each at least one table read and a round
+     - F a stripe and 384 a tile, each at least one table read and a round
        trip
      - The queries run in step with the walkers. Once the first answer has
        arrived no walker waits for the table. 384 queries over the two table
@@ -781,7 +837,7 @@ what the table states.
      - part of ID fill's row
      - They start with the merge, but the merge now ends within a few cycles
        of the sweeps on most tiles, so nearly every point is walked after it.
-       K is the bank size, so the row already counts every point of a bank.
+       The row counts every point of the stripe, in whatever banks they lie.
 
 The number of table reads in a union or a query grows with the depth of the
 table's trees, which the conditions do not bound. The merge and query
@@ -791,9 +847,9 @@ are not derived from a count of reads.
 Pair test row
 -------------
 
-The pair-test row assumes that the lane tests one counted pair in every cycle
-of the phase apart from the 40 cycles it names. This section derives where
-the design keeps that rate and lists where it does not.
+The pair-test row counts one issued pair in every cycle of the phase apart from
+its 30 fixed cycles and the W cycles without a pair. This section derives
+where the design keeps that rate and lists where it does not.
 
 A long job used to hold the scheduler's window. Its row's mask word waits for
 its result, and the scheduler runs at most six rows ahead of the mask row, so
@@ -851,108 +907,145 @@ start buffers                     jobs in them                     sum
 
 With eight start buffers the term for seam jobs is therefore zero at R <= 11
 whatever the mix of short jobs with two-point remote lists, and at any R while
-a row end's seam jobs have local jobs beside them. The 15 jobs a lane can hold
-fit its sixteen tags, and the four streams a lane keeps open cover a row end's
-three seam jobs and one slot stream. A one-point remote list gives a one-pair
+a row end's seam jobs have local jobs beside them, provided that every seam
+job in a start buffer has its stream open. A lane keeps four streams open, so
+at most four start buffers wait on streams at once, and the sums hold only
+where the other start buffers hold local jobs (design review V2). The 15 jobs
+a lane can hold fit its sixteen tags. A one-point remote list gives a one-pair
 job only 1 / (R + 3), but the lane keeps the last two such lists for the
 other jobs of the same neighbour cell (Pair test), so most of those jobs open
 no stream. A run of one-pair jobs that each open a stream is not bounded
 here.
 
-Two effects are not bounded, and the measured tiles exceed P + 40 by up to 69
-cycles (run r37):
+The effects below are not bounded, and they make H and W (run r43):
 
-* The scheduler leaves a row only once both of its head words are written, at
-  most one row every two cycles. Jobs in the last rows of a tile start up to
-  about 128 cycles into the phase, and nothing hides that wait when those
-  jobs hold most of the pairs.
+* The lane issues a job's pairs until its hit reaches the pipeline's fourth
+  stage. The pipeline takes one pair a cycle whichever requester issues it,
+  so no other job can use those cycles, and a job that hits on its first
+  pair with three or more pairs behind it takes four cycles for one counted
+  pair. On a probe tile stripe 0 issued 640 pairs for 160 counted pairs. A
+  full probe tile with 155 such jobs beside a 42 by 43 job (1,961 counted
+  pairs) took 2,445 cycles in PAIRS and 8,638 in all, 114 over the bound.
+* The scheduler leaves a row only once both of its head words are written.
+  It reached the job of row 40 of tile A 136 cycles into the phase, and the
+  job of row 63 of a probe tile 205 cycles into it, about three cycles a row
+  over rows of isolated cells. Nothing hides that wait when those jobs hold
+  most of the pairs. The probe tile took 8,437 cycles.
+* On tile B the window stopped at row 46 behind the parked row 39, and the
+  seam jobs of rows 47 to 63 ran after the long job on the lane's four
+  streams, 84 cycles without a pair (runs r39 and r43).
 * The start walkers come after the slots and the seam server at the bank
   arbiter, and the inner start walker comes before the outer one. A refused
   read lengthens a short job's wait beyond the figures above. In the
   seam-job tile the start walkers of stripe 3 are refused 185 times (163 of
   them the outer one), and the stripe idles 83 cycles with jobs in its start
   buffers. Such a refusal is a bank conflict in the sense of the budget's
-  conditions.
+  conditions. In 14 of the 16 tiles of the ``budget`` run a stripe has 1 to
+  185 refused lane or seam requests in PAIRS (run r43), so for those tiles
+  the condition that holds is the reference model's bank figures at 0.
 
-The row of 2,088 cycles is therefore not a bound at one lane. The table
-keeps that figure for it, and runs r32 and r37 give the excess measured on
-the testbench's tiles.
+The row is therefore not a bound at one lane. The table gives it as
+P + 3 H + W + 30, with the measured H and W in its table of rates.
 
 What does not fit
 -----------------
 
-The per-phase worst cases add up to 8,844 cycles at one lane, 320 over the
-bound of 8,524, and the pair-test row within them is not yet a bound (Pair
-test row). Two terms cause this at one lane, and a third at two lanes
-or more.
+The table adds up to 10,359 cycles at one lane with H = 0, W = 0 and one union
+a table cycle, 1,835 over the bound of 8,524. The pair-test, merge and ID fill
+rows are not bounds, so the sum is not a bound either. The table of the
+freeze of ``8bc3d69`` added up to 8,844 cycles, because it assumed that the
+walkers keep every bank busy, that no pair is issued after a hit and that the
+table unites one pair a cycle. Three terms keep the table over the bound at
+one lane, and a fourth arises at two lanes or more.
 
-The seam merge cannot finish under the sweeps in the worst case. In a tile of
-eight sweeps whose edge labels come from cells seven links away, each of the
-570 pairs can change in the second-last sweep, and no link is final before
-the last sweep has passed its rows. At one union a cycle the merge then ends
-up to 538 cycles after the sweeps. That leaves 209 cycles for ID fill, enough
-when no bank holds more than 96 points that wait for a root answer, but not
-for a stripe whose 1,024 points all wait (528 cycles). To fit, the merge must
-end within 219 cycles of the sweeps, which means uniting up to 590 pairs in
-271 cycles, about 2.2 pairs a cycle. Every union that
-joins two trees writes a table word and each of the two macros has one port,
-so such a rate needs a table with more ports or banks, or a joint bound that
-keeps many late seam pairs and many waiting points out of one tile. Neither
-is derived here.
+ID fill comes first. The ten walkers share the four banks, and the row pass
+hands out cells in row order, so the banks work together only where the
+lists of nearby rows lie in different banks. A point's bank follows from its
+arrival order, and the condition on bank conflicts covers the lanes and the
+seam server, not ID fill. A probe tile within the conditions puts every point
+of each band of 16 rows of stripe 1 in one bank (run r43). Its walks took
+1,832 cycles after the merge, and the tile took 9,661 cycles, 1,137 over the
+bound. The row of 2 K + 16 = 528 cycles (K the bank size) that the table used
+before holds only where the banks are busy together, as in 80% to 85% of the
+cycles on the testbench's zigzag tile (run r35). Beside the other rows at
+their figures, ID fill has 240 cycles after the merge, fewer than the 519
+accesses of one full bank. It fits only with walks that run beside the merge
+and keep the four banks busy together for any arrival order, or with a joint
+bound that keeps a late merge and a full stripe of walks out of one tile.
+Neither is derived here. The row also leaves out the row pass's own cycles.
+On the largest-cell tile the row pass hands out the 900-point cell 226
+cycles after ID fill starts, and that stripe ends ID fill 578 cycles after
+the merge (run r31).
 
-Points that wait for a root answer are still walked after the merge, each
-with a read and a write-back in its bank, so ID fill's row stays at
-2 K + 16 = 528 cycles. An ID path that removes it was derived and tried on a
-trial RTL (run r36), and it is not in this freeze. In it the walks write,
-for a point of a flagged component, a token, the number of its first cell's
-root query (at most 128 a stripe), so that no walk waits for the table and
-every walk runs from the end of the sweeps. The table answers the queries
-from MERGE on, on the ports that the unions leave free, and sends every union
-that writes to the stripes, so that each stripe keeps its answers equal to
-the current roots in a table of 128 entries of 12 bits. Egress replaces a
-token by its entry on the way from the banks to the ID port, four a cycle.
-After the sweeps the walks then take 528 cycles beside the merge, and the
-merge with the answers left at its last union takes 538 + ceil(384 / 2) + 6
-= 736, so the table would add up to 8,513 cycles, 11 under the bound and 74
-short of a 1% margin. The trial grew the synthesized stripe from 48,747 to
-59,519 cells, most of it the answer table's four read ports and its compare
-with every union, and placed it at 64% on an outline sized for 54%, so it
-needs a die about a sixth larger. On the testbench's full tiles it gained
-up to 147 cycles where flagged components wait (the deferred-cell tile
-8,424 to 8,277) and lost up to 32 elsewhere (the 900-point cell 8,369 to
-8,401).
+The pair test comes second. The condition counts a job's pairs only up to its
+hit, but the lane spends a cycle on every pair it issues, and H jobs that hit
+early add up to 3 H cycles that P does not show. The probe tile with 155 such
+jobs took 8,638 cycles. The scheduler's wait before a job in the last rows and
+the seam jobs left behind a parked row make W, which was 189 cycles on a probe
+tile and 84 on tile B. A fit needs a pair count that includes the pairs issued
+after a hit, or a lane that issues no pair of a job it has not yet cleared,
+and a scheduler that reaches a late row without that wait. None of these is
+in the freeze.
 
-A large cell no longer sets ID fill's row, because no walk is longer than L.
-The head segment of a long list still waits for the row pass to reach its
-cell, and the row does not count the row pass's own cycles, which it assumes
-hidden under the merge. The largest-cell tile of the testbench has a merge of
-nine cycles, its 900-point cell lies in the last occupied row, and the row
-pass hands it out 226 cycles after ID fill starts. The entries start within
-four cycles of the start, and that stripe ends ID fill 578 cycles after the
-merge (run r31).
-
-Since the merge ends within a few cycles of the sweeps, nearly every point is
-walked after it, and ID fill's row is met only where the walkers keep every
-bank busy. Each walker follows its own list, so a bank can stand idle while
-every busy walker waits for another bank. On the testbench's second zigzag
-tile the banks were busy in 80% to 85% of the cycles after the merge, and the
-IDFILL phase, with its hand-off, took 546 to 866 cycles on the full tiles of
-the testbench (run r35). The row bounds neither that nor the row pass's own
-cycles between rows.
+The seam merge comes third. In a tile of eight sweeps whose edge labels come
+from cells seven links away, each of the 570 links can change in the
+second-last sweep, and no link is final before the last sweep has passed its
+rows. The merge then ends up to 547 cycles after the sweeps at one union a
+table cycle, and up to 934 at the 1.72 cycles a union of tile B. The union
+unit reaches one union a cycle where each root is one read away or kept, as
+on tile A and the zigzag tile, but a deeper tree takes a read for each entry
+that a walk climbs, and the conditions do not bound the depth.
 
 At two lanes or more, a cell-pair job runs on one lane, and one job can hold
 all 2,048 pairs of a stripe (two touching cells of 45 points hold 2,025). Its
-pair test then takes 2,088 cycles at any lane count, against the
+pair test then takes J + 30 = 2,078 cycles at any lane count, against the
 ceil(2,048 / LANES) + 40 that the bound allows, unless a job's chunks are
 spread over the lanes. This does not arise with the one lane built.
 
-The worst cases need not occur together in one tile. For example, 570
-distinct seam label pairs that all change in the second-last sweep need a
-separate component of at least eight cells at each edge cell. No joint bound is derived
-here, so the bound is not shown for every tile within the conditions.
+.. list-table:: Changes tried against the table
+   :header-rows: 1
+   :widths: 30 8 44 18
+
+   * - change
+     - run
+     - effect
+     - in the freeze
+   * - IDs as tokens of the first cell's root query, resolved in egress from
+       an answer table of 128 entries a stripe
+     - r36
+     - 8,513 cycles in the earlier table, 11 under the bound. It adds about
+       7,700 cells to the synthesized stripe (56,180 to 63,890) and needs a
+       die about a sixth larger. At the rates of this table it removes none
+       of the three terms, because its walks still read and write every
+       point in the bank of its arrival, and it changes neither the pair
+       test nor the union rate.
+     - no
+   * - union write buffer, kept roots and kept words
+     - r41
+     - tile A's MERGE from 603 to 143 cycles, u from 3.46 to 1.01
+     - yes
+   * - ID fill lookups by label
+     - r42
+     - tile A's IDFILL from 706 to 499 cycles
+     - yes
+   * - walkers granted in a rotating order
+     - r42
+     - 10 cycles faster on tile A, up to 25 slower on five other tiles
+     - no
+   * - eight streams a lane
+     - r37
+     - no change on the testbench's tiles
+     - no
+
+The worst cases need not occur together in one tile. For example, 570 seam
+links that all change in the second-last sweep need a separate component of
+at least eight cells at each edge cell. No joint bound is derived here, so
+the bound is not shown for every tile within the conditions.
 
 Every testbench tile that meets the conditions is held to the bound of the
-lane count built, and a tile that misses it is listed. The reference model's
+lane count built, and a tile that misses it is listed. The probe tiles of run
+r43 are not in the testbench. Two of them are within the conditions and miss
+the bound on this freeze (9,661 and 8,638 cycles). The reference model's
 cycle figure for a tile is an estimate and is not the bound.
 
 Structure
@@ -1428,7 +1521,8 @@ roots and kept words so that it unites about one pair a cycle (r41), and
 settles every cell of one label in one ID fill lookup (r42). Tile A of the
 budget's second reading missed the bound on the earlier freeze (8,867 cycles,
 r39) and takes 8,344 on this one. Every tile of the testbench within the
-conditions meets the tile bound on this RTL. From a freeze on, an
+conditions meets the tile bound on this RTL. Two probe tiles within the
+conditions that are not in the testbench miss it (run r43). From a freeze on, an
 RTL change needs a reason from a report, a review finding or a failing test,
 and the commit that makes it names that reason. The stripe outline follows
 each freeze's routed content (Stripe outline).
