@@ -607,9 +607,14 @@ reader's tiles A and B were not yet run on it.
      - serious
      - Fix: a write bypass or a separate write port so that the next union
        never waits for the write, or trees flattened on union; otherwise
-       the merge row at the table's real rate and a joint bound. Open. The
-       RTL measured 381 unions in 406 merge cycles on the zigzag tile (r24),
-       so the text may understate the union unit; not traced.
+       the merge row at the table's real rate and a joint bound. The freeze
+       of ``d41c941`` holds union writes in a buffer and keeps recent roots
+       and root words: tile A's 188 unions take 189 table cycles, MERGE ends
+       143 cycles after the sweeps and the tile takes 8,344 cycles (r41,
+       r43). The merge row is now written with u, the table cycles a union,
+       traced at 1.01 (tile A), 1.03 (zigzag) and 1.72 (tile B). Open: u is
+       not bounded, because a walk climbs one entry a cycle and the
+       conditions do not bound tree depth, and no joint bound is derived.
      - Tile A, held to 8,524 cycles, with the union start cycles traced
    * - V2
      - Pair test row's claim that eight start buffers hide the seam term at
@@ -620,8 +625,12 @@ reader's tiles A and B were not yet run on it.
        cycle and ends its pair test at 2,070 cycles against P + 40 = 2,026.
      - serious
      - Fix: eight streams a lane with an eight-deep serving queue, or the
-       stream-limited rate listed among the unbounded effects. Open. Run r37
-       measured no change from eight streams on the testbench's tiles.
+       stream-limited rate listed among the unbounded effects. Run r37
+       measured no change from eight streams on the testbench's tiles. The
+       freeze keeps four. Tile B's pair test takes 2,132 cycles against
+       P + 30 = 2,016, of which 32 are pairs issued after hits and 84 are
+       cycles without a pair after the long job (r43). The rate is listed
+       among the unbounded effects as part of W in the pair-test row. Open.
      - Tile B, pair test held to P + 40
    * - V3
      - ID fill's row counts one read and one write-back a point, but a walk
@@ -632,7 +641,11 @@ reader's tiles A and B were not yet run on it.
        535 cycles, not 528.
      - serious
      - Fix: stop a walk when its next pointer equals a slot of the entry
-       table, or make the row 2 K + 7 + 16. Open.
+       table, or make the row 2 K + 7 + 16. Settled in the text: ID fill's
+       row counts the seven marked reads as 2 N + 7 + 20. The tile's bank 2
+       made 519 accesses in IDFILL on ``d41c941`` (r43). The walk was not
+       changed. The row itself is not a bound (see the freeze at
+       ``d41c941`` below).
      - a flagged 1,024-point cell, bank 2's accesses in IDFILL
    * - V4
      - The hand-off row counts four phase changes, but the change into
@@ -642,7 +655,10 @@ reader's tiles A and B were not yet run on it.
        about 8 cycles.
      - serious
      - Fix: a hand-off row of 45 cycles, or egress started without that
-       round trip. Open.
+       round trip. Settled in the text: each row now counts its phase as the
+       sequencer does, and the 13 cycles from the last ID fill done to the
+       first result beat, traced on every tile of r43, are 4 in the ID fill
+       row and 9 in egress's 10. Egress was not changed.
      - cycles from the last IDFILL done to the first result beat
    * - V5
      - ID fill's done rule named only the walkers, the cell queue and the
@@ -671,7 +687,11 @@ reader's tiles A and B were not yet run on it.
        The merge row still holds, because it rests on marks.
      - minor
      - Fix: define Q as seam links and count pairs separately in the model.
-       Open.
+       Settled in the text: Q is the seam links (570) and seam label pairs
+       have no bound. The merge row rests on Q, because after the sweeps
+       each link sends at most one pair. The tile sent 2 pairs for its 1
+       link on ``d41c941`` (r43). Open in the model, whose seam-pair figure
+       still counts links.
      - the finding's tile, pairs and links reported by model and RTL
    * - V8
      - ``spn_sweeps`` is 4 bits and was not stated to saturate, so a
@@ -690,9 +710,19 @@ reader's tiles A and B were not yet run on it.
      - R names both the flagged first cells (figures table) and the stream
        round trip (Pair test row).
      - minor
-     - Fix: rename one of them. Open.
+     - Fix: rename one of them. Settled in the text: the flagged first
+       cells are F, and R stays the stream round trip.
      - none
 
 Recomputed with the reader's rules, the table adds up to 9,442 cycles at one
 lane (pair test 2,088, merge after the sweeps 1,122, ID fill 535, hand-offs
 45), 918 over the bound. It does not add up with any margin.
+
+On the freeze of ``d41c941`` the table was rewritten at the rates traced on
+the RTL (run r43). It adds up to 10,359 cycles at one lane, 1,835 over the
+bound, with no pair issued after a hit, no idle cycle in the pair test and
+one union a table cycle. The pair-test, merge and ID fill rows are not
+bounds. Two probe tiles within the conditions miss the bound on this freeze.
+One puts each band of 16 rows of a stripe in one bank, so that ID fill takes
+1,837 cycles and the tile 9,661. The other holds 155 jobs that hit on their
+first pair and issue three more, and takes 8,638 cycles.
