@@ -660,9 +660,8 @@ Worst case by phase
 
 Each row below gives the worst-case length of one phase as the sequencer
 counts it, from the cycle in which it enters the phase to the cycle in which
-it leaves, and says whether the conditions bound it.
-The rows therefore include every phase change, and they add up to
-TILE_CYCLES. The merge and ID fill start while the phase before them still
+it leaves. The rows therefore include every phase change, and they add up to
+TILE_CYCLES. The basis of each row says whether the conditions bound it. The merge and ID fill start while the phase before them still
 runs, so their rows count only the cycles that remain after it ends. The
 rates are those of the RTL at the freeze of ``d41c941``, taken from traces of
 the testbench's tiles and of four probe tiles (run r43). On each of the 95
@@ -690,7 +689,7 @@ add up to TILE_CYCLES exactly.
        issues up to three pairs that it does not count. The first pair
        follows the start of the phase by 14 cycles, the stripe's done
        follows its last pair by 9 and the phase change follows by 7 more.
-       W counts the cycles between in which the lane issues no pair (Pair
+       W counts the other cycles in which the lane issues no pair (Pair
        test row). Not a bound, because the conditions bound H only by the
        job count and do not bound W.
    * - sweeps
@@ -729,9 +728,8 @@ add up to TILE_CYCLES exactly.
      - 10,359 + 3 H + W
      - at u = 1
 
-The phase changes are inside the rows. From the last stripe's ID fill done
-to the first result beat takes 13 cycles, of which 4 are in the ID fill row
-and 9 in egress's 10.
+From the last stripe's ID fill done to the first result beat takes 13
+cycles, of which 4 are in the ID fill row and 9 in egress's 10.
 
 .. list-table:: Rates of the RTL in the rows (run r43)
    :header-rows: 1
@@ -771,7 +769,7 @@ and 9 in egress's 10.
      - 1,832 cycles
      - probe, each band of rows in one bank
 
-Ingest, the sweeps and egress are bounds and take 5,659 cycles together,
+The rows of ingest, the sweeps and egress are bounds and take 5,659 cycles,
 which leaves 2,865 cycles of the bound for the pair test, the merge and ID
 fill. Their rows ask for 4,700 with H = 0, W = 0 and u = 1. The table adds up
 to 10,359 cycles at one lane, 1,835 over the bound of 8,524, and three of its
