@@ -547,9 +547,11 @@ Every tile of the testbench within the cycle budget's conditions meets the
 bound of 8,524 cycles on the RTL and on both netlists in r34, the longest
 being the deferred-cell tile at 8,424 cycles; the workload tiles take at most
 8,339. The specification's own worst case by phase does not add up to the
-bound (8,844 cycles), so the bound is shown for the testbench's tiles, not
-for every tile within the conditions (*Ghaghara-CLU specification*, What does
-not fit).
+bound (10,359 cycles at the freeze of ``d41c941``, run r43), so the bound is
+shown for the testbench's tiles, not for every tile within the conditions
+(*Ghaghara-CLU specification*, What does not fit). Two probe tiles within the
+conditions, which the testbench does not run, miss it on that freeze (9,661
+and 8,638 cycles, run r43).
 
 Every other sign-off check passes at both levels in r34, drop and DRC among
 them. Sign-off checks DRC in a sample of windows (66 of the stripe's 330 and
