@@ -1164,6 +1164,8 @@ class clu_runs;
                                "long_inner_seam_tile_cycles", "seam_row_end_tile_cycles"});
     play_bound_file("reading", '{"late_seam_pairs_tile_cycles", "seam_streams_tile_cycles", "flagged_cell_tile_cycles",
                                  "relinked_seam_tile_cycles"});
+    play_bound_file("probe", '{"bank_band_tile_cycles", "early_hit_tile_cycles", "late_job_tile_cycles",
+                               "early_hit_job_tile_cycles"});
   endtask
 
   // R4: reset with every gate closed, and a stripe left empty after a tile on its edges
