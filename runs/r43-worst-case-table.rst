@@ -42,6 +42,11 @@ The first twelve tiles of that run are the bench's own and gave the same
 lines as the plain ``budget`` run. The plain run's log with the lane probe
 equals the log without it apart from the ``LANE`` lines.
 
+After this record the four probe tiles moved into the case generator as
+``tests/cases/probe.hex`` and into the ``budget`` run, where they give the
+same cycle counts (9,661, 5,989, 8,437 and 8,638), and the script that first
+wrote them was removed.
+
 Phase lengths
 -------------
 
