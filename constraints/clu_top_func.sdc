@@ -99,14 +99,17 @@ if {[info exists ::env(CLU_SCAN_FREE)]} {
     # keep 30 ps more hold margin in the flow
     set_input_delay {*}$core -min -30 [get_ports {rst_n scan_in*}]
 
-    # The point inputs and the result ready each end in a register beside
+    # The point data and the result ready each end in a register beside
     # their pins. The flow's reference register sits on the table's gated
     # branch, whose global-route estimate put those registers up to 87 ps
     # short of hold, against 13 ps after the tree. The buffers that repair
-    # added (up to 14 a path) then cost the paths 45 ps of setup at sign-off,
-    # so the flow holds them 40 ps looser than sign-off.
-    set_input_delay {*}$core -min 40 [get_ports m_axis_tready]
-    set_input_delay {*}$core -min 40 $point_inputs
+    # added (up to 14 a path) then cost the data paths 45 ps of setup at
+    # sign-off, so the flow holds them 40 ps looser than sign-off. The
+    # point stream's valid and last keep the margin of the other inputs,
+    # since with the looser budget the valid register missed hold by 13 ps
+    # at sign-off.
+    set_input_delay {*}$core -min 40 [get_ports {m_axis_tready s_axis_tdata*}]
+    set_input_delay {*}$core -min -30 [get_ports {s_axis_tvalid s_axis_tlast}]
 }
 
 # lite_port_en, which masks the handshake outputs and irq, changes only at a
