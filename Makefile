@@ -325,3 +325,20 @@ flat-timing:
 	    > $(BUILD)/flat_timing/$$mode-$$corner.log 2>&1 || status=1; \
 	  grep -h "^flat \|^flat_timing: \|^FLAT TIMING" $(BUILD)/flat_timing/$$mode-$$corner.log; \
 	done; done; exit $$status
+
+# the stripe's bench: the top without stripe 0, which the bench connects as dut
+STRIPE_SHELL = tb/clu_top_shell.sv tb/clu_stripe_nets.svh
+STRIPE_SHELL_SOURCES = scripts/stripe_shell.py rtl/top/clu_top.v rtl/stripe/clu_stripe.v \
+                       tb/checks/stripe_port_monitor.sv
+.PHONY: stripe-shell stripe-shell-check
+stripe-shell:
+	python3 scripts/stripe_shell.py $(STRIPE_SHELL)
+
+stripe-shell-check: $(STRIPE_SHELL_SOURCES)
+	mkdir -p $(BUILD)/stripe_shell
+	python3 scripts/stripe_shell.py $(addprefix $(BUILD)/stripe_shell/,$(notdir $(STRIPE_SHELL)))
+	status=0; for file in $(STRIPE_SHELL); do \
+	  diff -u $$file $(BUILD)/stripe_shell/$$(basename $$file) > $(BUILD)/stripe_shell/$$(basename $$file).diff \
+	    || { echo "stripe shell: $$file differs from a fresh one, run make stripe-shell"; status=1; }; \
+	done; \
+	test $$status -eq 0 && echo "stripe shell: $(STRIPE_SHELL) match their sources"
