@@ -34,7 +34,7 @@
   },
   "bench": {
     "top": "clu_tb",
-    "instance": "dut.u_stripe0",
+    "defines": ["STRIPE_BENCH"],
     "files": [
       "rtl/common/clk_gate.v",
       "rtl/common/clk_mux.v",
@@ -46,7 +46,8 @@
       "rtl/top/clu_egress.v",
       "rtl/top/clu_regs.v",
       "rtl/top/clu_seq.v",
-      "rtl/top/clu_top.v",
+      "tb/clu_top_shell.sv",
+      "tb/checks/stripe_port_monitor.sv",
       "tb/clu_reference.sv",
       "tb/clu_stream_source.sv",
       "tb/clu_stream_sink.sv",

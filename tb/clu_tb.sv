@@ -69,6 +69,12 @@ module clu_tb #(
   wire           s_axil_rready;
   wire           irq;
 
+`ifdef STRIPE_BENCH
+  // the top around stripe 0, which stands alone as the design
+  `include "clu_stripe_nets.svh"
+
+  clu_top_shell u_top (.*);
+`else
   clu_top dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -105,6 +111,7 @@ module clu_tb #(
     .s_axil_rready(s_axil_rready),
     .irq(irq)
   );
+`endif
 
   clu_stream_source u_source (
     .clk(clk),
@@ -248,6 +255,10 @@ module clu_tb #(
         $display("ERROR register port: %s: %0d times in all", text, u_lite.rule_count[text]);
     total = errors + u_sink.errors + u_lite.errors;
     $display("errors: bench %0d, result stream %0d, register port %0d", errors, u_sink.errors, u_lite.errors);
+`ifdef STRIPE_BENCH
+    u_port_monitor.report();
+    total += u_port_monitor.errors + !u_port_monitor.reset_seen;
+`endif
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -421,7 +421,10 @@ module stripe_port_monitor #(
     end
   end
 
-  final begin
+  // a bench that ends on its own verdict line reports first, so the final block stays quiet
+  bit reported = 0;
+
+  function automatic void report();
     foreach (rule_count[rule])
       if (rule_count[rule] > 3)
         $display("ERROR stripe %0d port rule: %s: %0d times in all", spn_stripe_id, rule, rule_count[rule]);
@@ -431,6 +434,11 @@ module stripe_port_monitor #(
       $display("PORT MONITOR PASS stripe %0d", spn_stripe_id);
     else
       $display("PORT MONITOR FAIL stripe %0d, %0d errors", spn_stripe_id, errors);
-  end
+    reported = 1;
+  endfunction
+
+  final
+    if (!reported)
+      report();
 endmodule
 
