@@ -327,14 +327,12 @@ flat-timing:
 	done; done; exit $$status
 
 # the stripe's bench: the top without stripe 0, which the bench connects as dut
-STRIPE_SHELL = tb/clu_top_shell.sv tb/clu_stripe_nets.svh
-STRIPE_SHELL_SOURCES = scripts/stripe_shell.py rtl/top/clu_top.v rtl/stripe/clu_stripe.v \
-                       tb/checks/stripe_port_monitor.sv
+STRIPE_SHELL = tb/clu_top_shell.sv tb/clu_stripe_nets.svh tb/clu_stripe_peer.sv
 .PHONY: stripe-shell stripe-shell-check
 stripe-shell:
 	python3 scripts/stripe_shell.py $(STRIPE_SHELL)
 
-stripe-shell-check: $(STRIPE_SHELL_SOURCES)
+stripe-shell-check:
 	mkdir -p $(BUILD)/stripe_shell
 	python3 scripts/stripe_shell.py $(addprefix $(BUILD)/stripe_shell/,$(notdir $(STRIPE_SHELL)))
 	status=0; for file in $(STRIPE_SHELL); do \

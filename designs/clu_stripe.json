@@ -46,6 +46,7 @@
       "rtl/top/clu_egress.v",
       "rtl/top/clu_regs.v",
       "rtl/top/clu_seq.v",
+      "tb/clu_stripe_peer.sv",
       "tb/clu_top_shell.sv",
       "tb/checks/stripe_port_monitor.sv",
       "tb/clu_reference.sv",

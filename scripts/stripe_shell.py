@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 
@@ -64,6 +65,9 @@ def shell(top_path, stripe_path, instance):
         else:
             assigns.append(f"    assign {expression} = stripe0_{name};")
 
+    # the other stripes take the bench's renamed copy, so the design stands once
+    body = re.sub(r"\n    clu_stripe(\s+u_stripe)", r"\n    peer_clu_stripe\1", body)
+
     header_end = body.index(");\n")
     head = re.sub(r"module\s+clu_top\b", "module clu_top_shell", body[:header_end], count=1)
     head = head.rstrip() + ",\n\n    // stripe 0 ports\n" + ",\n".join(declarations) + "\n"
@@ -91,14 +95,24 @@ def bench_nets(stripe_path, monitor_path):
     return "\n".join(lines) + "\n"
 
 
+def peers(design_path):
+    files = json.load(open(design_path))["files"]
+    texts = [open(path).read() for path in files]
+    modules = [name for text in texts for name in re.findall(r"^module\s+(\w+)", text, re.M)]
+    pattern = re.compile(r"\b(" + "|".join(modules) + r")\b")
+    return "".join(pattern.sub(r"peer_\1", text).rstrip() + "\n\n" for text in texts).rstrip() + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", default="rtl/top/clu_top.v")
     parser.add_argument("--stripe", default="rtl/stripe/clu_stripe.v")
     parser.add_argument("--monitor", default="tb/checks/stripe_port_monitor.sv")
+    parser.add_argument("--design", default="designs/clu_stripe.json")
     parser.add_argument("--instance", default="u_stripe0")
     parser.add_argument("shell_out")
     parser.add_argument("nets_out")
+    parser.add_argument("peer_out")
     args = parser.parse_args()
 
     with open(args.shell_out, "w") as out:
@@ -107,6 +121,9 @@ def main():
     with open(args.nets_out, "w") as out:
         out.write(GENERATED.format(sources=f"{args.stripe} and {args.monitor}"))
         out.write(bench_nets(args.stripe, args.monitor))
+    with open(args.peer_out, "w") as out:
+        out.write(GENERATED.format(sources=f"the files of {args.design}, every module renamed with the prefix peer_"))
+        out.write(peers(args.design))
 
 
 if __name__ == "__main__":

@@ -398,7 +398,7 @@ module clu_top_shell (
     assign seam_lab_row[29:24]     = 6'd0;
     assign seam_lab_label[49:40]   = 10'd0;
 
-    clu_stripe u_stripe1 (
+    peer_clu_stripe u_stripe1 (
         .clk             (stripe_clk[1]),
         .rst_n           (rst_core_n),
         .scan_en         (scan_en),
@@ -461,7 +461,7 @@ module clu_top_shell (
         .west_lab_label  (seam_lab_label[19:10])
     );
 
-    clu_stripe u_stripe2 (
+    peer_clu_stripe u_stripe2 (
         .clk             (stripe_clk[2]),
         .rst_n           (rst_core_n),
         .scan_en         (scan_en),
@@ -524,7 +524,7 @@ module clu_top_shell (
         .west_lab_label  (seam_lab_label[29:20])
     );
 
-    clu_stripe u_stripe3 (
+    peer_clu_stripe u_stripe3 (
         .clk             (stripe_clk[3]),
         .rst_n           (rst_core_n),
         .scan_en         (scan_en),
