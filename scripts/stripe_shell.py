@@ -45,7 +45,7 @@ def split_top(path, instance):
     return body, connections
 
 
-def shell(top_path, stripe_path, instance):
+def shell(top_path, stripe_path, instance, prefix):
     ports = read_ports(stripe_path)
     body, connections = split_top(top_path, instance)
     names = {name for _, _, name in ports}
@@ -56,41 +56,42 @@ def shell(top_path, stripe_path, instance):
     assigns = []
     for direction, width, name in ports:
         outward = "output" if direction == "input" else "input"
-        declarations.append(f"    {outward:<6} wire {width:<9} stripe0_{name}".rstrip())
+        declarations.append(f"    {outward:<6} wire {width:<9} {prefix}{name}".rstrip())
         expression = connections[name]
         if not expression:
             continue
         if direction == "input":
-            assigns.append(f"    assign stripe0_{name} = {expression};")
+            assigns.append(f"    assign {prefix}{name} = {expression};")
         else:
-            assigns.append(f"    assign {expression} = stripe0_{name};")
+            assigns.append(f"    assign {expression} = {prefix}{name};")
 
     # the other stripes take the bench's renamed copy, so the design stands once
     body = re.sub(r"\n    clu_stripe(\s+u_stripe)", r"\n    peer_clu_stripe\1", body)
 
+    label = prefix.rstrip("_").replace("stripe", "stripe ")
     header_end = body.index(");\n")
     head = re.sub(r"module\s+clu_top\b", "module clu_top_shell", body[:header_end], count=1)
-    head = head.rstrip() + ",\n\n    // stripe 0 ports\n" + ",\n".join(declarations) + "\n"
+    head = head.rstrip() + f",\n\n    // {label} ports\n" + ",\n".join(declarations) + "\n"
     tail = body[header_end:]
-    tail = tail.replace("\nendmodule", "\n    // stripe 0\n" + "\n".join(assigns) + "\n\nendmodule", 1)
+    tail = tail.replace("\nendmodule", f"\n    // {label}\n" + "\n".join(assigns) + "\n\nendmodule", 1)
     return head + tail
 
 
-def bench_nets(stripe_path, monitor_path):
+def bench_nets(stripe_path, monitor_path, prefix):
     ports = read_ports(stripe_path)
     names = [name for _, _, name in ports]
     monitored = read_monitor_ports(monitor_path)
     missing = [name for name in monitored if name not in names]
     if missing:
         sys.exit(f"{monitor_path}: ports {missing} are not stripe ports")
-    lines = ["  " + " ".join(filter(None, ["wire", width, f"stripe0_{name};"])) for _, width, name in ports]
+    lines = ["  " + " ".join(filter(None, ["wire", width, f"{prefix}{name};"])) for _, width, name in ports]
     lines.append("")
     lines.append("  clu_stripe dut (")
-    lines.append(",\n".join(f"    .{name}(stripe0_{name})" for name in names))
+    lines.append(",\n".join(f"    .{name}({prefix}{name})" for name in names))
     lines.append("  );")
     lines.append("")
     lines.append("  stripe_port_monitor #(.LANES(LANES)) u_port_monitor (")
-    lines.append(",\n".join(f"    .{name}(stripe0_{name})" for name in monitored))
+    lines.append(",\n".join(f"    .{name}({prefix}{name})" for name in monitored))
     lines.append("  );")
     return "\n".join(lines) + "\n"
 
@@ -109,18 +110,20 @@ def main():
     parser.add_argument("--stripe", default="rtl/stripe/clu_stripe.v")
     parser.add_argument("--monitor", default="tb/checks/stripe_port_monitor.sv")
     parser.add_argument("--design", default="designs/clu_stripe.json")
-    parser.add_argument("--instance", default="u_stripe0")
+    # a middle stripe has an active neighbour on both seams, so every seam port of the design moves
+    parser.add_argument("--instance", default="u_stripe1")
     parser.add_argument("shell_out")
     parser.add_argument("nets_out")
     parser.add_argument("peer_out")
     args = parser.parse_args()
+    prefix = args.instance.removeprefix("u_") + "_"
 
     with open(args.shell_out, "w") as out:
         out.write(GENERATED.format(sources=f"{args.top} and {args.stripe}"))
-        out.write(shell(args.top, args.stripe, args.instance))
+        out.write(shell(args.top, args.stripe, args.instance, prefix))
     with open(args.nets_out, "w") as out:
         out.write(GENERATED.format(sources=f"{args.stripe} and {args.monitor}"))
-        out.write(bench_nets(args.stripe, args.monitor))
+        out.write(bench_nets(args.stripe, args.monitor, prefix))
     with open(args.peer_out, "w") as out:
         out.write(GENERATED.format(sources=f"the files of {args.design}, every module renamed with the prefix peer_"))
         out.write(peers(args.design))

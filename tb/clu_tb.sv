@@ -70,7 +70,7 @@ module clu_tb #(
   wire           irq;
 
 `ifdef STRIPE_BENCH
-  // the top around stripe 0, which stands alone as the design
+  // the top around stripe 1, which stands alone as the design
   `include "clu_stripe_nets.svh"
 
   clu_top_shell u_top (.*);

@@ -38,67 +38,67 @@ module clu_top_shell (
     input  wire        s_axil_rready,
     output wire        irq,
 
-    // stripe 0 ports
-    output wire           stripe0_clk,
-    output wire           stripe0_rst_n,
-    output wire           stripe0_scan_en,
-    output wire           stripe0_test_mode,
-    output wire [7:0]     stripe0_scan_in,
-    input  wire [7:0]     stripe0_scan_out,
-    output wire [1:0]     stripe0_spn_stripe_id,
-    output wire [2:0]     stripe0_spn_phase,
-    output wire           stripe0_spn_west_active,
-    output wire           stripe0_spn_east_active,
-    output wire [31:0]    stripe0_spn_thresh_sq,
-    output wire           stripe0_spn_pt_valid,
-    output wire [9:0]     stripe0_spn_pt_cell,
-    output wire [15:0]    stripe0_spn_pt_x,
-    output wire [15:0]    stripe0_spn_pt_y,
-    output wire [15:0]    stripe0_spn_pt_z,
-    input  wire           stripe0_spn_done,
-    input  wire [3:0]     stripe0_spn_sweeps,
-    input  wire           stripe0_spn_pair_valid,
-    input  wire [11:0]    stripe0_spn_pair_a,
-    input  wire [11:0]    stripe0_spn_pair_b,
-    output wire           stripe0_spn_pair_credit,
-    input  wire           stripe0_spn_rq_valid,
-    input  wire [11:0]    stripe0_spn_rq_label,
-    output wire           stripe0_spn_rs_valid,
-    output wire [11:0]    stripe0_spn_rs_root,
-    input  wire           stripe0_spn_id_valid,
-    input  wire [2:0]     stripe0_spn_id_count,
-    input  wire [63:0]    stripe0_spn_id_data,
-    output wire [2:0]     stripe0_spn_id_credit,
-    input  wire           stripe0_east_rq_valid,
-    input  wire [5:0]     stripe0_east_rq_row,
-    input  wire [10:0]    stripe0_east_rq_start,
-    input  wire [2:0]     stripe0_east_rq_max,
-    output wire           stripe0_east_rs_valid,
-    output wire [47:0]    stripe0_east_rs_data,
-    output wire           stripe0_east_rs_last,
-    output wire [10:0]    stripe0_east_rs_next,
-    input  wire           stripe0_east_rs_credit,
-    output wire [63:0]    stripe0_east_edge_occ,
-    output wire [127:0]   stripe0_east_edge_cnt,
-    input  wire [63:0]    stripe0_east_link,
-    output wire           stripe0_east_lab_valid,
-    output wire [5:0]     stripe0_east_lab_row,
-    output wire [9:0]     stripe0_east_lab_label,
-    output wire           stripe0_west_rq_valid,
-    output wire [5:0]     stripe0_west_rq_row,
-    output wire [10:0]    stripe0_west_rq_start,
-    output wire [2:0]     stripe0_west_rq_max,
-    input  wire           stripe0_west_rs_valid,
-    input  wire [47:0]    stripe0_west_rs_data,
-    input  wire           stripe0_west_rs_last,
-    input  wire [10:0]    stripe0_west_rs_next,
-    output wire           stripe0_west_rs_credit,
-    input  wire [63:0]    stripe0_west_edge_occ,
-    input  wire [127:0]   stripe0_west_edge_cnt,
-    output wire [63:0]    stripe0_west_link,
-    input  wire           stripe0_west_lab_valid,
-    input  wire [5:0]     stripe0_west_lab_row,
-    input  wire [9:0]     stripe0_west_lab_label
+    // stripe 1 ports
+    output wire           stripe1_clk,
+    output wire           stripe1_rst_n,
+    output wire           stripe1_scan_en,
+    output wire           stripe1_test_mode,
+    output wire [7:0]     stripe1_scan_in,
+    input  wire [7:0]     stripe1_scan_out,
+    output wire [1:0]     stripe1_spn_stripe_id,
+    output wire [2:0]     stripe1_spn_phase,
+    output wire           stripe1_spn_west_active,
+    output wire           stripe1_spn_east_active,
+    output wire [31:0]    stripe1_spn_thresh_sq,
+    output wire           stripe1_spn_pt_valid,
+    output wire [9:0]     stripe1_spn_pt_cell,
+    output wire [15:0]    stripe1_spn_pt_x,
+    output wire [15:0]    stripe1_spn_pt_y,
+    output wire [15:0]    stripe1_spn_pt_z,
+    input  wire           stripe1_spn_done,
+    input  wire [3:0]     stripe1_spn_sweeps,
+    input  wire           stripe1_spn_pair_valid,
+    input  wire [11:0]    stripe1_spn_pair_a,
+    input  wire [11:0]    stripe1_spn_pair_b,
+    output wire           stripe1_spn_pair_credit,
+    input  wire           stripe1_spn_rq_valid,
+    input  wire [11:0]    stripe1_spn_rq_label,
+    output wire           stripe1_spn_rs_valid,
+    output wire [11:0]    stripe1_spn_rs_root,
+    input  wire           stripe1_spn_id_valid,
+    input  wire [2:0]     stripe1_spn_id_count,
+    input  wire [63:0]    stripe1_spn_id_data,
+    output wire [2:0]     stripe1_spn_id_credit,
+    input  wire           stripe1_east_rq_valid,
+    input  wire [5:0]     stripe1_east_rq_row,
+    input  wire [10:0]    stripe1_east_rq_start,
+    input  wire [2:0]     stripe1_east_rq_max,
+    output wire           stripe1_east_rs_valid,
+    output wire [47:0]    stripe1_east_rs_data,
+    output wire           stripe1_east_rs_last,
+    output wire [10:0]    stripe1_east_rs_next,
+    input  wire           stripe1_east_rs_credit,
+    output wire [63:0]    stripe1_east_edge_occ,
+    output wire [127:0]   stripe1_east_edge_cnt,
+    input  wire [63:0]    stripe1_east_link,
+    output wire           stripe1_east_lab_valid,
+    output wire [5:0]     stripe1_east_lab_row,
+    output wire [9:0]     stripe1_east_lab_label,
+    output wire           stripe1_west_rq_valid,
+    output wire [5:0]     stripe1_west_rq_row,
+    output wire [10:0]    stripe1_west_rq_start,
+    output wire [2:0]     stripe1_west_rq_max,
+    input  wire           stripe1_west_rs_valid,
+    input  wire [47:0]    stripe1_west_rs_data,
+    input  wire           stripe1_west_rs_last,
+    input  wire [10:0]    stripe1_west_rs_next,
+    output wire           stripe1_west_rs_credit,
+    input  wire [63:0]    stripe1_west_edge_occ,
+    input  wire [127:0]   stripe1_west_edge_cnt,
+    output wire [63:0]    stripe1_west_link,
+    input  wire           stripe1_west_lab_valid,
+    input  wire [5:0]     stripe1_west_lab_row,
+    input  wire [9:0]     stripe1_west_lab_label
 );
 
     localparam [2:0] PHASE_IDLE   = 3'd0;
@@ -398,67 +398,67 @@ module clu_top_shell (
     assign seam_lab_row[29:24]     = 6'd0;
     assign seam_lab_label[49:40]   = 10'd0;
 
-    peer_clu_stripe u_stripe1 (
-        .clk             (stripe_clk[1]),
+    peer_clu_stripe u_stripe0 (
+        .clk             (stripe_clk[0]),
         .rst_n           (rst_core_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (8'd0),
         .scan_out        (),
-        .spn_stripe_id   (2'd1),
-        .spn_phase       (spn_phase[5:3]),
-        .spn_west_active (spn_west_active[1]),
-        .spn_east_active (spn_east_active[1]),
-        .spn_thresh_sq   (spn_thresh_sq[63:32]),
-        .spn_pt_valid    (spn_pt_valid[1]),
-        .spn_pt_cell     (spn_pt_cell[19:10]),
-        .spn_pt_x        (spn_pt_x[31:16]),
-        .spn_pt_y        (spn_pt_y[31:16]),
-        .spn_pt_z        (spn_pt_z[31:16]),
-        .spn_done        (spn_done[1]),
-        .spn_sweeps      (spn_sweeps[7:4]),
-        .spn_pair_valid  (spn_pair_valid[1]),
-        .spn_pair_a      (spn_pair_a[23:12]),
-        .spn_pair_b      (spn_pair_b[23:12]),
-        .spn_pair_credit (spn_pair_credit[1]),
-        .spn_rq_valid    (spn_rq_valid[1]),
-        .spn_rq_label    (spn_rq_label[23:12]),
-        .spn_rs_valid    (spn_rs_valid[1]),
-        .spn_rs_root     (spn_rs_root[23:12]),
-        .spn_id_valid    (spn_id_valid[1]),
-        .spn_id_count    (spn_id_count[5:3]),
-        .spn_id_data     (spn_id_data[127:64]),
-        .spn_id_credit   (spn_id_credit[5:3]),
-        .east_rq_valid   (seam_rq_valid[2]),
-        .east_rq_row     (seam_rq_row[17:12]),
-        .east_rq_start   (seam_rq_start[32:22]),
-        .east_rq_max     (seam_rq_max[8:6]),
-        .east_rs_valid   (seam_rs_valid[2]),
-        .east_rs_data    (seam_rs_data[143:96]),
-        .east_rs_last    (seam_rs_last[2]),
-        .east_rs_next    (seam_rs_next[32:22]),
-        .east_rs_credit  (seam_rs_credit[2]),
-        .east_edge_occ   (seam_edge_occ[191:128]),
-        .east_edge_cnt   (seam_edge_cnt[383:256]),
-        .east_link       (seam_link[191:128]),
-        .east_lab_valid  (seam_lab_valid[2]),
-        .east_lab_row    (seam_lab_row[17:12]),
-        .east_lab_label  (seam_lab_label[29:20]),
-        .west_rq_valid   (seam_rq_valid[1]),
-        .west_rq_row     (seam_rq_row[11:6]),
-        .west_rq_start   (seam_rq_start[21:11]),
-        .west_rq_max     (seam_rq_max[5:3]),
-        .west_rs_valid   (seam_rs_valid[1]),
-        .west_rs_data    (seam_rs_data[95:48]),
-        .west_rs_last    (seam_rs_last[1]),
-        .west_rs_next    (seam_rs_next[21:11]),
-        .west_rs_credit  (seam_rs_credit[1]),
-        .west_edge_occ   (seam_edge_occ[127:64]),
-        .west_edge_cnt   (seam_edge_cnt[255:128]),
-        .west_link       (seam_link[127:64]),
-        .west_lab_valid  (seam_lab_valid[1]),
-        .west_lab_row    (seam_lab_row[11:6]),
-        .west_lab_label  (seam_lab_label[19:10])
+        .spn_stripe_id   (2'd0),
+        .spn_phase       (spn_phase[2:0]),
+        .spn_west_active (spn_west_active[0]),
+        .spn_east_active (spn_east_active[0]),
+        .spn_thresh_sq   (spn_thresh_sq[31:0]),
+        .spn_pt_valid    (spn_pt_valid[0]),
+        .spn_pt_cell     (spn_pt_cell[9:0]),
+        .spn_pt_x        (spn_pt_x[15:0]),
+        .spn_pt_y        (spn_pt_y[15:0]),
+        .spn_pt_z        (spn_pt_z[15:0]),
+        .spn_done        (spn_done[0]),
+        .spn_sweeps      (spn_sweeps[3:0]),
+        .spn_pair_valid  (spn_pair_valid[0]),
+        .spn_pair_a      (spn_pair_a[11:0]),
+        .spn_pair_b      (spn_pair_b[11:0]),
+        .spn_pair_credit (spn_pair_credit[0]),
+        .spn_rq_valid    (spn_rq_valid[0]),
+        .spn_rq_label    (spn_rq_label[11:0]),
+        .spn_rs_valid    (spn_rs_valid[0]),
+        .spn_rs_root     (spn_rs_root[11:0]),
+        .spn_id_valid    (spn_id_valid[0]),
+        .spn_id_count    (spn_id_count[2:0]),
+        .spn_id_data     (spn_id_data[63:0]),
+        .spn_id_credit   (spn_id_credit[2:0]),
+        .east_rq_valid   (seam_rq_valid[1]),
+        .east_rq_row     (seam_rq_row[11:6]),
+        .east_rq_start   (seam_rq_start[21:11]),
+        .east_rq_max     (seam_rq_max[5:3]),
+        .east_rs_valid   (seam_rs_valid[1]),
+        .east_rs_data    (seam_rs_data[95:48]),
+        .east_rs_last    (seam_rs_last[1]),
+        .east_rs_next    (seam_rs_next[21:11]),
+        .east_rs_credit  (seam_rs_credit[1]),
+        .east_edge_occ   (seam_edge_occ[127:64]),
+        .east_edge_cnt   (seam_edge_cnt[255:128]),
+        .east_link       (seam_link[127:64]),
+        .east_lab_valid  (seam_lab_valid[1]),
+        .east_lab_row    (seam_lab_row[11:6]),
+        .east_lab_label  (seam_lab_label[19:10]),
+        .west_rq_valid   (seam_rq_valid[0]),
+        .west_rq_row     (seam_rq_row[5:0]),
+        .west_rq_start   (seam_rq_start[10:0]),
+        .west_rq_max     (seam_rq_max[2:0]),
+        .west_rs_valid   (seam_rs_valid[0]),
+        .west_rs_data    (seam_rs_data[47:0]),
+        .west_rs_last    (seam_rs_last[0]),
+        .west_rs_next    (seam_rs_next[10:0]),
+        .west_rs_credit  (seam_rs_credit[0]),
+        .west_edge_occ   (seam_edge_occ[63:0]),
+        .west_edge_cnt   (seam_edge_cnt[127:0]),
+        .west_link       (seam_link[63:0]),
+        .west_lab_valid  (seam_lab_valid[0]),
+        .west_lab_row    (seam_lab_row[5:0]),
+        .west_lab_label  (seam_lab_label[9:0])
     );
 
     peer_clu_stripe u_stripe2 (
@@ -587,65 +587,65 @@ module clu_top_shell (
         .west_lab_label  (seam_lab_label[39:30])
     );
 
-    // stripe 0
-    assign stripe0_clk = stripe_clk[0];
-    assign stripe0_rst_n = rst_core_n;
-    assign stripe0_scan_en = scan_en;
-    assign stripe0_test_mode = test_mode;
-    assign stripe0_scan_in = 8'd0;
-    assign stripe0_spn_stripe_id = 2'd0;
-    assign stripe0_spn_phase = spn_phase[2:0];
-    assign stripe0_spn_west_active = spn_west_active[0];
-    assign stripe0_spn_east_active = spn_east_active[0];
-    assign stripe0_spn_thresh_sq = spn_thresh_sq[31:0];
-    assign stripe0_spn_pt_valid = spn_pt_valid[0];
-    assign stripe0_spn_pt_cell = spn_pt_cell[9:0];
-    assign stripe0_spn_pt_x = spn_pt_x[15:0];
-    assign stripe0_spn_pt_y = spn_pt_y[15:0];
-    assign stripe0_spn_pt_z = spn_pt_z[15:0];
-    assign spn_done[0] = stripe0_spn_done;
-    assign spn_sweeps[3:0] = stripe0_spn_sweeps;
-    assign spn_pair_valid[0] = stripe0_spn_pair_valid;
-    assign spn_pair_a[11:0] = stripe0_spn_pair_a;
-    assign spn_pair_b[11:0] = stripe0_spn_pair_b;
-    assign stripe0_spn_pair_credit = spn_pair_credit[0];
-    assign spn_rq_valid[0] = stripe0_spn_rq_valid;
-    assign spn_rq_label[11:0] = stripe0_spn_rq_label;
-    assign stripe0_spn_rs_valid = spn_rs_valid[0];
-    assign stripe0_spn_rs_root = spn_rs_root[11:0];
-    assign spn_id_valid[0] = stripe0_spn_id_valid;
-    assign spn_id_count[2:0] = stripe0_spn_id_count;
-    assign spn_id_data[63:0] = stripe0_spn_id_data;
-    assign stripe0_spn_id_credit = spn_id_credit[2:0];
-    assign seam_rq_valid[1] = stripe0_east_rq_valid;
-    assign seam_rq_row[11:6] = stripe0_east_rq_row;
-    assign seam_rq_start[21:11] = stripe0_east_rq_start;
-    assign seam_rq_max[5:3] = stripe0_east_rq_max;
-    assign stripe0_east_rs_valid = seam_rs_valid[1];
-    assign stripe0_east_rs_data = seam_rs_data[95:48];
-    assign stripe0_east_rs_last = seam_rs_last[1];
-    assign stripe0_east_rs_next = seam_rs_next[21:11];
-    assign seam_rs_credit[1] = stripe0_east_rs_credit;
-    assign stripe0_east_edge_occ = seam_edge_occ[127:64];
-    assign stripe0_east_edge_cnt = seam_edge_cnt[255:128];
-    assign seam_link[127:64] = stripe0_east_link;
-    assign stripe0_east_lab_valid = seam_lab_valid[1];
-    assign stripe0_east_lab_row = seam_lab_row[11:6];
-    assign stripe0_east_lab_label = seam_lab_label[19:10];
-    assign stripe0_west_rq_valid = seam_rq_valid[0];
-    assign stripe0_west_rq_row = seam_rq_row[5:0];
-    assign stripe0_west_rq_start = seam_rq_start[10:0];
-    assign stripe0_west_rq_max = seam_rq_max[2:0];
-    assign seam_rs_valid[0] = stripe0_west_rs_valid;
-    assign seam_rs_data[47:0] = stripe0_west_rs_data;
-    assign seam_rs_last[0] = stripe0_west_rs_last;
-    assign seam_rs_next[10:0] = stripe0_west_rs_next;
-    assign stripe0_west_rs_credit = seam_rs_credit[0];
-    assign seam_edge_occ[63:0] = stripe0_west_edge_occ;
-    assign seam_edge_cnt[127:0] = stripe0_west_edge_cnt;
-    assign stripe0_west_link = seam_link[63:0];
-    assign seam_lab_valid[0] = stripe0_west_lab_valid;
-    assign seam_lab_row[5:0] = stripe0_west_lab_row;
-    assign seam_lab_label[9:0] = stripe0_west_lab_label;
+    // stripe 1
+    assign stripe1_clk = stripe_clk[1];
+    assign stripe1_rst_n = rst_core_n;
+    assign stripe1_scan_en = scan_en;
+    assign stripe1_test_mode = test_mode;
+    assign stripe1_scan_in = 8'd0;
+    assign stripe1_spn_stripe_id = 2'd1;
+    assign stripe1_spn_phase = spn_phase[5:3];
+    assign stripe1_spn_west_active = spn_west_active[1];
+    assign stripe1_spn_east_active = spn_east_active[1];
+    assign stripe1_spn_thresh_sq = spn_thresh_sq[63:32];
+    assign stripe1_spn_pt_valid = spn_pt_valid[1];
+    assign stripe1_spn_pt_cell = spn_pt_cell[19:10];
+    assign stripe1_spn_pt_x = spn_pt_x[31:16];
+    assign stripe1_spn_pt_y = spn_pt_y[31:16];
+    assign stripe1_spn_pt_z = spn_pt_z[31:16];
+    assign spn_done[1] = stripe1_spn_done;
+    assign spn_sweeps[7:4] = stripe1_spn_sweeps;
+    assign spn_pair_valid[1] = stripe1_spn_pair_valid;
+    assign spn_pair_a[23:12] = stripe1_spn_pair_a;
+    assign spn_pair_b[23:12] = stripe1_spn_pair_b;
+    assign stripe1_spn_pair_credit = spn_pair_credit[1];
+    assign spn_rq_valid[1] = stripe1_spn_rq_valid;
+    assign spn_rq_label[23:12] = stripe1_spn_rq_label;
+    assign stripe1_spn_rs_valid = spn_rs_valid[1];
+    assign stripe1_spn_rs_root = spn_rs_root[23:12];
+    assign spn_id_valid[1] = stripe1_spn_id_valid;
+    assign spn_id_count[5:3] = stripe1_spn_id_count;
+    assign spn_id_data[127:64] = stripe1_spn_id_data;
+    assign stripe1_spn_id_credit = spn_id_credit[5:3];
+    assign seam_rq_valid[2] = stripe1_east_rq_valid;
+    assign seam_rq_row[17:12] = stripe1_east_rq_row;
+    assign seam_rq_start[32:22] = stripe1_east_rq_start;
+    assign seam_rq_max[8:6] = stripe1_east_rq_max;
+    assign stripe1_east_rs_valid = seam_rs_valid[2];
+    assign stripe1_east_rs_data = seam_rs_data[143:96];
+    assign stripe1_east_rs_last = seam_rs_last[2];
+    assign stripe1_east_rs_next = seam_rs_next[32:22];
+    assign seam_rs_credit[2] = stripe1_east_rs_credit;
+    assign stripe1_east_edge_occ = seam_edge_occ[191:128];
+    assign stripe1_east_edge_cnt = seam_edge_cnt[383:256];
+    assign seam_link[191:128] = stripe1_east_link;
+    assign stripe1_east_lab_valid = seam_lab_valid[2];
+    assign stripe1_east_lab_row = seam_lab_row[17:12];
+    assign stripe1_east_lab_label = seam_lab_label[29:20];
+    assign stripe1_west_rq_valid = seam_rq_valid[1];
+    assign stripe1_west_rq_row = seam_rq_row[11:6];
+    assign stripe1_west_rq_start = seam_rq_start[21:11];
+    assign stripe1_west_rq_max = seam_rq_max[5:3];
+    assign seam_rs_valid[1] = stripe1_west_rs_valid;
+    assign seam_rs_data[95:48] = stripe1_west_rs_data;
+    assign seam_rs_last[1] = stripe1_west_rs_last;
+    assign seam_rs_next[21:11] = stripe1_west_rs_next;
+    assign stripe1_west_rs_credit = seam_rs_credit[1];
+    assign seam_edge_occ[127:64] = stripe1_west_edge_occ;
+    assign seam_edge_cnt[255:128] = stripe1_west_edge_cnt;
+    assign stripe1_west_link = seam_link[127:64];
+    assign seam_lab_valid[1] = stripe1_west_lab_valid;
+    assign seam_lab_row[11:6] = stripe1_west_lab_row;
+    assign seam_lab_label[19:10] = stripe1_west_lab_label;
 
 endmodule
