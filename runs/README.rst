@@ -51,7 +51,7 @@ r35   clu_stripe  placement          +36.8    0         n/a       n/a       n/a 
 r36   clu_stripe  placement          -24.6    n/a       n/a       n/a       n/a    n/a          r36-answer-path
 r37   clu_stripe  placement          -4.7     n/a       n/a       n/a       n/a    9,817.3      r37-seam-start-buffers
 r38   both        mutants            n/a      n/a       n/a       n/a       n/a    n/a          r38-mutant-tests
-r40   clu_stripe  port rules         n/a      n/a       n/a       n/a       n/a    n/a          r40-stripe-port-bench
+r40   clu_stripe  stripe bench       n/a      n/a       n/a       n/a       n/a    n/a          r40-stripe-port-bench
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.

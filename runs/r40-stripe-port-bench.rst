@@ -17,9 +17,11 @@ sign-off's design check fails::
          fail bench/inside: 2 places where the bench reaches inside the design:
          tb/clu_tb.sv:434 dut.u_stripe0, tb/clu_tb.sv:434 dut.u_stripe0
 
-Run r26 had the same answer for ``bind``. The monitor is therefore bound to ``clu_stripe`` in a
-file of its own and run by ``make port-check`` beside the bench, and the sign-off's mutant score
-does not move. The design and the draw were not changed, and nothing was excluded or set aside.
+Run r26 had the same answer for ``bind``. The monitor was therefore first bound to
+``clu_stripe`` in a file of its own and run by ``make port-check`` beside the bench (the sections
+up to Results below). The second part of this run makes the stripe the design of its own bench
+(Stripe as the design), so that the monitor counts in sign-off. The design and the draw were not
+changed, and nothing was excluded or set aside.
 
 Runs::
 
@@ -97,11 +99,11 @@ With the monitor on, the other mutants of the draw broke these rules in the four
 requests (30, 92, 101), IDFILL done (94), the clear (92) and the sweep count (92). The two
 control survivors, 98 and 108, broke none.
 
-Results
--------
+First results
+-------------
 
 ==========================================  ============  =====================================
-figure                                      before (r38)  after
+figure                                      before (r38)  with the bound monitor
 ==========================================  ============  =====================================
 stripe, drawn mutants caught (sign-off)     24 of 30      24 of 30, sign-off bench unchanged
 stripe, control mutants caught (sign-off)   18 of 20      18 of 20, sign-off bench unchanged
@@ -111,13 +113,99 @@ stripe ``--only bench``                     pass          PASS, 15 of 15 items, 
 top ``--only bench``                        pass          PASS, 15 of 15 items, 72 s
 ==========================================  ============  =====================================
 
-The stripe's mutant check still fails its bar by two. Neither the sign-off bench nor the RTL
-changed on this branch, so the sign-off figures are those of r38.
+Stripe as the design
+--------------------
+
+The stripe's bench is now ``clu_tb`` compiled with ``STRIPE_BENCH``. It holds a shell of the top,
+``clu_top_shell``, with one stripe taken out and its connections brought out as ports, and
+connects ``clu_stripe dut`` and the port monitor to the shell (bench notes, Stripe bench). The
+shell, the bench's stripe nets and the other stripes are written by ``scripts/stripe_shell.py``,
+and ``make stripe-shell-check`` fails when a committed file is stale. It was seen failing twice,
+once with stripe 0's phase slice edited in the committed shell and once with stripe 0's ID changed
+in the top::
+
+   stripe shell: tb/clu_top_shell.sv differs from a fresh one, run make stripe-shell
+
+Two sign-off answers shaped the bench. With the other three stripes built from ``clu_stripe``,
+the bench check failed::
+
+   fail dut: clu_stripe must stand once, as dut; found: clu_tb.dut, clu_tb.u_top.u_stripe1,
+        clu_tb.u_top.u_stripe2, clu_tb.u_top.u_stripe3
+
+so they are built from a generated copy of the stripe's RTL with every module renamed
+``peer_``, and carry no mutant. Stripe 0 was the first design, but it has no west neighbour, so
+its list server, west edge state and edge labels never move, and mutants there could not be
+caught. Stripe 1 is the design instead.
+
+Runs::
+
+   env -u CLU_SCAN_FREE signoff run signoff/clu_stripe.toml --only design,bench -j 2 --out build/signoff/sb_bench
+   env -u CLU_SCAN_FREE signoff run signoff/clu_stripe.toml --only mutants -j 2 --out build/signoff/sb_mutants
+   cp build/signoff/sb_mutants/mutants/bench0/obj/bench build/mutant_bench/bench
+   scripts/mutant_draw_runs.sh build/mutant_bench/bench build/mutant_draw 2 150 0 1 2 3 4 5 6 7 8 9 10 11 12 13 15 \
+     17 18 19 20 21 22 23 24 25 26 27 28 29 30 31 90 92 93 94 95 96 97 98 99 101 102 103 104 105 106 107 108 109 110 111
+
+The design check passes, 14 of 14 items. The bench fails, 10 of 15 items, because five runs
+break the MERGE rule at stripe 1 (``cases``, ``table``, ``seams``, ``budget``,
+``reset_core``)::
+
+   FAIL  bench        10 of 15 items passed, 97 s
+         fail run/test=cases: BENCH FAIL, after: [23354000] ERROR stripe 1 port rule: MERGE done
+         with seam pair credits out: 1 out
+
+The PAIRS rule that stripe 0 broke in ``random`` holds at stripe 1. The RTL change for the MERGE
+rule was not on any branch when these runs were made, and the rule stays in. Sign-off's mutant
+check then stops before drawing::
+
+   OPEN  mutants      0 of 1 items passed, 167 s
+         error run: with no mutant on, run test=cases of clu_tb does not pass on the RTL as Yosys
+         reads it
+
+Draw outside sign-off
+---------------------
+
+To see what the bench would score, the mutant bench that sign-off built in the second command
+(``bench0/obj/bench``, stripe 1 mutated, the other stripes at RTL) was run outside sign-off by
+``scripts/mutant_draw_runs.sh`` for the 50 mutants of the stripe's draw (r38's numbers) and for
+no mutant (number 150). A mutant is caught when a run hangs for 60 s, crashes or fails. In the
+five runs that fail without a mutant, only an error beyond the MERGE rule counts. With no mutant
+every run passes this test, and 43 of the 50 mutants are caught.
+
+==========================================  ============  =====================================
+figure                                      r38           stripe 1 as the design, outside
+                                                          sign-off
+==========================================  ============  =====================================
+drawn mutants caught                        24 of 30      25 of 30 (bar 26)
+control mutants caught                      18 of 20      18 of 20 (bar 14)
+survivors, drawn                            5, 8, 9, 12,  8, 9, 12, 23, 26
+                                            23, 26
+survivors, control                          98, 108       98, 108
+==========================================  ============  =====================================
+
+Mutant 5 is caught in ``gates``, the first run, by "ID push after the last slot" and "EGRESS
+done with the IDs pushed not one for each point". Every other verdict is as in r38. The draw
+still misses its bar by one. These figures are not sign-off's, and they hold only once the MERGE
+rule passes on the RTL with no other change to what the bench sees.
+
+No check of a per-phase length was added. The specification gives a per-phase worst case for
+each row of Worst case by phase, but the four survivors that move time (8, 9, 12, 23) act in the
+pair test and ID fill, whose rows are not yet a bound (Pair test row) or need the bank and list
+segment figures K and L of each tile, which the bench does not compute.
+
+Bench time
+----------
+
+Run one after another on this machine under load, the twelve runs of ``sb_bench``'s build took
+66 s (``streams`` 11.3 s, ``budget`` 10.3 s, ``random`` 9.4 s), against 60 s for the top's bench
+before. The bench was not made faster, and it is still above sign-off's 40 s. Sign-off's figure
+``rtl_simulation_s`` (23.0 s) sums only the runs that pass.
 
 Not done
 --------
 
+* Sign-off's mutant, coverage and gatesim checks were not run to an end on the stripe bench,
+  because five runs fail on the MERGE rule.
 * The top's ``--only mutants`` was not run, because nothing that it compiles changed.
-* ``make port-check`` was run on the RTL only, not on the synthesized or routed netlists.
-* Coverage and gatesim were not run.
+* ``make port-check`` was not run again. It was run on the RTL only, not on netlists.
+* The bench time was not brought under 40 s.
 * The monitor checks no ID values, root answers, exact link rows or phase lengths.
