@@ -192,6 +192,12 @@ each row of Worst case by phase, but the four survivors that move time (8, 9, 12
 pair test and ID fill, whose rows are not yet a bound (Pair test row) or need the bank and list
 segment figures K and L of each tile, which the bench does not compute.
 
+The top's bench compiles ``clu_tb`` without ``STRIPE_BENCH`` and is unchanged. After the bench
+and monitor changes of this run, ``--only design,bench`` on ``signoff/clu_top.toml`` (``--out
+build/signoff/sb_top_bench``) passes 15 of 15 items, with its runs at 49 s in all, and ``make
+port-check SIM_THREADS=2`` gives the same answer as before: 5 of 12 runs pass and the rule test
+passes with 46 of 46 rules.
+
 Bench time
 ----------
 
@@ -206,6 +212,6 @@ Not done
 * Sign-off's mutant, coverage and gatesim checks were not run to an end on the stripe bench,
   because five runs fail on the MERGE rule.
 * The top's ``--only mutants`` was not run, because nothing that it compiles changed.
-* ``make port-check`` was not run again. It was run on the RTL only, not on netlists.
+* ``make port-check`` was run on the RTL only, not on netlists.
 * The bench time was not brought under 40 s.
 * The monitor checks no ID values, root answers, exact link rows or phase lengths.
