@@ -332,3 +332,18 @@ flat-timing:
 	  grep -h "^flat \|^flat_timing: \|^FLAT TIMING" $(BUILD)/flat_timing/$$mode-$$corner.log; \
 	  [ "$$(cat $(BUILD)/flat_timing/$$mode-$$corner.status 2>/dev/null)" = 0 ] || status=1; \
 	done; done; exit $$status
+
+# the stripe's bench: the top without stripe 0, which the bench connects as dut
+STRIPE_SHELL = tb/clu_top_shell.sv tb/clu_stripe_nets.svh tb/clu_stripe_peer.sv
+.PHONY: stripe-shell stripe-shell-check
+stripe-shell:
+	python3 scripts/stripe_shell.py $(STRIPE_SHELL)
+
+stripe-shell-check:
+	mkdir -p $(BUILD)/stripe_shell
+	python3 scripts/stripe_shell.py $(addprefix $(BUILD)/stripe_shell/,$(notdir $(STRIPE_SHELL)))
+	status=0; for file in $(STRIPE_SHELL); do \
+	  diff -u $$file $(BUILD)/stripe_shell/$$(basename $$file) > $(BUILD)/stripe_shell/$$(basename $$file).diff \
+	    || { echo "stripe shell: $$file differs from a fresh one, run make stripe-shell"; status=1; }; \
+	done; \
+	test $$status -eq 0 && echo "stripe shell: $(STRIPE_SHELL) match their sources"
