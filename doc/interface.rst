@@ -647,5 +647,10 @@ can be sent before the stream of an earlier one has ended. The serving stripe
 queues up to eight requests with their start and count, serves them one after
 another in the order received, and sends each stream's beats in that order,
 so beats of two streams never interleave.
-The requesting stripe reads out every stream it opened to its last beat,
-including the rest of a stream whose job has already hit.
+The requesting stripe reads out the rest of a stream whose job has already
+hit and drops it. ``spn_done`` can rise in PAIRS while such a stream is still
+open, and the stripe sends no list request after it. The phase change ends
+the stream, so no beat arrives once the phase has left PAIRS.
+In MERGE, ``spn_done`` can rise with up to four seam pair credits still out,
+and the stripe sends no pair after it. Every credit has returned by the first
+cycle of IDFILL.

@@ -206,11 +206,16 @@ them leaves the old root under the new, lower label, and a label that falls
 in every sweep would leave a chain as long as the sweep count for the next
 walk to climb. The last sweep of a stripe changes no label, so no label
 reaches the merge after the stripe's sweeps end, and MERGE waits only for the
-marks still set and the pairs in flight. A stripe reports MERGE done only
-when every pair credit of its seam has returned and the table's union unit
-is idle with its last write made, so no root query reads a table that a
-union still changes. The merge never reads the label rows and sends no
-request across the seam.
+marks still set and the pairs in flight. A stripe reports MERGE done once no
+mark is set and its last pair has left, and it sends no pair after that. Up
+to four pair credits can still be out then. The top leaves MERGE only when
+every active stripe is done, its pair queues are empty and the union unit is
+idle with its last write made, so every credit has returned when IDFILL
+starts and no root query reads a table that a union still changes. The stripe
+does not wait for its credits, because the top's condition already covers
+every pair in flight and the wait would lengthen a tile that ends on its last
+seam pairs. The merge never reads the label rows and sends no request across
+the seam.
 
 The table unites one pair at a time, and takes the next pair from its queue
 while the union before it runs. A walk issues its first read in the cycle in
@@ -566,6 +571,13 @@ half in place of the walker. A neighbour list is inner only
 when its count is 1 or 2, so it takes one stream, and a neighbour's outer list
 is streamed once for each inner chunk. When a slot's job hits, its stream keeps
 its place in the order, and the lane reads out the rest of it and drops it.
+PAIRS done can rise while a stream of a job that has already hit is still
+open. A live stream keeps its job's tag busy, which holds back the row's mask
+write, so the pair test cannot end while a job without a hit still streams.
+Such a stream is dropped, the stripe sends no list request after PAIRS done,
+and the phase change ends the stream at the east stripe's server and clears
+the receive buffer. No pair and no ID is lost, and the stripe does not wait
+for the stream's last beat.
 
 A lane has sixteen tags. The scheduler gives each job a free tag of its lane,
 and can give the tag to a new job in the cycle after the job's result. The
