@@ -246,12 +246,16 @@ module stripe_port_monitor #(
         fail("list request for an empty cell", $sformatf("row %0d", east_rq_row));
       if (east_rq_start[10] && east_rq_start[9:0] != 10'd0)
         fail("list request start malformed", $sformatf("start %03x", east_rq_start));
+      if (spn_phase == PAIRS && done_level)
+        fail("list request after PAIRS done", $sformatf("row %0d", east_rq_row));
       if (east_rq_max > 3'd4)
         fail("list request count above 4", $sformatf("max %0d", east_rq_max));
       east_open++;
       if (east_open > 4 * LANES)
         fail("more than four list requests a lane outstanding", $sformatf("%0d open", east_open));
     end
+    if (east_rs_valid && !seen_in(PAIRS))
+      fail("list beat after PAIRS", $sformatf("%0d open", east_open));
     if (east_rs_valid) begin
       if (east_open == 0)
         fail("list beat with no request open", "");
@@ -361,12 +365,6 @@ module stripe_port_monitor #(
       if (spn_done && !done_level) begin
         done_level = 1'b1;
         case (spn_phase)
-          PAIRS:
-            if (east_open != 0)
-              fail("PAIRS done with list streams open", $sformatf("%0d open", east_open));
-          MERGE:
-            if (pairs_held != 0)
-              fail("MERGE done with seam pair credits out", $sformatf("%0d out", pairs_held));
           IDFILL:
             if (queries_held != 0)
               fail("IDFILL done with root queries unanswered", $sformatf("%0d out", queries_held));
@@ -377,6 +375,10 @@ module stripe_port_monitor #(
         endcase
       end
     end
+    if (age >= 3 && spn_phase == MERGE && spn_done && spn_pair_valid)
+      fail("seam pair with MERGE done", $sformatf("%03x %03x", spn_pair_a, spn_pair_b));
+    if (spn_phase == IDFILL && seen[1] == MERGE && pairs_held != 0)
+      fail("IDFILL began with seam pair credits out", $sformatf("%0d out", pairs_held));
     if (stored != 0 && settled_in(MERGE, EGRESS)) begin
       if (spn_sweeps == 4'd0)
         fail("no sweep counted in an active stripe", "");

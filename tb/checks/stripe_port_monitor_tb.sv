@@ -209,10 +209,14 @@ module stripe_port_monitor_tb;
 
     // phase done
     restart(); ingest(1); enter(PAIRS); spn_done = 1; tick(1); spn_done = 0; tick(1); expect_rule("phase done fell within its phase");
+    restart(); ingest(1); spn_east_active = 1; east_edge_occ = 64'd1; enter(PAIRS); spn_done = 1; tick(1);
+    pulse_request(0, 11'h400, 0); expect_rule("list request after PAIRS done");
     restart(); ingest(1); spn_east_active = 1; east_edge_occ = 64'd1; enter(PAIRS); pulse_request(0, 11'h400, 0);
-    spn_done = 1; tick(1); expect_rule("PAIRS done with list streams open");
+    enter(MERGE); east_rs_valid = 1; tick(1); expect_rule("list beat after PAIRS");
+    restart(); ingest(1); spn_east_active = 1; enter(MERGE); spn_done = 1; pulse_pair(12'h000, 12'h010);
+    expect_rule("seam pair with MERGE done");
     restart(); ingest(1); spn_east_active = 1; enter(SWEEP); pulse_pair(12'h000, 12'h010); enter(MERGE); spn_done = 1; tick(1);
-    expect_rule("MERGE done with seam pair credits out");
+    spn_phase = IDFILL; tick(1); expect_rule("IDFILL began with seam pair credits out");
     restart(); ingest(1); enter(MERGE); pulse_query(12'h000); enter(IDFILL); spn_done = 1; tick(1);
     expect_rule("IDFILL done with root queries unanswered");
     restart(); ingest(3); enter(EGRESS); pulse_id(2); spn_done = 1; tick(1);
