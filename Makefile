@@ -36,7 +36,7 @@ FLOW_SCRIPTS = $(sort $(wildcard flow/scripts/stripe_*.tcl)) flow/scripts/scan_s
 FORCE:
 
 all: place-stripe
-ci: place-stripe check-placed check-floorplan equiv-stripe scan-sim-stripe xcheck signoff-rtl signoff-function
+ci: stripe-shell-check place-stripe check-placed check-floorplan equiv-stripe scan-sim-stripe xcheck signoff-rtl signoff-function
 	$(MAKE) --no-print-directory VIEW_SOURCE=3_place synth-top check-ports-top signoff-early
 
 include signoff/signoff.mk
@@ -333,7 +333,7 @@ flat-timing:
 	  [ "$$(cat $(BUILD)/flat_timing/$$mode-$$corner.status 2>/dev/null)" = 0 ] || status=1; \
 	done; done; exit $$status
 
-# the stripe's bench: the top without stripe 0, which the bench connects as dut
+# the stripe's bench: the top without stripe 1, which the bench connects as dut
 STRIPE_SHELL = tb/clu_top_shell.sv tb/clu_stripe_nets.svh tb/clu_stripe_peer.sv
 .PHONY: stripe-shell stripe-shell-check
 stripe-shell:

@@ -3791,6 +3791,17 @@ module peer_stripe_idfill (
   wire        same_row = (first_label[9:4] == row);
   wire [11:0] leader_id = cell_id[12*first_label[3:0] +: 12];
 
+  // cells with the first cell's label
+  // A lookup settles every cell that shares the label in one cycle, because
+  // the label alone decides the ID and the pass mark.
+  reg  [15:0] label_group;
+  integer     g;
+
+  always @(*) begin
+    for (g = 0; g < 16; g = g + 1)
+      label_group[g] = todo[g] & ({cell_id[12*g+6 +: 6], cell_id[12*g +: 4]} == first_label);
+  end
+
   // last root word read
   reg         cache_valid;
   reg [6:0]   cache_address;
@@ -3832,6 +3843,7 @@ module peer_stripe_idfill (
   reg  [5:0]  resume_row;
   reg         resume_valid;
   reg  [15:0] keep;
+  reg  [15:0] keep_next;
 
   wire defer = (mode == MODE_DEFER);
   wire catch_up = (mode == MODE_CATCH);
@@ -4332,6 +4344,8 @@ module peer_stripe_idfill (
   assign answer = (state == STATE_QUERY) & first[4] & answer_ready;
   assign answer_pair = answer & second[4] & (answers_held > 3'd1);
   wire [15:0] answered = first_bit | (answer_pair ? second_bit : 16'd0);
+  wire [15:0] settled_now = (resolve | passed) ? label_group : answered;
+  wire        lookup_last = (resolve | passed) & ((todo & ~label_group) == 16'd0);
   assign query_end = (state == STATE_QUERY) & (~first[4] | (answer & ((todo & ~answered) == 16'd0)));
   wire [15:0] query_rest = catch_up ? (row_dependent | other_row) : work;
   wire [15:0] decide_keep = defer ? defer_keep : (catch_up ? catch_keep : row_occ);
@@ -4368,7 +4382,7 @@ module peer_stripe_idfill (
           if (query_end)
             state <= (query_rest != 16'd0) ? STATE_LOOKUP : STATE_EMIT;
         STATE_LOOKUP:
-          if (!first[4])
+          if (!first[4] || lookup_last)
             state <= STATE_EMIT;
           else if (root_read && cb_gnt)
             state <= STATE_FETCH;
@@ -4483,21 +4497,29 @@ module peer_stripe_idfill (
       todo <= query_rest;
     end else if (state == STATE_LOOKUP && !first[4]) begin
       todo <= keep;
+    end else if (lookup_last) begin
+      todo <= keep_next;
     end else if (answer || resolve || passed) begin
-      todo <= todo & ~answered;
+      todo <= todo & ~settled_now;
     end else if (emit) begin
       todo <= left;
     end
   end
 
   // cells to hand out for the row
+  always @(*) begin
+    keep_next = keep;
+    if (passed && defer && leader_deferred)
+      keep_next = keep & ~label_group;
+    else if (resolve && catch_up && !same_row)
+      keep_next = keep | label_group;
+  end
+
   always @(posedge clk) begin
     if (state == STATE_DECIDE)
       keep <= decide_keep;
-    else if (passed && defer && leader_deferred)
-      keep <= keep & ~first_bit;
-    else if (resolve && catch_up && !same_row)
-      keep <= keep | first_bit;
+    else
+      keep <= keep_next;
   end
 
   // row contents
@@ -4516,7 +4538,7 @@ module peer_stripe_idfill (
       end
     end else if (id_write) begin
       for (n = 0; n < 16; n = n + 1) begin
-        if (first_cell == n[3:0])
+        if (answer ? (first_cell == n[3:0]) : label_group[n])
           cell_id[12*n +: 12] <= id_value;
         if (answer_pair && second[3:0] == n[3:0])
           cell_id[12*n +: 12] <= answer_root_next;
@@ -4802,6 +4824,16 @@ module peer_clu_stripe #(
   localparam [2:0] PHASE_MERGE  = 3'd4;
   localparam [2:0] PHASE_IDFILL = 3'd5;
   localparam [2:0] PHASE_CLEAR  = 3'd7;
+
+  // lane count
+  // Only one lane is built and tested. At three or four lanes the lanes can
+  // hold 12 or 16 list requests against the serving queue of eight, which has
+  // no credit, so other counts are refused at elaboration.
+  generate
+    if (LANES != 1) begin : gen_lanes_refused
+      $error("peer_clu_stripe: only LANES = 1 is built and tested");
+    end
+  endgenerate
 
   // scan chains are stitched after synthesis
   assign scan_out = 8'd0;
