@@ -55,6 +55,7 @@ r39   both        RTL and gate sim   n/a      n/a       n/a       n/a       n/a 
 r40   clu_stripe  port rules         n/a      n/a       n/a       n/a       n/a    n/a          r40-stripe-port-bench
 r41   clu_top     global route       +7.9     0         n/a       n/a       n/a    n/a          r41-union-rate
 r42   clu_stripe  placement          +22.8    0         +15.3     n/a       n/a    10,142.1     r42-id-fill-labels
+r44   clu_stripe  stripe bench       n/a      n/a       n/a       n/a       n/a    n/a          r44-stripe-bench
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.
