@@ -16,6 +16,7 @@ Runs::
    env -u CLU_SCAN_FREE signoff run signoff/clu_top.toml --only design,bench -j 4 --out build/signoff/sb2_top_bench
    env -u CLU_SCAN_FREE signoff run signoff/clu_stripe.toml --only mutants -j 4 --out build/signoff/sb2_mutants
    make port-check SIM_THREADS=4
+   tools/port_check.sh build/probe_port 4     # with the probe line below, not committed
 
 Seam rules
 ----------
@@ -118,8 +119,16 @@ no phase length that a port could show.
 Not done
 --------
 
-* The new PAIRS rules were not shown to be exercised on the RTL. No run was instrumented to
-  count the tiles in which PAIRS done rises with a dropped stream open.
+* The case that the new PAIRS text allows is rare in the benches. A probe line added to a local
+  copy of the monitor (not committed) printed PAIRS done with a stream open once in the twelve
+  runs of ``make port-check``, at stripe 0 in ``budget``, where both new rules held::
+
+     [135772000] PROBE stripe 0 PAIRS done with 1 open
+
+  Stripe 1 never raised PAIRS done with a stream open, so in the stripe's own bench the two
+  rules were not exercised on that case, and no mutant is judged on it.
+* ``scripts/mutant_draw_runs.sh`` still discounts errors of the old MERGE rule and was not
+  needed here, since sign-off's own draw ran to an end.
 * Coverage and gatesim were not run on the stripe bench, and the top's ``--only mutants`` was not
   rerun after the bench changes.
 * The pending row for the stripe's mutant check was not removed.
