@@ -1135,6 +1135,16 @@ of eight, which has no credit, so a ninth request would be lost (design review
 C4). Another count needs a credit or a deeper queue and its own bench runs
 first.
 
+Synthesis of the freeze at ``d41c941`` gives 56,603 cells a stripe, 13,846
+of them registers, and 24,321 at the top, 6,976 of them registers. Sign-off
+plans 48,000 cells a stripe and 28,000 at the top, twice the requirements'
+estimates of 24,000 and 14,000. The stripe is 18% over its planning figure,
+mostly in the budget's changes (eight start buffers, the merge's edge labels,
+the list entries), and the top is 13% under it after the union unit's write
+buffer and kept words added some 8,800 cells. The measured planned size is
+therefore 56,600 cells a stripe and 24,300 at the top, about 251,000 over all
+levels against the requirements' 110,000.
+
 Memories
 ========
 
