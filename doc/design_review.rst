@@ -726,3 +726,57 @@ bounds. Two probe tiles within the conditions miss the bound on this freeze.
 One puts each band of 16 rows of a stripe in one bank, so that ID fill takes
 1,837 cycles and the tile 9,661. The other holds 155 jobs that hit on their
 first pair and issue three more, and takes 8,638 cycles.
+
+Review of the record of the freeze at 8bc3d69
+=============================================
+
+The record of run r34, the second reading above and both pictures were read
+against the requirements, with no flow run. Findings C1 to C5 are that
+reading, and the status column gives what the freeze of ``d41c941`` settles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - finding
+     - severity
+     - fix and status
+     - test
+   * - C1
+     - The reader's tiles A and B and the measurements of V3 and V4 had not
+       run on the RTL, so the passing tiles said nothing about them.
+     - serious
+     - Run on the RTL and both netlists of 8bc3d69 (r39): tile A missed at
+       8,867 cycles, B, V3 and V7 met. The union unit's write buffer (r41)
+       and ID fill's lookups by label (r42) bring tile A to 8,344. The
+       table rewritten from traces (r43) does not add up, and two of its
+       probe tiles miss the bound. Open.
+     - tiles A, B, V3, V7 and the probe tiles in the ``budget`` run
+   * - C2
+     - ``m_axis_tready`` reached three clock-gate enables through logic, and
+       the ECO closed the path only by skewing those gates' clocks.
+     - serious
+     - Fixed: the ready and the point stream's inputs end in registers
+       beside their pins, and the ECO's clock buffers are gone.
+     - ready toggling, long stalls and ready after each reset in the bench;
+       the top's setup with no ECO clock buffer
+   * - C3
+     - The stripe's bench saw it only through the top's ports, where an
+       egress read past the last slot cannot be seen.
+     - serious
+     - Fixed: the stripe's own bench puts it as the design inside a shell
+       of the top, with a monitor of its port rules counted in the verdict
+       (r40, r44). Its draw catches 26 of 30 on the bench before the probe
+       tiles.
+     - the stripe's mutant check
+   * - C4
+     - At three or four lanes a ninth list request would be lost.
+     - minor
+     - Fixed by an elaboration check that refuses any lane count but one.
+     - elaboration at LANES = 3
+   * - C5
+     - The top's picture hid the stripes, channels and tables under M7.
+     - minor
+     - Fixed: partitions and tables outlined and named, M7 in outline.
+     - the README picture
