@@ -22,7 +22,11 @@ set block [ord::get_db_block]
 # it. In the test modes the register interface runs on clk through the lite
 # clock mux, some 100 ps late, which the flow's functional timing does not
 # see: a status flag from the sequencer missed hold by 5.6 ps there at
-# sign-off. Its data pins have a whole lite period for setup in func mode. Every scan input still under that margin here, at the fast corner with
+# sign-off. Its data pins have a whole lite period for setup in func mode.
+# The registers of the point stream's inputs and the result ready take
+# their ports straight in, and the flow's port budget for them is looser
+# than sign-off's, so a point input missed hold by 3 ps at sign-off. They have
+# more than half a period of setup left. Every scan input still under that margin here, at the fast corner with
 # the routed parasitics, gets a delay cell of about 20 ps, or 35 ps where it
 # misses by more. A scan hop has nearly a whole cycle for setup, so the cell
 # is cheap.
@@ -31,7 +35,8 @@ set listed {}
 foreach entry $eco_cells {
   lappend listed [get_full_name [get_pins [lindex $entry 0]]]
 }
-foreach pin [concat [get_pins -quiet */SI] [get_pins -quiet u_regs.*/D]] {
+set port_registers [concat [get_pins -quiet u_ingress.input_*/D] [get_pins -quiet u_egress.taken*/D]]
+foreach pin [concat [get_pins -quiet */SI] [get_pins -quiet u_regs.*/D] $port_registers] {
   set slack [get_property $pin slack_min]
   if {![string is double -strict $slack] || $slack >= $hold_margin || [get_full_name $pin] in $listed} {
     continue
