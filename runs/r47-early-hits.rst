@@ -117,9 +117,9 @@ tile  case                                          freeze  1       2       3
 
 On tile 11 the lane of stripe 3 sets PAIRS. With the patch its outer start
 walker was refused 275 reads against 163, and the stripe idled 187 cycles
-with jobs still reading against 83. All eight start buffers were taken in
-351 cycles against 287, with 1.68 jobs ready to test on average against
-3.95. The turns change which lists the two start walkers read together, and
+with jobs still reading against 83. All eight start buffers were taken
+while the next job waited in 351 cycles against 287, with 1.68 jobs ready to
+test on average against 3.95. The turns change which lists the two start walkers read together, and
 on this tile more of those reads meet in one bank. That was not traced
 further. Tile 11 now has 31 cycles to spare. On tile 17 the buffers held
 2.29 jobs ready to test on average, against 6.70 on the freeze.
@@ -151,7 +151,8 @@ reset_lite 0, outside the conditions         9,474   9,466
 The ``random`` run's tiles from tile 6 on and the ``streams`` run's from
 tile 11 on are different tiles in the two runs, because those runs draw from
 the generator that also drives the stream stalls, so their cycles are not
-compared. Every ID was right in every run.
+compared. No run reported a wrong ID, and the only errors were the ``budget``
+run's misses.
 
 Size and timing
 ---------------
