@@ -226,14 +226,17 @@ they must be traced again on the freeze that takes the patch.
 Not run and open
 ----------------
 
-* The stripe's own bench was not run. Its peer copy of the stripe is
-  generated from the RTL, and with the patch applied ``make
-  stripe-shell-check`` fails until the copy is regenerated with ``make
-  stripe-shell``. The copy is not in the patch.
-* Gate-level simulation, coverage, mutants, equivalence, placement and the
-  top's synthesis were not run with the patch. The new branches are reached
-  on tile 16, and the other tiles were not checked for how much of the new
-  logic they reach.
+* The stripe's peer copy in the bench is generated from the RTL, and with
+  the patch applied ``make stripe-shell-check`` fails until the copy is
+  regenerated with ``make stripe-shell``. The copy is not in the patch. With
+  a regenerated copy the stripe's own bench (``signoff run
+  signoff/clu_stripe.toml --only bench -j 2``) passed 14 of 15 items, the
+  ``budget`` run failing on tile 19 alone.
+* The stripe's coverage (``--only coverage``) gives no figure while the
+  ``budget`` run fails, as on ``main``, so how much of the new logic the
+  bench reaches is not known.
+* Gate-level simulation, mutants, equivalence, placement and the top's
+  synthesis were not run with the patch.
 * The stripe grows by 5,428 cells (9.6%) and 851 registers in synthesis, most
   of them in the four eight-entry queues and the 256 row marks. The stripe
   was already 18% over the planning figure of 48,000 cells.
