@@ -59,6 +59,7 @@ r43   clu_top     RTL simulation     n/a      n/a       n/a       n/a       n/a 
 r44   clu_stripe  stripe bench       n/a      n/a       n/a       n/a       n/a    n/a          r44-stripe-bench
 r46   clu_stripe  synthesis          n/a      n/a       n/a       n/a       n/a    n/a          r46-idfill-banks
 r47   clu_stripe  RTL simulation     n/a      n/a       n/a       n/a       n/a    n/a          r47-early-hits
+r48   clu_stripe  RTL simulation     n/a      n/a       n/a       n/a       n/a    n/a          r48-both-patches
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.
