@@ -57,6 +57,7 @@ r41   clu_top     global route       +7.9     0         n/a       n/a       n/a 
 r42   clu_stripe  placement          +22.8    0         +15.3     n/a       n/a    10,142.1     r42-id-fill-labels
 r43   clu_top     RTL simulation     n/a      n/a       n/a       n/a       n/a    n/a          r43-worst-case-table
 r44   clu_stripe  stripe bench       n/a      n/a       n/a       n/a       n/a    n/a          r44-stripe-bench
+r45   both        sign-off           +22.0    0         +8.9      n/a       0      n/a          r45-make-signoff
 r46   clu_stripe  synthesis          n/a      n/a       n/a       n/a       n/a    n/a          r46-idfill-banks
 r47   clu_stripe  RTL simulation     n/a      n/a       n/a       n/a       n/a    n/a          r47-early-hits
 r48   clu_stripe  RTL simulation     n/a      n/a       n/a       n/a       n/a    n/a          r48-both-patches
