@@ -15,12 +15,12 @@ on the south edge on M3, and the supplies are M9 straps fed by bumps on a
 ports and registers in *Ghaghara-CLU interface*. This document gives what the
 SoC needs to place, time, test and feed the block.
 
-Each figure names the run that made it. Run r34 is ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean clone of commit ``3ed65bd``, with the RTL
-frozen at ``8bc3d69``. It built both levels to GDS and ran the stripe's whole
-sign-off; the top's ECO was then given three clock buffers (``0ad5ea3``) and
-its bump map drawn again (``f951065``), and the top's whole sign-off and the
-project's own checks ran on that build. These are the final layouts, and
+Each figure names the run that made it. Run r45 is ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of commit ``1eb2757``, with the RTL
+frozen at ``d41c941`` and the ECO's hold cells for the stream input registers
+(``fc03111``) taken in before the top's flow. It built both levels to GDS and
+ran both whole sign-off runs and the project's own checks. These are the
+final layouts, and
 pins, outline, scan stitching and the ECO come from its layout build. A
 figure marked "earlier layout" comes from a run recorded in ``runs/`` on
 layouts built before the final RTL, and was not measured on the final
@@ -116,7 +116,7 @@ because that register changes only at a ``clk`` edge that is also a rising
 ``lite_clk`` edge. The testbench fails any run in which one of these outputs
 changes one ``clk`` period before a rising ``lite_clk`` edge.
 
-With these budgets both levels meet timing in r34. The top's sign-off times
+With these budgets both levels meet timing in r45. The top's sign-off times
 the stripes on their timing models, and flat timing (``make flat-timing``)
 times the top with the four routed stripes in place of the models, on both
 levels' sign-off netlists and extraction.
@@ -130,33 +130,32 @@ levels' sign-off netlists and extraction.
      - hold, fast
      - run
    * - stripe, its own sign-off
-     - +55.1 ps
-     - +4.2 ps
-     - r34
+     - +61.6 ps
+     - +12.8 ps
+     - r45
    * - top sign-off, func
-     - +5.0 ps
-     - +8.1 ps
-     - r34
+     - +22.0 ps
+     - +8.9 ps
+     - r45
    * - top sign-off, shift and capture
-     - +4,775.4 ps
-     - +8.1 ps
-     - r34
+     - +4,824.8 ps
+     - +8.9 ps
+     - r45
    * - flat, func
-     - +3.6 ps
-     - +8.1 ps
-     - r34
+     - +22.0 ps
+     - +9.3 ps
+     - r45
    * - flat, shift and capture
-     - +4,775.4 ps
-     - +8.1 ps
-     - r34
+     - +4,824.8 ps
+     - +8.9 ps
+     - r45
 
-Every flat session passes with no negative slack (``make flat-timing``, r34). The top's worst setup path runs from
-``m_axis_tready`` to the sequencer's stripe gate registers, through the
-result stream's ready from the north edge. The three clock gates that this
-input enables were given a clock buffer in the ECO, because they take their
-clock from an early leaf of the tree. The stripe's worst hold is its
-``scan_in[0]`` port into the first scan flop against the port budget of
-0 ns.
+Every flat session passes with no negative slack (``make flat-timing``, r45).
+The top's worst setup path runs inside ingress (``beat_point`` to
+``offset_dy``). ``m_axis_tready`` and the point stream's inputs each end in a
+register beside their pins, and the top's worst hold is one of those
+registers, ``s_axis_tdata[1]`` into its input register at the fast corner.
+The stripe's worst hold is a scan hop from ID fill into the pair scheduler.
 
 Clocks
 ======
@@ -191,9 +190,9 @@ goes from 0 to 1. The divider is reset by ``rst_n``, so ``lite_clk`` stops
 while ``rst_n`` is low and starts again in a known phase.
 
 The SoC's side of each budget counts from the mean clock arrival at the top's
-registers, which the top's sign-off of r34 reads as 555 ps (slow), 401 ps
-(typical) and 313 ps (fast) after the ``clk`` pin. The port registers lie
-within 52 ps of that mean at the slow corner.
+registers, which the top's sign-off of r45 reads as 529 ps (slow), 385 ps
+(typical) and 301 ps (fast) after the ``clk`` pin. The port registers lie
+within 25 ps of that mean at the slow corner.
 
 Resets
 ======
@@ -270,18 +269,18 @@ Scan chains
 ===========
 
 The block has sixteen chains, stitched by location after placement, with
-60,567 scan flops in all (13,846 in each stripe and 5,183 in the top) and no
+62,360 scan flops in all (13,846 in each stripe and 6,976 in the top) and no
 lockup latch. Chain 4s+m runs from ``scan_in[4s+m]`` through chains 2m and
 2m+1 of stripe s and then through one column of the top's own flops to
 ``scan_out[4s+m]``. In every stripe the chains hold 1,730 or 1,731 flops, so
-a pair holds 3,461 or 3,462, and a column of the top holds 323 or 324. The
-chains hold 3,784 to 3,786 flops. The order of flops within a chain is that
+a pair holds 3,461 or 3,462, and a column of the top holds 436 or 437. The
+chains hold 3,897 or 3,898 flops. The order of flops within a chain is that
 of the final netlist and is not given here. ASAP7's scan flop has only an
 inverted output, so a chain with an odd number of inverting hops returns its
-pattern inverted. In the scan shift simulation of the final netlists of r34
-(``make scan-sim-top``) every chain passes; chains 2, 4, ..., 14 return their
-pattern inverted and the others as shifted in. The longest chain holds 3,786
-flops, so a full load takes 3,786 shift cycles.
+pattern inverted. In the scan shift simulation of the final netlists of r45
+(``make scan-sim-top``) every chain passes; chains 0, 2, ..., 14 return their
+pattern inverted and the others as shifted in. The longest chain holds 3,898
+flops, so a full load takes 3,898 shift cycles.
 
 Power
 =====
@@ -316,23 +315,23 @@ times full load. The SoC's package and bump resistance come on top of it.
      - VSS
      - run
    * - stripe, its own grid from its pins
-     - 0.34%
-     - 0.35%
-     - r34
+     - 0.47%
+     - 0.47%
+     - r45
    * - top at the stripes' pins, sign-off's point load
-     - 0.76%
-     - 0.84%
-     - r34
+     - 0.77%
+     - 0.85%
+     - r45
    * - top, load spread along the stripes' pins
      - 0.21%
      - 0.36%
-     - r34
+     - r45
    * - through both levels at 1.25 times full load
-     - 1.37%
-     - 1.49%
-     - r34
+     - 1.55%
+     - 1.61%
+     - r45
 
-The top's worst drop in r34 lies at the supply pins of ``u_stripe2`` on VDD
+The top's worst drop in r45 lies at the supply pins of ``u_stripe2`` on VDD
 and of ``u_stripe0`` on VSS. ``make static-drop`` adds the stripe's worst drop
 to the top's at each stripe's pins, scales by 1.25 and judges each rail
 against 3.0%.
@@ -344,12 +343,12 @@ M7 straps at the stripes' middles stand at those points. ``make top-ir``
 spreads each stripe's load along its pins, and ``make static-drop`` adds the
 levels and judges both.
 
-Full-load power at the typical corner is 151.9 mW for the whole block by
+Full-load power at the typical corner is 153.2 mW for the whole block by
 the top's sign-off power check over the workload tiles, which counts each
-stripe with the 36.0 mW of its own sign-off (r34). It rests on the
+stripe with the 36.3 mW of its own sign-off (r45). It rests on the
 specification's SRAM power and is an estimate. The standard cells' power at
 each load comes from ``make power-loads``, one tile period of the routed
-netlists of r34 at the typical corner (before the ECO's three clock buffers):
+netlists of r45 at the typical corner, on the final ECO:
 
 .. list-table::
    :header-rows: 1
@@ -361,22 +360,22 @@ netlists of r34 at the typical corner (before the ECO's three clock buffers):
      - target
      - SRAMs (estimate)
    * - full
-     - 28.08 mW
+     - 28.99 mW
      - 100%
      -
      - 19.35 mW
    * - quarter
-     - 5.54 mW
-     - 19.7%
+     - 5.82 mW
+     - 20.1%
      - 40% or less
      - 4.39 mW
    * - idle
-     - 0.69 mW
-     - 2.5%
+     - 0.85 mW
+     - 2.9%
      - 15% or less
      - 0 mW
 
-In that run 93.5% of the flops sat behind clock gates inferred in synthesis
+In that run 93.8% of the flops sat behind clock gates inferred in synthesis
 (target 90% or more), and no SRAM enable was high or unknown in the idle
 window.
 
@@ -521,53 +520,52 @@ all of them with no violation (r34).
 
 ``make views-check`` times every port of the stripe on its timing model and
 on sign-off's netlist and parasitics at each corner, and fails on a
-difference over 8 ps. On the views of r34, written from sign-off's
+difference over 8 ps. On the views of r45, written from sign-off's
 extraction one corner a session, it passed at every corner, with the model
-at most 0.89 ps from the layout (slow corner). The stripe views serve the
-top's own flow, and r34 built the top on the views it wrote. No timing model
-or abstract of ``clu_top`` itself is delivered. ``make views`` is not part of
-``make signoff``, so the hand-off folder of the final layouts was not written
-in r34.
+at most 1.0 ps from the layout (slow corner). The stripe views serve the
+top's own flow, and r45 built the top on the views it wrote. No timing model
+or abstract of ``clu_top`` itself is delivered. ``make views`` runs inside
+``make signoff`` and wrote the hand-off folder of the final layouts in r45.
 
 Known limits and open items
 ===========================
 
-The design is not signed off. In r34 the stripe's whole sign-off run ends
-OPEN with 27 checks passed and the top's OPEN with 28 passed. The open items
-are listed in ``signoff/pending``:
+The design is not signed off. In r45 both whole sign-off runs end OPEN, the
+stripe with 24 checks passed and the top with 24. The open items are listed
+in ``signoff/pending``:
 
-* Mutants in the stripe: 23 of 30 drawn mutants caught in r34 and 24 of 30
-  with the tile of r38, against 26 needed; 18 of 20 control mutants. The six
-  survivors change tile time by a few cycles far inside the bound, act as an
-  equivalent, or read a slot past the last that no port shows (r38). The top
-  catches 28 of 30 and 19 of 20 and passes.
-* The top's levels check, open while the stripe's run is OPEN.
+* Two tiles within the cycle budget's conditions miss the bound of 8,524
+  cycles on the RTL and on both netlists (9,661 and 8,638 cycles, run r43):
+  ID fill's walks in one bank at a time, and jobs that hit on their first
+  pair beside a long job. They stay in the testbench as failing tests, so
+  bench, gate-level simulation, coverage and mutants are open at both
+  levels, and with them the top's levels check. Patches for both causes are
+  kept beside their records (r46, r47), and together they bring every tile
+  of the testbench within the bound (r48); they are not in this freeze.
+* The specification's own worst case by phase does not add up to the bound
+  (10,359 cycles, run r43), so the bound is not shown for every tile within
+  the conditions (*Ghaghara-CLU specification*, What does not fit).
 
-Every tile of the testbench within the cycle budget's conditions meets the
-bound of 8,524 cycles on the RTL and on both netlists in r34, the longest
-being the deferred-cell tile at 8,424 cycles; the workload tiles take at most
-8,339. The specification's own worst case by phase does not add up to the
-bound (10,359 cycles at the freeze of ``d41c941``, run r43), so the bound is
-shown for the testbench's tiles, not for every tile within the conditions
-(*Ghaghara-CLU specification*, What does not fit). Two probe tiles within the
-conditions, which the testbench does not run, miss it on that freeze (9,661
-and 8,638 cycles, run r43).
+Every other tile of the testbench meets the bound, the longest at 8,445
+cycles, and the workload tiles take at most 8,340 (r45). On the stripe's own
+bench before the probe tiles its draw catches 26 of 30 mutants (r44).
 
-Every other sign-off check passes at both levels in r34, drop and DRC among
+Every other sign-off check passes at both levels in r45, drop and DRC among
 them. Sign-off checks DRC in a sample of windows (66 of the stripe's 330 and
 342 of the top's 1,710), so DRC outside the drawn windows is not checked.
-Markers in the rules that stock blocks break too (31,392 in the stripe and
-220,866 in the top) are not judged. The kit has no LVS deck, so LVS traces
+Markers in the rules that stock blocks break too (31,039 in the stripe and
+229,567 in the top) are not judged. The kit has no LVS deck, so LVS traces
 the metal and vias to the cells' pins and extracts no device.
 
-Of the project's own checks in r34, every one passes on the final layouts:
-the routed floorplan (utilization 0.537 against 0.54 +- 0.01), the bump map,
+Of the project's own checks in r45, every one passes on the final layouts:
+the routed floorplan (utilization 0.538 against 0.54 +- 0.01), the bump map,
 flat timing in three modes at both corners, the scan shift of both levels
-(13,846 flops in each stripe's eight chains, 60,567 in the top's sixteen),
-the unknown-value check (no unknown control output in 632 samples over 647
-core cycles), load power, the top's drop with spread load, the static drop
-through both levels (1.37% VDD and 1.49% VSS at 1.25 times full load) and the
-timing model against the stripe's sign-off timing. Their results and times
+(13,846 flops in each stripe's eight chains, 62,360 in the top's sixteen),
+the unknown-value check (no unknown control output in 634 samples over 649
+core cycles), the hand-off views and the timing model against the stripe's
+sign-off timing, load power, the top's drop with spread load and the static
+drop through both levels (1.55% VDD and 1.61% VSS at 1.25 times full load).
+Their results and times
 stand in ``build/signoff/own_checks.txt`` of the run.
 
 The SRAMs have one typical-only timing model, so their slacks at the slow and
