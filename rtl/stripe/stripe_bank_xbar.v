@@ -154,53 +154,65 @@ module stripe_bank_xbar #(
   // An ID fill write follows its read of the same bank by one cycle, while the
   // bank still presents the point, so only the ID comes from the walker. The
   // entry mark stays, because a later walk may still have to stop there.
+  // Each bank's enable, address and ID are taken per bank from the requests
+  // themselves, not from the grant chains above: a bank is enabled when any
+  // requester asks for it (the first one in the order wins it), and its
+  // address comes from the first requester in the order that asks for it.
+  // This keeps the walks' read loop (read data, next slot, bank pins) off the
+  // chains, and gives the same pins as the grants.
   reg [31:0]  fill_addr;
   reg [31:0]  pair_addr;
   reg [47:0]  fill_id;
   wire [255:0] fill_data;
+  reg [3:0]   write_any;
+  reg [3:0]   read_any;
+  reg [3:0]   port_any;
+  reg [FILL-1:0] write_first;
+  reg [FILL-1:0] read_first;
+  reg [3:0]   group_ce;
+  reg [3:0]   fill_we;
 
   always @(*) begin
     fill_addr = 32'd0;
     pair_addr = 32'd0;
     fill_id = 48'd0;
     for (b = 0; b < 4; b = b + 1) begin
+      write_any[b] = 1'b0;
+      read_any[b] = 1'b0;
+      port_any[b] = 1'b0;
       for (i = 0; i < FILL; i = i + 1) begin
-        if (write_go[i] & write_hit[4*i+b]) begin
-          fill_addr[8*b +: 8] = fill_addr[8*b +: 8] | fill_wr_slot[10*i+2 +: 8];
-          fill_id[12*b +: 12] = fill_id[12*b +: 12] | fill_wr_id[12*i +: 12];
+        write_any[b] = write_any[b] | write_hit[4*i+b];
+        read_any[b] = read_any[b] | read_hit[4*i+b];
+      end
+      for (i = 0; i < LANES*PORTS; i = i + 1)
+        port_any[b] = port_any[b] | port_hit[4*i+b];
+      // first requester of the bank, each from the requests before it
+      for (i = 0; i < FILL; i = i + 1) begin
+        write_first[i] = write_hit[4*i+b];
+        read_first[i] = read_hit[4*i+b] & ~write_any[b];
+        for (j = 0; j < i; j = j + 1) begin
+          write_first[i] = write_first[i] & ~write_hit[4*j+b];
+          read_first[i] = read_first[i] & ~read_hit[4*j+b];
         end
-        if (read_go[i] & read_hit[4*i+b])
+        if (write_first[i])
+          fill_addr[8*b +: 8] = fill_addr[8*b +: 8] | fill_wr_slot[10*i+2 +: 8];
+        if (write_first[i] & ~base_taken[b])
+          fill_id[12*b +: 12] = fill_id[12*b +: 12] | fill_wr_id[12*i +: 12];
+        if (read_first[i])
           fill_addr[8*b +: 8] = fill_addr[8*b +: 8] | fill_rd_slot[10*i+2 +: 8];
       end
-      if (seam_gnt & seam_hit[b])
-        pair_addr[8*b +: 8] = pair_addr[8*b +: 8] | seam_slot[9:2];
-      for (i = 0; i < LANES*PORTS; i = i + 1) begin
-        if (port_go[i] & port_hit[4*i+b])
-          pair_addr[8*b +: 8] = pair_addr[8*b +: 8] | lane_slot[10*i+2 +: 8];
+      // the seam server comes before the lanes' ports, which go in the
+      // lanes' order from the pointer and in port order within a lane
+      if (seam_hit[b])
+        pair_addr[8*b +: 8] = seam_slot[9:2];
+      else begin
+        for (i = 0; i < LANES*PORTS; i = i + 1)
+          if (port_go[i] & port_hit[4*i+b])
+            pair_addr[8*b +: 8] = pair_addr[8*b +: 8] | lane_slot[10*i+2 +: 8];
       end
     end
-  end
-
-  reg [3:0] group_ce;
-  reg [3:0] fill_we;
-
-  always @(*) begin
-    group_ce = 4'd0;
-    fill_we = 4'd0;
-    for (i = 0; i < FILL; i = i + 1) begin
-      if (write_go[i]) begin
-        group_ce = group_ce | write_hit[4*i +: 4];
-        fill_we = fill_we | write_hit[4*i +: 4];
-      end
-      if (read_go[i])
-        group_ce = group_ce | read_hit[4*i +: 4];
-    end
-    if (seam_gnt)
-      group_ce = group_ce | seam_hit;
-    for (i = 0; i < LANES*PORTS; i = i + 1) begin
-      if (port_go[i])
-        group_ce = group_ce | port_hit[4*i +: 4];
-    end
+    group_ce = write_any | read_any | seam_hit | port_any;
+    fill_we = write_any & ~base_taken;
   end
 
   always @(*) begin

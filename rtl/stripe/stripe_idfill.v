@@ -166,15 +166,25 @@ module stripe_idfill (
   wire         root_low_due = (candidates[7:0] != 8'd0) & (write_all | root_wanted[{row, 1'b0}]);
   wire         root_high_due = (candidates[15:8] != 8'd0) & (write_all | root_wanted[{row, 1'b1}]);
 
+  // Lowest set bit of a 64-row mask, as a tree of six levels of pairs: each
+  // pair keeps the lower half's row if that half has a mark, else the upper
+  // half's row with the level's bit set. A loop over the rows in order would
+  // synthesize as a chain of 64 steps.
   function automatic [6:0] lowest_row;
     input [63:0] mask;
-    integer n;
+    reg [63:0]  any;
+    reg [383:0] at;
+    integer lvl, k;
     begin
-      lowest_row = 7'd0;
-      for (n = 63; n >= 0; n = n - 1) begin
-        if (mask[n])
-          lowest_row = {1'b1, n[5:0]};
+      any = mask;
+      at = 384'd0;
+      for (lvl = 0; lvl < 6; lvl = lvl + 1) begin
+        for (k = 0; k < (32 >> lvl); k = k + 1) begin
+          at[6*k +: 6] = any[2*k] ? at[12*k +: 6] : (at[12*k+6 +: 6] | (6'd1 << lvl));
+          any[k] = any[2*k] | any[2*k+1];
+        end
       end
+      lowest_row = any[0] ? {1'b1, at[5:0]} : 7'd0;
     end
   endfunction
 
@@ -192,7 +202,11 @@ module stripe_idfill (
   wire       ahead_read;
   wire       catch_next_valid = next_deferred[6] | resume_valid;
   wire [5:0] catch_next = next_deferred[6] ? next_deferred[5:0] : resume_row;
-  wire [5:0] row_ahead = catch_up ? catch_next : row + 6'd1;
+  wire [5:0] normal_next;
+  wire       normal_last;
+  wire       in_order_end;
+  reg        skip_recent;
+  wire [5:0] row_ahead = catch_up ? catch_next : ((mode == MODE_NORMAL) ? normal_next : row + 6'd1);
   wire [5:0] read_row = ahead_read ? row_ahead : row;
   wire low_occupied = occ_halves[{row, 1'b0}];
   wire high_occupied = occ_halves[{row, 1'b1}];
@@ -390,20 +404,32 @@ module stripe_idfill (
     end
   endfunction
 
+  // cell queues, one for each bank of the cells' heads
   // The row pass hands out up to four cells a cycle and the walkers take up
-  // to two, so the queue fills during a row and covers the row pass's own
-  // cycles between rows.
-  reg  [175:0] cell_queue;
-  reg  [3:0]   queue_in;
-  reg  [3:0]   queue_out;
-  wire [3:0]   queue_used = queue_in - queue_out;
+  // to two, from two different banks, so the queues fill during a row and
+  // cover the row pass's own cycles between rows.
+  reg  [21:0] cell_queue [0:31];
+  reg  [3:0]  queue_in [0:3];
+  reg  [3:0]  queue_out [0:3];
+  reg  [3:0]  queue_used [0:3];
+  reg         queue_empty;
+  reg  [3:0]  queue_room;
+  integer     bank;
+
+  always @(*) begin
+    queue_empty = 1'b1;
+    for (bank = 0; bank < 4; bank = bank + 1) begin
+      queue_used[bank] = queue_in[bank] - queue_out[bank];
+      queue_room[bank] = (queue_used[bank] <= 4'd4);
+      if (queue_used[bank] != 4'd0)
+        queue_empty = 1'b0;
+    end
+  end
 
   wire [4:0]  second = lowest(todo & ~first_bit);
   wire [15:0] second_bit = {15'd0, second[4]} << second[3:0];
 
   // the row's next four cells
-  // Four cells are taken together, and only while the queue has room for
-  // all four, which keeps the queue pointers off the row's decision path.
   reg  [63:0] pick;
   reg  [15:0] beyond;
   reg  [87:0] pick_data;
@@ -425,10 +451,36 @@ module stripe_idfill (
           pick_data[22*j +: 22] = pick_data[22*j +: 22] | {cell_head[10*c +: 10], cell_id[12*c +: 12]};
   end
 
-  wire        take_row = (state == STATE_EMIT) & (queue_used <= 4'd4);
+  // Four cells are taken together, and only while the queue of every bank
+  // that holds a head of the row has room for all four, which keeps the
+  // queue pointers and the picks' banks off the row's decision path.
+  wire        bank_skip;
+  reg  [3:0]  row_banks;
+  reg  [1:0]  pick_bank [0:3];
+  reg  [1:0]  pick_rank [0:3];
+  integer     earlier;
+
+  always @(*) begin
+    row_banks = 4'd0;
+    for (earlier = 0; earlier < 16; earlier = earlier + 1)
+      if (row_occ[earlier])
+        row_banks = row_banks | (4'd1 << cell_head[10*earlier +: 2]);
+  end
+
+  wire        take_row = (state == STATE_EMIT) & ~bank_skip & ((row_banks & ~queue_room) == 4'd0);
   wire [3:0]  take = {|pick[48 +: 16], |pick[32 +: 16], |pick[16 +: 16], |pick[0 +: 16]} & {4{take_row}};
   wire [15:0] taken = take_row ? (todo & ~beyond) : 16'd0;
-  wire [15:0] left = take_row ? beyond : todo;
+  wire [15:0] left = bank_skip ? 16'd0 : (take_row ? beyond : todo);
+
+  always @(*) begin
+    for (j = 0; j < 4; j = j + 1) begin
+      pick_bank[j] = pick_data[22*j+12 +: 2];
+      pick_rank[j] = 2'd0;
+      for (earlier = 0; earlier < j; earlier = earlier + 1)
+        if (pick_bank[earlier] == pick_bank[j])
+          pick_rank[j] = pick_rank[j] + 2'd1;
+    end
+  end
 
   // root words
   // The first word goes out with the row's last answers, which are taken
@@ -599,31 +651,89 @@ module stripe_idfill (
   wire [WALKERS-1:0] walker_a_bit = {{(WALKERS-1){1'b0}}, walker_a[4]} << walker_a[3:0];
   wire [4:0]         walker_b = lowest_walker(walker_ready & ~give_entry & ~walker_a_bit);
   wire [WALKERS-1:0] walker_b_bit = {{(WALKERS-1){1'b0}}, walker_b[4]} << walker_b[3:0];
-  wire               give_a = walker_a[4] & (queue_used != 4'd0);
-  wire               give_b = give_a & walker_b[4] & (queue_used > 4'd1);
-  wire [2:0]         queue_next = queue_out[2:0] + 3'd1;
-  wire [21:0]        entry_a = cell_queue[22*queue_out[2:0] +: 22];
-  wire [21:0]        entry_b = cell_queue[22*queue_next +: 22];
-  wire [WALKERS-1:0] give = (give_a ? walker_a_bit : {WALKERS{1'b0}}) | (give_b ? walker_b_bit : {WALKERS{1'b0}}) | give_entry;
 
-  always @(posedge clk) begin
-    for (m = 0; m < 8; m = m + 1)
-      for (j = 0; j < 4; j = j + 1)
-        if (take[j] && queue_in[2:0] + j[2:0] == m[2:0])
-          cell_queue[22*m +: 22] <= pick_data[22*j +: 22];
-  end
+  // hand-out by bank
+  // Each walker goes to the queue of the bank with the fewest walkers
+  // reading in it, and no bank takes a new cell while five walkers read
+  // there. One walker whose list stays in a bank already keeps the bank busy
+  // with its reads and write-backs, so the others are kept for other banks.
+  localparam WALKER_CAP = 5;
 
-  always @(posedge clk) begin
-    if (!rst_n || start) begin
-      queue_in <= 4'd0;
-      queue_out <= 4'd0;
-    end else begin
-      queue_in <= queue_in + {3'd0, take[0]} + {3'd0, take[1]} + {3'd0, take[2]} + {3'd0, take[3]};
-      queue_out <= queue_out + {3'd0, give_a} + {3'd0, give_b};
+  reg  [3:0] bank_walkers [0:3];
+  reg  [3:0] walkers_now [0:3];
+  reg  [3:0] bank_open;
+  reg  [1:0] bank_a;
+  reg  [1:0] bank_b;
+  reg        found_a;
+  reg        found_b;
+  integer    walker;
+
+  always @(*) begin
+    for (bank = 0; bank < 4; bank = bank + 1) begin
+      walkers_now[bank] = 4'd0;
+      for (walker = 0; walker < WALKERS; walker = walker + 1)
+        if (rd_req[walker] && rd_slot[10*walker +: 2] == bank[1:0])
+          walkers_now[bank] = walkers_now[bank] + 4'd1;
     end
   end
 
-  wire fill_idle = (walker_idle == {WALKERS{1'b1}}) & (queue_used == 4'd0) & ~entry_waiting;
+  always @(posedge clk) begin
+    for (bank = 0; bank < 4; bank = bank + 1)
+      bank_walkers[bank] <= (!rst_n || start) ? 4'd0 : walkers_now[bank];
+  end
+
+  always @(*) begin
+    found_a = 1'b0;
+    found_b = 1'b0;
+    bank_a = 2'd0;
+    bank_b = 2'd0;
+    for (bank = 0; bank < 4; bank = bank + 1)
+      bank_open[bank] = (queue_used[bank] != 4'd0) & (bank_walkers[bank] < WALKER_CAP);
+    for (bank = 0; bank < 4; bank = bank + 1)
+      if (bank_open[bank] && (!found_a || bank_walkers[bank] < bank_walkers[bank_a])) begin
+        bank_a = bank[1:0];
+        found_a = 1'b1;
+      end
+    for (bank = 0; bank < 4; bank = bank + 1)
+      if (bank_open[bank] && bank[1:0] != bank_a && (!found_b || bank_walkers[bank] < bank_walkers[bank_b])) begin
+        bank_b = bank[1:0];
+        found_b = 1'b1;
+      end
+  end
+
+  wire               give_a = walker_a[4] & found_a;
+  wire               give_b = give_a & walker_b[4] & found_b;
+  wire [21:0]        entry_a = cell_queue[{bank_a, queue_out[bank_a][2:0]}];
+  wire [21:0]        entry_b = cell_queue[{bank_b, queue_out[bank_b][2:0]}];
+  wire [WALKERS-1:0] give = (give_a ? walker_a_bit : {WALKERS{1'b0}}) | (give_b ? walker_b_bit : {WALKERS{1'b0}}) | give_entry;
+
+  reg [3:0] queue_place [0:3];
+
+  always @(*) begin
+    for (j = 0; j < 4; j = j + 1)
+      queue_place[j] = queue_in[pick_bank[j]] + {2'd0, pick_rank[j]};
+  end
+
+  always @(posedge clk) begin
+    for (j = 0; j < 4; j = j + 1)
+      if (take[j])
+        cell_queue[{pick_bank[j], queue_place[j][2:0]}] <= pick_data[22*j +: 22];
+  end
+
+  always @(posedge clk) begin
+    for (bank = 0; bank < 4; bank = bank + 1) begin
+      if (!rst_n || start) begin
+        queue_in[bank] <= 4'd0;
+        queue_out[bank] <= 4'd0;
+      end else begin
+        queue_in[bank] <= queue_in[bank] + {3'd0, take[0] && pick_bank[0] == bank[1:0]} + {3'd0, take[1] && pick_bank[1] == bank[1:0]}
+                          + {3'd0, take[2] && pick_bank[2] == bank[1:0]} + {3'd0, take[3] && pick_bank[3] == bank[1:0]};
+        queue_out[bank] <= queue_out[bank] + {3'd0, give_a && bank_a == bank[1:0]} + {3'd0, give_b && bank_b == bank[1:0]};
+      end
+    end
+  end
+
+  wire fill_idle = (walker_idle == {WALKERS{1'b1}}) & queue_empty & ~entry_waiting;
 
   // a defer row that hands out nothing ends in DECIDE, while the table is still closed
   wire defer_lookup = (other_row != 16'd0) & (candidate_rows != 64'd0);
@@ -636,8 +746,8 @@ module stripe_idfill (
   // turns into catch-up at the first row end after the table opens while it
   // is in rows 0 to 31. Further on, it takes its last rows first, because
   // re-reading them costs less than the root words that normal rows need.
-  wire last_row = (row == 6'd63);
-  wire row_empty = (state == STATE_SCAN) & ~low_occupied & ~high_occupied;
+  wire last_row = (mode == MODE_NORMAL) ? normal_last : (row == 6'd63);
+  wire row_empty = (state == STATE_SCAN) & ~low_occupied & ~high_occupied & ~(skip_recent & in_order_end);
   wire row_end = row_empty | emit_last;
   wire to_catch = row_end & defer & (last_row | ~row[5]) & answers_open & (deferred_rows != 64'd0);
   wire in_sequence = (mode == MODE_NORMAL) | (defer & ~to_catch);
@@ -645,6 +755,142 @@ module stripe_idfill (
   wire hold_open = (state == STATE_HOLD) & answers_open;
 
   assign ahead_read = emit_last & (ahead_low | ahead_high) & (in_sequence ? ~last_row : catch_up & catch_next_valid);
+
+  // rows left behind by bank
+  // In normal mode a row whose cells all take their labels as IDs is left
+  // behind when every bank that holds one of its heads is loaded while
+  // another bank is short of work. Such a row writes no root word and no
+  // other row waits for it, so it can be taken at any later row end. Each
+  // bank keeps its own marks. Once the rows read so far have shown a head in
+  // every bank, a row end goes to the lowest marked row of a short bank
+  // before the next row in order. Until then the row pass keeps to the order,
+  // because the bank that is found last sets the length of ID fill. Loads
+  // count the walkers reading in a bank and the cells in its queue.
+  localparam BANK_LOW = 2;
+
+  reg  [4:0]  bank_load [0:3];
+  reg  [3:0]  bank_short;
+  reg  [63:0] bank_rows [0:3];
+  reg  [63:0] bank_rows_kept [0:3];
+  reg  [3:0]  marked_banks;
+  reg  [3:0]  short_marked;
+  reg  [1:0]  detour_bank;
+  reg         detour_short;
+  reg         detour_any;
+  reg  [5:0]  detour_row;
+  reg         detour;
+  reg  [5:0]  cursor;
+  reg         cursor_done;
+  reg         skip_check;
+  reg         seen_check;
+  reg  [3:0]  bank_seen;
+
+  always @(*) begin
+    for (bank = 0; bank < 4; bank = bank + 1)
+      bank_load[bank] = {1'b0, bank_walkers[bank]} + {1'b0, queue_used[bank]};
+  end
+
+  always @(posedge clk) begin
+    for (bank = 0; bank < 4; bank = bank + 1)
+      bank_short[bank] <= (bank_load[bank] < BANK_LOW);
+  end
+
+  wire label_row = (candidates == 16'd0) & (other_row == 16'd0);
+  assign in_order_end = detour ? cursor_done : (row == 6'd63);
+
+  // checked in the row's first hand-out cycle, once its heads are all loaded
+  always @(posedge clk) begin
+    if (!rst_n || start)
+      skip_check <= 1'b0;
+    else
+      skip_check <= (state == STATE_DECIDE) & (mode == MODE_NORMAL) & label_row & ~in_order_end;
+  end
+
+  // banks that hold a head of a row read so far in normal mode
+  always @(posedge clk) begin
+    if (!rst_n || start)
+      seen_check <= 1'b0;
+    else
+      seen_check <= (state == STATE_DECIDE) & (mode == MODE_NORMAL);
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || start)
+      bank_seen <= 4'd0;
+    else if (seen_check)
+      bank_seen <= bank_seen | row_banks;
+  end
+
+  assign bank_skip = emit & skip_check & ((row_banks & bank_short) == 4'd0) & (bank_short != 4'd0);
+
+  // The next marked row is taken from the marks after this cycle's clear but
+  // before this cycle's new marks, which keeps the row's heads off that
+  // search. A new mark is therefore seen a cycle late, and an empty row 63
+  // read in the next cycle waits a cycle, so ID fill cannot end before it.
+  always @(*) begin
+    for (bank = 0; bank < 4; bank = bank + 1) begin
+      bank_rows_kept[bank] = bank_rows[bank];
+      if (state == STATE_DECIDE && mode == MODE_NORMAL)
+        bank_rows_kept[bank][row] = 1'b0;
+      marked_banks[bank] = (bank_rows_kept[bank] != 64'd0);
+    end
+    short_marked = marked_banks & bank_short;
+    detour_bank = 2'd0;
+    for (bank = 3; bank >= 0; bank = bank - 1)
+      if (short_marked != 4'd0 ? short_marked[bank] : marked_banks[bank])
+        detour_bank = bank[1:0];
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || start) begin
+      for (bank = 0; bank < 4; bank = bank + 1)
+        bank_rows[bank] <= 64'd0;
+      detour_short <= 1'b0;
+      detour_any <= 1'b0;
+      skip_recent <= 1'b0;
+    end else begin
+      skip_recent <= bank_skip;
+      for (bank = 0; bank < 4; bank = bank + 1) begin
+        bank_rows[bank] <= bank_rows_kept[bank];
+        if (bank_skip)
+          bank_rows[bank][row] <= row_banks[bank];
+      end
+      detour_short <= (short_marked != 4'd0);
+      detour_any <= (marked_banks != 4'd0);
+    end
+  end
+
+  // each bank's lowest marked row is searched beside the choice of bank
+  reg  [6:0] bank_lowest [0:3];
+
+  always @(*) begin
+    for (bank = 0; bank < 4; bank = bank + 1)
+      bank_lowest[bank] = lowest_row(bank_rows_kept[bank]);
+  end
+
+  wire [6:0] detour_lowest = bank_lowest[detour_bank];
+
+  always @(posedge clk) begin
+    detour_row <= detour_lowest[5:0];
+  end
+
+  wire go_detour = (detour_short & (bank_seen == 4'hf)) | (in_order_end & detour_any);
+  assign normal_last = in_order_end & ~detour_any;
+
+  assign normal_next = go_detour ? detour_row : (detour ? cursor : row + 6'd1);
+
+  always @(posedge clk) begin
+    if (!rst_n || start) begin
+      detour <= 1'b0;
+      cursor_done <= 1'b0;
+    end else if (row_end && mode == MODE_NORMAL && !last_row) begin
+      detour <= go_detour;
+      if (!detour) begin
+        cursor <= row + 6'd1;
+        cursor_done <= (row == 6'd63);
+      end
+    end
+  end
 
   // work mask of the current step
   wire resolve = (state == STATE_LOOKUP) & first[4] & ~lookup_pass & (same_row | ~first_written | cache_hit);
@@ -737,7 +983,7 @@ module stripe_idfill (
     else if (row_end && catch_up)
       row <= catch_next;
     else if (row_end && !last_row)
-      row <= row + 6'd1;
+      row <= (mode == MODE_NORMAL) ? normal_next : row + 6'd1;
   end
 
   always @(posedge clk) begin

@@ -121,6 +121,8 @@ module stripe_lane (
   reg  [47:0]        outer_point       [0:2*ENTRIES-1];
 
   reg  [ENTRIES-1:0] entry_kill;
+  reg  [ENTRIES-1:0] entry_flight;
+  reg  [ENTRIES-1:0] direct_full;
   reg  [ENTRIES-1:0] inner_need;
   reg  [ENTRIES-1:0] outer_need;
   reg  [ENTRIES-1:0] stream_need;
@@ -174,10 +176,23 @@ module stripe_lane (
       outer_need[n]  = entry_valid[n] & entry_short[n] & ~entry_outer_remote[n] & ~outer_asked[n];
       stream_need[n] = entry_valid[n] & entry_short[n] & ~kept_hit[n] & ~remote_wait[n] &
                        ((entry_inner_remote[n] & ~inner_asked[n]) | (entry_outer_remote[n] & ~outer_asked[n]));
-      direct_can[n]  = entry_valid[n] & entry_short[n] & ~entry_kill[n] &
+      direct_full[n] = entry_valid[n] & entry_short[n] &
                        (inner_have[n] == entry_inner_count[n]) & (outer_have[n] == entry_outer_count[n]);
       long_can[n]    = entry_valid[n] & ~entry_short[n];
       free[n]        = ~entry_valid[n];
+    end
+  end
+
+  // pairs of several short jobs in turn
+  // A start buffer whose job still has a pair in the first three pipeline
+  // stages gives way to one whose job has none. A job that hits on its first
+  // pair then issues no further pair while other short jobs are ready. Stage
+  // four is left out of the choice to keep the hit off the added logic.
+  wire direct_spread = |(direct_full & ~entry_flight);
+
+  always @(*) begin
+    for (n = 0; n < ENTRIES; n = n + 1) begin
+      direct_can[n] = direct_full[n] & ~entry_kill[n] & ~(entry_flight[n] & direct_spread);
     end
   end
 
@@ -668,6 +683,31 @@ module stripe_lane (
 
   wire issue = (|pick) | pick_direct;
 
+  // Whether a job has a pair in stages one to three is kept in a register
+  // for each start buffer, set from the next cycle's stage tags and the
+  // buffer's next tag, so the choice does not wait on the tag compares.
+  wire [3:0] issue_tag = pick_direct ? entry_tag[direct_entry] : pick[1] ? slot_tag[7:4] : slot_tag[3:0];
+  wire       s1_next   = issue & ~clear;
+  wire       s2_next   = s1_valid & ~clear & ~(hit & (s1_tag == s4_tag));
+  wire       s3_next   = s2_valid & ~clear & ~(hit & (s2_tag == s4_tag));
+  reg  [3:0] entry_tag_next [0:ENTRIES-1];
+
+  always @(*) begin
+    for (n = 0; n < ENTRIES; n = n + 1)
+      entry_tag_next[n] = (accept & (free_entry == n[ENTRY_BITS-1:0])) ? job_tag : entry_tag[n];
+  end
+
+  always @(posedge clk) begin
+    for (n = 0; n < ENTRIES; n = n + 1) begin
+      if (!rst_n)
+        entry_flight[n] <= 1'b0;
+      else
+        entry_flight[n] <= (s1_next & (issue_tag == entry_tag_next[n])) |
+                           (s2_next & (s1_tag == entry_tag_next[n])) |
+                           (s3_next & (s2_tag == entry_tag_next[n]));
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       turn        <= 1'b0;
@@ -1010,13 +1050,13 @@ module stripe_lane (
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= issue & ~clear;
+      s1_valid <= s1_next;
     end
   end
 
   always @(posedge clk) begin
     if (issue) begin
-      s1_tag  <= pick_direct ? entry_tag[direct_entry] : pick[1] ? slot_tag[7:4] : slot_tag[3:0];
+      s1_tag  <= issue_tag;
       s1_last <= pick_direct ? direct_last : |(pick & pair_last);
       s1_dx   <= {far[15], far[15:0]}  - {near[15], near[15:0]};
       s1_dy   <= {far[31], far[31:16]} - {near[31], near[31:16]};
@@ -1035,8 +1075,8 @@ module stripe_lane (
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid & ~clear & ~(hit & (s1_tag == s4_tag));
-      s3_valid <= s2_valid & ~clear & ~(hit & (s2_tag == s4_tag));
+      s2_valid <= s2_next;
+      s3_valid <= s3_next;
     end
   end
 
