@@ -309,6 +309,9 @@ class clu_runs;
     else if (measured > BUDGET)
       budget_miss($sformatf("MISS tile %0d %s took %0d cycles, budget %0d", serial, tile_name[serial], measured,
                             BUDGET));
+    else
+      note($sformatf("tile %0d %s: %0d cycles, margin %0d under the budget of %0d", serial, tile_name[serial],
+                     measured, BUDGET - measured, BUDGET));
   endtask
 
   // status registers of a finished tile, read before the next tile ends
