@@ -23,12 +23,13 @@ export GDS_ALLOW_EMPTY = fake.*
 # floorplan
 # the die is held to its content: die over cell and macro area between 1.89
 # and 1.96, which is 55% to 53% utilization with 1.08 um core margins. The
-# freeze with list entries, eight start buffers a lane, seam unions under the
-# sweeps and the four-cell ID hand-out routed 10,874 um2 of cells on the old
-# die, and a trial at 30,200 um2 routed 10,899 um2, so 10,899 um2 of cells and
-# 4,916 um2 of macros call for a die of about 30,450 um2 at the band's middle
-# (1.925). A trial layout at that die routed 10,899 um2 of cells (1.927, 53.7%).
-export CLU_DIE_AREA     = 30450
+# freeze of d41c941 synthesized 8,745 um2 of standard cells and routed 10,909
+# um2 (1.247 times) beside 4,915 um2 of macros on a die of 30,470 um2
+# (1.9255). The present freeze, with ID fill's bank queues and the start
+# buffers that give way, synthesizes 9,532 um2 of standard cells, so about
+# 11,890 um2 routed and 16,805 um2 of content call for a die of about 32,350
+# um2 at the band's middle (1.925).
+export CLU_DIE_AREA     = 32350
 export CLU_ASPECT       = 1.5
 export CLU_CORE_MARGIN  = 1.08
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/stripe_outline.tcl
