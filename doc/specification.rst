@@ -338,17 +338,40 @@ taken straight from the answer queue, and the second in the next cycle of
 the row's lookups or hand-offs. The row ends only once both are written, so a
 later row never reads a stale word.
 
-The row puts its cells into an eight-entry cell queue, the next four in
-column order in each cycle in which the queue holds at most four, and the
-walkers take at most two a cycle. The queue therefore fills while a row is
-handed out and keeps the walkers busy through the row pass's own cycles
-between rows (the row read, the decision and the answers). The row pass
-skips empty rows at one a cycle, and reads the next row in the cycle in which
-it hands out the current row's last cells (in catch-up, the next row that left
-cells behind). A walker that reads the end of its list takes the next cell
-in the same cycle. A walker reads one point a cycle, and the crossbar writes
-the point back to its bank in the next cycle, from the bank's own output with
-the walker's ID in the ID field.
+The row puts its cells into four cell queues of eight entries, one for each
+bank, by the bank of the cell's head slot. It takes the next four cells in
+column order in each cycle in which the queue of every bank that holds a head
+of the row holds at most four. The walkers take at most two cells a cycle,
+from two different banks. A walker takes from the queue of the bank in which
+the fewest walkers read, and a queue gives no cell while five walkers read in
+its bank, because one walker whose list stays in a bank already keeps that
+bank busy with its reads and write-backs. The queues therefore fill while a
+row is handed out and keep the walkers busy through the row pass's own cycles
+between rows (the row read, the decision and the answers). The row pass skips
+empty rows at one a cycle, and reads the next row in the cycle in which it
+hands out the current row's last cells (in catch-up, the next row that left
+cells behind). A walker that reads the end of its list takes the next cell in
+the same cycle. A walker reads one point a cycle, and the crossbar writes the
+point back to its bank in the next cycle, from the bank's own output with the
+walker's ID in the ID field.
+
+In normal mode the row pass also spreads the walks over the banks. A row in
+which every cell takes its label as ID (no flagged first cell, and no cell
+whose first cell lies in an earlier row) writes no root word and no other row
+waits for it, so it can be taken at any later row end. The load of a bank is
+the number of walkers reading in it and the cells in its queue, as counted
+in the cycle before. In its first hand-out cycle such a row is left behind
+when every bank that holds one of its heads has a load of two or more while
+another bank has less, and it is marked for each of those banks. Once the
+rows read in normal mode have shown a head in all four banks, a row end goes
+to the lowest row marked for a bank whose load is below two, ahead of the
+next row in order. Until then the row pass keeps to the order, because the
+bank found last sets the length of ID fill. A marked row that is read again
+can be left behind again, except after row 63, when the marked rows are
+taken in turn, those of a bank whose load is below two first. On the probe
+tile that puts each band of 16 rows of stripe 1 in one bank (``probe.hex``
+case 0) the walks of stripe 1 end 677 cycles after the merge, against 1,832
+with one queue in row order (run r46).
 
 A long list is also walked from its entries (see List entries). A walk from the
 head or from an entry ends at the end of the list or at the next marked point,
@@ -363,12 +386,12 @@ one of two ways:
   is the ID and the entry is ready. On the label port these reads rank below
   the row pass and above the query scan.
 * Otherwise the entry takes the cell's ID when the row pass hands the cell
-  to the cell queue.
+  to its cell queue.
 
-A ready entry goes to the lowest idle walker ahead of the cell queue, one a
+A ready entry goes to the lowest idle walker ahead of the cell queues, one a
 cycle. ID fill is done when the row pass has passed row 63 with no row left
-behind, so that every flagged first cell has taken its answer, every walker
-is idle, the cell queue is empty and no ready entry waits.
+behind or marked, so that every flagged first cell has taken its answer,
+every walker is idle, the cell queues are empty and no ready entry waits.
 
 List entries
 ------------
@@ -451,7 +474,11 @@ both 1 or 2 is short, because both of its lists are then known exactly, and it
 is tested from its start buffer without a slot. Any other job goes on to the
 waiting job and from there to a slot. A job that finds the waiting job free and
 no other such job in the start buffers moves there in the cycle it arrives.
-The start buffers are served oldest first in each of the uses below.
+The start buffers are served oldest first in each of the uses below. In the
+test step a start buffer whose job has a pair in one of the pipeline's first
+three stages is passed over while another ready job has none there. The pairs
+of ready short jobs then go out in turn, and a job that hits on its first pair
+issues no other pair while another short job is ready.
 
 .. list-table:: Start buffer of a short job
    :header-rows: 1
@@ -604,8 +631,15 @@ the first accepted beat to the last result beat. The conditions are:
 * No stripe has more than 2,048 boundary pairs, counted as in Tile phases.
 * No bank conflict occurs. A bank conflict is a cycle in which a point bank's
   arbiter refuses a request of a lane or of the seam server because another
-  requester holds the bank. The bank accesses of ID fill and egress are
-  counted in their phases below.
+  requester holds the bank. Only those requests count, and a lane's
+  requests include those of its start walkers and its slots' walkers. A
+  refused read of an ID fill walker is not a bank conflict in this sense;
+  the bank accesses of ID fill and egress are counted in their phases below.
+  The testbench holds every tile of the ``budget`` run to the bound, also
+  the 14 of its 16 earlier tiles in which a stripe sees 1 to 185 refused
+  lane or seam requests in PAIRS (run r43) and so strictly lie outside this
+  condition. That is stricter than the condition asks. Tile 16, whose ID
+  fill walkers conflict in one bank, lies within it.
 
 The bound applies to a tile of at most 4,096 beats whose point stream offers
 a beat in each cycle up to ``s_axis_tlast`` and whose result stream is always
@@ -676,7 +710,11 @@ it leaves. The rows therefore include every phase change, and they add up to
 TILE_CYCLES. The basis of each row says whether the conditions bound it. The merge and ID fill start while the phase before them still
 runs, so their rows count only the cycles that remain after it ends. The
 rates are those of the RTL at the freeze of ``d41c941``, taken from traces of
-the testbench's tiles and of four probe tiles (run r43). On each of the 95
+the testbench's tiles and of four probe tiles (run r43), apart from the issued
+pairs of short jobs that take turns (run r47) and ID fill on the probe tile
+with each band of rows in one bank, which were traced again on the present
+freeze (run r49). The fixes of runs r46 and r47 change rates, not the rows'
+worst-case terms, so the rows and their sum stand. On each of the 95
 tiles traced there whose cycle count the testbench prints, the phase lengths
 add up to TILE_CYCLES exactly.
 
@@ -698,9 +736,11 @@ add up to TILE_CYCLES exactly.
      - 2,078 + 3 H + W
      - one issued pair a cycle. A job issues pairs until its hit has left
        the pipeline's fourth stage, so a job that hits before its last pair
-       issues up to three pairs that it does not count. The first pair
-       follows the start of the phase by 14 cycles, the stripe's done
-       follows its last pair by 9 and the phase change follows by 7 more.
+       issues up to three pairs that it does not count. Ready short jobs
+       take turns, and those cycles go to their pairs where there are any.
+       The first pair follows the start of the phase by 14 cycles, the
+       stripe's done follows its last pair by 9 and the phase change
+       follows by 7 more.
        W counts the other cycles in which the lane issues no pair (Pair
        test row). Not a bound, because the conditions bound H only by the
        job count and do not bound W.
@@ -751,10 +791,10 @@ cycles, of which 4 are in the ID fill row and 9 in egress's 10.
      - measured
      - tile
    * - issued pairs against counted pairs
-     - 640 against 160
+     - 322 against 160 (run r47)
      - probe, 160 jobs that hit on their first pair
    * - issued pairs against counted pairs
-     - 2,415 against 1,961
+     - 2,116 against 1,961 (run r47)
      - probe, 155 such jobs and a 42 by 43 job
    * - W, cycles without a pair
      - 121, before the job of row 40
@@ -778,7 +818,7 @@ cycles, of which 4 are in the ID fill row and 9 in egress's 10.
      - 519
      - flagged 1,024-point cell (V3)
    * - ID fill after the merge
-     - 1,832 cycles
+     - 677 cycles (run r49; 1,832 on the freeze of ``d41c941``)
      - probe, each band of rows in one bank
 
 The rows of ingest, the sweeps and egress are bounds and take 5,659 cycles,
@@ -930,12 +970,16 @@ here.
 The effects below are not bounded, and they make H and W (run r43):
 
 * The lane issues a job's pairs until its hit reaches the pipeline's fourth
-  stage. The pipeline takes one pair a cycle whichever requester issues it,
-  so no other job can use those cycles, and a job that hits on its first
-  pair with three or more pairs behind it takes four cycles for one counted
-  pair. On a probe tile stripe 0 issued 640 pairs for 160 counted pairs. A
-  full probe tile with 155 such jobs beside a 42 by 43 job (1,961 counted
-  pairs) took 2,445 cycles in PAIRS and 8,638 in all, 114 over the bound.
+  stage. Ready short jobs take turns in the three cycles behind a pair (Pair
+  test), so a job that hits on its first pair wastes no cycle while another
+  short job is ready. A short job with no other ready beside it and a job
+  in a slot still issue up to three pairs after a hit. The start walkers
+  read one point a cycle each, so short jobs of two-point lists become
+  ready one every two cycles, and on a probe tile stripe 0 issued 322 pairs
+  for 160 counted pairs in 349 cycles of PAIRS. A full probe tile with 155
+  such jobs beside a 42 by 43 job (1,961 counted pairs) took 2,146 cycles
+  in PAIRS and 8,339 in all, 185 under the bound (run r47). Before the
+  turns it took 2,445 and 8,638 (run r43).
 * The scheduler leaves a row only once both of its head words are written.
   It reached the job of row 40 of tile A 136 cycles into the phase, and the
   job of row 63 of a probe tile 205 cycles into it, about three cycles a row
@@ -947,10 +991,11 @@ The effects below are not bounded, and they make H and W (run r43):
 * The start walkers come after the slots and the seam server at the bank
   arbiter, and the inner start walker comes before the outer one. A refused
   read lengthens a short job's wait beyond the figures above. In the
-  seam-job tile the start walkers of stripe 3 are refused 185 times (163 of
-  them the outer one), and the stripe idles 83 cycles with jobs in its start
-  buffers. Such a refusal is a bank conflict in the sense of the budget's
-  conditions. In 14 of the 16 tiles of the ``budget`` run a stripe has 1 to
+  seam-job tile the start walkers of stripe 3 are refused 294 times (275 of
+  them the outer one), and the stripe idles 187 cycles with jobs in its
+  start buffers (run r47). Before the turns the figures were 185, 163 and
+  83, and the tile took 8,393 cycles against 8,493 now. Such a refusal is a
+  bank conflict in the sense of the budget's conditions. In 14 of the 16 tiles of the ``budget`` run a stripe has 1 to
   185 refused lane or seam requests in PAIRS (run r43), so for those tiles
   the condition that holds is the reference model's bank figures at 0.
 
@@ -975,7 +1020,10 @@ arrival order, and the condition on bank conflicts covers the lanes and the
 seam server, not ID fill. A probe tile within the conditions puts every point
 of each band of 16 rows of stripe 1 in one bank (run r43). Its walks took
 1,832 cycles after the merge, and the tile took 9,661 cycles, 1,137 over the
-bound. The row of 2 K + 16 = 528 cycles (K the bank size) that the table used
+bound. With the cell queues by bank and the rows left behind by bank (run
+r46) they take 677 cycles and the tile 8,506. That still depends on the row
+pass reaching each bank's rows early, which the conditions do not ensure.
+The row of 2 K + 16 = 528 cycles (K the bank size) that the table used
 before holds only where the banks are busy together, as in 80% to 85% of the
 cycles on the testbench's zigzag tile (run r35). Beside the other rows at
 their figures, ID fill has 240 cycles after the merge, fewer than the 519
@@ -989,9 +1037,10 @@ the merge (run r31).
 
 The pair test comes second. The condition counts a job's pairs only up to its
 hit, but the lane spends a cycle on every pair it issues, and H jobs that hit
-early add up to 3 H cycles that P does not show. The probe tile with 155 such
-jobs took 8,638 cycles. The scheduler's wait before a job in the last rows and
-the seam jobs left behind a parked row make W, which was 189 cycles on a probe
+early add up to 3 H cycles that P does not show where no other short job is
+ready to take them. The probe tile with 155 such jobs took 8,339 cycles with
+the turns of run r47 and 8,638 without. The scheduler's wait before a job in
+the last rows and the seam jobs left behind a parked row make W, which was 189 cycles on a probe
 tile and 84 on tile B. A fit needs a pair count that includes the pairs issued
 after a hit, or a lane that issues no pair of a job it has not yet cleared,
 and a scheduler that reaches a late row without that wait. None of these is
@@ -1038,6 +1087,13 @@ spread over the lanes. This does not arise with the one lane built.
      - r42
      - tile A's IDFILL from 706 to 499 cycles
      - yes
+   * - cell queues by bank and rows left behind by bank in ID fill
+     - r46
+     - probe tile 16 from 9,661 to 8,506 cycles, five other tiles of the
+       ``budget`` run 4 to 32 cycles slower, and the probe tile with 155
+       early-hit jobs from 8,638 to 8,674. It adds about 5,400 cells to the
+       synthesized stripe.
+     - yes
    * - walkers granted in a rotating order
      - r42
      - 10 cycles faster on tile A, up to 25 slower on five other tiles
@@ -1046,6 +1102,11 @@ spread over the lanes. This does not arise with the one lane built.
      - r37
      - no change on the testbench's tiles
      - no
+   * - ready short jobs take turns behind a pair in the pipeline
+     - r47
+     - the early-hit probe tile from 8,638 to 8,339 cycles, the seam-job
+       tile from 8,393 to 8,493
+     - yes
 
 The worst cases need not occur together in one tile. For example, 570 seam
 links that all change in the second-last sweep need a separate component of
@@ -1054,9 +1115,16 @@ the bound is not shown for every tile within the conditions.
 
 Every testbench tile that meets the conditions is held to the bound of the
 lane count built, and a tile that misses it is listed. The probe tiles of run
-r43 are not in the testbench. Two of them are within the conditions and miss
-the bound on this freeze (9,661 and 8,638 cycles). The reference model's
-cycle figure for a tile is an estimate and is not the bound.
+r43 are in the testbench's ``budget`` run. Two of them are within the
+conditions and missed the bound on the freeze of ``d41c941`` (9,661 and 8,638
+cycles). On the present freeze, with ID fill's cell queues by bank (run r46)
+and the start buffers that give way (run r47), they take 8,506 and 8,375
+cycles, and every tile of the ``budget`` run meets the bound (run r49). The
+testbench prints each such tile's margin under the bound. Tiles 16 and 11 of
+that run keep 18 and 41 cycles, and r46 saw the first move by up to 59 cycles
+with other settings of the row pass, so neither margin is a bound. The
+reference model's cycle figure for a tile is an estimate and is not the
+bound.
 
 Structure
 =========
@@ -1143,7 +1211,12 @@ mostly in the budget's changes (eight start buffers, the merge's edge labels,
 the list entries), and the top is 13% under it after the union unit's write
 buffer and kept words added some 8,800 cells. The measured planned size is
 therefore 56,600 cells a stripe and 24,300 at the top, about 251,000 over all
-levels against the requirements' 110,000.
+levels against the requirements' 110,000. Synthesis of the freeze at
+``7959b3e`` gives 63,457 cells a stripe, 14,705 of them registers: 32% over
+the planning figure, of which ID fill's cell queues by bank and rows left
+behind (r46) account for about 5,400, the start buffers' turns (r47) about
+540 and the per-bank selects of the bank pins about 1,100. All levels then
+hold about 278,000 cells.
 
 Memories
 ========
@@ -1343,8 +1416,9 @@ The stripe's die follows its content. Die area over standard-cell and macro
 area (as sign-off counts them, without fill, decap or taps) must lie between
 1.89 and 1.96, which is 55% to 53% utilization (standard cells, taps and
 macros over the core) with 1.08 um core margins, and the aspect ratio between
-1.4 and 1.6. The die is derived from each freeze's first routed layout at the
-middle of the band, 1.925:
+1.4 and 1.6. The die is derived from each freeze's synthesized content at the
+middle of the band, 1.925, with the ratio of routed to synthesized cell area
+of the freeze before it:
 
 .. list-table::
    :header-rows: 1
@@ -1353,28 +1427,31 @@ middle of the band, 1.925:
    * - item
      - area (um2)
      - basis
-   * - standard cells
-     - 10,899
-     - routed trial layout of the freeze at ``8bc3d69`` on the die below
-   * - taps
-     - 143
-     - same layout
+   * - standard cells, synthesized
+     - 9,532
+     - synthesis of the freeze at ``7959b3e`` (14,348 um2 with macros)
+   * - standard cells, routed
+     - 11,890
+     - 1.247 times synthesis, as the freeze of ``d41c941`` routed (8,745 to
+       10,909 um2, run r45)
    * - macros
      - 4,916
      - four 256x64 (16.72 x 42 um), one 256x128 (16.72 x 84 um), three 64x64
        (8.36 x 28 um)
    * - die at 1.925 times cells and macros
-     - 30,443
+     - 32,350
      -
 
-The die is set to 30,450 um2 at 1.5:1. Snapped to whole sites (0.054 um) and
-rows (0.27 um) it is 213.732 x 142.560 um (30,470 um2, 1.499:1), and the
-trial layout reads 1.927 and 53.7%. A change of about 1.5% in cell area
-either way keeps both figures in their bands. The freeze of ``4991a49`` had
-routed 8,130 um2 of cells on a die of 25,303 um2 (run r28). The budget
-redesign grew the synthesized stripe from 42,791 to 56,180 cells, and on that
-die the routed cells came to 10,874 um2 (65%), so the die was sized again. The
-earlier fixed die of 21,382 um2 stood at 58.0% once the tile-time changes had
+The die is set to 32,350 um2 at 1.5:1. Snapped to whole sites (0.054 um) and
+rows (0.27 um) it is 220.266 x 146.880 um (32,353 um2, 1.500:1). The working
+layout of this freeze routed 11,871 um2 of cells on it, which reads 1.927 and
+53.6%. A change of about 1.5% in cell area either way keeps both figures in
+their bands. The freeze of ``d41c941`` stood on 213.732 x 142.560 um (30,470
+um2), sized from the first routed layout of the freeze at ``8bc3d69`` (10,899
+um2 of cells). The freeze of ``4991a49`` had routed 8,130 um2 of cells on a
+die of 25,303 um2 (run r28). The budget redesign grew the synthesized stripe
+from 42,791 to 56,180 cells, and on that die the routed cells came to 10,874
+um2 (65%), so the die was sized again. The earlier fixed die of 21,382 um2 stood at 58.0% once the tile-time changes had
 grown the routed cells from 6,168 to 7,009 um2 (run r22).
 
 The macros stand in 84 um stacks along the north edge, which leaves a logic
@@ -1533,16 +1610,25 @@ the tile-time changes, and at ``4991a49`` after the first worst-case changes.
 The freeze of commit ``8bc3d69`` brought list entries for long cells (runs
 r31), the pair scheduler's parked row and early outer walks (r32), seam unions
 under the sweeps (r33), ID fill's four-cell hand-out (r35) and eight start
-buffers and sixteen tags a lane (r37). The present freeze is commit
-``d41c941``. It registers the point stream's inputs and the result stream's
-ready beside their pins (design review C2), refuses lane counts other than
-one at elaboration (C4), gives the equivalence table a write buffer, kept
-roots and kept words so that it unites about one pair a cycle (r41), and
-settles every cell of one label in one ID fill lookup (r42). Tile A of the
-budget's second reading missed the bound on the earlier freeze (8,867 cycles,
-r39) and takes 8,344 on this one. Every tile of the testbench within the
-conditions meets the tile bound on this RTL. Two probe tiles within the
-conditions that are not in the testbench miss it (run r43). From a freeze on, an
+buffers and sixteen tags a lane (r37). The freeze of ``d41c941`` registered
+the point stream's inputs and the result stream's ready beside their pins
+(design review C2), refused lane counts other than one at elaboration (C4),
+gave the equivalence table a write buffer, kept roots and kept words so that
+it unites about one pair a cycle (r41), and settled every cell of one label
+in one ID fill lookup (r42). Two probe tiles within the conditions missed the
+bound on it (9,661 and 8,638 cycles, run r43).
+
+The present freeze is commit ``7959b3e``. For those two failing tiles it
+gives ID fill a cell queue for each bank and rows left behind by bank (r46),
+and lets a start buffer whose job has a pair in the pipeline's first three
+stages give way to one whose job has none (r47). Three changes of structure
+came with it for timing, each with the same cycle behaviour: each bank's
+lowest marked row is searched as a tree of pairs beside the choice of bank,
+the start buffers' in-flight flags are kept in registers set from the next
+cycle's stage tags, and the point banks' enable, address and write ID are
+taken per bank from the requests, ahead of the grant order. Every tile of the
+testbench within the conditions, the probe tiles among them, meets the tile
+bound on this RTL (run r49). From a freeze on, an
 RTL change needs a reason from a report, a review finding or a failing test,
 and the commit that makes it names that reason. The stripe outline follows
 each freeze's routed content (Stripe outline).
