@@ -106,6 +106,50 @@ at the block's registers. Each input is assumed to be driven by a
      - 4,000 ps
      - 0
 
+These budgets are the sign-off constraints', and the hand-off constraints
+(``clu_top_{func,shift,capture}.sdc`` under Views) are written from them. The
+layout flow's own functional constraints add hold offsets at some ports that
+the hand-off does not carry, so that the flow's hold repair lands where
+sign-off checks. They are flow settings, not budgets for the SoC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - ports
+     - flow min delay
+     - reason
+   * - ``s_axil_*`` inputs
+     - -120 ps against ``clk`` (added)
+     - in shift and capture the register interface is clocked from ``clk``
+       through the lite clock mux, about 100 ps after ``clk``'s mean, and
+       the flow times only the functional mode
+   * - ``rst_n``, ``scan_in*``
+     - -30 ps
+     - the flow takes another reference register for ``clk``'s mean than
+       sign-off, which put these inputs 20 ps short of hold there
+   * - ``s_axis_tvalid``, ``s_axis_tlast``
+     - -30 ps
+     - as above; with the looser offset of the row below the valid register
+       missed hold by 13 ps at sign-off
+   * - ``s_axis_tdata*``, ``m_axis_tready``
+     - +40 ps
+     - each ends in a register beside its pin; the flow's reference register
+       sits on the table's gated clock branch, whose global-route estimate
+       put those registers up to 87 ps short of hold against 13 ps after the
+       tree, and the buffers that repair added then cost the data paths 45
+       ps of setup at sign-off
+   * - ``scan_en``
+     - setup cut only
+     - the flow leaves scan enable free in the functional mode so that hold
+       is repaired on the shift paths; sign-off holds it at 0 there and
+       times shift on its own
+
+The top's ECO stage then adds hold delay cells by name on the scan inputs,
+the register interface, the point stream's input registers and the result
+ready's register wherever their hold slack at the slow corner of the routed
+layout is below 10 ps. Both levels meet sign-off's own budgets above.
+
 The AXI4-Lite ports are timed against ``lite_clk`` at the block's output pin
 (``lite_clk_fwd``), so the SoC clocks its register master from that pin and
 not from ``clk``. The handshake outputs ``s_axil_awready``,
