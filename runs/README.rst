@@ -61,6 +61,7 @@ r45   both        sign-off           +22.0    0         +8.9      n/a       0   
 r46   clu_stripe  synthesis          n/a      n/a       n/a       n/a       n/a    n/a          r46-idfill-banks
 r47   clu_stripe  RTL simulation     n/a      n/a       n/a       n/a       n/a    n/a          r47-early-hits
 r48   clu_stripe  RTL simulation     n/a      n/a       n/a       n/a       n/a    n/a          r48-both-patches
+r49   clu_stripe  route, GDS         +52.5    0         +10.9     108 grt   0      11,870.5     r49-new-freeze
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.
