@@ -780,3 +780,67 @@ reading, and the status column gives what the freeze of ``d41c941`` settles.
      - minor
      - Fixed: partitions and tables outlined and named, M7 in outline.
      - the README picture
+
+Review of the record of the freeze at d41c941
+=============================================
+
+The record of run r45, the records r46 to r48, the pending list, the top's
+functional constraints and ECO script and both pictures were read against
+the requirements, with no flow run. Findings D1 to D4 are that reading, and
+the status column gives what the freeze of ``7959b3e`` settles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - finding
+     - severity
+     - fix and status
+     - test
+   * - D1
+     - Two probe tiles within the conditions miss the bound: ID fill's ten
+       walkers handed cells one bank at a time (tile 16, 9,661 cycles) and
+       early-hit jobs holding the lane beside a 42 by 43 job (tile 19,
+       8,638). Bench, gate-level simulation, coverage and mutants stay open
+       at both levels.
+     - serious
+     - Fixed in the freeze of ``7959b3e``: ID fill's cell queues by bank and
+       rows left behind by bank (r46), start buffers that give way (r47).
+       Tiles 16 and 19 take 8,506 and 8,375 cycles, every tile of the bench
+       meets the bound on the RTL (r49). The 63 ps of the synthesis
+       estimate were a 64-step chain in the marked-row search, now a tree;
+       two more paths were restructured with the same cycle behaviour
+       (r49). The stripe's outline was derived again from its new content.
+       The stripe's mutant draw on this freeze catches 23 of 30, under 26:
+       open, as a pending row.
+     - ``budget`` run on the RTL and both netlists; placed slow-corner
+       timing; whole sign-off at both levels (r50)
+   * - D2
+     - The worst case by phase adds up to 10,359 cycles at one lane, 1,835
+       over the bound, with the pair test, the merge and ID fill not
+       bounded by the conditions.
+     - serious
+     - Not fixed in this freeze, as planned. The fixes change rates, not
+       the rows' terms; the ID fill rate on the probe tile was traced again
+       (677 cycles after the merge, r49). The own pending row stays.
+     - own row ``budget:worst_case_table``
+   * - D3
+     - The condition of no bank conflict counts only the lanes and the seam
+       server, while tile 16's cause is a conflict of ID fill's walkers.
+     - minor
+     - Fixed in the text: the specification's budget section says which
+       requests the condition counts (a lane's, its start walkers' among
+       them, and the seam server's), that ID fill's refused reads do not
+       count, and that the bench holds the tiles with refused lane or seam
+       requests to the bound too, which is stricter than the condition.
+     - the specification's budget section
+   * - D4
+     - The flow's port hold budgets differ from sign-off's by port, and the
+       ECO pads port registers by name, so a receiving team reads two
+       budgets.
+     - minor
+     - Fixed in the text: the integration notes say that the hand-off
+       constraints are sign-off's and list each flow-only offset and the
+       ECO's padding with its reason.
+     - the integration notes' ports section
