@@ -5,7 +5,7 @@ module scan_shift_tb;
   parameter int CHAINS = 8;
 
   localparam realtime PERIOD = 10ns;
-  localparam int      MAX_FLOPS = 65536;
+  localparam int      MAX_FLOPS = 262144;
 
   logic              clk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
