@@ -83,7 +83,9 @@ first sign-off ran::
 ``scan-sim-top`` stopped at the scan-shift bench's own sanity limit of 65,536
 scan flops: the top and four stripes now hold 65,796. The limit was raised
 to 262,144 in a later commit and the check was run again in the working
-build (see below). Flat timing, load power and the drops after the top's
+build, whose stripe and top DEFs equal r50's byte for byte: ``make
+scan-sim-top`` passed, all 16 chains over 65,796 flops in 12,403 shift
+cycles (42 s). Both pictures were drawn there from the same layouts. Flat timing, load power and the drops after the top's
 run were started by ``make signoff`` but rest on the top's run, which had
 stopped; they are not taken as results here.
 
