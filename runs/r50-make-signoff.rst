@@ -92,5 +92,18 @@ stopped; they are not taken as results here.
 Top
 ---
 
-The top's whole sign-off is in the second run described above; its verdict
-is given below where it ended before this record was committed.
+The top's second whole sign-off (same build, ``--out build/signoff/clu_top``)
+had passed these checks when this record was committed, with DRC, static
+drop, LVS, mutants, levels and goals still running::
+
+   PASS  lock, size, structure, placement, design, crossings, equiv
+   PASS  bench        15 of 15
+   PASS  parasitics, rtl, electrical, slack (54 of 54), corners
+   PASS  coverage, exceptions, clocks (18 of 18), constrained, sdc
+   PASS  routing      6 of 6
+   PASS  macros       11 of 11
+   PASS  gatesim      24 of 24
+   PASS  power        3 of 3
+
+Its levels check cannot pass while the stripe's run fails, so the top is
+not signed off on this freeze either way.
