@@ -105,5 +105,8 @@ drop, LVS, mutants, levels and goals still running::
    PASS  gatesim      24 of 24
    PASS  power        3 of 3
 
-Its levels check cannot pass while the stripe's run fails, so the top is
+Worst setup at the slow corner +23.9 ps, ``u_eqtab.u_walker_b.node_q[4]``
+to the table macro ``u_eqtab.u_table1.u_macro``; worst hold at the fast
+corner +9.6 ps, ``u_eqtab.u_walker_b.word_q[78]`` to
+``u_eqtab.kept_word[3][78]``. Its levels check cannot pass while the stripe's run fails, so the top is
 not signed off on this freeze either way.
