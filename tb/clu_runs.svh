@@ -1110,6 +1110,109 @@ class clu_runs;
 
     play_file("dense", 1'b1);
     play_file("seam_lists", 1'b1);
+
+    served_lists_in_pieces();
+    seam_jobs_in_order();
+  endtask
+
+  // Served lists in counted pieces. Stripe 0 holds no point, so it sends no list request, and in the
+  // stripe bench the bench asks stripe 1 for the lists of eight of its column-0 cells (1 to 14
+  // points) in pieces of 1 to 4 points and whole rests, each resumed from the slot that the last
+  // piece named (west_requests). A 40 by 40 job with no close pair keeps PAIRS going for about
+  // 1,600 cycles meanwhile. The port monitor holds every piece to its count or the list end.
+  task served_lists_in_pieces();
+    int serial;
+    int rows [$] = '{1, 3, 5, 7, 9, 11, 13, 15};
+    int lengths [$] = '{9, 6, 2, 1, 12, 5, 14, 3};
+    int counts [$] = '{3, 4, 1, 2, 0, 4, 2};
+    tile_begin(4'd4, 16'd0, 16'd0, 32'd9);
+    for (int k = 0; k < rows.size(); k++)
+      for (int p = 0; p < lengths[k]; p++)
+        cell_point(rows[k], 16, 2 + p % 12, (7 * p) % 16, p);
+    for (int p = 0; p < 40; p++) begin
+      cell_point(40, 20, $urandom % 4, $urandom % 16);
+      cell_point(40, 21, 12 + $urandom % 4, $urandom % 16);
+    end
+`ifdef STRIPE_BENCH
+    // +bench_fault=west_lengths states one list a point longer, to see the count check fail
+    if (bench_fault == "west_lengths")
+      lengths[0]++;
+    west_busy = 1'b1;
+    fork
+      begin
+        west_requests(rows, lengths, counts);
+        west_busy = 1'b0;
+      end
+    join_none
+`endif
+    run_tile("served lists in counted pieces", serial);
+    report_tile(serial);
+`ifdef STRIPE_BENCH
+    while (west_busy)
+      step();
+`endif
+  endtask
+
+  // Seam jobs in order. Column 15 of stripe 1 holds two points in rows 0 to 47 and column 0 of
+  // stripe 2 two points in rows 0 to 48, all more than the link distance apart, so every seam job
+  // is short and tests all four of its pairs. By the specification (Pair test), the scheduler forms
+  // a row's jobs with E', SE' and NE' of column 15 last, one job a cycle; a short job's stream is
+  // requested as soon as the job is in its start buffer; the start buffers are served oldest first;
+  // only slots' requests go before them and no job here takes a slot; and a list of two points is
+  // never taken from the last one-point lists delivered. So in the stripe bench stripe 1's east
+  // requests must name east rows r, r + 1 and r - 1 for each row r in turn (row -1 left out).
+  // The first four requests also have fixed spacing. The jobs of rows 0 and 1 are S, E', SE' and
+  // S, E', SE', NE' (column 15's S job joins it to the next row and tests local lists); one job goes
+  // out a cycle, a row change costs no cycle once the next row's label rows are held (which the
+  // first row's S job already needed), each short job enters its start buffer a fixed time after it
+  // goes out and requests its stream then, and four streams may be open. The first four requests,
+  // for E' and SE' of row 0 and E' and SE' of row 1, therefore go out 0, 1, 3 and 4 cycles after the
+  // first; the fifth waits for a stream to end and is not judged.
+  task seam_jobs_in_order();
+    int serial;
+    tile_begin(4'd4, 16'd0, 16'd0, 32'd9);
+    for (int row = 0; row < 48; row++) begin
+      cell_point(row, 31, 0, 3);
+      cell_point(row, 31, 1, 11);
+    end
+    for (int row = 0; row < 49; row++) begin
+      cell_point(row, 32, 15, 4);
+      cell_point(row, 32, 14, 12);
+    end
+`ifdef STRIPE_BENCH
+    east_order_expected.delete();
+    for (int row = 0; row < 48; row++) begin
+      east_order_expected.push_back(row);
+      east_order_expected.push_back(row + 1);
+      if (row > 0)
+        east_order_expected.push_back(row - 1);
+    end
+    // +bench_fault=east_order swaps two expected rows, to see the check fail on a wrong expectation
+    if (bench_fault == "east_order") begin
+      east_order_expected.insert(5, east_order_expected[6]);
+      east_order_expected.delete(7);
+    end
+    east_order_seen = 0;
+    east_order_wrong = 0;
+    east_order_on = 1'b1;
+`endif
+    run_tile("short seam jobs in order", serial);
+    report_tile(serial);
+`ifdef STRIPE_BENCH
+    east_order_on = 1'b0;
+    if (east_order_expected.size() != 0)
+      fail($sformatf("east requests in seam job order: %0d requests seen, %0d expected ones missing",
+                     east_order_seen, east_order_expected.size()));
+    else
+      note($sformatf("east requests in seam job order: %0d requests, %0d out of order", east_order_seen,
+                     east_order_wrong));
+    if (east_order_seen >= 4 &&
+        (east_order_cycle[1] - east_order_cycle[0] != 1 || east_order_cycle[2] - east_order_cycle[0] != 3 ||
+         east_order_cycle[3] - east_order_cycle[0] != 4))
+      fail($sformatf("east requests in seam job order: the first four went out %0d, %0d and %0d cycles after the first, expected 1, 3 and 4",
+                     east_order_cycle[1] - east_order_cycle[0], east_order_cycle[2] - east_order_cycle[0],
+                     east_order_cycle[3] - east_order_cycle[0]));
+`endif
   endtask
 
   // R3 worst case: zigzag seams with eight sweeps and 2,025 boundary pairs in full tile

@@ -168,6 +168,8 @@ module clu_tb #(
   int     errors = 0;
   int     printed = 0;
   bit     checks_on = 1'b0;
+  // a wrong expectation put into one of the bench's own checks, to see that check fail
+  string  bench_fault = "";
 
   // register contents as the bench last wrote them
   logic [3:0]  config_shift = 4'd4;
@@ -386,6 +388,161 @@ module clu_tb #(
       fail_rule("irq high while CTRL.IRQ_EN is 0");
   end
 
+`ifdef STRIPE_BENCH
+  // Directed traffic at stripe 1's own seam ports. Only the stripe bench has these nets; the top's
+  // bench runs the same tiles and checks their IDs.
+
+  // West edge: in a tile in which stripe 0 holds no point, and so sends no list request, the bench
+  // takes stripe 0's place as the requester. Its requests and credits are forced onto the nets
+  // between the top's shell and the stripe while west_driving is set; the port monitor judges every
+  // beat the stripe serves (the point, the end mark at the list end or the count, the resume slot).
+  bit          west_driving = 1'b0;
+  bit          west_busy = 1'b0;
+  logic        west_drv_rq_valid = 1'b0;
+  logic [5:0]  west_drv_rq_row = 6'd0;
+  logic [10:0] west_drv_rq_start = 11'd0;
+  logic [2:0]  west_drv_rq_max = 3'd0;
+  logic        west_drv_credit = 1'b0;
+
+  always @(west_driving)
+    if (west_driving) begin
+      force stripe1_west_rq_valid = west_drv_rq_valid;
+      force stripe1_west_rq_row = west_drv_rq_row;
+      force stripe1_west_rq_start = west_drv_rq_start;
+      force stripe1_west_rq_max = west_drv_rq_max;
+      force stripe1_west_rs_credit = west_drv_credit;
+    end else begin
+      release stripe1_west_rq_valid;
+      release stripe1_west_rq_row;
+      release stripe1_west_rq_start;
+      release stripe1_west_rq_max;
+      release stripe1_west_rs_credit;
+    end
+
+  // Each row's list is asked for in pieces: from the head with the row's first count, then from the
+  // slot that the piece's last beat names, with the next count, until a last beat flags the list
+  // end. A count of 0 asks for the rest of the list. The rows run side by side, one request a cycle,
+  // at most one open request a row and so never more than eight queued at the stripe. Each beat's
+  // credit goes back after a delay of 0 to 3 cycles. Requests start 8 cycles into stripe 1's PAIRS
+  // and must all be served before PAIRS ends; each row must get exactly its list's points.
+  task automatic west_requests(input int rows [$], input int lengths [$], input int counts [$]);
+    int       open [$];
+    int       waiting [$];
+    int       piece [$];
+    int       resume [int];
+    int       served [int];
+    int       asks [int];
+    int       credit_due [$];
+    int       beat_row;
+    int       requests;
+    longint   pairs_cycles;
+    bit       done;
+    for (int k = 0; k < rows.size(); k++) begin
+      waiting.push_back(rows[k]);
+      resume[rows[k]] = 11'h400;
+      served[rows[k]] = 0;
+      asks[rows[k]] = 0;
+    end
+    requests = 0;
+    pairs_cycles = 0;
+    while (stripe1_spn_phase !== 3'd2) begin
+      @(posedge clk);
+      if (++pairs_cycles > 50000) begin
+        fail("west-edge directed requests: stripe 1 never reached PAIRS");
+        return;
+      end
+    end
+    repeat (8) @(posedge clk);
+    #(bench_delay);
+    west_driving = 1'b1;
+    done = 1'b0;
+    while (!done) begin
+      // outputs are sampled in the middle of the cycle, as the next rising edge will see them
+      @(negedge clk);
+      if (stripe1_west_rs_valid === 1'b1) begin
+        credit_due.push_back(cycle + $urandom % 4);
+        if (open.size() == 0) begin
+          fail("west-edge directed requests: a beat with no request open");
+        end else begin
+          beat_row = open[0];
+          served[beat_row]++;
+          if (stripe1_west_rs_last === 1'b1) begin
+            void'(open.pop_front());
+            if (stripe1_west_rs_next[10] !== 1'b1) begin
+              resume[beat_row] = int'(stripe1_west_rs_next);
+              waiting.push_back(beat_row);
+            end
+          end
+        end
+      end
+      if (stripe1_spn_phase !== 3'd2) begin
+        fail($sformatf("west-edge directed requests: PAIRS ended with %0d requests open and %0d rows waiting",
+                       open.size(), waiting.size()));
+        break;
+      end
+      @(posedge clk);
+      #(bench_delay);
+      west_drv_rq_valid = 1'b0;
+      west_drv_credit = 1'b0;
+      if (credit_due.size() != 0 && credit_due[0] <= cycle) begin
+        void'(credit_due.pop_front());
+        west_drv_credit = 1'b1;
+      end
+      if (waiting.size() != 0) begin
+        beat_row = waiting.pop_front();
+        west_drv_rq_valid = 1'b1;
+        west_drv_rq_row = 6'(beat_row);
+        west_drv_rq_start = 11'(resume[beat_row]);
+        west_drv_rq_max = 3'(counts[(asks[beat_row] + beat_row) % counts.size()]);
+        asks[beat_row]++;
+        open.push_back(beat_row);
+        requests++;
+      end
+      done = (open.size() == 0 && waiting.size() == 0 && credit_due.size() == 0);
+    end
+    @(posedge clk);
+    #(bench_delay);
+    west_drv_rq_valid = 1'b0;
+    west_drv_credit = 1'b0;
+    west_driving = 1'b0;
+    for (int k = 0; k < rows.size(); k++)
+      if (served[rows[k]] != lengths[k])
+        fail($sformatf("west-edge directed requests: row %0d served %0d points of its %0d", rows[k],
+                       served[rows[k]], lengths[k]));
+    note($sformatf("west-edge directed requests: %0d requests on %0d rows served", requests, rows.size()));
+  endtask
+
+  // East edge: in a tile whose only seam jobs are short (every cell on both sides of the seam holds
+  // one or two points), every seam job opens its own stream as soon as it is in its start buffer,
+  // the start buffers are served oldest first and no slot asks for a stream, so the rows of the
+  // east requests follow the order in which the scheduler forms the seam jobs.
+  bit east_order_on = 1'b0;
+  int east_order_expected [$];
+  int east_order_seen = 0;
+  int east_order_wrong = 0;
+  longint east_order_cycle [4];
+
+  always @(negedge clk)
+    if (east_order_on && stripe1_east_rq_valid === 1'b1) begin
+      if (east_order_expected.size() == 0) begin
+        fail_rule("east requests in seam job order: a request after the last expected one");
+      end else begin
+        if (int'(stripe1_east_rq_row) != east_order_expected[0]) begin
+          east_order_wrong++;
+          if (east_order_wrong <= 3)
+            fail($sformatf("east requests in seam job order: request %0d for row %0d, expected row %0d",
+                           east_order_seen, stripe1_east_rq_row, east_order_expected[0]));
+          else
+            errors++;
+        end
+        void'(east_order_expected.pop_front());
+      end
+      if (east_order_seen < 4)
+        east_order_cycle[east_order_seen] = cycle;
+      east_order_seen++;
+    end
+`endif
+
   // runs as class methods, which the simulator compiles once instead of inlining at every call
   `include "clu_runs.svh"
 
@@ -399,6 +556,7 @@ module clu_tb #(
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     activity_only = $test$plusargs("activity");
+    void'($value$plusargs("bench_fault=%s", bench_fault));
     void'($urandom(seed));
     note($sformatf("test %s, seed %0d, clock period %0.3f ns, %0d lane tile bound %0d cycles", test_name, seed,
                    period_ns, LANES, BUDGET));
