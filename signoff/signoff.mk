@@ -45,7 +45,7 @@ SIDE_CHECKS_LOG = $(SIGNOFF_OUT)/side_checks.log
 # levels reads the spread drop, so those follow the top's run. A check after a
 # colon must have passed first; otherwise the one before it is recorded as
 # not run.
-SIDE_CHECKS    ?= check-floorplan-routed check-bump-map scan-sim-stripe scan-sim-top xcheck views views-check
+SIDE_CHECKS    ?= check-floorplan-routed check-bump-map scan-sim-stripe scan-sim-top xcheck prove-lane-flags views views-check
 SIGNOFF_CHECKS ?= flat-timing top-ir:check-bump-map static-drop:top-ir
 own_checks = MAKE="$(MAKE)" scripts/own_checks.sh $(SIGNOFF_RECORD)
 .PHONY: signoff
@@ -63,6 +63,12 @@ signoff:
 	tail -4 $(POWER_LOADS_LOG); \
 	echo "own checks:"; cat $(SIGNOFF_RECORD); \
 	exit $$status
+
+# the lane's registered in-flight flags against the stage-tag compares they
+# replaced, proven by induction on the RTL
+.PHONY: prove-lane-flags
+prove-lane-flags:
+	scripts/prove_lane_flags.sh $(BUILD)/proofs/lane_flags
 
 # bump map
 # sign-off and make top-ir both read the bumps from signoff/clu_top.toml;
