@@ -126,7 +126,3 @@ module = "stripe_lane"
 text = ["default: begin"]
 reason = "the job state holds one of its five codes from reset on, so the default arm is never taken"
 
-[[coverage.exclude]]
-module = "stripe_seam"
-text = ["end else if (slot_go) begin"]
-reason = "a resume request needs a remote inner list of more than four points, but a neighbour's list is inner only when its saturating count is 1 or 2 and lower than the own cell's, so its first stream always reaches the list end"
