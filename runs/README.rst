@@ -63,6 +63,7 @@ r47   clu_stripe  RTL simulation     n/a      n/a       n/a       n/a       n/a 
 r48   clu_stripe  RTL simulation     n/a      n/a       n/a       n/a       n/a    n/a          r48-both-patches
 r49   clu_stripe  route, GDS         +52.5    0         +10.9     108 grt   0      11,870.5     r49-new-freeze
 r50   clu_stripe  whole sign-off     +57.9    0         +9.8      n/a       0      11,870.5     r50-make-signoff
+r51   clu_stripe  mutants            n/a      n/a       n/a       n/a       n/a    n/a          r51-seam-port-tests
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.
