@@ -844,3 +844,54 @@ the status column gives what the freeze of ``7959b3e`` settles.
        constraints are sign-off's and list each flow-only offset and the
        ECO's padding with its reason.
      - the integration notes' ports section
+
+Review of the record of the freeze at 7959b3e
+=============================================
+
+The README, the records r49 and r50, the pending list, the stripe's walker,
+the interface's seam edges, the specification's lane section and both
+pictures were read against the requirements, with no flow run. Findings E1
+to E4 are that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - finding
+     - severity
+     - fix and status
+     - test
+   * - E1
+     - The stripe's draw catches 23 of 30 (26 needed). Survivor 9 would send
+       a counted piece one beat too long, yet no tile asks for a piece
+       shorter than its list; 10 and 12 are reached by no check; 18, 23, 27
+       and 32 break service rules that nothing checks.
+     - serious
+     - Partly fixed. The ``seams`` run asks stripe 1's west edge for pieces
+       of lists (catches 9) and checks the order and first spacing of its
+       east requests (catches 10). Survivors 12, 18, 23 and 27 change only
+       cycle counts and every port sequence stays the design's; 32 changed
+       nothing in the runs and is left to sign-off's proof. 25 of 30, open
+       as a pending row (r51).
+     - stripe mutants inside sign-off (r51, r53)
+   * - E2
+     - r50 is not one run: the top was run again after the disk filled, and
+       flat timing, load power and the drops were not taken.
+     - serious
+     - Fixed: stale folders removed (a build takes about 16 GB), one record
+       run of one commit with every own check (r53). A first attempt was not
+       taken because flat timing was killed for memory (r52).
+     - ``make signoff --record`` (r53)
+   * - E3
+     - The README's table lacks the power, clock gating, idle SRAM, drop,
+       SLVT and layer targets.
+     - minor
+     - Fixed: the Release 1.1 section lists every target with r53's figure.
+     - README
+   * - E4
+     - The lane's registered in-flight flags were checked only for five
+       cycles from reset and by identical cycle counts.
+     - minor
+     - Fixed: proven by induction, with a negative control (r51).
+     - ``make prove-lane-flags``

@@ -2,10 +2,10 @@
 Ghaghara-CLU integration notes
 ===============================
 
-``clu_top`` is delivered as a hard block of 944.676 x 178.200 um in ASAP7. It
-holds four placed copies of the partition ``clu_stripe`` (213.732 x
-142.560 um each) in a row along its north edge, 9.756 um apart, the spine
-logic in the 33.48 um band along its south edge and the two
+``clu_top`` is delivered as a hard block of 971.946 x 182.520 um in ASAP7. It
+holds four placed copies of the partition ``clu_stripe`` (220.266 x
+146.880 um each) in a row along its north edge, 10.134 um apart, the spine
+logic in the 34.56 um band along its south edge and the two
 equivalence-table SRAMs at its west end, each followed by a gap of
 11.792 um. The block is clocked by one input, ``clk`` (800 MHz), and forwards
 the divided register clock on its ``lite_clk`` output. The point and result
@@ -15,16 +15,11 @@ on the south edge on M3, and the supplies are M9 straps fed by bumps on a
 ports and registers in *Ghaghara-CLU interface*. This document gives what the
 SoC needs to place, time, test and feed the block.
 
-Each figure names the run that made it. Run r45 is ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean clone of commit ``1eb2757``, with the RTL
-frozen at ``d41c941`` and the ECO's hold cells for the stream input registers
-(``fc03111``) taken in before the top's flow. It built both levels to GDS and
-ran both whole sign-off runs and the project's own checks. These are the
-final layouts, and
-pins, outline, scan stitching and the ECO come from its layout build. A
-figure marked "earlier layout" comes from a run recorded in ``runs/`` on
-layouts built before the final RTL, and was not measured on the final
-layouts.
+Each figure names the run that made it. Run r53 is ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of commit ``a1b27a0``, with the RTL
+frozen at ``7959b3e``. It built both levels to GDS and ran both whole
+sign-off runs and the project's own checks. These are the final layouts, and
+pins, outline, scan stitching and the ECO come from its layout build.
 
 Pins
 ====
@@ -40,15 +35,15 @@ Pins
    * - ``s_axis_*`` (67)
      - north
      - M7
-     - x = 282.9 to 388.4 um, the west half of stripe 1
+     - x = 290.8 to 398.6 um, the west half of stripe 1
    * - ``m_axis_*`` (67)
      - north
      - M7
-     - x = 613.3 to 718.8 um, the east half of stripe 2
+     - x = 631.2 to 739.2 um, the east half of stripe 2
    * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
      - south
      - M3
-     - x = 470.8 to 473.8 um, at the centre of the core
+     - x = 484.5 to 487.5 um, at the centre of the core
    * - ``s_axil_*`` (99), ``lite_clk``, ``irq``
      - south
      - M3
@@ -57,8 +52,8 @@ Pins
      - south
      - M3
      - chain c = 4s+m as a pair 0.504 um apart, under quarter m of stripe s
-       for stripes 1 to 3, and for stripe 0 at x = 122.6, 165.4, 208.1 and
-       250.9 um, east of the register interface
+       for stripes 1 to 3, and for stripe 0 east of the register
+       interface, from x = 123.4 um
    * - ``VDD``, ``VSS``
      - whole die
      - M9
@@ -66,7 +61,7 @@ Pins
 
 Each signal pin reaches 300 nm into the die, 32 nm wide on M7 and 18 nm on
 M3. The stream pins stand at least 0.136 um clear of the M7 supply straps.
-Pin positions are the pin centres in the final DEF of r34.
+Pin positions are the pin centres in the final DEF of r53.
 
 Ports and budgets
 =================
@@ -160,7 +155,7 @@ because that register changes only at a ``clk`` edge that is also a rising
 ``lite_clk`` edge. The testbench fails any run in which one of these outputs
 changes one ``clk`` period before a rising ``lite_clk`` edge.
 
-With these budgets both levels meet timing in r45. The top's sign-off times
+With these budgets both levels meet timing in r53. The top's sign-off times
 the stripes on their timing models, and flat timing (``make flat-timing``)
 times the top with the four routed stripes in place of the models, on both
 levels' sign-off netlists and extraction.
@@ -174,32 +169,34 @@ levels' sign-off netlists and extraction.
      - hold, fast
      - run
    * - stripe, its own sign-off
-     - +61.6 ps
-     - +12.8 ps
-     - r45
+     - +57.9 ps
+     - +9.8 ps
+     - r53
    * - top sign-off, func
-     - +22.0 ps
+     - +23.9 ps
+     - +9.6 ps
+     - r53
+   * - top sign-off, all modes
+     - +23.9 ps
      - +8.9 ps
-     - r45
-   * - top sign-off, shift and capture
-     - +4,824.8 ps
-     - +8.9 ps
-     - r45
+     - r53
    * - flat, func
-     - +22.0 ps
-     - +9.3 ps
-     - r45
+     - +23.9 ps
+     - +9.6 ps
+     - r53
    * - flat, shift and capture
-     - +4,824.8 ps
+     - +4,757.7 ps
      - +8.9 ps
-     - r45
+     - r53
 
-Every flat session passes with no negative slack (``make flat-timing``, r45).
-The top's worst setup path runs inside ingress (``beat_point`` to
-``offset_dy``). ``m_axis_tready`` and the point stream's inputs each end in a
-register beside their pins, and the top's worst hold is one of those
-registers, ``s_axis_tdata[1]`` into its input register at the fast corner.
-The stripe's worst hold is a scan hop from ID fill into the pair scheduler.
+Every flat session passes with no negative slack (``make flat-timing``, r53).
+The stripe's worst setup path runs inside a lane's squares
+(``s2_hl`` to ``s3_sq``) and its worst hold between two of the pair
+scheduler's context registers (``u_pairs.context_index``). The top's worst
+setup path runs from the equivalence table's second walker
+(``u_eqtab.u_walker_b.node_q``) into the address of its SRAM, a path whose
+SRAM timing is typical only, and its worst functional hold from that walker's
+word register into the table's kept words.
 
 Clocks
 ======
@@ -234,9 +231,8 @@ goes from 0 to 1. The divider is reset by ``rst_n``, so ``lite_clk`` stops
 while ``rst_n`` is low and starts again in a known phase.
 
 The SoC's side of each budget counts from the mean clock arrival at the top's
-registers, which the top's sign-off of r45 reads as 529 ps (slow), 385 ps
-(typical) and 301 ps (fast) after the ``clk`` pin. The port registers lie
-within 25 ps of that mean at the slow corner.
+registers, which flat timing of r53 reads as 525.8 ps (slow) and 293.1 ps
+(fast) after the ``clk`` pin, over the top's 6,871 functional registers.
 
 Resets
 ======
@@ -313,18 +309,18 @@ Scan chains
 ===========
 
 The block has sixteen chains, stitched by location after placement, with
-62,360 scan flops in all (13,846 in each stripe and 6,976 in the top) and no
+65,796 scan flops in all (14,705 in each stripe and 6,976 in the top) and no
 lockup latch. Chain 4s+m runs from ``scan_in[4s+m]`` through chains 2m and
 2m+1 of stripe s and then through one column of the top's own flops to
-``scan_out[4s+m]``. In every stripe the chains hold 1,730 or 1,731 flops, so
-a pair holds 3,461 or 3,462, and a column of the top holds 436 or 437. The
-chains hold 3,897 or 3,898 flops. The order of flops within a chain is that
+``scan_out[4s+m]``. In every stripe the chains hold 1,838 or 1,839 flops, so
+a pair holds 3,676 or 3,677, and a column of the top holds 436 or 437. The
+chains hold 4,112 or 4,113 flops. The order of flops within a chain is that
 of the final netlist and is not given here. ASAP7's scan flop has only an
 inverted output, so a chain with an odd number of inverting hops returns its
-pattern inverted. In the scan shift simulation of the final netlists of r45
-(``make scan-sim-top``) every chain passes; chains 0, 2, ..., 14 return their
-pattern inverted and the others as shifted in. The longest chain holds 3,898
-flops, so a full load takes 3,898 shift cycles.
+pattern inverted. In the scan shift simulation of the final netlists of r53
+(``make scan-sim-top``) every chain passes; chains 3, 7, 11 and 15 return
+their pattern inverted and the others as shifted in. The longest chain holds
+4,113 flops, so a full load takes 4,113 shift cycles.
 
 Power
 =====
@@ -335,8 +331,8 @@ on a group of three 2 um M9 straps of its rail, with the rows spread evenly
 over the straps' height. The bump map stands in the top's sign-off
 configuration, written from the routed DEF by ``make bump-map``, and both the
 sign-off's drop analysis and ``make top-ir`` read it there. On the die of
-r34 it holds 95 VDD and 90 VSS bumps, and ``make check-bump-map`` finds every
-point of the die within 32.0 um of a VDD bump and 53.8 um of a VSS bump
+r53 it holds 100 VDD and 95 VSS bumps, and ``make check-bump-map`` finds every
+point of the die within 32.4 um of a VDD bump and 54.0 um of a VSS bump
 (limit 55.9 um, the pitch and half the pitch at a right angle). Below M9 the two rails take turns in
 1.7 um M8 straps every 2.7 um, placed so that each pair of the stripes'
 supply pin rows lies between a VDD strap 1.35 um above it and a VSS strap
@@ -359,24 +355,28 @@ times full load. The SoC's package and bump resistance come on top of it.
      - VSS
      - run
    * - stripe, its own grid from its pins
-     - 0.47%
-     - 0.47%
-     - r45
+     - 0.41%
+     - 0.49%
+     - r53
    * - top at the stripes' pins, sign-off's point load
-     - 0.77%
      - 0.85%
-     - r45
+     - 0.92%
+     - r53
    * - top, load spread along the stripes' pins
+     - 0.25%
      - 0.21%
-     - 0.36%
-     - r45
-   * - through both levels at 1.25 times full load
-     - 1.55%
-     - 1.61%
-     - r45
+     - r53
+   * - through both levels at 1.25 times full load, point load
+     - 1.58%
+     - 1.76%
+     - r53
+   * - through both levels at 1.25 times full load, spread load
+     - 0.83%
+     - 0.86%
+     - r53
 
-The top's worst drop in r45 lies at the supply pins of ``u_stripe2`` on VDD
-and of ``u_stripe0`` on VSS. ``make static-drop`` adds the stripe's worst drop
+The top's worst drop in r53 lies at the supply pins of ``u_stripe1`` on VDD
+and of ``u_stripe2`` on VSS. ``make static-drop`` adds the stripe's worst drop
 to the top's at each stripe's pins, scales by 1.25 and judges each rail
 against 3.0%.
 
@@ -387,12 +387,12 @@ M7 straps at the stripes' middles stand at those points. ``make top-ir``
 spreads each stripe's load along its pins, and ``make static-drop`` adds the
 levels and judges both.
 
-Full-load power at the typical corner is 153.2 mW for the whole block by
+Full-load power at the typical corner is 156.5 mW for the whole block by
 the top's sign-off power check over the workload tiles, which counts each
-stripe with the 36.3 mW of its own sign-off (r45). It rests on the
+stripe with the 37.1 mW of its own sign-off (r53). It rests on the
 specification's SRAM power and is an estimate. The standard cells' power at
 each load comes from ``make power-loads``, one tile period of the routed
-netlists of r45 at the typical corner, on the final ECO:
+netlists of r53 at the typical corner, on the final ECO:
 
 .. list-table::
    :header-rows: 1
@@ -404,24 +404,24 @@ netlists of r45 at the typical corner, on the final ECO:
      - target
      - SRAMs (estimate)
    * - full
-     - 28.99 mW
+     - 32.32 mW
      - 100%
      -
-     - 19.35 mW
+     - 19.40 mW
    * - quarter
-     - 5.82 mW
+     - 6.50 mW
      - 20.1%
      - 40% or less
      - 4.39 mW
    * - idle
-     - 0.85 mW
+     - 0.94 mW
      - 2.9%
      - 15% or less
      - 0 mW
 
-In that run 93.8% of the flops sat behind clock gates inferred in synthesis
-(target 90% or more), and no SRAM enable was high or unknown in the idle
-window.
+In that run 92.1% of the flops (60,623 of 65,796) sat behind clock gates
+inferred in synthesis (target 90% or more), and no SRAM enable of the 34
+macros was high or unknown in the idle window.
 
 Layers
 ======
@@ -442,8 +442,8 @@ Layers
        straps over each label register file
    * - M6
      - signals and supply straps; over a stripe only in its eight bands
-     - signals, supply straps and pins, outside nine bands of 5.4 um that
-       take 48.6 um, 34.1% of the height (r34)
+     - signals, supply straps and pins, outside the bands kept for the top,
+       33.1% of the height (r53, the placed layout's check)
    * - M7
      - signals, the stream buses over the stripes, supply straps
      - not used
@@ -506,111 +506,155 @@ the slow corner, so it reads in any timer without the sign-off's helper.
 
 The top's ECO puts an ``HB4xp67`` delay cell in front of the scan input of
 ``u_regs.rdata_q[8]``, which follows the early-clocked divider, and a delay
-cell in front of every other scan input that holds less than 10 ps at the
-fast corner on the routed parasitics: 14 of them on the final layout. It
-also puts a ``BUFx6f`` in front of the clock pins of the three clock gates
-enabled from ``m_axis_tready`` (see Ports and budgets). The router finished
-all of them with no violation (r34).
+cell in front of every other scan input and register interface input that
+holds less than 10 ps at the slow corner on the routed parasitics: 29 of them
+on the final layout, 19 scan inputs and 10 read data inputs. The router
+finished all of them with no violation (r53).
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
-   * - scan input
+   * - input
      - hold slack before the ECO
      - cell
-   * - ``u_egress.gen_queue[3].u_queue.storage[14][2]``
-     - +9.6 ps
+   * - ``u_regs.rdata_q[8]/SI``
+     - early-clocked divider
+     - ``HB4xp67``
+   * - ``u_eqtab.gen_query[2].node[1]/SI``
+     - +8.6 ps
      - ``HB2xp67``
-   * - ``u_egress.gen_queue[3].u_queue.storage[14][5]``
-     - +9.6 ps
+   * - ``u_regs.cell_shift_q[0]/SI``
+     - +1.7 ps
      - ``HB2xp67``
-   * - ``u_egress.gen_queue[3].u_queue.storage[8][3]``
-     - +9.7 ps
+   * - ``u_regs.cell_shift_q[3]/SI``
+     - -3.8 ps
      - ``HB2xp67``
-   * - ``u_egress.gen_queue[3].u_queue.storage[8][7]``
-     - +9.6 ps
+   * - ``u_regs.done_q/SI``
+     - +6.4 ps
      - ``HB2xp67``
-   * - ``u_regs.origin_x_q[15]``
-     - +3.5 ps
+   * - ``u_regs.done_toggle_seen/SI``
+     - -25.1 ps
+     - ``HB4xp67``
+   * - ``u_regs.origin_x_q[5]/SI``
+     - +1.8 ps
      - ``HB2xp67``
-   * - ``u_regs.origin_x_q[9]``
-     - +2.7 ps
+   * - ``u_regs.origin_x_q[8]/SI``
+     - +2.1 ps
      - ``HB2xp67``
-   * - ``u_regs.origin_y_q[11]``
-     - +3.8 ps
+   * - ``u_regs.origin_y_q[10]/SI``
+     - -7.7 ps
      - ``HB2xp67``
-   * - ``u_regs.origin_y_q[15]``
-     - +4.0 ps
+   * - ``u_regs.origin_y_q[6]/SI``
+     - -7.6 ps
      - ``HB2xp67``
-   * - ``u_regs.origin_y_q[7]``
-     - +8.3 ps
+   * - ``u_regs.rdata_q[10]/SI``
+     - -12.9 ps
+     - ``HB4xp67``
+   * - ``u_regs.rdata_q[1]/SI``
+     - -11.1 ps
+     - ``HB4xp67``
+   * - ``u_regs.rdata_q[23]/SI``
+     - -2.8 ps
      - ``HB2xp67``
-   * - ``u_regs.origin_y_q[9]``
-     - +6.9 ps
+   * - ``u_regs.rdata_q[2]/SI``
+     - -13.2 ps
+     - ``HB4xp67``
+   * - ``u_regs.rdata_q[31]/SI``
+     - +6.8 ps
      - ``HB2xp67``
-   * - ``u_regs.thresh_sq_q[15]``
-     - +7.8 ps
+   * - ``u_regs.thresh_sq_q[10]/SI``
+     - -3.2 ps
      - ``HB2xp67``
-   * - ``u_regs.thresh_sq_q[20]``
-     - +4.5 ps
+   * - ``u_regs.thresh_sq_q[22]/SI``
+     - +1.4 ps
      - ``HB2xp67``
-   * - ``u_regs.thresh_sq_q[26]``
-     - +9.0 ps
+   * - ``u_regs.thresh_sq_q[24]/SI``
+     - +2.6 ps
      - ``HB2xp67``
-   * - ``u_regs.thresh_sq_q[29]``
-     - +8.1 ps
+   * - ``u_regs.thresh_sq_q[3]/SI``
+     - -9.0 ps
+     - ``HB4xp67``
+   * - ``u_regs.thresh_sq_q[7]/SI``
+     - -5.6 ps
+     - ``HB2xp67``
+   * - ``u_regs.rdata_q[16]/D``
+     - -2.6 ps
+     - ``HB2xp67``
+   * - ``u_regs.rdata_q[17]/D``
+     - +4.6 ps
+     - ``HB2xp67``
+   * - ``u_regs.rdata_q[20]/D``
+     - -5.6 ps
+     - ``HB2xp67``
+   * - ``u_regs.rdata_q[21]/D``
+     - -4.7 ps
+     - ``HB2xp67``
+   * - ``u_regs.rdata_q[23]/D``
+     - -3.2 ps
+     - ``HB2xp67``
+   * - ``u_regs.rdata_q[26]/D``
+     - -3.7 ps
+     - ``HB2xp67``
+   * - ``u_regs.rdata_q[27]/D``
+     - -6.8 ps
+     - ``HB2xp67``
+   * - ``u_regs.rdata_q[28]/D``
+     - -4.4 ps
+     - ``HB2xp67``
+   * - ``u_regs.rdata_q[29]/D``
+     - -6.8 ps
+     - ``HB2xp67``
+   * - ``u_regs.rdata_q[31]/D``
+     - -3.9 ps
      - ``HB2xp67``
 
 ``make views-check`` times every port of the stripe on its timing model and
 on sign-off's netlist and parasitics at each corner, and fails on a
-difference over 8 ps. On the views of r45, written from sign-off's
-extraction one corner a session, it passed at every corner, with the model
-at most 1.0 ps from the layout (slow corner). The stripe views serve the
-top's own flow, and r45 built the top on the views it wrote. No timing model
+difference over 8 ps. On the views of r53, written from sign-off's
+extraction one corner a session, it passed at every corner over 1,908 port
+checks, with the model at most 0.89 ps from the layout (slow corner). The
+stripe views serve the top's own flow, and r53 built the top on the views it
+wrote. No timing model
 or abstract of ``clu_top`` itself is delivered. ``make views`` runs inside
-``make signoff`` and wrote the hand-off folder of the final layouts in r45.
+``make signoff`` and wrote the hand-off folder of the final layouts in r53.
 
 Known limits and open items
 ===========================
 
-The design is not signed off. In r45 both whole sign-off runs end OPEN, the
-stripe with 24 checks passed and the top with 24. The open items are listed
-in ``signoff/pending``:
+The design is not signed off. In r53 the stripe's whole sign-off ends OPEN
+with 27 checks passed, its mutant draw open (25 of 30 caught, 26 needed), and
+the top's ends OPEN with 28 passed, its levels check open while the stripe is
+open. The open items are listed in ``signoff/pending``:
 
-* Two tiles within the cycle budget's conditions miss the bound of 8,524
-  cycles on the RTL and on both netlists (9,661 and 8,638 cycles, run r43):
-  ID fill's walks in one bank at a time, and jobs that hit on their first
-  pair beside a long job. They stay in the testbench as failing tests, so
-  bench, gate-level simulation, coverage and mutants are open at both
-  levels, and with them the top's levels check. Patches for both causes are
-  kept beside their records (r46, r47), and together they bring every tile
-  of the testbench within the bound (r48); they are not in this freeze.
+* The stripe's mutant draw misses its bar by one mutant. Four survivors
+  change only a tile's cycle count, and one changed nothing seen in the
+  runs and is left to sign-off's proof, which did not finish.
 * The specification's own worst case by phase does not add up to the bound
   (10,359 cycles, run r43), so the bound is not shown for every tile within
   the conditions (*Ghaghara-CLU specification*, What does not fit).
 
-Every other tile of the testbench meets the bound, the longest at 8,445
-cycles, and the workload tiles take at most 8,340 (r45). On the stripe's own
-bench before the probe tiles its draw catches 26 of 30 mutants (r44).
+Every tile of the testbench meets the bound of 8,524 cycles on the RTL and
+both netlists, the longest at 8,506 (18 cycles of margin), and the workload
+tiles take at most 8,323 (r53).
 
-Every other sign-off check passes at both levels in r45, drop and DRC among
-them. Sign-off checks DRC in a sample of windows (66 of the stripe's 330 and
-342 of the top's 1,710), so DRC outside the drawn windows is not checked.
-Markers in the rules that stock blocks break too (31,039 in the stripe and
-229,567 in the top) are not judged. The kit has no LVS deck, so LVS traces
+Every other sign-off check passes at both levels in r53, drop and DRC among
+them. Sign-off checks DRC in a sample of windows (69 of the stripe's 345 and
+373 of the top's 1,862), so DRC outside the drawn windows is not checked.
+Markers in the rules that stock blocks break too (32,489 in the stripe and
+246,864 in the top) are not judged. The kit has no LVS deck, so LVS traces
 the metal and vias to the cells' pins and extracts no device.
 
-Of the project's own checks in r45, every one passes on the final layouts:
-the routed floorplan (utilization 0.538 against 0.54 +- 0.01), the bump map,
+Of the project's own checks in r53, every one passes on the final layouts:
+the routed floorplan (utilization 0.536 against 0.54 +- 0.01), the bump map,
 flat timing in three modes at both corners, the scan shift of both levels
-(13,846 flops in each stripe's eight chains, 62,360 in the top's sixteen),
+(14,705 flops in each stripe's eight chains, 65,796 in the top's sixteen),
 the unknown-value check (no unknown control output in 634 samples over 649
-core cycles), the hand-off views and the timing model against the stripe's
-sign-off timing, load power, the top's drop with spread load and the static
-drop through both levels (1.55% VDD and 1.61% VSS at 1.25 times full load).
-Their results and times
-stand in ``build/signoff/own_checks.txt`` of the run.
+core cycles), the proof of the lane's in-flight flags, the hand-off views
+and the timing model against the stripe's sign-off timing, load power, the
+top's drop with spread load and the static drop through both levels (1.58%
+VDD and 1.76% VSS at 1.25 times full load). Their results and times stand in
+``build/signoff/own_checks.txt`` of the run.
 
 The SRAMs have one typical-only timing model, so their slacks at the slow and
 fast corners are estimates.

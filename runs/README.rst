@@ -64,9 +64,11 @@ r48   clu_stripe  RTL simulation     n/a      n/a       n/a       n/a       n/a 
 r49   clu_stripe  route, GDS         +52.5    0         +10.9     108 grt   0      11,870.5     r49-new-freeze
 r50   clu_stripe  whole sign-off     +57.9    0         +9.8      n/a       0      11,870.5     r50-make-signoff
 r51   clu_stripe  mutants            n/a      n/a       n/a       n/a       n/a    n/a          r51-seam-port-tests
+r52   both        make signoff       +23.9    0         +8.9      n/a       0      n/a          r52-make-signoff
+r53   both        make signoff       +23.9    0         +8.9      n/a       0      n/a          r53-make-signoff
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.
 The figures of r20 are flat timing of the top with its four stripes, its
 hold at the fast corner.
-``signoff.csv`` holds the figures of the last whole sign-off runs, r34.
+``signoff.csv`` holds the figures of the last whole sign-off runs, r53.
