@@ -1,5 +1,5 @@
 Whole sign-off with the seam port tests, stopped in flat timing
-==============================================================
+===============================================================
 
 ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=6 SIGNOFF_JOBS=10
 POWER_SIM_THREADS=3 FLAT_JOBS=3`` on a clean clone of commit ``cf3ce03``
