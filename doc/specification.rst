@@ -612,6 +612,44 @@ mask word of a row waits for that result's link bit as well. A lane holds at
 most 15 jobs at once (eight start buffers, the waiting job, two slots and four
 pipeline stages), so a free start buffer never waits for a tag.
 
+Start buffer cycles at the ports
+--------------------------------
+
+The rules above fix the cycle of every east request of a lane whose jobs are
+all short, once the cycles are known in which the east neighbour returns its
+beats. The design keeps the following latencies, so that a testbench can hold
+the east port to them with the neighbour's own serving delay as its input:
+
+* A job enters a start buffer in the cycle in which the scheduler hands it to
+  the lane. The scheduler hands over at most one job a cycle, in job order,
+  in each cycle in which it has the next job formed and a start buffer is
+  free or issues its job's last pair.
+* From the next cycle the job can have a start walker and ask for its stream.
+  A start walker that is idle, or that made the last read of its list in the
+  cycle before, takes the oldest job that waits for it and reads one point a
+  cycle from the list's head; a point is in the start buffer in the cycle
+  after its read. In
+  one cycle the inner start walker reads first, and the outer one's read is
+  refused when it is in the same bank (slot mod 4) and made again in the next
+  cycle.
+* One stream request is made a cycle, for the oldest job that waits for a
+  stream, while fewer than four of the lane's streams are open. The request
+  is on the east port two cycles later. A beat on the east port is in its
+  job's start buffer two cycles later, and the stream stops counting as open
+  in the cycle after its last point is in.
+* A job whose points are all in issues pairs from the next cycle. One pair
+  issues a cycle: that of the oldest ready job that issued no pair in the
+  three cycles before (none in the pipeline's first three stages), or, where
+  every ready job did, that of the oldest ready job.
+
+So a job of local lists of n points each issues its first pair n + 2 cycles
+after it enters (three for one point), and a job with a list across the seam
+R + 1 + n cycles after it enters, where R, from its request to its first
+point in the start buffer, is four cycles more than the east neighbour's
+delay from request to first beat at the port (six cycles for an idle
+neighbour). The first east request of a tile is on the port three cycles
+after its job enters.
+
 Cycle budget
 ============
 

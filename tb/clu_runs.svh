@@ -1167,7 +1167,20 @@ class clu_runs;
   // first row's S job already needed), each short job enters its start buffer a fixed time after it
   // goes out and requests its stream then, and four streams may be open. The first four requests,
   // for E' and SE' of row 0 and E' and SE' of row 1, therefore go out 0, 1, 3 and 4 cycles after the
-  // first; the fifth waits for a stream to end and is not judged.
+  // first. The fifth waits for a stream to end: four are open and the lane stops asking until the
+  // first one's last point is in its start buffer (Start buffer cycles at the ports).
+  // Every request, the fifth and later ones too, is held to its cycle by the start buffer schedule
+  // (sb_check), a model of the Pair test rules that takes the neighbour's beats as they come. Its
+  // scope holds here: every list has two points, no two points lie closer than 8 against a link
+  // distance of 3 (squared threshold 9), so no job hits; stripe 0 is empty, so no west
+  // request reads stripe 1's banks; and stripe 1 has no other job to form. From the third row on the
+  // eight start buffers are full, and a job enters only in the cycle in which another issues its
+  // last pair. Each row brings 16 pairs (S of column 15 with its two local lists, and E', SE' and NE'),
+  // so at one pair a cycle the rows settle to 16 cycles each, and which buffer frees in which cycle
+  // follows from the order in which the ready jobs issue: oldest first, a job with a pair in the
+  // pipeline's first three stages passed over while another ready job has none there. In the model
+  // a job can issue from the second cycle after its start walkers' last reads and from the third
+  // cycle after its stream's last beat at the east port, whichever is later.
   task seam_jobs_in_order();
     int serial;
     tile_begin(4'd4, 16'd0, 16'd0, 32'd9);
@@ -1195,6 +1208,7 @@ class clu_runs;
     east_order_seen = 0;
     east_order_wrong = 0;
     east_order_on = 1'b1;
+    sb_begin();
 `endif
     run_tile("short seam jobs in order", serial);
     report_tile(serial);
@@ -1212,6 +1226,7 @@ class clu_runs;
       fail($sformatf("east requests in seam job order: the first four went out %0d, %0d and %0d cycles after the first, expected 1, 3 and 4",
                      east_order_cycle[1] - east_order_cycle[0], east_order_cycle[2] - east_order_cycle[0],
                      east_order_cycle[3] - east_order_cycle[0]));
+    sb_check("short seam jobs in order");
 `endif
   endtask
 

@@ -541,6 +541,8 @@ module clu_tb #(
         east_order_cycle[east_order_seen] = cycle;
       east_order_seen++;
     end
+
+  `include "clu_start_buffers.svh"
 `endif
 
   // runs as class methods, which the simulator compiles once instead of inlining at every call
