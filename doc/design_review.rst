@@ -895,3 +895,55 @@ to E4 are that reading.
      - minor
      - Fixed: proven by induction, with a negative control (r51).
      - ``make prove-lane-flags``
+
+Review of the record run r53
+============================
+
+The README, the records r51 and r53, the pending list, the seam-job and
+served-list tiles with their port checks, the lane-flag proof and the
+specification's Pair test section were read against the requirements, with no
+flow run. Findings G1 to G3 are that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - finding
+     - severity
+     - fix and status
+     - test
+   * - G1
+     - In r53 every check of both levels passes but the stripe's draw, 25 of
+       30 (26 needed). Survivors 23 (a start buffer not passed over for one
+       cycle after its pair) and 27 (the younger of two start buffers read
+       first) move the east requests that wait behind full start buffers by
+       2 to 10 cycles, but the seam-job tile judged only its first four
+       requests.
+     - serious
+     - Fixed: the Pair test section gains Start buffer cycles at the ports,
+       the latencies that the design keeps at the east port, and the stripe
+       bench holds all 143 east requests of the seam-job tile to the cycles
+       and rows of a model of those rules, with the east neighbour's beats
+       as its input. It catches 23 and 27 (r54).
+     - ``seams`` run on the RTL and the stripe's netlist; stripe mutants
+       inside sign-off (r54, r55)
+   * - G2
+     - Survivors 18 (an ID fill walker counted in a bank it does not read)
+       and 12 (an ingest tracker of count 1 missed) move root queries and
+       IDFILL done by 0 to 12 cycles, and no tile holds either to a cycle.
+     - minor
+     - Open: the ID fill and List entries sections fix the queue choice
+       and where entries fall, but not ID fill's cycle latencies, so no
+       port event's cycle follows from the text. Both survivors are named
+       in the README and the testbench notes; the draw meets its bar
+       without them (27 of 30, r54).
+     - none
+   * - G3
+     - A bench monitor of the service rules inside the design, offered in
+       E1's fix, is closed to the stripe's bench, which may not reach inside
+       the design.
+     - minor
+     - Withdrawn from E1; the rules are held at the ports by exact cycles
+       (G1).
+     - none needed

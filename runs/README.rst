@@ -66,6 +66,7 @@ r50   clu_stripe  whole sign-off     +57.9    0         +9.8      n/a       0   
 r51   clu_stripe  mutants            n/a      n/a       n/a       n/a       n/a    n/a          r51-seam-port-tests
 r52   both        make signoff       +23.9    0         +8.9      n/a       0      n/a          r52-make-signoff
 r53   both        make signoff       +23.9    0         +8.9      n/a       0      n/a          r53-make-signoff
+r54   clu_stripe  bench, mutants     n/a      n/a       n/a       n/a       n/a    n/a          r54-start-buffer-schedule
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.
