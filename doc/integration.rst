@@ -15,8 +15,8 @@ on the south edge on M3, and the supplies are M9 straps fed by bumps on a
 ports and registers in *Ghaghara-CLU interface*. This document gives what the
 SoC needs to place, time, test and feed the block.
 
-Each figure names the run that made it. Run r53 is ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean clone of commit ``a1b27a0``, with the RTL
+Each figure names the run that made it. Run r55 is ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of commit ``afc8940``, with the RTL
 frozen at ``7959b3e``. It built both levels to GDS and ran both whole
 sign-off runs and the project's own checks. These are the final layouts, and
 pins, outline, scan stitching and the ECO come from its layout build.
@@ -61,7 +61,7 @@ Pins
 
 Each signal pin reaches 300 nm into the die, 32 nm wide on M7 and 18 nm on
 M3. The stream pins stand at least 0.136 um clear of the M7 supply straps.
-Pin positions are the pin centres in the final DEF of r53.
+Pin positions are the pin centres in the final DEF of r55.
 
 Ports and budgets
 =================
@@ -155,7 +155,7 @@ because that register changes only at a ``clk`` edge that is also a rising
 ``lite_clk`` edge. The testbench fails any run in which one of these outputs
 changes one ``clk`` period before a rising ``lite_clk`` edge.
 
-With these budgets both levels meet timing in r53. The top's sign-off times
+With these budgets both levels meet timing in r55. The top's sign-off times
 the stripes on their timing models, and flat timing (``make flat-timing``)
 times the top with the four routed stripes in place of the models, on both
 levels' sign-off netlists and extraction.
@@ -171,25 +171,25 @@ levels' sign-off netlists and extraction.
    * - stripe, its own sign-off
      - +57.9 ps
      - +9.8 ps
-     - r53
+     - r55
    * - top sign-off, func
      - +23.9 ps
      - +9.6 ps
-     - r53
+     - r55
    * - top sign-off, all modes
      - +23.9 ps
      - +8.9 ps
-     - r53
+     - r55
    * - flat, func
      - +23.9 ps
      - +9.6 ps
-     - r53
+     - r55
    * - flat, shift and capture
      - +4,757.7 ps
      - +8.9 ps
-     - r53
+     - r55
 
-Every flat session passes with no negative slack (``make flat-timing``, r53).
+Every flat session passes with no negative slack (``make flat-timing``, r55).
 The stripe's worst setup path runs inside a lane's squares
 (``s2_hl`` to ``s3_sq``) and its worst hold between two of the pair
 scheduler's context registers (``u_pairs.context_index``). The top's worst
@@ -231,7 +231,7 @@ goes from 0 to 1. The divider is reset by ``rst_n``, so ``lite_clk`` stops
 while ``rst_n`` is low and starts again in a known phase.
 
 The SoC's side of each budget counts from the mean clock arrival at the top's
-registers, which flat timing of r53 reads as 525.8 ps (slow) and 293.1 ps
+registers, which flat timing of r55 reads as 525.8 ps (slow) and 293.1 ps
 (fast) after the ``clk`` pin, over the top's 6,871 functional registers.
 
 Resets
@@ -317,7 +317,7 @@ a pair holds 3,676 or 3,677, and a column of the top holds 436 or 437. The
 chains hold 4,112 or 4,113 flops. The order of flops within a chain is that
 of the final netlist and is not given here. ASAP7's scan flop has only an
 inverted output, so a chain with an odd number of inverting hops returns its
-pattern inverted. In the scan shift simulation of the final netlists of r53
+pattern inverted. In the scan shift simulation of the final netlists of r55
 (``make scan-sim-top``) every chain passes; chains 3, 7, 11 and 15 return
 their pattern inverted and the others as shifted in. The longest chain holds
 4,113 flops, so a full load takes 4,113 shift cycles.
@@ -331,7 +331,7 @@ on a group of three 2 um M9 straps of its rail, with the rows spread evenly
 over the straps' height. The bump map stands in the top's sign-off
 configuration, written from the routed DEF by ``make bump-map``, and both the
 sign-off's drop analysis and ``make top-ir`` read it there. On the die of
-r53 it holds 100 VDD and 95 VSS bumps, and ``make check-bump-map`` finds every
+r55 it holds 100 VDD and 95 VSS bumps, and ``make check-bump-map`` finds every
 point of the die within 32.4 um of a VDD bump and 54.0 um of a VSS bump
 (limit 55.9 um, the pitch and half the pitch at a right angle). Below M9 the two rails take turns in
 1.7 um M8 straps every 2.7 um, placed so that each pair of the stripes'
@@ -357,25 +357,25 @@ times full load. The SoC's package and bump resistance come on top of it.
    * - stripe, its own grid from its pins
      - 0.41%
      - 0.49%
-     - r53
+     - r55
    * - top at the stripes' pins, sign-off's point load
      - 0.85%
      - 0.92%
-     - r53
+     - r55
    * - top, load spread along the stripes' pins
      - 0.25%
      - 0.21%
-     - r53
+     - r55
    * - through both levels at 1.25 times full load, point load
      - 1.58%
      - 1.76%
-     - r53
+     - r55
    * - through both levels at 1.25 times full load, spread load
      - 0.83%
      - 0.86%
-     - r53
+     - r55
 
-The top's worst drop in r53 lies at the supply pins of ``u_stripe1`` on VDD
+The top's worst drop in r55 lies at the supply pins of ``u_stripe1`` on VDD
 and of ``u_stripe2`` on VSS. ``make static-drop`` adds the stripe's worst drop
 to the top's at each stripe's pins, scales by 1.25 and judges each rail
 against 3.0%.
@@ -389,10 +389,10 @@ levels and judges both.
 
 Full-load power at the typical corner is 156.5 mW for the whole block by
 the top's sign-off power check over the workload tiles, which counts each
-stripe with the 37.1 mW of its own sign-off (r53). It rests on the
+stripe with the 37.1 mW of its own sign-off (r55). It rests on the
 specification's SRAM power and is an estimate. The standard cells' power at
 each load comes from ``make power-loads``, one tile period of the routed
-netlists of r53 at the typical corner, on the final ECO:
+netlists of r55 at the typical corner, on the final ECO:
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +443,7 @@ Layers
    * - M6
      - signals and supply straps; over a stripe only in its eight bands
      - signals, supply straps and pins, outside the bands kept for the top,
-       33.1% of the height (r53, the placed layout's check)
+       33.1% of the height (r55, the placed layout's check)
    * - M7
      - signals, the stream buses over the stripes, supply straps
      - not used
@@ -509,7 +509,7 @@ The top's ECO puts an ``HB4xp67`` delay cell in front of the scan input of
 cell in front of every other scan input and register interface input that
 holds less than 10 ps at the slow corner on the routed parasitics: 29 of them
 on the final layout, 19 scan inputs and 10 read data inputs. The router
-finished all of them with no violation (r53).
+finished all of them with no violation (r55).
 
 .. list-table::
    :header-rows: 1
@@ -611,41 +611,43 @@ finished all of them with no violation (r53).
 
 ``make views-check`` times every port of the stripe on its timing model and
 on sign-off's netlist and parasitics at each corner, and fails on a
-difference over 8 ps. On the views of r53, written from sign-off's
+difference over 8 ps. On the views of r55, written from sign-off's
 extraction one corner a session, it passed at every corner over 1,908 port
 checks, with the model at most 0.89 ps from the layout (slow corner). The
-stripe views serve the top's own flow, and r53 built the top on the views it
+stripe views serve the top's own flow, and r55 built the top on the views it
 wrote. No timing model
 or abstract of ``clu_top`` itself is delivered. ``make views`` runs inside
-``make signoff`` and wrote the hand-off folder of the final layouts in r53.
+``make signoff`` and wrote the hand-off folder of the final layouts in r55.
 
 Known limits and open items
 ===========================
 
-The design is not signed off. In r53 the stripe's whole sign-off ends OPEN
-with 27 checks passed, its mutant draw open (25 of 30 caught, 26 needed), and
-the top's ends OPEN with 28 passed, its levels check open while the stripe is
-open. The open items are listed in ``signoff/pending``:
+Both levels are signed off. In r55 the stripe's whole sign-off ends SIGNOFF
+PASS with 28 checks passed and the top's with 29, and ``signoff run
+--release`` passed for both on that build (run r55). What remains open:
 
-* The stripe's mutant draw misses its bar by one mutant. Four survivors
-  change only a tile's cycle count, and one changed nothing seen in the
-  runs and is left to sign-off's proof, which did not finish.
+* Three of the stripe's 30 drawn mutants survive, under the bar's limit:
+  two move only ID fill's cycles, for which the specification states no
+  latencies that a port cycle would follow from, and one changed nothing
+  seen in the runs and is left to sign-off's proof, which did not finish.
 * The specification's own worst case by phase does not add up to the bound
   (10,359 cycles, run r43), so the bound is not shown for every tile within
-  the conditions (*Ghaghara-CLU specification*, What does not fit).
+  the conditions (*Ghaghara-CLU specification*, What does not fit). This is
+  the project's own pending item in ``signoff/pending``, not a sign-off
+  check.
 
 Every tile of the testbench meets the bound of 8,524 cycles on the RTL and
 both netlists, the longest at 8,506 (18 cycles of margin), and the workload
-tiles take at most 8,323 (r53).
+tiles take at most 8,323 (r55).
 
-Every other sign-off check passes at both levels in r53, drop and DRC among
+Every other sign-off check passes at both levels in r55, drop and DRC among
 them. Sign-off checks DRC in a sample of windows (69 of the stripe's 345 and
 373 of the top's 1,862), so DRC outside the drawn windows is not checked.
 Markers in the rules that stock blocks break too (32,489 in the stripe and
 246,864 in the top) are not judged. The kit has no LVS deck, so LVS traces
 the metal and vias to the cells' pins and extracts no device.
 
-Of the project's own checks in r53, every one passes on the final layouts:
+Of the project's own checks in r55, every one passes on the final layouts:
 the routed floorplan (utilization 0.536 against 0.54 +- 0.01), the bump map,
 flat timing in three modes at both corners, the scan shift of both levels
 (14,705 flops in each stripe's eight chains, 65,796 in the top's sixteen),

@@ -67,9 +67,10 @@ r51   clu_stripe  mutants            n/a      n/a       n/a       n/a       n/a 
 r52   both        make signoff       +23.9    0         +8.9      n/a       0      n/a          r52-make-signoff
 r53   both        make signoff       +23.9    0         +8.9      n/a       0      n/a          r53-make-signoff
 r54   clu_stripe  bench, mutants     n/a      n/a       n/a       n/a       n/a    n/a          r54-start-buffer-schedule
+r55   both        make signoff       +23.9    0         +8.9      n/a       0      n/a          r55-make-signoff
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.
 The figures of r20 are flat timing of the top with its four stripes, its
 hold at the fast corner.
-``signoff.csv`` holds the figures of the last whole sign-off runs, r53.
+``signoff.csv`` holds the figures of the last whole sign-off runs, r55 (the same as r53's).
