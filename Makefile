@@ -36,10 +36,27 @@ FLOW_SCRIPTS = $(sort $(wildcard flow/scripts/stripe_*.tcl)) flow/scripts/scan_s
 FORCE:
 
 all: place-stripe
-ci: stripe-shell-check place-stripe check-placed check-floorplan equiv-stripe scan-sim-stripe xcheck signoff-rtl signoff-function
+ci: rtl-strict stripe-shell-check place-stripe check-placed check-floorplan equiv-stripe scan-sim-stripe xcheck signoff-rtl signoff-function
 	$(MAKE) --no-print-directory VIEW_SOURCE=3_place synth-top check-ports-top signoff-early
 
 include signoff/signoff.mk
+
+# strict read
+# every name must be declared before its first use (IEEE 1364-2005, 4.5, and
+# IEEE 1800-2017, 6.10), which the synthesis and simulation readers let pass
+STRICT_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+.PHONY: rtl-strict
+rtl-strict:
+	@mkdir -p $(BUILD)/rtl_strict
+	@test -n "$(STRICT_CELL_MODELS)" || { echo "rtl strict: FAIL, no cell models under $(FLOW_HOME)"; exit 1; }
+	@if iverilog -g2012 -o $(BUILD)/rtl_strict/clu_top.vvp -s clu_top -s clu_stripe $(STRICT_CELL_MODELS) \
+	     $(sort $(wildcard rtl/models/*.v)) $(COMMON_RTL) $(sort $(wildcard rtl/stripe/*.v)) $(sort $(wildcard rtl/top/*.v)) \
+	     > $(BUILD)/rtl_strict/read.log 2>&1; then \
+	  echo "rtl strict: pass, clu_top and clu_stripe elaborate with every name declared before use"; \
+	else \
+	  grep -v "sorry: ifnone" $(BUILD)/rtl_strict/read.log | head -20; \
+	  echo "rtl strict: FAIL, see $(BUILD)/rtl_strict/read.log"; exit 1; \
+	fi
 
 orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 

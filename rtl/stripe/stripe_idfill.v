@@ -204,6 +204,7 @@ module stripe_idfill (
   wire [5:0] catch_next = next_deferred[6] ? next_deferred[5:0] : resume_row;
   wire [5:0] normal_next;
   wire       normal_last;
+  wire       last_row;
   wire       in_order_end;
   reg        skip_recent;
   wire [5:0] row_ahead = catch_up ? catch_next : ((mode == MODE_NORMAL) ? normal_next : row + 6'd1);
@@ -746,7 +747,7 @@ module stripe_idfill (
   // turns into catch-up at the first row end after the table opens while it
   // is in rows 0 to 31. Further on, it takes its last rows first, because
   // re-reading them costs less than the root words that normal rows need.
-  wire last_row = (mode == MODE_NORMAL) ? normal_last : (row == 6'd63);
+  assign last_row = (mode == MODE_NORMAL) ? normal_last : (row == 6'd63);
   wire row_empty = (state == STATE_SCAN) & ~low_occupied & ~high_occupied & ~(skip_recent & in_order_end);
   wire row_end = row_empty | emit_last;
   wire to_catch = row_end & defer & (last_row | ~row[5]) & answers_open & (deferred_rows != 64'd0);

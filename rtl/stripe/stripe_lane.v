@@ -399,6 +399,7 @@ module stripe_lane (
   wire [ENTRY_BITS:0] front_dest = stream_dest[stream_head];
   wire       front_drop  = stream_drop[stream_head];
   wire       front_slot  = front_dest[ENTRY_BITS];
+  wire [ENTRY_BITS-1:0] buffer_entry = front_dest[ENTRY_BITS-1:0];
 
   assign seam_req   = (slot_ask | (|stream_need)) & (stream_count != 3'd4) & ~clear;
   assign seam_row   = ~slot_ask ? entry_row[stream_pick] :
@@ -547,7 +548,6 @@ module stripe_lane (
   // start buffer updates
   assign     direct_entry = oldest(direct_can, older);
   wire       direct_ready = |direct_can;
-  wire [ENTRY_BITS-1:0] buffer_entry = front_dest[ENTRY_BITS-1:0];
 
   assign direct_free = pick_direct & direct_last;
 

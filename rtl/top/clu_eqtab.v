@@ -125,6 +125,13 @@ module clu_eqtab (
     end
 
     // union walkers
+    // the walkers' held-word hits and words, made below with the held words
+    reg         walker_a_hit;
+    reg         walker_b_hit;
+    reg         walker_a_hit_next;
+    reg         walker_b_hit_next;
+    reg [127:0] walker_a_held;
+    reg [127:0] walker_b_held;
     wire        walker_a_start;
     wire        walker_b_start;
     wire [11:0] walker_a_start_node;
@@ -746,12 +753,6 @@ module clu_eqtab (
     // A hit is decided in the cycle of the read, from the held words and the
     // union write of that cycle. A held word of the macro being read is not
     // drained in that cycle, so the hit still stands when the word returns.
-    reg         walker_a_hit;
-    reg         walker_b_hit;
-    reg         walker_a_hit_next;
-    reg         walker_b_hit_next;
-    reg [127:0] walker_a_held;
-    reg [127:0] walker_b_held;
 
     always @(*) begin
         walker_a_hit_next = union_write & (held_new == walker_a_read_node[11:3]);
