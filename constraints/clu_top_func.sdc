@@ -112,13 +112,13 @@ if {[info exists ::env(CLU_SCAN_FREE)]} {
     set_input_delay {*}$core -min -30 [get_ports {s_axis_tvalid s_axis_tlast}]
 }
 
-# lite_port_en, which masks the handshake outputs and irq, changes only at a
-# clk edge that is also a rising lite edge, or while reset stops the divider,
-# so those outputs have a whole lite period from it. The bench fails any run
-# in which one of them changes one clk period before a rising lite_clk edge
+# lite_port_en, which masks the readies and irq, changes only at a clk edge
+# that is also a rising lite edge, or while reset stops the divider, so those
+# outputs have a whole lite period from it. The bench fails any run in which
+# one of them changes one clk period before a rising lite_clk edge
 # (tb/clu_tb.sv, masked lite outputs)
 set port_enable [get_cells {u_clocks.lite_edges[1]*}]
-set masked_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid irq}]
+set masked_outputs [get_ports {s_axil_awready s_axil_wready s_axil_arready irq}]
 set_multicycle_path 2 -setup -start -from $port_enable -to $masked_outputs
 
 # the hold check stays on the launching clk edge

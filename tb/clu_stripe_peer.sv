@@ -1275,6 +1275,7 @@ module peer_stripe_lane (
   wire [ENTRY_BITS:0] front_dest = stream_dest[stream_head];
   wire       front_drop  = stream_drop[stream_head];
   wire       front_slot  = front_dest[ENTRY_BITS];
+  wire [ENTRY_BITS-1:0] buffer_entry = front_dest[ENTRY_BITS-1:0];
 
   assign seam_req   = (slot_ask | (|stream_need)) & (stream_count != 3'd4) & ~clear;
   assign seam_row   = ~slot_ask ? entry_row[stream_pick] :
@@ -1423,7 +1424,6 @@ module peer_stripe_lane (
   // start buffer updates
   assign     direct_entry = oldest(direct_can, older);
   wire       direct_ready = |direct_can;
-  wire [ENTRY_BITS-1:0] buffer_entry = front_dest[ENTRY_BITS-1:0];
 
   assign direct_free = pick_direct & direct_last;
 
@@ -3947,6 +3947,7 @@ module peer_stripe_idfill (
   wire [5:0] catch_next = next_deferred[6] ? next_deferred[5:0] : resume_row;
   wire [5:0] normal_next;
   wire       normal_last;
+  wire       last_row;
   wire       in_order_end;
   reg        skip_recent;
   wire [5:0] row_ahead = catch_up ? catch_next : ((mode == MODE_NORMAL) ? normal_next : row + 6'd1);
@@ -4489,7 +4490,7 @@ module peer_stripe_idfill (
   // turns into catch-up at the first row end after the table opens while it
   // is in rows 0 to 31. Further on, it takes its last rows first, because
   // re-reading them costs less than the root words that normal rows need.
-  wire last_row = (mode == MODE_NORMAL) ? normal_last : (row == 6'd63);
+  assign last_row = (mode == MODE_NORMAL) ? normal_last : (row == 6'd63);
   wire row_empty = (state == STATE_SCAN) & ~low_occupied & ~high_occupied & ~(skip_recent & in_order_end);
   wire row_end = row_empty | emit_last;
   wire to_catch = row_end & defer & (last_row | ~row[5]) & answers_open & (deferred_rows != 64'd0);

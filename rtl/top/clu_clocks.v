@@ -50,7 +50,7 @@ module clu_clocks (
 
     // lite reset release
     // The lite registers see their reset on the first two lite edges after rst_n
-    // rises, and the lite handshake outputs stay masked until then. The count
+    // rises, and the lite readies and irq stay masked until then. The count
     // moves only on rising lite edges (div_q low before the edge), so the mask
     // rises a whole lite period ahead of the next edge that samples the outputs.
     // It falls where rst_n stops the divider, and no lite edge follows until the

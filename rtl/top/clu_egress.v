@@ -1,5 +1,6 @@
 module clu_egress (
     input  wire         clk,
+    input  wire         port_clk,
     input  wire         rst_n,
     input  wire         port_rst_n,
 
@@ -245,8 +246,11 @@ module clu_egress (
 
     // the result port clears on the edge that first samples rst_n low, two
     // edges ahead of the core reset, so no beat of an abandoned tile is offered
-    // after that edge
-    always @(posedge clk) begin
+    // after that edge. Its valid registers run on the free clock, since the
+    // egress gate is forced open only one edge later and a closed gate would
+    // hold a valid from any start state. Outside EGRESS and CLEAR the gate
+    // is closed and these registers stay clear.
+    always @(posedge port_clk) begin
         if (!rst_n || !port_rst_n || phase_clear) begin
             taken        <= 1'b0;
             first_valid  <= 1'b0;

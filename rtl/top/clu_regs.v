@@ -2,6 +2,7 @@ module clu_regs (
     input  wire        lite_clk,
     input  wire        lite_rst_n,
     input  wire        lite_port_en,
+    input  wire        s_axil_aresetn,
 
     input  wire [7:0]  s_axil_awaddr,
     input  wire        s_axil_awvalid,
@@ -64,14 +65,17 @@ module clu_regs (
     reg [31:0] thresh_sq_q;
 
     // handshake outputs
-    // The handshake outputs are masked by lite_port_en, so a stale ready or
-    // valid left from before a core reset is never seen on the first lite edges.
+    // The readies are masked by lite_port_en, so a stale ready left from before
+    // a core reset is never seen on the first lite edges and no request is
+    // accepted while the logic behind the port is in reset. A response that is
+    // owed is not: BVALID, RVALID and RDATA are reset by s_axil_aresetn alone,
+    // so a core reset holds them, and lite_clk has no edge until it ends.
     assign s_axil_awready = write_ready_q & lite_port_en;
     assign s_axil_wready  = write_ready_q & lite_port_en;
-    assign s_axil_bvalid  = bvalid_q & lite_port_en;
+    assign s_axil_bvalid  = bvalid_q;
     assign s_axil_bresp   = 2'b00;
     assign s_axil_arready = read_ready_q & lite_port_en;
-    assign s_axil_rvalid  = rvalid_q & lite_port_en;
+    assign s_axil_rvalid  = rvalid_q;
     assign s_axil_rresp   = 2'b00;
     assign s_axil_rdata   = rdata_q;
     assign irq            = done_q & irq_enable_q & lite_port_en;
@@ -93,11 +97,11 @@ module clu_regs (
     end
 
     always @(posedge lite_clk) begin
-        if (!lite_rst_n)
+        if (!s_axil_aresetn)
             bvalid_q <= 1'b0;
         else if (write_fire)
             bvalid_q <= 1'b1;
-        else if (s_axil_bready && lite_port_en)
+        else if (s_axil_bready)
             bvalid_q <= 1'b0;
     end
 
@@ -163,9 +167,15 @@ module clu_regs (
 
     // done flag
     // The toggle copy has no reset, so it tracks the core toggle through a lite
-    // reset and no tile end is reported twice. A tile end that meets a
-    // write-one-to-clear on the same edge leaves DONE set.
+    // reset and no tile end is reported twice; tile ends are thousands of
+    // cycles apart, so the toggle flips at most once between two lite edges.
+    // A tile end seen while s_axil_aresetn alone holds the interface in reset
+    // is owed to DONE until the release edge, however many tiles end in the
+    // reset; the core reset part of the lite reset (lite_port_en low) clears
+    // the debt. A tile end that meets a write-one-to-clear on the same edge
+    // leaves DONE set.
     reg  done_toggle_seen;
+    reg  done_owed;
     wire done_event = core_done_toggle ^ done_toggle_seen;
 
     always @(posedge lite_clk) begin
@@ -173,9 +183,18 @@ module clu_regs (
     end
 
     always @(posedge lite_clk) begin
+        if (!lite_port_en)
+            done_owed <= 1'b0;
+        else if (!lite_rst_n)
+            done_owed <= done_owed | done_event;
+        else
+            done_owed <= 1'b0;
+    end
+
+    always @(posedge lite_clk) begin
         if (!lite_rst_n)
             done_q <= 1'b0;
-        else if (done_event)
+        else if (done_event || done_owed)
             done_q <= 1'b1;
         else if (done_clear)
             done_q <= 1'b0;
@@ -192,11 +211,11 @@ module clu_regs (
     end
 
     always @(posedge lite_clk) begin
-        if (!lite_rst_n)
+        if (!s_axil_aresetn)
             rvalid_q <= 1'b0;
         else if (read_fire)
             rvalid_q <= 1'b1;
-        else if (s_axil_rready && lite_port_en)
+        else if (s_axil_rready)
             rvalid_q <= 1'b0;
     end
 
@@ -221,7 +240,7 @@ module clu_regs (
     end
 
     always @(posedge lite_clk) begin
-        if (!lite_rst_n)
+        if (!s_axil_aresetn)
             rdata_q <= 32'd0;
         else if (read_fire)
             rdata_q <= read_value;

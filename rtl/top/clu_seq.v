@@ -269,7 +269,7 @@ module clu_seq (
             busy_q <= 1'b0;
         else if (tile_start)
             busy_q <= 1'b1;
-        else if (phase_q == CLEAR && phase_change)
+        else if (tile_end)
             busy_q <= 1'b0;
     end
 

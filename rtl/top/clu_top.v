@@ -99,6 +99,7 @@ module clu_top (
         .lite_clk          (lite_clk),
         .lite_rst_n        (lite_rst_n),
         .lite_port_en      (lite_port_en),
+        .s_axil_aresetn    (s_axil_aresetn),
         .s_axil_awaddr     (s_axil_awaddr),
         .s_axil_awvalid    (s_axil_awvalid),
         .s_axil_awready    (s_axil_awready),
@@ -279,6 +280,7 @@ module clu_top (
     // result stream out
     clu_egress u_egress (
         .clk            (egress_clk),
+        .port_clk       (clk),
         .rst_n          (rst_core_n),
         .port_rst_n     (rst_n),
         .phase_egress   (phase == PHASE_EGRESS),
