@@ -291,7 +291,7 @@ if {$routed} {
       }
     }
     set share [expr {double($reserved) / [$die dy]}]
-    if {$share < 0.32} {
+    if {3 * $reserved < [$die dy]} {
       fail [format "M6 bands hold %.1f%% of the height, under a third" [expr {100 * $share}]]
     } else {
       pass [format "M6 bands hold %.1f%% of the height" [expr {100 * $share}]]
