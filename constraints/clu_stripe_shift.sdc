@@ -23,8 +23,8 @@ set_timing_derate -late 1.10 -cell_delay $memories
 
 # test inputs
 
-# the scan chains shift in this mode
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and takes the test inputs' budget below, so it may
+# change between any two test clock edges; shift and capture time the same paths
 
 # drivers and loads
 

@@ -29,8 +29,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # the test bypass puts the register interface on clk, so lite_clk is not created
 set_case_analysis 1 [get_ports test_mode]
 
-# the scan chains shift in this mode
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and takes the test inputs' budget below, so it may
+# change between any two test clock edges; shift and capture time the same paths
 
 # drivers and loads
 
