@@ -68,6 +68,7 @@ r52   both        make signoff       +23.9    0         +8.9      n/a       0   
 r53   both        make signoff       +23.9    0         +8.9      n/a       0      n/a          r53-make-signoff
 r54   clu_stripe  bench, mutants     n/a      n/a       n/a       n/a       n/a    n/a          r54-start-buffer-schedule
 r55   both        make signoff       +23.9    0         +8.9      n/a       0      n/a          r55-make-signoff
+r56   clu_top     RTL simulation     n/a      n/a       n/a       n/a       n/a    n/a          r56-conditions-probe
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.
