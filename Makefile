@@ -36,10 +36,18 @@ FLOW_SCRIPTS = $(sort $(wildcard flow/scripts/stripe_*.tcl)) flow/scripts/scan_s
 FORCE:
 
 all: place-stripe
-ci: rtl-strict stripe-shell-check place-stripe check-placed check-floorplan equiv-stripe scan-sim-stripe xcheck signoff-rtl signoff-function
+ci: rtl-strict stripe-shell-check place-stripe check-placed check-floorplan equiv-stripe scan-sim-stripe xcheck signoff-rtl power-up-starts signoff-function
 	$(MAKE) --no-print-directory VIEW_SOURCE=3_place synth-top check-ports-top signoff-early
 
 include signoff/signoff.mk
+
+# power-up from random start states
+# the top's bench as sign-off's bench check built it, run from 1,000 seeds of
+# Verilator's random initialisation of every flop and clock-gate latch
+POWER_UP_STARTS ?= 1000
+.PHONY: power-up-starts
+power-up-starts:
+	tb/checks/power_up_starts.sh $(SIGNOFF_OUT)/clu_top.rtl/bench/obj/bench $(POWER_UP_STARTS)
 
 # strict read
 # every name must be declared before its first use (IEEE 1364-2005, 4.5, and

@@ -42,12 +42,16 @@ module clu_lite_master (
   bit          read_ok [int];
   logic [31:0] read_value [int];
   longint      read_edge [int];
+  longint      read_cycle [int];
+  logic [7:0]  read_address [int];
+  int          reads_answered [$];
 
   // timing knobs, in lite cycles and percent
   int address_delay_max = 0;
   int data_delay_max = 0;
   int bready_percent = 100;
   int rready_percent = 100;
+  bit hold_responses = 1'b0;
 
   // channel state
   bit     write_active = 1'b0;
@@ -89,6 +93,12 @@ module clu_lite_master (
   bit          recovery_armed = 1'b0;
   longint      recovery_deadline = 0;
   logic        previous_rst_n = 1'b0;
+
+  // responses owed across a core reset, counted in lite edges after it
+  localparam int OWED_EDGES = 6;
+  bit          write_owed = 1'b0;
+  bit          read_owed = 1'b0;
+  int          edges_after_core_reset = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -148,13 +158,19 @@ module clu_lite_master (
     data = read_value[ticket];
   endtask
 
-  // a reset of the port drops the request in flight and those queued before the edge that saw it
-  task automatic abort_all();
-    if (write_active) begin
+  // A reset drops the request in flight and those queued before the edge that saw it. A transfer
+  // already accepted waits for its response through a core reset, and only s_axil_aresetn drops it.
+  // Requests queued behind a kept transfer stay queued, because tickets complete in order.
+  task automatic abort_all(input bit keep_owed = 1'b0);
+    bit write_kept;
+    bit read_kept;
+    write_kept = keep_owed && write_active && address_sent && data_sent;
+    read_kept = keep_owed && read_active && read_sent;
+    if (write_active && !write_kept) begin
       write_ok[write_completed] = 1'b0;
       write_completed++;
     end
-    while (write_addr.size() > 0 && write_stamp[0] < cycle - 1) begin
+    while (!write_kept && write_addr.size() > 0 && write_stamp[0] < cycle - 1) begin
       void'(write_addr.pop_front());
       void'(write_data.pop_front());
       void'(write_strb.pop_front());
@@ -162,25 +178,54 @@ module clu_lite_master (
       write_ok[write_completed] = 1'b0;
       write_completed++;
     end
-    if (read_active) begin
+    if (read_active && !read_kept) begin
       read_ok[read_completed] = 1'b0;
       read_value[read_completed] = 32'hDEADBEEF;
       read_completed++;
     end
-    while (read_addr.size() > 0 && read_stamp[0] < cycle - 1) begin
+    while (!read_kept && read_addr.size() > 0 && read_stamp[0] < cycle - 1) begin
       void'(read_addr.pop_front());
       void'(read_stamp.pop_front());
       read_ok[read_completed] = 1'b0;
       read_value[read_completed] = 32'hDEADBEEF;
       read_completed++;
     end
-    write_active = 1'b0;
-    read_active = 1'b0;
+    write_active = write_kept;
+    read_active = read_kept;
+    write_owed = write_kept;
+    read_owed = read_kept;
     awvalid = 1'b0;
     wvalid = 1'b0;
     arvalid = 1'b0;
-    waiting_b = 1'b0;
-    waiting_r = 1'b0;
+    waiting_b = waiting_b && write_kept;
+    waiting_r = waiting_r && read_kept;
+  endtask
+
+  // a response owed across a core reset must follow it
+  task automatic owed_response_step();
+    if (write_owed && sampled_bvalid === 1'b1)
+      write_owed = 1'b0;
+    if (read_owed && sampled_rvalid === 1'b1)
+      read_owed = 1'b0;
+    if (edges_after_core_reset < OWED_EDGES)
+      return;
+    if (write_owed) begin
+      fail($sformatf("write accepted before a core reset has no response %0d lite cycles after it", OWED_EDGES));
+      write_ok[write_completed] = 1'b0;
+      write_completed++;
+      write_active = 1'b0;
+      write_owed = 1'b0;
+      waiting_b = 1'b0;
+    end
+    if (read_owed) begin
+      fail($sformatf("read accepted before a core reset has no response %0d lite cycles after it", OWED_EDGES));
+      read_ok[read_completed] = 1'b0;
+      read_value[read_completed] = 32'hDEADBEEF;
+      read_completed++;
+      read_active = 1'b0;
+      read_owed = 1'b0;
+      waiting_r = 1'b0;
+    end
   endtask
 
   task automatic arm_recovery(input longint deadline);
@@ -256,6 +301,8 @@ module clu_lite_master (
       arvalid = 1'b0;
       read_sent = 1'b1;
       read_edge[read_completed] = lite_edges;
+      read_cycle[read_completed] = cycle;
+      read_address[read_completed] = araddr;
     end
 
     // read data
@@ -275,6 +322,7 @@ module clu_lite_master (
             fail($sformatf("rresp %0d", sampled_rresp));
           read_ok[read_completed] = 1'b1;
           read_value[read_completed] = sampled_rdata;
+          reads_answered.push_back(read_completed);
           read_completed++;
           read_active = 1'b0;
         end
@@ -317,8 +365,8 @@ module clu_lite_master (
       arvalid = 1'b1;
     end
 
-    bready = (bready_percent >= 100) || (($urandom % 100) < bready_percent);
-    rready = (rready_percent >= 100) || (($urandom % 100) < rready_percent);
+    bready = !hold_responses && ((bready_percent >= 100) || (($urandom % 100) < bready_percent));
+    rready = !hold_responses && ((rready_percent >= 100) || (($urandom % 100) < rready_percent));
   endtask
 
   initial begin
@@ -336,11 +384,11 @@ module clu_lite_master (
       #(drive_delay);
       cycle++;
 
-      // the outputs are low from the first edge that samples rst_n low, which also stops lite_clk
+      // the readies are low from the first edge that samples rst_n low, which also stops lite_clk;
+      // bvalid and rvalid keep a response that is owed
       if (checking && sampled_rst_n === 1'b0 && previous_rst_n === 1'b0 &&
-          (sampled_awready !== 1'b0 || sampled_wready !== 1'b0 || sampled_arready !== 1'b0 ||
-           sampled_bvalid !== 1'b0 || sampled_rvalid !== 1'b0))
-        fail("ready or valid high while rst_n is low");
+          (sampled_awready !== 1'b0 || sampled_wready !== 1'b0 || sampled_arready !== 1'b0))
+        fail("awready, wready or arready high while rst_n is low");
 
       // the handshake outputs rise at most 6 lite cycles after rst_n and 3 after s_axil_aresetn
       if (sampled_rst_n === 1'b1 && previous_rst_n !== 1'b1)
@@ -348,10 +396,10 @@ module clu_lite_master (
       previous_rst_n = sampled_rst_n;
 
       if (sampled_rst_n !== 1'b1) begin
-        abort_all();
-        bready = 1'b0;
-        rready = 1'b0;
+        abort_all(1'b1);
+        edges_after_core_reset = 0;
       end else if (lite_clk === 1'b1 && sampled_lite === 1'b0) begin
+        edges_after_core_reset++;
         if (sampled_aresetn !== 1'b1) begin
           if (checking && aresetn_low_before &&
               (sampled_awready !== 1'b0 || sampled_wready !== 1'b0 || sampled_arready !== 1'b0 ||
@@ -359,12 +407,18 @@ module clu_lite_master (
             fail("ready or valid high while s_axil_aresetn is low");
           aresetn_low_before = 1'b1;
           abort_all();
-            bready = 1'b0;
+          bready = 1'b0;
           rready = 1'b0;
         end else begin
           if (aresetn_low_before)
             arm_recovery(cycle + 8);
           aresetn_low_before = 1'b0;
+          // the lite domain is held in reset for two lite cycles after rst_n rises
+          if (checking && edges_after_core_reset <= 2 &&
+              (sampled_awready !== 1'b0 || sampled_wready !== 1'b0 || sampled_arready !== 1'b0))
+            fail($sformatf("awready, wready or arready high at lite edge %0d after rst_n rose",
+                           edges_after_core_reset));
+          owed_response_step();
           lite_edge_step();
         end
       end

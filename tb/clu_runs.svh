@@ -215,6 +215,17 @@ class clu_runs;
           int'($signed(u_reference.origin_y)) + (row << u_reference.cell_shift) + dy, z);
   endtask
 
+  // the short tile of the register cases: two points in cells 0 and 390 at the reset configuration
+  task two_points();
+    tile_begin(4'd4, 16'd0, 16'd0, 32'd0);
+    point(1, 1);
+    point(100, 100);
+  endtask
+
+  function int tile_ordinal(input int serial);
+    return u_sink.end_ordinal[serial] - done_at_reset;
+  endfunction
+
   function bit config_matches();
     return config_shift == u_reference.cell_shift && config_origin_x == u_reference.origin_x &&
            config_origin_y == u_reference.origin_y && config_thresh == u_reference.thresh_sq;
@@ -1362,6 +1373,13 @@ class clu_runs;
     expect_reset_values({"after ", what});
   endtask
 
+  // the power-up reset is judged by the port rules of clu_tb; a tile shows the block working after it
+  task test_power_up();
+    int serial;
+    two_points();
+    run_tile("two points after the power-up", serial);
+  endtask
+
   task test_reset_core();
     int serial;
     int beats;
@@ -1460,6 +1478,9 @@ class clu_runs;
       fail($sformatf("lattice took %0d cycles straight after a reset and %0d after another tile",
                      repeat_cycles[0], repeat_cycles[1]));
 
+    owed_responses(0);
+    owed_responses(4);
+
     // during register transfers
     for (int offset = 0; offset < 6; offset++) begin
       fork
@@ -1499,6 +1520,141 @@ class clu_runs;
       core_reset();
       reset_then_access(k == 0 ? "reset while ready is held low" : "reset inside a ready stall");
     end
+  endtask
+
+  // A read of ID and a write of CTRL are accepted and their responses wait on bready and rready low.
+  // rst_n alone then falls for its minimum length, and both readies rise at its release or after the
+  // given number of lite edges. Each transfer must get exactly one response after the reset, the read
+  // the value at its accepting edge, and the lite master fails bvalid, rvalid or rdata changing at a
+  // lite edge without a handshake.
+  task owed_responses(input int held_edges);
+    bit write_ok;
+    bit read_ok;
+    bit shown;
+    logic [31:0] value;
+    longint start;
+    u_lite.hold_responses = 1'b1;
+    ctrl_writes_in_flight++;
+    fork
+      u_lite.write(REG_CTRL, 32'h1, 4'hF, write_ok);
+      u_lite.read(REG_ID, value, read_ok);
+      begin
+        start = cycle;
+        while (!(u_lite.waiting_b && u_lite.waiting_r) && cycle - start < 100)
+          step();
+        shown = u_lite.waiting_b && u_lite.waiting_r;
+        if (!shown)
+          fail("owed responses: the write and the read were not both waiting for their responses");
+        step();
+        core_reset_begin();
+        repeat (CORE_RESET_CYCLES) step();
+        rst_n = 1'b1;
+        if (held_edges == 0) begin
+          u_lite.hold_responses = 1'b0;
+          u_lite.bready = 1'b1;
+          u_lite.rready = 1'b1;
+        end else begin
+          // the master drives the readies for the next lite edge after this one
+          repeat (held_edges) lite_step();
+          u_lite.hold_responses = 1'b0;
+        end
+      end
+    join
+    ctrl_writes_in_flight--;
+    if (!write_ok)
+      fail("owed responses: the write of CTRL accepted before the core reset got no response");
+    if (!read_ok)
+      fail("owed responses: the read of ID accepted before the core reset got no response");
+    else if (value !== ID_VALUE)
+      fail($sformatf("owed responses: the read of ID accepted before the core reset gives %h", value));
+    wait_cycles(8);
+    reg_expect(REG_CTRL, 32'hFFFFFFFF, 32'h0, "CTRL after a core reset that followed its write");
+  endtask
+
+  // A tile whose last result beat moves while s_axil_aresetn alone is low sets DONE at the release
+  // and is counted in TILE_COUNT, also when two tiles end in one reset. A core reset inside the
+  // register reset clears both, and so does a core reset after a tile end.
+  task done_in_register_reset();
+    int serial;
+    longint fell;
+    longint rose;
+    longint start;
+    u_sink.reset_ready = 1'b0;
+    normal_streams();
+
+    // the result beat waits at the port while the reset begins, then moves 5 lite cycles into it
+    two_points();
+    tile_submit("tile ending in a register reset", serial);
+    while (!u_source.last_cycle.exists(serial) && !tile_finished(serial))
+      step();
+    u_sink.hold_ready = 1'b1;
+    start = cycle;
+    while (m_axis_tvalid !== 1'b1 && cycle - start < 20000)
+      step();
+    lite_step();
+    s_axil_aresetn = 1'b0;
+    forget_config();
+    fell = u_sink.cycle;
+    repeat (5) lite_step();
+    u_sink.hold_ready = 1'b0;
+    repeat (5) lite_step();
+    s_axil_aresetn = 1'b1;
+    rose = u_sink.cycle;
+    wait_tile(serial);
+    if (!(u_sink.end_cycle.exists(serial) && u_sink.end_cycle[serial] > fell &&
+          u_sink.end_cycle[serial] < rose))
+      fail("DONE in a register reset: the tile did not end inside the reset");
+    wait_cycles(30);
+    reg_expect(REG_STATUS, 32'h3, 32'h2, "STATUS after a tile that ended in a register reset");
+    reg_expect(REG_TILE_COUNT, 32'hFFFFFFFF, tile_ordinal(serial),
+               "TILE_COUNT after a tile that ended in a register reset");
+    reg_write(REG_STATUS, 32'h2);
+
+    // two tiles in one long register reset
+    lite_step();
+    s_axil_aresetn = 1'b0;
+    forget_config();
+    for (int k = 0; k < 2; k++) begin
+      two_points();
+      tile_submit($sformatf("tile %0d of two in one register reset", k), serial);
+      wait_tile(serial);
+    end
+    repeat (LITE_RESET_CYCLES) lite_step();
+    s_axil_aresetn = 1'b1;
+    wait_cycles(30);
+    reg_expect(REG_STATUS, 32'h3, 32'h2, "STATUS after two tiles that ended in one register reset");
+    reg_expect(REG_TILE_COUNT, 32'hFFFFFFFF, tile_ordinal(serial),
+               "TILE_COUNT after two tiles in one register reset");
+    reg_write(REG_STATUS, 32'h2);
+
+    // a core reset after the tile's end, inside the register reset
+    lite_step();
+    s_axil_aresetn = 1'b0;
+    forget_config();
+    two_points();
+    tile_submit("tile ending before a core reset inside a register reset", serial);
+    wait_tile(serial);
+    wait_cycles(10);
+    core_reset();
+    repeat (LITE_RESET_CYCLES) lite_step();
+    s_axil_aresetn = 1'b1;
+    wait_cycles(30);
+    reg_expect(REG_STATUS, 32'h3, 32'h0, "STATUS after a core reset inside a register reset");
+    reg_expect(REG_TILE_COUNT, 32'hFFFFFFFF, 32'h0, "TILE_COUNT after a core reset inside a register reset");
+
+    // a core reset alone after a tile's end, with irq high until its first edge
+    two_points();
+    tile_submit("tile ending before a core reset", serial);
+    wait_tile(serial);
+    wait_cycles(30);
+    reg_expect(REG_STATUS, 32'h3, 32'h2, "STATUS after a tile");
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(8);
+    if (irq !== 1'b1)
+      fail("irq low with DONE and IRQ_EN set before a core reset");
+    core_reset();
+    reg_expect(REG_STATUS, 32'h3, 32'h0, "STATUS after a core reset that followed a tile's end");
+    u_sink.reset_ready = 1'b1;
   endtask
 
   task test_reset_lite();
@@ -1560,10 +1716,14 @@ class clu_runs;
     random_scene(300, 1'b0);
     lite_reset();
     run_tile("tile straight after a lite reset", serial);
+
+    done_in_register_reset();
   endtask
 
   task test_reset_both();
     int serial;
+    bit read_ok;
+    logic [31:0] read_value;
     u_sink.reset_ready = 1'b1;
 
     // both at their minimum, in mid-tile
@@ -1574,13 +1734,14 @@ class clu_runs;
     both_reset();
     reset_then_access("both resets");
 
-    // rst_n in each cycle of a write and a read, then both resets the same way
+    // rst_n in each cycle of a write and a read, then both resets the same way; a read that is
+    // answered was accepted before the reset and gives the value at that edge
     for (int mode = 0; mode < 2; mode++)
       for (int offset = 0; offset < 12; offset++) begin
         reg_write(REG_THRESH_SQ, 32'hA5A5);
         fork
           reg_try_write(REG_ORIGIN_Y, 32'h0000_0F0F);
-          reg_try_read(REG_THRESH_SQ);
+          u_lite.read(REG_THRESH_SQ, read_value, read_ok);
           begin
             wait_cycles(offset);
             if (mode == 0)
@@ -1589,6 +1750,8 @@ class clu_runs;
               both_reset();
           end
         join
+        if (read_ok && read_value !== 32'hA5A5)
+          fail($sformatf("THRESH_SQ read across reset mode %0d offset %0d gives %h", mode, offset, read_value));
         reg_expect(REG_ORIGIN_Y, 32'hFFFF, 32'h0, $sformatf("ORIGIN_Y after reset mode %0d offset %0d", mode, offset));
         reg_expect(REG_THRESH_SQ, 32'hFFFFFFFF, 32'h0, $sformatf("THRESH_SQ after reset mode %0d offset %0d", mode, offset));
       end
@@ -1851,6 +2014,8 @@ class clu_runs;
     reg_expect(REG_UNBINNED, 32'hFFFF, tile_unbinned[serial], "UNBINNED");
     reg_expect(REG_TILE_COUNT, 32'hFFFFFFFF, 32'h1, "TILE_COUNT");
 
+    busy_at_tile_end();
+
     // config writes in each part of a tile take effect from the next tile
     for (int part = 0; part < 3; part++) begin
       u_sink.ready_percent = part == 2 ? 20 : 100;
@@ -1902,6 +2067,48 @@ class clu_runs;
     end
 
     test_mode_clock();
+  endtask
+
+  // STATUS read 3 to 9 cycles after a tile's end, and TILE_COUNT after it: BUSY has fallen, DONE is
+  // set and the count has moved, because the core values change together in the cycle after the end.
+  // With ready always high the read is taken 5 to 9 cycles after the end. For 3 and 4 the result
+  // beat is held and the read is asked for in the cycle that releases it.
+  task busy_at_tile_end();
+    int serial;
+    int ticket;
+    longint offset;
+    longint start;
+    logic [31:0] value;
+    normal_streams();
+    for (int k = 0; k < 7; k++) begin
+      two_points();
+      tile_submit($sformatf("STATUS read at the end, case %0d", k), serial);
+      if (k < 2) begin
+        while (!u_source.last_cycle.exists(serial) && !tile_finished(serial))
+          step();
+        u_sink.hold_ready = 1'b1;
+        start = cycle;
+        while (m_axis_tvalid !== 1'b1 && cycle - start < 20000)
+          step();
+        wait_cycles(1 + k);
+        u_sink.hold_ready = 1'b0;
+      end else begin
+        wait_tile(serial);
+        wait_cycles(k - 2);
+      end
+      ticket = u_lite.read_issued;
+      reg_read(REG_STATUS, value);
+      wait_tile(serial);
+      offset = u_lite.read_cycle[ticket] - u_sink.end_cycle[serial];
+      note($sformatf("tile %0d: STATUS %h read %0d cycles after its end", serial, value, offset));
+      if (offset < 3 || offset > 9)
+        fail($sformatf("BUSY at the tile end: STATUS read %0d cycles after the end, not 3 to 9", offset));
+      if (value[1:0] !== 2'b10)
+        fail($sformatf("STATUS %h read %0d cycles after tile %0d ended, expected DONE without BUSY", value, offset,
+                       serial));
+      reg_expect(REG_TILE_COUNT, 32'hFFFFFFFF, tile_ordinal(serial), "TILE_COUNT after the STATUS read");
+      reg_write(REG_STATUS, 32'h2);
+    end
   endtask
 
   // lite_clk is clk itself while test_mode is high, and the divided clock again after a reset in

@@ -26,6 +26,7 @@ module clu_stream_sink (
 
   // ready patterns
   bit toggle_ready = 1'b0;
+  bit hold_ready = 1'b0;
   bit reset_ready = 1'b0;
   bit reset_held = 1'b0;
   logic rst_n_at_edge = 1'b0;
@@ -185,8 +186,9 @@ module clu_stream_sink (
     end
   endtask
 
+  // ready is high from the start, so that the power-up reset meets a sink that would take a beat
   initial begin
-    tready = 1'b0;
+    tready = 1'b1;
     forever begin
       // The handshake is taken at the edge itself, before any step of the runs at that edge, so a
       // beat that moves at the last edge before rst_n falls is checked against its tile and is not
@@ -220,7 +222,10 @@ module clu_stream_sink (
       // that releases it, so the first edge that samples the reset high also sees ready high. The
       // first cycle is left alone so that a beat offered at the edge that samples rst_n low moves.
       #(drive_delay);
-      if (reset_ready && !(rst_n_at_edge && aresetn_at_edge) && !(rst_n && aresetn)) begin
+      if (hold_ready) begin
+        stall = 0;
+        tready = 1'b0;
+      end else if (reset_ready && !(rst_n_at_edge && aresetn_at_edge) && !(rst_n && aresetn)) begin
         stall = 0;
         reset_held = 1'b1;
         tready = 1'b0;

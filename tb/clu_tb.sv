@@ -303,11 +303,12 @@ module clu_tb #(
     sampled_irq = irq;
   end
 
-  // The functional constraints give the masked lite outputs (the lite
-  // handshake readies and valids, and irq) two core periods from the lite
-  // port enable, a multicycle path inside clk. That holds only if none of
-  // them changes at a core edge that is followed, one core period later, by
-  // a rising lite_clk edge, which would sample it. Sampled mid-cycle.
+  // The functional constraints give the masked lite outputs (the readies and
+  // irq) two core periods from the lite port enable, a multicycle path inside
+  // clk. That holds only if none of them changes at a core edge that is
+  // followed, one core period later, by a rising lite_clk edge, which would
+  // sample it. bvalid and rvalid are held through a core reset and change
+  // only at lite edges, so they are held to the same rule. Sampled mid-cycle.
   logic [5:0] lite_masked_before = 'x;
   logic       lite_masked_changed = 1'b0;
   logic       lite_clk_before = 1'bx;
@@ -332,50 +333,59 @@ module clu_tb #(
   logic rst_low_before = 1'b0;
 
   always @(posedge clk) begin
-    if (checks_on) begin
-      if (sampled_rst_n !== 1'b1) begin
-        // both ports fall at the first edge that samples rst_n low
-        if (sampled_tready !== 1'b0 && rst_low_before)
+    if (sampled_rst_n !== 1'b1) begin
+      // Both ports fall at the first edge that samples rst_n low, whatever state the design was in,
+      // so this is judged in the power-up reset too.
+      if (sampled_tready !== 1'b0 && rst_low_before) begin
+        if (checks_on)
           fail_rule("s_axis_tready high while rst_n is low");
-        if (sampled_m_tvalid !== 1'b0 && rst_low_before)
+        else
+          fail_rule("s_axis_tready high in the power-up reset after its first edge");
+      end
+      if (sampled_m_tvalid !== 1'b0 && rst_low_before) begin
+        if (checks_on)
           fail_rule("m_axis_tvalid high while rst_n is low");
-        ready_state = READY_RECOVER;
-        ready_wait = 0;
-      end else begin
-        // result beats only between the tile's last point and its last result beat
-        if (sampled_m_tvalid !== 1'b0 && ready_state != READY_SHUT)
-          fail_rule("m_axis_tvalid high outside a tile's egress");
-        case (ready_state)
-          READY_OPEN:
-            if (sampled_tready !== 1'b1)
-              fail_rule("s_axis_tready low while idle or in ingest");
-          READY_SHUT:
-            if (sampled_tready !== 1'b0)
-              fail_rule("s_axis_tready high between tlast and the last result beat");
-          default: begin
-            ready_wait++;
-            if (sampled_tready === 1'b1) begin
-              if (ready_state == READY_RECOVER && ready_wait > RECOVERY_CYCLES)
-                fail_rule($sformatf("s_axis_tready seen low at %0d edges after rst_n was sampled high",
-                                    ready_wait - 1));
-              if (ready_state == READY_CLEAR && ready_wait > CLEAR_CYCLES)
-                fail_rule($sformatf("s_axis_tready seen low at %0d edges after the last result beat",
-                                    ready_wait - 1));
-              ready_state = READY_OPEN;
-            end else if (ready_wait > 100000) begin
-              fail_rule("s_axis_tready never rose");
-              ready_state = READY_OPEN;
-            end
+        else
+          fail_rule("m_axis_tvalid high in the power-up reset after its first edge");
+      end
+      if (checks_on && sampled_irq !== 1'b0 && rst_low_before)
+        fail_rule("irq high while rst_n is low");
+      ready_state = READY_RECOVER;
+      ready_wait = 0;
+    end else if (checks_on) begin
+      // result beats only between the tile's last point and its last result beat
+      if (sampled_m_tvalid !== 1'b0 && ready_state != READY_SHUT)
+        fail_rule("m_axis_tvalid high outside a tile's egress");
+      case (ready_state)
+        READY_OPEN:
+          if (sampled_tready !== 1'b1)
+            fail_rule("s_axis_tready low while idle or in ingest");
+        READY_SHUT:
+          if (sampled_tready !== 1'b0)
+            fail_rule("s_axis_tready high between tlast and the last result beat");
+        default: begin
+          ready_wait++;
+          if (sampled_tready === 1'b1) begin
+            if (ready_state == READY_RECOVER && ready_wait > RECOVERY_CYCLES)
+              fail_rule($sformatf("s_axis_tready seen low at %0d edges after rst_n was sampled high",
+                                  ready_wait - 1));
+            if (ready_state == READY_CLEAR && ready_wait > CLEAR_CYCLES)
+              fail_rule($sformatf("s_axis_tready seen low at %0d edges after the last result beat",
+                                  ready_wait - 1));
+            ready_state = READY_OPEN;
+          end else if (ready_wait > 100000) begin
+            fail_rule("s_axis_tready never rose");
+            ready_state = READY_OPEN;
           end
-        endcase
-        if (sampled_tvalid === 1'b1 && sampled_tready === 1'b1 && sampled_tlast === 1'b1)
-          ready_state = READY_SHUT;
-        if (sampled_m_tvalid === 1'b1 && sampled_m_tready === 1'b1 && sampled_m_tlast === 1'b1) begin
-          if (ready_state != READY_SHUT)
-            fail_rule("last result beat while no tile was closed by tlast");
-          ready_state = READY_CLEAR;
-          ready_wait = 0;
         end
+      endcase
+      if (sampled_tvalid === 1'b1 && sampled_tready === 1'b1 && sampled_tlast === 1'b1)
+        ready_state = READY_SHUT;
+      if (sampled_m_tvalid === 1'b1 && sampled_m_tready === 1'b1 && sampled_m_tlast === 1'b1) begin
+        if (ready_state != READY_SHUT)
+          fail_rule("last result beat while no tile was closed by tlast");
+        ready_state = READY_CLEAR;
+        ready_wait = 0;
       end
     end
     rst_low_before = (sampled_rst_n !== 1'b1);
@@ -386,6 +396,113 @@ module clu_tb #(
     if (checks_on && sampled_rst_n === 1'b1 && !irq_enabled && ctrl_writes_in_flight == 0 &&
         sampled_irq !== 1'b0)
       fail_rule("irq high while CTRL.IRQ_EN is 0");
+  end
+
+  // Core values at every register read. STATUS.BUSY rises one cycle after a tile's first beat, and
+  // BUSY, DROPPED, UNBINNED, TILE_CYCLES, TILE_COUNT and SWEEPS all change in the cycle after its
+  // end. Each read is placed on the sequence of tile starts and ends since the last core reset, where
+  // state 2k is idle after k tiles and 2k + 1 is tile k + 1 in flight. A read taken at edge r must
+  // show every event at an edge up to r - 2 and none after r - 1; either state is allowed for an
+  // event at r - 1, because the interface lets a read at the change return the old or new value.
+  longint core_era_cycle = 0;
+  int     core_era_serial = 0;
+
+  always @(negedge rst_n) begin
+    core_era_cycle = u_sink.cycle;
+    core_era_serial = next_serial;
+  end
+
+  // edge of event k (1 is the first tile start after the reset), or -1 while it has not happened
+  function automatic longint core_event_cycle(input int k);
+    int serial;
+    serial = core_era_serial + (k - 1) / 2;
+    if (serial >= next_serial)
+      return -1;
+    if (k % 2 == 1)
+      return u_source.first_cycle.exists(serial) ? u_source.first_cycle[serial] : -1;
+    return u_sink.end_cycle.exists(serial) ? u_sink.end_cycle[serial] : -1;
+  endfunction
+
+  // whether a read of the register in the given state may return the value
+  function automatic bit core_value_fits(input logic [7:0] addr, input logic [31:0] value, input int state);
+    int serial;
+    longint measured;
+    logic [31:0] expected;
+    if (addr == REG_STATUS)
+      return value[0] == state[0];
+    if (addr == REG_TILE_COUNT)
+      return value == 32'(state / 2);
+    if (state < 2) begin
+      expected = 0;
+    end else begin
+      serial = core_era_serial + state / 2 - 1;
+      case (addr)
+        REG_DROPPED: expected = tile_dropped[serial];
+        REG_UNBINNED: expected = tile_unbinned[serial];
+        REG_SWEEPS: expected = tile_sweeps[serial];
+        default: begin
+          measured = u_sink.end_cycle[serial] - u_source.first_cycle[serial];
+          expected = measured >= 65535 ? 32'hFFFF : 32'(measured);
+        end
+      endcase
+    end
+    if (addr == REG_SWEEPS)
+      return value[3:0] == expected[3:0];
+    return value[15:0] == expected[15:0];
+  endfunction
+
+  function automatic string core_register_name(input logic [7:0] addr);
+    case (addr)
+      REG_STATUS: return "STATUS";
+      REG_DROPPED: return "DROPPED";
+      REG_UNBINNED: return "UNBINNED";
+      REG_TILE_CYCLES: return "TILE_CYCLES";
+      REG_TILE_COUNT: return "TILE_COUNT";
+      default: return "SWEEPS";
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    int          ticket;
+    logic [7:0]  addr;
+    logic [31:0] value;
+    longint      taken;
+    longint      at;
+    int          seen;
+    int          possible;
+    string       event_name;
+    while (u_lite.reads_answered.size() > 0) begin
+      ticket = u_lite.reads_answered.pop_front();
+      addr = u_lite.read_address[ticket];
+      value = u_lite.read_value[ticket];
+      taken = u_lite.read_cycle[ticket];
+      if (!checks_on || taken <= core_era_cycle || test_mode !== 1'b0 ||
+          !(addr == REG_STATUS || (addr >= REG_DROPPED && addr <= REG_SWEEPS)))
+        continue;
+      seen = 0;
+      possible = 0;
+      for (int k = 1; ; k++) begin
+        at = core_event_cycle(k);
+        if (at < 0 || at > taken - 1)
+          break;
+        possible = k;
+        if (at <= taken - 2)
+          seen = k;
+      end
+      if (core_value_fits(addr, value, seen) || core_value_fits(addr, value, possible))
+        continue;
+      if (possible == 0) begin
+        fail($sformatf("%s read in cycle %0d gives %h with no tile since the core reset",
+                       core_register_name(addr), taken, value));
+      end else begin
+        event_name = "end";
+        if (possible % 2 == 1)
+          event_name = "first beat";
+        fail($sformatf("%s read in cycle %0d gives %h, %0d cycles after tile %0d's %s",
+                       core_register_name(addr), taken, value, taken - core_event_cycle(possible),
+                       core_era_serial + (possible - 1) / 2, event_name));
+      end
+    end
   end
 
 `ifdef STRIPE_BENCH
@@ -595,6 +712,7 @@ module clu_tb #(
       "reset_lite": runs.test_reset_lite();
       "reset_both": runs.test_reset_both();
       "streams": runs.test_streams();
+      "power_up": runs.test_power_up();
       "registers": runs.test_registers();
       default: fail({"unknown test '", test_name, "'"});
     endcase

@@ -79,14 +79,16 @@ module xcheck_tb;
   always #(PERIOD / 2) clk = ~clk;
 
   // control outputs
-  // sampled at every falling core clock edge once both resets have been
-  // held for their minimum length, so lite_clk is seen in both phases
+  // sampled at every falling core clock edge once the core reset has been
+  // held for its minimum length, so lite_clk is seen in both phases; bvalid
+  // and rvalid only once s_axil_aresetn, which alone resets them, has acted
   wire [9:0] control = {s_axis_tready, m_axis_tvalid, m_axis_tlast, s_axil_awready, s_axil_wready,
                         s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq, lite_clk};
   string     control_names [10] = '{"s_axis_tready", "m_axis_tvalid", "m_axis_tlast", "s_axil_awready",
                                     "s_axil_wready", "s_axil_bvalid", "s_axil_arready", "s_axil_rvalid",
                                     "irq", "lite_clk"};
   bit        watching = 1'b0;
+  bit        lite_watching = 1'b0;
   int        samples = 0;
   int        unknown [10] = '{default: 0};
   int        cycle = 0;
@@ -105,6 +107,8 @@ module xcheck_tb;
     if (watching) begin
       samples++;
       for (int i = 0; i < 10; i++) begin
+        if ((i == 5 || i == 7) && !lite_watching)
+          continue;
         if ($isunknown(control[9 - i])) begin
           if (unknown[i] == 0) begin
             $display("xcheck: %s is %b from core cycle %0d (%s)", control_names[i], control[9 - i], cycle, step);
@@ -167,13 +171,17 @@ module xcheck_tb;
     int waited;
     int failed;
 
-    // both resets together at the minimum core reset length
+    // the core reset at its minimum length, and the register reset for its
+    // 4 lite cycles after it, because lite_clk stops while rst_n is low
     repeat (RESET_CYCLES) @(posedge clk);
     watching = 1'b1;
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+    repeat (4) @(posedge lite_clk);
+    @(negedge clk);
     s_axil_aresetn = 1'b1;
+    lite_watching = 1'b1;
 
     // the result stream's sink stalls at first, so no output can clear
     // itself through a handshake
