@@ -73,7 +73,7 @@ prove-lane-flags:
 # bump map
 # sign-off and make top-ir both read the bumps from signoff/clu_top.toml;
 # bump-map writes them there from the routed top's DEF, and check-bump-map
-# fails where that map leaves part of the DEF's die uncovered
+# fails where the map leaves one 50 um array, or part of the DEF's die uncovered
 BUMP_DEF ?= $(TOP_DIR)/7_eco.def
 .PHONY: bump-map check-bump-map
 bump-map:
@@ -81,14 +81,17 @@ bump-map:
 check-bump-map:
 	python3 scripts/bump_sources.py check $(BUMP_DEF) signoff/clu_top.toml
 
-# the check on bad inputs: the map of the earlier die, feed points between
-# the straps and a missing DEF must each fail it
+# the check on bad inputs: the map of the earlier die, the interleaved map of
+# release 1.1, feed points between the straps and a missing DEF must each fail it
 BUMP_CASES = tests/cases/bump_map
 .PHONY: check-bump-map-cases
 check-bump-map-cases:
 	@mkdir -p $(BUILD)/bump_map
 	! python3 scripts/bump_sources.py check $(BUMP_DEF) $(BUMP_CASES)/806um_map.toml > $(BUILD)/bump_map/806um.log
-	grep -q "^bump map: VDD .* um from a bump (limit 55.9 um): FAIL$$" $(BUILD)/bump_map/806um.log
+	grep -q "^bump map: part of the die is beyond half a diagonal from every bump$$" $(BUILD)/bump_map/806um.log
+	! python3 scripts/bump_sources.py check $(BUMP_DEF) $(BUMP_CASES)/interleaved_map.toml > $(BUILD)/bump_map/interleaved.log
+	grep -q "^bump map: bump centres are off one 50 um array" $(BUILD)/bump_map/interleaved.log
+	grep -q "^bump map: VDD bump at .* um apart, under the 50 um pitch$$" $(BUILD)/bump_map/interleaved.log
 	! python3 scripts/bump_sources.py check $(BUMP_DEF) $(BUMP_CASES)/off_strap.toml > $(BUILD)/bump_map/off_strap.log
 	grep -q "^bump map: VSS 4 feed points off its M9 straps" $(BUILD)/bump_map/off_strap.log
 	! python3 scripts/bump_sources.py check $(BUMP_CASES)/missing.def signoff/clu_top.toml > $(BUILD)/bump_map/missing.log

@@ -89,10 +89,13 @@ export CLU_M7_OFFSET = 2.0
 export CLU_M7_LOAD_STRAPS      = 2
 export CLU_PARTITION_CUT_PITCH = 0.078 0.078
 export CLU_M9_PITCH  = 50.0
-# each rail's M9 straps come in groups, 2 um wide, 5 um apart; a bump's
-# 16 um pad covers its M9 group
+# three pairs of 1.76 um straps under each bump column's 16 um pad, every
+# strap 1.06 um from the next, since the layer asks 1 um between long wide
+# edges and pdngen drops a strap of a later pair that stands only that far
+export CLU_M9_WIDTH          = 1.76
+export CLU_M9_PAIR_SPACING   = 1.06
 export CLU_M9_GROUP          = 3
-export CLU_STRAP_GROUP_PITCH = 5.0
+export CLU_STRAP_GROUP_PITCH = 5.64
 export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
 
 # placement

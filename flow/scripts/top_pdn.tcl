@@ -54,8 +54,7 @@ if {[llength $partitions] == 0} {
 # core grid
 # rails on M1 and M2 and straps on M5 and M6 in the spine band. M7 over the
 # whole die reaches the partitions' M6 pins, and M8 and M9 form the mesh
-# under the bumps. Each rail's M9 straps are 50 um apart, VDD centred at
-# x = 25 + 50 i um and VSS at x = 50 + 50 i um, below the bumps.
+# under the bumps, with straps of both rails under every bump column.
 define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
@@ -188,17 +187,25 @@ add_pdn_stripe -grid {top} -layer {M8} -width [um $m8_width] -spacing [um [expr 
   -pitch [um $row_pitch] -offset [um $m8_offset] -starts_with POWER
 
 # M9
-# each rail takes a group of straps at the layer's maximum width of 2 um,
-# since single 1.6 um straps left most of the drop between the bumps and
-# M7. pdngen drops a strap that stands 2 um or less from one of its own
-# rail, so a group's straps are CLU_STRAP_GROUP_PITCH apart. pdngen measures
-# a strap's offset from the core edge to the strap's centre.
+# the bumps stand on one CLU_M9_PITCH array centred on the die, VDD and VSS
+# in a checkerboard, so every array column carries both rails. Under each
+# column CLU_M9_GROUP pairs of straps, VDD then VSS, fill the 16 um pad, and a
+# pad lands only on the straps of its own rail. The straps keep the 1 um that
+# the layer asks between long edges. They come from one call, because pdngen
+# drops a strap of a later call that stands that close to an earlier one, and
+# it measures a strap's offset from the core edge to its centre.
 set m9_pitch $::env(CLU_M9_PITCH)
-for {set k 0} {$k < $::env(CLU_M9_GROUP)} {incr k} {
-  set shift [expr {($k - ($::env(CLU_M9_GROUP) - 1) / 2.0) * $::env(CLU_STRAP_GROUP_PITCH)}]
-  add_pdn_stripe -grid {top} -layer {M9} -width {2.0} -spacing [expr {$m9_pitch / 2 - 2.0}] \
-    -pitch $m9_pitch -offset [expr {$m9_pitch / 2 - $core_x + $shift}] -starts_with POWER
-}
+set m9_width $::env(CLU_M9_WIDTH)
+set m9_space $::env(CLU_M9_PAIR_SPACING)
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set columns [expr {int(($die_width - 16.0) / $m9_pitch) + 1}]
+set first_column [expr {double([$die xMin]) / $dbu + ($die_width - ($columns - 1) * $m9_pitch) / 2}]
+utl::report "top grid: $columns bump columns from x = [format %.3f $first_column] um"
+set nets [concat {*}[lrepeat $::env(CLU_M9_GROUP) {VDD VSS}]]
+set first_strap [expr {$first_column - ([llength $nets] - 1) * ($m9_width + $m9_space) / 2}]
+add_pdn_stripe -grid {top} -layer {M9} -nets $nets -width $m9_width -spacing $m9_space \
+  -pitch $m9_pitch -offset [expr {$first_strap - $core_x}]
 
 # the default via arrays above M6 stand too close for the cut spacing of V6
 # and break the stream-out of V8, hence the wider cut pitches. V7 takes the
