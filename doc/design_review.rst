@@ -88,8 +88,9 @@ the case files in ``tests/cases`` and their tiles, numbered from 0.
      - A one-cycle lite strobe is seen on two core edges, and a one-cycle core
        pulse can fall between lite edges.
      - minor
-     - ``lite_phase`` from the divider. The core acts on lite strobes only in
-       that cycle and holds its events until a lite edge samples them.
+     - The core has no lite strobes: it reads the lite registers as levels,
+       and its one event, DONE, is a toggle that the core holds until a lite
+       edge has sampled it.
      - register strobes in each phase of the divider
    * - R9
      - A CELL_SHIFT or THRESH_SQ write during a tile mixes two grids, and a

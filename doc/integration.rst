@@ -138,7 +138,7 @@ sign-off checks. They are flow settings, not budgets for the SoC:
      - setup cut only
      - the flow leaves scan enable free in the functional mode so that hold
        is repaired on the shift paths; sign-off holds it at 0 there and
-       times shift on its own
+       times it in shift and capture
 
 The top's ECO stage then adds hold delay cells by name on the scan inputs,
 the register interface, the point stream's input registers and the result
@@ -147,13 +147,12 @@ layout is below 10 ps. Both levels meet sign-off's own budgets above.
 
 The AXI4-Lite ports are timed against ``lite_clk`` at the block's output pin
 (``lite_clk_fwd``), so the SoC clocks its register master from that pin and
-not from ``clk``. The handshake outputs ``s_axil_awready``,
-``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready``, ``s_axil_rvalid``
-and ``irq`` have a two-cycle setup path from their enable register
-(``u_clocks.lite_edges[1]``) with the hold check on the launching edge,
-because that register changes only at a ``clk`` edge that is also a rising
-``lite_clk`` edge. The testbench fails any run in which one of these outputs
-changes one ``clk`` period before a rising ``lite_clk`` edge.
+not from ``clk``. The outputs ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_arready`` and ``irq`` have a two-cycle setup path from their enable
+register (``u_clocks.lite_edges[1]``) with the hold check on the launching
+edge, because that register changes only at a ``clk`` edge that is also a
+rising ``lite_clk`` edge. The testbench fails any run in which one of these
+outputs changes one ``clk`` period before a rising ``lite_clk`` edge.
 
 With these budgets both levels meet timing in r55. The top's sign-off times
 the stripes on their timing models, and flat timing (``make flat-timing``)
@@ -251,19 +250,22 @@ while either reset is low, so ``clk`` must run during a reset.
      - 16 ``clk`` cycles
      - resets the core, all four stripes and the divider, and holds the
        register interface in reset until two ``lite_clk`` cycles after it
-       ends. ``s_axis_tready`` rises no later than 12 ``clk`` cycles after
-       ``rst_n`` is sampled high, and the AXI4-Lite handshake outputs no later
-       than 6 ``lite_clk`` cycles after it.
+       ends. An owed write or read response is kept and given after it.
+       ``s_axis_tready`` rises no later than 12 ``clk`` cycles after ``rst_n``
+       is sampled high, and the AXI4-Lite readies no later than 6
+       ``lite_clk`` cycles after it.
    * - ``s_axil_aresetn``
      - 4 ``lite_clk`` cycles
      - resets the register interface, CTRL, STATUS.DONE and the
-       configuration only. A tile in flight finishes on its shadow copy. The
-       handshake outputs rise no later than 3 ``lite_clk`` cycles after it is
-       sampled high.
+       configuration only. A tile in flight finishes on its shadow copy, and a
+       tile that ends in the reset sets DONE at its release. The handshake
+       outputs rise no later than 3 ``lite_clk`` cycles after it is sampled
+       high. At power-up it stays low for 4 ``lite_clk`` cycles after
+       ``rst_n`` rises, since ``lite_clk`` stops while ``rst_n`` is low.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_tready`` and ``m_axis_tvalid`` fall at the first edge that samples
-``rst_n`` low, and a tile in flight is abandoned.
+``rst_n`` low, from any start state, and a tile in flight is abandoned.
 
 Modes
 =====
@@ -325,15 +327,17 @@ their pattern inverted and the others as shifted in. The longest chain holds
 Power
 =====
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V typical. Each
-rail is fed by 16 um bumps on a 50 um pitch over the whole die, each centred
-on a group of three 2 um M9 straps of its rail, with the rows spread evenly
-over the straps' height. The bump map stands in the top's sign-off
-configuration, written from the routed DEF by ``make bump-map``, and both the
-sign-off's drop analysis and ``make top-ir`` read it there. On the die of
-r55 it holds 100 VDD and 95 VSS bumps, and ``make check-bump-map`` finds every
-point of the die within 32.4 um of a VDD bump and 54.0 um of a VSS bump
-(limit 55.9 um, the pitch and half the pitch at a right angle). Below M9 the two rails take turns in
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V typical. Both
+rails are fed by 16 um bumps on one 50 um array over the whole die, 20
+columns by 4 rows centred on it, with VDD and VSS in a checkerboard (40
+each, VDD at the south-west site) and no site left for signals. Under each
+column three pairs of 1.76 um M9 straps of the two rails fill the pad's
+width, and a pad feeds its own rail's straps only. The bump map stands in the
+top's sign-off configuration, written from the routed DEF by ``make
+bump-map``, and both the sign-off's drop analysis and ``make top-ir`` read it
+there. ``make check-bump-map`` holds it to one array of the pitch with no two
+bumps closer than 50 um, every point of the die within 35.4 um of a bump and
+within 70.7 um of a bump of each rail. Below M9 the two rails take turns in
 1.7 um M8 straps every 2.7 um, placed so that each pair of the stripes'
 supply pin rows lies between a VDD strap 1.35 um above it and a VSS strap
 1.35 um below. M7 has a 0.544 um strap every 5.4 um, VSS and VDD in turn,
@@ -638,7 +642,9 @@ PASS with 28 checks passed and the top's with 29, and ``signoff run
 
 Every tile of the testbench meets the bound of 8,524 cycles on the RTL and
 both netlists, the longest at 8,506 (18 cycles of margin), and the workload
-tiles take at most 8,323 (r55).
+tiles take at most 8,323 (r55). The bound is not met for every tile within
+the conditions: a 4,096-beat tile of seam jobs that hit early against
+32-point east lists takes 9,273 cycles on the RTL (run r56).
 
 Every other sign-off check passes at both levels in r55, drop and DRC among
 them. Sign-off checks DRC in a sample of windows (69 of the stripe's 345 and

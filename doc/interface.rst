@@ -8,7 +8,9 @@ of its four ``clu_stripe`` partitions talks to the spine on its south edge and
 to its neighbours on its east and west edges. The function behind these ports,
 the tile phases and the resets are described in *Ghaghara-CLU specification*.
 Unless a row says otherwise, a signal is sampled and driven on the rising edge
-of ``clk``.
+of ``clk``. A count of cycles from one event to another is the number of
+``clk`` (or ``lite_clk``) edges after the edge of the first, up to and
+including the edge of the second.
 
 Top ports
 =========
@@ -193,7 +195,9 @@ Top ports
      - out
      - 1
      - lite
-     - level, STATUS.DONE and CTRL.IRQ_EN
+     - level, STATUS.DONE and CTRL.IRQ_EN, no register between, so it
+       changes at the lite edge at which DONE or IRQ_EN changes; low while
+       ``rst_n`` holds the lite domain in reset
 
 The AXI4-Lite port has no AWPROT or ARPROT. Its signals are timed against
 ``lite_clk`` at the output pin, and a lite cycle is two ``clk`` cycles in func.
@@ -229,8 +233,11 @@ accepted.
 accepted at its closing edge, and the egress retires the beat in the next
 cycle. The result outputs come from a two-beat buffer through a 2:1 select
 driven by that register, so a beat still leaves one cycle after its IDs are
-decoded and the stream runs at one beat a cycle while the sink holds
-``m_axis_tready`` high. No clock-gate enable and no phase decision depends on
+decoded. Beats whose IDs are all 0xFFFF wait for no stripe, so leading beats
+of unbinned or dropped points leave early, and after one to three of them
+``m_axis_tvalid`` is low for up to three cycles before the first beat that
+holds a stored point's ID. From that beat on the stream runs at one beat a
+cycle while the sink holds ``m_axis_tready`` high. No clock-gate enable and no phase decision depends on
 ``m_axis_tready``, and the ready's whole input budget (the period less the
 550 ps input delay) is left for the wire from the north edge to that one
 register.
@@ -240,6 +247,7 @@ Registers
 
 Registers are 32 bits wide at byte addresses. Bits not listed read 0 and
 ignore writes. Addresses not listed read 0, ignore writes and respond OKAY.
+A read returns the value at the lite edge that accepts its address.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +273,9 @@ ignore writes. Addresses not listed read 0, ignore writes and respond OKAY.
      - RO, W1C
      - 0
      - [0] BUSY (RO), a tile is in flight from its first accepted beat to its
-       end. [1] DONE, set at each tile's end, write 1 to clear
+       end. BUSY rises one cycle after the handshake of the tile's first
+       beat. [1] DONE, set at each tile's end, write 1 to clear. DONE is set
+       at the first rising ``lite_clk`` edge after the core values change
    * - 0x0C
      - CELL_SHIFT
      - RW
@@ -342,7 +352,10 @@ Where requests meet
        its shadow copy, and the next tile uses the new value
    * - configuration write completing at the ``clk`` edge that accepts a
        tile's first beat
-     - the tile takes the old value and the next tile the new one
+     - the tile takes the old value and the next tile the new one. A write
+       completes at the lite edge at which ``s_axil_awready`` and
+       ``s_axil_wready`` accept it, and the register holds the new value
+       from that edge
    * - read of a core value at a tile's end
      - the read returns either the old or the new value, and every core value
        changes in the same core cycle

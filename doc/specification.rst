@@ -66,11 +66,13 @@ There are two kinds of link:
   These point pairs are the boundary pairs, and the test of a cell pair ends
   at its first hit.
 
-The host must set the cell side (2^CELL_SHIFT) at least equal to the clustering
-distance (the square root of THRESH_SQ). Every pair within the distance then
-lies in one cell or in touching cells, and the only approximation is that the
-points of one cell are always joined. The rule defines the IDs for any THRESH_SQ. With a
-larger distance, pairs in cells that do not touch are never linked.
+The host should set the cell side (2^CELL_SHIFT) at least equal to the
+clustering distance (the square root of THRESH_SQ). Every pair within the
+distance then lies in one cell or in touching cells, and the only
+approximation is that the points of one cell are always joined. The rule
+defines the IDs for any THRESH_SQ. With a larger distance, pairs in cells that
+do not touch are never linked. A larger THRESH_SQ is legal input: the IDs
+follow this rule and the cycle budget applies.
 
 The ID of a component is the global index of its lowest-indexed cell, zero
 extended to 16 bits. IDs therefore do not depend on where the stripe seams lie.
@@ -87,8 +89,10 @@ Configuration
 
 CELL_SHIFT, ORIGIN_X, ORIGIN_Y and THRESH_SQ are copied into core shadow
 registers with the values they held when the tile's first beat was accepted.
-A register write that completes at that edge or later takes effect from the
-next tile.
+A write completes at the lite edge at which ``s_axil_awready`` and
+``s_axil_wready`` accept it, and the register holds the new value from that
+edge. A register write that completes at that edge or later takes effect from
+the next tile.
 
 Tile phases
 ===========
@@ -673,7 +677,8 @@ the first accepted beat to the last result beat. The conditions are:
   requests include those of its start walkers and its slots' walkers. A
   refused read of an ID fill walker is not a bank conflict in this sense;
   the bank accesses of ID fill and egress are counted in their phases below.
-  The testbench holds every tile of the ``budget`` run to the bound, also
+  A bank conflict cannot be seen at the ports, so a testbench holds every
+  tile that meets the other two conditions to the bound. The testbench holds every tile of the ``budget`` run to the bound, also
   the 14 of its 16 earlier tiles in which a stripe sees 1 to 185 refused
   lane or seam requests in PAIRS (run r43) and so strictly lie outside this
   condition. That is stricter than the condition asks. Tile 16, whose ID
@@ -682,7 +687,7 @@ the first accepted beat to the last result beat. The conditions are:
 The bound applies to a tile of at most 4,096 beats whose point stream offers
 a beat in each cycle up to ``s_axis_tlast`` and whose result stream is always
 ready. A cycle lost on either stream adds one cycle to the tile, and each four
-beats beyond 4,096 add five.
+beats beyond 4,096, or part of four, add five.
 
 The budget is a worst case over every tile within the conditions, not an
 estimate for typical tiles. A tile may hold many seam links, many flagged
@@ -811,8 +816,9 @@ add up to TILE_CYCLES exactly.
    * - egress
      - ceil(B / 4) + 10
      - 1,034
-     - 9 cycles from the phase change to the first beat (slot reads, ID
-       queues and packing), then one beat a cycle. Bound.
+     - 9 cycles from the phase change to the first beat with a stored
+       point's ID (slot reads, ID queues and packing), then one beat a
+       cycle. Bound.
    * - total
      -
      - 10,359 + 3 H + W
@@ -1226,12 +1232,12 @@ Structure
      - reads tags in arrival order, per-stripe ID queues of 32 entries, packs
        beats, AXI4-Stream master
    * - ``clu_regs``
-     - AXI4-Lite slave and registers on ``lite_clk``
+     - AXI4-Lite slave and registers on ``lite_clk``, ``irq``
    * - ``clu_clocks``
-     - divide-by-2 for ``lite_clk``, test bypass, root clock gates,
-       ``lite_phase``
+     - divide-by-2 for ``lite_clk``, test bypass, root clock gates, core
+       reset synchronizer, lite reset release
    * - ``clu_seq``
-     - phases, active stripes, gate enables, status, tile cycle count, ``irq``
+     - phases, active stripes, gate enables, status, tile cycle count
 
 The number of lanes a stripe, LANES, is the sizing parameter, and the
 pair-test row of the budget scales with it. Only LANES = 1 is built and
@@ -1336,16 +1342,18 @@ mode. The AXI4-Lite ports are timed against ``lite_clk_fwd`` at its pin. Core
 and lite logic are related by the divider, so no synchronizer sits between them
 and every path between them is timed. The divider flop ``div_q`` toggles every
 core cycle, and a lite rising edge happens at the core edge where ``div_q`` goes
-from 0 to 1. ``lite_phase`` (the inverse of ``div_q``) marks the core cycle that
-ends with a lite edge. The core acts on a lite strobe only in that cycle, and
-it holds a one-cycle event of its own (DONE) until a lite edge has sampled it.
+from 0 to 1. The core reads the lite registers as levels, with no strobe, and
+its one event, DONE, is a toggle that the core holds until a lite edge has
+sampled it.
 
 Resets
 ======
 
 Both resets are synchronous and active low, because ASAP7 scan flops have no
 asynchronous reset. Every root and group clock gate is forced open while either
-reset is low, so every flop sees its reset.
+reset is low, so every flop sees its reset. The point port's ready and the
+result port's valid registers run on the free-running ``clk``, so they clear
+at the edge that first samples ``rst_n`` low whatever the gates held.
 
 .. list-table::
    :header-rows: 1
@@ -1358,7 +1366,7 @@ reset is low, so every flop sees its reset.
      - 16 ``clk`` cycles
      - the core domain of the top and all four stripes, the divider (so
        ``lite_clk`` stops), and through the lite reset also the register
-       interface and registers
+       interface and registers, except the responses that are owed
    * - ``s_axil_aresetn``
      - 4 ``lite_clk`` cycles
      - the register interface and the registers (CTRL, STATUS.DONE and the
@@ -1367,11 +1375,11 @@ reset is low, so every flop sees its reset.
 The core reset passes two synchronizing flops in the top and one port register
 and one internal stage in each stripe, and the forced gate enable is itself a
 register. The deepest stripe flop therefore holds its reset five cycles after
-``rst_n`` is first sampled low. The AXI4-Lite handshake outputs are forced low
-from the first edge that samples ``rst_n`` low, and the lite domain is held in reset
-while ``rst_n`` is low and for two lite cycles after. The 16-cycle minimum
-covers the five-cycle pipeline three times over. No lite edge can sample the
-handshake outputs in the cycle before that edge, because the same edge stops
+``rst_n`` is first sampled low. AWREADY, WREADY, ARREADY and ``irq`` are forced
+low from the first edge that samples ``rst_n`` low, and the lite domain is held
+in reset while ``rst_n`` is low and for two lite cycles after. The 16-cycle
+minimum covers the five-cycle pipeline three times over. No lite edge can
+sample those outputs in the cycle before that edge, because the same edge stops
 the divider. ``s_axis_tready`` and ``m_axis_tvalid`` fall at the edge that
 first samples ``rst_n`` low, two edges ahead of the core reset. A beat that
 moves at that edge belongs to the abandoned tile and is discarded. Gating the
@@ -1384,19 +1392,29 @@ A core reset alone (``rst_n`` low, ``s_axil_aresetn`` high) ends any tile in
 flight. ``s_axis_tready`` and ``m_axis_tvalid`` are low from its first
 edge on, no result of the abandoned tile is offered after that edge, and the counters (DROPPED, UNBINNED,
 TILE_CYCLES, TILE_COUNT, SWEEPS) clear. Because the lite domain is held in reset
-too, the registers also return to their reset values, and an AXI4-Lite transfer
-in flight is lost. ``s_axis_tready`` rises no later than 12 ``clk`` cycles after
-``rst_n`` is sampled high, once the reset has passed the two pipeline flops and
-the stripes' port registers. The lite handshake outputs rise no later than 6 lite
-cycles after ``rst_n`` is sampled high.
+too, the registers also return to their reset values, and no request is
+accepted until it ends. A response that is owed is kept, because BVALID,
+RVALID and the read data are reset by ``s_axil_aresetn`` alone. A write or read
+accepted before the core reset gets its response after it, a read with the
+value at the edge that accepted it, and at the lite edges that the master
+samples BVALID and RVALID fall only by their handshakes. ``s_axis_tready``
+rises no later than 12 ``clk`` cycles after ``rst_n`` is sampled high, once the
+reset has passed the two pipeline flops and the stripes' port registers.
+AWREADY, WREADY and ARREADY rise no later than 6 lite cycles after ``rst_n`` is
+sampled high.
 
 A register reset alone (``s_axil_aresetn`` low, ``rst_n`` high) returns CTRL,
 STATUS.DONE and the configuration registers to their reset values and drives
 the AXI4-Lite handshake outputs low. A tile in flight finishes on its shadow
 configuration and its results are sent. A tile that ends while the lite domain
-is in reset sets DONE when the lite reset is released, and TILE_COUNT counts it. The lite handshake
-outputs rise no later than 3 lite cycles after ``s_axil_aresetn`` is sampled
-high.
+is in reset sets DONE when the lite reset is released, however many tiles end
+in it, and TILE_COUNT counts each. The lite handshake outputs rise no later
+than 3 lite cycles after ``s_axil_aresetn`` is sampled high.
+
+The minimum length of ``s_axil_aresetn`` is counted in lite cycles, and
+``lite_clk`` runs only while ``rst_n`` is high. At power-up ``s_axil_aresetn``
+must therefore stay low for 4 lite cycles after ``rst_n`` rises, because only
+it clears BVALID and RVALID.
 
 No port accepts a transfer while the logic behind it is in reset. At the end of
 every tile each stripe clears its occupancy, edge state and port valids before
@@ -1429,9 +1447,13 @@ Modes
        at 10 ns, the lite registers still run on ``clk`` through the bypass
        mux
 
-The capture mode has its own constraints. In capture the lite registers and the
-core share one clock without the divider, so the paths between them have a
-different clock path from func and are timed again. SRAM enables follow the
+Shift and capture are timed with the same constraints at 10 ns. ``scan_en``
+is not held there but timed as an input with the test budget, so it can
+change between any two test clock edges, and every path from it (scan flops,
+the clock gates' test enables and the SRAM enable gating) is timed. In both
+modes the lite registers and the core share one clock without the divider,
+so the paths between them have a different clock path from func and are
+timed again. SRAM enables follow the
 functional logic in capture, and a macro can be written from a scanned-in
 state. This is harmless, because the sequencer rewrites every table word in
 each tile and ingest rewrites every point and head it later reads.
@@ -1504,9 +1526,12 @@ rest of the width. Seam logic sits at each side edge, with the ``east_`` and
 
 The stripe routes M2 to M6. M6 runs horizontally, and the stripe leaves the
 lowest third of every 16.2 um period, counted from the core's south edge, to
-the top. On the die above these are nine whole bands of 5.4 um, 48.6 um or
-34.1% of the die height in all. The stripe puts no M6 signal or strap in these bands. Its M6 supply straps lie
-between them and are its power pins.
+the top. The first band reaches down to the die's south edge, and the 1.08 um
+margin above the core is a band too. On the die above these are nine bands
+within the core and the north margin, 50.76 um or 34.6% of the die height
+(about 793 of the 2,295 M6 tracks at 0.064 um), where a third is 48.96 um.
+The stripe puts no M6 signal or strap in these bands. Its M6 supply straps
+lie between them and are its power pins.
 
 .. image:: images/clu_stripe.png
    :width: 700
@@ -1525,8 +1550,8 @@ The four stripes sit in a row along the north edge of the top's core, and the
 spine band takes the 33.48 um below them. Partition and table origins lie on
 a 0.576 um grid, a common multiple of the M2 to M7 track pitches, so that the
 partitions' pins fall on the top's tracks. The channel between two stripes is
-the one nearest 10 um that keeps the partition pitch on that grid, 9.756 um
-at a pitch of 223.488 um.
+the one nearest 10 um that keeps the partition pitch on that grid, 10.134 um
+at a pitch of 230.400 um.
 
 The two equivalence-table macros stand upright at the west end, beside
 stripe 0, with their pins facing east, because their M4 pins can be left only
@@ -1550,14 +1575,14 @@ and a table is therefore within 12 um. No rows are kept above the tables.
      - 2 x (16.72 + 11.792) = 57.024
      -
    * - stripes
-     - 3 x 223.488 + 213.732 = 884.196
-     - 142.56
+     - 3 x 230.400 + 220.266 = 911.466
+     - 146.88
    * - spine band
      -
      - 33.48
    * - die
-     - 944.676
-     - 178.2
+     - 971.946
+     - 182.52
 
 Each stripe's port registers are placed in a strip of rows under its south
 pins, and the rest of the spine logic follows its pins and nets. Both streams
@@ -1608,16 +1633,18 @@ enabled in at most 6.40% of those cycles, so each adds 0.38 mW. The power and
 drop figures that rest on these values are estimates, and so are SRAM timing
 slacks, which rest on a typical-only model.
 
-Each bump is taken as a 16 um pad on the top's M9, centred on a group of
-three 2 um M9 straps of its rail. Every group takes a column of bumps, so VDD
-bumps stand at x = 25 + 50 i um up to 825 um and VSS bumps at x = 50 + 50 i um
-up to 850 um. The bumps of a column lie in four rows spread evenly over the
-straps' height, with the outer pads at the straps' ends, about 49 um apart
-(VDD at y = 8.9 to 156.6 um). Because the two rails' columns alternate, the
-outer column of one rail stands a full pitch in from a side edge. No point of
-the die may therefore lie farther than 55.9 um (the pitch and half the pitch,
-added as a right angle) from a bump of each rail, and ``make check-bump-map``
-holds the map to the routed top's die. Below M9, 1.7 um
+The bumps stand on one array of 50 um pitch in both directions, centred on
+the die: 20 columns at x = 10.973 + 50 i um and 4 rows at y = 16.26 + 50 j
+um, 80 sites in all. VDD and VSS take the sites in a checkerboard, VDD where
+i + j is even, so the nearest bump of the other rail is 50 um away. No site is
+left for signals, because the block's ports are edge pins that the SoC wires
+on chip. Each bump is taken as a 16 um pad on the top's M9. Under every
+column three pairs of 1.76 um M9 straps, VDD and VSS in turn, 1.06 um apart,
+fill the pad's width, and a pad feeds only the straps of its own rail. No
+point of the die lies farther than 35.4 um (half the diagonal) from a bump
+and 70.7 um (the diagonal) from a bump of each rail, and ``make
+check-bump-map`` holds the map in the top's sign-off configuration to that
+array, to that spacing and to the routed top's die. Below M9, 1.7 um
 M8 straps of the two rails take turns every 2.7 um, placed so that each pair
 of stripe supply pin rows lies between a VDD strap 1.35 um above its centre
 and a VSS strap 1.35 um below. M7 has a 0.544 um strap every 5.4 um, VSS and

@@ -119,8 +119,9 @@ foreach stripe $stripes {
 
 # constraints
 # the SDC sets its loads before it asks for the mean clock arrival, so the
-# parasitics can be read first and stay as read; scan_en is held by each
-# mode's case analysis as in sign-off, not left free as the flow leaves it
+# parasitics can be read first and stay as read; scan_en is held at 0 in func
+# and timed in shift and capture as in sign-off, not left free in func as the
+# flow leaves it
 
 unset -nocomplain ::env(CLU_SCAN_FREE)
 set ::clock_tree_built 1

@@ -86,14 +86,18 @@ def main():
         sys.exit(f"picture: no macros in {def_path}")
 
     # M6 bands: the lowest third of every period from the core's lower edge,
-    # which lies one row of margin above the die
+    # which lies one row of margin above the die; the first reaches down to
+    # the die's edge, and the margin above the core is a band too
     bands = layout.layer(103, 0)
     period = round(band_period / layout.dbu)
     m1 = top.bbox_per_layer(layout.find_layer(db.LayerInfo("M1")))
     y = m1.bottom
     while y < m1.top:
-        top.shapes(bands).insert(db.Box(die.left, y, die.right, min(y + period // 3, die.top)))
+        low = die.bottom if y == m1.bottom else y
+        top.shapes(bands).insert(db.Box(die.left, low, die.right, min(y + period // 3, die.top)))
         y += period
+    if m1.top < die.top:
+        top.shapes(bands).insert(db.Box(die.left, m1.top, die.right, die.top))
 
     # signal pins, widened so that they show at this scale
     pins = layout.layer(104, 0)
