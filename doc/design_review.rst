@@ -948,3 +948,86 @@ flow run. Findings G1 to G3 are that reading.
      - Withdrawn from E1; the rules are held at the ports by exact cycles
        (G1).
      - none needed
+
+Review of release 1.1
+=====================
+
+Release 1.1 was read against the requirements, the AMBA AXI4 handshake and
+reset rules and IEEE 1364-2005 at its ports, its constraints and its bump map.
+Findings H1 to H9 are that reading and the runs named in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - finding
+     - severity
+     - fix and status
+     - test
+   * - H1
+     - A core reset alone dropped an owed BVALID and RVALID without their
+       handshake, and cleared them on the first lite edges after it, so the
+       register master waited for ever.
+     - serious
+     - Fixed: BVALID, RVALID and the read data are reset by
+       ``s_axil_aresetn`` alone and are not masked; the readies and irq
+       stay masked while the interface is in reset.
+     - ``reset_core``, ``reset_both``
+   * - H2
+     - A tile that ended while ``s_axil_aresetn`` held the interface in
+       reset did not set DONE, so ``irq`` never rose for it.
+     - serious
+     - Fixed: a tile end seen in a register reset is owed to DONE until the
+       release, however many tiles end in it; a core reset clears the debt.
+     - ``reset_lite``
+   * - H3
+     - STATUS.BUSY fell about ten cycles after the other core values, when
+       the clear phase ended.
+     - minor
+     - Fixed: BUSY falls at the tile's end with them.
+     - every run, ``registers``
+   * - H4
+     - From a random start state ``m_axis_tvalid`` could stay high one edge
+       into the core reset, because the result port's valid registers sat
+       behind the egress gate, which opens one edge late.
+     - minor
+     - Fixed: those registers run on the free clock, as the point port's do.
+     - ``make power-up-starts`` (1,000 random starts)
+   * - H5
+     - Seven names were used before their declaration, which a strict
+       reader refuses; the project's readers accepted them.
+     - minor
+     - Fixed: declared first.
+     - ``make rtl-strict``, in ``make ci``
+   * - H6
+     - The bump map gave each rail its own 50 um pitch, 195 supply bumps
+       where one 50 um array over the die holds 80, and the map check held
+       no spacing.
+     - serious
+     - Fixed: one 50 um array of 80 sites in a checkerboard of the rails,
+       held to its pitch by ``make check-bump-map``. The top drops 1.20%
+       VDD and 1.11% VSS (share 1.7%), both levels 2.02% and 1.89% at 1.25
+       times full load (limit 3%), with the grid below M9 unchanged (r57).
+     - ``make check-bump-map``, ``make check-bump-map-cases``
+   * - H7
+     - ``scan_en`` was a case constant in every signed-off mode, so no path
+       from it was timed.
+     - serious
+     - Fixed: shift and capture time it with the test budget at both levels
+       and flat; its paths are the worst setup paths there, +2,326.7 ps in
+       the stripe and +3,117.4 ps at the top (r57).
+     - sign-off's slack, flat timing
+   * - H8
+     - The stripe left 33.09% of its M6 height to the top, and the check
+       passed from 32%.
+     - minor
+     - Fixed: 34.6%, and the check fails below one third.
+     - ``make check-floorplan``
+   * - H9
+     - The tile-time bound is not met for every tile within the conditions:
+       a 4,096-beat tile of early-hit seam jobs against 32-point east lists
+       takes 9,273 cycles (r56).
+     - serious
+     - Open, with the worst case by phase (r43); no design change made.
+     - probe of r56, outside the bench's runs

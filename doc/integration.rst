@@ -15,11 +15,11 @@ on the south edge on M3, and the supplies are M9 straps fed by bumps on a
 ports and registers in *Ghaghara-CLU interface*. This document gives what the
 SoC needs to place, time, test and feed the block.
 
-Each figure names the run that made it. Run r55 is ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean clone of commit ``afc8940``, with the RTL
-frozen at ``7959b3e``. It built both levels to GDS and ran both whole
-sign-off runs and the project's own checks. These are the final layouts, and
-pins, outline, scan stitching and the ECO come from its layout build.
+Each figure names the run that made it. Run r57 is ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of commit ``d898afc`` (release
+1.2). It built both levels to GDS and ran both whole sign-off runs and the
+project's own checks. These are the final layouts, and pins, outline, scan
+stitching and the ECO come from its layout build.
 
 Pins
 ====
@@ -57,11 +57,12 @@ Pins
    * - ``VDD``, ``VSS``
      - whole die
      - M9
-     - vertical 2 um straps in groups of three, one group a rail every 50 um
+     - vertical 1.76 um straps, three pairs of the two rails under each
+       column of the 50 um bump array
 
 Each signal pin reaches 300 nm into the die, 32 nm wide on M7 and 18 nm on
 M3. The stream pins stand at least 0.136 um clear of the M7 supply straps.
-Pin positions are the pin centres in the final DEF of r55.
+Pin positions are the pin centres in the final DEF of r57.
 
 Ports and budgets
 =================
@@ -154,7 +155,7 @@ edge, because that register changes only at a ``clk`` edge that is also a
 rising ``lite_clk`` edge. The testbench fails any run in which one of these
 outputs changes one ``clk`` period before a rising ``lite_clk`` edge.
 
-With these budgets both levels meet timing in r55. The top's sign-off times
+With these budgets both levels meet timing in r57. The top's sign-off times
 the stripes on their timing models, and flat timing (``make flat-timing``)
 times the top with the four routed stripes in place of the models, on both
 levels' sign-off netlists and extraction.
@@ -165,37 +166,38 @@ levels' sign-off netlists and extraction.
 
    * - worst slack
      - setup, slow
-     - hold, fast
+     - hold
      - run
    * - stripe, its own sign-off
-     - +57.9 ps
-     - +9.8 ps
-     - r55
+     - +53.4 ps
+     - +11.0 ps
+     - r57
    * - top sign-off, func
-     - +23.9 ps
-     - +9.6 ps
-     - r55
-   * - top sign-off, all modes
-     - +23.9 ps
-     - +8.9 ps
-     - r55
+     - +27.2 ps
+     - +4.0 ps
+     - r57
+   * - top sign-off, shift and capture
+     - +3,117.4 ps
+     - +4.3 ps
+     - r57
    * - flat, func
-     - +23.9 ps
-     - +9.6 ps
-     - r55
+     - +27.2 ps
+     - +3.5 ps
+     - r57
    * - flat, shift and capture
-     - +4,757.7 ps
-     - +8.9 ps
-     - r55
+     - +2,378.1 ps
+     - +4.3 ps
+     - r57
 
-Every flat session passes with no negative slack (``make flat-timing``, r55).
-The stripe's worst setup path runs inside a lane's squares
-(``s2_hl`` to ``s3_sq``) and its worst hold between two of the pair
-scheduler's context registers (``u_pairs.context_index``). The top's worst
-setup path runs from the equivalence table's second walker
-(``u_eqtab.u_walker_b.node_q``) into the address of its SRAM, a path whose
-SRAM timing is typical only, and its worst functional hold from that walker's
-word register into the table's kept words.
+Hold is the worst of both corners; the top's worst hold lies at the slow
+corner. Every flat session passes with no negative slack (``make
+flat-timing``, r57). The stripe's worst setup path runs inside a lane's
+squares (``s2_hl`` to ``s3_sq``) and its worst hold between two of a lane's
+outer point registers. The top's worst setup path runs from the equivalence
+table's held words (``u_eqtab.held_index``) into the egress's read count, and
+its worst hold from a point data pin into its input register. In shift and
+capture the worst setup paths at both levels start at ``scan_en`` and end at
+clock gates' test enables, and every path from ``scan_en`` is timed there.
 
 Clocks
 ======
@@ -230,7 +232,7 @@ goes from 0 to 1. The divider is reset by ``rst_n``, so ``lite_clk`` stops
 while ``rst_n`` is low and starts again in a known phase.
 
 The SoC's side of each budget counts from the mean clock arrival at the top's
-registers, which flat timing of r55 reads as 525.8 ps (slow) and 293.1 ps
+registers, which flat timing of r57 reads as 519.7 ps (slow) and 291.6 ps
 (fast) after the ``clk`` pin, over the top's 6,871 functional registers.
 
 Resets
@@ -311,18 +313,18 @@ Scan chains
 ===========
 
 The block has sixteen chains, stitched by location after placement, with
-65,796 scan flops in all (14,705 in each stripe and 6,976 in the top) and no
+65,797 scan flops in all (14,705 in each stripe and 6,977 in the top) and no
 lockup latch. Chain 4s+m runs from ``scan_in[4s+m]`` through chains 2m and
 2m+1 of stripe s and then through one column of the top's own flops to
 ``scan_out[4s+m]``. In every stripe the chains hold 1,838 or 1,839 flops, so
 a pair holds 3,676 or 3,677, and a column of the top holds 436 or 437. The
-chains hold 4,112 or 4,113 flops. The order of flops within a chain is that
+chains hold 4,112 to 4,114 flops. The order of flops within a chain is that
 of the final netlist and is not given here. ASAP7's scan flop has only an
 inverted output, so a chain with an odd number of inverting hops returns its
-pattern inverted. In the scan shift simulation of the final netlists of r55
-(``make scan-sim-top``) every chain passes; chains 3, 7, 11 and 15 return
-their pattern inverted and the others as shifted in. The longest chain holds
-4,113 flops, so a full load takes 4,113 shift cycles.
+pattern inverted. In the scan shift simulation of the final netlists of r57
+(``make scan-sim-top``) every chain passes; chains 3, 7 and 11 return their
+pattern inverted and the others as shifted in. The longest chain holds 4,114
+flops, so a full load takes 4,114 shift cycles.
 
 Power
 =====
@@ -359,30 +361,29 @@ times full load. The SoC's package and bump resistance come on top of it.
      - VSS
      - run
    * - stripe, its own grid from its pins
-     - 0.41%
-     - 0.49%
-     - r55
+     - 0.42%
+     - 0.40%
+     - r57
    * - top at the stripes' pins, sign-off's point load
-     - 0.85%
-     - 0.92%
-     - r55
+     - 1.20%
+     - 1.11%
+     - r57
    * - top, load spread along the stripes' pins
-     - 0.25%
-     - 0.21%
-     - r55
+     - 0.42%
+     - 0.39%
+     - r57
    * - through both levels at 1.25 times full load, point load
-     - 1.58%
-     - 1.76%
-     - r55
+     - 2.02%
+     - 1.89%
+     - r57
    * - through both levels at 1.25 times full load, spread load
-     - 0.83%
-     - 0.86%
-     - r55
+     - 1.05%
+     - 0.99%
+     - r57
 
-The top's worst drop in r55 lies at the supply pins of ``u_stripe1`` on VDD
-and of ``u_stripe2`` on VSS. ``make static-drop`` adds the stripe's worst drop
-to the top's at each stripe's pins, scales by 1.25 and judges each rail
-against 3.0%.
+The top's worst drop in r57 lies at the supply pins of ``u_stripe2`` on both
+rails. ``make static-drop`` adds the stripe's worst drop to the top's at
+each stripe's pins, scales by 1.25 and judges each rail against 3.0%.
 
 Every drop figure rests on the specification's SRAM power figures and is an
 estimate. The sign-off command draws each stripe's whole current at the
@@ -393,10 +394,10 @@ levels and judges both.
 
 Full-load power at the typical corner is 156.5 mW for the whole block by
 the top's sign-off power check over the workload tiles, which counts each
-stripe with the 37.1 mW of its own sign-off (r55). It rests on the
+stripe with the 37.1 mW of its own sign-off (r57). It rests on the
 specification's SRAM power and is an estimate. The standard cells' power at
 each load comes from ``make power-loads``, one tile period of the routed
-netlists of r55 at the typical corner, on the final ECO:
+netlists of r57 at the typical corner, on the final ECO:
 
 .. list-table::
    :header-rows: 1
@@ -408,22 +409,22 @@ netlists of r55 at the typical corner, on the final ECO:
      - target
      - SRAMs (estimate)
    * - full
-     - 32.32 mW
+     - 32.38 mW
      - 100%
      -
      - 19.40 mW
    * - quarter
-     - 6.50 mW
-     - 20.1%
+     - 6.53 mW
+     - 20.2%
      - 40% or less
      - 4.39 mW
    * - idle
-     - 0.94 mW
-     - 2.9%
+     - 0.96 mW
+     - 3.0%
      - 15% or less
      - 0 mW
 
-In that run 92.1% of the flops (60,623 of 65,796) sat behind clock gates
+In that run 92.1% of the flops (60,599 of 65,797) sat behind clock gates
 inferred in synthesis (target 90% or more), and no SRAM enable of the 34
 macros was high or unknown in the idle window.
 
@@ -445,9 +446,9 @@ Layers
      - signals, cell rails on M2 and supply straps on M5, with 0.12 um
        straps over each label register file
    * - M6
-     - signals and supply straps; over a stripe only in its eight bands
+     - signals and supply straps; over a stripe only in its bands
      - signals, supply straps and pins, outside the bands kept for the top,
-       33.1% of the height (r55, the placed layout's check)
+       34.6% of the height (r57, the placed layout's check)
    * - M7
      - signals, the stream buses over the stripes, supply straps
      - not used
@@ -511,9 +512,9 @@ the slow corner, so it reads in any timer without the sign-off's helper.
 The top's ECO puts an ``HB4xp67`` delay cell in front of the scan input of
 ``u_regs.rdata_q[8]``, which follows the early-clocked divider, and a delay
 cell in front of every other scan input and register interface input that
-holds less than 10 ps at the slow corner on the routed parasitics: 29 of them
-on the final layout, 19 scan inputs and 10 read data inputs. The router
-finished all of them with no violation (r55).
+holds less than 10 ps at the slow corner on the routed parasitics: 23 of them
+on the final layout, 21 scan inputs and 2 data inputs. The router finished
+all of them with no violation (r57).
 
 .. list-table::
    :header-rows: 1
@@ -525,144 +526,122 @@ finished all of them with no violation (r55).
    * - ``u_regs.rdata_q[8]/SI``
      - early-clocked divider
      - ``HB4xp67``
-   * - ``u_eqtab.gen_query[2].node[1]/SI``
-     - +8.6 ps
+   * - ``u_egress.first_data[10]/SI``
+     - +9.3 ps
      - ``HB2xp67``
-   * - ``u_regs.cell_shift_q[0]/SI``
+   * - ``u_egress.gen_queue[0].u_queue.storage[21][6]/SI``
+     - +9.8 ps
+     - ``HB2xp67``
+   * - ``u_egress.gen_queue[1].u_queue.storage[9][1]/SI``
+     - +8.3 ps
+     - ``HB2xp67``
+   * - ``u_egress.gen_queue[1].u_queue.storage[9][2]/SI``
+     - +7.8 ps
+     - ``HB2xp67``
+   * - ``u_egress.gen_queue[1].u_queue.storage[9][3]/SI``
+     - +8.2 ps
+     - ``HB2xp67``
+   * - ``u_egress.gen_queue[1].u_queue.storage[9][4]/SI``
+     - +7.5 ps
+     - ``HB2xp67``
+   * - ``u_egress.gen_queue[1].u_queue.storage[9][5]/SI``
+     - +8.9 ps
+     - ``HB2xp67``
+   * - ``u_egress.gen_queue[1].u_queue.storage[9][7]/SI``
+     - +8.9 ps
+     - ``HB2xp67``
+   * - ``u_ingress.origin_x_shadow[7]/SI``
      - +1.7 ps
      - ``HB2xp67``
-   * - ``u_regs.cell_shift_q[3]/SI``
-     - -3.8 ps
+   * - ``u_regs.bvalid_q/SI``
+     - +5.0 ps
      - ``HB2xp67``
-   * - ``u_regs.done_q/SI``
-     - +6.4 ps
-     - ``HB2xp67``
-   * - ``u_regs.done_toggle_seen/SI``
-     - -25.1 ps
+   * - ``u_regs.irq_enable_q/SI``
+     - -9.6 ps
      - ``HB4xp67``
-   * - ``u_regs.origin_x_q[5]/SI``
-     - +1.8 ps
+   * - ``u_regs.rdata_q[12]/SI``
+     - +9.2 ps
      - ``HB2xp67``
-   * - ``u_regs.origin_x_q[8]/SI``
-     - +2.1 ps
+   * - ``u_regs.rdata_q[17]/SI``
+     - -6.8 ps
      - ``HB2xp67``
-   * - ``u_regs.origin_y_q[10]/SI``
-     - -7.7 ps
-     - ``HB2xp67``
-   * - ``u_regs.origin_y_q[6]/SI``
-     - -7.6 ps
-     - ``HB2xp67``
-   * - ``u_regs.rdata_q[10]/SI``
-     - -12.9 ps
+   * - ``u_regs.rdata_q[22]/SI``
+     - -10.1 ps
      - ``HB4xp67``
-   * - ``u_regs.rdata_q[1]/SI``
-     - -11.1 ps
-     - ``HB4xp67``
-   * - ``u_regs.rdata_q[23]/SI``
-     - -2.8 ps
+   * - ``u_regs.rdata_q[26]/SI``
+     - +5.3 ps
      - ``HB2xp67``
-   * - ``u_regs.rdata_q[2]/SI``
-     - -13.2 ps
-     - ``HB4xp67``
-   * - ``u_regs.rdata_q[31]/SI``
+   * - ``u_regs.rdata_q[28]/SI``
      - +6.8 ps
      - ``HB2xp67``
-   * - ``u_regs.thresh_sq_q[10]/SI``
-     - -3.2 ps
-     - ``HB2xp67``
-   * - ``u_regs.thresh_sq_q[22]/SI``
-     - +1.4 ps
-     - ``HB2xp67``
-   * - ``u_regs.thresh_sq_q[24]/SI``
-     - +2.6 ps
-     - ``HB2xp67``
-   * - ``u_regs.thresh_sq_q[3]/SI``
-     - -9.0 ps
+   * - ``u_regs.read_ready_q/SI``
+     - -10.5 ps
      - ``HB4xp67``
-   * - ``u_regs.thresh_sq_q[7]/SI``
-     - -5.6 ps
+   * - ``u_regs.rvalid_q/SI``
+     - -11.8 ps
+     - ``HB4xp67``
+   * - ``u_regs.thresh_sq_q[28]/SI``
+     - +8.9 ps
      - ``HB2xp67``
-   * - ``u_regs.rdata_q[16]/D``
-     - -2.6 ps
+   * - ``u_regs.thresh_sq_q[31]/SI``
+     - -5.3 ps
      - ``HB2xp67``
-   * - ``u_regs.rdata_q[17]/D``
-     - +4.6 ps
+   * - ``u_regs.done_toggle_seen/D``
+     - +8.8 ps
      - ``HB2xp67``
-   * - ``u_regs.rdata_q[20]/D``
-     - -5.6 ps
-     - ``HB2xp67``
-   * - ``u_regs.rdata_q[21]/D``
-     - -4.7 ps
-     - ``HB2xp67``
-   * - ``u_regs.rdata_q[23]/D``
-     - -3.2 ps
-     - ``HB2xp67``
-   * - ``u_regs.rdata_q[26]/D``
-     - -3.7 ps
-     - ``HB2xp67``
-   * - ``u_regs.rdata_q[27]/D``
-     - -6.8 ps
-     - ``HB2xp67``
-   * - ``u_regs.rdata_q[28]/D``
-     - -4.4 ps
-     - ``HB2xp67``
-   * - ``u_regs.rdata_q[29]/D``
-     - -6.8 ps
-     - ``HB2xp67``
-   * - ``u_regs.rdata_q[31]/D``
-     - -3.9 ps
+   * - ``u_ingress.input_point[9]/D``
+     - -2.9 ps
      - ``HB2xp67``
 
 ``make views-check`` times every port of the stripe on its timing model and
 on sign-off's netlist and parasitics at each corner, and fails on a
-difference over 8 ps. On the views of r55, written from sign-off's
+difference over 8 ps. On the views of r57, written from sign-off's
 extraction one corner a session, it passed at every corner over 1,908 port
-checks, with the model at most 0.89 ps from the layout (slow corner). The
-stripe views serve the top's own flow, and r55 built the top on the views it
-wrote. No timing model
-or abstract of ``clu_top`` itself is delivered. ``make views`` runs inside
-``make signoff`` and wrote the hand-off folder of the final layouts in r55.
+checks, with the model at most 0.88 ps from the layout (slow corner). The
+stripe views serve the top's own flow, and r57 built the top on the views it
+wrote. No timing model or abstract of ``clu_top`` itself is delivered.
+``make views`` runs inside ``make signoff`` and wrote the hand-off folder of
+the final layouts in r57.
 
 Known limits and open items
 ===========================
 
-Both levels are signed off. In r55 the stripe's whole sign-off ends SIGNOFF
+Both levels are signed off. In r57 the stripe's whole sign-off ends SIGNOFF
 PASS with 28 checks passed and the top's with 29, and ``signoff run
---release`` passed for both on that build (run r55). What remains open:
+--release`` passed for both on that build. What remains open:
 
-* Three of the stripe's 30 drawn mutants survive, under the bar's limit:
-  two move only ID fill's cycles, for which the specification states no
-  latencies that a port cycle would follow from, and one changed nothing
-  seen in the runs and is left to sign-off's proof, which did not finish.
-* The specification's own worst case by phase does not add up to the bound
-  (10,359 cycles, run r43), so the bound is not shown for every tile within
-  the conditions (*Ghaghara-CLU specification*, What does not fit). This is
+* The bound of 8,524 cycles is not met for every tile within the
+  conditions: a 4,096-beat tile of seam jobs that hit early against 32-point
+  east lists takes 9,273 cycles on the RTL (run r56). The specification's
+  own worst case by phase does not add up to the bound either (10,359
+  cycles, run r43; *Ghaghara-CLU specification*, What does not fit). This is
   the project's own pending item in ``signoff/pending``, not a sign-off
   check.
+* Two of the stripe's 30 drawn mutants survive, under the bar's limit; both
+  move only ID fill's cycles, for which the specification states no
+  latencies that a port cycle would follow from. Three of the top's 30
+  survive, under its limit, and were not analysed (r57).
 
-Every tile of the testbench meets the bound of 8,524 cycles on the RTL and
-both netlists, the longest at 8,506 (18 cycles of margin), and the workload
-tiles take at most 8,323 (r55). The bound is not met for every tile within
-the conditions: a 4,096-beat tile of seam jobs that hit early against
-32-point east lists takes 9,273 cycles on the RTL (run r56).
+Every tile of the testbench meets the bound on the RTL and both netlists,
+the longest at 8,506 (18 cycles of margin), and the workload tiles take at
+most 8,323 (r57).
 
-Every other sign-off check passes at both levels in r55, drop and DRC among
+Every other sign-off check passes at both levels in r57, drop and DRC among
 them. Sign-off checks DRC in a sample of windows (69 of the stripe's 345 and
 373 of the top's 1,862), so DRC outside the drawn windows is not checked.
-Markers in the rules that stock blocks break too (32,489 in the stripe and
-246,864 in the top) are not judged. The kit has no LVS deck, so LVS traces
+Markers in the rules that stock blocks break too (32,905 in the stripe and
+249,493 in the top) are not judged. The kit has no LVS deck, so LVS traces
 the metal and vias to the cells' pins and extracts no device.
 
-Of the project's own checks in r55, every one passes on the final layouts:
+Of the project's own checks in r57, every one passes on the final layouts:
 the routed floorplan (utilization 0.536 against 0.54 +- 0.01), the bump map,
 flat timing in three modes at both corners, the scan shift of both levels
-(14,705 flops in each stripe's eight chains, 65,796 in the top's sixteen),
-the unknown-value check (no unknown control output in 634 samples over 649
-core cycles), the proof of the lane's in-flight flags, the hand-off views
-and the timing model against the stripe's sign-off timing, load power, the
-top's drop with spread load and the static drop through both levels (1.58%
-VDD and 1.76% VSS at 1.25 times full load). Their results and times stand in
-``build/signoff/own_checks.txt`` of the run.
+(14,705 flops in each stripe's eight chains, 65,797 in the top's sixteen),
+the unknown-value check, the proof of the lane's in-flight flags, the
+hand-off views and the timing model against the stripe's sign-off timing,
+load power, the top's drop with spread load and the static drop through both
+levels (2.02% VDD and 1.89% VSS at 1.25 times full load). Their results and
+times stand in ``build/signoff/own_checks.txt`` of the run.
 
 The SRAMs have one typical-only timing model, so their slacks at the slow and
 fast corners are estimates.

@@ -1247,20 +1247,16 @@ of eight, which has no credit, so a ninth request would be lost (design review
 C4). Another count needs a credit or a deeper queue and its own bench runs
 first.
 
-Synthesis of the freeze at ``d41c941`` gives 56,603 cells a stripe, 13,846
-of them registers, and 24,321 at the top, 6,976 of them registers. Sign-off
+Synthesis of release 1.2 gives 63,449 cells a stripe, 14,705 of them
+registers, and 24,324 at the top, 6,977 of them registers (run r57). Sign-off
 plans 48,000 cells a stripe and 28,000 at the top, twice the requirements'
-estimates of 24,000 and 14,000. The stripe is 18% over its planning figure,
+estimates of 24,000 and 14,000. The stripe is 32% over its planning figure,
 mostly in the budget's changes (eight start buffers, the merge's edge labels,
-the list entries), and the top is 13% under it after the union unit's write
-buffer and kept words added some 8,800 cells. The measured planned size is
-therefore 56,600 cells a stripe and 24,300 at the top, about 251,000 over all
-levels against the requirements' 110,000. Synthesis of the freeze at
-``7959b3e`` gives 63,457 cells a stripe, 14,705 of them registers: 32% over
-the planning figure, of which ID fill's cell queues by bank and rows left
-behind (r46) account for about 5,400, the start buffers' turns (r47) about
-540 and the per-bank selects of the bank pins about 1,100. All levels then
-hold about 278,000 cells.
+the list entries), ID fill's cell queues by bank and rows left behind (about
+5,400 cells), the start buffers' turns (about 540) and the per-bank selects
+of the bank pins (about 1,100). The top is 13% under its figure after the
+union unit's write buffer and kept words added some 8,800 cells. All levels
+hold about 277,000 cells against the requirements' 110,000.
 
 Memories
 ========

@@ -69,9 +69,10 @@ r53   both        make signoff       +23.9    0         +8.9      n/a       0   
 r54   clu_stripe  bench, mutants     n/a      n/a       n/a       n/a       n/a    n/a          r54-start-buffer-schedule
 r55   both        make signoff       +23.9    0         +8.9      n/a       0      n/a          r55-make-signoff
 r56   clu_top     RTL simulation     n/a      n/a       n/a       n/a       n/a    n/a          r56-conditions-probe
+r57   both        make signoff       +27.2    0         +4.0      n/a       0      n/a          r57-make-signoff
 ====  ==========  =================  =======  ========  ========  ========  =====  ===========  ===================
 
 Runs r02 and r03 used ``LANES`` = 2, before the lane count was set to 1.
 The figures of r20 are flat timing of the top with its four stripes, its
 hold at the fast corner.
-``signoff.csv`` holds the figures of the last whole sign-off runs, r55 (the same as r53's).
+``signoff.csv`` holds the figures of the last whole sign-off runs, r57.

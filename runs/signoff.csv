@@ -29,20 +29,20 @@ clu_stripe,bench_tile_cycles_register,8323
 clu_stripe,bench_workload_tiles,4
 clu_stripe,bench_zigzag_full_tile_cycles,8366
 clu_stripe,bench_zigzag_tile_cycles,1632
-clu_stripe,cell_area_um2,11870.5
+clu_stripe,cell_area_um2,11861.1
 clu_stripe,core_area_um2,31564.3
 clu_stripe,die_area_um2,32352.7
 clu_stripe,die_aspect,1.49963
-clu_stripe,die_per_content,1.92734
+clu_stripe,die_per_content,1.92842
 clu_stripe,excepted_endpoints,0
-clu_stripe,exceptions,3
-clu_stripe,hold_slack_ns,0.0098
+clu_stripe,exceptions,1
+clu_stripe,hold_slack_ns,0.011021
 clu_stripe,period_ns,1.25
-clu_stripe,power_mw,37.0786
-clu_stripe,setup_slack_ns,0.05789
+clu_stripe,power_mw,37.0757
+clu_stripe,setup_slack_ns,0.05338
 clu_stripe,synth_cells,63449
-clu_stripe,timed_endpoints,96287
-clu_stripe,wire_length_um,641058
+clu_stripe,timed_endpoints,128457
+clu_stripe,wire_length_um,640229
 clu_top,bench_bank_band_tile_cycles,8506
 clu_top,bench_deferred_cells_tile_cycles,8175
 clu_top,bench_dense_cell_tile_cycles,6248
@@ -73,16 +73,16 @@ clu_top,bench_tile_cycles_register,8323
 clu_top,bench_workload_tiles,4
 clu_top,bench_zigzag_full_tile_cycles,8366
 clu_top,bench_zigzag_tile_cycles,1632
-clu_top,cell_area_um2,6036.32
+clu_top,cell_area_um2,6057.73
 clu_top,core_area_um2,28665.5
 clu_top,die_area_um2,177400
-clu_top,excepted_endpoints,12
-clu_top,exceptions,8
-clu_top,hold_slack_ns,0.008919
+clu_top,excepted_endpoints,8
+clu_top,exceptions,6
+clu_top,hold_slack_ns,0.004019
 clu_top,multicycles,3
 clu_top,period_ns,1.25
-clu_top,power_mw,156.489
-clu_top,setup_slack_ns,0.023944
-clu_top,synth_cells,24488
-clu_top,timed_endpoints,49766
-clu_top,wire_length_um,605254
+clu_top,power_mw,156.55
+clu_top,setup_slack_ns,0.02715
+clu_top,synth_cells,24324
+clu_top,timed_endpoints,65110
+clu_top,wire_length_um,596804
