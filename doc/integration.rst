@@ -620,7 +620,9 @@ PASS with 28 checks passed and the top's with 29, and ``signoff run
 * Two of the stripe's 30 drawn mutants survive, under the bar's limit; both
   move only ID fill's cycles, for which the specification states no
   latencies that a port cycle would follow from. Three of the top's 30
-  survive, under its limit, and were not analysed (r57).
+  survive, under its limit; each moves only cycles inside the top or
+  loses a reset that a later one repeats, so none is seen at the top's ports
+  (r57).
 
 Every tile of the testbench meets the bound on the RTL and both netlists,
 the longest at 8,506 (18 cycles of margin), and the workload tiles take at

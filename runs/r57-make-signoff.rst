@@ -71,8 +71,18 @@ control draw, as in r55; 14 and 32 were set aside by sign-off's rule and
 redrawn. Top, a new draw on the new RTL: 1 (``u_stripe0.u_seam.pointer``
 inverted), 7 (the reset of stripe 0's egress queue 0 held off), 31 (one bit
 of ``entry_tag_next`` in stripe 1's lane held at 0) and, in the control draw,
-96 (the table walker's finish condition inverted). They were not analysed
-in this run.
+96 (the table walker's finish condition inverted). Each was applied by hand
+to a copy of the RTL afterwards, and all twelve runs of the top's bench pass
+on each, as in the draw. 1 and 31 move only a stripe's east request and pair
+issue cycles, which the specification fixes at the stripe's east port inside
+the top; the stripe's bench, with the mutant in stripe 1, fails its ``seams``
+run on both (east requests 2, 4 and 6 cycles after the first, expected 1, 3
+and 4; east request 14 one cycle early). 7 names the shared core reset net,
+and the register it changes is stripe 2's ``in_east_lab_valid``: it misses
+the reset at edges where the seam merge, its only reader, is still in reset,
+and it is clear again within the minimum reset. 96 moves only union cycles
+in MERGE, and no tile's cycle count changed. None is seen at the top's
+ports.
 
 Own checks
 ----------
