@@ -141,3 +141,19 @@ The drop with the required array stays within the top's share of 1.7% and
 the 3% through both levels, so the grid below M9 was not changed. Power and
 drop figures rest on the requirements' SRAM power and are estimates, and
 slacks through the SRAMs rest on their typical-only views.
+
+Release runs
+------------
+
+On the same build, with nothing rebuilt or changed in the clone, each level's
+release run had its own output folder and ran alone, the stripe's from 15:07
+and the top's from 15:40 after the stripe's had ended::
+
+   signoff run signoff/clu_stripe.toml --release -j 12 --out build/signoff/release_clu_stripe
+   PASS  record       46 of 46 items passed, 0 s
+   SIGNOFF PASS clu_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/clu_top.toml --release -j 12 --out build/signoff/release_clu_top
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       45 of 45 items passed, 0 s
+   SIGNOFF PASS clu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
