@@ -262,8 +262,9 @@ while either reset is low, so ``clk`` must run during a reset.
        configuration only. A tile in flight finishes on its shadow copy, and a
        tile that ends in the reset sets DONE at its release. The handshake
        outputs rise no later than 3 ``lite_clk`` cycles after it is sampled
-       high. At power-up it stays low for 4 ``lite_clk`` cycles after
-       ``rst_n`` rises, since ``lite_clk`` stops while ``rst_n`` is low.
+       high. At power-up and after a test it stays low for 4 ``lite_clk``
+       cycles after ``rst_n`` rises, since ``lite_clk`` stops while ``rst_n``
+       is low.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_tready`` and ``m_axis_tvalid`` fall at the first edge that samples
@@ -307,7 +308,8 @@ shift, stop ``clk`` or let it run at 10 ns, raise ``test_mode``, then raise
 from a scanned-in state, which is harmless because every table word and
 every point is rewritten in each tile. After a test the flops hold the last
 scan load, so the block needs a core reset of at least 16 cycles, with
-``test_mode`` low, before it is used in func.
+``test_mode`` low, and ``s_axil_aresetn`` low until 4 ``lite_clk`` cycles after
+``rst_n`` rises, as at power-up, before it is used in func.
 
 Scan chains
 ===========

@@ -1408,9 +1408,9 @@ in it, and TILE_COUNT counts each. The lite handshake outputs rise no later
 than 3 lite cycles after ``s_axil_aresetn`` is sampled high.
 
 The minimum length of ``s_axil_aresetn`` is counted in lite cycles, and
-``lite_clk`` runs only while ``rst_n`` is high. At power-up ``s_axil_aresetn``
-must therefore stay low for 4 lite cycles after ``rst_n`` rises, because only
-it clears BVALID and RVALID.
+``lite_clk`` runs only while ``rst_n`` is high. At power-up and after a test
+``s_axil_aresetn`` must therefore stay low for 4 lite cycles after ``rst_n``
+rises, because only it clears BVALID and RVALID.
 
 No port accepts a transfer while the logic behind it is in reset. At the end of
 every tile each stripe clears its occupancy, edge state and port valids before
